@@ -1,0 +1,183 @@
+Kamacite-SRS specification
+==========================
+
+Kamacite-SRS searches for the sounding reference signal of a UE served by a
+neighbouring TRP, whose arrival falls beyond the cyclic prefix. It correlates
+each antenna's samples with a reference spectrum by overlap-save FFTs, adds
+the power of up to four repeated symbols, sums the four antennas and reports
+the leading edge found by cell-averaging CFAR. The block is one spine and
+four copies of one hardened partition, one for each antenna. This document
+refines the plan of the block and is the reference for the RTL, the model and
+the testbench. Ports, registers and report fields are in the interface
+document.
+
+Structure
+---------
+
+=================== ========================================================
+Unit                Contents
+=================== ========================================================
+``srs_spine``       sample input, symbol tracking and scheduler, reference
+                    store (2 x fakeram_256x128) and broadcast, profile sum,
+                    CFAR, report queue, ring node and registers, reset
+                    synchronizers, BIST controller of the reference macros
+``srs_part``        root clock gate, sample ring (4 x fakeram_256x128),
+                    window assembly, FFT engine with its store
+                    (8 x fakeregfile_128x64), accumulator
+                    (2 x fakeram_256x128), profile readout, BIST controller
+                    of its 14 macros
+=================== ========================================================
+
+``BFLY_UNITS`` in the project package sets the number of butterfly units (B)
+of each partition. Every unit works in every stage, so a stage takes 1,024/B
+cycles.
+
+Sample ring
+-----------
+
+Each partition keeps its antenna's samples in a ring of 1,024 words of four
+samples (4 x 256 words, ring word w in macro w[9:8] at address w[7:0]).
+Sample s of a word sits in bits 32s+31 to 32s. After the ``OP_ARM`` command,
+the first marked sample is written as sample 0 of word 0, and every later
+sample follows in order, wrapping after word 1,023. Prefix and symbol lengths
+are multiples of four, so every symbol and body starts at sample 0 of a word.
+
+The spine tracks the same write position and records the word at which each
+symbol's body begins (its mark's word plus 18, or plus 22 after a long
+prefix).
+
+Search of one symbol
+--------------------
+
+Block b (0 or 1) of symbol j covers 2,048 body samples: the bodies of symbols
+j+b and j+b+1, each 256 ring words, with the prefix between them left out.
+The spine sends ``OP_BLOCK`` with the body starts of these two symbols
+(``cmd_seg0``, ``cmd_seg1``), the block number, whether j is the occasion's
+first symbol (``cmd_first``), whether symbol j+1 has a long prefix
+(``cmd_long``) and the power shift P (``cmd_shift``).
+
+The partition then runs, with fixed timing:
+
+1. Load: window assembly reads the 512 ring words and writes the 2,048
+   points to the FFT store.
+2. Forward FFT: 11 radix-2 decimation-in-frequency stages.
+3. Multiply: each point times the conjugate reference of the same point.
+4. Inverse FFT: 11 radix-2 decimation-in-time stages.
+5. Accumulate: points 0 to 1,023 of the last stage are the block's lags.
+
+Everything in the block takes ``BLOCK_CYCLES`` (project package) from the
+command in the partition's command register, and the partition ignores no
+command: the spine never sends the next ``OP_BLOCK`` or ``OP_READ`` earlier.
+The spine starts its reference read so that the first reference beat is at
+the partition's ``ref_*`` port ``REF_LEAD`` cycles after the command was in the
+partition's command register. Reference beats then follow every cycle in
+store-point order, B points a beat, point B*t+u of beat t in bits
+32u+31 to 32u of ``ref_data``, I in the upper half.
+
+A symbol's search is ``BLOCKS`` blocks. The spine starts the search of
+occasion symbol j when the mark of symbol j+1+``BLOCKS`` arrives, so that the
+ring holds every body that it reads.
+
+Arithmetic
+----------
+
+All values are two's complement. ``asr(x, n)`` is x divided by 2^n, rounded
+down. ``rnd(x, n)`` is ``asr(x + 2^(n-1), n)``. ``sat16(x)`` clamps x to -32,768
+to 32,767, and ``sat32u(x)`` clamps to 0 to 2^32-1.
+
+Load: store point p (0 to 2,047) is body sample p of the window, I from
+sample bits 31:16 and Q from bits 15:0.
+
+Twiddles: for k from 0 to 1,023, C(k) = floor(32,767 cos(2 pi k / 2,048) + 0.5)
+and S(k) = floor(32,767 sin(2 pi k / 2,048) + 0.5).
+
+Block floating point: the block has one exponent e, zero at the load. Each of
+the 23 steps (11 forward stages, the multiply, 11 inverse stages) has a shift
+sh of 1 if some I or Q of its input lies outside -16,384 to 16,383, else 0,
+and e grows by sh. The input of forward stage 0 is the loaded window, and the
+input of every later step is the whole output of the step before.
+
+Forward stage s (0 to 10), with h = 1,024 >> s: for every point i with
+``i & h`` equal to 0, a = x[i], b = x[i+h], and k = (i & (h-1)) << s::
+
+    x[i]   = ( sat16(asr(aI + bI, sh)), sat16(asr(aQ + bQ, sh)) )
+    dI = aI - bI,  dQ = aQ - bQ
+    x[i+h] = ( sat16(rnd(dI*C(k) + dQ*S(k), 15+sh)),
+               sat16(rnd(dQ*C(k) - dI*S(k), 15+sh)) )
+
+After stage 10, point p holds bin bitrev11(p).
+
+Multiply: with the reference point r = (rI, rQ) of the same store point::
+
+    x[p] = ( sat16(rnd(xI*rI + xQ*rQ, 15+sh)),
+             sat16(rnd(xQ*rI - xI*rQ, 15+sh)) )
+
+Inverse stage s (0 to 10), with h = 1 << s: for every point i with ``i & h``
+equal to 0, a = x[i], b = x[i+h], and k = (i & (h-1)) << (10-s)::
+
+    uI = rnd(bI*C(k) - bQ*S(k), 15),  uQ = rnd(bI*S(k) + bQ*C(k), 15)
+    x[i]   = ( sat16(asr(aI + uI, sh)), sat16(asr(aQ + uQ, sh)) )
+    x[i+h] = ( sat16(asr(aI - uI, sh)), sat16(asr(aQ - uQ, sh)) )
+
+After stage 10, point p is correlation lag p of the block, and points 0 to
+1,023 are kept.
+
+Power: for each kept point, q = I^2 + Q^2, and with the block's exponent e
+and the power shift P, v = sat32u(q * 2^(2e-P)), rounding down where 2e-P is
+negative.
+
+Accumulator: the block's lag p goes to profile lag p for block 0, and to lag
+1,024 + p + o for block 1, where o is 16 if ``cmd_long`` is set, else 0. A lag
+past 2,047 is dropped. The first symbol of the occasion writes v, later
+symbols write sat32u(old + v). When block 1 of the first symbol has o of 16,
+profile lags 1,024 to 1,039 are written as zero.
+
+Profile sum and CFAR
+--------------------
+
+After the last symbol, ``OP_READ`` makes every partition send its profile,
+lag 0 first, one lag a cycle on ``prof_*``, starting ``READ_LEAD`` cycles after
+the command was in its command register. The spine adds the four, which gives
+the 34-bit summed profile S[L] for L from 0 to ``LAGS``-1.
+
+With window W cells a side, guard G cells a side and threshold factor A (the
+``CFAR_SCALE`` value), the noise cells of lag L are L-G-W to L-G-1 and L+G+1
+to L+G+W, leaving out those outside 0 to ``LAGS``-1. Z is their sum and n
+their number. Lag L crosses the threshold if n > 0 and
+16 * n * S[L] > A * Z. The report gives the first crossing lag, the peak of the
+run of crossing lags that it starts, and Z and n at the first crossing lag.
+
+Image of a path beyond the prefix
+---------------------------------
+
+Dropping the prefix at the receiver's symbol timing splits a path that
+arrives d samples after the body start, with d above 72, into a peak at its
+own lag with amplitude (1,096 - d)/1,024 and an image 72 lags earlier with
+amplitude (d - 72)/1,024. Both can cross the threshold, and the image then is
+the reported leading edge. This follows from the required method and is not
+corrected in the block.
+
+Clocks and gating
+-----------------
+
+``clk`` runs at 1,105.92 MHz (904.2 ps). Each partition's clock passes one
+clock gate at its clock pin, enabled by ``cg_en`` from a spine register beside
+that pin. The enable is the OR of the occasion window, the reset hold, the
+BIST run and a pending reference write. A gate opens when an occasion is
+armed, before the ``OP_ARM`` command and the first sample reach the
+partition, and closes only after a cycle in which every partition input and
+output carries idle values. The report output, its queue, the sample input
+and the symbol tracking run on the ungated clock. Every macro clock pin has
+its own clock gate, opened by that macro's access enable.
+
+Memory BIST
+-----------
+
+Each partition has one controller for its 14 macros and the spine one for its
+two. A controller sweeps 256 addresses with March C- (ascending write 0;
+ascending read 0 and write 1; ascending read 1 and write 0; descending read 0
+and write 1; descending read 1 and write 0; read 0), once with a solid and
+once with a checkerboard background, one operation a cycle. Register-file
+collars act only on the lower 128 addresses, which keeps the element order
+for them. A collar compares each read with the expected word and keeps a
+sticky fail bit.

@@ -1,0 +1,88 @@
+// Single-port SRAM with BIST collar
+
+module srs_sram_256x128 (
+  input  logic              clk,
+  input  logic              test_mode,
+  input  logic              mbist_mode,
+
+  input  logic              ce,
+  input  logic              we,
+  input  logic [7:0]        addr,
+  input  logic [127:0]      wdata,
+  output logic [127:0]      rdata,
+
+  input  srs_pkg::bist_op_t bist_op,
+  input  logic              bist_clear,
+  output logic              bist_fail
+);
+
+  import srs_pkg::*;
+
+  logic         mem_ce;
+  logic         mem_we;
+  logic [7:0]   mem_addr;
+  logic [127:0] mem_wdata;
+  logic [127:0] pattern;
+  logic         mem_clk;
+
+  logic         check_pending;
+  logic [127:0] expected;
+  logic         fail;
+
+  // Build the BIST data word
+  always_comb begin
+    for (int i = 0; i < 128; i++) begin
+      pattern[i] = bist_bit(bist_op, i);
+    end
+  end
+
+  // Select the collar side
+  always_comb begin
+    if (mbist_mode) begin
+      mem_ce = bist_op.rd | bist_op.wr;
+      mem_we = bist_op.wr;
+      mem_addr = bist_op.addr;
+      mem_wdata = pattern;
+    end else begin
+      mem_ce = ce;
+      mem_we = we;
+      mem_addr = addr;
+      mem_wdata = wdata;
+    end
+  end
+
+  // Gate the macro clock with its access enable
+  srs_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (mem_ce),
+    .test_mode (test_mode),
+    .gated_clk (mem_clk)
+  );
+
+  fakeram_256x128 u_macro (
+    .clk    (mem_clk),
+    .ce_in  (mem_ce),
+    .we_in  (mem_we),
+    .addr_in(mem_addr),
+    .wd_in  (mem_wdata),
+    .rd_out (rdata)
+  );
+
+  // Hold the expected word of a BIST read
+  always_ff @(posedge clk) begin
+    check_pending <= mbist_mode & bist_op.rd;
+    expected <= pattern;
+  end
+
+  // Compare the read word and keep any miss
+  always_ff @(posedge clk) begin
+    if (bist_clear) begin
+      fail <= 1'b0;
+    end else if (check_pending && (rdata != expected)) begin
+      fail <= 1'b1;
+    end
+  end
+
+  assign bist_fail = fail;
+
+endmodule

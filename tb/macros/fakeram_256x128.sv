@@ -1,0 +1,30 @@
+// Single-port SRAM model, 256 x 128
+
+module fakeram_256x128 (
+  input  logic         clk,
+  input  logic         ce_in,
+  input  logic         we_in,
+  input  logic [7:0]   addr_in,
+  input  logic [127:0] wd_in,
+  output logic [127:0] rd_out
+);
+
+  logic [127:0] mem [0:255];
+  logic [127:0] word;
+
+  // Write replaces the word, read returns the old contents
+  always @(posedge clk) begin
+    if (ce_in) begin
+      if (we_in) begin
+        mem[addr_in] <= wd_in;
+      end else begin
+        word = mem[addr_in];
+        if (srs_fault_pkg::is_faulty($sformatf("%m")) && addr_in == srs_fault_pkg::fault_word[7:0]) begin
+          word[srs_fault_pkg::fault_bit] = 1'b1;
+        end
+        rd_out <= word;
+      end
+    end
+  end
+
+endmodule

@@ -1,0 +1,36 @@
+// Two-port register file model, 128 x 64
+
+module fakeregfile_128x64 (
+  input  logic        rclk,
+  input  logic        ren_in,
+  input  logic [6:0]  raddr_in,
+  output logic [63:0] rdata_out,
+  input  logic        wclk,
+  input  logic        wen_in,
+  input  logic [6:0]  waddr_in,
+  input  logic [63:0] wdata_in,
+  input  logic [63:0] wmask_in
+);
+
+  logic [63:0] mem [0:127];
+  logic [63:0] word;
+
+  // Write the bits that the mask selects
+  always @(posedge wclk) begin
+    if (wen_in) begin
+      mem[waddr_in] <= (mem[waddr_in] & ~wmask_in) | (wdata_in & wmask_in);
+    end
+  end
+
+  // Read on the read clock
+  always @(posedge rclk) begin
+    if (ren_in) begin
+      word = mem[raddr_in];
+      if (srs_fault_pkg::is_faulty($sformatf("%m")) && raddr_in == srs_fault_pkg::fault_word[6:0]) begin
+        word[srs_fault_pkg::fault_bit] = 1'b1;
+      end
+      rdata_out <= word;
+    end
+  end
+
+endmodule

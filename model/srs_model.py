@@ -1,0 +1,470 @@
+# Kamacite-SRS reference model
+
+import math
+
+POINTS = 2048
+HALF = 1024
+STAGES = 11
+BODY = 1024
+SHORT_PREFIX = 72
+LONG_PREFIX = 88
+LONG_OFFSET = LONG_PREFIX - SHORT_PREFIX
+ANTENNAS = 4
+REF_WORDS = 512
+WINDOWS = (2, 4, 8, 16)
+
+MAX16 = 32767
+MIN16 = -32768
+MAX32U = (1 << 32) - 1
+MASK16 = 0xFFFF
+
+
+# Arithmetic
+
+def sat16(x):
+    if x > MAX16:
+        return MAX16
+    if x < MIN16:
+        return MIN16
+    return x
+
+
+def sat32u(x):
+    if x > MAX32U:
+        return MAX32U
+    if x < 0:
+        return 0
+    return x
+
+
+def signed16(x):
+    x &= MASK16
+    return x - 0x10000 if x & 0x8000 else x
+
+
+def bitrev11(p):
+    result = 0
+    for _ in range(STAGES):
+        result = (result << 1) | (p & 1)
+        p >>= 1
+    return result
+
+
+def twiddle(k):
+    angle = 2.0 * math.pi * k / POINTS
+    return (math.floor(MAX16 * math.cos(angle) + 0.5),
+            math.floor(MAX16 * math.sin(angle) + 0.5))
+
+
+COS = [twiddle(k)[0] for k in range(HALF)]
+SIN = [twiddle(k)[1] for k in range(HALF)]
+
+
+def step_shift(re, im):
+    """Block floating point shift of a step from the whole of its input."""
+    if max(re) > 16383 or min(re) < -16384 or max(im) > 16383 or min(im) < -16384:
+        return 1
+    return 0
+
+
+def split(points):
+    return [p[0] for p in points], [p[1] for p in points]
+
+
+def join(re, im):
+    return list(zip(re, im))
+
+
+# Transform stages, in place on separate I and Q lists
+#
+# The clamps are written inline, because a call for each value doubles the
+# run time of a block.
+
+def forward_stage(re, im, s):
+    sh = step_shift(re, im)
+    h = HALF >> s
+    rs = 15 + sh
+    bias = 1 << (rs - 1)
+    for base in range(0, POINTS, 2 * h):
+        for j in range(h):
+            i = base + j
+            m = i + h
+            c = COS[j << s]
+            sn = SIN[j << s]
+            a_i = re[i]
+            a_q = im[i]
+            b_i = re[m]
+            b_q = im[m]
+
+            x = (a_i + b_i) >> sh
+            re[i] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+            x = (a_q + b_q) >> sh
+            im[i] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+
+            d_i = a_i - b_i
+            d_q = a_q - b_q
+            x = (d_i * c + d_q * sn + bias) >> rs
+            re[m] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+            x = (d_q * c - d_i * sn + bias) >> rs
+            im[m] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+    return sh
+
+
+def inverse_stage(re, im, s):
+    sh = step_shift(re, im)
+    h = 1 << s
+    ks = 10 - s
+    bias = 1 << 14
+    for base in range(0, POINTS, 2 * h):
+        for j in range(h):
+            i = base + j
+            m = i + h
+            c = COS[j << ks]
+            sn = SIN[j << ks]
+            a_i = re[i]
+            a_q = im[i]
+            b_i = re[m]
+            b_q = im[m]
+            # Keep the rotated b unclamped, since it can reach about 46,340 before the sum is shifted
+            u_i = (b_i * c - b_q * sn + bias) >> 15
+            u_q = (b_i * sn + b_q * c + bias) >> 15
+
+            x = (a_i + u_i) >> sh
+            re[i] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+            x = (a_q + u_q) >> sh
+            im[i] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+            x = (a_i - u_i) >> sh
+            re[m] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+            x = (a_q - u_q) >> sh
+            im[m] = x if MIN16 <= x <= MAX16 else (MAX16 if x > 0 else MIN16)
+    return sh
+
+
+def multiply_lists(re, im, ref_re, ref_im, sh):
+    rs = 15 + sh
+    bias = 1 << (rs - 1)
+    for p in range(POINTS):
+        x_i = re[p]
+        x_q = im[p]
+        r_i = ref_re[p]
+        r_q = ref_im[p]
+        re[p] = sat16((x_i * r_i + x_q * r_q + bias) >> rs)
+        im[p] = sat16((x_q * r_i - x_i * r_q + bias) >> rs)
+
+
+# Public transform API on lists of (I, Q)
+
+def forward_fft(points):
+    re, im = split(points)
+    shifts = [forward_stage(re, im, s) for s in range(STAGES)]
+    return join(re, im), shifts
+
+
+def multiply(points, ref_points, sh):
+    re, im = split(points)
+    ref_re, ref_im = split(ref_points)
+    multiply_lists(re, im, ref_re, ref_im, sh)
+    return join(re, im)
+
+
+def inverse_fft(points):
+    re, im = split(points)
+    shifts = [inverse_stage(re, im, s) for s in range(STAGES)]
+    return join(re, im), shifts
+
+
+def block_lists(re, im, ref_re, ref_im):
+    """Run one block on I and Q lists and return the kept lags and exponent."""
+    re = list(re)
+    im = list(im)
+    exponent = 0
+    for s in range(STAGES):
+        exponent += forward_stage(re, im, s)
+    sh = step_shift(re, im)
+    exponent += sh
+    multiply_lists(re, im, ref_re, ref_im, sh)
+    for s in range(STAGES):
+        exponent += inverse_stage(re, im, s)
+    return re[:HALF], im[:HALF], exponent
+
+
+def block(window_points, ref_points):
+    if len(window_points) != POINTS or len(ref_points) != POINTS:
+        raise ValueError('a block takes 2,048 window points and 2,048 reference points')
+    re, im = split(window_points)
+    ref_re, ref_im = split(ref_points)
+    lag_re, lag_im, exponent = block_lists(re, im, ref_re, ref_im)
+    return join(lag_re, lag_im), exponent
+
+
+def power(lag, exponent, p_shift):
+    q = lag[0] * lag[0] + lag[1] * lag[1]
+    scale = 2 * exponent - p_shift
+    if scale >= 0:
+        return sat32u(q << scale)
+    return sat32u(q >> -scale)
+
+
+# Reference words and report beats
+
+def reference_points(words):
+    if len(words) != REF_WORDS:
+        raise ValueError('the reference takes 512 words')
+    points = []
+    for word in words:
+        for i in range(4):
+            sample = (word >> (32 * i)) & 0xFFFFFFFF
+            points.append((signed16(sample >> 16), signed16(sample)))
+    return points
+
+
+def reference_words(points):
+    words = []
+    for w in range(REF_WORDS):
+        word = 0
+        for i in range(4):
+            p_i, p_q = points[4 * w + i]
+            word |= (((p_i & MASK16) << 16) | (p_q & MASK16)) << (32 * i)
+        words.append(word)
+    return words
+
+
+def pack_report(tag, found, edge, peak_lag, peak_value, noise_sum, noise_cells):
+    beat0 = (tag & 0xFF) | (int(bool(found)) << 8) | ((edge & 0xFFF) << 16) | ((peak_lag & 0xFFF) << 32)
+    beat1 = peak_value & ((1 << 34) - 1)
+    beat2 = (noise_sum & ((1 << 40) - 1)) | ((noise_cells & 0x3F) << 40)
+    return [beat0, beat1, beat2]
+
+
+def unpack_report(beats):
+    beat0, beat1, beat2 = beats
+    return {
+        'tag': beat0 & 0xFF,
+        'found': (beat0 >> 8) & 1,
+        'edge': (beat0 >> 16) & 0xFFF,
+        'peak_lag': (beat0 >> 32) & 0xFFF,
+        'peak_value': beat1 & ((1 << 34) - 1),
+        'noise_sum': beat2 & ((1 << 40) - 1),
+        'noise_cells': (beat2 >> 40) & 0x3F,
+    }
+
+
+# Cell-averaging CFAR on the summed profile
+
+def noise_estimates(profile, window, guard):
+    """Return the noise sum Z and cell count n of every lag."""
+    lags = len(profile)
+    prefix = [0]
+    for value in profile:
+        prefix.append(prefix[-1] + value)
+    sums = []
+    counts = []
+    for lag in range(lags):
+        left_low = max(0, lag - guard - window)
+        left_high = lag - guard - 1
+        right_low = lag + guard + 1
+        right_high = min(lags - 1, lag + guard + window)
+        total = 0
+        count = 0
+        if left_high >= left_low:
+            total += prefix[left_high + 1] - prefix[left_low]
+            count += left_high - left_low + 1
+        if right_high >= right_low:
+            total += prefix[right_high + 1] - prefix[right_low]
+            count += right_high - right_low + 1
+        sums.append(total)
+        counts.append(count)
+    return sums, counts
+
+
+def crossings(profile, window, guard, scale):
+    """Return, for every lag, whether it crosses the threshold."""
+    sums, counts = noise_estimates(profile, window, guard)
+    return [n > 0 and 16 * n * s > scale * z for s, z, n in zip(profile, sums, counts)]
+
+
+def cfar(profile, window, guard, scale):
+    """Return (found, edge, peak_lag, peak_value, noise_sum, noise_cells)."""
+    sums, counts = noise_estimates(profile, window, guard)
+    hits = [n > 0 and 16 * n * s > scale * z for s, z, n in zip(profile, sums, counts)]
+    if True not in hits:
+        return False, 0, 0, 0, 0, 0
+    edge = hits.index(True)
+    peak_lag = edge
+    lag = edge + 1
+    while lag < len(profile) and hits[lag]:
+        if profile[lag] > profile[peak_lag]:
+            peak_lag = lag
+        lag += 1
+    return True, edge, peak_lag, profile[peak_lag], sums[edge], counts[edge]
+
+
+# Occasion from the sample stream
+
+def check_settings(settings):
+    rules = {
+        'symbols': range(1, 5),
+        'window': WINDOWS,
+        'guard': range(0, 8),
+        'scale': range(0, 256),
+        'power_shift': range(0, 64),
+        'tag': range(0, 256),
+        'blocks': (1, 2),
+    }
+    for name, allowed in rules.items():
+        if name not in settings:
+            raise ValueError('setting %s is missing' % name)
+        if settings[name] not in allowed:
+            raise ValueError('setting %s = %r is out of range' % (name, settings[name]))
+
+
+def occasion_symbols(beats, settings):
+    """Return the mark index and long-prefix flag of each symbol the occasion reads.
+
+    Symbol 0 is the first marked beat at or after settings['first_mark'] (the
+    first mark after arming). The list also holds the mark that starts the
+    search of the last symbol, because without it no report is made.
+    """
+    start = settings.get('first_mark', 0)
+    needed = settings['symbols'] + settings['blocks'] + 1
+    marks = []
+    for index in range(start, len(beats)):
+        tuser = beats[index][0]
+        if tuser & 1:
+            marks.append((index, bool(tuser & 2)))
+            if len(marks) == needed:
+                break
+    if len(marks) < needed:
+        raise ValueError('the stream holds %d of the %d marks the occasion needs' % (len(marks), needed))
+    first = marks[0][0]
+    for index, _ in marks:
+        if (index - first) % 4:
+            raise ValueError('mark at beat %d does not start a ring word' % index)
+    return marks
+
+
+def antenna_samples(beats, antenna, begin, count):
+    shift = 32 * antenna
+    re = []
+    im = []
+    for index in range(begin, begin + count):
+        sample = beats[index][1] >> shift
+        re.append(signed16(sample >> 16))
+        im.append(signed16(sample))
+    return re, im
+
+
+def search_blocks(beats, settings, reference):
+    """Run every block of the occasion and return them per antenna and symbol.
+
+    Each entry is (lag I list, lag Q list, exponent, long) and does not
+    depend on the power shift, so a caller can try several shifts cheaply.
+    """
+    check_settings(settings)
+    marks = occasion_symbols(beats, settings)
+    body_starts = [index + (LONG_PREFIX if long else SHORT_PREFIX) for index, long in marks]
+    last_body = body_starts[settings['symbols'] + settings['blocks'] - 1]
+    if last_body + BODY > len(beats):
+        raise ValueError('the stream ends inside the body at beat %d' % last_body)
+    ref_re, ref_im = split(reference_points(reference))
+
+    result = []
+    for antenna in range(ANTENNAS):
+        symbols = []
+        for j in range(settings['symbols']):
+            blocks = []
+            for b in range(settings['blocks']):
+                seg0_re, seg0_im = antenna_samples(beats, antenna, body_starts[j + b], BODY)
+                seg1_re, seg1_im = antenna_samples(beats, antenna, body_starts[j + b + 1], BODY)
+                lag_re, lag_im, exponent = block_lists(seg0_re + seg1_re, seg0_im + seg1_im, ref_re, ref_im)
+                blocks.append((lag_re, lag_im, exponent, marks[j + 1][1]))
+            symbols.append(blocks)
+        result.append(symbols)
+    return result
+
+
+def accumulate(profile, values, block_number, first, long):
+    """Add one block's powers into an antenna profile."""
+    lags = len(profile)
+    if block_number == 0:
+        base = 0
+    else:
+        base = HALF + (LONG_OFFSET if long else 0)
+    for p, v in enumerate(values):
+        lag = base + p
+        if lag >= lags:
+            break
+        profile[lag] = v if first else sat32u(profile[lag] + v)
+    if block_number == 1 and first and long:
+        for lag in range(HALF, HALF + LONG_OFFSET):
+            profile[lag] = 0
+
+
+def block_powers(lag_re, lag_im, exponent, p_shift):
+    scale = 2 * exponent - p_shift
+    if scale >= 0:
+        return [sat32u((i * i + q * q) << scale) for i, q in zip(lag_re, lag_im)]
+    return [sat32u((i * i + q * q) >> -scale) for i, q in zip(lag_re, lag_im)]
+
+
+def antenna_profiles(blocks, settings, p_shift=None, trace=None):
+    if p_shift is None:
+        p_shift = settings['power_shift']
+    lags = HALF * settings['blocks']
+    profiles = []
+    for antenna, symbols in enumerate(blocks):
+        profile = [0] * lags
+        for j, symbol_blocks in enumerate(symbols):
+            contribution = [0] * lags
+            for b, (lag_re, lag_im, exponent, long) in enumerate(symbol_blocks):
+                values = block_powers(lag_re, lag_im, exponent, p_shift)
+                accumulate(profile, values, b, j == 0, long)
+                if trace is not None:
+                    accumulate(contribution, values, b, True, long)
+            if trace is not None:
+                trace.setdefault(antenna, []).append(contribution)
+        profiles.append(profile)
+    return profiles
+
+
+def fit_power_shift(blocks, settings):
+    """Return the smallest power shift whose summed profile stays below 2^32."""
+    low = 0
+    high = 63
+    while low < high:
+        middle = (low + high) // 2
+        profiles = antenna_profiles(blocks, settings, middle)
+        if max(sum(values) for values in zip(*profiles)) < 1 << 32:
+            high = middle
+        else:
+            low = middle + 1
+    return low
+
+
+def report_from_profiles(profiles, settings):
+    summed = [sum(values) for values in zip(*profiles)]
+    found, edge, peak_lag, peak_value, noise_sum, noise_cells = cfar(
+        summed, settings['window'], settings['guard'], settings['scale'])
+    beats = pack_report(settings['tag'], found, edge, peak_lag, peak_value, noise_sum, noise_cells)
+    report = unpack_report(beats)
+    report['beats'] = beats
+    report['profile'] = summed
+    report['antenna_profiles'] = profiles
+    return report
+
+
+def search(beats, settings, reference, trace=False):
+    """Search one occasion and return its report with the profiles behind it.
+
+    beats holds (tuser, tdata) pairs as seen at the sample port. With trace
+    set, the report also holds each symbol's own powers per antenna, placed
+    at their profile lags, under 'symbol_powers'.
+    """
+    blocks = search_blocks(beats, settings, reference)
+    symbol_powers = {} if trace else None
+    profiles = antenna_profiles(blocks, settings, trace=symbol_powers)
+    report = report_from_profiles(profiles, settings)
+    report['exponents'] = [[[entry[2] for entry in symbol] for symbol in symbols] for symbols in blocks]
+    if trace:
+        report['symbol_powers'] = [symbol_powers[a] for a in range(ANTENNAS)]
+    return report

@@ -30,9 +30,9 @@ package srs_pkg;
   } part_op_e;
 
   // Block schedule, cycles counted from the command in the partition's command register
-  parameter int BLOCK_CYCLES = 13200;
-  parameter int REF_LEAD = 600;
-  parameter int READ_LEAD = 8;
+  parameter int BLOCK_CYCLES = 12967;
+  parameter int REF_LEAD = 6230;
+  parameter int READ_LEAD = 5;
 
   // Scan chains
   parameter int PART_SCAN_CHAINS = 16;

@@ -202,13 +202,15 @@ bin bitrev11(p). Write ``REF_ADDR`` once, then for each word write
 ``REF_DATA0`` to ``REF_DATA7`` and ``REF_COMMIT``. The commit is accepted once
 the word is written.
 
-While an armed or running occasion still has a multiply to do, a commit is
-not carried out: ``REF_PENDING`` is set and the repeat of the commit stays
-unaccepted until the occasion's last multiply is over. The occasion therefore
-always uses the reference as it was when its first multiply began. Between
-occasions that need different references, leave time for 512 commits after
-the first occasion's last multiply and before the second's first multiply,
-which begins about three symbols after the second's first mark.
+While an armed or running occasion still has a multiply to do, or while
+``mbist_mode`` is high, a commit is not carried out: ``REF_PENDING`` is set
+and the repeat of the commit stays unaccepted until the occasion's last
+multiply is over. The occasion therefore always uses the reference as it was
+when its first multiply began. While the commit waits, every other core
+register access is refused too. Between occasions that need different
+references, write all 512 words after the first occasion's last multiply and
+before the second occasion's ``ARM``. At about 24 ``ring_clk`` cycles a word
+this takes about 123 us, or a little over three symbols.
 
 Memory BIST
 -----------
@@ -239,15 +241,18 @@ Reset          Minimum length                  What it clears
 A core reset alone leaves the ring forwarding, refusing every request until
 ``STATUS.CORE_RESET`` falls, and a pending transfer is abandoned: repeat it
 from the start. The reference spectrum stays in its macros. ``smp_tready``
-is low and ``rpt_tvalid`` is low from the first cycle of the reset.
+and ``rpt_tvalid`` are low from the second ``clk`` edge after ``rst_n``
+falls, and stay low until the reset ends. Their value before that edge is
+undefined at power-up.
 
 A ring reset alone leaves the core running: an armed occasion is still
 searched and reported. A transfer that the core had already carried out
 stays done, and one that it had not is dropped.
 
-The core is out of reset, and accepts samples and ring requests, no later
-than 24 ``clk`` cycles after ``rst_n`` rises, and the ring no later than 4
-``ring_clk`` cycles after ``ring_rst_n`` rises and ``STATUS.CORE_RESET`` is low.
+The core accepts samples from the fourth ``clk`` edge after ``rst_n``
+rises. The ring node accepts requests no later than 4 ``ring_clk`` cycles
+after the later of the two resets rises, because the core's reset reaches the
+ring through a synchronizer.
 
 Where requests meet
 -------------------

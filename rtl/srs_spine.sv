@@ -49,4 +49,316 @@ module srs_spine
   input  logic [ANTENNAS-1:0][PART_MACROS-1:0]    part_bist_fail
 );
 
+  localparam int LAG_BITS = (LAGS > 1024) ? 11 : 10;
+
+  logic                        core_rst_n;
+  logic                        unit_rst_n;
+  logic                        ring_reset_n;
+
+  logic                        xfer_request;
+  logic                        xfer_write;
+  logic [9:0]                  xfer_index;
+  logic [15:0]                 xfer_data;
+  logic [127:0]                xfer_reference;
+  logic                        xfer_ack;
+  logic [15:0]                 xfer_read_data;
+  logic [6:1]                  core_status;
+
+  logic [1:0]                  symbols;
+  logic [1:0]                  cfar_window;
+  logic [2:0]                  cfar_guard;
+  logic [7:0]                  cfar_scale;
+  logic [5:0]                  power_shift;
+  logic [7:0]                  tag;
+  logic                        arm;
+  logic                        mbist_start;
+  logic                        clear_overflow;
+  logic                        commit;
+  logic [8:0]                  commit_address;
+  logic                        ref_pending;
+
+  logic                        busy;
+  logic                        arm_refused;
+  logic                        multiply_left;
+  logic [1:0]                  occasion_cfar_window;
+  logic [2:0]                  occasion_cfar_guard;
+  logic [7:0]                  occasion_cfar_scale;
+  logic [7:0]                  occasion_tag;
+
+  logic                        track_start;
+  logic                        mark_next;
+  logic [2:0]                  marks_seen;
+  logic [3:0][9:0]             body_word;
+  logic [3:0]                  long_prefix;
+
+  logic                        block_start;
+  logic                        read_done;
+  logic                        profile_start;
+
+  logic                        sum_valid;
+  logic [33:0]                 sum_data;
+  logic                        cfar_done;
+  logic                        found;
+  logic [LAG_BITS-1:0]         edge_lag;
+  logic [LAG_BITS-1:0]         peak_lag;
+  logic [33:0]                 peak_value;
+  logic [39:0]                 noise_sum;
+  logic [5:0]                  noise_cells;
+  logic                        overflow;
+  logic [7:0]                  drop_count;
+
+  logic                        bist_active;
+  logic                        spine_bist_start;
+  logic                        spine_bist_done;
+  logic [SPINE_MACROS-1:0]     spine_bist_fail;
+  logic [SPINE_MACROS-1:0]     ref_bist_fail;
+  bist_op_t                    bist_op;
+  logic                        bist_clear;
+  logic                        mbist_done;
+  logic                        mbist_fail;
+  logic [ALL_MACROS-1:0]       fail_bits;
+
+  logic                        boundary_idle;
+
+  // Reset synchronizers
+  srs_reset_sync u_core_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (core_rst_n)
+  );
+
+  srs_reset_sync u_ring_reset (
+    .clk         (ring_clk),
+    .async_rst_n (ring_rst_n),
+    .sync_rst_n  (ring_reset_n)
+  );
+
+  // Retime the core reset for the units and partitions. The sample port
+  // and the report valid take it directly, so that they are quiet from the
+  // first cycle of a reset.
+  always_ff @(posedge clk) begin
+    unit_rst_n <= core_rst_n;
+  end
+
+  always_ff @(posedge clk) begin
+    part_rst_n <= {ANTENNAS{unit_rst_n}};
+  end
+
+  // Register ring
+  assign core_status = {arm_refused, overflow, mbist_fail, mbist_done, ref_pending, busy};
+
+  srs_ring_node u_ring_node (
+    .ring_clk       (ring_clk),
+    .ring_reset_n   (ring_reset_n),
+    .core_reset_n   (unit_rst_n),
+    .ring_in        (ring_in),
+    .ring_out       (ring_out),
+    .core_status    (core_status),
+    .xfer_request   (xfer_request),
+    .xfer_write     (xfer_write),
+    .xfer_index     (xfer_index),
+    .xfer_data      (xfer_data),
+    .xfer_reference (xfer_reference),
+    .xfer_ack       (xfer_ack),
+    .xfer_read_data (xfer_read_data)
+  );
+
+  srs_regs u_regs (
+    .clk             (clk),
+    .rst_n           (unit_rst_n),
+    .ring_reset_n    (ring_reset_n),
+    .xfer_request    (xfer_request),
+    .xfer_write      (xfer_write),
+    .xfer_index      (xfer_index),
+    .xfer_data       (xfer_data),
+    .xfer_ack        (xfer_ack),
+    .xfer_read_data  (xfer_read_data),
+    .symbols         (symbols),
+    .cfar_window     (cfar_window),
+    .cfar_guard      (cfar_guard),
+    .cfar_scale      (cfar_scale),
+    .power_shift     (power_shift),
+    .tag             (tag),
+    .arm             (arm),
+    .mbist_start     (mbist_start),
+    .clear_overflow  (clear_overflow),
+    .commit_blocked  (multiply_left | mbist_mode),
+    .commit          (commit),
+    .commit_address  (commit_address),
+    .ref_pending     (ref_pending),
+    .drop_count      (drop_count),
+    .mbist_fail_bits (fail_bits)
+  );
+
+  // Samples and symbol tracking
+  srs_sample_in u_sample_in (
+    .clk            (clk),
+    .rst_n          (core_rst_n),
+    .smp_tdata      (smp_tdata),
+    .smp_tvalid     (smp_tvalid),
+    .smp_tready     (smp_tready),
+    .smp_tuser      (smp_tuser),
+    .track_start    (track_start),
+    .mark_next      (mark_next),
+    .marks_seen     (marks_seen),
+    .body_word      (body_word),
+    .long_prefix    (long_prefix),
+    .part_smp_valid (part_smp_valid),
+    .part_smp_data  (part_smp_data),
+    .part_smp_mark  (part_smp_mark)
+  );
+
+  // Scheduler
+  srs_sched u_sched (
+    .clk                  (clk),
+    .rst_n                (unit_rst_n),
+    .arm                  (arm),
+    .mbist_mode           (mbist_mode),
+    .bist_active          (bist_active),
+    .symbols              (symbols),
+    .power_shift          (power_shift),
+    .cfar_window          (cfar_window),
+    .cfar_guard           (cfar_guard),
+    .cfar_scale           (cfar_scale),
+    .tag                  (tag),
+    .busy                 (busy),
+    .arm_refused          (arm_refused),
+    .multiply_left        (multiply_left),
+    .occasion_cfar_window (occasion_cfar_window),
+    .occasion_cfar_guard  (occasion_cfar_guard),
+    .occasion_cfar_scale  (occasion_cfar_scale),
+    .occasion_tag         (occasion_tag),
+    .track_start          (track_start),
+    .mark_next            (mark_next),
+    .marks_seen           (marks_seen),
+    .body_word            (body_word),
+    .long_prefix          (long_prefix),
+    .block_start          (block_start),
+    .read_done            (read_done),
+    .profile_start        (profile_start),
+    .report_done          (cfar_done),
+    .part_cmd_valid       (part_cmd_valid),
+    .part_cmd_op          (part_cmd_op),
+    .part_cmd_seg0        (part_cmd_seg0),
+    .part_cmd_seg1        (part_cmd_seg1),
+    .part_cmd_block       (part_cmd_block),
+    .part_cmd_first       (part_cmd_first),
+    .part_cmd_long        (part_cmd_long),
+    .part_cmd_shift       (part_cmd_shift)
+  );
+
+  // Reference store and broadcast
+  srs_ref_store u_ref_store (
+    .clk            (clk),
+    .rst_n          (unit_rst_n),
+    .test_mode      (test_mode),
+    .mbist_mode     (mbist_mode),
+    .block_start    (block_start),
+    .read_done      (read_done),
+    .commit         (commit),
+    .commit_address (commit_address),
+    .commit_data    (xfer_reference),
+    .bist_op        (bist_op),
+    .bist_clear     (bist_clear),
+    .bist_fail      (ref_bist_fail),
+    .part_ref_valid (part_ref_valid),
+    .part_ref_data  (part_ref_data)
+  );
+
+  // Profile sum, CFAR and report
+  srs_prof_sum u_prof_sum (
+    .clk             (clk),
+    .rst_n           (unit_rst_n),
+    .part_prof_valid (part_prof_valid),
+    .part_prof_data  (part_prof_data),
+    .sum_valid       (sum_valid),
+    .sum_data        (sum_data)
+  );
+
+  srs_cfar u_cfar (
+    .clk         (clk),
+    .rst_n       (unit_rst_n),
+    .start       (profile_start),
+    .window_code (occasion_cfar_window),
+    .guard       (occasion_cfar_guard),
+    .scale       (occasion_cfar_scale),
+    .in_valid    (sum_valid),
+    .in_data     (sum_data),
+    .done        (cfar_done),
+    .found       (found),
+    .edge_lag    (edge_lag),
+    .peak_lag    (peak_lag),
+    .peak_value  (peak_value),
+    .noise_sum   (noise_sum),
+    .noise_cells (noise_cells)
+  );
+
+  srs_report u_report (
+    .clk            (clk),
+    .rst_n          (unit_rst_n),
+    .port_rst_n     (core_rst_n),
+    .push           (cfar_done),
+    .tag            (occasion_tag),
+    .found          (found),
+    .edge_lag       (edge_lag),
+    .peak_lag       (peak_lag),
+    .peak_value     (peak_value),
+    .noise_sum      (noise_sum),
+    .noise_cells    (noise_cells),
+    .clear_overflow (clear_overflow),
+    .overflow       (overflow),
+    .drop_count     (drop_count),
+    .rpt_tdata      (rpt_tdata),
+    .rpt_tvalid     (rpt_tvalid),
+    .rpt_tready     (rpt_tready),
+    .rpt_tlast      (rpt_tlast)
+  );
+
+  // Memory BIST
+  srs_bist_seq u_bist_seq (
+    .clk             (clk),
+    .rst_n           (unit_rst_n),
+    .mbist_mode      (mbist_mode),
+    .start_request   (mbist_start),
+    .occasion_busy   (busy),
+    .active          (bist_active),
+    .part_bist_start (part_bist_start),
+    .part_bist_done  (part_bist_done),
+    .part_bist_fail  (part_bist_fail),
+    .spine_start     (spine_bist_start),
+    .spine_done      (spine_bist_done),
+    .spine_fail      (spine_bist_fail),
+    .mbist_done      (mbist_done),
+    .mbist_fail      (mbist_fail),
+    .fail_bits       (fail_bits)
+  );
+
+  srs_mbist_ctrl #(.MACROS(SPINE_MACROS)) u_mbist (
+    .clk        (clk),
+    .rst_n      (unit_rst_n),
+    .mbist_mode (mbist_mode),
+    .start      (spine_bist_start),
+    .op         (bist_op),
+    .clear      (bist_clear),
+    .fail_in    (ref_bist_fail),
+    .done       (spine_bist_done),
+    .fail       (spine_bist_fail)
+  );
+
+  // Partition clock gates
+  assign boundary_idle = ~(|{part_smp_valid, part_cmd_valid, part_ref_valid, part_bist_start, part_prof_valid});
+
+  srs_gate_enable u_gate_enable (
+    .clk             (clk),
+    .rst_n           (unit_rst_n),
+    .occasion_window (busy),
+    .bist_active     (bist_active),
+    .ref_pending     (ref_pending),
+    .boundary_idle   (boundary_idle),
+    .part_cg_en      (part_cg_en)
+  );
+
+  // Scan chains are stitched after placement
+  assign scan_out = '0;
+
 endmodule

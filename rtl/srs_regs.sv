@@ -1,0 +1,157 @@
+// Core registers
+
+module srs_regs
+  import srs_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+  input  logic                     ring_reset_n,
+
+  input  logic                     xfer_request,
+  input  logic                     xfer_write,
+  input  logic [9:0]               xfer_index,
+  input  logic [15:0]              xfer_data,
+  output logic                     xfer_ack,
+  output logic [15:0]              xfer_read_data,
+
+  output logic [1:0]               symbols,
+  output logic [1:0]               cfar_window,
+  output logic [2:0]               cfar_guard,
+  output logic [7:0]               cfar_scale,
+  output logic [5:0]               power_shift,
+  output logic [7:0]               tag,
+
+  output logic                     arm,
+  output logic                     mbist_start,
+  output logic                     clear_overflow,
+
+  input  logic                     commit_blocked,
+  output logic                     commit,
+  output logic [8:0]               commit_address,
+  output logic                     ref_pending,
+
+  input  logic [7:0]               drop_count,
+  input  logic [ALL_MACROS-1:0]    mbist_fail_bits
+);
+
+  localparam logic [9:0] INDEX_CTRL        = 10'h010;
+  localparam logic [9:0] INDEX_SYMBOLS     = 10'h011;
+  localparam logic [9:0] INDEX_CFAR_WINDOW = 10'h012;
+  localparam logic [9:0] INDEX_CFAR_GUARD  = 10'h013;
+  localparam logic [9:0] INDEX_CFAR_SCALE  = 10'h014;
+  localparam logic [9:0] INDEX_POWER_SHIFT = 10'h015;
+  localparam logic [9:0] INDEX_TAG         = 10'h016;
+  localparam logic [9:0] INDEX_DROP_COUNT  = 10'h017;
+  localparam logic [9:0] INDEX_REF_ADDR    = 10'h018;
+  localparam logic [9:0] INDEX_REF_COMMIT  = 10'h019;
+  localparam logic [9:0] INDEX_MBIST_FAIL0 = 10'h020;
+  localparam logic [9:0] INDEX_MBIST_FAIL1 = 10'h021;
+  localparam logic [9:0] INDEX_MBIST_FAIL2 = 10'h022;
+  localparam logic [9:0] INDEX_MBIST_FAIL3 = 10'h023;
+
+  logic          ring_up;
+  logic          handshake_rst_n;
+  logic          request_seen;
+  logic          is_commit;
+  logic          hold;
+  logic          act;
+  logic          act_write;
+  logic [15:0]   read_value;
+
+  // Take the ring's reset and request
+  srs_sync2 #(.RESET_VALUE(1'b0)) u_ring_up (
+    .clk      (clk),
+    .rst_n    (1'b1),
+    .async_in (ring_reset_n),
+    .sync_out (ring_up)
+  );
+
+  assign handshake_rst_n = rst_n & ring_up;
+
+  srs_sync2 #(.RESET_VALUE(1'b0)) u_request (
+    .clk      (clk),
+    .rst_n    (handshake_rst_n),
+    .async_in (xfer_request),
+    .sync_out (request_seen)
+  );
+
+  // Carry out the held request once, then acknowledge it.
+  // A commit waits here while the reference is locked, so its repeat on
+  // the ring stays unaccepted until the write is done.
+  assign is_commit = xfer_write & (xfer_index == INDEX_REF_COMMIT);
+  assign hold = is_commit & commit_blocked;
+  assign act = request_seen & ~xfer_ack & ~hold;
+  assign act_write = act & xfer_write;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      xfer_ack <= 1'b0;
+      ref_pending <= 1'b0;
+    end else begin
+      ref_pending <= request_seen & ~xfer_ack & hold;
+      if (act) begin
+        xfer_ack <= 1'b1;
+      end else if (!request_seen) begin
+        xfer_ack <= 1'b0;
+      end
+    end
+  end
+
+  // Pulse the control bits
+  assign arm = act_write & (xfer_index == INDEX_CTRL) & xfer_data[0];
+  assign mbist_start = act_write & (xfer_index == INDEX_CTRL) & xfer_data[1];
+  assign clear_overflow = act_write & (xfer_index == INDEX_CTRL) & xfer_data[2];
+  assign commit = act & is_commit;
+
+  // Write the settings
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      symbols <= 2'd0;
+      cfar_window <= 2'd2;
+      cfar_guard <= 3'd0;
+      cfar_scale <= 8'h80;
+      power_shift <= 6'd0;
+      tag <= 8'd0;
+      commit_address <= 9'd0;
+    end else if (act_write) begin
+      case (xfer_index)
+        INDEX_SYMBOLS: symbols <= xfer_data[1:0];
+        INDEX_CFAR_WINDOW: cfar_window <= xfer_data[1:0];
+        INDEX_CFAR_GUARD: cfar_guard <= xfer_data[2:0];
+        INDEX_CFAR_SCALE: cfar_scale <= xfer_data[7:0];
+        INDEX_POWER_SHIFT: power_shift <= xfer_data[5:0];
+        INDEX_TAG: tag <= xfer_data[7:0];
+        INDEX_REF_ADDR: commit_address <= xfer_data[8:0];
+        INDEX_REF_COMMIT: commit_address <= commit_address + 9'd1;
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  // Return the read value with the acknowledge
+  always_comb begin
+    case (xfer_index)
+      INDEX_SYMBOLS: read_value = {14'd0, symbols};
+      INDEX_CFAR_WINDOW: read_value = {14'd0, cfar_window};
+      INDEX_CFAR_GUARD: read_value = {13'd0, cfar_guard};
+      INDEX_CFAR_SCALE: read_value = {8'd0, cfar_scale};
+      INDEX_POWER_SHIFT: read_value = {10'd0, power_shift};
+      INDEX_TAG: read_value = {8'd0, tag};
+      INDEX_DROP_COUNT: read_value = {8'd0, drop_count};
+      INDEX_REF_ADDR: read_value = {7'd0, commit_address};
+      INDEX_MBIST_FAIL0: read_value = mbist_fail_bits[15:0];
+      INDEX_MBIST_FAIL1: read_value = mbist_fail_bits[31:16];
+      INDEX_MBIST_FAIL2: read_value = mbist_fail_bits[47:32];
+      INDEX_MBIST_FAIL3: read_value = {6'd0, mbist_fail_bits[57:48]};
+      default: read_value = 16'd0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (act && !xfer_write) begin
+      xfer_read_data <= read_value;
+    end
+  end
+
+endmodule

@@ -1,0 +1,102 @@
+{
+  "top": "srs_part",
+  "files": [
+    "rtl/srs_pkg.sv",
+    "rtl/srs_fft_pkg.sv",
+    "rtl/srs_clock_gate.sv",
+    "rtl/srs_sram_256x128.sv",
+    "rtl/srs_rf_128x64.sv",
+    "rtl/srs_mbist_ctrl.sv",
+    "rtl/srs_cmul.sv",
+    "rtl/srs_twiddle_rom.sv",
+    "rtl/srs_fft_exponent.sv",
+    "rtl/srs_fft_bfly.sv",
+    "rtl/srs_fft_seq.sv",
+    "rtl/srs_fft_store.sv",
+    "rtl/srs_fft.sv",
+    "rtl/srs_ring_writer.sv",
+    "rtl/srs_part_ring.sv",
+    "rtl/srs_window.sv",
+    "rtl/srs_part_power.sv",
+    "rtl/srs_accum.sv",
+    "rtl/srs_part_ctrl.sv",
+    "rtl/srs_part.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
+  "bench": {
+    "top": "srs_tb",
+    "files": [
+      "rtl/srs_sync2.sv",
+      "rtl/srs_reset_sync.sv",
+      "rtl/srs_delay_line.sv",
+      "rtl/srs_bist_seq.sv",
+      "rtl/srs_sample_in.sv",
+      "rtl/srs_sched.sv",
+      "rtl/srs_gate_enable.sv",
+      "rtl/srs_ref_store.sv",
+      "rtl/srs_prof_sum.sv",
+      "rtl/srs_cfar.sv",
+      "rtl/srs_report.sv",
+      "rtl/srs_regs.sv",
+      "rtl/srs_ring_node.sv",
+      "rtl/srs_spine.sv",
+      "rtl/srs_top.sv",
+      "tb/macros/srs_fault_pkg.sv",
+      "tb/srs_tb_pkg.sv",
+      "tb/srs_tb_ring.sv",
+      "tb/srs_tb_source.sv",
+      "tb/srs_tb_monitor.sv",
+      "tb/srs_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_part_ne",
+    "plusargs": [
+      "+test=workload",
+      "+test=mbist",
+      "+test=image",
+      "+test=long_prefix",
+      "+test=reference_write",
+      "+test=resets",
+      "+test=reset_cdc",
+      "+test=settings",
+      "+test=backpressure"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/srs_model.py",
+  "macros": [
+    "fakeram_256x128",
+    "fakeregfile_128x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/srs_part_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "cells",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

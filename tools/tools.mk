@@ -1,0 +1,34 @@
+# Tool commands of the flow
+
+SYNTH_TOOL := gatesyn
+LAYOUT_TOOL := laypnr
+SIM_TOOL := poppy
+EQUIV_TOOL := eqcheck
+TOOL_THREADS ?= 4
+
+# $(call synthesize,top,source list,constraints,output folder[,block name and view ...])
+synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
+
+# $(call layout,stage script,build folder,run record[,codes let pass]): the
+# run fails on a failed check, and stops where a constraint matches nothing or
+# a value is guessed
+layout = BUILD_DIR=$(2) LAYOUT_CHECKS=tools/layout_checks.tcl $(LAYOUT_TOOL) -threads $(TOOL_THREADS) --no-guess \
+  $(if $(4),--allow $(4)) --run-record $(3) -exit $(1)
+
+# A partition's one timing view holds the arcs of every mode, so the top's
+# constants on its test pins cannot switch any off inside it (STA-3793); the
+# top then times more arcs, never fewer
+TOP_LAYOUT_ALLOW := STA-3793
+
+# The router has no step for the LEF's metal density rules (DRT-9890); the
+# sign-off DRC deck judges density
+ROUTE_LAYOUT_ALLOW := DRT-9890
+
+# $(call simulate,file list,top,seed)
+simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
+
+# $(call prove,job file)
+prove = $(EQUIV_TOOL) --config $(1)
+
+# Lines of a layout or synthesis log worth showing while the flow runs
+tool_summary = -e '/^\(Note: \[FLOW-040\]\|Warning:\|ERROR\|\[ERROR\|Error\|Check \|The run ends\)/p'

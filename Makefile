@@ -3,7 +3,6 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
--include tools/tools.mk
 -include flow/flow.mk
 
 .PHONY: test test-model test-units cases-check bench lock

@@ -1,0 +1,21 @@
+# Picture of a placed layout
+
+# Take the DEF, the picture's path and any hardened blocks' LEF from the environment
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach vt {R L} {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+foreach macro {fakeram_256x128 fakeregfile_128x64} {
+  read_lef $platform_dir/lef/$macro.lef
+}
+if {[info exists ::env(PICTURE_BLOCKS)]} {
+  foreach lef $::env(PICTURE_BLOCKS) {
+    read_lef $lef
+  }
+}
+read_def $::env(PICTURE_DEF)
+
+# Show cells, macros and pins under the M6 straps
+save_image -width 1200 -display_option {Layers/M6 false} \
+  $::env(PICTURE_PNG)

@@ -1,0 +1,86 @@
+# Partition flow settings
+
+set design srs_part
+set build_dir $::env(BUILD_DIR)
+set flow_dir [file normalize [file join [file dirname [info script]] ..]]
+
+# Constraints that the layout steps time and repair; shift brings the hold
+# of the scan chains
+set flow_sdc(func) constraints/srs_part_func.sdc
+set flow_sdc(mbist) constraints/srs_part_mbist.sdc
+set flow_sdc(shift) constraints/srs_part_shift.sdc
+
+# Floorplan
+set row_count 640
+set start_utilization 0.53
+set site asap7sc7p5t
+set route_layers {M2 M6}
+set pin_edge west
+set pin_layers {M4 M6}
+set macro_halo 0.54
+
+# Macro groups: master, instance pattern, count
+set macro_groups {
+  acc  {fakeram_256x128    *acc*  2}
+  bank {fakeregfile_128x64 *      8}
+  ring {fakeram_256x128    *ring* 4}
+}
+
+# Columns from the west (spine-facing) edge to the east edge. A macro column
+# lists its macros from north to south with their orientations, and a logic
+# channel takes its share of the width left over by the macros and halos.
+set columns {
+  {channel io     0.25}
+  {macros  acc    {0 R0 1 R0}}
+  {macros  bank   {0 MY 1 MY 2 MY 3 MY}}
+  {channel fft    0.55}
+  {macros  bank   {4 R0 5 R0 6 R0 7 R0}}
+  {macros  ring   {0 MY 2 MY}}
+  {channel window 0.20}
+  {macros  ring   {1 R0 3 R0}}
+}
+
+# Ports on the west edge from north to south, grouped as the spine sends and
+# takes them. The centre group is split around clk, which sits at the middle
+# of the edge, so the four reference paths of the top have one length.
+set pin_groups {
+  {scan_in[*]}
+  {smp_valid smp_mark smp_data[*]}
+  {cmd_valid cmd_op[*] cmd_seg0[*] cmd_seg1[*] cmd_block cmd_first cmd_long cmd_shift[*]}
+  {rst_n cg_en}
+  {ref_valid ref_data[*]}
+  {prof_valid prof_data[*]}
+  {bist_start bist_done bist_fail[*]}
+  {test_mode mbist_mode scan_en}
+  {scan_out[*]}
+}
+set centre_group 4
+set centre_pin clk
+set pin_pitch 0.384
+set pin_group_gap 2.0
+
+# Power grid: width, pitch and offset of each layer's straps in um. The M6
+# straps are the partition's supply pins, and no port may lie on their tracks.
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set straps {
+  M3 {0.090 5.400 1.350}
+  M5 {0.120 5.400 2.700}
+  M6 {0.288 5.400 1.080}
+}
+
+# Scan: chains of at most 400 flops, ordered through bands of 40 rows
+set scan_max_chain 400
+set scan_band_height 10.8
+set scan_end_barred {}
+
+# Placement and repair: the cells that synthesis bars, but for the scan
+# flops that the swap brings in
+set place_density_margin 0.10
+set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# Clock tree and routing; skew and hold margin in ps
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_max_skew 30
+set hold_margin 10

@@ -70,6 +70,7 @@
       "tb/srs_tb_ring.sv",
       "tb/srs_tb_source.sv",
       "tb/srs_tb_monitor.sv",
+      "tb/srs_tb_faults.sv",
       "tb/srs_tb.sv"
     ],
     "inc": [],
@@ -78,16 +79,17 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload",
-      "+test=mbist",
-      "+test=image",
-      "+test=long_prefix",
-      "+test=reference_write",
-      "+test=resets",
-      "+test=reset_cdc",
-      "+test=settings",
-      "+test=backpressure"
-    ]
+      "+test=workload +seed=1",
+      "+test=mbist +seed=2",
+      "+test=image +seed=3",
+      "+test=long_prefix +seed=4",
+      "+test=reference_write +seed=5",
+      "+test=resets +seed=6",
+      "+test=reset_cdc +seed=7",
+      "+test=settings +seed=8",
+      "+test=backpressure +seed=9"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/srs_model.py",

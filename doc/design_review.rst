@@ -36,7 +36,8 @@ First review
      - Block 1 results after a long prefix are written 16 lags higher, the
        16 past lag 2,047 are dropped, and a first symbol writes zero to the 16
        that it does not cover.
-     - bench ``long_prefix`` (delay 1,300 gives one peak at lag 1,228)
+     - bench ``long_prefix`` (delay 1,300 gives one profile peak above lag
+       1,023, at 1,228; the reported edge is the S1 copy at lag 204)
    * - R3
      - minor
      - One 32-bit bin per handshake makes a full reference rewrite longer
@@ -86,7 +87,8 @@ First review
      - A gate closes only after one cycle in which every partition input and
        output is idle, and the ring writer starts on the occasion's first
        mark.
-     - bench ``gate_phase``
+     - bench ``settings`` and ``backpressure`` (each occasion ends at a
+       drawn phase of the 36-cycle beat)
    * - R9
      - serious as reported
      - With port registers on leaves balanced to the partitions, report
@@ -137,7 +139,7 @@ Second review
      - Open. The method correlates each symbol against a window that holds
        the previous symbol's tail. A fix compares the power at L and
        L + 1,024 before choosing the edge, which the spine does not do yet.
-     - model test (known miss)
+     - model test (known miss), and the report of bench ``long_prefix``
    * - S2
      - serious
      - A comb-4 SRS repeats every 256 samples, so a path at delay 300 also

@@ -130,7 +130,7 @@ to 0x80 (a factor of 8), and ``CFAR_WINDOW``, which resets to 2 (8 cells).
 Bit Name             Set while
 === ================ =========================================================
 0   ``CORE_RESET``   the core is in reset
-1   ``BUSY``         an occasion is armed or being searched or reported
+1   ``BUSY``         an occasion is armed or being searched, until its report is queued
 2   ``REF_PENDING``  a ``REF_COMMIT`` waits for an armed occasion's last multiply
 3   ``MBIST_DONE``   the last memory BIST run has finished; clears at its start
 4   ``MBIST_FAIL``   some macro failed the last run; valid with ``MBIST_DONE``

@@ -1,0 +1,319 @@
+Verification
+============
+
+The top-level testbench drives ``srs_top`` at its ports only. It was written
+from the interface document and the specification, and it compares every
+report with the reference model. The model's generator writes the stimulus
+and the expected reports into ``tests/cases/``, one folder per case.
+
+The bench is made of these parts:
+
+========================= =================== ================================================
+File                      Module or package   Role
+========================= =================== ================================================
+``tb/srs_tb.sv``          ``srs_tb``          clocks, resets, the design as ``dut``, the runs
+``tb/srs_tb_pkg.sv``      ``srs_tb_pkg``      register map, case reader, CFAR of a profile
+``tb/srs_tb_ring.sv``     ``srs_tb_ring``     ring driver and forwarding checker
+``tb/srs_tb_source.sv``   ``srs_tb_source``   sample stream and ``smp_tready`` checks
+``tb/srs_tb_monitor.sv``  ``srs_tb_monitor``  report consumer and AXI4-Stream assertion
+``tb/srs_tb_faults.sv``   ``srs_tb_faults``   port faults for the error-injection runs
+========================= =================== ================================================
+
+Running the bench
+-----------------
+
+Run ``tb/run_bench.sh`` (or ``make bench``) from the project root. It builds
+the bench once in Verilator under ``build/srs_tb/bench/``, runs every entry of
+the table below with ``+period_ns=0.9042`` added, runs ``reset_cdc`` once in
+the four-state simulator, and then runs the error-injection cases. It prints
+each verdict with its time and ends with a ``passed, failed`` count. A run
+passes when its last line is ``BENCH PASS``. A failed check prints
+``ERROR`` with the reason, then ``BENCH FAIL``, and stops the run at once.
+
+To repeat one run, call the built bench directly, for example
+``build/srs_tb/bench/verilator/srs_tb +test=resets +seed=6 +period_ns=0.9042``.
+The sign-off configuration must list the same plusargs entries, the bench
+files in the order of ``tb/srs_tb.f``, the data folder ``tests/cases`` and a
+time scale of 1 ns / 1 ps.
+
+Stimulus
+--------
+
+``clk`` runs at 0.904 ns, which is 0.9042 ns at the bench's 1 ps step, and a
+run fails if ``+period_ns`` asks for a period more than 1% away.
+``ring_clk`` runs at 10 ns, with a first edge that the seed places anywhere
+in the first period. Every delay in the bench is a constant, because a delay
+that Verilator cannot prove nonzero makes it evaluate the whole design in its
+active region on every event, which slows every run many times over.
+
+The sample source sends one beat every 36 ``clk`` cycles and never waits. You
+arm an occasion with the stream quiet, and the source then plays the case from
+its ``first_mark`` line. Once the case runs out, it sends zero samples with a
+mark every 1,096 beats. Between beats it puts random values on ``smp_tdata``
+and ``smp_tuser`` with ``smp_tvalid`` low. While the core is in reset it sends
+no beat.
+
+The ring driver sends one beat per ``ring_clk`` cycle. A request is repeated,
+one copy at a time, until it comes back accepted, and a run fails after 400
+refusals. Cycles without a request carry random beats for other nodes, beats
+without ``VALID`` and beats for this node that are already accepted.
+
+The reference is written as ``REF_DATA0`` to ``REF_DATA7`` on consecutive
+cycles followed by ``REF_COMMIT``. When a case changes the reference, only the
+words that differ are written. A full reference takes about 108,000 ``clk``
+cycles.
+
+Checks in every run
+-------------------
+
+These checks are on from the end of the first reset:
+
+* Every beat on ``ring_out`` equals the beat that entered two cycles earlier,
+  except a request to node ``0x2B`` that comes back with ``ACCEPT`` set, the
+  same head and, for a write, the same data. ``ring_out`` is never unknown.
+* ``smp_tready`` is high from the 25th ``clk`` edge after ``rst_n`` rises.
+* ``smp_tready`` and ``rpt_tvalid`` are low from the third ``clk`` edge after
+  ``rst_n`` falls.
+* ``rpt_tvalid``, ``rpt_tlast`` and, while valid, ``rpt_tdata`` are never
+  unknown. ``rpt_tlast`` is set on the third beat of a report only.
+* A report beat that is offered and not taken holds ``rpt_tvalid``,
+  ``rpt_tdata`` and ``rpt_tlast`` until it is taken (a concurrent assertion).
+* ``scan_out`` is zero.
+* Every register reads its reset value after power-up, unnamed bits read as
+  zero, an unlisted index reads as zero and ignores a write, and ``STATUS``
+  sets no bit above bit 6.
+* No report is left over at the end of the run.
+
+Each report is compared, all three beats, with the report for the settings
+used. For the case's own settings this is the model's ``expected.hex``. For
+other CFAR settings the bench applies the rule of the specification
+(Profile sum and CFAR) to the model's ``profile.hex``, since the profile does
+not depend on ``CFAR_WINDOW``, ``CFAR_GUARD`` or ``CFAR_SCALE``. Loading a
+case checks that this rule gives ``expected.hex`` for every occasion of the
+case.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 24 50 12
+
+   * - Run
+     - Plusargs
+     - What it checks
+     - Review
+   * - workload
+     - ``+test=workload +seed=1``
+     - The four-symbol occasion of case ``workload`` against the model, and the
+       figure ``search_cycles``.
+     - R10
+   * - mbist
+     - ``+test=mbist +seed=2``
+     - BIST with ``mbist_mode`` high and no occasion: all fail bits clear and
+       the figure ``mbist_cycles``. A stuck bit in ring macro 2 of
+       ``u_part_ne``, FFT bank 5 of ``u_part_sw``, accumulator macro 1 of
+       ``u_part_se`` and reference macro 1 sets exactly fail bit 16, 37, 55 and
+       57, read right after ``MBIST_DONE``. A start during a run and a start
+       with ``mbist_mode`` low are ignored, an ``ARM`` during BIST is refused,
+       and a core reset clears the results.
+     - R4, R5
+   * - image
+     - ``+test=image +seed=3``
+     - Single paths at delays 584 and 900 against the model (leading edges at
+       the image lags 512 and 828). The second case's reference is written
+       between the two occasions.
+     - R1, S3
+   * - long_prefix
+     - ``+test=long_prefix +seed=4``
+     - Symbols 12 and 13 with a long prefix next and a path at delay 1,300,
+       against the model. The case's profile must peak once above lag 1,023, at
+       lag 1,228.
+     - R2
+   * - reference_write
+     - ``+test=reference_write +seed=5``
+     - A commit during an occasion: its first request is refused,
+       ``REF_PENDING`` is seen, the repeat is accepted only after the last
+       multiply, and the report equals the model with the old reference. The
+       other 511 words of the new reference follow at once, and ``REF_ADDR``
+       advances.
+     - R3, R4
+   * - resets
+     - ``+test=resets +seed=6``
+     - A core reset while idle, during which ``MBIST_START``, ``REF_DATA0``,
+       ``REF_ADDR``, ``REF_COMMIT``, ``ID`` and ``STATUS`` requests come back
+       unchanged and take no effect, ``REF_DATA0`` to ``REF_DATA7`` are kept
+       and the core registers reset. A core reset in mid-block gives no report.
+       The next occasion, with random CFAR settings, runs through a ring reset
+       alone, which clears ``REF_DATA0`` to ``REF_DATA7`` and leaves the
+       settings and the report.
+     - R4, R7
+   * - reset_cdc
+     - ``+test=reset_cdc +seed=7``
+     - Both resets together at their minimum lengths, at power-up from the
+       unknown or random start state and later in random traffic. A core reset
+       in each ``clk`` cycle of a write's transfer, and a ring reset and both
+       resets in each ``ring_clk`` cycle of it. After each, a write of another
+       value to the same register lands, and a ring reset alone keeps the other
+       registers.
+     - R7, S5
+   * - settings
+     - ``+test=settings +seed=8``
+     - Case ``back_to_back``: every setting rewritten during the first
+       occasion, an ``ARM`` while busy refused with ``ARM_REFUSED`` held until
+       the next ``ARM``, and the second occasion armed right after the first
+       report. Both end at different phases of the sample beats, with a
+       reference commit between them.
+     - R5, R8
+   * - backpressure
+     - ``+test=backpressure +seed=9``
+     - ``rpt_tready`` low over three occasions with windows of 2, 16 and random
+       cells and random guard, scale and tag: two reports held, the third
+       dropped with ``OVERFLOW`` and ``DROP_COUNT`` of 1. The held reports
+       arrive in order with their own tags, the dropped one never follows, and
+       ``CLEAR_OVERFLOW`` clears both.
+     - R6, S6, R8
+
+Every reset in ``resets``, ``reset_cdc`` and ``mbist`` is released while an
+``ID`` read is sent in every ``ring_clk`` cycle, the first one taken in the
+cycle in which the reset ends. Each read must come back unchanged while the
+reset is seen, and accepted with ``0x5253`` from the bound below on. Once one
+is accepted, every later one must be.
+
+The gate-phase runs of the design review are part of ``settings`` and
+``backpressure``. In each of their occasions the stream is delayed once, by a
+number of cycles from 0 to 35 drawn from the seed, 100 beats after the mark
+that starts the last search. The schedule is tied to the marks, so this is
+the only way to end occasions at different phases of the 36-cycle beat.
+
+Bounds
+------
+
+The bench holds the design to these numbers from the interface document:
+
+================================================ ====================================================
+Rule                                             Bound applied by the bench
+================================================ ====================================================
+Reset lengths (Resets)                           ``rst_n`` low for 128 to 328 ``clk`` cycles,
+                                                 ``ring_rst_n`` for 8 to 26 ``ring_clk`` cycles
+Ring refuses during a reset                      requests taken from 3 ``ring_clk`` cycles (plus 4
+                                                 ``clk`` cycles for ``rst_n``) after a reset asserts
+                                                 until it ends
+Ring accepts after ``ring_rst_n``                a request taken 4 cycles after the first
+                                                 ``ring_clk`` edge that follows the rise
+Ring accepts after ``rst_n``                     a request taken 6 cycles after the first
+                                                 ``ring_clk`` edge that follows the rise plus 24
+                                                 ``clk`` cycles (2 for the ``STATUS`` synchronizer,
+                                                 then 4)
+``MBIST_DONE``                                   seen within 6,100 cycles of the start's acceptance
+Held commit                                      accepted no earlier than the mark that starts the
+                                                 last search plus (``BLOCKS`` - 1) x ``BLOCK_CYCLES``
+                                                 + ``REF_LEAD`` + 2,048 / ``BFLY_UNITS`` - 16 cycles
+Report                                           offered after the mark that starts the last search,
+                                                 and within (N + ``BLOCKS`` + 1) x 1,112 x 36 +
+                                                 ``BLOCKS`` x ``BLOCK_CYCLES`` + 8 x ``LAGS`` + 20,000
+                                                 cycles of arming
+================================================ ====================================================
+
+``search_cycles`` counts ``clk`` cycles from the beat that carries the mark of
+symbol j + 1 + ``BLOCKS`` (j being the last symbol of the occasion), which
+starts the last search, to the first cycle of the first report beat. It
+includes the profile readout and the CFAR, so it bounds the search of one
+symbol from above. ``mbist_cycles`` counts ``clk`` cycles from the acceptance
+of the ``MBIST_START`` write to the ``STATUS`` read that first shows
+``MBIST_DONE``.
+
+Results
+-------
+
+These are from one run of ``tb/run_bench.sh`` with the seeds of the table, on
+a build machine with other jobs running:
+
+================= ========= ==========================
+Run               Result    Verilator run time (s)
+================= ========= ==========================
+workload          pass      4.5
+mbist             pass      0.5
+image             pass      5.0
+long_prefix       pass      3.3
+reference_write   pass      3.2
+resets            pass      4.2
+reset_cdc         pass      0.4
+settings          pass      5.2
+backpressure      pass      6.9
+All runs                    33.3
+================= ========= ==========================
+
+The same run gave ``search_cycles`` 28,011 (limit 39,456) and ``mbist_cycles``
+5,177 (limit 20,000), and every error-injection case failed on its check. The
+first request after a reset was accepted at most 36 ns after the reset ended.
+The four-state run of ``reset_cdc`` passed with every control output known
+after reset.
+
+Beyond the script, all nine runs also passed in the four-state simulator,
+every run with seeds 31 and 32, ``reset_cdc`` with seeds 31 to 42, and
+``reset_cdc``, ``mbist``, ``resets`` and ``long_prefix`` from a random start
+state (Verilator with random initial values and the design's assertions off).
+
+Error injection
+---------------
+
+``srs_tb_faults`` passes the outputs of the design to the bench unchanged,
+unless ``+fault=N`` asks for one fault. ``tb/run_bench.sh`` runs each fault
+and counts it as passed only when the run fails on the check named here.
+
+===== =================================================== =================== ==============================================
+Fault What is corrupted                                   Run                 Check that fails
+===== =================================================== =================== ==============================================
+1     ``rpt_tvalid`` drops for one cycle of a stall        backpressure        AXI4-Stream assertion
+2     ``rpt_tdata`` changes in a stall                     backpressure        AXI4-Stream assertion
+3     ``rpt_tlast`` on every beat                          reference_write     ``rpt_tlast`` on the third beat only
+4     one bit of the leading-edge lag                      reference_write     report against the model
+5     a bit of beats without ``VALID``                     mbist               ring forwarding
+6     requests accepted during ``rst_n``                   reset_cdc           refusal during a reset
+7     requests refused for 30 cycles after a reset         reset_cdc           acceptance bound
+8     ``smp_tready`` low for one cycle                     mbist               ``smp_tready`` high out of reset
+9     ``smp_tready`` high during ``rst_n``                 mbist               ``smp_tready`` low in reset
+10    ``rpt_tvalid`` high during ``rst_n``                 mbist               ``rpt_tvalid`` low in reset
+11    ``scan_out[0]`` high                                 mbist               ``scan_out`` zero
+12    ``STATUS.BUSY`` read as 0                            long_prefix         ``BUSY`` after ``ARM``
+13    ``STATUS.REF_PENDING`` read as 0                     reference_write     ``REF_PENDING`` while a commit waits
+14    ``STATUS.OVERFLOW`` read as 0                        backpressure        ``OVERFLOW`` after a drop
+15    ``DROP_COUNT`` read as 0                             backpressure        ``DROP_COUNT`` after a drop
+16    ``MBIST_FAIL1`` read as 0                            mbist               ``STATUS.MBIST_FAIL`` against the fail bits
+17    ``STATUS.ARM_REFUSED`` read as 0                     mbist               ``ARM`` refused during BIST
+18    bit 0 of ``CFAR_SCALE`` inverted on reads            mbist               reset values
+19    no report offered                                    long_prefix         report deadline
+20    commits accepted at their first request              reference_write     commit held during an occasion
+21    bit 2 of ``SYMBOLS`` set on reads                    mbist               reset values
+22    ``rpt_tlast`` unknown (four-state run)               mbist               control outputs known
+===== =================================================== =================== ==============================================
+
+Two broken copies of the cases are also run: one without ``profile.hex``,
+which must fail because the file cannot be read, and one with a changed bit
+in ``expected.hex``, which must fail the check of the bench's CFAR against
+the model.
+
+Limits
+------
+
+* The interface document has ``smp_tready`` and ``rpt_tvalid`` low "from the
+  first cycle of the reset". The core reset passes two retiming flops after
+  its synchronizer, so both fall at the third ``clk`` edge after ``rst_n``
+  falls, and the bench allows this.
+* The report cannot show lag 1,228 in ``long_prefix``, because the copy of
+  symbol 12's path in symbol 13's window at lag 204 crosses first (design
+  review S1). The single peak at 1,228 is checked in the model's profile
+  only.
+* ``DROP_COUNT`` saturating at 255 is not reached, since that needs 257
+  occasions.
+* ``ring_clk`` runs at 10 ns in every run, and ``clk`` only at the period of
+  the specification.
+* The image peak is checked through the model's report. The bench has no
+  rule of its own for it.
+* From a random start state, an assertion of the partition fires at time 0,
+  before the reset has acted, so the random-start runs were made with
+  assertions off.
+* The case ``reference_swap`` holds a second occasion with the new reference,
+  which is not run, to keep the runs within their time. A search with a
+  reference written between occasions is covered by ``image``.

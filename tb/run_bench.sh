@@ -1,0 +1,162 @@
+#!/usr/bin/env bash
+# Top-level testbench runs
+
+set -u
+cd "$(dirname "$0")/.."
+
+out=build/srs_tb/bench
+cpus=${BENCH_CPUS:-0-3}
+period=0.9042
+passed=0
+failed=0
+mkdir -p "$out"
+
+# One entry per run, as the sign-off configuration lists them
+runs=(
+  "+test=workload +seed=1"
+  "+test=mbist +seed=2"
+  "+test=image +seed=3"
+  "+test=long_prefix +seed=4"
+  "+test=reference_write +seed=5"
+  "+test=resets +seed=6"
+  "+test=reset_cdc +seed=7"
+  "+test=settings +seed=8"
+  "+test=backpressure +seed=9"
+)
+four_state_run="+test=reset_cdc +seed=7"
+
+# Name a run after its plusargs
+label() {
+  echo "$1" | sed -e 's/+//g' -e 's/ /,/g'
+}
+
+# Judge a log: the last line of the bench, not of the simulator, is the verdict
+verdict() {
+  local log=$1
+  local last
+  last=$(grep -v '^- ' "$log" | grep -v '^\s*$' | tail -1)
+  [ "$last" = "BENCH PASS" ] && ! grep -q -E 'BENCH FAIL|%Error|Assertion failed|ERROR' "$log"
+}
+
+echo "== build in Verilator"
+started=$(date +%s.%N)
+if ! verilator --binary --timing -j 4 -Wno-fatal --top-module srs_tb -f tb/srs_tb.f \
+     --Mdir "$out/verilator" -o srs_tb > "$out/build.log" 2>&1; then
+  echo "FAIL build, see $out/build.log"
+  echo "0 passed, 1 failed"
+  exit 1
+fi
+echo "built in $(echo "$(date +%s.%N) - $started" | bc | xargs printf '%.0f') s"
+
+# Every run in Verilator, one at a time, with its time
+total=0
+for args in "${runs[@]}"; do
+  name=$(label "$args")
+  log="$out/$name.log"
+  started=$(date +%s.%N)
+  # shellcheck disable=SC2086
+  "$out/verilator/srs_tb" $args "+period_ns=$period" > "$log" 2>&1
+  seconds=$(echo "$(date +%s.%N) - $started" | bc)
+  total=$(echo "$total + $seconds" | bc)
+  grep -E '^FIGURE' "$log"
+  if verdict "$log"; then
+    printf 'PASS %-32s %6.2f s\n' "$name" "$seconds"
+    passed=$((passed + 1))
+  else
+    printf 'FAIL %-32s %6.2f s, see %s\n' "$name" "$seconds" "$log"
+    grep -E 'ERROR|%Error|Assertion' "$log" | head -3
+    failed=$((failed + 1))
+  fi
+done
+printf 'Verilator runs together: %.1f s\n' "$total"
+
+# One short run in the four-state simulator of the tool include, on at most four CPUs
+name="four_state_$(label "$four_state_run")"
+log="$out/$name.log"
+echo "== $name"
+started=$(date +%s.%N)
+printf 'four-state:\n\t$(call simulate,$(LIST),$(TOP),$(SEED)) $(ARGS)\n' |
+  taskset -c "$cpus" make -s --no-print-directory -f tools/tools.mk -f - four-state \
+    LIST=tb/srs_tb.f TOP=srs_tb SEED=1 ARGS="$four_state_run +period_ns=$period" > "$log" 2>&1
+seconds=$(echo "$(date +%s.%N) - $started" | bc)
+if verdict "$log"; then
+  printf 'PASS %-32s %6.2f s\n' "$name" "$seconds"
+  passed=$((passed + 1))
+else
+  printf 'FAIL %-32s %6.2f s, see %s\n' "$name" "$seconds" "$log"
+  failed=$((failed + 1))
+fi
+
+# Each check must fail on a fault injected at the ports or on a broken case
+faults=(
+  "1 backpressure stalled report beat changed or was withdrawn"
+  "2 backpressure stalled report beat changed or was withdrawn"
+  "3 reference_write rpt_tlast is"
+  "4 reference_write differs from the model"
+  "5 mbist for another node left as"
+  "6 reset_cdc during the reset|ID read at .* returned"
+  "7 reset_cdc later than the bound"
+  "8 mbist cycles after the core reset"
+  "9 mbist cycles into the core reset"
+  "10 mbist rpt_tvalid is 1"
+  "11 mbist scan_out is"
+  "12 long_prefix BUSY after ARM"
+  "13 reference_write REF_PENDING clear while the commit waits"
+  "14 backpressure OVERFLOW is 0"
+  "15 backpressure DROP_COUNT"
+  "16 mbist MBIST_FAIL"
+  "17 mbist ARM during memory BIST not refused"
+  "18 mbist power-up: index 014"
+  "19 long_prefix no report for"
+  "20 reference_write first request of a commit during an occasion was accepted"
+  "21 mbist index 011 reads"
+)
+
+# Expect a run to end in a failure that names the check
+expect_failure() {
+  local name=$1 pattern=$2 log=$3 seconds=$4
+  if grep -q 'BENCH FAIL' "$log" && grep -q -E "$pattern" "$log" && ! grep -q '^BENCH PASS' "$log"; then
+    printf 'PASS %-32s %6.2f s, caught: %s\n' "$name" "$seconds" "$(grep -m1 ERROR "$log" | sed 's/.*ERROR //')"
+    passed=$((passed + 1))
+  else
+    printf 'FAIL %-32s %6.2f s, not caught as expected, see %s\n' "$name" "$seconds" "$log"
+    failed=$((failed + 1))
+  fi
+}
+
+for entry in "${faults[@]}"; do
+  read -r number test pattern <<< "$entry"
+  name="fault$number,test=$test"
+  log="$out/$name.log"
+  started=$(date +%s.%N)
+  "$out/verilator/srs_tb" "+test=$test" +seed=1 "+fault=$number" "+period_ns=$period" > "$log" 2>&1
+  expect_failure "$name" "$pattern" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
+done
+
+# Broken cases, read from a copy of the case folder
+broken=$out/broken_cases
+rm -rf "$broken"
+mkdir -p "$broken/tests"
+cp -r tests/cases "$broken/tests/cases"
+rm "$broken/tests/cases/short/profile.hex"
+sed -i '2{s/0$/!/;s/[1-9a-f]$/0/;s/!$/1/}' "$broken/tests/cases/long_prefix/expected.hex"
+for entry in "backpressure cannot read .*profile.hex" "long_prefix differs from expected.hex"; do
+  read -r test pattern <<< "$entry"
+  name="broken_case,test=$test"
+  log="$out/$name.log"
+  started=$(date +%s.%N)
+  (cd "$broken" && "$OLDPWD/$out/verilator/srs_tb" "+test=$test" +seed=1 "+period_ns=$period") > "$log" 2>&1
+  expect_failure "$name" "$pattern" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
+done
+
+# An unknown control output in the four-state simulator
+name="four_state_fault22,test=mbist"
+log="$out/$name.log"
+started=$(date +%s.%N)
+printf 'four-state:\n\t$(call simulate,$(LIST),$(TOP),$(SEED)) $(ARGS)\n' |
+  taskset -c "$cpus" make -s --no-print-directory -f tools/tools.mk -f - four-state \
+    LIST=tb/srs_tb.f TOP=srs_tb SEED=1 ARGS="+test=mbist +seed=1 +fault=22 +period_ns=$period" > "$log" 2>&1
+expect_failure "$name" "rpt_tlast x is unknown" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
+
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]

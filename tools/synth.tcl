@@ -52,7 +52,10 @@ dict for {block view} $blocks {
 read_rtl -top $top {*}$sources
 
 read_sdc -read_dir /opt/signoff $sdc_file
-synthesize
+
+# Keep the inner stages for the equivalence checker. They leave the netlist
+# as it is.
+synthesize -stages $out_dir/stages
 
 # Write the netlist and the reports
 write_netlist -flat $out_dir/$top.v

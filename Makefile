@@ -4,6 +4,8 @@ SHELL := /bin/bash
 PYTHON ?= python3
 
 -include flow/flow.mk
+-include tools/check.mk
+-include tools/equiv.mk
 
 .PHONY: test test-model test-units cases-check bench lock
 

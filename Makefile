@@ -7,7 +7,7 @@ PYTHON ?= python3
 -include tools/check.mk
 -include tools/equiv.mk
 
-.PHONY: test test-model test-units cases-check bench lock
+.PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check
 
 # Run the model's own tests and the unit benches
 test: test-model test-units cases-check
@@ -31,3 +31,10 @@ bench:
 # Compare the locked limits
 lock:
 	signoff lock
+
+# Write the MBIST map from the synthesized netlists, or check the committed one
+mbist-map: build/srs_part/synth/srs_part.v build/srs_top/synth/srs_top.v
+	$(PYTHON) scripts/gen_mbist_map.py
+
+mbist-map-check: build/srs_part/synth/srs_part.v build/srs_top/synth/srs_top.v
+	$(PYTHON) scripts/gen_mbist_map.py --check

@@ -30,7 +30,10 @@ Unit                Contents
 
 ``BFLY_UNITS`` in the project package sets the number of butterfly units (B)
 of each partition. Every unit works in every stage, so a stage takes 1,024/B
-cycles.
+cycles. B is 2, the value whose partition comes nearest the estimate of
+24,000 cells (run S1). A block then takes 12,967 cycles and a symbol's search
+of 2,048 lags two blocks, 25,934 cycles. The RTL also accepts 1 (one block of
+1,024 lags, 25,255 cycles) and 4 (6,823 cycles a block), and refuses 3.
 
 Sample ring
 -----------
@@ -119,6 +122,11 @@ equal to 0, a = x[i], b = x[i+h], and k = (i & (h-1)) << (10-s)::
     x[i]   = ( sat16(asr(aI + uI, sh)), sat16(asr(aQ + uQ, sh)) )
     x[i+h] = ( sat16(asr(aI - uI, sh)), sat16(asr(aQ - uQ, sh)) )
 
+The rotated value u is not saturated (it can reach about 46,341), only the
+sums are. In the forward stages the rotated difference can saturate even
+with a shift of 0, because the shift rule looks at the inputs only, and it is
+then clamped as written.
+
 After stage 10, point p is correlation lag p of the block, and points 0 to
 1,023 are kept.
 
@@ -130,7 +138,8 @@ Accumulator: the block's lag p goes to profile lag p for block 0, and to lag
 1,024 + p + o for block 1, where o is 16 if ``cmd_long`` is set, else 0. A lag
 past 2,047 is dropped. The first symbol of the occasion writes v, later
 symbols write sat32u(old + v). When block 1 of the first symbol has o of 16,
-profile lags 1,024 to 1,039 are written as zero.
+profile lags 1,024 to 1,039 are written as zero. A later symbol with o of 16
+leaves those lags as they are.
 
 Profile sum and CFAR
 --------------------
@@ -142,10 +151,12 @@ the 34-bit summed profile S[L] for L from 0 to ``LAGS``-1.
 
 With window W cells a side, guard G cells a side and threshold factor A (the
 ``CFAR_SCALE`` value), the noise cells of lag L are L-G-W to L-G-1 and L+G+1
-to L+G+W, leaving out those outside 0 to ``LAGS``-1. Z is their sum and n
-their number. Lag L crosses the threshold if n > 0 and
-16 * n * S[L] > A * Z. The report gives the first crossing lag, the peak of the
-run of crossing lags that it starts, and Z and n at the first crossing lag.
+to L+G+W, leaving out those outside 0 to ``LAGS``-1. Zeroed lags inside the
+profile count as cells. Z is their sum and n their number. Lag L crosses the
+threshold if n > 0 and 16 * n * S[L] > A * Z. The report gives the first
+crossing lag, the peak of the run of consecutive crossing lags that it starts
+(the lowest lag where the highest value occurs), and Z and n at the first
+crossing lag. With no crossing lag, every field but the tag is zero.
 
 Image of a path beyond the prefix
 ---------------------------------
@@ -153,9 +164,24 @@ Image of a path beyond the prefix
 Dropping the prefix at the receiver's symbol timing splits a path that
 arrives d samples after the body start, with d above 72, into a peak at its
 own lag with amplitude (1,096 - d)/1,024 and an image 72 lags earlier with
-amplitude (d - 72)/1,024. Both can cross the threshold, and the image then is
-the reported leading edge. This follows from the required method and is not
+amplitude (d - 72)/1,024. The first amplitude holds where the next symbol
+carries the same body. For a one-symbol occasion, or the last symbol of an
+occasion, it is (1,024 - d)/1,024, and after a long prefix the image lies 88
+lags early. Both peaks can cross the threshold, and the image then is the
+reported leading edge. This follows from the required method and is not
 corrected in the block.
+
+Three more properties of the method are known and not corrected. With
+repeated symbols, the search of each symbol after the first also sees the
+previous symbol's copy of a path beyond lag 1,023, 1,096 lags earlier, which
+then can be reported as the edge. A comb-4 SRS repeats every 256 samples, so
+a replica 256 lags before a path can be stronger than the path. And the 16
+zeroed lags before a long prefix count as noise cells, which halves the
+threshold beside them. The design review lists each with its model test.
+
+Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
+slot (every 14 symbols at 30 kHz). The block takes them from
+``smp_tuser[1]`` and assumes no pattern.
 
 Clocks and gating
 -----------------

@@ -1,0 +1,59 @@
+Integration notes
+=================
+
+Kamacite-SRS is delivered as one block, ``srs_top``, which holds the spine
+flat and four instances of the hardened partition ``srs_part``. This page
+gives what you need to place it in the chip. The ports and their behaviour
+are in the interface document, and the floorplan, clock and power plan in the
+floorplan document.
+
+Hand-off views
+--------------
+
+``make`` builds every view from a clean checkout. None of them is committed.
+
+=========================== =========================================================
+View                        Where make writes it
+=========================== =========================================================
+Partition GDS, LEF          ``build/srs_part/final/srs_part.gds``, ``build/srs_part/views/srs_part.lef``
+Partition Liberty           ``build/srs_part/views/srs_part_{slow,typical,fast}.lib``
+Top GDS                     ``build/srs_top/final/srs_top.gds`` (partitions merged)
+Netlists                    ``build/srs_*/final/*.v`` of both levels
+Parasitics                  written by the sign-off run of each level
+Constraints                 ``constraints/srs_top_{func,shift,mbist}.sdc`` and the
+                            partition's own, with their shared pieces
+Scan map                    ``build/srs_*/scan_chains.tsv`` (chain, order, flop)
+MBIST map                   ``doc/mbist_map.rst`` (generated from the netlists)
+=========================== =========================================================
+
+Clocks and resets
+-----------------
+
+``clk`` enters at the south centre of the block and runs at 1,105.92 MHz in
+operation and in BIST, and at 100 MHz in scan shift. ``ring_clk`` runs at
+100 MHz and is asynchronous to ``clk``. Both resets may assert at any time and
+must stay low for the lengths given in the interface document, with both
+clocks running. Port budgets count from the mean clock arrival at the
+block's own registers, so the block's insertion delay is not part of them.
+
+Test
+----
+
+``test_mode`` and ``mbist_mode`` are static. Hold ``test_mode`` high and pulse
+``scan_en`` for scan shift, and hold ``mbist_mode`` high for memory BIST.
+The scan chains are ordered as ``TOP_SCAN_CHAINS`` in the project package
+gives: 16 chains of each partition in antenna order, then the spine's 12 core
+chains, then its 2 ``ring_clk`` chains. Every chain is at most 400 flops and
+lies inside one partition or the spine. The chain flops are scan flops with
+only an inverted output, so each flop inverts the shifted data. ``scan_out``
+is forced low while ``test_mode`` is low.
+
+BIST results are read over the ring. The MBIST map gives, for each of the 58
+macros, its fail bit, collar and controller.
+
+Known limits
+------------
+
+The block is not signed off. The open items, each with its figure, are in
+``signoff/pending``, and the README's table gives the measured results
+against the targets.

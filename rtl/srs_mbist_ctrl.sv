@@ -19,11 +19,11 @@ module srs_mbist_ctrl #(
   // March C- elements, in order of the sweep
   localparam int ELEMENTS = 6;
 
-  // A read in the last cycle of the sweep sets a collar's fail bit two
-  // cycles later and reaches the fail register one cycle after that.
-  // Done follows one cycle later still, so the fail bits are settled the
-  // cycle before done rises.
-  localparam int DRAIN_CYCLES = 3;
+  // A read in the last cycle of the sweep reaches a collar's byte-miss
+  // register two cycles later, its fail bit three and the fail register here
+  // four. Done follows one cycle later still, so the fail bits are settled
+  // the cycle before done rises.
+  localparam int DRAIN_CYCLES = 4;
 
   logic       running;
   logic       draining;
@@ -111,13 +111,16 @@ module srs_mbist_ctrl #(
       checkerboard <= next_running & next_checkerboard;
       op_read <= next_running & reads(next_element, next_second_op);
       op_write <= next_running & writes(next_element, next_second_op);
-      op_background <= next_running & background(next_element, next_second_op);
+      op_background <= next_running & (background(next_element, next_second_op) ^ (next_checkerboard & next_address[0]));
     end else if (draining) begin
       drain_count <= drain_count + 2'd1;
       draining <= (drain_count != 2'(DRAIN_CYCLES - 1));
     end
   end
 
+  // Broadcast the pattern as two registered bits: background is the bit of
+  // the even data columns at this address, and checkerboard inverts the odd
+  // ones. The collars then never decode the address into their data.
   assign op.rd = op_read;
   assign op.wr = op_write;
   assign op.addr = address;

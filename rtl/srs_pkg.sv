@@ -45,7 +45,9 @@ package srs_pkg;
   parameter int SPINE_MACROS = 2;
   parameter int ALL_MACROS = ANTENNAS * PART_MACROS + SPINE_MACROS;
 
-  // One BIST operation, broadcast to every collar of a controller
+  // One BIST operation, broadcast to every collar of a controller.
+  // background is the data bit of the even columns at this address, and
+  // checkerboard inverts the odd columns.
   typedef struct packed {
     logic       rd;
     logic       wr;
@@ -53,11 +55,6 @@ package srs_pkg;
     logic       background;
     logic       checkerboard;
   } bist_op_t;
-
-  // Pattern bit of a BIST word at one address
-  function automatic logic bist_bit(bist_op_t op, int unsigned index);
-    return op.background ^ (op.checkerboard & (op.addr[0] ^ index[0]));
-  endfunction
 
   // Register ring
   parameter int RING_BITS = 36;

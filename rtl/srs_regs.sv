@@ -11,6 +11,7 @@ module srs_regs
   input  logic                     xfer_write,
   input  logic [9:0]               xfer_index,
   input  logic [15:0]              xfer_data,
+  input  logic [127:0]             xfer_reference,
   output logic                     xfer_ack,
   output logic [15:0]              xfer_read_data,
 
@@ -28,6 +29,7 @@ module srs_regs
   input  logic                     commit_blocked,
   output logic                     commit,
   output logic [8:0]               commit_address,
+  output logic [127:0]             commit_data,
   output logic                     ref_pending,
 
   input  logic [7:0]               drop_count,
@@ -52,6 +54,12 @@ module srs_regs
   logic          ring_up;
   logic          handshake_rst_n;
   logic          request_seen;
+  logic          taken;
+  logic          take;
+  logic          request_write;
+  logic [9:0]    request_index;
+  logic [8:0]    request_data;
+  logic          is_ctrl;
   logic          is_commit;
   logic          hold;
   logic          act;
@@ -75,20 +83,44 @@ module srs_regs
     .sync_out (request_seen)
   );
 
-  // Carry out the held request once, then acknowledge it.
+  // Capture the request in the first cycle that the synchronized request
+  // shows it. The ring node sets these fields with the request and holds them
+  // until the acknowledge returns, so they are sampled only while stable, and
+  // every decode below starts from the captured copy.
+  assign take = request_seen & ~taken;
+
+  always_ff @(posedge clk) begin
+    if (!handshake_rst_n) begin
+      taken <= 1'b0;
+    end else begin
+      taken <= request_seen;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      request_write <= xfer_write;
+      request_index <= xfer_index;
+      request_data <= xfer_data[8:0];
+      commit_data <= xfer_reference;
+    end
+  end
+
+  // Carry out the captured request once, then acknowledge it.
   // A commit waits here while the reference is locked, so its repeat on
   // the ring stays unaccepted until the write is done.
-  assign is_commit = xfer_write & (xfer_index == INDEX_REF_COMMIT);
+  assign is_ctrl = (request_index == INDEX_CTRL);
+  assign is_commit = request_write & (request_index == INDEX_REF_COMMIT);
   assign hold = is_commit & commit_blocked;
-  assign act = request_seen & ~xfer_ack & ~hold;
-  assign act_write = act & xfer_write;
+  assign act = taken & ~xfer_ack & ~hold;
+  assign act_write = act & request_write;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       xfer_ack <= 1'b0;
       ref_pending <= 1'b0;
     end else begin
-      ref_pending <= request_seen & ~xfer_ack & hold;
+      ref_pending <= taken & ~xfer_ack & hold;
       if (act) begin
         xfer_ack <= 1'b1;
       end else if (!request_seen) begin
@@ -97,11 +129,21 @@ module srs_regs
     end
   end
 
-  // Pulse the control bits
-  assign arm = act_write & (xfer_index == INDEX_CTRL) & xfer_data[0];
-  assign mbist_start = act_write & (xfer_index == INDEX_CTRL) & xfer_data[1];
-  assign clear_overflow = act_write & (xfer_index == INDEX_CTRL) & xfer_data[2];
-  assign commit = act & is_commit;
+  // Register the control pulses, which fan out to the scheduler, the BIST
+  // sequencer, the report queue and the reference store
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm <= 1'b0;
+      mbist_start <= 1'b0;
+      clear_overflow <= 1'b0;
+      commit <= 1'b0;
+    end else begin
+      arm <= act_write & is_ctrl & request_data[0];
+      mbist_start <= act_write & is_ctrl & request_data[1];
+      clear_overflow <= act_write & is_ctrl & request_data[2];
+      commit <= act & is_commit;
+    end
+  end
 
   // Write the settings
   always_ff @(posedge clk) begin
@@ -114,24 +156,25 @@ module srs_regs
       tag <= 8'd0;
       commit_address <= 9'd0;
     end else if (act_write) begin
-      case (xfer_index)
-        INDEX_SYMBOLS: symbols <= xfer_data[1:0];
-        INDEX_CFAR_WINDOW: cfar_window <= xfer_data[1:0];
-        INDEX_CFAR_GUARD: cfar_guard <= xfer_data[2:0];
-        INDEX_CFAR_SCALE: cfar_scale <= xfer_data[7:0];
-        INDEX_POWER_SHIFT: power_shift <= xfer_data[5:0];
-        INDEX_TAG: tag <= xfer_data[7:0];
-        INDEX_REF_ADDR: commit_address <= xfer_data[8:0];
-        INDEX_REF_COMMIT: commit_address <= commit_address + 9'd1;
+      case (request_index)
+        INDEX_SYMBOLS: symbols <= request_data[1:0];
+        INDEX_CFAR_WINDOW: cfar_window <= request_data[1:0];
+        INDEX_CFAR_GUARD: cfar_guard <= request_data[2:0];
+        INDEX_CFAR_SCALE: cfar_scale <= request_data[7:0];
+        INDEX_POWER_SHIFT: power_shift <= request_data[5:0];
+        INDEX_TAG: tag <= request_data[7:0];
+        INDEX_REF_ADDR: commit_address <= request_data[8:0];
         default: begin
         end
       endcase
+    end else if (commit) begin
+      commit_address <= commit_address + 9'd1;
     end
   end
 
   // Return the read value with the acknowledge
   always_comb begin
-    case (xfer_index)
+    case (request_index)
       INDEX_SYMBOLS: read_value = {14'd0, symbols};
       INDEX_CFAR_WINDOW: read_value = {14'd0, cfar_window};
       INDEX_CFAR_GUARD: read_value = {13'd0, cfar_guard};
@@ -149,7 +192,7 @@ module srs_regs
   end
 
   always_ff @(posedge clk) begin
-    if (act && !xfer_write) begin
+    if (act && !request_write) begin
       xfer_read_data <= read_value;
     end
   end

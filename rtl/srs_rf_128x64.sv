@@ -17,8 +17,6 @@ module srs_rf_128x64 (
   output logic              bist_fail
 );
 
-  import srs_pkg::*;
-
   logic        bist_in_range;
   logic        mem_re;
   logic        mem_we;
@@ -30,18 +28,18 @@ module srs_rf_128x64 (
   logic        write_clk;
 
   logic        check_pending;
+  logic [1:0]  expected_pair;
   logic [63:0] expected;
+  logic [7:0]  byte_miss;
   logic        fail;
 
   // Skip the upper half of the controller's 256-word sweep
   assign bist_in_range = ~bist_op.addr[7];
 
-  // Build the BIST data word
-  always_comb begin
-    for (int i = 0; i < 64; i++) begin
-      pattern[i] = bist_bit(bist_op, i);
-    end
-  end
+  // Build the BIST data word from the registered pattern bits. The
+  // controller has already folded the address into the background, so no
+  // address bit fans out to the data pins here.
+  assign pattern = {32{bist_op.background ^ bist_op.checkerboard, bist_op.background}};
 
   // Select the collar side
   always_comb begin
@@ -87,17 +85,28 @@ module srs_rf_128x64 (
     .wmask_in ({64{1'b1}})
   );
 
-  // Hold the expected word of a BIST read
+  // Hold the expected pattern of a BIST read
   always_ff @(posedge clk) begin
     check_pending <= mbist_mode & bist_op.rd & bist_in_range;
-    expected <= pattern;
+    expected_pair <= pattern[1:0];
   end
 
-  // Compare the read word and keep any miss
+  assign expected = {32{expected_pair}};
+
+  // Reduce the read word to one miss bit a byte, so that the macro read
+  // and the wide OR fall in separate cycles. The compare only taps the macro
+  // output, whose functional path carries no logic of the collar.
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 8; b++) begin
+      byte_miss[b] <= check_pending & (|(rdata[8*b +: 8] ^ expected[8*b +: 8]));
+    end
+  end
+
+  // Keep any miss
   always_ff @(posedge clk) begin
     if (bist_clear) begin
       fail <= 1'b0;
-    end else if (check_pending && (rdata != expected)) begin
+    end else if (byte_miss != '0) begin
       fail <= 1'b1;
     end
   end

@@ -13,7 +13,7 @@ module srs_sample_in
 
   input  logic                         track_start,
   output logic                         mark_next,
-  output logic [2:0]                   marks_seen,
+  output logic [2:0]                   next_marks_seen,
   output logic [3:0][9:0]              body_word,
   output logic [3:0]                   long_prefix,
 
@@ -32,6 +32,7 @@ module srs_sample_in
 
   logic         waiting;
   logic         tracking;
+  logic [2:0]   marks_seen;
   logic [11:0]  position;
   logic [1:0]   symbol;
   logic         first_mark;
@@ -89,17 +90,32 @@ module srs_sample_in
     if (!rst_n) begin
       waiting <= 1'b0;
       tracking <= 1'b0;
-      marks_seen <= '0;
     end else if (track_start) begin
       waiting <= 1'b1;
       tracking <= 1'b0;
-      marks_seen <= '0;
     end else if (first_mark) begin
       waiting <= 1'b0;
       tracking <= 1'b1;
-      marks_seen <= 3'd1;
+    end
+  end
+
+  // Count the marks; the scheduler also reads the next count
+  always_comb begin
+    next_marks_seen = marks_seen;
+    if (track_start) begin
+      next_marks_seen = 3'd0;
+    end else if (first_mark) begin
+      next_marks_seen = 3'd1;
     end else if (later_mark && marks_seen != 3'd7) begin
-      marks_seen <= marks_seen + 3'd1;
+      next_marks_seen = marks_seen + 3'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      marks_seen <= '0;
+    end else begin
+      marks_seen <= next_marks_seen;
     end
   end
 

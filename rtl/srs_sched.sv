@@ -26,7 +26,7 @@ module srs_sched
 
   output logic                         track_start,
   input  logic                         mark_next,
-  input  logic [2:0]                   marks_seen,
+  input  logic [2:0]                   next_marks_seen,
   input  logic [3:0][9:0]              body_word,
   input  logic [3:0]                   long_prefix,
 
@@ -60,6 +60,7 @@ module srs_sched
   state_e                  state;
   logic [1:0]              open_wait;
   logic                    arm_accept;
+  logic                    arm_ready;
   logic                    issue_arm;
   logic                    issue_block;
   logic                    issue_read;
@@ -68,12 +69,17 @@ module srs_sched
   logic                    all_issued;
   logic [TIMER_BITS-1:0]   timer;
   logic                    timer_free;
-  logic                    due;
+  logic                    next_timer_free;
+  logic                    next_due;
   logic [1:0]              occasion_symbols;
   logic [5:0]              occasion_shift;
   logic [1:0]              first_entry;
   logic [1:0]              second_entry;
   logic [1:0]              next_entry;
+  logic [9:0]              command_seg0;
+  logic [9:0]              command_seg1;
+  logic                    command_first;
+  logic                    command_long;
 
   // Accept an ARM only when idle and out of BIST
   assign arm_accept = arm & (state == IDLE) & ~mbist_mode & ~bist_active;
@@ -100,15 +106,28 @@ module srs_sched
     end
   end
 
-  // Decide the next command. Symbol j is due once the mark of symbol
-  // j+1+BLOCKS is in. OP_ARM waits for the gates to open and never leaves
-  // beside a marked sample, so the partitions and the tracker here agree on
-  // which mark is the first after it.
-  assign timer_free = (timer == '0);
-  assign due = ({1'b0, marks_seen} >= ({2'b00, symbol} + DUE_OFFSET));
-  assign issue_arm = (state == OPENING) & (open_wait == 2'd0) & ~mark_next;
-  assign issue_block = (state == SEARCHING) & timer_free & ~all_issued & (block | due);
-  assign issue_read = (state == SEARCHING) & timer_free & all_issued;
+  // Decide each command one cycle ahead, from the next state of the timer
+  // and of the mark count, so that the command registers beside the
+  // partitions load from registers. The symbol and block count change only
+  // at a command, which stops the timer, so they need no look-ahead. Symbol
+  // j is due once the mark of symbol j+1+BLOCKS is in. OP_ARM waits for the
+  // gates to open and never leaves beside a marked sample, so the partitions
+  // and the tracker here agree on which mark is the first after it.
+  assign next_timer_free = ~issue_block & (timer_free | (timer == TIMER_BITS'(1)));
+  assign next_due = ({1'b0, next_marks_seen} >= ({2'b00, symbol} + DUE_OFFSET));
+  assign issue_arm = arm_ready & ~mark_next;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arm_ready <= 1'b0;
+      issue_block <= 1'b0;
+      issue_read <= 1'b0;
+    end else begin
+      arm_ready <= (state == OPENING) & ~issue_arm & (open_wait <= 2'd1);
+      issue_block <= (state == SEARCHING) & next_timer_free & ~all_issued & (block | next_due);
+      issue_read <= (state == SEARCHING) & ~issue_read & next_timer_free & all_issued;
+    end
+  end
 
   assign track_start = issue_arm;
   assign block_start = issue_block;
@@ -136,7 +155,8 @@ module srs_sched
         OPENING: begin
           if (open_wait != 2'd0) begin
             open_wait <= open_wait - 2'd1;
-          end else if (issue_arm) begin
+          end
+          if (issue_arm) begin
             state <= SEARCHING;
           end
         end
@@ -183,18 +203,33 @@ module srs_sched
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timer <= '0;
-    end else if (issue_block) begin
-      timer <= TIMER_LOAD;
-    end else if (!timer_free) begin
-      timer <= timer - 1'b1;
+      timer_free <= 1'b1;
+    end else begin
+      timer_free <= next_timer_free;
+      if (issue_block) begin
+        timer <= TIMER_LOAD;
+      end else if (!timer_free) begin
+        timer <= timer - 1'b1;
+      end
     end
   end
 
-  // Send the command to every partition
+  // Stage the fields of the next block command. The symbol and block count
+  // change only at a command, and the body starts that a command reads were
+  // recorded a symbol or more before it, so the staged copy, one cycle old,
+  // equals the live value whenever a block command leaves.
   assign first_entry = symbol + {1'b0, block};
   assign second_entry = first_entry + 2'd1;
   assign next_entry = symbol + 2'd1;
 
+  always_ff @(posedge clk) begin
+    command_seg0 <= body_word[first_entry];
+    command_seg1 <= body_word[second_entry];
+    command_first <= (symbol == 2'd0);
+    command_long <= long_prefix[next_entry];
+  end
+
+  // Send the command to every partition
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       part_cmd_valid <= '0;
@@ -218,11 +253,11 @@ module srs_sched
   always_ff @(posedge clk) begin
     if (issue_block) begin
       for (int a = 0; a < ANTENNAS; a++) begin
-        part_cmd_seg0[a] <= body_word[first_entry];
-        part_cmd_seg1[a] <= body_word[second_entry];
+        part_cmd_seg0[a] <= command_seg0;
+        part_cmd_seg1[a] <= command_seg1;
         part_cmd_block[a] <= block;
-        part_cmd_first[a] <= (symbol == 2'd0);
-        part_cmd_long[a] <= long_prefix[next_entry];
+        part_cmd_first[a] <= command_first;
+        part_cmd_long[a] <= command_long;
         part_cmd_shift[a] <= occasion_shift;
       end
     end

@@ -52,6 +52,7 @@ module srs_spine
   localparam int LAG_BITS = (LAGS > 1024) ? 11 : 10;
 
   logic                        core_rst_n;
+  logic                        sample_rst_n;
   logic                        unit_rst_n;
   logic                        ring_reset_n;
 
@@ -75,6 +76,7 @@ module srs_spine
   logic                        clear_overflow;
   logic                        commit;
   logic [8:0]                  commit_address;
+  logic [127:0]                commit_data;
   logic                        ref_pending;
 
   logic                        busy;
@@ -87,7 +89,7 @@ module srs_spine
 
   logic                        track_start;
   logic                        mark_next;
-  logic [2:0]                  marks_seen;
+  logic [2:0]                  next_marks_seen;
   logic [3:0][9:0]             body_word;
   logic [3:0]                  long_prefix;
 
@@ -133,9 +135,18 @@ module srs_spine
     .sync_rst_n  (ring_reset_n)
   );
 
-  // Retime the core reset for the units and partitions. The sample port
-  // and the report valid take it directly, so that they are quiet from the
-  // first cycle of a reset.
+  // Give the sample input a synchronizer of its own, so that the flop that
+  // drives smp_tready can sit by the north ports. It follows rst_n on the
+  // same edges as the core reset, and the logic behind the port takes the
+  // same reset, so the port never accepts a beat that the logic drops.
+  srs_reset_sync u_sample_reset (
+    .clk         (clk),
+    .async_rst_n (rst_n),
+    .sync_rst_n  (sample_rst_n)
+  );
+
+  // Retime the core reset for the units and partitions. The report valid
+  // takes it directly, so that it is quiet from the first cycle of a reset.
   always_ff @(posedge clk) begin
     unit_rst_n <= core_rst_n;
   end
@@ -171,6 +182,7 @@ module srs_spine
     .xfer_write      (xfer_write),
     .xfer_index      (xfer_index),
     .xfer_data       (xfer_data),
+    .xfer_reference  (xfer_reference),
     .xfer_ack        (xfer_ack),
     .xfer_read_data  (xfer_read_data),
     .symbols         (symbols),
@@ -185,6 +197,7 @@ module srs_spine
     .commit_blocked  (multiply_left | mbist_mode),
     .commit          (commit),
     .commit_address  (commit_address),
+    .commit_data     (commit_data),
     .ref_pending     (ref_pending),
     .drop_count      (drop_count),
     .mbist_fail_bits (fail_bits)
@@ -192,20 +205,20 @@ module srs_spine
 
   // Samples and symbol tracking
   srs_sample_in u_sample_in (
-    .clk            (clk),
-    .rst_n          (core_rst_n),
-    .smp_tdata      (smp_tdata),
-    .smp_tvalid     (smp_tvalid),
-    .smp_tready     (smp_tready),
-    .smp_tuser      (smp_tuser),
-    .track_start    (track_start),
-    .mark_next      (mark_next),
-    .marks_seen     (marks_seen),
-    .body_word      (body_word),
-    .long_prefix    (long_prefix),
-    .part_smp_valid (part_smp_valid),
-    .part_smp_data  (part_smp_data),
-    .part_smp_mark  (part_smp_mark)
+    .clk             (clk),
+    .rst_n           (sample_rst_n),
+    .smp_tdata       (smp_tdata),
+    .smp_tvalid      (smp_tvalid),
+    .smp_tready      (smp_tready),
+    .smp_tuser       (smp_tuser),
+    .track_start     (track_start),
+    .mark_next       (mark_next),
+    .next_marks_seen (next_marks_seen),
+    .body_word       (body_word),
+    .long_prefix     (long_prefix),
+    .part_smp_valid  (part_smp_valid),
+    .part_smp_data   (part_smp_data),
+    .part_smp_mark   (part_smp_mark)
   );
 
   // Scheduler
@@ -230,7 +243,7 @@ module srs_spine
     .occasion_tag         (occasion_tag),
     .track_start          (track_start),
     .mark_next            (mark_next),
-    .marks_seen           (marks_seen),
+    .next_marks_seen      (next_marks_seen),
     .body_word            (body_word),
     .long_prefix          (long_prefix),
     .block_start          (block_start),
@@ -257,7 +270,7 @@ module srs_spine
     .read_done      (read_done),
     .commit         (commit),
     .commit_address (commit_address),
-    .commit_data    (xfer_reference),
+    .commit_data    (commit_data),
     .bist_op        (bist_op),
     .bist_clear     (bist_clear),
     .bist_fail      (ref_bist_fail),

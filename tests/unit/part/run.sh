@@ -45,6 +45,26 @@ for units in ${*:-package}; do
   done
 done
 
+# Run the same benches in the four-state simulator of tools/tools.mk, on at
+# most four CPUs
+if [ $# -eq 0 ]; then
+  work="$out/four_state"
+  mkdir -p "$work"
+  for bench in $benches; do
+    echo "== tb_$bench, four-state"
+    taskset -c "${PART_CPUS:-0-3}" make -s --no-print-directory -f tools/tools.mk -f tests/unit/part/four_state.mk \
+      four-state LIST="tests/unit/part/$bench.f" TOP="tb_$bench" SEED=1 > "$work/tb_$bench.log" 2>&1
+    status=$?
+    grep -E "^tb_|Error|error|Assertion" "$work/tb_$bench.log"
+    if [ "$status" -eq 0 ] && grep -q "^tb_$bench: 1 passed, 0 failed" "$work/tb_$bench.log"; then
+      passed=$((passed + 1))
+    else
+      echo "FAIL tb_$bench four-state, see $work/tb_$bench.log"
+      failed=$((failed + 1))
+    fi
+  done
+fi
+
 # Run the whole partition against the model. The package copies keep the
 # schedule constants of the package's own BFLY_UNITS, so this runs only
 # without arguments.

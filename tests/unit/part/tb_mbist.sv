@@ -6,7 +6,7 @@ module tb_mbist;
 
   import srs_pkg::*;
 
-  localparam int RUN_CYCLES = 5124;
+  localparam int RUN_CYCLES = 5125;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;
@@ -132,6 +132,7 @@ module tb_mbist;
     int cycles;
     int hold_cycles;
     int small_cycles;
+    logic [PART_MACROS-1:0] late_fail;
 
     // Check the reset values
     $display("tb_mbist: reset");
@@ -200,6 +201,28 @@ module tb_mbist;
     srs_fault_pkg::fault_path = "";
     run(cycles);
     check(fail === '0, "fail bits not cleared by a clean run");
+
+    // Fault only the last read of the sweep: its miss must be in the fail
+    // bits in the cycle before done rises
+    $display("tb_mbist: fault in the last read");
+    @(negedge clk);
+    start = 1'b1;
+    @(negedge clk);
+    start = 1'b0;
+    while (!(op.rd && op.addr == 8'd255 && op.checkerboard && u_ctrl.element == 3'd5)) begin
+      @(negedge clk);
+    end
+    srs_fault_pkg::fault_path = macro_path(0);
+    srs_fault_pkg::fault_word = 255;
+    srs_fault_pkg::fault_bit = 1;
+    late_fail = '0;
+    while (!done) begin
+      late_fail = fail;
+      @(negedge clk);
+    end
+    srs_fault_pkg::fault_path = "";
+    $display("tb_mbist: fail bits %b the cycle before done, %b at done", late_fail, fail);
+    check(late_fail === PART_MACROS'(1) && fail === PART_MACROS'(1), "a miss in the last read was not settled before done");
 
     // Run the spine-sized controller with a fault in its second macro
     $display("tb_mbist: two-macro controller");

@@ -11,7 +11,7 @@ module tb_part;
   localparam int RUNS = 2 * BLOCKS;
   localparam int FILL_SAMPLES = 3300;
   localparam int RING_SAMPLES = 4096;
-  localparam int BIST_CYCLES = 5126;
+  localparam int BIST_CYCLES = 5127;
 
   logic clk = 1'b0;
   logic rst_n = 1'b0;

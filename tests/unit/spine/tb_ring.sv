@@ -46,6 +46,7 @@ module tb_ring;
   logic                   commit_blocked = 1'b0;
   logic                   commit;
   logic [8:0]             commit_address;
+  logic [127:0]           commit_data;
   logic                   ref_pending;
   logic [7:0]             drop_count = 8'h5A;
   logic [ALL_MACROS-1:0]  fail_bits = '0;
@@ -100,6 +101,7 @@ module tb_ring;
     .xfer_write      (xfer_write),
     .xfer_index      (xfer_index),
     .xfer_data       (xfer_data),
+    .xfer_reference  (xfer_reference),
     .xfer_ack        (xfer_ack),
     .xfer_read_data  (xfer_read_data),
     .symbols         (symbols),
@@ -114,6 +116,7 @@ module tb_ring;
     .commit_blocked  (commit_blocked),
     .commit          (commit),
     .commit_address  (commit_address),
+    .commit_data     (commit_data),
     .ref_pending     (ref_pending),
     .drop_count      (drop_count),
     .mbist_fail_bits (fail_bits)
@@ -135,15 +138,16 @@ module tb_ring;
     return {1'b1, write, 1'b0, 1'b0, RING_NODE_ID, index, data};
   endfunction
 
-  // Count the core's actions
+  // Count the core's actions outside its reset; the pulses are registers,
+  // which hold their power-up value until the reset reaches them
   always @(posedge clk) begin
-    if (arm) begin
+    if (arm && rst_n && core_rst_n) begin
       arms++;
     end
-    if (commit) begin
+    if (commit && rst_n && core_rst_n) begin
       commits++;
       last_commit_address = commit_address;
-      last_commit_data = xfer_reference;
+      last_commit_data = commit_data;
     end
     core_status[2] <= ref_pending;
   end

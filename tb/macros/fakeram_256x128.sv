@@ -11,6 +11,12 @@ module fakeram_256x128 (
 
   logic [127:0] mem [0:255];
   logic [127:0] word;
+  string instance_path;
+
+  // Name the instance once, for the fault check on every read
+  initial begin
+    instance_path = srs_fault_pkg::plain_path($sformatf("%m"));
+  end
 
   // Write replaces the word, read returns the old contents
   always @(posedge clk) begin
@@ -19,7 +25,7 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end else begin
         word = mem[addr_in];
-        if (srs_fault_pkg::is_faulty($sformatf("%m")) && addr_in == srs_fault_pkg::fault_word[7:0]) begin
+        if (srs_fault_pkg::is_faulty(instance_path) && addr_in == srs_fault_pkg::fault_word[7:0]) begin
           word[srs_fault_pkg::fault_bit] = 1'b1;
         end
         rd_out <= word;

@@ -14,6 +14,12 @@ module fakeregfile_128x64 (
 
   logic [63:0] mem [0:127];
   logic [63:0] word;
+  string instance_path;
+
+  // Name the instance once, for the fault check on every read
+  initial begin
+    instance_path = srs_fault_pkg::plain_path($sformatf("%m"));
+  end
 
   // Write the bits that the mask selects
   always @(posedge wclk) begin
@@ -26,7 +32,7 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       word = mem[raddr_in];
-      if (srs_fault_pkg::is_faulty($sformatf("%m")) && raddr_in == srs_fault_pkg::fault_word[6:0]) begin
+      if (srs_fault_pkg::is_faulty(instance_path) && raddr_in == srs_fault_pkg::fault_word[6:0]) begin
         word[srs_fault_pkg::fault_bit] = 1'b1;
       end
       rdata_out <= word;

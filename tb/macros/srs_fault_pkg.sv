@@ -7,7 +7,20 @@ package srs_fault_pkg;
   int unsigned fault_word = 5;
   int unsigned fault_bit = 3;
 
-  // Tell whether an instance path names the faulty macro
+  // Drop backslashes and spaces from an instance path, because a netlist
+  // keeps the flattened hierarchy in escaped names
+  function automatic string plain_path(string path);
+    string plain;
+    plain = "";
+    for (int i = 0; i < path.len(); i++) begin
+      if (path[i] != "\\" && path[i] != " ") begin
+        plain = {plain, path.substr(i, i)};
+      end
+    end
+    return plain;
+  endfunction
+
+  // Tell whether a plain instance path names the faulty macro
   function automatic bit is_faulty(string path);
     int unsigned n;
     n = fault_path.len();

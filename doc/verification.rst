@@ -111,12 +111,19 @@ Runs
    * - mbist
      - ``+test=mbist +seed=2``
      - BIST with ``mbist_mode`` high and no occasion: all fail bits clear and
-       the figure ``mbist_cycles``. A stuck bit in ring macro 2 of
-       ``u_part_ne``, FFT bank 5 of ``u_part_sw``, accumulator macro 1 of
-       ``u_part_se`` and reference macro 1 sets exactly fail bit 16, 37, 55 and
-       57, read right after ``MBIST_DONE``. A start during a run and a start
-       with ``mbist_mode`` low are ignored, an ``ARM`` during BIST is refused,
-       and a core reset clears the results.
+       the figure ``mbist_cycles``. A stuck bit in every macro at once, in
+       each of the 16 bytes in turn, sets the fail bit of every macro that has
+       the byte, and three runs with a stuck bit around one read of the
+       checkerboard pass check its background (see Memory BIST faults). A
+       stuck bit at a word and bit drawn from the seed in ring macro 2 of
+       ``u_part_ne``, FFT bank 1 of ``u_part_nw``, FFT bank 5 of
+       ``u_part_sw``, accumulator macro 1 of ``u_part_se`` and reference macro
+       1 sets exactly fail bit 16, 5, 37, 55 and 57, read right after
+       ``MBIST_DONE``. A start during a run and a start with ``mbist_mode`` low
+       are ignored, an ``ARM`` during BIST is refused, and a core reset clears
+       the results. A start after that reset, with the partition gates
+       closed, and a stuck bit in accumulator macro 0 of ``u_part_nw`` sets
+       exactly fail bit 12.
      - R4, R5
    * - image
      - ``+test=image +seed=3``
@@ -128,7 +135,12 @@ Runs
      - ``+test=long_prefix +seed=4``
      - Symbols 12 and 13 with a long prefix next and a path at delay 1,300,
        against the model. The case's profile must peak once above lag 1,023, at
-       lag 1,228.
+       lag 1,228. Then case ``long_prefix_late``, in which only symbol 13
+       carries the path. Its leading edge is lag 1,228, which moves if any
+       antenna loses the 16-lag offset of the long prefix, and the bench
+       checks that the case's edge lies past lag 1,023. In this occasion an
+       extra mark follows the mark that starts the last search by 100 beats
+       and must leave the report unchanged.
      - R2
    * - reference_write
      - ``+test=reference_write +seed=5``
@@ -186,6 +198,36 @@ number of cycles from 0 to 35 drawn from the seed, 100 beats after the mark
 that starts the last search. The schedule is tied to the marks, so this is
 the only way to end occasions at different phases of the 36-cycle beat.
 
+Memory BIST faults
+------------------
+
+The macro models read one bit as 1 in every macro whose instance path ends
+in the name that the bench sets, at the word and bit that it sets. Every
+macro path ends in ``u_macro`` and every SRAM path in ``u_sram.u_macro``, so
+these names put the fault into all 58 macros or into the 26 SRAMs at once.
+Each fault run draws its word and bit from the seed, and a register-file
+fault stays within 128 words of 64 bits. A collar reduces its compare to one
+miss bit a byte, so the bench places a fault in every byte in turn, bytes 8
+to 15 in the SRAMs only.
+
+A stuck-at-1 bit is always found by the solid pass, so the checkerboard
+background needs a fault that is present for part of the sweep only. The
+bench turns the fault on for 200 cycles either side of the read of word w in
+the third element of the checkerboard pass, which is operation
+2,560 + 768 + 2w of the sweep. The other reads of word w are at least 512
+operations away. That read expects the inverse of the background, so the bit
+fails only where the checkerboard holds 1 at that word and bit. With w and a
+bit b both even and drawn from the seed, the runs at (w, b), (w + 1, b) and
+(w, b + 1) must each fail either every macro or none, and the first must
+differ from the other two.
+
+The window is placed from the cycle in which the ring accepts
+``MBIST_START``. On the RTL the first BIST operation comes 45 to 47 cycles
+before it, measured in the ``mbist`` run with seeds 2, 3, 11 and 12, and the
+bench takes 46. If a change to the design moves this by more than 200
+cycles, the window misses the read, no macro fails in any of the three runs
+and the check fails, so a misplaced window is never taken for a pass.
+
 Bounds
 ------
 
@@ -232,28 +274,32 @@ a build machine with other jobs running:
 ================= ========= ==========================
 Run               Result    Verilator run time (s)
 ================= ========= ==========================
-workload          pass      4.5
-mbist             pass      0.5
-image             pass      5.0
-long_prefix       pass      3.3
-reference_write   pass      3.2
-resets            pass      4.2
+workload          pass      2.6
+mbist             pass      1.2
+image             pass      2.9
+long_prefix       pass      3.2
+reference_write   pass      1.9
+resets            pass      2.5
 reset_cdc         pass      0.4
-settings          pass      5.2
-backpressure      pass      6.9
-All runs                    33.3
+settings          pass      2.9
+backpressure      pass      3.7
+All runs                    21.3
 ================= ========= ==========================
 
 The same run gave ``search_cycles`` 28,011 (limit 39,456) and ``mbist_cycles``
 5,177 (limit 20,000), and every error-injection case failed on its check. The
-first request after a reset was accepted at most 36 ns after the reset ended.
+first request after a reset was accepted at most 38 ns after the reset ended.
 The four-state run of ``reset_cdc`` passed with every control output known
-after reset.
+after reset. The times vary with the load of the machine.
 
 Beyond the script, all nine runs also passed in the four-state simulator,
 every run with seeds 31 and 32, ``reset_cdc`` with seeds 31 to 42, and
 ``reset_cdc``, ``mbist``, ``resets`` and ``long_prefix`` from a random start
 state (Verilator with random initial values and the design's assertions off).
+These were made before ``mbist`` and ``long_prefix`` took their present form.
+The present ``mbist`` and ``long_prefix`` passed in the four-state simulator
+with seeds 2 and 31 and with seeds 4 and 32, and from a random start state
+with seeds 2 and 4.
 
 Error injection
 ---------------
@@ -280,7 +326,7 @@ Fault What is corrupted                                   Run                 Ch
 13    ``STATUS.REF_PENDING`` read as 0                     reference_write     ``REF_PENDING`` while a commit waits
 14    ``STATUS.OVERFLOW`` read as 0                        backpressure        ``OVERFLOW`` after a drop
 15    ``DROP_COUNT`` read as 0                             backpressure        ``DROP_COUNT`` after a drop
-16    ``MBIST_FAIL1`` read as 0                            mbist               ``STATUS.MBIST_FAIL`` against the fail bits
+16    ``MBIST_FAIL1`` read as 0                            mbist               fail bits with a stuck bit in every macro
 17    ``STATUS.ARM_REFUSED`` read as 0                     mbist               ``ARM`` refused during BIST
 18    bit 0 of ``CFAR_SCALE`` inverted on reads            mbist               reset values
 19    no report offered                                    long_prefix         report deadline
@@ -289,10 +335,11 @@ Fault What is corrupted                                   Run                 Ch
 22    ``rpt_tlast`` unknown (four-state run)               mbist               control outputs known
 ===== =================================================== =================== ==============================================
 
-Two broken copies of the cases are also run: one without ``profile.hex``,
-which must fail because the file cannot be read, and one with a changed bit
-in ``expected.hex``, which must fail the check of the bench's CFAR against
-the model.
+Three broken copies of the cases are also run: one without ``profile.hex``,
+which must fail because the file cannot be read, one with a changed bit in
+``expected.hex``, which must fail the check of the bench's CFAR against the
+model, and one with ``long_prefix`` in place of ``long_prefix_late``, which
+must fail because its leading edge lies below lag 1,024.
 
 Limits
 ------
@@ -303,8 +350,16 @@ Limits
   falls, and the bench allows this.
 * The report cannot show lag 1,228 in ``long_prefix``, because the copy of
   symbol 12's path in symbol 13's window at lag 204 crosses first (design
-  review S1). The single peak at 1,228 is checked in the model's profile
-  only.
+  review S1). The single peak at 1,228 is checked there in the model's
+  profile, and in the report of ``long_prefix_late``, whose first symbol
+  carries no path.
+* The window of the checkerboard fault relies on the measured lead of the
+  BIST sweep over the ring's acceptance of the start (Memory BIST faults).
+* A collar's compare is checked at one bit of each byte in a run of
+  ``mbist``. Other seeds reach other bits.
+* The extra mark in ``long_prefix`` shortens a symbol below 1,096 samples,
+  which the interface does not allow. It is the only input that breaks an
+  interface rule, and it lies after the last mark that the occasion needs.
 * ``DROP_COUNT`` saturating at 255 is not reached, since that needs 257
   occasions.
 * ``ring_clk`` runs at 10 ns in every run, and ``clk`` only at the period of
@@ -317,3 +372,30 @@ Limits
 * The case ``reference_swap`` holds a second occasion with the new reference,
   which is not run, to keep the runs within their time. A search with a
   reference written between occasions is covered by ``image``.
+
+Mutants without a test
+----------------------
+
+With this bench the mutant check of the sign-off flow caught 26 of the 30
+mutants drawn over all modules and 19 of the 20 drawn in control logic. It
+leaves the following mutants alive. None of them changes an output under any
+input, so no test can catch them.
+
+* The hold of ``done`` in one partition's BIST controller inverted, so that
+  ``done`` flips while it should hold. The four partition controllers start
+  and finish in the same cycle, ``done`` is set in that cycle as before, and
+  the BIST sequencer leaves its wait in that same cycle. It never looks at the
+  flipping value.
+* The ``settled`` term of the fail-bit capture in the BIST sequencer held
+  at 1. The capture also needs every controller's ``done`` to fall and rise
+  again after the start, which takes a whole sweep of 5,120 cycles, while
+  ``settled`` is set 31 cycles into the run.
+* The read enable of one FFT bank held high. The engine takes a bank's read
+  word only in the cycle after a read that it enabled, so the extra reads are
+  never used.
+* The reset hold of the partition gates never ending, and the profile
+  readout of one accumulator never stopping. Both only keep the partition
+  clock gates open. The extra profile words are never summed, because the
+  profile sum adds only lags that all four partitions send in the same cycle,
+  the next ``OP_READ`` restarts the readout, and the accumulation's own reads
+  and writes take the macro port ahead of a readout read.

@@ -21,9 +21,9 @@ BODY_RMS = 2000
 SETTING_KEYS = ('symbols', 'window', 'guard', 'scale', 'power_shift', 'tag', 'blocks', 'first_mark', 'reference')
 
 
-def occasion(first, symbols, delays, amplitudes, tag, window=8, guard=2, scale=0x80, reference=0):
+def occasion(first, symbols, delays, amplitudes, tag, window=8, guard=2, scale=0x80, reference=0, silent=0):
     return dict(first=first, symbols=symbols, delays=delays, amplitudes=amplitudes,
-                tag=tag, window=window, guard=guard, scale=scale, reference=reference)
+                tag=tag, window=window, guard=guard, scale=scale, reference=reference, silent=silent)
 
 
 def case_list(blocks):
@@ -32,7 +32,8 @@ def case_list(blocks):
     A case gives the slot symbol of its first marked symbol, its seed, the
     noise rms per component and its occasions, each placed at a stream
     symbol. An occasion that follows another starts at the first mark that
-    the earlier one's report allows.
+    the earlier one's report allows. The UE sends in every symbol of an
+    occasion except its first 'silent' ones.
     """
     after = blocks + 1
     return [
@@ -53,6 +54,13 @@ def case_list(blocks):
         dict(name='reference_swap', seed=107, slot=5, noise=4000, occasions=[
             occasion(0, 1, (400,), (1.0,), 0x71),
             occasion(1 + after + 3, 1, (700,), (1.0,), 0x72, reference=1)]),
+        # Only the second symbol carries the path, so no copy of it falls into
+        # a later symbol's search at a low lag and the leading edge lies past
+        # lag 1,023, behind the long prefix of the third symbol. The seed of
+        # long_prefix gives the same reference, so one run searches both
+        # without a second reference load.
+        dict(name='long_prefix_late', seed=104, slot=12, noise=4000, occasions=[
+            occasion(0, 2, (1300,), (1.0,), 0x44, silent=1)]),
     ]
 
 
@@ -69,7 +77,7 @@ def build_case(case, blocks):
     transmissions = []
     for entry in case['occasions']:
         channel = waveform.random_paths(rng, entry['delays'], entry['amplitudes'])
-        transmissions.append(dict(first=entry['first'], count=entry['symbols'],
+        transmissions.append(dict(first=entry['first'] + entry['silent'], count=entry['symbols'] - entry['silent'],
                                   body=bodies[entry['reference']], channel=channel))
     last = case['occasions'][-1]
     symbols = last['first'] + last['symbols'] + blocks + 1

@@ -149,6 +149,18 @@ for entry in "backpressure cannot read .*profile.hex" "long_prefix differs from 
   expect_failure "$name" "$pattern" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
 done
 
+# A late-path case whose leading edge lies below lag 1,024, in a second copy
+late=$out/broken_late_case
+rm -rf "$late"
+mkdir -p "$late/tests"
+cp -r tests/cases "$late/tests/cases"
+cp tests/cases/long_prefix/* "$late/tests/cases/long_prefix_late/"
+name="broken_late,test=long_prefix"
+log="$out/$name.log"
+started=$(date +%s.%N)
+(cd "$late" && "$OLDPWD/$out/verilator/srs_tb" +test=long_prefix +seed=1 "+period_ns=$period") > "$log" 2>&1
+expect_failure "$name" "long_prefix_late has its leading edge at lag" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
+
 # An unknown control output in the four-state simulator
 name="four_state_fault22,test=mbist"
 log="$out/$name.log"

@@ -49,14 +49,26 @@ module srs_tb;
   realtime slowest_release = 0.0;
 
   // Macros that take a stuck bit in the BIST run, and their fail bits
-  localparam int FAULT_TARGETS = 4;
+  localparam int FAULT_TARGETS = 5;
   string fault_paths [FAULT_TARGETS] = '{
     "u_part_ne.u_ring.g_macro[2].u_sram.u_macro",
+    "u_part_nw.u_fft.u_store.gen_bank[1].u_rf.u_macro",
     "u_part_sw.u_fft.u_store.gen_bank[5].u_rf.u_macro",
     "u_part_se.u_accum.g_macro[1].u_sram.u_macro",
     "u_spine.u_ref_store.g_macro[1].u_sram.u_macro"
   };
-  int fault_macros [FAULT_TARGETS] = '{16, 37, 55, 57};
+  int fault_macros [FAULT_TARGETS] = '{16, 5, 37, 55, 57};
+
+  // Every macro instance ends in the first name and every SRAM in the second,
+  // so a fault on them hits all 58 or the 26 SRAMs
+  localparam string EVERY_MACRO = "u_macro";
+  localparam string EVERY_SRAM = "u_sram.u_macro";
+
+  // The first operation of a BIST sweep comes this many cycles before the ring
+  // accepts the start (measured), and a pass of March C- takes 2,560 operations
+  localparam int BIST_FIRST_OP_LEAD = 46;
+  localparam int BIST_PASS_OPS = 2560;
+  localparam int FAULT_WINDOW_CYCLES = 200;
 
   // Reference words as last written, to skip words that a new case keeps
   logic [127:0] reference_shadow [REF_WORDS];
@@ -741,17 +753,30 @@ module srs_tb;
     probe_release(core, ring, (core_left > 0) ? core_left : 0, (ring_left > 0) ? ring_left : 0, what);
   endtask
 
-  // A memory BIST run from the start write to the first STATUS read that shows it done
+  // A memory BIST run from the start write to the first STATUS read that shows it done.
+  // With a window path, the stuck bit is on only around one operation of the sweep.
   task automatic run_mbist(input string what, input bit disturb, output longint unsigned cycles,
-                           output logic [15:0] fails [4]);
+                           output logic [15:0] fails [4], input string window_path = "", input int window_op = 0);
     logic [15:0] status;
     longint unsigned start;
+    longint unsigned op_cycle;
     write_reg(REG_CTRL, CTRL_MBIST_START);
     start = cycle;
     if (disturb) begin
       wait_cycles(1500);
       write_reg(REG_CTRL, CTRL_MBIST_START);
       write_reg(REG_CTRL, CTRL_ARM);
+    end
+    if (window_path != "") begin
+      op_cycle = start - BIST_FIRST_OP_LEAD + window_op;
+      while (cycle < op_cycle - FAULT_WINDOW_CYCLES) begin
+        @(posedge clk);
+      end
+      srs_fault_pkg::fault_path = window_path;
+      while (cycle < op_cycle + FAULT_WINDOW_CYCLES) begin
+        @(posedge clk);
+      end
+      srs_fault_pkg::fault_path = "";
     end
     wait_status(ST_MBIST_DONE, 1'b1, MBIST_LIMIT_CYCLES + 100, what, status);
     cycles = cycle - start;
@@ -769,13 +794,47 @@ module srs_tb;
     end
   endtask
 
+  // Check that one BIST run set exactly the fail bit of one macro
+  task automatic expect_one_fail(input logic [15:0] fails [4], input int macro, input string what,
+                                 output logic [15:0] expected [4]);
+    for (int i = 0; i < 4; i++) begin
+      expected[i] = (macro / 16 == i) ? 16'(1 << (macro % 16)) : 16'h0000;
+      if (fails[i] !== expected[i]) begin
+        fail($sformatf("fault in %s: MBIST_FAIL%0d reads %04h, expected %04h", what, i, fails[i], expected[i]));
+      end
+    end
+  endtask
+
+  // Place the stuck bit at a random word and bit that the macro has
+  function automatic void draw_fault(input string path);
+    bit register_file;
+    register_file = 1'b0;
+    for (int i = 0; i + 4 <= path.len(); i++) begin
+      register_file |= path.substr(i, i + 3) == "u_rf";
+    end
+    srs_fault_pkg::fault_word = random_range(0, register_file ? 127 : 255);
+    srs_fault_pkg::fault_bit = random_range(0, register_file ? 63 : 127);
+  endfunction
+
+  function automatic bit fail_bit(input logic [15:0] fails [4], input int macro);
+    return fails[macro / 16][macro % 16];
+  endfunction
+
+  // Ring and accumulator macros of each partition, and the reference macros
+  function automatic bit is_sram(input int macro);
+    return macro >= ANTENNAS * PART_MACROS || macro % PART_MACROS < 4 || macro % PART_MACROS >= 12;
+  endfunction
+
   task automatic test_mbist();
     longint unsigned cycles;
     logic [15:0] fails [4];
+    logic [15:0] pattern [3][4];
     logic [15:0] status;
     logic [15:0] expected [4];
     logic [35:0] requests [$];
     int macro;
+    int word;
+    int bit_index;
 
     // Clean run
     mbist_mode = 1'b1;
@@ -787,17 +846,65 @@ module srs_tb;
       end
     end
 
-    // One stuck bit in turn in a ring macro, an FFT bank, an accumulator and a reference macro
-    for (int target = 0; target < FAULT_TARGETS; target++) begin
-      srs_fault_pkg::fault_path = fault_paths[target];
-      macro = fault_macros[target];
-      run_mbist($sformatf("BIST with a fault in macro %0d", macro), target == 0, cycles, fails);
+    // A stuck bit in every macro at once, in each byte in turn: every collar
+    // compares every byte of its word. Bytes 8 to 15 exist in the SRAMs only.
+    for (int byte_index = 0; byte_index < 16; byte_index++) begin
+      srs_fault_pkg::fault_path = (byte_index < 8) ? EVERY_MACRO : EVERY_SRAM;
+      srs_fault_pkg::fault_word = random_range(0, 127);
+      srs_fault_pkg::fault_bit = 8 * byte_index + random_range(0, 7);
+      run_mbist($sformatf("BIST with bit %0d stuck in every macro that has it", srs_fault_pkg::fault_bit),
+                1'b0, cycles, fails);
+      for (int m = 0; m < ALL_MACROS; m++) begin
+        expected[m / 16][m % 16] = byte_index < 8 || is_sram(m);
+      end
+      expected[3][15:ALL_MACROS - 48] = '0;
       for (int i = 0; i < 4; i++) begin
-        expected[i] = (macro / 16 == i) ? 16'(1 << (macro % 16)) : 16'h0000;
         if (fails[i] !== expected[i]) begin
-          fail($sformatf("fault in %s: MBIST_FAIL%0d reads %04h, expected %04h", fault_paths[target], i, fails[i], expected[i]));
+          fail($sformatf("fault at bit %0d of every macro: MBIST_FAIL%0d reads %04h, expected %04h",
+                         srs_fault_pkg::fault_bit, i, fails[i], expected[i]));
         end
       end
+    end
+    srs_fault_pkg::fault_path = "";
+
+    // Checkerboard background. The third element of a pass reads back the
+    // inverse of its background, and a stuck bit that only this read of one
+    // word sees fails where the inverse holds 0. In the checkerboard pass that
+    // value alternates from word to word and from bit to bit, so a stuck bit
+    // must fail in every macro at one of two neighbouring words, and at one of
+    // two neighbouring bits.
+    word = 2 * random_range(0, 63);
+    bit_index = 2 * random_range(0, 31);
+    for (int k = 0; k < 3; k++) begin
+      srs_fault_pkg::fault_word = word + ((k == 1) ? 1 : 0);
+      srs_fault_pkg::fault_bit = bit_index + ((k == 2) ? 1 : 0);
+      run_mbist($sformatf("BIST with word %0d bit %0d stuck in the checkerboard pass", srs_fault_pkg::fault_word,
+                          srs_fault_pkg::fault_bit),
+                1'b0, cycles, pattern[k], EVERY_MACRO, BIST_PASS_OPS + 3 * 256 + 2 * srs_fault_pkg::fault_word);
+    end
+    for (int m = 0; m < ALL_MACROS; m++) begin
+      if (fail_bit(pattern[0], m) === fail_bit(pattern[1], m) || fail_bit(pattern[0], m) === fail_bit(pattern[2], m) ||
+          fail_bit(pattern[0], m) !== fail_bit(pattern[0], 0)) begin
+        fail($sformatf("checkerboard pass: macro %0d fails %b at word %0d bit %0d, %b at word %0d and %b at bit %0d, macro 0 %b at the first",
+                       m, fail_bit(pattern[0], m), word, bit_index, fail_bit(pattern[1], m), word + 1,
+                       fail_bit(pattern[2], m), bit_index + 1, fail_bit(pattern[0], 0)));
+      end
+    end
+    if (fail_bit(pattern[0], 0)) begin
+      note($sformatf("checkerboard pass: every macro fails at word %0d bit %0d only", word, bit_index));
+    end else begin
+      note($sformatf("checkerboard pass: every macro fails at word %0d bit %0d and word %0d bit %0d",
+                     word + 1, bit_index, word, bit_index + 1));
+    end
+
+    // One stuck bit in turn in a ring macro, two FFT banks, an accumulator and a reference macro
+    for (int target = 0; target < FAULT_TARGETS; target++) begin
+      srs_fault_pkg::fault_path = fault_paths[target];
+      draw_fault(fault_paths[target]);
+      macro = fault_macros[target];
+      run_mbist($sformatf("BIST with a fault in macro %0d at word %0d bit %0d", macro, srs_fault_pkg::fault_word,
+                          srs_fault_pkg::fault_bit), target == 0, cycles, fails);
+      expect_one_fail(fails, macro, fault_paths[target], expected);
       if (target == 0) begin
         if (cycles > MBIST_LIMIT_CYCLES + 100) begin
           fail("a start during the run restarted it");
@@ -826,6 +933,15 @@ module srs_tb;
     requests.delete();
     reset_with_requests(1'b1, 1'b0, 0, requests, "core reset after memory BIST");
     check_reset_values("after the core reset", 1'b0);
+
+    // The partition gates closed after the reset, and a start must still reach every controller
+    mbist_mode = 1'b1;
+    srs_fault_pkg::fault_path = "u_part_nw.u_accum.g_macro[0].u_sram.u_macro";
+    draw_fault(srs_fault_pkg::fault_path);
+    run_mbist("BIST after the core reset", 1'b0, cycles, fails);
+    expect_one_fail(fails, 12, srs_fault_pkg::fault_path, expected);
+    srs_fault_pkg::fault_path = "";
+    mbist_mode = 1'b0;
   endtask
 
   task automatic test_image();
@@ -848,6 +964,11 @@ module srs_tb;
     srs_case c;
     longint unsigned search_cycles;
     int peak;
+    report_t got;
+    logic [15:0] status;
+    settings_t s;
+    int mark_base;
+    longint unsigned start_cycle;
     c = load_case("long_prefix");
 
     // The case must put the path at delay 1300 at one lag, 1228, in the model's summed profile
@@ -864,6 +985,26 @@ module srs_tb;
 
     load_reference(c, c.reference_set(0));
     run_occasion(c, 0, search_cycles);
+
+    // With the path in the second symbol only, the report itself comes from past
+    // lag 1,023 and so depends on that symbol's long-prefix offset in every antenna
+    c = load_case("long_prefix_late");
+    got = c.report(0);
+    if (got[0][8] !== 1'b1 || got[0][27:16] < LAGS / 2) begin
+      fail($sformatf("case long_prefix_late has its leading edge at lag %0d, not past %0d", got[0][27:16], LAGS / 2 - 1));
+    end
+    wait_status(ST_BUSY, 1'b0, 2000, "BUSY after the report", status);
+    load_reference(c, c.reference_set(0));
+    s = case_settings(c, 0);
+    write_settings(s);
+    start_occasion(c, 0, mark_base, start_cycle);
+
+    // Mark a beat 100 beats after the mark that starts the last search. This
+    // breaks the symbol length on purpose, but no search reads a later symbol,
+    // so the report must stay as it is.
+    u_source.extra_mark = mark_base + s.symbols + 1 + BLOCKS;
+    finish_occasion(c, 0, s, mark_base, start_cycle, search_cycles);
+    u_source.extra_mark = -1;
   endtask
 
   task automatic test_reference_write();
@@ -1258,9 +1399,9 @@ module srs_tb;
     end
 
     case (test)
-      "mbist": limit_us = 200;
+      "mbist": limit_us = 300;
       "reset_cdc": limit_us = 300;
-      "long_prefix": limit_us = 500;
+      "long_prefix": limit_us = 800;
       "workload": limit_us = 600;
       "resets": limit_us = 700;
       "backpressure": limit_us = 1100;

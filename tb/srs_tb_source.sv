@@ -22,6 +22,8 @@ module srs_tb_source
   int shift_cycles = 0;
   int shift_mark = -1;
   int shift_countdown = -1;
+  int extra_mark = -1;
+  int extra_countdown = -1;
   int since_rise = 0;
   int since_fall = 0;
   bit was_up = 1'b0;
@@ -101,12 +103,23 @@ module srs_tb_source
         if (mark_total - 1 == shift_mark) begin
           shift_countdown = 100;
         end
+        if (mark_total - 1 == extra_mark) begin
+          extra_countdown = 100;
+        end
       end
     end
 
     // Send one beat every 36 cycles, with noise on the bus between beats
     if (phase == 0) begin
       next_beat(user, data);
+
+      // Mark one beat early, some beats after the chosen mark
+      if (extra_countdown > 0) begin
+        extra_countdown--;
+      end else if (extra_countdown == 0) begin
+        user = 2'b01;
+        extra_countdown = -1;
+      end
       beats_since_mark++;
       if (user[0]) begin
         beats_since_mark = 0;

@@ -9,11 +9,22 @@ TOOL_THREADS ?= 4
 # $(call synthesize,top,source list,constraints,output folder[,block name and view ...])
 synthesize = $(SYNTH_TOOL) tools/synth.tcl $(1) $(2) $(3) $(4) $(5)
 
-# $(call layout,stage script,build folder,run record[,codes let pass]): the
+# $(call layout,stage script,build folder,run record[,codes let pass, parted by spaces]): the
 # run fails on a failed check, and stops where a constraint matches nothing or
 # a value is guessed
 layout = BUILD_DIR=$(2) LAYOUT_CHECKS=tools/layout_checks.tcl $(LAYOUT_TOOL) -threads $(TOOL_THREADS) --no-guess \
-  $(if $(4),--allow $(4)) --run-record $(3) -exit $(1)
+  --allow $(subst $(space),$(comma),$(strip $(CORNERS_LAYOUT_ALLOW) $(4))) --run-record $(3) -exit $(1)
+empty :=
+space := $(empty) $(empty)
+comma := ,
+
+# The slow and the fast corner are read into one session, so the timer warns
+# that their cells share names (STA-9719) and that each mode has several
+# scenes (STA-1556). Each scene names its own libraries, and the reports name
+# their scenes. The fast library gives XOR2 and XNOR2 a non-unate arc beside
+# the two unate ones that the slow library has, and the timer times the
+# cells by the two (STA-1122).
+CORNERS_LAYOUT_ALLOW := STA-9719 STA-1556 STA-1122
 
 # A partition's one timing view holds the arcs of every mode, so the top's
 # constants on its test pins cannot switch any off inside it (STA-3793); the
@@ -21,8 +32,11 @@ layout = BUILD_DIR=$(2) LAYOUT_CHECKS=tools/layout_checks.tcl $(LAYOUT_TOOL) -th
 TOP_LAYOUT_ALLOW := STA-3793
 
 # The router has no step for the LEF's metal density rules (DRT-9890); the
-# sign-off DRC deck judges density
-ROUTE_LAYOUT_ALLOW := DRT-9890
+# sign-off DRC deck judges density. The kit's LEF has no antenna rules, so the
+# antenna checks of routing and of the last stage have nothing to find and
+# say so (ANT-9700).
+ROUTE_LAYOUT_ALLOW := DRT-9890 ANT-9700
+FINISH_LAYOUT_ALLOW := $(ROUTE_LAYOUT_ALLOW)
 
 # $(call simulate,file list,top,seed)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)

@@ -29,20 +29,28 @@ set_input_delay {*}$ring_edge -min 0 $ring_inputs
 set_output_delay {*}$ring_edge -max $ring_budget [get_ports ring_out*]
 set_output_delay {*}$ring_edge -min 0 [get_ports ring_out*]
 
-# Scan chains: the last one is the ring node's, on ring_clk, and the others
-# are on clk
-set ring_chain [expr {[llength [get_ports scan_in*]] - 1}]
+# Scan chains: the last two are the ring node's, on ring_clk, as
+# RING_SCAN_CHAINS of the project package gives, and the others are on clk
+set ring_chains 2
+set first_ring_chain [expr {[llength [get_ports scan_in*]] - $ring_chains}]
 set core_scan_in {}
 set core_scan_out {}
-for {set chain 0} {$chain < $ring_chain} {incr chain} {
-  lappend core_scan_in "scan_in\[$chain\]"
-  lappend core_scan_out "scan_out\[$chain\]"
+set ring_scan_in {}
+set ring_scan_out {}
+for {set chain 0} {$chain < [llength [get_ports scan_in*]]} {incr chain} {
+  if {$chain < $first_ring_chain} {
+    lappend core_scan_in "scan_in\[$chain\]"
+    lappend core_scan_out "scan_out\[$chain\]"
+  } else {
+    lappend ring_scan_in "scan_in\[$chain\]"
+    lappend ring_scan_out "scan_out\[$chain\]"
+  }
 }
 set_input_delay {*}$core_edge -max $scan_budget [get_ports $core_scan_in]
 set_input_delay {*}$core_edge -min 0 [get_ports $core_scan_in]
 set_output_delay {*}$core_edge -max $scan_budget [get_ports $core_scan_out]
 set_output_delay {*}$core_edge -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$ring_edge -max $ring_budget [get_ports "scan_in\[$ring_chain\]"]
-set_input_delay {*}$ring_edge -min 0 [get_ports "scan_in\[$ring_chain\]"]
-set_output_delay {*}$ring_edge -max $ring_budget [get_ports "scan_out\[$ring_chain\]"]
-set_output_delay {*}$ring_edge -min 0 [get_ports "scan_out\[$ring_chain\]"]
+set_input_delay {*}$ring_edge -max $ring_budget [get_ports $ring_scan_in]
+set_input_delay {*}$ring_edge -min 0 [get_ports $ring_scan_in]
+set_output_delay {*}$ring_edge -max $ring_budget [get_ports $ring_scan_out]
+set_output_delay {*}$ring_edge -min 0 [get_ports $ring_scan_out]

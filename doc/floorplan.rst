@@ -4,11 +4,11 @@ Floorplan, clocking and power
 Kamacite-SRS is laid out as one hardened partition (``srs_part``), placed four
 times round a vertical spine that the top level (``srs_top``) holds flat. This
 document gives the outlines and how they are derived, the clock and supply
-plan, the port budgets that the constraints carry, and the scan plan. The
-figures come from the runs named beside them, which are listed in
-``runs/runs.csv``. The flow's settings are in ``flow/part/settings.tcl`` and
-``flow/top/settings.tcl``, and the tools that run each step are listed in
-``tools/README.rst``.
+plan, the port budgets that the constraints carry, the scan plan, and the
+steps from placement to GDS. The figures come from the runs named beside them,
+which are listed in ``runs/runs.csv``. The flow's settings are in
+``flow/part/settings.tcl`` and ``flow/top/settings.tcl``, and the tools that
+run each step are listed in ``tools/README.rst``.
 
 Partition
 ---------
@@ -17,25 +17,26 @@ The partition is drawn as the east instance of the top, so its spine-facing
 edge is the west edge. Every port lies on that edge, on M4 and M6, and every
 macro column faces the logic channel that uses it.
 
-.. image:: images/srs_part_placed.png
+.. image:: images/srs_part_routed.png
    :width: 45%
 
-The picture shows the placed partition of run P4 without its M6 straps.
+The picture shows the final partition of run P7 without its M5 and M6 wires
+and straps.
 
 From west to east the partition holds these columns:
 
 ============= ================================ =============== ===============
-Column        Contents                         Orientation     Width (run P4)
+Column        Contents                         Orientation     Width (run P7)
 ============= ================================ =============== ===============
-IO            port registers, accumulator add  logic channel   8.586 um
+IO            port registers, accumulator add  logic channel   7.560 um
               and square logic
 ACC           accumulator macros 0 (north)     R0, pins west   16.72 um
               and 1 (south)
 B0 to B3      FFT banks 0 to 3, north to south MY, pins east   8.36 um
-FFT           butterflies, crossbars, twiddles logic channel   18.846 um
+FFT           butterflies, crossbars, twiddles logic channel   16.578 um
 B4 to B7      FFT banks 4 to 7, north to south R0, pins west   8.36 um
 RING0, RING2  ring macros 0 (north) and 2      MY, pins east   16.72 um
-Window        window assembly and ring writer  logic channel   6.858 um
+Window        window assembly and ring writer  logic channel   6.048 um
 RING1, RING3  ring macros 1 (north) and 3      R0, pins west   16.72 um
 ============= ================================ =============== ===============
 
@@ -63,9 +64,9 @@ core area less the macro area:
 
 The scan netlist's cell area counts every flop with the area of its scan twin.
 The macros are six fakeram_256x128 (16.72 by 84 um) and eight
-fakeregfile_128x64 (8.36 by 33.6 um), 10,674 um\ :sup:`2` in all. Run P4 gave
-3,949 um\ :sup:`2` of cells and so a width of 104.922 um, rounded up to the
-0.054 um site. The check of the placed partition measured 52.95%.
+fakeregfile_128x64 (8.36 by 33.6 um), 10,674 um\ :sup:`2` in all. Run P7 gave
+3,575 um\ :sup:`2` of cells and so a width of 100.818 um, rounded up to the
+0.054 um site. The check of the placed partition measured 52.99%.
 
 The logic channels share the width that the macros and keep-outs leave, as
 25%, 55% and 20% for the IO, FFT and window channels. The floorplan is drawn
@@ -84,6 +85,10 @@ are 0.384 um apart, with 2 um between groups, and alternate between M4 and
 M6. A port that would fall beside an M6 supply strap goes on M4 instead,
 because the strap would leave the router no way to reach it.
 
+The partition's abstract blocks every layer from M1 to M6 over its whole
+area, its ports excepted, so the top routes only M7 over a partition and
+reaches each port from outside the edge.
+
 Top
 ---
 
@@ -92,16 +97,30 @@ Two partitions lie on each side of the spine. ``u_part_ne`` and
 are mirrored about the vertical axis (MY), so every partition's ports face
 the spine.
 
+.. image:: images/srs_top_routed.png
+   :width: 45%
+
+The picture shows the final top of run T7, the partitions as their
+abstracts, without the wires and straps from M5 up.
+
 ================================= ============================================
-Item                              Size (run T3)
+Item                              Size (run T7)
 ================================= ============================================
-Die                               244.674 by 356.4 um
-Partitions                        104.328 by 172.8 um each
-Channel between north and south   10.8 um (40 rows)
-Spine                             36.018 um, from x 104.328 to 140.346 um
+Die                               237.654 by 354.24 um
+Partitions                        100.818 by 172.8 um each
+Channel between north and south   8.64 um (32 rows)
+Spine                             36.018 um, from x 100.818 to 136.836 um
 Reference macros                  stacked at the die's vertical centre, in the
                                   middle of the spine, pins west (R0)
 ================================= ============================================
+
+The channel is 32 rows so that the north partitions start at
+y = 181.44 um, a multiple of 0.192 um. The top's M4 tracks (0.048 um pitch)
+and M6 tracks (0.064 um pitch) then pass over the partition's ports as they
+pass over them inside it. With a channel of 40 rows (10.8 um) the north
+partitions' 76 M6 ports lay between the top's tracks and the router found no
+way into them (run T5). The floorplan stops on a partition that starts off
+the tracks of a layer that its ports use.
 
 The sample ports enter the north edge of the spine. The reports, the ring,
 the scan and test ports and the resets leave the south edge, with ``clk`` at
@@ -115,17 +134,29 @@ Clocks
 ``clk`` enters at the south centre of the spine. The top's tree runs up the
 spine and branches to the four partition clock pins, which sit at the middle
 of each spine-facing edge, and to the spine's own registers. It is balanced to
-the partitions' insertion delay as their timing views give it. Inside a
-partition, the tree starts at the root clock gate beside the clock pin. Each
-macro's clock gate hangs on the register tree.
+the partitions' insertion delay as their timing views give it: each view
+states its clock tree path (288 to 292 ps at the slow corner in run P7), and
+the tree builder counts it, so the top's tree reaches the partition pins about
+that much before the spine's registers. Inside a partition, the tree starts
+at the root clock gate beside the clock pin. Each macro's clock gate hangs on
+the register tree.
 
-The partition's tree is built with BUFx4, BUFx8 and BUFx12f, a BUFx16f root
-and a skew bound of 30 ps, with clock wires priced on M5. In run P4 the tree
-had a latency of 305 to 323 ps and a skew of 18 ps. The top's tree is not
-built yet.
+Both trees are built with BUFx4, BUFx8 and BUFx12f, a BUFx16f root and a skew
+bound of 30 ps, with clock wires priced on M5.
+
+=========================== =========================== =======================
+Figure                      Partition (P7)              Top (T7)
+=========================== =========================== =======================
+Latency at the registers    303.6 to 314.7 ps           530 to 560 ps
+(slow corner, flow)
+Skew (flow)                 11.1 ps                     9.6 ps
+Partition clock pins        --                          from 276 ps
+(slow corner)
+=========================== =========================== =======================
 
 ``ring_clk`` clocks only the ring node, the register file and their
-synchronizers, which have their own scan chain.
+synchronizers, which have their own scan chains. Its tree had a latency of
+265 to 272 ps in run T7.
 
 Modes and constraints
 ---------------------
@@ -150,6 +181,8 @@ exception. The scan inputs keep a budget in every mode, because a false path
 would leave the first flop of each chain an unconstrained endpoint. At the top
 the scan ports are static outside shift, and they keep a nominal budget of
 90 ps, a tenth of the period, only so that every endpoint stays constrained.
+The last two scan ports are the ring node's chains, on ``ring_clk``, and keep
+the ring's budget.
 
 The top's only exceptions bound the asynchronous paths:
 
@@ -208,6 +241,9 @@ partition's clock pin, about 100 ps away, but it is captured at the root of
 the partition's tree, a tree's latency before the partition's registers. The
 smaller budget of 30% keeps room for a latency of up to about 350 ps.
 
+The same budgets stand as the partition's port entries in its sign-off
+configuration.
+
 Power
 -----
 
@@ -223,16 +259,36 @@ M5     0.120    5.4       V          straps, joining the macros' M4 rails
 M6     0.288    5.4       H          straps, the partition's supply pins
 ====== ======== ========= ========== ==========================================
 
+The macros' M4 rails (0.096 um tall) are joined to the M5 straps by the
+kit's single-cut via. A via array as tall as a rail leaves an M4 pad of four
+times M4's least width, which the kit's rule M4.W.3 forbids, and since the
+macros have no layout, nothing merges the pad into a rail (run T7).
+
 The top builds the same grid for the spine's cells and adds a mesh over the
 whole die: M7 straps of 0.544 um at 5.4 um, which join the partitions' M6
-pins, and M8 and M9 straps of 1.6 um at 10 um, which carry power only. The
-supply enters through flip-chip bumps on a 40 um grid, VDD and VSS in a
-checkerboard: 6 columns by 8 rows, centred on the die. Each bump feeds the
-M9 strap of its net under it. The flow writes the feed points to
-``build/srs_top/bumps.tsv`` for the drop analysis.
+pins, and M8 straps of 1.9 um at 8 um and M9 straps of 1.9 um at 6.4 um,
+which carry power only. M8 and M9 stay under the kit's largest width of
+2 um. They carry most of the current sideways to the partitions, at
+0.4 ohm a square, so they are as wide as the rules allow.
+
+The supply enters through flip-chip bumps on a 40 um grid, VDD and VSS in a
+checkerboard: 5 columns by 8 rows on the die of run T7. Each bump is taken as
+a pad 16 um wide that touches every M9 strap of its net lying wholly under
+it. At the M9 pitch of 6.4 um every pad covers at least two straps of its
+own net, whichever net it carries; at the first pitch of 10 um a VDD pad
+covered one and a VSS pad two. The power grid step would shift the bump
+columns by less than one M9 pitch where that gave a pad fewer straps, and
+writes the feed points, every 2 um along each
+covered strap, to ``build/srs_top/bumps.tsv`` and as the drop analysis reads
+them to ``build/srs_top/power_sources.toml``. The ``[power]`` sources of the
+top's sign-off configuration are those points: write them in again whenever
+the die changes.
 
 The static drop allowed per rail is 2.5%: 1.0% inside a partition, judged from
-its M6 pins, and 1.5% at the top, judged from the bumps.
+its M6 pins, and 1.5% at the top, judged from the bumps. Run P8 measured
+0.55% (3.86 mV) inside the partition, on a power of 72.3 mW of which 64.9 mW
+are the macros' estimates. The top's figures are in the run records of T7
+and T8.
 
 Scan
 ----
@@ -245,20 +301,56 @@ flops are stitched by place: they are ordered along bands of 40 rows, west to
 east and back, cut into equal chains, and each chain is turned to end at its
 west end near the ports. The last flop of a chain drives the scan output
 through an AND2 with ``test_mode``. No chain ends on a synchronizer's first
-stage, and ``scan_en`` gets a buffer tree from the placement repair.
+stage.
 
 ================== ======== ========= ====================================
 Level              Chains   Flops     Longest chain
 ================== ======== ========= ====================================
-Partition (P4)     16       4,716     295
-Spine, clk (T3)    12       4,489     375
-Spine, ring_clk    1        392       392
+Partition (P7)     16       3,624     227
+Spine, clk (T7)    12       4,450     371
+
+Spine, ring_clk    2        392       196
+(T7)
 ================== ======== ========= ====================================
 
 Each partition's chains end inside it, and the top's scan ports of the
 partition chains run straight to the partition pins. The chain map of each
 level (chain, order, flop) is written by the stitch step as
 ``build/srs_part/scan_chains.tsv`` and ``build/srs_top/scan_chains.tsv``.
+
+``scan_en``, ``test_mode`` and ``mbist_mode`` are constant in every mode, so
+the timer prices no wire on their nets and the repair would leave each as one
+net. Detailed placement therefore lifts their case analysis for its port
+buffers and its repair, which gives each a buffer tree, and then reads the
+modes again. Without that, ``test_mode`` reached the partition's 23 clock
+gates with a slew of 0.57 ns against the limit of 0.32 ns (run P6).
+
+From placement to GDS
+---------------------
+
+Every layout stage times each mode at the slow and the fast corner, in a
+scene of each. Setup is repaired at the slow corner and hold at both, with a
+margin of 10 ps, so that fast-corner hold keeps some room for flat timing.
+The top also repairs once more on extracted wires after detailed routing,
+because the ring's input paths lose most of their fast-corner hold margin
+there.
+
+The last stage of each level fills every gap in the rows with filler cells of
+both flavours, checks the antennas (the kit has no antenna rules, so none can
+fail) and writes the final DEF, netlist and SPEF. Decap cells are not used,
+because their metal could meet the routed wires. The GDS is streamed from
+the final DEF by KLayout with the platform's layer map, each cell an instance
+of the kit's own layout. The macros have no layout in the kit and stay empty
+cells, which the sign-off takes as black boxes. The top's GDS holds the
+partition's own GDS, as one cell placed four times, and the partition's vias
+carry its name so that they cannot meet the top's.
+
+The partition's LEF and its three timing views are written from the final
+layout, behind the built tree and on its extracted wires, each corner in a
+session of its own, from the functional constraints without the input drivers
+and the case analysis. A slow view of the placed partition is also written,
+only for the top's synthesis, which can then start before the partition is
+routed.
 
 Running the flow
 ----------------
@@ -275,16 +367,31 @@ Target                           Result
                                  reports
 ``part-place``                   floorplan, grid, scan swap, global placement,
                                  stitch and detailed placement of the partition
-``part-cts``                     clock tree of the partition
-``part-route``                   routing, ``build/srs_part/final/srs_part.def``
+``part-cts``, ``part-route``     clock tree and routing of the partition
+``part-finish``                  fill, ``build/srs_part/final/srs_part.def``,
+                                 its netlist and SPEF
 ``part-views``                   the partition's LEF and one timing view a
                                  corner
+``part-gds``                     ``build/srs_part/final/srs_part.gds`` and the
+                                 views
 ``part-check``                   the floorplan and scan check of the placed
                                  partition
-``part-picture``                 the picture above
-``top-synth`` to ``top-place``   the same stages for the top
+``top-synth`` to ``top-gds``     the same stages for the top, up to
+                                 ``build/srs_top/final/srs_top.gds``
 ``top-check``                    the floorplan and scan check of the placed top
+``part-picture``,                the pictures above
+``top-picture``
+``signoff``                      the whole sign-off of the partition, then of
+                                 the top
 ================================ ===============================================
+
+You can build both levels to GDS with
+``make -f flow/flow.mk part-gds top-gds``, about 10 minutes on four threads.
+The top's layout stages depend on the partition's final views, so a change
+that reaches the partition rebuilds the top too. The whole sign-off takes
+about 12 minutes for the partition and longer for the top; run one at a time,
+the partition's first, because the top's check of the levels reads the
+partition's run.
 
 The check (``scripts/check_floorplan.tcl``) reads the placed DEF and the
 flow's settings. It fails unless the partition starts placement at 53% (within

@@ -2,10 +2,18 @@
 
 include tools/tools.mk
 
+# Kit views for streaming; the macros have no layout in the kit
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+PLATFORM_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+EMPTY_MACROS := ^fake(ram_256x128|regfile_128x64)$$
+
 .DELETE_ON_ERROR:
-.PHONY: FORCE part-synth part-floorplan part-pdn part-scan-swap part-global-place \
+.PHONY: FORCE part-synth part-floorplan part-pdn part-scan-swap part-global-place part-finish part-gds \
   part-scan-stitch part-place part-cts part-route part-check part-picture part-views top-synth top-floorplan \
-  top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-check top-picture
+  top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-cts top-route top-finish top-gds \
+  top-check top-picture signoff
 FORCE:
 
 # Rewrite a stamp only when the content of its files changes, so that a stage
@@ -13,6 +21,15 @@ FORCE:
 # $(call content_stamp,stamp,files)
 content_stamp = mkdir -p $(dir $(1)) && sha256sum $(2) > $(1).new && \
   { cmp -s $(1).new $(1) && rm $(1).new || mv $(1).new $(1); }
+
+# Stream a DEF into GDS with the cells' layouts, keeping them as instances
+# $(call stream,def,gds,lef files[,block=gds ...])
+define stream
+	@echo "== GDS of $(basename $(notdir $(2)))"
+	@klayout -zz -r flow/common/gds_merge.py -rd def_file=$(1) -rd gds_file=$(2) -rd lefs="$(3)" \
+	  -rd cell_gds="$(PLATFORM_GDS)" -rd empty_cells='$(EMPTY_MACROS)' -rd block_gds="$(4)" \
+	  > $(2).log 2>&1; status=$$?; grep '^gds merge' $(2).log; exit $$status
+endef
 
 # Run one layout stage, show its summary and keep its log
 # $(call layout_stage,name,script,build folder[,codes let pass])
@@ -92,6 +109,16 @@ $(PART_BUILD)/9_route.sha: $(PART_BUILD)/8_cts.odb FORCE
 $(PART_BUILD)/9_route.odb: $(PART_BUILD)/9_route.sha
 	$(call layout_stage,route,flow/part/route.tcl,$(PART_BUILD),$(ROUTE_LAYOUT_ALLOW))
 
+$(PART_BUILD)/10_final.sha: $(PART_BUILD)/9_route.odb FORCE
+	@$(call content_stamp,$@,$< flow/part/finish.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+
+$(PART_BUILD)/10_final.odb: $(PART_BUILD)/10_final.sha
+	$(call layout_stage,finish,flow/part/finish.tcl,$(PART_BUILD),$(FINISH_LAYOUT_ALLOW))
+
+# Stream the final layout with the kit's cells; the macros have no layout
+$(PART_BUILD)/final/srs_part.gds: $(PART_BUILD)/10_final.odb flow/common/gds_merge.py
+	$(call stream,$(PART_BUILD)/final/srs_part.def,$@,$(PLATFORM_LEFS))
+
 part-synth: $(PART_BUILD)/synth/srs_part.v
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
 part-pdn: $(PART_BUILD)/3_pdn.odb
@@ -101,25 +128,40 @@ part-scan-stitch: $(PART_BUILD)/6_scan_stitch.odb
 part-place: $(PART_BUILD)/7_detail_place.odb
 part-cts: $(PART_BUILD)/8_cts.odb
 part-route: $(PART_BUILD)/9_route.odb
+part-finish: $(PART_BUILD)/10_final.odb
+part-gds: $(PART_BUILD)/final/srs_part.gds part-views
 
-# Abstract and timing views of the placed partition for the top, each
-# corner in a session of its own
+# Abstract and timing views of the final partition for the top, each corner
+# in a session of its own, and a slow view of the placed partition, which
+# lets the top's synthesis start before the partition is routed
 PART_VIEWS := $(PART_BUILD)/views/srs_part.lef $(PART_BUILD)/views/srs_part_slow.lib \
   $(PART_BUILD)/views/srs_part_typical.lib $(PART_BUILD)/views/srs_part_fast.lib
+PART_PLACED_VIEW := $(PART_BUILD)/placed_views/srs_part_slow.lib
 
-$(PART_BUILD)/views/view.sdc: constraints/srs_part_func.sdc
+$(PART_BUILD)/views/view.sdc $(PART_BUILD)/placed_views/view.sdc: constraints/srs_part_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v -e set_driving_cell -e set_case_analysis $< > $@
 
-$(PART_BUILD)/views/inputs.sha: $(PART_BUILD)/7_detail_place.odb $(PART_BUILD)/views/view.sdc FORCE
+$(PART_BUILD)/views/inputs.sha: $(PART_BUILD)/10_final.odb $(PART_BUILD)/views/view.sdc FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(PART_BUILD)/final/srs_part.spef flow/part/views.tcl $(PART_SETTINGS) $(PART_SDC))
+
+$(PART_BUILD)/placed_views/inputs.sha: $(PART_BUILD)/7_detail_place.odb $(PART_BUILD)/placed_views/view.sdc FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/part/views.tcl $(PART_SETTINGS) $(PART_SDC))
 
-$(PART_BUILD)/views/srs_part_%.lib: $(PART_BUILD)/views/inputs.sha
-	@echo "== $* view of srs_part"
-	@VIEW_CORNER=$* $(call layout,flow/part/views.tcl,$(PART_BUILD),$(PART_BUILD)/views/$*.json) \
-	  > $(PART_BUILD)/views/$*.log 2>&1; status=$$?; sed -n $(tool_summary) $(PART_BUILD)/views/$*.log; exit $$status
+# $(call part_view,folder,corner)
+define part_view
+	@echo "== $(2) view of srs_part ($(1))"
+	@VIEW_CORNER=$(2) VIEW_FOLDER=$(1) $(call layout,flow/part/views.tcl,$(PART_BUILD),$(PART_BUILD)/$(1)/$(2).json) \
+	  > $(PART_BUILD)/$(1)/$(2).log 2>&1; status=$$?; sed -n $(tool_summary) $(PART_BUILD)/$(1)/$(2).log; exit $$status
+endef
 
-$(PART_BUILD)/views/srs_part.lef: $(PART_BUILD)/views/srs_part_slow.lib
+$(PART_BUILD)/views/srs_part_%.lib: $(PART_BUILD)/views/inputs.sha
+	$(call part_view,views,$*)
+
+$(PART_BUILD)/placed_views/srs_part_%.lib: $(PART_BUILD)/placed_views/inputs.sha
+	$(call part_view,placed_views,$*)
+
+$(PART_BUILD)/views/srs_part.lef: $(PART_BUILD)/views/srs_part_slow.lib ;
 
 part-views: $(PART_VIEWS)
 
@@ -129,11 +171,13 @@ part-check: $(PART_BUILD)/7_detail_place.odb
 	tclsh scripts/check_floorplan.tcl flow/part/settings.tcl signoff/srs_part.limits.toml \
 	  $(PART_BUILD)/4_scan_swap.def $(PART_BUILD)/7_detail_place.def $(PART_BUILD)/scan_chains.tsv
 
-# Picture of the placed partition for the documents
-part-picture: $(PART_BUILD)/7_detail_place.odb
+# Picture of the final partition for the documents, with the M5 and M6
+# wires and straps hidden
+part-picture: $(PART_BUILD)/final/srs_part.gds
 	@echo "== picture of srs_part"
-	PICTURE_DEF=$(PART_BUILD)/7_detail_place.def PICTURE_PNG=doc/images/srs_part_placed.png \
-	  QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/common/picture.tcl > $(PART_BUILD)/picture.log 2>&1
+	PICTURE_DEF=$(PART_BUILD)/final/srs_part.def PICTURE_PNG=doc/images/srs_part_routed.png PICTURE_HIDE="M5 M6" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl \
+	  > $(PART_BUILD)/picture.log 2>&1
 
 # Top
 TOP_BUILD := build/srs_top
@@ -147,13 +191,13 @@ $(TOP_BUILD)/synth/sources.f: $(TOP_DESIGN) flow/common/sources.tcl
 	@mkdir -p $(dir $@)
 	tclsh flow/common/sources.tcl $< > $@
 
-$(TOP_BUILD)/synth/inputs.sha: $(TOP_BUILD)/synth/sources.f $(PART_BUILD)/views/srs_part_slow.lib FORCE
+$(TOP_BUILD)/synth/inputs.sha: $(TOP_BUILD)/synth/sources.f $(PART_PLACED_VIEW) FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(shell cat $<) tools/synth.tcl tools/tools.mk $(TOP_SDC))
 
 $(TOP_BUILD)/synth/srs_top.v: $(TOP_BUILD)/synth/inputs.sha
 	@echo "== synthesis of srs_top"
 	@$(call synthesize,srs_top,$(TOP_BUILD)/synth/sources.f,constraints/srs_top_func.sdc,$(TOP_BUILD)/synth,\
-	  srs_part $(PART_BUILD)/views/srs_part_slow.lib) > $(TOP_BUILD)/synth/synth.log 2>&1; status=$$?; \
+	  srs_part $(PART_PLACED_VIEW)) > $(TOP_BUILD)/synth/synth.log 2>&1; status=$$?; \
 	  sed -n $(tool_summary) $(TOP_BUILD)/synth/synth.log; exit $$status
 
 $(TOP_BUILD)/2_floorplan.sha: $(TOP_BUILD)/synth/srs_top.v FORCE
@@ -192,6 +236,28 @@ $(TOP_BUILD)/7_detail_place.sha: $(TOP_BUILD)/6_scan_stitch.odb FORCE
 $(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/7_detail_place.sha
 	$(call layout_stage,detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))
 
+$(TOP_BUILD)/8_cts.sha: $(TOP_BUILD)/7_detail_place.odb FORCE
+	@$(call content_stamp,$@,$< flow/top/cts.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
+
+$(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts.sha
+	$(call layout_stage,cts,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))
+
+$(TOP_BUILD)/9_route.sha: $(TOP_BUILD)/8_cts.odb FORCE
+	@$(call content_stamp,$@,$< flow/top/route.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
+
+$(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/9_route.sha
+	$(call layout_stage,route,flow/top/route.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW) $(ROUTE_LAYOUT_ALLOW))
+
+$(TOP_BUILD)/10_final.sha: $(TOP_BUILD)/9_route.odb FORCE
+	@$(call content_stamp,$@,$< flow/top/finish.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
+
+$(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/10_final.sha
+	$(call layout_stage,finish,flow/top/finish.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW) $(FINISH_LAYOUT_ALLOW))
+
+# Stream the top with the partition's own GDS in each of its four places
+$(TOP_BUILD)/final/srs_top.gds: $(TOP_BUILD)/10_final.odb $(PART_BUILD)/final/srs_part.gds flow/common/gds_merge.py
+	$(call stream,$(TOP_BUILD)/final/srs_top.def,$@,$(PLATFORM_LEFS) $(PART_BUILD)/views/srs_part.lef,srs_part=$(PART_BUILD)/final/srs_part.gds)
+
 top-synth: $(TOP_BUILD)/synth/srs_top.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -199,14 +265,27 @@ top-scan-swap: $(TOP_BUILD)/4_scan_swap.odb
 top-global-place: $(TOP_BUILD)/5_global_place.odb
 top-scan-stitch: $(TOP_BUILD)/6_scan_stitch.odb
 top-place: $(TOP_BUILD)/7_detail_place.odb
+top-cts: $(TOP_BUILD)/8_cts.odb
+top-route: $(TOP_BUILD)/9_route.odb
+top-finish: $(TOP_BUILD)/10_final.odb
+top-gds: $(TOP_BUILD)/final/srs_top.gds
 
 top-check: $(TOP_BUILD)/7_detail_place.odb
 	@echo "== floorplan check of srs_top"
 	tclsh scripts/check_floorplan.tcl flow/top/settings.tcl signoff/srs_top.limits.toml \
 	  $(TOP_BUILD)/4_scan_swap.def $(TOP_BUILD)/7_detail_place.def $(TOP_BUILD)/scan_chains.tsv
 
-top-picture: $(TOP_BUILD)/7_detail_place.odb
+# Picture of the final top, the partitions as their abstracts, with the
+# wires and straps from M5 up hidden
+top-picture: $(TOP_BUILD)/final/srs_top.gds
 	@echo "== picture of srs_top"
-	PICTURE_BLOCKS=$(PART_BUILD)/views/srs_part.lef PICTURE_DEF=$(TOP_BUILD)/7_detail_place.def \
-	  PICTURE_PNG=$(TOP_BUILD)/srs_top_placed.png QT_QPA_PLATFORM=offscreen \
-	  openroad -exit -no_splash flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+	PICTURE_BLOCKS=$(PART_BUILD)/views/srs_part.lef PICTURE_DEF=$(TOP_BUILD)/final/srs_top.def \
+	  PICTURE_PNG=doc/images/srs_top_routed.png PICTURE_HIDE="M5 M6 M7 M8 M9" QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
+
+# Whole sign-off of the partition, then of the top, whose check of the levels
+# reads the partition's run; both run even if the first fails
+signoff: part-gds top-gds
+	@echo "== sign-off of srs_part"
+	@status=0; signoff run signoff/srs_part.toml || status=1; \
+	  echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml || status=1; exit $$status

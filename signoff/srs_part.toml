@@ -20,6 +20,47 @@ sdc = ["constraints/srs_part_shift.sdc"]
 name = "mbist"
 sdc = ["constraints/srs_part_mbist.sdc"]
 
+# Port budgets of the partition, shares of the core clock's period that one
+# set of constraints holds in all four placements. Spine output registers
+# to the partition's inputs: 45%.
+[[timing.port]]
+name = ["rst_n", "smp_*", "cmd_*", "ref_*", "bist_start", "scan_in*"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.40689]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Root clock gate enable, captured a tree's latency early: 30%
+[[timing.port]]
+name = ["cg_en"]
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.27126]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Partition outputs to spine input registers: 45%
+[[timing.port]]
+name = ["prof_*", "bist_done", "bist_fail*"]
+modes = ["func", "mbist"]
+output_ns = [0.0, 0.40689]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan shift at 100 MHz: 40% of the period on every port
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_ns = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Drivers and loads of the remaining ports in every mode
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]
@@ -27,6 +68,11 @@ model = ["tb/macros/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["tb/macros/fakeregfile_128x64.sv"]
+
+[[allow]]
+what = "unread_input"
+names = ["ref_valid"]
+reason = "reference beats reach the partition a fixed REF_LEAD cycles after its command, so the RTL only asserts ref_valid and reads it nowhere"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

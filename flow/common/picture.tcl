@@ -1,6 +1,7 @@
-# Picture of a placed layout
+# Picture of a layout
 
-# Take the DEF, the picture's path and any hardened blocks' LEF from the environment
+# Take the DEF, the picture's path, the layers to hide and any hardened
+# blocks' LEF from the environment
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
 foreach vt {R L} {
@@ -16,6 +17,10 @@ if {[info exists ::env(PICTURE_BLOCKS)]} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Show cells, macros and pins under the M6 straps
-save_image -width 1200 -display_option {Layers/M6 false} \
-  $::env(PICTURE_PNG)
+# Show cells, macros and the lower routing under the upper layers, small
+# enough for the documents
+set options {}
+foreach layer $::env(PICTURE_HIDE) {
+  lappend options -display_option [list Layers/$layer false]
+}
+save_image -width 500 {*}$options $::env(PICTURE_PNG)

@@ -6,10 +6,19 @@ read_db $build_dir/6_scan_stitch.odb
 source $flow_dir/common/modes.tcl
 
 # Put a buffer on every port, as sign-off asks, then buffer long and wide
-# nets, scan_en among them, and legalize
+# nets and legalize. The test controls are constant in every mode, so the
+# timer prices no wire on them and the repair would leave them as one net
+# each: lift their case analysis for the repair, then read the modes again.
+foreach mode [lsort [array names flow_sdc]] {
+  set_mode $mode
+  unset_case_analysis [get_ports $test_controls]
+}
 buffer_ports
 estimate_parasitics -placement
 repair_design
+foreach mode [lsort [array names flow_sdc]] {
+  read_sdc -mode $mode $flow_sdc($mode)
+}
 detailed_placement
 improve_placement
 check_placement

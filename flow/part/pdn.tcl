@@ -22,9 +22,11 @@ add_pdn_connect -grid core -layers {M2 M3}
 add_pdn_connect -grid core -layers {M3 M6}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Join the M4 rails of every macro to the M5 straps over it
+# Join the M4 rails of every macro to the M5 straps over it, with the kit's
+# single-cut via. A via array as tall as a rail (0.096 um) leaves an M4 pad
+# of an even multiple of the least width, which the kit's rule M4.W.3 forbids.
 define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
-add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M4 M5} -fixed_vias VIA45 -max_rows 1 -max_columns 1
 
 pdngen
 

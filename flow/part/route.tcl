@@ -20,9 +20,8 @@ check_placement
 stage_checks {placement power_grid clocked timed routed route_violations}
 
 # Write the layout before extraction, which drops the router's patches
-file mkdir $build_dir/final
 write_db $build_dir/9_route.odb
-write_def $build_dir/final/$design.def
+write_def $build_dir/9_route.def
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
 set stage_name route

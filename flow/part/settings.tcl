@@ -74,9 +74,11 @@ set scan_max_chain 400
 set scan_band_height 10.8
 set scan_end_barred {}
 
-# Placement and repair: the cells that synthesis bars, but for the scan
+# Placement and repair: the density margin, the test controls that every
+# mode holds constant, and the cells that synthesis bars, but for the scan
 # flops that the swap brings in
 set place_density_margin 0.10
+set test_controls {test_mode mbist_mode scan_en}
 set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 
 # Clock tree and routing; skew and hold margin in ps
@@ -84,3 +86,7 @@ set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_max_skew 30
 set hold_margin 10
+
+# Fill: filler cells of both flavours only, since the metal of a decap cell
+# could meet the routed wires
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -37,11 +37,30 @@ source $platform_dir/openRoad/make_tracks.tcl
 set_routing_layers -signal [join $route_layers -]
 puts [format "floorplan: die %.3f x %.3f um, spine from x %.3f to %.3f" $die_width $die_height $spine_left $spine_right]
 
-# Place the partitions round the spine
+# Place the partitions round the spine. Each must start on the track grid of
+# every layer that its ports use, or the router finds no way into them.
+set port_layers {}
+foreach mterm [$partition getMTerms] {
+  foreach mpin [$mterm getMPins] {
+    foreach box [$mpin getGeometry] {
+      dict set port_layers [[$box getTechLayer] getName] 1
+    }
+  }
+}
 foreach {name placement} $partitions {
   lassign $placement side row orient
   set x [expr {$side eq "west" ? 0 : $spine_right}]
   set y [expr {$row eq "south" ? 0 : $part_height + $partition_channel}]
+  foreach layer [dict keys $port_layers] {
+    set grid [$block findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+    if {[$grid getNumGridPatternsY] == 0} {
+      continue
+    }
+    lassign [$grid getGridPatternY 0] origin count step
+    if {round($y * $dbu) % $step != 0} {
+      error "floorplan: $name at y $y is off the $layer tracks, whose pitch is [expr {$step / double($dbu)}] um"
+    }
+  }
   place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
   [$block findInst $name] setPlacementStatus FIRM
   puts [format "floorplan: %-10s %-3s x %8.3f y %8.3f" $name $orient $x $y]

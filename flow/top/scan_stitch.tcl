@@ -6,7 +6,7 @@ source $flow_dir/top/partition_views.tcl
 read_db $build_dir/5_global_place.odb
 
 # The spine's chains are the scan inputs that reach no partition. The last
-# chain is the ring node's, on ring_clk, and the others are on clk.
+# ones are the ring node's, on ring_clk, and the others are on clk.
 set spine_chains {}
 set last -1
 foreach port [[ord::get_db_block] getBTerms] {
@@ -20,10 +20,11 @@ foreach port [[ord::get_db_block] getBTerms] {
   }
 }
 set spine_chains [lsort -integer $spine_chains]
-if {[lindex $spine_chains end] != $last} {
-  error "scan stitch: the last scan input $last is not free for the ring chain"
+set ring_chains [lrange $spine_chains end-[expr {$ring_scan_chains - 1}] end]
+if {[lindex $ring_chains end] != $last} {
+  error "scan stitch: the last scan input $last is not free for the ring chains"
 }
-set scan_groups [list clk [lrange $spine_chains 0 end-1] ring_clk [list $last]]
+set scan_groups [list clk [lrange $spine_chains 0 end-$ring_scan_chains] ring_clk $ring_chains]
 set chain_map $build_dir/scan_chains.tsv
 source $flow_dir/common/scan_stitch.tcl
 

@@ -16,7 +16,10 @@ set flow_sdc(shift) constraints/srs_top_shift.sdc
 set site asap7sc7p5t
 set route_layers {M2 M7}
 set spine_width 36.0
-set partition_channel 10.8
+# The channel between north and south partitions is 32 rows (8.64 um), so
+# that the north partitions start on a multiple of 0.192 um, where the M4 and
+# M6 tracks of the top meet those of their ports
+set partition_channel 8.64
 set partitions {
   u_part_nw {west north MY}
   u_part_sw {west south MY}
@@ -45,7 +48,9 @@ set centre_pin clk
 set pin_pitch 0.096
 
 # Power grid: the partitions' cell straps, then a mesh of M7 to M9 over all,
-# fed by flip-chip bumps on a 40 um grid, VDD and VSS in a checkerboard
+# fed by flip-chip bumps on a 40 um grid, VDD and VSS in a checkerboard. M8
+# and M9 straps stay under the kit's largest width of 2 um, and the M9 pitch
+# puts at least two straps of each net under every 16 um pad.
 set tap_master TAPCELL_ASAP7_75t_R
 set tap_distance 25
 set straps {
@@ -55,16 +60,34 @@ set straps {
 }
 set mesh {
   M7 {0.544 5.400 0.500}
-  M8 {1.600 10.000 2.000}
-  M9 {1.600 10.000 2.000}
+  M8 {1.900 8.000 2.000}
+  M9 {1.900 6.400 2.000}
 }
 set bump_pitch 40.0
 
-# Scan
+# A bump's pad is 16 um wide, and it feeds each M9 strap under it every 2 um
+set bump_width 16.0
+set bump_feed_step 2.0
+
+# Scan: the ring node's chains, RING_SCAN_CHAINS of the project package, are
+# the last scan ports
 set scan_max_chain 400
+set ring_scan_chains 2
 set scan_band_height 10.8
 set scan_end_barred {*meta*}
 
-# Placement and repair
+# Placement and repair: the density margin, the test controls that every
+# mode holds constant, and the cells that synthesis bars
 set place_density_margin 0.10
+set test_controls {test_mode mbist_mode scan_en}
 set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
+
+# Clock tree and routing; skew and hold margin in ps
+set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set cts_root_buffer BUFx16f_ASAP7_75t_R
+set cts_max_skew 30
+set hold_margin 10
+
+# Fill: filler cells of both flavours only, since the metal of a decap cell
+# could meet the routed wires
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

@@ -1,0 +1,40 @@
+# Top clock tree
+
+source [file join [file dirname [info script]] settings.tcl]
+source $flow_dir/common/platform.tcl
+source $flow_dir/top/partition_views.tcl
+read_db $build_dir/7_detail_place.odb
+
+source $flow_dir/common/modes.tcl
+
+# Price the tree's wires on M5, where it is routed, and bound its skew so
+# that the tree spends none of it on timing. The partitions' clock pins count
+# with the insertion delay that their timing views give, so the tree reaches
+# them that much before the spine's registers.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+# Read the constraints again behind the tree, so that the port budgets count
+# from the registers' mean clock arrival
+set ::clock_tree_built 1
+foreach mode [lsort [array names flow_sdc]] {
+  read_sdc -mode $mode $flow_sdc($mode)
+}
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_clock_skew -include_internal_latency
+report_clock_latency -include_internal_latency
+set stage_name cts
+source $flow_dir/common/report_modes.tcl
+report_tns
+
+stage_checks {placement power_grid clocked timed}
+write_db $build_dir/8_cts.odb
+write_def $build_dir/8_cts.def

@@ -1,0 +1,15 @@
+name,figure,value
+srs_part,bench_mbist_cycles,5177
+srs_part,bench_search_cycles,28011
+srs_part,cell_area_um2,3907.34
+srs_part,core_area_um2,17421.4
+srs_part,die_area_um2,17421.4
+srs_part,excepted_endpoints,0
+srs_part,exceptions,9
+srs_part,hold_slack_ns,0.009995
+srs_part,period_ns,0.9042
+srs_part,power_mw,72.3053
+srs_part,setup_slack_ns,0.037215
+srs_part,synth_cells,23970
+srs_part,timed_endpoints,26322
+srs_part,wire_length_um,291941

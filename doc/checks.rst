@@ -1,0 +1,197 @@
+Project checks
+==============
+
+The sign-off command judges each level on its own. Four checks of the
+project's own cover what it leaves out: timing across both levels at once, a
+scan shift through every chain, the targets of the specification that no
+sign-off check measures, and the power between occasions. Each check reads
+the layouts that the flow left under ``build/srs_part`` and ``build/srs_top``,
+rebuilds nothing, and writes its own files under ``build/checks/NAME``.
+
+Running the checks
+------------------
+
+Run a check from the project root with ``make -f scripts/checks.mk NAME``, or
+all four with ``make -f scripts/checks.mk checks``, which goes on past a
+failed check and fails at the end. Tool threads follow ``TOOL_THREADS`` (4).
+
+============== ========================================= ============
+Target         What it reads                             Time
+============== ========================================= ============
+``flat-timing`` final netlists and parasitics of both    1 minute
+               levels, the constraints of every mode
+``scan-shift`` final netlists, both chain maps           10 seconds
+``targets``    DEFs, final netlists, chain maps, the     10 seconds
+               partition's abstract, both sign-off
+               reports
+``idle-power`` final netlists and parasitics, the top    13 minutes
+               testbench's workload run
+============== ========================================= ============
+
+Every check prints its progress, one ``PASS`` or ``FAIL`` line for each item
+it judges, ``FIGURE`` lines, and a closing ``N passed, N failed`` line, and
+exits non-zero on a failure. A missing file, a report or line that cannot be
+read, a crash or a failed tool run fails the check too, with ``cannot run`` in
+its line. A miss goes into ``signoff/pending`` under the check's name without
+a colon, for example ``checks-idle-power``.
+
+Results
+-------
+
+Run C1 took the final layouts of both levels as the flow had left them on
+23 December 2026 (partition DEF ``@PART_DEF@``, top DEF ``@TOP_DEF@``, first
+12 digits of their SHA-256), with the sign-off reports of that day.
+
+@RESULTS@
+
+Flat timing
+-----------
+
+The check links the top's final netlist with the partition's final netlist
+under each of ``u_part_nw``, ``u_part_ne``, ``u_part_sw`` and ``u_part_se``,
+reads the top's parasitics and the partition's under each instance, and
+times the three modes with the top's constraints at the slow and the fast
+corner. Its figure is the worst setup and hold slack of each mode and
+corner, and it also prints the worst functional paths that cross a
+partition's edge, which neither level's sign-off times whole.
+
+The parasitics are those of each level's sign-off run where that run is newer
+than the level's final DEF, else the flow's own extraction. On ASAP7 both
+corners share one set of parasitics, so each file is read once for all six
+scenes. The design is linked from Liberty alone. Fill and tap cells get empty
+modules, so any other cell without a timing view stops the link.
+
+The constraints place the port budgets at the mean clock arrival of the
+level's own registers. Flat, the partitions' 19,000 registers would pull
+that mean about 90 ps later and fail the top's input paths by as much, so
+the check hides the partitions' registers from ``all_registers`` while it
+reads the constraints. The budgets then match those of the top's own
+sign-off.
+
+Until the top is routed, the check writes the netlist of the top's latest
+placed database (``8_cts``, else ``7_detail_place``) and estimates its wires
+from the placement, and says so in its first lines. Without a clock tree
+every clock is then ideal. You can force this with ``FLAT_PLACED=1`` and pick
+the stage with ``FLAT_PLACED_STAGE``.
+
+Limits: the check takes the budgets as the top's constraints give them, so a
+partition's own port budgets are not checked against the flat arrival
+times, and crosstalk is not counted.
+
+Scan shift
+----------
+
+The check simulates the top's final netlist with the partition's netlist in
+all four places, in the four-state simulator, from unknown flop contents. It
+holds ``test_mode`` and ``scan_en`` high and ``mbist_mode`` low, runs ``clk``
+and ``ring_clk`` at 10 ns, and drives a random bit into each of the 78 scan
+inputs every cycle. A chain's length is the delay after which its output
+equals its input, inverted once for each flop (SDFH cells have only QN),
+through to the end of the run. The check compares that length with the
+chain map of its level (partition chains on ports 16a to 16a+15 for antenna
+a, then the spine's). It shifts twice the longest chain plus 256 cycles, so
+every chain is compared over at least 256 cycles. The cell models are
+written from the slow corner's Liberty, each flop as a register that
+changes after every clock edge of its time step, which the zero-delay clock
+tree would otherwise race.
+
+Limits: the shift takes no capture cycle, and it does not prove that each
+flop is the one the map names, which the ``targets`` check traces.
+
+Targets
+-------
+
+======================= ===========================================================
+Item                    How it is measured
+======================= ===========================================================
+``utilization``         standard-cell area of the partition's scan netlist over its
+                        core (the rows' extent) less the macro area, from the DEF of
+                        the scan swap, against 53% within half a point
+``channels``            gap between the north and south partition on each side in
+                        the top's final DEF, at most 12 um
+``slvt``                share of SLVT cells among the standard cells of the
+                        partition, of the top, and of all five, at most 28%; fill,
+                        tap and decap cells are not counted
+``scan_chains``         each chain traced in the final netlists from its scan input
+                        through buffers and inverters to its scan output: flop order
+                        equal to the map, at most 400 flops, every partition chain
+                        passing straight from top port to partition pin and back, and
+                        all four partitions instances of the one ``srs_part``
+                        netlist, so one chain order
+``reference_stages``    registers on every path from the spine's reference macros to
+                        the partition's multiplier operand registers
+                        (``u_cmul.yr`` and ``yi``) through D pins alone, which must be
+                        5 in all four partitions, with the spine's output registers
+                        of each partition feeding that partition only
+``sram_reads_part``,    every macro output pin must reach only register D pins
+``sram_reads_top``      through gates. The read registers outside the macro's own
+                        collar must lie within 20 um of the pins of the nearest
+                        macro that feeds them, which keeps them in the channel the
+                        pins face. The figure is the largest such distance
+``ir_drop``             drop of each rail in the partition's and the top's sign-off
+                        reports, added, at most 2.5%. Each report must name the
+                        current final DEF of its level, else it counts as missing
+======================= ===========================================================
+
+A register that holds its own value through its enable adds no stage to the
+reference count. The 20 um bound is about the depth of the widest logic
+channel that faces macro pins (the FFT channel, 18.8 um). A read register
+that selects between macros lies between them, so its distance is taken to
+the nearest one.
+
+Limits: the traces follow connectivity, not logic, so a path that a constant
+blocks still counts, and the utilization is that of the partition alone, as
+the plan defines it.
+
+Idle power
+----------
+
+The check runs the top testbench's ``workload`` run in Verilator on the
+final netlists, with cell models from Liberty and the macros' own models,
+and counts the toggles of every cell pin in two windows:
+
+======= ==================================================================
+Window  Span
+======= ==================================================================
+Idle    20,000 cycles, from 1,000 cycles after every partition's clock gate
+        has closed following the reset. In the workload this window holds
+        register accesses and reference writes over the ring.
+Full    from the first block command at ``u_part_nw`` to the profile read,
+        the search of the occasion's symbols at the rate of the sample
+        stream
+======= ==================================================================
+
+The layout tool then reads the netlists, the parasitics and the functional
+constraints at the typical corner, takes each window's activity, and reports
+power by group. Standard-cell power is the sum of the sequential,
+combinational and clock groups, without macros and pads. The figure is the
+idle window's share of the full window's, at most 15%. The check also lists
+the idle window's power by unit, and fails when less than 90% of the pins
+take an activity from the run. It copies its inputs first, so the run and the
+power analysis see one netlist even while the flow writes new ones.
+
+Until the top is routed, the check runs the routed partition inside the RTL
+top and judges ``u_part_ne`` alone (``POWER_MODE=partition``), and says so.
+
+Limits: the idle window includes the workload's reference writes, so it is
+an upper bound of the power of a quiet host. Glitches are not counted, and
+the macros' power is left out on purpose.
+
+Bad inputs
+----------
+
+Each check was seen to fail on an input made bad on purpose, in
+``build/checks/bad``:
+
+============== ==================================================== ========================
+Check          Input                                                Result
+============== ==================================================== ========================
+``flat-timing`` partition netlist with every LVT cell replaced by   func and mbist setup
+               its RVT twin                                         fail at the slow corner
+``scan-shift`` partition netlist with the scan input of one flop    4 chains with no data
+               of chain 5 tied low
+``targets``    top chain map with two flops of chain 70 swapped;    ``scan_chains`` fails;
+               a missing top sign-off report                        ``ir_drop`` cannot run
+``idle-power`` partition netlist with its root clock gate's enable  idle at 64% of full load
+               tied high
+============== ==================================================== ========================

@@ -1,0 +1,105 @@
+# Project checks of what sign-off does not measure
+
+SHELL := /bin/bash
+PYTHON ?= python3
+
+# Tool commands, unless the including makefile has read them
+ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
+include tools/tools.mk
+endif
+
+.PHONY: checks flat-timing scan-shift targets idle-power
+
+CHECKS_BUILD := build/checks
+CHECK_PART := build/srs_part
+CHECK_TOP := build/srs_top
+CHECK_PART_NETLIST := $(CHECK_PART)/final/srs_part.v
+CHECK_TOP_NETLIST := $(CHECK_TOP)/final/srs_top.v
+CHECK_PART_MAP := $(CHECK_PART)/scan_chains.tsv
+CHECK_TOP_MAP := $(CHECK_TOP)/scan_chains.tsv
+CHECK_LAYOUT_ALLOW := STA-3793
+
+# Wires estimated from a placement leave out the few nets whose driver
+# abuts its loads, such as the tie cells beside the reset synchronizers
+# (STA-3366); a routed top has them all
+PLACED_TIMING_ALLOW := STA-3366
+
+# Parasitics of a level at a corner: sign-off's own extraction where it is
+# newer than the level's final layout, else the flow's
+# $(call level_spef,level,corner)
+level_spef = $(shell spef=build/signoff/$(1)/parasitics/$(2).spef; \
+  if [ -f $$spef ] && [ $$spef -nt build/$(1)/final/$(1).def ]; then echo $$spef; else echo build/$(1)/final/$(1).spef; fi)
+
+# Show a tool's progress, verdicts and figures while the whole log is kept
+# $(call show_log,log file)
+show_log = tee $(1) | grep --line-buffered -E '^(flat timing:|idle power:|PASS|FAIL|FIGURE|\[ERROR|Error|The run ends|[0-9]+ passed)'
+
+# Run every check, and fail at the end if one failed
+checks:
+	@failed=""; \
+	for check in flat-timing scan-shift targets idle-power; do \
+	  echo "== $$check"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "checks failed:$$failed"; exit 1; fi; echo "checks passed"
+
+# Flat timing of the routed top with each partition's netlist and wires, in
+# every mode at both corners. Until the top is routed, its placed database
+# gives the netlist and wires estimated from the placement.
+FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
+FLAT_PLACED ?= $(if $(wildcard $(CHECK_TOP_NETLIST)),,1)
+FLAT_PLACED_STAGE ?=
+
+flat-timing:
+	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
+ifeq ($(FLAT_PLACED),)
+	@set -o pipefail; FLAT_WIRES=extracted FLAT_TREE=1 FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_TOP_SPEF_SS=$(call level_spef,srs_top,SS) FLAT_TOP_SPEF_FF=$(call level_spef,srs_top,FF) \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call level_spef,srs_part,SS) \
+	  FLAT_PART_SPEF_FF=$(call level_spef,srs_part,FF) \
+	  $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD),$(FLAT_BUILD)/run.json) 2>&1 | $(call show_log,$(FLAT_BUILD)/flat_timing.log)
+else
+	@set -o pipefail; stage=$(FLAT_PLACED_STAGE); \
+	for placed in 8_cts 7_detail_place; do [ -z "$$stage" ] && [ -f $(CHECK_TOP)/$$placed.odb ] && stage=$$placed; done; \
+	if [ -z "$$stage" ]; then echo "flat timing: FAIL, cannot run: the top is not placed"; exit 1; fi; \
+	echo "flat timing: no routed top, so the netlist and estimated wires of $$stage"; \
+	FLAT_PLACED_STAGE=$$stage FLAT_PLACED_DIR=$(FLAT_BUILD)/placed \
+	  $(call layout,scripts/flat_timing_placed.tcl,$(CHECK_TOP),$(FLAT_BUILD)/placed.json,$(CHECK_LAYOUT_ALLOW)) \
+	  > $(FLAT_BUILD)/placed.log 2>&1 || { tail -5 $(FLAT_BUILD)/placed.log; exit 1; }; \
+	tree=$$([ $$stage = 8_cts ] && echo 1 || echo 0); \
+	FLAT_WIRES=estimated FLAT_TREE=$$tree FLAT_TOP_NETLIST=$(FLAT_BUILD)/placed/srs_top.v \
+	  FLAT_TOP_SPEF_SS=$(FLAT_BUILD)/placed/srs_top.spef FLAT_TOP_SPEF_FF=$(FLAT_BUILD)/placed/srs_top.spef \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call level_spef,srs_part,SS) \
+	  FLAT_PART_SPEF_FF=$(call level_spef,srs_part,FF) \
+	  $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD),$(FLAT_BUILD)/run.json,$(PLACED_TIMING_ALLOW)) 2>&1 \
+	  | $(call show_log,$(FLAT_BUILD)/flat_timing.log)
+endif
+
+# Scan shift through every chain of the final netlists, from the top's ports
+SCAN_BUILD := $(CHECKS_BUILD)/scan_shift
+
+scan-shift:
+	@$(PYTHON) scripts/scan_shift.py --build $(SCAN_BUILD) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --part-netlist $(CHECK_PART_NETLIST) --top-map $(CHECK_TOP_MAP) --part-map $(CHECK_PART_MAP) \
+	  --simulator "$(call simulate,$(SCAN_BUILD)/files.f,scan_shift_tb,1)"
+
+# Floorplan, structure and supply targets of the placed and routed levels
+targets:
+	@$(PYTHON) scripts/check_targets.py --part-start-def $(CHECK_PART)/4_scan_swap.def \
+	  --part-def $(CHECK_PART)/final/srs_part.def --top-def $(CHECK_TOP)/final/srs_top.def \
+	  --part-netlist $(CHECK_PART_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
+	  --part-lef $(CHECK_PART)/views/srs_part.lef --part-map $(CHECK_PART_MAP) --top-map $(CHECK_TOP_MAP) \
+	  --part-report build/signoff/srs_part/report.json --top-report build/signoff/srs_top/report.json
+
+# Standard-cell power of an idle window against the workload's full load.
+# Until the top is routed, the routed partition alone, with its activity in
+# the RTL top.
+POWER_BUILD := $(CHECKS_BUILD)/idle_power
+POWER_MODE ?= $(if $(wildcard $(CHECK_TOP_NETLIST)),top,partition)
+
+idle-power:
+	@$(PYTHON) scripts/power_activity.py --build $(POWER_BUILD) --mode $(POWER_MODE) --threads $(TOOL_THREADS) \
+	  --part-netlist $(CHECK_PART_NETLIST) --part-spef $(call level_spef,srs_part,TT) \
+	  $(if $(filter top,$(POWER_MODE)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(call level_spef,srs_top,TT))
+	@set -o pipefail; POWER_MODE=$(POWER_MODE) POWER_INPUTS=$(POWER_BUILD)/inputs POWER_WINDOWS=$(POWER_BUILD)/windows \
+	  $(call layout,scripts/idle_power.tcl,$(POWER_BUILD),$(POWER_BUILD)/run.json) 2>&1 | $(call show_log,$(POWER_BUILD)/idle_power.log)

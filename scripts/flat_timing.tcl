@@ -1,0 +1,214 @@
+# Flat timing of the top with the partitions' own netlists
+
+# The make include names the inputs; a missing one fails the check
+source $::env(LAYOUT_CHECKS)
+set build_dir $::env(BUILD_DIR)
+set wires $::env(FLAT_WIRES)
+set tree_built $::env(FLAT_TREE)
+set top_netlist $::env(FLAT_TOP_NETLIST)
+set part_netlist $::env(FLAT_PART_NETLIST)
+set part_instances {u_part_nw u_part_ne u_part_sw u_part_se}
+set modes {func shift mbist}
+set corners {SS slow FF fast}
+set inputs [list $top_netlist $part_netlist]
+foreach corner [dict keys $corners] {
+  set top_spef($corner) $::env(FLAT_TOP_SPEF_$corner)
+  set part_spef($corner) $::env(FLAT_PART_SPEF_$corner)
+  lappend inputs $top_spef($corner) $part_spef($corner)
+}
+
+proc fail_to_run {message} {
+  puts "flat timing: FAIL, cannot run: $message"
+  exit 1
+}
+
+foreach file $inputs {
+  if {![file readable $file]} {
+    fail_to_run "no file $file"
+  }
+}
+if {$wires eq "estimated"} {
+  puts "flat timing: no routed top yet, so the placed top is timed with wires estimated from its placement"
+  if {!$tree_built} {
+    puts "flat timing: the top has no clock tree yet, so every clock is ideal"
+  }
+} else {
+  puts "flat timing: routed top with extracted wires"
+}
+puts "flat timing: top $top_netlist, partition $part_netlist"
+puts "flat timing: parasitics $top_spef(SS) and $part_spef(SS) at the slow corner, $top_spef(FF) and $part_spef(FF) at the fast"
+
+# Cells of every flavour at both corners, then the macros. No LEF is read,
+# so the design links from Liberty alone and keeps the partition instances
+# that the parasitics name.
+source scripts/netlist_views.tcl
+foreach corner [dict keys $corners] {
+  set corner_libs($corner) [read_cell_libraries $corner]
+}
+set macro_libs [read_macro_libraries]
+read_physical_cells $build_dir/physical_cells.v
+
+# Link the top with the partition's netlist under each of its four instances
+read_verilog $part_netlist
+read_verilog $top_netlist
+link_design srs_top
+foreach instance $part_instances {
+  if {[get_cells -quiet $instance] eq ""} {
+    fail_to_run "the top has no instance $instance"
+  }
+  if {[get_property [get_cells $instance] ref_name] ne "srs_part"} {
+    fail_to_run "$instance is not an srs_part"
+  }
+}
+puts "flat timing: [llength [get_cells -hierarchical *]] instances linked"
+
+# One scene for each mode and corner. The port budgets count from the mean
+# clock arrival at the registers, which the constraints take behind the tree.
+set ::clock_tree_built $tree_built
+foreach mode $modes {
+  set_mode $mode
+  foreach {corner role} $corners {
+    define_scene ${mode}_$role -mode $mode -liberty [concat $corner_libs($corner) $macro_libs]
+  }
+}
+
+# Parasitics of the top, then of each partition instance. Where both
+# corners have one file, as on ASAP7 with its one set of rules, each file is
+# read once for every scene.
+proc same_file {first second} {
+  expr {$first eq $second || ![catch {exec cmp -s $first $second}]}
+}
+
+if {[same_file $top_spef(SS) $top_spef(FF)] && [same_file $part_spef(SS) $part_spef(FF)]} {
+  set spef_scenes {{} {}}
+} else {
+  set spef_scenes {}
+  foreach {corner role} $corners {
+    foreach mode $modes {
+      lappend spef_scenes $corner [list -corner ${mode}_$role]
+    }
+  }
+}
+proc read_parasitics {} {
+  global spef_scenes top_spef part_spef part_instances
+  foreach {corner scene} $spef_scenes {
+    if {$corner eq ""} {
+      set corner SS
+    }
+    read_spef {*}$scene $top_spef($corner)
+    foreach instance $part_instances {
+      read_spef {*}$scene -path $instance $part_spef($corner)
+    }
+    puts "flat timing: parasitics of the top and the four partitions read[expr {$scene eq {} ? { for every scene} : " for [lindex $scene 1]"}]"
+  }
+}
+
+# Read the parasitics before the constraints, which take the clock's mean
+# arrival at the registers, and again after them, because the timer prices a
+# load that the constraints set only once the parasitics are read anew
+read_parasitics
+
+# Take the port budgets from the top's own registers, as the top's sign-off
+# does with the partitions as boxes. Flat, the partitions' registers would
+# pull the mean arrival some 90 ps later and fail the top's input paths by
+# the same amount. While the constraints are read, all_registers therefore
+# leaves out every pin inside a partition.
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  global part_instances
+  set pattern "^([join $part_instances |])/"
+  set kept {}
+  foreach object [all_registers_flat {*}$args] {
+    if {![regexp $pattern [get_full_name $object]]} {
+      lappend kept $object
+    }
+  }
+  return $kept
+}
+foreach mode $modes {
+  read_sdc -mode $mode constraints/srs_top_$mode.sdc
+  if {$tree_built} {
+    set_mode $mode
+    set_propagated_clock [all_clocks]
+  }
+}
+rename all_registers {}
+rename all_registers_flat all_registers
+puts "flat timing: constraints of [join $modes {, }] read, port budgets from the top's own registers"
+read_parasitics
+
+# Worst slack of one side in one scene, and its endpoint
+proc worst_path {side scene} {
+  global build_dir
+  set report $build_dir/$scene.$side.rpt
+  report_checks -path_delay $side -scenes $scene -group_path_count 1 -format end -digits 2 > $report
+  set file [open $report]
+  set text [read $file]
+  close $file
+  set worst ""
+  foreach line [split $text "\n"] {
+    if {[regexp {^\s*(\S+)\s+(?:\(\S+\)\s+)?(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+\((MET|VIOLATED)\)\s*$} $line -> endpoint required arrival slack]} {
+      if {$worst eq "" || $slack < [lindex $worst 0]} {
+        set worst [list $slack $endpoint]
+      }
+    }
+  }
+  if {$worst eq "" && ![regexp {No paths found} $text]} {
+    fail_to_run "cannot read the endpoints in $report"
+  }
+  return $worst
+}
+
+# Report setup and hold of every scene, with the full worst path beside it
+set failed 0
+set checked 0
+foreach mode $modes {
+  foreach {corner role} $corners {
+    set scene ${mode}_$role
+    foreach {side name} {max setup min hold} {
+      set worst [worst_path $side $scene]
+      if {$worst eq ""} {
+        fail_to_run "no $name path in $scene"
+      }
+      lassign $worst slack endpoint
+      incr checked
+      if {$slack < 0} {
+        incr failed
+        set verdict FAIL
+      } else {
+        set verdict PASS
+      }
+      puts [format "%-5s %-5s %-4s %-5s %9.2f ps  %s" $verdict $mode $role $name $slack $endpoint]
+      puts "FIGURE flat_${name}_slack_${mode}_${role}_ps $slack"
+      report_checks -path_delay $side -scenes $scene -format full_clock_expanded -digits 2 \
+        -fields {capacitance slew fanout} > $build_dir/$scene.$name.path.rpt
+    }
+  }
+}
+# The paths across a partition's edge, which neither level's sign-off times
+# whole, in operation
+set edge_pins [get_pins -quiet [lmap instance $part_instances {string cat $instance /*}]]
+foreach {corner role} $corners {
+  foreach {side name} {max setup min hold} {
+    set report $build_dir/edge.func_$role.$name.rpt
+    report_checks -path_delay $side -scenes func_$role -through $edge_pins -format end -digits 2 > $report
+    set file [open $report]
+    set slacks [regexp -all -inline -- {-?\d+\.\d+(?=\s+\((?:MET|VIOLATED)\))} [read $file]]
+    close $file
+    if {[llength $slacks] == 0} {
+      fail_to_run "no func path across a partition edge at $role"
+    }
+    puts [format "flat timing: worst func %s across a partition edge at %s %.2f ps" $name $role [lindex [lsort -real $slacks] 0]]
+  }
+}
+
+# The run's own checks. Wires estimated from a placement leave a few nets
+# bare, so those runs leave the completeness of the wires out.
+if {$wires eq "estimated"} {
+  stage_checks {setup hold limits}
+} else {
+  stage_checks {timed setup hold limits}
+}
+puts "flat timing: $wires wires, paths in $build_dir"
+puts "[expr {$checked - $failed}] passed, $failed failed"
+exit [expr {$failed > 0}]

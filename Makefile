@@ -6,6 +6,7 @@ PYTHON ?= python3
 -include flow/flow.mk
 -include tools/check.mk
 -include tools/equiv.mk
+-include scripts/checks.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check
 

@@ -15,34 +15,70 @@ Run a check from the project root with ``make -f scripts/checks.mk NAME``, or
 all four with ``make -f scripts/checks.mk checks``, which goes on past a
 failed check and fails at the end. Tool threads follow ``TOOL_THREADS`` (4).
 
-============== ========================================= ============
-Target         What it reads                             Time
-============== ========================================= ============
-``flat-timing`` final netlists and parasitics of both    1 minute
-               levels, the constraints of every mode
-``scan-shift`` final netlists, both chain maps           10 seconds
-``targets``    DEFs, final netlists, chain maps, the     10 seconds
-               partition's abstract, both sign-off
-               reports
-``idle-power`` final netlists and parasitics, the top    13 minutes
-               testbench's workload run
-============== ========================================= ============
+=============== ========================================= ============
+Target          What it reads                             Time
+=============== ========================================= ============
+``flat-timing`` final netlists and parasitics of both     1 minute
+                levels, the constraints of every mode
+``scan-shift``  final netlists, both chain maps           10 seconds
+``targets``     DEFs, final netlists, chain maps, the     10 seconds
+                partition's abstract, both sign-off
+                reports
+``idle-power``  final netlists and parasitics, the top    15 minutes
+                testbench's workload run
+=============== ========================================= ============
 
 Every check prints its progress, one ``PASS`` or ``FAIL`` line for each item
 it judges, ``FIGURE`` lines, and a closing ``N passed, N failed`` line, and
 exits non-zero on a failure. A missing file, a report or line that cannot be
 read, a crash or a failed tool run fails the check too, with ``cannot run`` in
-its line. A miss goes into ``signoff/pending`` under the check's name without
-a colon, for example ``checks-idle-power``.
+its line. A miss stands in ``signoff/pending`` under the check's name, which
+has no colon, for example ``idle-power``.
 
 Results
 -------
 
 Run C1 took the final layouts of both levels as the flow had left them on
-23 December 2026 (partition DEF ``@PART_DEF@``, top DEF ``@TOP_DEF@``, first
-12 digits of their SHA-256), with the sign-off reports of that day.
+23 December 2026: partition DEF ``fbaf8d66a835`` and netlist
+``e3b6dda5bb73``, top DEF ``4298d4e557f7`` and netlist ``f883be1046b2``
+(first 12 digits of each SHA-256).
 
-@RESULTS@
+=============== ============================================ ================ =============
+Check           Item                                         Limit            C1
+=============== ============================================ ================ =============
+``flat-timing`` setup, func and mbist, slow                  0 ps             +11.84 ps
+\               hold, every mode, slow                       0 ps             +18.83 ps
+\               setup, func and mbist, fast                  0 ps             +201.49 ps
+\               hold, every mode, fast                       0 ps             +10.00 ps
+\               setup, shift, slow                           0 ps             +5,198.64 ps
+\               func setup across a partition edge, slow                      +35.24 ps
+\               func hold across a partition edge, fast                       +27.87 ps
+``scan-shift``  chains that shift their map's length         78               78
+``targets``     partition utilization at placement start     53%, 0.5 point   52.99%
+\               channel between north and south partitions   12 um            8.64 um
+\               SLVT share, each level and all               28%              0%
+\               longest chain, traced as mapped              400 flops        371
+\               reference stages, all four partitions        exactly 5        5
+\               read register distance, partition            20 um            9.7 um
+\               read register distance, top                  20 um            7.7 um
+\               static drop per rail, both levels            2.5%             not run
+``idle-power``  idle standard-cell power, share of full      15%              15.6%
+=============== ============================================ ================ =============
+
+The drop was not judged in C1, because the partition's sign-off report was
+being rewritten. On the reports present earlier that day, which belong to
+the previous top layout, the two levels added up to 1.83% on VDD and 2.21%
+on VSS (0.55% in the partition and 1.66% at the top), within 2.5%. The top
+alone is over its 1.5% share there, which its own sign-off judges.
+
+Idle power misses by 0.6 point, with 9.62 mW idle against 61.74 mW at full
+load. The CFAR takes 3.47 mW of the idle window, because its 2,573 flops run
+on the ungated clock between occasions. The top's clock tree and port
+buffers take 3.46 mW, and the reference store, which the window's reference
+writes wake, 0.63 mW. The four partitions take 0.03 mW each. On earlier top
+layouts of the same day the check gave 14.9% and 15.5%, so the figure stays
+within a point of the limit until the CFAR's clock is gated between
+occasions.
 
 Flat timing
 -----------
@@ -183,15 +219,18 @@ Bad inputs
 Each check was seen to fail on an input made bad on purpose, in
 ``build/checks/bad``:
 
-============== ==================================================== ========================
-Check          Input                                                Result
-============== ==================================================== ========================
-``flat-timing`` partition netlist with every LVT cell replaced by   func and mbist setup
-               its RVT twin                                         fail at the slow corner
-``scan-shift`` partition netlist with the scan input of one flop    4 chains with no data
-               of chain 5 tied low
-``targets``    top chain map with two flops of chain 70 swapped;    ``scan_chains`` fails;
-               a missing top sign-off report                        ``ir_drop`` cannot run
-``idle-power`` partition netlist with its root clock gate's enable  idle at 64% of full load
-               tied high
-============== ==================================================== ========================
+=============== ================================================== ==========================
+Check           Input                                              Result
+=============== ================================================== ==========================
+``flat-timing`` partition netlist with every LVT cell replaced by  func and mbist setup fail
+                its RVT twin                                       at the slow corner,
+                                                                   -247.53 ps
+``scan-shift``  partition netlist with the scan input of one flop  4 chains with no data
+                of chain 5 tied low
+``targets``     top chain map with two flops of chain 70 swapped,  ``scan_chains`` fails, and
+                and a missing or stale sign-off report             ``ir_drop`` cannot run
+``idle-power``  partition netlist with its root clock gate's       cannot run, as the
+                enable tied high                                   parasitics no longer fit;
+                                                                   with those messages let
+                                                                   pass, idle at 64%
+=============== ================================================== ==========================

@@ -96,7 +96,7 @@ First review
      - No change. Port delays count from the mean clock arrival at the
        level's own registers.
      - sign-off timing of ``srs_top`` in ``func`` and ``mbist``, and flat
-       timing (not run yet)
+       timing (the top's whole run and the flat check are still open)
    * - R10
      - serious as reported
      - The sizing rule can pick four units where two meet the search time.
@@ -110,14 +110,16 @@ First review
        about 50 ps of data delay, on thousands of pins.
      - Each macro clock pin has its own clock gate, placed on the register
        tree at an earlier tap.
-     - fast-corner hold in sign-off of both levels (not run yet)
+     - fast-corner hold in sign-off: +11.1 ps at the partition (run P7); the
+       top's whole run is still open
    * - R12
      - minor
      - The register file's Liberty charges clock energy on both clocks at
        every edge, which doubles the current that the grid was sized for.
      - Each macro clock is gated by its access enable, and the drop analysis
        counts Liberty power plus the estimate.
-     - sign-off power and ir checks of ``srs_part`` (not run yet)
+     - sign-off power and ir checks of ``srs_part``: 72.3 mW on the workload,
+       64.9 mW of it the macros, and 0.48% drop (run P7)
 
 Second review
 -------------

@@ -8,32 +8,41 @@ antennas, and reports the leading edge found by cell-averaging CFAR. It is
 built in ASAP7 at 1,105.92 MHz as one spine and four mirrored copies of one
 hardened partition, with 58 SRAMs, memory BIST and scan.
 
-![Placed partition](doc/images/srs_part_placed.png)
+![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the placed partition of run P4 (see `runs/`).
+The picture shows the routed top of run T7, with the four partitions as
+their abstracts (see `runs/`).
 
-**Status: not signed off.** The trial netlist is complete at full size and
-both levels are placed at the real clock. The whole sign-off of either level
-has not been run yet, and every open item is listed in `signoff/pending`.
+**Status: not signed off.** Both levels are built at full size from the RTL
+to GDS at the real clock. The partition's whole sign-off (run P7) passes every
+check but the gate-level simulation of one bench run. The top's first whole
+sign-off was run on an earlier routed top and failed on gate-level
+simulation, crossings, its share of the IR drop and one DRC rule. Every open
+item stands in `signoff/pending` with its figure.
 
 ## Targets
 
-| Target | Limit | Measured | Run, commit |
+Figures come from the run named beside them, at commit 968b68d unless
+stated.
+
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | partition routed +16.8 ps setup, +23.6 ps hold; top placed -22.8 ps | P4, T3 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | partition +29.9 ps setup, +11.1 ps hold at FF (sign-off); top +8.5 ps setup, +13.1 ps hold (flow, routed) | P7, T7 |
 | Partition starting utilization | 53% | 52.95% | P4 |
 | Channels between partitions | at most 12 um | 10.8 um | T3 |
-| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | in the constraints; early sign-off passes | T3 |
-| SLVT share of cells | at most 28% | 0% (partition) | P4 |
-| Static IR drop per rail | at most 2.5% | not measured yet | |
+| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc check passes at the partition | P7 |
+| SLVT share of cells | at most 28% | 0% in the partition | P4 |
+| Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | partition 0.48%; top 1.66% on VSS in its first whole run | P7, first top sign-off |
 | Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages by construction, checked in the spine's unit bench | |
-| SRAM reads registered beside the macro | one cycle | by RTL structure; placement not checked yet | |
-| MBIST of 58 macros | at most 20,000 cycles | 5,177 | bench `mbist` |
-| Search of one symbol | at most 39,456 cycles | 28,011 | bench `workload` |
-| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 295; spine 14 chains | P4, T3 |
-| Partition cells | at most 48,000 | 24,505 | P4 synthesis |
-| Spine cells | at most 30,000 | 16,287 | spine synthesis |
+| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages, checked in the spine's unit bench; not traced in the netlists yet | |
+| SRAM reads registered beside the macro | one cycle | by RTL structure; not measured in the layout yet | |
+| MBIST of 58 macros | at most 20,000 cycles | 5,177 | bench `mbist`, commit 22daa2c |
+| Search of one symbol | at most 39,456 cycles | 28,011 | bench `workload`, commit 22daa2c |
+| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 14 chains of at most 392 | P6, T3 |
+| Partition cells | at most 48,000 | 23,970 | P7 |
+| Spine cells | at most 30,000 | 17,345 | synthesis at commit dbede3b |
+| Mutants (all modules, control) | 85%, 70% | 26 of 30, 19 of 20 | mutant run at commit 22daa2c |
+| Coverage (lines, branches) | 90%, 90% | 98.9%, 98.4% | P5 |
 
 ## Tools
 
@@ -52,6 +61,9 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `make part-place`, `make part-check` | the partition through detailed placement, and its floorplan check |
 | `make part-equiv` | equivalence of the placed partition netlist with its RTL |
 | `make top-place` | the top through detailed placement |
+| `make part-gds`, `make top-gds` | both levels to GDS and the partition's views |
+| `make signoff` | every level from a clean checkout, then the sign-off of the partition and the top |
+| `make checks` | the project's own checks (flat timing, scan shift, targets, idle power) |
 | `.ci/run` | what CI runs on every landing |
 
 ## Documents
@@ -63,4 +75,7 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `doc/floorplan.rst` | outlines, macro columns, pins, clock tree, power grid and scan |
 | `doc/verification.rst` | the testbench and its runs |
 | `doc/design_review.rst` | the review findings and the runs that cover them |
+| `doc/integration.rst` | hand-off views, clocks, test and known limits |
+| `doc/mbist_map.rst` | each macro's fail bit, collar and controller (generated) |
+| `doc/checks.rst` | the project's own checks |
 | `runs/` | the run table and a record of each run that decided something |

@@ -76,7 +76,7 @@ load. The CFAR takes 3.47 mW of the idle window, because its 2,573 flops run
 on the ungated clock between occasions. The top's clock tree and port
 buffers take 3.46 mW, and the reference store, which the window's reference
 writes wake, 0.63 mW. The four partitions take 0.03 mW each. On earlier top
-layouts of the same day the check gave 14.9% and 15.5%, so the figure stays
+layouts of the same day the check gave 14.9% to 15.5%, so the figure stays
 within a point of the limit until the CFAR's clock is gated between
 occasions.
 
@@ -130,6 +130,10 @@ every chain is compared over at least 256 cycles. The cell models are
 written from the slow corner's Liberty, each flop as a register that
 changes after every clock edge of its time step, which the zero-delay clock
 tree would otherwise race.
+
+The bench also runs in Verilator, two-state from random flop contents, with
+the same file list (``build/checks/scan_shift/files.f``). That build takes
+about 3 minutes, and in C1 it gave the same 78 lengths.
 
 Limits: the shift takes no capture cycle, and it does not prove that each
 flop is the one the map names, which the ``targets`` check traces.

@@ -105,14 +105,13 @@ def describe(name, block):
     text = re.sub(r"/\*.*?\*/", " ", block.replace("\\\n", " "), flags=re.S)
     attributes, groups, _ = parse_group(TOKEN.findall(text), 0)
     cell = {"name": name, "pins": {}, "ff": None, "latch": None, "statetable": False,
-            "clock_gate": attributes.get("clock_gating_integrated_cell"), "area": float(attributes.get("area", 0))}
+            "clock_gate": attributes.get("clock_gating_integrated_cell")}
     for kind, arguments, inner, _ in groups:
         if kind == "pin":
             for pin in arguments:
                 cell["pins"][pin] = {
                     "direction": inner.get("direction", ""),
                     "function": inner.get("function"),
-                    "clock": inner.get("clock") == "true",
                     "gate_role": next((role for role in ("clock_gate_clock_pin", "clock_gate_enable_pin",
                                                          "clock_gate_test_pin", "clock_gate_out_pin")
                                        if inner.get(role) == "true"), None),
@@ -133,7 +132,7 @@ def read_cells(names, corner="SS"):
     for name in names:
         if PHYSICAL.match(name):
             cells[name] = {"name": name, "pins": {}, "ff": None, "latch": None, "statetable": False,
-                           "clock_gate": None, "area": 0.0, "physical": True}
+                           "clock_gate": None, "physical": True}
             continue
         vt = flavour(name)
         if vt is None:
@@ -148,10 +147,6 @@ def read_cells(names, corner="SS"):
     if missing:
         raise LibertyError(f"no Liberty for {', '.join(missing[:5])}")
     return cells
-
-
-def is_sequential(cell):
-    return bool(cell["ff"] or cell["latch"] or cell["statetable"] or cell["clock_gate"])
 
 
 def outputs(cell):

@@ -164,7 +164,7 @@ def cell_centre(layout, lef, instance):
 # Connectivity of a netlist
 
 class Graph:
-    """Drivers and loads of every net of one module, with each instance's kind"""
+    """Each instance's kind and output nets, and each net's loads, in one module"""
 
     def __init__(self, module, cells, blocks):
         self.module = module
@@ -177,7 +177,7 @@ class Graph:
             if direction != "input":
                 self.loads[port].append(("port", port))
         for master, name, pins in module.instances:
-            directions = self.directions(master, pins, cells, blocks, macro_lef)
+            directions = self.directions(master, cells, blocks, macro_lef)
             self.kind[name] = self.kind_of(master, cells, blocks)
             self.pins[name] = (master, pins)
             for pin, nets in pins.items():
@@ -198,7 +198,7 @@ class Graph:
         return [f"{pin}[{index}]" for index in range(len(nets) - 1, -1, -1)]
 
     @staticmethod
-    def directions(master, pins, cells, blocks, macro_lef):
+    def directions(master, cells, blocks, macro_lef):
         if master in cells:
             directions = {pin: info["direction"] for pin, info in cells[master]["pins"].items()}
         elif master in macro_lef:

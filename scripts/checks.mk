@@ -3,10 +3,12 @@
 SHELL := /bin/bash
 PYTHON ?= python3
 
-# Tool commands, unless the including makefile has read them
+# Tool commands, unless the including makefile has read them, and the
+# checks' own tool settings
 ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
 include tools/tools.mk
 endif
+include tools/checks.mk
 
 .PHONY: checks flat-timing scan-shift targets idle-power
 
@@ -17,12 +19,6 @@ CHECK_PART_NETLIST := $(CHECK_PART)/final/srs_part.v
 CHECK_TOP_NETLIST := $(CHECK_TOP)/final/srs_top.v
 CHECK_PART_MAP := $(CHECK_PART)/scan_chains.tsv
 CHECK_TOP_MAP := $(CHECK_TOP)/scan_chains.tsv
-CHECK_LAYOUT_ALLOW := STA-3793
-
-# Wires estimated from a placement leave out the few nets whose driver
-# abuts its loads, such as the tie cells beside the reset synchronizers
-# (STA-3366); a routed top has them all
-PLACED_TIMING_ALLOW := STA-3366
 
 # Parasitics of a level at a corner: sign-off's own extraction where it is
 # newer than the level's final layout, else the flow's
@@ -32,7 +28,7 @@ level_spef = $(shell spef=build/signoff/$(1)/parasitics/$(2).spef; \
 
 # Show a tool's progress, verdicts and figures while the whole log is kept
 # $(call show_log,log file)
-show_log = tee $(1) | grep --line-buffered -E '^(flat timing:|idle power:|PASS|FAIL|FIGURE|\[ERROR|Error|The run ends|[0-9]+ passed)'
+show_log = tee $(1) | sed -u -n $(tool_summary) -e '/^\(flat timing:\|idle power:\|PASS\|FAIL\|FIGURE\|[0-9]* passed\)/p'
 
 # Run every check, and fail at the end if one failed
 checks:
@@ -64,7 +60,7 @@ else
 	if [ -z "$$stage" ]; then echo "flat timing: FAIL, cannot run: the top is not placed"; exit 1; fi; \
 	echo "flat timing: no routed top, so the netlist and estimated wires of $$stage"; \
 	FLAT_PLACED_STAGE=$$stage FLAT_PLACED_DIR=$(FLAT_BUILD)/placed \
-	  $(call layout,scripts/flat_timing_placed.tcl,$(CHECK_TOP),$(FLAT_BUILD)/placed.json,$(CHECK_LAYOUT_ALLOW)) \
+	  $(call layout,scripts/flat_timing_placed.tcl,$(CHECK_TOP),$(FLAT_BUILD)/placed.json,$(TOP_LAYOUT_ALLOW)) \
 	  > $(FLAT_BUILD)/placed.log 2>&1 || { tail -5 $(FLAT_BUILD)/placed.log; exit 1; }; \
 	tree=$$([ $$stage = 8_cts ] && echo 1 || echo 0); \
 	FLAT_WIRES=estimated FLAT_TREE=$$tree FLAT_TOP_NETLIST=$(FLAT_BUILD)/placed/srs_top.v \

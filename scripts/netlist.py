@@ -16,12 +16,11 @@ def bits(name, msb, lsb):
 
 
 class Module:
-    """One module: its ports bit by bit, its vectors, and its instances' connections bit by bit"""
+    """One module: its ports and vectors, and its instances' connections, bit by bit"""
 
     def __init__(self, name):
         self.name = name
         self.ports = {}
-        self.port_order = []
         self.vectors = {}
         self.instances = []
 
@@ -58,7 +57,7 @@ def parse_body(module, body, path):
             continue
         keyword = words[0]
         if keyword in ("input", "output", "inout", "wire"):
-            declaration(module, keyword, words[1] if len(words) > 1 else "", path)
+            declaration(module, keyword, words[1] if len(words) > 1 else "")
         elif keyword == "assign":
             raise NetlistError(f"{path}: cannot follow '{statement[:80]}'")
         else:
@@ -81,7 +80,7 @@ def split_statements(body):
     return statements
 
 
-def declaration(module, keyword, text, path):
+def declaration(module, keyword, text):
     match = RANGE.match(text.strip())
     names = text.strip()
     width = None
@@ -94,7 +93,6 @@ def declaration(module, keyword, text, path):
         if width:
             module.vectors[name] = expanded
         if keyword != "wire":
-            module.port_order.append(name)
             for bit in expanded:
                 module.ports[bit] = keyword
 

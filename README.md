@@ -29,18 +29,20 @@ stated.
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 904.2 ps | partition +29.9 ps setup, +11.1 ps hold at FF (sign-off); top +8.5 ps setup, +13.1 ps hold (flow, routed) | P7, T7 |
 | Partition starting utilization | 53% | 52.95% | P4 |
-| Channels between partitions | at most 12 um | 10.8 um | T3 |
+| Channels between partitions | at most 12 um | 8.64 um | C1 |
 | Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc check passes at the partition | P7 |
 | SLVT share of cells | at most 28% | 0% in the partition | P4 |
-| Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | partition 0.48%; top 1.66% on VSS in its first whole run | P7, first top sign-off |
-| Idle standard-cell power | at most 15% of full load | not measured yet | |
-| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages, checked in the spine's unit bench; not traced in the netlists yet | |
-| SRAM reads registered beside the macro | one cycle | by RTL structure; not measured in the layout yet | |
+| Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | partition 0.48%; top 1.66% on VSS in its first whole run; not judged on the final layouts | P7, first top sign-off |
+| Idle standard-cell power | at most 15% of full load | 15.6% (9.62 of 61.74 mW; the CFAR's flops run ungated) | C1 |
+| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | C1 |
+| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | C1 |
 | MBIST of 58 macros | at most 20,000 cycles | 5,177 | bench `mbist`, commit 22daa2c |
 | Search of one symbol | at most 39,456 cycles | 28,011 | bench `workload`, commit 22daa2c |
 | Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 14 chains of at most 392 | P6, T3 |
 | Partition cells | at most 48,000 | 23,970 | P7 |
 | Spine cells | at most 30,000 | 17,345 | synthesis at commit dbede3b |
+| Flat timing across both levels | no negative slack | +11.8 ps setup (slow), +10.0 ps hold (fast), every mode | C1 |
+| Scan shift through every chain | all chains flush | 78 of 78 | C1 |
 | Mutants (all modules, control) | 85%, 70% | 26 of 30, 19 of 20 | mutant run at commit 22daa2c |
 | Coverage (lines, branches) | 90%, 90% | 98.9%, 98.4% | P5 |
 

@@ -100,11 +100,11 @@ the spine.
 .. image:: images/srs_top_routed.png
    :width: 45%
 
-The picture shows the final top of run T7, the partitions as their
+The picture shows the final top of run T8, the partitions as their
 abstracts, without the wires and straps from M5 up.
 
 ================================= ============================================
-Item                              Size (run T7)
+Item                              Size (run T8)
 ================================= ============================================
 Die                               237.654 by 354.24 um
 Partitions                        100.818 by 172.8 um each
@@ -135,28 +135,29 @@ Clocks
 spine and branches to the four partition clock pins, which sit at the middle
 of each spine-facing edge, and to the spine's own registers. It is balanced to
 the partitions' insertion delay as their timing views give it: each view
-states its clock tree path (288 to 292 ps at the slow corner in run P7), and
-the tree builder counts it, so the top's tree reaches the partition pins about
-that much before the spine's registers. Inside a partition, the tree starts
-at the root clock gate beside the clock pin. Each macro's clock gate hangs on
-the register tree.
+states its clock tree path (288 ps at the slow corner for a sharp clock edge
+in run P8), and the tree builder counts it, so the top's tree reaches the
+partition pins about that much before the spine's registers. Inside a
+partition, the tree starts at the root clock gate beside the clock pin. Each
+macro's clock gate hangs on the register tree.
 
 Both trees are built with BUFx4, BUFx8 and BUFx12f, a BUFx16f root and a skew
-bound of 30 ps, with clock wires priced on M5.
+bound of 30 ps, with clock wires priced on M5. The top's tree reaches the
+partitions' clock pins from about 276 ps at the slow corner, so their
+registers and the spine's see nearly the same edge.
 
 =========================== =========================== =======================
-Figure                      Partition (P7)              Top (T7)
+Figure (sign-off, slow)     Partition (P8)              Top (T8)
 =========================== =========================== =======================
-Latency at the registers    303.6 to 314.7 ps           530 to 560 ps
-(slow corner, flow)
-Skew (flow)                 11.1 ps                     9.6 ps
-Partition clock pins        --                          from 276 ps
-(slow corner)
+Mean latency at registers   279 ps                      466 ps
+Skew                        18.8 ps                     12.7 ps
+Registers on port paths,    8.4 ps                      6.4 ps
+spread about the mean
 =========================== =========================== =======================
 
 ``ring_clk`` clocks only the ring node, the register file and their
 synchronizers, which have their own scan chains. Its tree had a latency of
-265 to 272 ps in run T7.
+265 to 272 ps in run T7 (flow estimate).
 
 Modes and constraints
 ---------------------
@@ -272,7 +273,7 @@ which carry power only. M8 and M9 stay under the kit's largest width of
 0.4 ohm a square, so they are as wide as the rules allow.
 
 The supply enters through flip-chip bumps on a 40 um grid, VDD and VSS in a
-checkerboard: 5 columns by 8 rows on the die of run T7. Each bump is taken as
+checkerboard: 5 columns by 8 rows on the die of run T8. Each bump is taken as
 a pad 16 um wide that touches every M9 strap of its net lying wholly under
 it. At the M9 pitch of 6.4 um every pad covers at least two straps of its
 own net, whichever net it carries; at the first pitch of 10 um a VDD pad

@@ -19,7 +19,7 @@ Partition GDS, LEF          ``build/srs_part/final/srs_part.gds``, ``build/srs_p
 Partition Liberty           ``build/srs_part/views/srs_part_{slow,typical,fast}.lib``
 Top GDS                     ``build/srs_top/final/srs_top.gds`` (partitions merged)
 Netlists                    ``build/srs_*/final/*.v`` of both levels
-Parasitics                  written by the sign-off run of each level
+Parasitics                  ``build/srs_*/final/*.spef`` of both levels
 Constraints                 ``constraints/srs_top_{func,shift,mbist}.sdc`` and the
                             partition's own, with their shared pieces
 Scan map                    ``build/srs_*/scan_chains.tsv`` (chain, order, flop)

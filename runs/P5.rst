@@ -42,3 +42,6 @@ Static drop                            --         passed
 DRC, LVS, routing                      --         passed
 Cell area                              4,246 um2  4,299 um2
 ====================================== ========== ==========
+
+From this run on, the hold figures of ``runs/runs.csv`` are at the fast
+corner.

@@ -7,8 +7,16 @@ power grid step now warns on 220 crossings at the macros' edges where the
 via does not fit (PDN-0110), and every shape of both nets is still joined.
 
 The partition's whole sign-off again passed all but the netlist simulation
-of the ``mbist`` bench run, before the bench learned to find the faulty
-macro in a netlist:
+of the ``mbist`` bench run. It failed the same way after the bench changed
+to match the faulty macro by its plain instance path, because the sign-off's
+netlist simulation names the macro ``\u_u_ring.g_macro[2].u_sram.u_macro``,
+with a prefix that the RTL path lacks:
+
+.. code-block:: text
+
+   mbist: BIST with a fault in macro 16 at word 163 bit 73: done after 5166 cycles, fail bits 0000 0000 0000 0000, STATUS 0048
+   mbist: ERROR fault in u_part_ne.u_ring.g_macro[2].u_sram.u_macro: MBIST_FAIL1 reads 0000, expected 0001
+   SIGNOFF FAIL srs_part (not signed off): 26 passed; failed: gatesim
 
 ================================== ============ ============
 Figure                             P7           P8

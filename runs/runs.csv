@@ -7,3 +7,11 @@ T2,srs_top,detailed placement,-177.0,-1484.5,-6.8,,,,T2.rst
 T3,srs_top,detailed placement,-22.76,-43.3,12.78,,,3164,T3.rst
 P4,srs_part,detailed routing,16.76,0,23.61,none reported,0,4246,P4.rst
 T4,srs_top,scan stitch (stopped),,,,,,,T4.rst
+P5,srs_part,whole sign-off (GDS),31.82,0,9.66,none reported,0,4299,P5.rst
+P6,srs_part,whole sign-off (GDS),29.75,0,9.21,none reported,0,3900,P6.rst
+P7,srs_part,whole sign-off (GDS),29.91,0,11.09,none reported,0,3897,P7.rst
+T5,srs_top,detailed routing (stopped),26.45,0,10.0,,152 ports without access,,T5.rst
+T6,srs_top,detailed routing,22.13,0,10.01,none reported,5,,T6.rst
+T7,srs_top,whole sign-off (GDS),8.96,0,12.82,none reported,2528,3414,T7.rst
+P8,srs_part,whole sign-off (GDS),37.22,0,9.99,none reported,0,3907,P8.rst
+T8,srs_top,whole sign-off (GDS),22.78,0,14.98,none reported,0,3460,T8.rst

@@ -14,11 +14,12 @@ The picture shows the routed top of run T7, with the four partitions as
 their abstracts (see `runs/`).
 
 **Status: not signed off.** Both levels are built at full size from the RTL
-to GDS at the real clock. The partition's whole sign-off (run P7) passes every
-check but the gate-level simulation of one bench run. The top's first whole
-sign-off was run on an earlier routed top and failed on gate-level
-simulation, crossings, its share of the IR drop and one DRC rule. Every open
-item stands in `signoff/pending` with its figure.
+to GDS at the real clock, and both have had a whole sign-off. The partition
+(run P8) fails only the gate-level simulation of the bench's BIST run, whose
+injected macro fault misses the netlist's renamed instances. The top (run T8)
+passes every layout, timing, DRC, LVS, drop and crossing check, and fails
+gate-level simulation and the partition-level check. Idle power misses its
+target at 15.6%. Every open item stands in `signoff/pending` with its figure.
 
 ## Targets
 
@@ -27,12 +28,12 @@ stated.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | partition +29.9 ps setup, +11.1 ps hold at FF (sign-off); top +8.5 ps setup, +13.1 ps hold (flow, routed) | P7, T7 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +22.8 ps setup, +15.0 ps hold | P8, T8 |
 | Partition starting utilization | 53% | 52.95% | P4 |
 | Channels between partitions | at most 12 um | 8.64 um | C1 |
 | Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc check passes at the partition | P7 |
 | SLVT share of cells | at most 28% | 0% in the partition | P4 |
-| Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | partition 0.48%; top 1.66% on VSS in its first whole run; not judged on the final layouts | P7, first top sign-off |
+| Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | partition 0.55%, top VDD 1.23% and VSS 1.44%, so 1.99% on VSS added (estimates: macro power from the specification) | P8, T8 |
 | Idle standard-cell power | at most 15% of full load | 15.6% (9.62 of 61.74 mW; the CFAR's flops run ungated) | C1 |
 | Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | C1 |
 | SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | C1 |

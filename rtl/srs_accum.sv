@@ -337,31 +337,43 @@ module srs_accum
   assign prof_valid = out_valid;
   assign prof_data = read_data[32*out_lane +: 32];
 
+  // The checks below start once this module's reset has acted: a netlist
+  // run starts every register from a random state, and the reset needs its
+  // synchronizer's cycles to arrive. The flag has a start value and drives
+  // no logic, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Sizing and lag order from the engine
   assert property (@(posedge clk) (4 % UNITS) == 0)
     else $error("accumulator needs BFLY_UNITS of 1, 2 or 4");
 
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) lag_valid |-> (32'(lag_index) % UNITS) == 0)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) lag_valid |-> (32'(lag_index) % UNITS) == 0)
     else $error("lag index not a multiple of BFLY_UNITS");
 
   // A single-port macro takes one access a cycle
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    !(write_req && read_req && gather_word[0] == read_word[0]))
     else $error("accumulator read and write meet on one macro");
 
   // No read may fetch a word whose sum is still on its way to the macro
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    accumulate_read |-> !(valid_s3 && complete_s3 && word_s3 == word_s2)
                                     && !(valid_s4 && complete_s4 && word_s4 == word_s2)
                                     && !(gather_valid && gather_word == word_s2[8:0]))
     else $error("accumulator read of a word still being written");
 
   // Zero fill runs at the block start, long before the first lag
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) zero_active |-> !(valid_s4 && complete_s4))
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) zero_active |-> !(valid_s4 && complete_s4))
     else $error("zero fill meets a lag word");
 
   // The readout runs only after the last block is written
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    (read_start || readout_active) |-> !write_req && !accumulate_read && !zero_active)
     else $error("profile readout overlaps accumulation");
 

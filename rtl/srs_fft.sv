@@ -318,9 +318,21 @@ module srs_fft
     end
   end
 
+  // The checks below start once this module's reset has acted: a netlist
+  // run starts every register from a random state, and the reset needs its
+  // synchronizer's cycles to arrive. The flag has a start value and drives
+  // no logic, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Reads in one cycle hit different banks, and so do writes
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       for (int s = 0; s < FFT_SLOTS; s++) begin
         for (int t = s + 1; t < FFT_SLOTS; t++) begin
           assert (!(read_enable[s] && read_enable[t] && read_bank[s] == read_bank[t]));
@@ -332,14 +344,14 @@ module srs_fft
 
   // Reference beats stand at the port in every multiply operand cycle
   always_ff @(posedge clk) begin
-    if (rst_n && pipe_valid[2] && step_kind(pipe[2].step) == KIND_MULTIPLY) begin
+    if (rst_n && checks_armed && pipe_valid[2] && step_kind(pipe[2].step) == KIND_MULTIPLY) begin
       assert (ref_valid);
     end
   end
 
   // A block starts only when the last one is done, and no write falls on a step boundary
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (rst_n && checks_armed) begin
       assert (!(start && busy));
       assert (!(step_boundary && write_enable != '0));
     end

@@ -315,6 +315,18 @@ module srs_part
   // Scan chains are stitched by the layout flow
   assign scan_out = '0;
 
+  // The checks below start once this module's reset has acted: a netlist
+  // run starts every register from a random state, and the reset needs its
+  // synchronizer's cycles to arrive. The flag has a start value and drives
+  // no logic, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge gclk) begin
+    if (!rst_fft_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // Schedule constants in the project package against the engine's latencies
   assert property (@(posedge gclk) BLOCK_CYCLES == START_DELAY + FFT_LAG_LAST + ACCUM_LATENCY + BLOCK_MARGIN)
     else $error("BLOCK_CYCLES differs from the engine's latency");
@@ -326,7 +338,7 @@ module srs_part
     else $error("READ_LEAD differs from the readout pipeline");
 
   // The engine must be idle when the next block starts
-  assert property (@(posedge gclk) disable iff (rst_fft_n !== 1'b1) block_start |-> !fft_busy)
+  assert property (@(posedge gclk) disable iff (rst_fft_n !== 1'b1 || !checks_armed) block_start |-> !fft_busy)
     else $error("block started while the engine is busy");
 
 endmodule

@@ -70,12 +70,24 @@ module srs_window
     end
   end
 
+  // The checks below start once this module's reset has acted: a netlist
+  // run starts every register from a random state, and the reset needs its
+  // synchronizer's cycles to arrive. The flag has a start value and drives
+  // no logic, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A new word must never land on one that the engine has not taken
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1) read_new |-> !held)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed) read_new |-> !held)
     else $error("window word overwritten before the engine took it");
 
   // Every load word must reach the engine within its budget
-  assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+  assert property (@(posedge clk) disable iff (rst_n !== 1'b1 || !checks_armed)
                    $past(start, srs_fft_pkg::FFT_LOAD_BUDGET + 1) |-> !active && !held && load_index == 9'd0)
     else $error("window load missed the engine's budget");
 

@@ -20,14 +20,49 @@ package srs_fault_pkg;
     return plain;
   endfunction
 
-  // Tell whether a plain instance path names the faulty macro
+  // Reduce a plain path to its names with every leading "u_" taken off, so
+  // that a netlist's flattened names (\u_u_ring for u_ring) compare equal
+  // to the RTL's
+  function automatic string bare_path(string path);
+    string bare;
+    int unsigned i;
+    bare = "";
+    i = 0;
+    while (i < path.len()) begin
+      while (i + 1 < path.len() && path.substr(i, i + 1) == "u_") begin
+        i += 2;
+      end
+      while (i < path.len() && path[i] != ".") begin
+        bare = {bare, path.substr(i, i)};
+        i++;
+      end
+      if (i < path.len()) begin
+        bare = {bare, "."};
+        i++;
+      end
+    end
+    return bare;
+  endfunction
+
+  // Tell whether a plain instance path names the faulty macro: the fault
+  // path must match the path's last names whole
   function automatic bit is_faulty(string path);
+    string bare;
+    string target;
     int unsigned n;
-    n = fault_path.len();
-    if (n == 0 || n > path.len()) begin
+    if (fault_path.len() == 0) begin
       return 1'b0;
     end
-    return path.substr(path.len() - n, path.len() - 1) == fault_path;
+    bare = bare_path(path);
+    target = bare_path(fault_path);
+    n = target.len();
+    if (n > bare.len()) begin
+      return 1'b0;
+    end
+    if (n < bare.len() && bare[bare.len() - n - 1] != ".") begin
+      return 1'b0;
+    end
+    return bare.substr(bare.len() - n, bare.len() - 1) == target;
   endfunction
 
 endpackage

@@ -7,6 +7,7 @@ module srs_cfar
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   test_mode,
 
   input  logic                   start,
   input  logic [1:0]             window_code,
@@ -95,6 +96,34 @@ module srs_cfar
   logic                         running;
   phase_e                       phase;
 
+  logic [6:0]                   flush_count;
+  logic                         clock_enable;
+  logic                         gclk;
+
+  // Run the CFAR's clock only from a profile's start until its lines have
+  // taken zeros again: the last lag leaves the window 48 cycles after it
+  // enters, and the gate stays open 127 cycles after the stream and the
+  // search end. After reset the gate opens as long, to flush the lines.
+  // Between occasions the registers hold, which saves their clock power.
+  localparam logic [6:0] FLUSH_CYCLES = 7'd127;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || start || in_valid || running) begin
+      flush_count <= FLUSH_CYCLES;
+    end else if (flush_count != 7'd0) begin
+      flush_count <= flush_count - 7'd1;
+    end
+  end
+
+  assign clock_enable = !rst_n || start || in_valid || running || (flush_count != 7'd0);
+
+  srs_clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (clock_enable),
+    .test_mode (test_mode),
+    .gated_clk (gclk)
+  );
+
   // Decode the segment lengths
   assign width = 5'd2 << window_code;
 
@@ -112,28 +141,28 @@ module srs_cfar
   // and takes zeros between profiles, so cells beyond either end of the
   // profile add nothing to Z. A guard of zero selects the bypass.
   srs_delay_line #(.WIDTH(35), .STAGES(WINDOW_STAGES)) u_lead (
-    .clk      (clk),
+    .clk      (gclk),
     .inject   (window_inject),
     .data_in  ({in_valid, in_data}),
     .data_out (lead_out)
   );
 
   srs_delay_line #(.WIDTH(35), .STAGES(GUARD_STAGES)) u_ahead (
-    .clk      (clk),
+    .clk      (gclk),
     .inject   (ahead_inject),
     .data_in  (lead_out),
     .data_out (cut)
   );
 
   srs_delay_line #(.WIDTH(34), .STAGES(GUARD_STAGES + 1)) u_behind (
-    .clk      (clk),
+    .clk      (gclk),
     .inject   (behind_inject),
     .data_in  (cut[33:0]),
     .data_out (behind_out)
   );
 
   srs_delay_line #(.WIDTH(34), .STAGES(WINDOW_STAGES)) u_lag (
-    .clk      (clk),
+    .clk      (gclk),
     .inject   (window_inject),
     .data_in  (behind_out),
     .data_out (lag_out)
@@ -142,7 +171,7 @@ module srs_cfar
   // Keep running sums of both windows. Clearing them at the start is right
   // only while the line holds zeros, which takes 47 idle cycles after the
   // last profile. A block time always lies between two profiles.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (start) begin
       lead_sum <= '0;
       lag_sum <= '0;
@@ -152,7 +181,7 @@ module srs_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       c0_valid <= 1'b0;
     end else begin
@@ -160,11 +189,11 @@ module srs_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     c0_value <= cut[33:0];
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n || start) begin
       lag_count <= '0;
     end else if (c0_valid) begin
@@ -194,7 +223,7 @@ module srs_cfar
   end
 
   // Stage 1: noise sum and cell count
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       c1_valid <= 1'b0;
     end else begin
@@ -202,7 +231,7 @@ module srs_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     c1_last <= (lag_count == LAST_LAG);
     c1_value <= c0_value;
     c1_lag <= lag_count;
@@ -211,7 +240,7 @@ module srs_cfar
   end
 
   // Stage 2: products by 2-bit groups of A and n
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       c2_valid <= 1'b0;
     end else begin
@@ -219,7 +248,7 @@ module srs_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     c2_last <= c1_last;
     c2_value <= c1_value;
     c2_lag <= c1_lag;
@@ -234,7 +263,7 @@ module srs_cfar
   end
 
   // Stage 3: whole products
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       c3_valid <= 1'b0;
     end else begin
@@ -242,7 +271,7 @@ module srs_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     c3_last <= c2_last;
     c3_value <= c2_value;
     c3_lag <= c2_lag;
@@ -253,7 +282,7 @@ module srs_cfar
   end
 
   // Stage 4: threshold, 16 n S[L] > A Z
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       c4_valid <= 1'b0;
     end else begin
@@ -261,7 +290,7 @@ module srs_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     c4_last <= c3_last;
     c4_value <= c3_value;
     c4_lag <= c3_lag;
@@ -277,7 +306,7 @@ module srs_cfar
   assign above = peak_is_last ? c4_above_last : c4_above_peak;
 
   // Find the leading edge and the peak of its run
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n) begin
       running <= 1'b0;
       done <= 1'b0;
@@ -291,11 +320,11 @@ module srs_cfar
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     peak_is_last <= c4_valid & (((phase == SEARCH) & c4_cross) | ((phase == IN_RUN) & c4_cross & above));
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk) begin
     if (!rst_n || start) begin
       phase <= SEARCH;
       found <= 1'b0;

@@ -291,6 +291,7 @@ module srs_spine
   srs_cfar u_cfar (
     .clk         (clk),
     .rst_n       (unit_rst_n),
+    .test_mode   (test_mode),
     .start       (profile_start),
     .window_code (occasion_cfar_window),
     .guard       (occasion_cfar_guard),

@@ -32,6 +32,7 @@ module tb_cfar;
   srs_cfar u_dut (
     .clk          (clk),
     .rst_n        (rst_n),
+    .test_mode    (1'b0),
     .start        (start),
     .window_code  (window_code),
     .guard        (guard),

@@ -36,6 +36,12 @@ TOP_LAYOUT_ALLOW := STA-3793
 # antenna checks of routing and of the last stage have nothing to find and
 # say so (ANT-9700).
 ROUTE_LAYOUT_ALLOW := DRT-9890 ANT-9700
+
+# The top's timing views leave out its clock-to-clock exceptions (LPN-0006):
+# the crossings' bounds and hold waivers between clk and ring_clk, and those
+# of the reset ports. Each such arc is then timed as a full single-cycle
+# path, which is the tighter of the two.
+TOP_VIEW_LAYOUT_ALLOW := LPN-0006 $(TOP_LAYOUT_ALLOW)
 FINISH_LAYOUT_ALLOW := $(ROUTE_LAYOUT_ALLOW)
 
 # $(call simulate,file list,top,seed)

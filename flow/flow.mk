@@ -13,7 +13,7 @@ EMPTY_MACROS := ^fake(ram_256x128|regfile_128x64)$$
 .PHONY: FORCE part-synth part-floorplan part-pdn part-scan-swap part-global-place part-finish part-gds \
   part-scan-stitch part-place part-cts part-route part-check part-picture part-views top-synth top-floorplan \
   top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-cts top-route top-finish top-gds \
-  top-check top-picture signoff
+  top-check top-picture top-views handoff signoff
 FORCE:
 
 # Rewrite a stamp only when the content of its files changes, so that a stage
@@ -283,9 +283,45 @@ top-picture: $(TOP_BUILD)/final/srs_top.gds
 	  PICTURE_PNG=doc/images/srs_top_routed.png PICTURE_HIDE="M5 M6 M7 M8 M9" QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl > $(TOP_BUILD)/picture.log 2>&1
 
+# Abstract and timing views of the routed top for chip integration, each
+# corner in a session of its own
+TOP_VIEWS := $(TOP_BUILD)/views/srs_top.lef $(TOP_BUILD)/views/srs_top_slow.lib \
+  $(TOP_BUILD)/views/srs_top_typical.lib $(TOP_BUILD)/views/srs_top_fast.lib
+
+$(TOP_BUILD)/views/view.sdc: constraints/srs_top_func.sdc
+	@mkdir -p $(dir $@)
+	grep -v -e set_driving_cell -e set_case_analysis $< > $@
+
+$(TOP_BUILD)/views/inputs.sha: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/views/view.sdc FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_BUILD)/final/srs_top.spef flow/top/views.tcl $(TOP_SETTINGS) $(TOP_SDC))
+
+$(TOP_BUILD)/views/srs_top_%.lib: $(TOP_BUILD)/views/inputs.sha
+	@echo "== $* view of srs_top"
+	@VIEW_CORNER=$* $(call layout,flow/top/views.tcl,$(TOP_BUILD),$(TOP_BUILD)/views/$*.json,$(TOP_VIEW_LAYOUT_ALLOW)) \
+	  > $(TOP_BUILD)/views/$*.log 2>&1; status=$$?; sed -n $(tool_summary) $(TOP_BUILD)/views/$*.log; exit $$status
+
+$(TOP_BUILD)/views/srs_top.lef: $(TOP_BUILD)/views/srs_top_slow.lib ;
+
+top-views: $(TOP_VIEWS)
+
+# Hand-off views of both levels, gathered in one folder a level: GDS, LEF,
+# Liberty of each corner, netlist, parasitics and constraints by mode
+HANDOFF := build/handoff
+
+handoff: part-gds top-gds top-views
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/srs_part $(HANDOFF)/srs_top
+	@cp $(PART_BUILD)/final/srs_part.gds $(PART_BUILD)/final/srs_part.v $(PART_BUILD)/final/srs_part.spef \
+	  $(PART_VIEWS) $(PART_SDC) $(HANDOFF)/srs_part/
+	@cp $(TOP_BUILD)/final/srs_top.gds $(TOP_BUILD)/final/srs_top.v $(TOP_BUILD)/final/srs_top.spef \
+	  $(TOP_VIEWS) $(TOP_SDC) $(HANDOFF)/srs_top/
+	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
+	@echo "== hand-off views in $(HANDOFF): $$(ls $(HANDOFF)/srs_part | wc -l) files of srs_part, $$(ls $(HANDOFF)/srs_top | wc -l) of srs_top"
+
 # Whole sign-off of the partition, then of the top, whose check of the levels
-# reads the partition's run; both run even if the first fails
-signoff: part-gds top-gds
+# reads the partition's run, then the project's own checks; all run even if
+# one fails
+signoff: handoff
 	@echo "== sign-off of srs_part"
 	@status=0; signoff run signoff/srs_part.toml || status=1; \
-	  echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml || status=1; exit $$status
+	  echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml || status=1; \
+	  echo "== own checks"; $(MAKE) --no-print-directory checks || status=1; exit $$status

@@ -15,16 +15,16 @@ srs_part,timed_endpoints,26322
 srs_part,wire_length_um,291941
 srs_top,bench_mbist_cycles,5177
 srs_top,bench_search_cycles,28011
-srs_top,cell_area_um2,3460.18
+srs_top,cell_area_um2,3501.66
 srs_top,core_area_um2,84186.6
 srs_top,die_area_um2,84186.6
 srs_top,excepted_endpoints,1080
 srs_top,exceptions,17
-srs_top,hold_slack_ns,0.014979
+srs_top,hold_slack_ns,0.014742
 srs_top,max_delays_ns,10.9042
 srs_top,period_ns,0.9042
-srs_top,power_mw,310.941
-srs_top,setup_slack_ns,0.02278
-srs_top,synth_cells,16823
-srs_top,timed_endpoints,32212
-srs_top,wire_length_um,274466
+srs_top,power_mw,305.859
+srs_top,setup_slack_ns,0.01721
+srs_top,synth_cells,16901
+srs_top,timed_endpoints,32257
+srs_top,wire_length_um,264678

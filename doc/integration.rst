@@ -10,21 +10,34 @@ floorplan document.
 Hand-off views
 --------------
 
-``make`` builds every view from a clean checkout. None of them is committed.
+``make handoff`` builds every view from a clean checkout and gathers them
+in one folder a level, with a ``SHA256SUMS`` file over both. ``make signoff``
+builds them too. None of them is committed.
 
 =========================== =========================================================
-View                        Where make writes it
+View                        Where make handoff puts it
 =========================== =========================================================
-Partition GDS, LEF          ``build/srs_part/final/srs_part.gds``, ``build/srs_part/views/srs_part.lef``
-Partition Liberty           ``build/srs_part/views/srs_part_{slow,typical,fast}.lib``
-Top GDS                     ``build/srs_top/final/srs_top.gds`` (partitions merged)
-Netlists                    ``build/srs_*/final/*.v`` of both levels
-Parasitics                  ``build/srs_*/final/*.spef`` of both levels
-Constraints                 ``constraints/srs_top_{func,shift,mbist}.sdc`` and the
-                            partition's own, with their shared pieces
+GDS                         ``build/handoff/srs_top/srs_top.gds`` (partitions merged),
+                            ``build/handoff/srs_part/srs_part.gds``
+LEF                         ``srs_top.lef`` and ``srs_part.lef`` beside them
+Liberty                     ``srs_top_{slow,typical,fast}.lib`` and
+                            ``srs_part_{slow,typical,fast}.lib``
+Netlists                    ``srs_top.v`` and ``srs_part.v``
+Parasitics                  ``srs_top.spef`` and ``srs_part.spef``
+Constraints                 each level's ``*_{func,shift,mbist,ports}.sdc``, the top's
+                            ``srs_top_crossings.sdc`` and the shared ``srs_derates.sdc``
 Scan map                    ``build/srs_*/scan_chains.tsv`` (chain, order, flop)
 MBIST map                   ``doc/mbist_map.rst`` (generated from the netlists)
 =========================== =========================================================
+
+Each Liberty view is written in a session of its own, with only its corner
+loaded, from the functional constraints without input drivers and without
+case analysis, so one view carries the arcs of every mode. The top's views
+time each partition by the partition's view of the same corner. They leave
+out the clock-to-clock and reset-port exceptions of the crossings
+constraints, so those arcs are timed as full single-cycle paths, the
+tighter reading. The LEF blocks every layer that the level uses over its
+whole area, its pins excepted.
 
 Clocks and resets
 -----------------

@@ -196,6 +196,13 @@ output carries idle values. The report output, its queue, the sample input
 and the symbol tracking run on the ungated clock. Every macro clock pin has
 its own clock gate, opened by that macro's access enable.
 
+The spine's CFAR has a clock gate of its own. It opens with ``profile_start``
+and stays open while the summed profile streams in and the search runs, then
+127 more cycles, so that every delay line has taken zeros again (the last lag
+leaves them 48 cycles after it enters). After reset it opens for as long, to
+flush the lines. Between occasions the CFAR's registers hold their values.
+Scan shift passes the gate by ``test_mode``.
+
 Memory BIST
 -----------
 
@@ -207,3 +214,10 @@ once with a checkerboard background, one operation a cycle. Register-file
 collars act only on the lower 128 addresses, which keeps the element order
 for them. A collar compares each read with the expected word and keeps a
 sticky fail bit.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit e7f00af. From there on, an RTL change needs a
+reason from a report, a review finding or a failing test, written in its
+commit message.

@@ -15,3 +15,5 @@ T6,srs_top,detailed routing,22.13,0,10.01,none reported,5,,T6.rst
 T7,srs_top,whole sign-off (GDS),8.96,0,12.82,none reported,2528,3414,T7.rst
 P8,srs_part,whole sign-off (GDS),37.22,0,9.99,none reported,0,3907,P8.rst
 T8,srs_top,whole sign-off (GDS),22.78,0,14.98,none reported,0,3460,T8.rst
+P9,srs_part,whole sign-off (GDS),37.22,0,9.99,none reported,0,3907,P9.rst
+T9,srs_top,whole sign-off (GDS),17.21,0,14.74,none reported,0,3502,T9.rst

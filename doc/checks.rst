@@ -39,46 +39,46 @@ Results
 -------
 
 Run C1 took the final layouts of both levels as the flow had left them on
-23 December 2026: partition DEF ``fbaf8d66a835`` and netlist
-``e3b6dda5bb73``, top DEF ``4298d4e557f7`` and netlist ``f883be1046b2``
-(first 12 digits of each SHA-256).
+23 December 2026 before the RTL freeze: partition DEF ``fbaf8d66a835`` and
+netlist ``e3b6dda5bb73``, top DEF ``4298d4e557f7`` and netlist
+``f883be1046b2`` (first 12 digits of each SHA-256). Run C2 took those of
+runs P9 and T9, built at commit bb67dff after the CFAR's clock gate: the
+same partition DEF and netlist, top DEF ``a009b88ee94d`` and netlist
+``a42107192217``, with the parasitics of both levels' sign-off runs. A clean
+checkout of commit a216134 rebuilt these four files bit for bit (run M1).
 
-=============== ============================================ ================ =============
-Check           Item                                         Limit            C1
-=============== ============================================ ================ =============
-``flat-timing`` setup, func and mbist, slow                  0 ps             +11.84 ps
-\               hold, every mode, slow                       0 ps             +18.83 ps
-\               setup, func and mbist, fast                  0 ps             +201.49 ps
-\               hold, every mode, fast                       0 ps             +10.00 ps
-\               setup, shift, slow                           0 ps             +5,198.64 ps
-\               func setup across a partition edge, slow                      +35.24 ps
-\               func hold across a partition edge, fast                       +27.87 ps
-``scan-shift``  chains that shift their map's length         78               78
-``targets``     partition utilization at placement start     53%, 0.5 point   52.99%
-\               channel between north and south partitions   12 um            8.64 um
-\               SLVT share, each level and all               28%              0%
-\               longest chain, traced as mapped              400 flops        371
-\               reference stages, all four partitions        exactly 5        5
-\               read register distance, partition            20 um            9.7 um
-\               read register distance, top                  20 um            7.7 um
-\               static drop per rail, both levels            2.5%             not run
-``idle-power``  idle standard-cell power, share of full      15%              15.6%
-=============== ============================================ ================ =============
+=============== ============================================ ================ ============= =============
+Check           Item                                         Limit            C1            C2
+=============== ============================================ ================ ============= =============
+``flat-timing`` setup, func and mbist, slow                  0 ps             +11.84 ps     +17.14 ps
+\               hold, every mode, slow                       0 ps             +18.83 ps     +18.83 ps
+\               setup, func and mbist, fast                  0 ps             +201.49 ps    +195.14 ps
+\               hold, every mode, fast                       0 ps             +10.00 ps     +10.00 ps
+\               setup, shift, slow                           0 ps             +5,198.64 ps  +5,229.96 ps
+\               func setup across a partition edge, slow                      +35.24 ps     +108.49 ps
+\               func hold across a partition edge, fast                       +27.87 ps     +25.32 ps
+``scan-shift``  chains that shift their map's length         78               78            78
+``targets``     partition utilization at placement start     53%, 0.5 point   52.99%        52.99%
+\               channel between north and south partitions   12 um            8.64 um       8.64 um
+\               SLVT share, each level and all               28%              0%            0%
+\               longest chain, traced as mapped              400 flops        371           372
+\               reference stages, all four partitions        exactly 5        5             5
+\               read register distance, partition            20 um            9.7 um        9.7 um
+\               read register distance, top                  20 um            7.7 um        7.8 um
+\               static drop per rail, both levels            2.5%             not run       VSS 1.98%
+``idle-power``  idle standard-cell power, share of full      15%              15.6%         7.9%
+=============== ============================================ ================ ============= =============
 
 The drop was not judged in C1, because the partition's sign-off report was
-being rewritten. On the reports present earlier that day, which belong to
-the previous top layout, the two levels added up to 1.83% on VDD and 2.21%
-on VSS (0.55% in the partition and 1.66% at the top), within 2.5%. The top
-alone is over its 1.5% share there, which its own sign-off judges.
+being rewritten. In C2 the two levels add up to 1.56% on VDD (0.35% in the
+partition, 1.21% at the top) and 1.98% on VSS (0.55% and 1.43%).
 
-Idle power misses by 0.6 point, with 9.62 mW idle against 61.74 mW at full
-load. The CFAR takes 3.47 mW of the idle window, because its 2,573 flops run
-on the ungated clock between occasions. The top's clock tree and port
-buffers take 3.46 mW, and the reference store, which the window's reference
-writes wake, 0.63 mW. The four partitions take 0.03 mW each. On earlier top
-layouts of the same day the check gave 14.9% to 15.5%, so the figure stays
-within a point of the limit until the CFAR's clock is gated between
-occasions.
+In C1 idle power missed by 0.6 point, with 9.62 mW idle against 61.74 mW at
+full load: the CFAR took 3.47 mW of the idle window, because its 2,573 flops
+ran on the ungated clock between occasions. With the CFAR's own clock gate
+(commit e7f00af) C2 measured 4.45 mW idle against 56.58 mW at full load.
+The top's other cells (clock tree and port buffers) take 1.76 mW of the idle
+window, the reference store 0.63 mW and the sample input 0.44 mW.
 
 Flat timing
 -----------

@@ -366,9 +366,14 @@ Limits
   the specification.
 * The image peak is checked through the model's report. The bench has no
   rule of its own for it.
-* From a random start state, an assertion of the partition fires at time 0,
-  before the reset has acted, so the random-start runs were made with
-  assertions off.
+* The partition's assertions start only once their module's reset has been
+  seen low (commit 62a5e82). Before that, from a random start state, they
+  fired at time 0 in the sign-off's gate-level runs of the top (run T8).
+* The macro models find the faulty macro by its instance path, compared name
+  by name with leading ``u_`` removed, because the sign-off's flattened
+  netlists name a macro ``\u_u_ring.g_macro[2].u_sram.u_macro`` where the RTL
+  has ``u_ring.g_macro[2].u_sram.u_macro`` (commit 776102c). Both levels'
+  gate-level BIST runs pass with it (runs P9 and T9).
 * The case ``reference_swap`` holds a second occasion with the new reference,
   which is not run, to keep the runs within their time. A search with a
   reference written between occasions is covered by ``image``.
@@ -376,9 +381,10 @@ Limits
 Mutants without a test
 ----------------------
 
-With this bench the mutant check of the sign-off flow caught 26 of the 30
-mutants drawn over all modules and 19 of the 20 drawn in control logic. It
-leaves the following mutants alive. None of them changes an output under any
+With this bench the mutant check of the top's sign-off (run T9) caught 26 of
+the 30 mutants drawn over all modules and 19 of the 20 drawn in control
+logic; the partition's draw (run P9) caught 26 of 30 and 17 of 20. The top's
+run leaves the following mutants alive. None of them changes an output under any
 input, so no test can catch them.
 
 * The hold of ``done`` in one partition's BIST controller inverted, so that
@@ -399,3 +405,26 @@ input, so no test can catch them.
   profile sum adds only lags that all four partitions send in the same cycle,
   the next ``OP_READ`` restarts the readout, and the accumulation's own reads
   and writes take the macro port ahead of a readout read.
+
+The partition's draw (run P9) leaves seven survivors, of which the bars
+allow four in all and six in control. They were read from its mutant list
+and reasoned about; none was proved, and none yet has a test of its own:
+
+* The accumulator's reset held off (``rst_accum_n`` stuck at 1), and the
+  BIST controller's reset held off. After reset nothing reads either unit's
+  state before the next block's zero fill or the next BIST start rewrites
+  it; a reset in the middle of a readout or a sweep, with the result read
+  before the next start, would show them.
+* ``is_block`` inverted as the load condition of ``seg0``, ``seg1`` and
+  ``shift`` (two draws). The spine holds the command fields after a block
+  command, so loading them in the following cycles gives the same values.
+  The spine never changes them before the block uses them, so no top-level
+  run can reach this.
+* The read gate of one FFT bank held open: extra reads, never used.
+* Bit 2 of the saturation bound in the butterfly inverted (``value <
+  -32764``): only sums from -32,768 to -32,765 tell it apart, which no
+  workload reaches.
+* The ``wr`` bit of the BIST operation stuck at 1 in one register-file
+  collar's write enable. In a March C- read the collar then also writes the
+  read's own expected word to the same address, which changes nothing in a
+  good macro, and the injected faults act on the read side.

@@ -8,7 +8,7 @@ PYTHON ?= python3
 -include tools/equiv.mk
 -include scripts/checks.mk
 
-.PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check
+.PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
 
 # Run the model's own tests and the unit benches
 test: test-model test-units cases-check
@@ -39,3 +39,14 @@ mbist-map: build/srs_part/synth/srs_part.v build/srs_top/synth/srs_top.v
 
 mbist-map-check: build/srs_part/synth/srs_part.v build/srs_top/synth/srs_top.v
 	$(PYTHON) scripts/gen_mbist_map.py --check
+
+# Scan chain maps of both levels, kept in doc/scan as the flow's scan stitch
+# wrote them, and their check against the built maps
+scan-maps: build/srs_part/6_scan_stitch.odb build/srs_top/6_scan_stitch.odb
+	$(PYTHON) scripts/scan_maps.py
+
+scan-maps-check: build/srs_part/6_scan_stitch.odb build/srs_top/6_scan_stitch.odb
+	$(PYTHON) scripts/scan_maps.py --check
+
+scan-map-part-check: build/srs_part/6_scan_stitch.odb
+	$(PYTHON) scripts/scan_maps.py --check srs_part

@@ -66,7 +66,7 @@ Check           Item                                         Limit            C1
 \               read register distance, partition            20 um            9.7 um        9.7 um
 \               read register distance, top                  20 um            7.7 um        7.8 um
 \               static drop per rail, both levels            2.5%             not run       VSS 1.98%
-``idle-power``  idle standard-cell power, share of full      15%              15.6%         7.9%
+``idle-power``  idle standard-cell power, share of full      15%              15.6%         7.8%
 =============== ============================================ ================ ============= =============
 
 The drop was not judged in C1, because the partition's sign-off report was
@@ -76,9 +76,22 @@ partition, 1.21% at the top) and 1.98% on VSS (0.55% and 1.43%).
 In C1 idle power missed by 0.6 point, with 9.62 mW idle against 61.74 mW at
 full load: the CFAR took 3.47 mW of the idle window, because its 2,573 flops
 ran on the ungated clock between occasions. With the CFAR's own clock gate
-(commit e7f00af) C2 measured 4.45 mW idle against 56.58 mW at full load.
-The top's other cells (clock tree and port buffers) take 1.76 mW of the idle
+(commit e7f00af) C2 measured 4.41 mW idle against 56.53 mW at full load.
+The top's other cells (clock tree and port buffers) take 1.72 mW of the idle
 window, the reference store 0.63 mW and the sample input 0.44 mW.
+
+Scan chain maps
+---------------
+
+The flow's scan stitch writes each level's chain map (chain, order, flop) to
+``build/srs_part/scan_chains.tsv`` and ``build/srs_top/scan_chains.tsv``.
+``make scan-maps`` copies them to ``doc/scan``, where they are kept as
+generated files with their generator ``scripts/scan_maps.py`` named in their
+first line; ``make scan-maps-check`` fails when a kept map differs from the
+built one, and CI checks the partition's (``make scan-map-part-check``) after
+its placement. The check was seen to fail on a kept map with one order
+changed (line 100), and, with ``cannot run``, on a missing built map, a map
+without its header and a row without a flop name.
 
 Flat timing
 -----------

@@ -26,7 +26,8 @@ Netlists                    ``srs_top.v`` and ``srs_part.v``
 Parasitics                  ``srs_top.spef`` and ``srs_part.spef``
 Constraints                 each level's ``*_{func,shift,mbist,ports}.sdc``, the top's
                             ``srs_top_crossings.sdc`` and the shared ``srs_derates.sdc``
-Scan map                    ``build/srs_*/scan_chains.tsv`` (chain, order, flop)
+Scan map                    ``scan_chains.tsv`` of each level (chain, order, flop), also
+                            kept in ``doc/scan`` (generated, with its generator)
 MBIST map                   ``doc/mbist_map.rst`` (generated from the netlists)
 =========================== =========================================================
 

@@ -305,15 +305,16 @@ $(TOP_BUILD)/views/srs_top.lef: $(TOP_BUILD)/views/srs_top_slow.lib ;
 top-views: $(TOP_VIEWS)
 
 # Hand-off views of both levels, gathered in one folder a level: GDS, LEF,
-# Liberty of each corner, netlist, parasitics and constraints by mode
+# Liberty of each corner, netlist, parasitics, constraints by mode and the
+# scan chain map
 HANDOFF := build/handoff
 
 handoff: part-gds top-gds top-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/srs_part $(HANDOFF)/srs_top
 	@cp $(PART_BUILD)/final/srs_part.gds $(PART_BUILD)/final/srs_part.v $(PART_BUILD)/final/srs_part.spef \
-	  $(PART_VIEWS) $(PART_SDC) $(HANDOFF)/srs_part/
+	  $(PART_VIEWS) $(PART_SDC) $(PART_BUILD)/scan_chains.tsv $(HANDOFF)/srs_part/
 	@cp $(TOP_BUILD)/final/srs_top.gds $(TOP_BUILD)/final/srs_top.v $(TOP_BUILD)/final/srs_top.spef \
-	  $(TOP_VIEWS) $(TOP_SDC) $(HANDOFF)/srs_top/
+	  $(TOP_VIEWS) $(TOP_SDC) $(TOP_BUILD)/scan_chains.tsv $(HANDOFF)/srs_top/
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "== hand-off views in $(HANDOFF): $$(ls $(HANDOFF)/srs_part | wc -l) files of srs_part, $$(ls $(HANDOFF)/srs_top | wc -l) of srs_top"
 

@@ -411,10 +411,11 @@ allow four in all and six in control. They were read from its mutant list
 and reasoned about; none was proved, and none yet has a test of its own:
 
 * The accumulator's reset held off (``rst_accum_n`` stuck at 1), and the
-  BIST controller's reset held off. After reset nothing reads either unit's
-  state before the next block's zero fill or the next BIST start rewrites
-  it; a reset in the middle of a readout or a sweep, with the result read
-  before the next start, would show them.
+  BIST controller's reset held off. After a core reset the accumulator may
+  finish a readout, but the CFAR takes no stream without its start, and the
+  next block's zero fill rewrites the sums. The BIST controller may finish a
+  sweep, but the sequencer, reset, waits for a new start, which restarts the
+  controller. No run was found that shows either at the ports.
 * ``is_block`` inverted as the load condition of ``seg0``, ``seg1`` and
   ``shift`` (two draws). The spine holds the command fields after a block
   command, so loading them in the following cycles gives the same values.

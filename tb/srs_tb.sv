@@ -70,6 +70,10 @@ module srs_tb;
   localparam int BIST_PASS_OPS = 2560;
   localparam int FAULT_WINDOW_CYCLES = 200;
 
+  // A STATUS read takes four ring_clk cycles, so the measured length of a
+  // BIST run can move by that much with the phase of the two clocks
+  localparam int MBIST_POLL_CYCLES = 45;
+
   // Reference words as last written, to skip words that a new case keeps
   logic [127:0] reference_shadow [REF_WORDS];
   bit reference_known [REF_WORDS];
@@ -827,6 +831,9 @@ module srs_tb;
 
   task automatic test_mbist();
     longint unsigned cycles;
+    longint unsigned clean_cycles;
+    longint unsigned start;
+    int reset_cycles [2];
     logic [15:0] fails [4];
     logic [15:0] pattern [3][4];
     logic [15:0] status;
@@ -840,6 +847,7 @@ module srs_tb;
     mbist_mode = 1'b1;
     run_mbist("memory BIST", 1'b0, cycles, fails);
     $display("FIGURE mbist_cycles %0d", cycles);
+    clean_cycles = cycles;
     for (int i = 0; i < 4; i++) begin
       if (fails[i] !== 16'h0000) begin
         fail($sformatf("MBIST_FAIL%0d reads %04h with no fault", i, fails[i]));
@@ -941,6 +949,32 @@ module srs_tb;
     run_mbist("BIST after the core reset", 1'b0, cycles, fails);
     expect_one_fail(fails, 12, srs_fault_pkg::fault_path, expected);
     srs_fault_pkg::fault_path = "";
+
+    // Core resets in mid-sweep, each followed by a whole clean run. The second
+    // lands in the last element of the checkerboard pass, in which every
+    // operation is a read, so that the reset always meets a read in flight.
+    reset_cycles[0] = random_range(1000, 3000);
+    reset_cycles[1] = 2 * BIST_PASS_OPS - 256 - BIST_FIRST_OP_LEAD + random_range(16, 200);
+    foreach (reset_cycles[k]) begin
+      write_reg(REG_CTRL, CTRL_MBIST_START);
+      start = cycle;
+      wait_cycles(reset_cycles[k]);
+      note($sformatf("core reset %0d cycles into a BIST run", cycle - start));
+      requests.delete();
+      reset_with_requests(1'b1, 1'b0, 0, requests, "core reset in mid-sweep");
+      check_reset_values("after the core reset in mid-sweep", 1'b0);
+
+      run_mbist("BIST after a core reset in mid-sweep", 1'b0, cycles, fails);
+      if (cycles + MBIST_POLL_CYCLES < clean_cycles || cycles > clean_cycles + MBIST_POLL_CYCLES) begin
+        fail($sformatf("BIST after a core reset in mid-sweep took %0d cycles, the clean run %0d", cycles,
+                       clean_cycles));
+      end
+      for (int i = 0; i < 4; i++) begin
+        if (fails[i] !== 16'h0000) begin
+          fail($sformatf("MBIST_FAIL%0d reads %04h after a core reset in mid-sweep", i, fails[i]));
+        end
+      end
+    end
     mbist_mode = 1'b0;
   endtask
 

@@ -64,14 +64,16 @@ core area less the macro area:
 
 The scan netlist's cell area counts every flop with the area of its scan twin.
 The macros are six fakeram_256x128 (16.72 by 84 um) and eight
-fakeregfile_128x64 (8.36 by 33.6 um), 10,674 um\ :sup:`2` in all. Run P7 gave
-3,575 um\ :sup:`2` of cells and so a width of 100.818 um, rounded up to the
-0.054 um site. The check of the placed partition measured 52.99%.
+fakeregfile_128x64 (8.36 by 33.6 um), 10,674 um\ :sup:`2` in all. Runs P7
+and P9 gave 3,575 um\ :sup:`2` of cells and so a width of 100.818 um, rounded
+up to the 0.054 um site, a die of 17,421 um\ :sup:`2`. The check of the
+placed partition measured 52.99% (run C2).
 
 The logic channels share the width that the macros and keep-outs leave, as
 25%, 55% and 20% for the IO, FFT and window channels. The floorplan is drawn
 again from the netlist on every run, so the outline follows the RTL until it
-is frozen and then becomes a limit.
+is frozen and then becomes a limit. The RTL is frozen at commit e7f00af, so
+100.818 by 172.8 um can now stand as the partition's outline.
 
 Ports
 ~~~~~

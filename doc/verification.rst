@@ -123,7 +123,11 @@ Runs
        are ignored, an ``ARM`` during BIST is refused, and a core reset clears
        the results. A start after that reset, with the partition gates
        closed, and a stuck bit in accumulator macro 0 of ``u_part_nw`` sets
-       exactly fail bit 12.
+       exactly fail bit 12. Two core resets in the middle of a sweep, the
+       second in the last element of the checkerboard pass, where every
+       operation is a read, are each followed by a clean run that must take
+       the clean run's length within one STATUS poll (45 cycles) and set no
+       fail bit.
      - R4, R5
    * - image
      - ``+test=image +seed=3``
@@ -383,7 +387,8 @@ Mutants without a test
 
 With this bench the mutant check of the top's sign-off (run T9) caught 26 of
 the 30 mutants drawn over all modules and 19 of the 20 drawn in control
-logic; the partition's draw (run P9) caught 26 of 30 and 17 of 20. The top's
+logic; the partition's draw caught 26 of 30 and 17 of 20 in run P9, and
+18 of 20 in run P10 with the core resets in mid-sweep. The top's
 run leaves the following mutants alive. None of them changes an output under any
 input, so no test can catch them.
 
@@ -406,16 +411,19 @@ input, so no test can catch them.
   the next ``OP_READ`` restarts the readout, and the accumulation's own reads
   and writes take the macro port ahead of a readout read.
 
-The partition's draw (run P9) leaves seven survivors, of which the bars
-allow four in all and six in control. They were read from its mutant list
-and reasoned about; none was proved, and none yet has a test of its own:
+The partition's draw left seven survivors in run P9. One of them, the BIST
+controller's read flag kept through a core reset, is now caught by the core
+resets in mid-sweep of ``mbist``: the read in flight when the reset arrives
+sets a fail bit after the next start has cleared them. The second reset is
+placed where every operation is a read, because one at a random point of
+the sweep met a read over a non-zero background in only about one run of
+five. The other six were read from the mutant list and reasoned about; none
+was proved, and none has a test of its own:
 
-* The accumulator's reset held off (``rst_accum_n`` stuck at 1), and the
-  BIST controller's reset held off. After a core reset the accumulator may
-  finish a readout, but the CFAR takes no stream without its start, and the
-  next block's zero fill rewrites the sums. The BIST controller may finish a
-  sweep, but the sequencer, reset, waits for a new start, which restarts the
-  controller. No run was found that shows either at the ports.
+* The accumulator's reset held off (``rst_accum_n`` stuck at 1). After a
+  core reset the accumulator may finish a readout, but the CFAR takes no
+  stream without its start, and the next block's zero fill rewrites the
+  sums. No run was found that shows it at the ports.
 * ``is_block`` inverted as the load condition of ``seg0``, ``seg1`` and
   ``shift`` (two draws). The spine holds the command fields after a block
   command, so loading them in the following cycles gives the same values.

@@ -10,42 +10,79 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run T7, with the four partitions as
+The picture shows the routed top of run T9, with the four partitions as
 their abstracts (see `runs/`).
 
-**Status: not signed off.** Both levels are built at full size from the RTL
-to GDS at the real clock, and both have had a whole sign-off. The partition
-(run P8) fails only the gate-level simulation of the bench's BIST run, whose
-injected macro fault misses the netlist's renamed instances. The top (run T8)
-passes every layout, timing, DRC, LVS, drop and crossing check, and fails
-gate-level simulation and the partition-level check. Idle power misses its
-target at 15.6%. Every open item stands in `signoff/pending` with its figure.
+**Status: signed off at both levels.** Both levels are built at full size
+from the RTL to GDS at the real clock. The whole sign-off says SIGNOFF PASS
+for the partition `srs_part` (runs P9 and P10) and for the top `srs_top`
+(runs T9 and T10), and the project's own checks pass (run C2), and `make
+signoff` from a clean checkout repeats all of it (run M1): flat timing across both levels
+in every mode at both corners, a scan shift through all 78 chains, the
+targets, and idle power. `signoff/pending` lists nothing. The known
+properties of the method and the weaknesses found so far are listed under
+Known limits below. The RTL is frozen at commit e7f00af.
 
 ## Targets
 
-Figures come from the run named beside them, at commit 968b68d unless
-stated.
+The layouts were built at commit bb67dff (RTL frozen at e7f00af). Runs P9,
+T9 and C2 judged them, and run M1 rebuilt and judged them again from a clean
+checkout with `make signoff`, with the same figures. Runs P10 and T10 judged
+them once more with the bench of commit 144cf9e. `runs/` holds their
+records.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +22.8 ps setup, +15.0 ps hold | P8, T8 |
-| Partition starting utilization | 53% | 52.95% | P4 |
-| Channels between partitions | at most 12 um | 8.64 um | C1 |
-| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc check passes at the partition | P7 |
-| SLVT share of cells | at most 28% | 0% in the partition | P4 |
-| Static IR drop per rail | at most 2.5% (1.0% partition, 1.5% top) | partition 0.55%, top VDD 1.23% and VSS 1.44%, so 1.99% on VSS added (estimates: macro power from the specification) | P8, T8 |
-| Idle standard-cell power | at most 15% of full load | 15.6% (9.62 of 61.74 mW; the CFAR's flops run ungated) | C1 |
-| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | C1 |
-| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | C1 |
-| MBIST of 58 macros | at most 20,000 cycles | 5,177 | bench `mbist`, commit 22daa2c |
-| Search of one symbol | at most 39,456 cycles | 28,011 | bench `workload`, commit 22daa2c |
-| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 14 chains of at most 392 | P6, T3 |
-| Partition cells | at most 48,000 | 23,970 | P7 |
-| Spine cells | at most 30,000 | 17,345 | synthesis at commit dbede3b |
-| Flat timing across both levels | no negative slack | +11.8 ps setup (slow), +10.0 ps hold (fast), every mode | C1 |
-| Scan shift through every chain | all chains flush | 78 of 78 | C1 |
-| Mutants (all modules, control) | 85%, 70% | 26 of 30, 19 of 20 | mutant run at commit 22daa2c |
-| Coverage (lines, branches) | 90%, 90% | 98.9%, 98.4% | P5 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +17.2 ps setup, +14.7 ps hold at FF | P9, T9 |
+| Partition starting utilization | 53% | 52.99% (3,575 um2 of scan-netlist cells over 17,421 um2 of core less 10,674 um2 of macros) | C2 |
+| Channels between partitions | at most 12 um | 8.64 um | C2 |
+| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P9, T9 |
+| SLVT share of cells | at most 28% | 0% at both levels | C2 |
+| Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.35% + 1.21% = 1.56%; VSS 0.55% + 1.43% = 1.98% (estimates: macro power from the specification) | P9, T9, C2 |
+| Idle standard-cell power | at most 15% of full load | 7.8% (4.41 of 56.53 mW) | C2 |
+| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | C2 |
+| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | C2 |
+| MBIST of 58 macros | at most 20,000 cycles | 5,177 | bench `mbist` in T10 |
+| Search of one symbol | at most 39,456 cycles | 28,011 | bench `workload` in T10 |
+| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 14 chains of at most 372 | C2 |
+| Partition cells | at most 48,000 | 23,970 | P9 |
+| Spine cells | at most 30,000 | 16,901 (the top's netlist without the partitions) | T9 |
+| Flat timing across both levels | no negative slack | +17.1 ps setup (slow), +10.0 ps hold (fast), every mode | C2 |
+| Scan shift through every chain | all chains flush | 78 of 78 | C2 |
+| Mutants (all modules, control) | 85%, 70% | top 26 of 30, 19 of 20; partition 26 of 30, 18 of 20 | T10, P10 |
+| Coverage (lines, branches) | 90%, 90% | 99.0%, 98.6% | T9 |
+
+## Partition outline
+
+The partition's outline follows from the starting utilization of 53%. Its
+scan netlist measures 3,575 um2 of standard cells (23,970 cells), and its 14
+macros take 10,674 um2, so 53% gives a core of 3,575 / 0.53 + 10,674 =
+17,419 um2. At the fixed height of 172.8 um (640 rows) that is a width of
+100.818 um on the 0.054 um site, a die of 17,421 um2 (run C2). After the
+clock tree, repair and routing the cells take 3,907 um2 (run P9). With the
+RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
+
+## Known limits
+
+- Four properties of the method are not corrected in the block (design
+  review S1 to S4): with repeated symbols the previous symbol's copy of a
+  path beyond lag 1,023 can be reported one symbol early; a comb-4 replica
+  256 lags early can be stronger than the path; the image 72 lags before a
+  path beyond the prefix can be the reported edge (also R1); and the 16
+  zeroed lags before a long prefix count as CFAR noise cells. Each has a
+  model test that is listed as a known miss.
+- Macro power and so the drop figures rest on the macros' typical-only
+  Liberty and the specification's estimates; they are estimates.
+- The sign-off's DRC runs on windows that it draws: 173 of the top's 864
+  and 40 of the partition's 198 in each whole run.
+- Mutant survivors 3, 17, 25, 27 and 90 of the top's draw, and six of the
+  partition's, are listed with the reasoning in `doc/verification.rst`; none
+  was proved unobservable.
+- The top's Liberty views leave out its clock-to-clock and reset-port
+  exceptions, so those arcs are timed as full single-cycle paths.
+- The nine bench runs take 35 to 44 s of RTL simulation together, with the
+  machine's load (runs P10 and T10), against the 40 s that the sign-off
+  asks for; over 40 s the sign-off only notes it.
 
 ## Tools
 
@@ -65,7 +102,8 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `make part-equiv` | equivalence of the placed partition netlist with its RTL |
 | `make top-place` | the top through detailed placement |
 | `make part-gds`, `make top-gds` | both levels to GDS and the partition's views |
-| `make signoff` | every level from a clean checkout, then the sign-off of the partition and the top |
+| `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff` |
+| `make signoff` | every level from a clean checkout with its hand-off views, the sign-off of the partition and the top, then the own checks |
 | `make checks` | the project's own checks (flat timing, scan shift, targets, idle power) |
 | `.ci/run` | what CI runs on every landing |
 

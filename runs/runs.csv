@@ -20,3 +20,4 @@ T9,srs_top,whole sign-off (GDS),17.21,0,14.74,none reported,0,3502,T9.rst
 M1,srs_top and srs_part (top figures),make signoff from a clean checkout (GDS and whole sign-off),17.21,0,14.74,none reported,0,3502,M1.rst
 P10,srs_part,whole sign-off (GDS),37.22,0,9.99,none reported,0,3907,P10.rst
 T10,srs_top,whole sign-off (GDS),17.21,0,14.74,none reported,0,3502,T10.rst
+R1,srs_part and srs_top (top figures),whole sign-off with the release bars,17.21,0,14.74,none reported,0,3502,R1.rst

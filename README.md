@@ -16,12 +16,13 @@ their abstracts (see `runs/`).
 **Status: signed off at both levels.** Both levels are built at full size
 from the RTL to GDS at the real clock. The whole sign-off says SIGNOFF PASS
 for the partition `srs_part` (runs P9 and P10) and for the top `srs_top`
-(runs T9 and T10), and the project's own checks pass (run C2), and `make
-signoff` from a clean checkout repeats all of it (run M1): flat timing across both levels
-in every mode at both corners, a scan shift through all 78 chains, the
-targets, and idle power. `signoff/pending` lists nothing. The known
-properties of the method and the weaknesses found so far are listed under
-Known limits below. The RTL is frozen at commit e7f00af.
+(runs T9 and T10), and both pass under the release bars too (run R1). The
+project's own checks pass (run C2): flat timing across both levels in every
+mode at both corners, a scan shift through all 78 chains, the targets, and
+idle power. `make signoff` from a clean checkout repeats all of it (run M1).
+`signoff/pending` lists nothing. The RTL is frozen at commit e7f00af. The
+known properties of the method and the weaknesses found so far are listed
+under Known limits below.
 
 ## Targets
 
@@ -80,9 +81,9 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
   was proved unobservable.
 - The top's Liberty views leave out its clock-to-clock and reset-port
   exceptions, so those arcs are timed as full single-cycle paths.
-- The nine bench runs take 35 to 44 s of RTL simulation together, with the
-  machine's load (runs P10 and T10), against the 40 s that the sign-off
-  asks for; over 40 s the sign-off only notes it.
+- The nine bench runs take 31 to 52 s of RTL simulation together, with the
+  machine's load (runs T9 to R1), against the 40 s that the sign-off asks
+  for; over 40 s the sign-off only notes it.
 
 ## Tools
 

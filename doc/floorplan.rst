@@ -141,21 +141,23 @@ states its clock tree path (288 ps at the slow corner for a sharp clock edge
 in run P8), and the tree builder counts it, so the top's tree reaches the
 partition pins about that much before the spine's registers. Inside a
 partition, the tree starts at the root clock gate beside the clock pin. Each
-macro's clock gate hangs on the register tree.
+macro's clock gate hangs on the register tree. In the spine, the CFAR's own
+clock gate drives a subtree for its 2,573 registers, which the tree builder
+balances with the rest.
 
 Both trees are built with BUFx4, BUFx8 and BUFx12f, a BUFx16f root and a skew
 bound of 30 ps, with clock wires priced on M5. The top's tree reaches the
 partitions' clock pins from about 276 ps at the slow corner, so their
 registers and the spine's see nearly the same edge.
 
-=========================== =========================== =======================
-Figure (sign-off, slow)     Partition (P8)              Top (T8)
-=========================== =========================== =======================
-Mean latency at registers   279 ps                      466 ps
-Skew                        18.8 ps                     12.7 ps
-Registers on port paths,    8.4 ps                      6.4 ps
+=========================== ============== ============== ==============
+Figure (sign-off, slow)     Partition (P9) Top (T8)       Top (T9)
+=========================== ============== ============== ==============
+Mean latency at registers   279 ps         466 ps         477 ps
+Skew                        18.8 ps        12.7 ps        23.1 ps
+Registers on port paths,    8.4 ps         6.4 ps         10.4 ps
 spread about the mean
-=========================== =========================== =======================
+=========================== ============== ============== ==============
 
 ``ring_clk`` clocks only the ring node, the register file and their
 synchronizers, which have their own scan chains. Its tree had a latency of

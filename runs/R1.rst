@@ -14,3 +14,10 @@ its own, so the reports of P10 and T10 stayed in place.
 Every figure equals that of runs P10 and T10. CI ran on the same machine
 meanwhile, and the nine bench runs took 47 s (partition) and 52 s (top) of
 RTL simulation together, which the sign-off notes as over its 40 s.
+
+Beside it, the DRC alone (``--only drc``) ran with seeds 2 to 5 at each
+level, each seed drawing other windows: 40 of 198 at the partition and 173
+of 864 at the top each time. All eight runs passed with no violation beyond
+the stock rules; each top run took 16 to 18 minutes on 4 cores. How many
+distinct windows the five draws of a level covered together was not
+counted.

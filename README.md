@@ -75,7 +75,9 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
 - Macro power and so the drop figures rest on the macros' typical-only
   Liberty and the specification's estimates; they are estimates.
 - The sign-off's DRC runs on windows that it draws: 173 of the top's 864
-  and 40 of the partition's 198 in each whole run.
+  and 40 of the partition's 198 in each whole run. Four more draws of each
+  level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
+  draws covered together was not counted (run R1).
 - Mutant survivors 3, 17, 25, 27 and 90 of the top's draw, and six of the
   partition's, are listed with the reasoning in `doc/verification.rst`; none
   was proved unobservable.

@@ -115,6 +115,8 @@ Index   Name             Domain Access  Contents
 0x018   ``REF_ADDR``     core   RW      bits 8:0: reference word written next
 0x019   ``REF_COMMIT``   core   W       writes ``REF_DATA0`` to ``REF_DATA7`` at
                                         ``REF_ADDR`` and advances ``REF_ADDR``
+0x01A   ``COMB``         core   RW      bits 1:0: transmission comb K = 2^code
+                                        (1, 2, 4 or 8)
 0x020   ``MBIST_FAIL0``  core   R       fail bits of macros 0 to 15
 0x021   ``MBIST_FAIL1``  core   R       fail bits of macros 16 to 31
 0x022   ``MBIST_FAIL2``  core   R       fail bits of macros 32 to 47
@@ -161,8 +163,9 @@ the last.
 
 Lag L counts delay from the start of the symbol's body: lags 0 to 1,023 are
 delays of 0 to 1,023 samples, and a lag L of 1,024 or more is a delay of
-L + 72 samples. The specification gives the image peak that prefix dropping
-causes and the handling of long prefixes.
+L + 72 samples. The reported edge is a delay, not a lag. The specification
+gives the rules that choose the reported path (images, previous symbols'
+copies, comb replicas and the gap left by a long prefix).
 
 Report
 ------
@@ -174,16 +177,20 @@ Beat Bits     Field
 ==== ======== ==========================================================
 0    7:0      ``TAG`` of the occasion, as copied at ``ARM``
 0    8        ``FOUND``: some lag crossed the threshold
-0    27:16    leading-edge lag (zero if not found)
-0    43:32    peak lag (zero if not found)
-1    33:0     peak value of the summed profile (zero if not found)
-2    39:0     noise sum Z of the leading-edge lag (zero if not found)
+0    27:16    leading edge: delay of the reported path in samples from
+              the body start, 0 to 2,119 (zero if not found)
+0    43:32    lag of the reported path (zero if not found)
+1    33:0     summed profile value at that lag (zero if not found)
+2    39:0     noise sum Z of the first crossing lag (zero if not found)
 2    45:40    number of noise cells n behind Z (zero if not found)
 ==== ======== ==========================================================
 
-Other bits are zero. The leading edge is the lowest lag that crosses the
-threshold. The peak is the highest summed value in the run of crossing lags
-that starts at the leading edge, at the lowest lag where it occurs.
+Other bits are zero. The reported path is the one that the specification's
+leading-edge rules choose from the peak of the first run of crossing lags.
+Its delay equals its lag in block 0 and its lag plus 72 in block 1. A path
+of delay 1,024 to 1,095 has no lag of its own, and the lag and value are
+then those of its image, 72 lags earlier (88 after a long prefix). Z and n
+leave out the lags that no symbol covers, and n counts only the cells used.
 
 The report output runs on the ungated clock and obeys the AXI4-Stream rules:
 once ``rpt_tvalid`` is high, it and ``rpt_tdata`` and ``rpt_tlast`` hold until

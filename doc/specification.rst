@@ -151,33 +151,127 @@ the 34-bit summed profile S[L] for L from 0 to ``LAGS``-1.
 
 With window W cells a side, guard G cells a side and threshold factor A (the
 ``CFAR_SCALE`` value), the noise cells of lag L are L-G-W to L-G-1 and L+G+1
-to L+G+W, leaving out those outside 0 to ``LAGS``-1. Zeroed lags inside the
-profile count as cells. Z is their sum and n their number. Lag L crosses the
-threshold if n > 0 and 16 * n * S[L] > A * Z. The report gives the first
-crossing lag, the peak of the run of consecutive crossing lags that it starts
-(the lowest lag where the highest value occurs), and Z and n at the first
-crossing lag. With no crossing lag, every field but the tag is zero.
+to L+G+W, leaving out those outside 0 to ``LAGS``-1 and those of the gap. The
+gap is lags 1,024 to 1,039 when block 1 of every symbol of the occasion had o
+of 16 (a one-symbol occasion before a long prefix), which no symbol covers,
+and there is no gap otherwise. Z is the sum of the cells and n their number.
+Lag L crosses the threshold if n > 0 and 16 * n * S[L] > A * Z. The candidate
+is the peak of the run of consecutive crossing lags that starts at the first
+crossing lag (the lowest lag where the highest value occurs), and Z and n of
+the first crossing lag are the report's noise estimate. With no crossing lag,
+every field but the tag is zero.
 
-Image of a path beyond the prefix
----------------------------------
+Leading edge
+------------
 
-Dropping the prefix at the receiver's symbol timing splits a path that
-arrives d samples after the body start, with d above 72, into a peak at its
-own lag with amplitude (1,096 - d)/1,024 and an image 72 lags earlier with
-amplitude (d - 72)/1,024. The first amplitude holds where the next symbol
-carries the same body. For a one-symbol occasion, or the last symbol of an
-occasion, it is (1,024 - d)/1,024, and after a long prefix the image lies 88
-lags early. Both peaks can cross the threshold, and the image then is the
-reported leading edge. This follows from the required method and is not
-corrected in the block.
+The candidate is not always the path that reaches the antennas first. A
+path that arrives d samples after the body start, with d above 72, is split
+by the dropped prefix into a peak at its own lag and an image 72 lags
+earlier, and the image is the stronger one for d above 584. With repeated
+symbols, the search of each symbol after the first also holds the previous
+symbol's copy of a path beyond lag 1,023, 1,024 lags earlier. A comb-K SRS
+(TS 38.211, section 6.4.1.4) repeats every 1,024/K samples, so each path
+and each image has a replica every T = 1,024/K lags, and a replica before a
+path is stronger than the path. The spine therefore reads the profile twice
+more after the search and chooses the reported path from the candidate by
+the rules below. The report's edge is the path's delay in samples from the
+body start.
 
-Three more properties of the method are known and not corrected. With
-repeated symbols, the search of each symbol after the first also sees the
-previous symbol's copy of a path beyond lag 1,023, 1,096 lags earlier, which
-then can be reported as the edge. A comb-4 SRS repeats every 256 samples, so
-a replica 256 lags before a path can be stronger than the path. And the 16
-zeroed lags before a long prefix count as noise cells, which halves the
-threshold beside them. The design review lists each with its model test.
+For one path of delay d in block 0, with N symbols of which the last has no
+successor, the amplitudes in units of the full correlation are:
+
+============================ ================================================
+Lag                          Amplitude in each symbol
+============================ ================================================
+d (the path)                 (1,024 + D - d) for the N-1 symbols that another
+                             symbol follows, (1,024 - d) for the last
+d - D (its image)            (d - D)
+d + mT, m > 0 (comb)         as d, with the last symbol's term (1,024 - L)
+d - mT, m > 0 (comb)         (1,096 - d) for each symbol
+d - D - mT (comb)            (d - D - mT) for each symbol
+d - D + mT (comb)            (d - D) for each symbol
+============================ ================================================
+
+D is the image offset, 72, or 88 where the prefix between the two bodies is
+long. Block 1 repeats the table in its own lags u = L - 1,024 - o, with o of
+16 when every block-1 command of the occasion had a long prefix, else 0.
+The delay of a path at block-1 lag u is 1,096 + u.
+
+The rules use these settings of the occasion, all known to the spine:
+
+- N, and the comb K (``COMB``), so T = 1,024/K. K = 1 stands for a reference
+  with every subcarrier, which has no replicas.
+- Block 0's image offset D0: 88 if the symbol after every searched symbol
+  has a long prefix, else 72. Block 1's D1: 88 if the second symbol after
+  every searched symbol has a long prefix, else 72.
+- Block 1's offset o: 16 if the symbol after every searched symbol has a
+  long prefix, else 0.
+- The copy offset C: 1,040 if every searched symbol but the first has a long
+  prefix, else 1,024.
+
+With a prefix length that differs between the symbols of one occasion, the
+rules take the offsets of the majority (72), and the images and copies of
+the other symbols are not used.
+
+The candidate c lies in block 0 (base 0, offset D0) or block 1 (base
+1,024 + o, offset D1), at block lag u = c - base, in replica class
+p = u mod T. Class A holds the lags p + mT and class B the lags
+(p + D) mod T + mT, for m = 0 to K-1. With K = 1, A holds u and B holds
+u + D if that is below 1,024. Each member v of A and B is judged as a path
+at v against its image at v - D, with the noise taken out: with Z and n of
+the first crossing lag, x(L) = max(0, n S[base + L] - Z), and x is zero
+for a lag outside its block or the profile.
+
+::
+
+    E(v)   = N (v - D)^2
+    F(v)   = (N - 1) (1,024 + D - v)^2 + (1,024 - v)^2
+    image  = x(v - D) * F(v)
+    path   = x(v) * E(v)
+
+A member with v at most D, or with path at most F(v) * Z, casts no image
+above the noise and is not judged. Otherwise its distance is
+|lg(image) - lg(path)|, or 255 if image is zero, where lg(y) is
+16 * floor(log2 y) plus the four bits below the leading one of y. The
+chosen member is the judged member of least distance, if that is 16 or less
+(a factor of two), taking A before B and lower m first on a tie.
+
+If no member is chosen, the strongest member of A and B (the highest S, at
+the lowest v on a tie) is taken, and if path > 4 * F * Z for it, the
+member is taken to be an image and the path lies at v + D. A path at
+v + D of 1,024 or more in block 0 (delays 1,024 to 1,095) has no lag of its
+own, and the report then gives the image's lag and value.
+
+The previous symbol's copy: with N above 1, two blocks and a chosen lag L
+in block 0, the spine reads S[L] and S[L + C] in the second extra pass. If
+L + C is a profile lag and S[L + C] >= S[L], the block-0 peak is taken to be
+the copy of the path at lag L + C, which is reported. A path in block 0 has
+N copies there and N-1 in block 1, and a path beyond lag 1,023 has N in
+block 1 and N-1 copies in block 0, so the larger of the two is the path.
+
+The report then gives the chosen path's delay (its lag in block 0, its
+lag plus 72 in block 1, or v + D for a path without a lag of its own), the
+lag whose value it reports and that value.
+
+What the rules can and cannot tell apart:
+
+- With one butterfly unit (one block), the profile ends at lag 1,023, and
+  the copy rule is not applied.
+- The copy rule assumes that the occasion's first symbol is the first that
+  the UE sends. If the UE sent the symbol before as well, the two counts are
+  equal and either lag can be reported.
+- Two paths exactly D apart, whose powers happen to match the image ratio,
+  are taken as one path and its image.
+- With a comb, only the candidate's classes are judged. A second path in
+  another class is not seen, and a weaker earlier path whose replicas fall
+  into the classes of a stronger one is not told apart from them.
+- With a comb, the own peak and the images of a path differ by the last
+  symbol's term only, which is 1/N of the power. The rules need the image
+  and the path well clear of the noise, and with eight replicas the
+  replicas next to the path lie within a factor of 1.2 to 1.7 of it.
+- A path whose own lag carries less than the noise (one symbol, d above
+  about 1,000) is found from its image only where the image is the strongest
+  member.
 
 Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from

@@ -12,6 +12,9 @@ LONG_OFFSET = LONG_PREFIX - SHORT_PREFIX
 ANTENNAS = 4
 REF_WORDS = 512
 WINDOWS = (2, 4, 8, 16)
+COMBS = (1, 2, 4, 8)
+PASS_DISTANCE = 16
+MISSING = 255
 
 MAX16 = 32767
 MIN16 = -32768
@@ -251,8 +254,20 @@ def unpack_report(beats):
 
 # Cell-averaging CFAR on the summed profile
 
-def noise_estimates(profile, window, guard):
-    """Return the noise sum Z and cell count n of every lag."""
+def gap_cells(low, high, gap):
+    """Return how many lags of low to high lie in the gap (first, last)."""
+    if gap is None:
+        return 0
+    first = max(low, gap[0])
+    last = min(high, gap[1])
+    return max(0, last - first + 1)
+
+
+def noise_estimates(profile, window, guard, gap=None):
+    """Return the noise sum Z and cell count n of every lag.
+
+    Lags of the gap (first, last), which no symbol covers, are no cells.
+    """
     lags = len(profile)
     prefix = [0]
     for value in profile:
@@ -268,24 +283,24 @@ def noise_estimates(profile, window, guard):
         count = 0
         if left_high >= left_low:
             total += prefix[left_high + 1] - prefix[left_low]
-            count += left_high - left_low + 1
+            count += left_high - left_low + 1 - gap_cells(left_low, left_high, gap)
         if right_high >= right_low:
             total += prefix[right_high + 1] - prefix[right_low]
-            count += right_high - right_low + 1
+            count += right_high - right_low + 1 - gap_cells(right_low, right_high, gap)
         sums.append(total)
         counts.append(count)
     return sums, counts
 
 
-def crossings(profile, window, guard, scale):
+def crossings(profile, window, guard, scale, gap=None):
     """Return, for every lag, whether it crosses the threshold."""
-    sums, counts = noise_estimates(profile, window, guard)
+    sums, counts = noise_estimates(profile, window, guard, gap)
     return [n > 0 and 16 * n * s > scale * z for s, z, n in zip(profile, sums, counts)]
 
 
-def cfar(profile, window, guard, scale):
+def cfar(profile, window, guard, scale, gap=None):
     """Return (found, edge, peak_lag, peak_value, noise_sum, noise_cells)."""
-    sums, counts = noise_estimates(profile, window, guard)
+    sums, counts = noise_estimates(profile, window, guard, gap)
     hits = [n > 0 and 16 * n * s > scale * z for s, z, n in zip(profile, sums, counts)]
     if True not in hits:
         return False, 0, 0, 0, 0, 0
@@ -299,6 +314,135 @@ def cfar(profile, window, guard, scale):
     return True, edge, peak_lag, profile[peak_lag], sums[edge], counts[edge]
 
 
+# Leading edge from the candidate peak
+
+def block_value(profile, base, u):
+    lag = base + u
+    if u < 0 or u >= HALF or lag >= len(profile):
+        return 0
+    return profile[lag]
+
+
+def log_code(x):
+    """Return 16 log2(x) with the four bits after the leading one as fraction."""
+    top = x.bit_length() - 1
+    return 16 * top + (((x << 4) >> top) & 15)
+
+
+def member_test(profile, base, u, delta, symbols, noise):
+    """Judge lag u of a block as a path at delay u against its image at u - delta.
+
+    noise is (Z, n) of the first crossing lag, and each value is taken as
+    n S - Z, its excess over the mean noise, times n. Returns None where the
+    image that a path at u would cast is no stronger than the noise (always
+    for u at most delta), else the distance of the image from that power in
+    sixteenths of a factor of two, or 255 when the image is not there.
+    """
+    if u <= delta:
+        return None
+    noise_sum, cells = noise
+    image = max(0, block_value(profile, base, u - delta) * cells - noise_sum)
+    value = max(0, block_value(profile, base, u) * cells - noise_sum)
+    expected = symbols * (u - delta) ** 2
+    own = (symbols - 1) * (HALF + delta - u) ** 2 + (HALF - u) ** 2
+    image_side = image * own
+    path_side = value * expected
+    if path_side <= own * noise_sum:
+        return None
+    if image_side == 0:
+        return MISSING
+    return abs(log_code(image_side) - log_code(path_side))
+
+
+def image_expected(profile, base, u, delta, symbols, noise):
+    """Return whether a path at u would cast an image of four mean noise cells or more."""
+    if u <= delta:
+        return False
+    noise_sum, cells = noise
+    value = max(0, block_value(profile, base, u) * cells - noise_sum)
+    expected = symbols * (u - delta) ** 2
+    own = (symbols - 1) * (HALF + delta - u) ** 2 + (HALF - u) ** 2
+    return value * expected > 4 * own * noise_sum
+
+
+def class_members(phases, period, limit):
+    return [phase + m * period for phase in phases for m in range(HALF // period) if phase + m * period < limit]
+
+
+def best_member(profile, base, members, delta, symbols, noise):
+    """Return the member closest to its image, within a factor of two."""
+    chosen = None
+    best = PASS_DISTANCE + 1
+    for u in members:
+        distance = member_test(profile, base, u, delta, symbols, noise)
+        if distance is not None and distance < best:
+            best = distance
+            chosen = u
+    return chosen
+
+
+def occasion_offsets(marks, settings):
+    """Return the image offsets of both blocks, block 1's lag offset and the copy offset."""
+    symbols = settings['symbols']
+    blocks = settings['blocks']
+    next_long = all(marks[j + 1][1] for j in range(symbols))
+    after_long = blocks == 2 and all(marks[j + 2][1] for j in range(symbols))
+    copy_long = symbols > 1 and all(marks[j][1] for j in range(1, symbols))
+    return dict(
+        image0=LONG_PREFIX if next_long else SHORT_PREFIX,
+        image1=LONG_PREFIX if after_long else SHORT_PREFIX,
+        offset1=LONG_OFFSET if next_long and blocks == 2 else 0,
+        copy=HALF + (LONG_OFFSET if copy_long else 0),
+        gap=(HALF, HALF + LONG_OFFSET - 1) if next_long and blocks == 2 else None)
+
+
+def resolve(profile, settings, offsets, candidate, noise):
+    """Return (delay, lag, value) of the path that explains the candidate lag.
+
+    The candidate's replica class (A), the class one image offset later (B)
+    and the class one offset earlier hold every lag that the rules read.
+    """
+    symbols = settings['symbols']
+    period = HALF // settings['comb']
+    if candidate < HALF:
+        base = 0
+        delta = offsets['image0']
+    else:
+        base = HALF + offsets['offset1']
+        delta = offsets['image1']
+    u = candidate - base
+    phase = u % period
+
+    # Take the member of class A or B whose image fits best
+    if period == HALF:
+        phases = [u, u + delta]
+    else:
+        phases = [phase, (phase + delta) % period]
+    members = class_members(phases, period, HALF)
+    chosen = best_member(profile, base, members, delta, symbols, noise)
+
+    # Else take the strongest member, or the path delta after it when a
+    # path at the member would cast an image clear of the noise
+    virtual = False
+    if chosen is None:
+        chosen = max(members, key=lambda m: (block_value(profile, base, m), -m))
+        if image_expected(profile, base, chosen, delta, symbols, noise):
+            chosen += delta
+            if chosen >= HALF:
+                virtual = True
+
+    # Take a block 0 path as the previous symbol's copy when block 1 holds more
+    lag = base + chosen
+    delay = lag if base == 0 else lag + SHORT_PREFIX
+    if virtual:
+        return delay, lag - delta, profile[lag - delta]
+    if base == 0 and symbols > 1 and settings['blocks'] == 2:
+        later = lag + offsets['copy']
+        if later < len(profile) and profile[later] >= profile[lag]:
+            return later + SHORT_PREFIX, later, profile[later]
+    return delay, lag, profile[lag]
+
+
 # Occasion from the sample stream
 
 def check_settings(settings):
@@ -310,6 +454,7 @@ def check_settings(settings):
         'power_shift': range(0, 64),
         'tag': range(0, 256),
         'blocks': (1, 2),
+        'comb': COMBS,
     }
     for name, allowed in rules.items():
         if name not in settings:
@@ -441,15 +586,22 @@ def fit_power_shift(blocks, settings):
     return low
 
 
-def report_from_profiles(profiles, settings):
+def report_from_profiles(profiles, settings, offsets):
     summed = [sum(values) for values in zip(*profiles)]
     found, edge, peak_lag, peak_value, noise_sum, noise_cells = cfar(
-        summed, settings['window'], settings['guard'], settings['scale'])
-    beats = pack_report(settings['tag'], found, edge, peak_lag, peak_value, noise_sum, noise_cells)
+        summed, settings['window'], settings['guard'], settings['scale'], offsets['gap'])
+    delay = 0
+    lag = 0
+    value = 0
+    if found:
+        delay, lag, value = resolve(summed, settings, offsets, peak_lag, (noise_sum, noise_cells))
+    beats = pack_report(settings['tag'], found, delay, lag, value, noise_sum, noise_cells)
     report = unpack_report(beats)
     report['beats'] = beats
     report['profile'] = summed
     report['antenna_profiles'] = profiles
+    report['first_crossing'] = edge
+    report['candidate'] = peak_lag
     return report
 
 
@@ -463,7 +615,8 @@ def search(beats, settings, reference, trace=False):
     blocks = search_blocks(beats, settings, reference)
     symbol_powers = {} if trace else None
     profiles = antenna_profiles(blocks, settings, trace=symbol_powers)
-    report = report_from_profiles(profiles, settings)
+    offsets = occasion_offsets(occasion_symbols(beats, settings), settings)
+    report = report_from_profiles(profiles, settings, offsets)
     report['exponents'] = [[[entry[2] for entry in symbol] for symbol in symbols] for symbols in blocks]
     if trace:
         report['symbol_powers'] = [symbol_powers[a] for a in range(ANTENNAS)]

@@ -87,20 +87,27 @@ def random_points(rng, amplitude, count=2048):
     return [(rng.randint(low, amplitude), rng.randint(low, amplitude)) for _ in range(count)]
 
 
-def settings_for(symbols, blocks=2, window=8, guard=2, scale=0x80, power_shift=0, tag=0x5A, first_mark=0):
+def settings_for(symbols, blocks=2, window=8, guard=2, scale=0x80, power_shift=0, tag=0x5A, first_mark=0, comb=1):
     return dict(symbols=symbols, window=window, guard=guard, scale=scale, power_shift=power_shift,
-                tag=tag, blocks=blocks, first_mark=first_mark)
+                tag=tag, blocks=blocks, first_mark=first_mark, comb=comb)
 
 
 def run_occasion(seed, delays, symbols, slot, noise=4000, comb=1, amplitudes=None, scale=0x80, trace=False):
-    """Transmit one body over the given paths and search it as one occasion."""
+    """Transmit one body over the given paths and search it as one occasion.
+
+    Comb 1 sends a QPSK body on every subcarrier, a comb of 2, 4 or 8 an SRS
+    sequence on that comb.
+    """
     rng = random.Random(seed)
-    body = waveform.qpsk_body(rng, 2000, comb=comb)
+    if comb == 1:
+        body = waveform.qpsk_body(rng, 2000)
+    else:
+        body = waveform.srs_body(2000, comb, group=seed % 30)
     reference = waveform.reference_from_body(body)
     channel = waveform.random_paths(rng, delays, amplitudes or [1.0] * len(delays))
     transmission = dict(first=0, count=symbols, body=body, channel=channel)
     beats, marks = waveform.build_stream(rng, symbols + 3, slot, 8, [transmission], noise)
-    settings = settings_for(symbols, scale=scale, first_mark=marks[0])
+    settings = settings_for(symbols, scale=scale, first_mark=marks[0], comb=comb)
     blocks = srs_model.search_blocks(beats, settings, reference)
     settings['power_shift'] = srs_model.fit_power_shift(blocks, settings)
     report = srs_model.search(beats, settings, reference, trace=trace)
@@ -444,12 +451,12 @@ class GeneratedCases(unittest.TestCase):
         self.assertEqual(differences, [])
 
 
-# Noise-only trials for the false alarms beside the zeroed lags
+# Noise-only trials for the false alarms beside the gap
 
-ZEROED = range(1024, 1040)
+GAP = range(1024, 1040)
 WINDOW = 8
 GUARD = 2
-BESIDE = [lag for lag in range(1024 - GUARD - WINDOW, 1040 + GUARD + WINDOW) if lag not in ZEROED]
+BESIDE = [lag for lag in range(1024 - GUARD - WINDOW, 1040 + GUARD + WINDOW) if lag not in GAP]
 
 
 def design_false_alarm(scale, cells=16, antennas=4):
@@ -460,113 +467,153 @@ def design_false_alarm(scale, cells=16, antennas=4):
 
 
 def false_alarm_trial(arguments):
-    seed, scale, power_shift = arguments
+    seed, scales, power_shift = arguments
     rng = random.Random(seed)
     reference = waveform.reference_from_body(waveform.qpsk_body(random.Random(1), 2000))
     beats, marks = waveform.build_stream(rng, 4, 13, 8, [], 4000)
-    settings = settings_for(1, window=WINDOW, guard=GUARD, scale=scale, power_shift=power_shift or 0,
-                            first_mark=marks[0])
+    settings = settings_for(1, window=WINDOW, guard=GUARD, power_shift=power_shift or 0, first_mark=marks[0])
     blocks = srs_model.search_blocks(beats, settings, reference)
     if power_shift is None:
         return srs_model.fit_power_shift(blocks, settings)
     profiles = srs_model.antenna_profiles(blocks, settings)
-    hits = srs_model.crossings([sum(v) for v in zip(*profiles)], WINDOW, GUARD, scale)
-    beside = sum(hits[lag] for lag in BESIDE)
-    elsewhere = [lag for lag in range(WINDOW + GUARD, 2048 - WINDOW - GUARD)
-                 if lag not in ZEROED and lag not in BESIDE]
-    return beside, sum(hits[lag] for lag in elsewhere), len(elsewhere)
+    profile = [sum(v) for v in zip(*profiles)]
+    gap = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)['gap']
+    elsewhere = [lag for lag in range(WINDOW + GUARD, 2048 - WINDOW - GUARD) if lag not in GAP and lag not in BESIDE]
+    result = []
+    for scale in scales:
+        hits = srs_model.crossings(profile, WINDOW, GUARD, scale, gap)
+        result.append((sum(hits[lag] for lag in BESIDE), sum(hits[lag] for lag in elsewhere), len(elsewhere)))
+    return result
 
 
-class MethodLimits(unittest.TestCase):
-    """Reports of the required method where a path is not what it finds first.
+class LeadingEdge(unittest.TestCase):
+    """The leading-edge rules on paths that the first crossing does not find.
 
-    Where the report is wrong because of the method, the test that asks
-    for the right answer is an expected failure and says what is reported.
+    Each case gives its seed, so that a miss can be run again alone.
     """
 
-    @classmethod
-    def setUpClass(cls):
-        cls.repeated = run_occasion(51, [1196], 4, 1, trace=True)
-        cls.comb = run_occasion(52, [300], 1, 2, comb=4)
-        cls.beyond = run_occasion(53, [600], 1, 2)
+    def check(self, seed, delays, symbols, slot, expected, comb=1, amplitudes=None, noise=4000):
+        report = run_occasion(seed, delays, symbols, slot, comb=comb, amplitudes=amplitudes, noise=noise)
+        print('  delays %s, %d symbol(s), comb %d, slot %d: first crossing %d, candidate %d, edge %d'
+              % (delays, symbols, comb, slot, report['first_crossing'], report['candidate'], report['edge']))
+        self.assertEqual(report['edge'], expected, 'seed %d' % seed)
+        return report
 
-    def test_repeated_symbols_put_previous_copy_at_lag_100(self):
-        powers = self.repeated['symbol_powers']
-        for j in range(4):
-            symbol = [sum(powers[a][j][lag] for a in range(4)) for lag in range(2048)]
-            median = sorted(symbol)[1024]
-            print('  delay 1196, symbol %d: lag 100 at %.0f, lag 1124 at %.0f times the median'
-                  % (j + 1, symbol[100] / median, symbol[1124] / median))
-            self.assertGreater(symbol[1124], 100 * median)
-            if j == 0:
-                self.assertLess(symbol[100], 20 * median)
-            else:
-                self.assertGreater(symbol[100], 100 * median)
+    # Previous symbol's copy
+    def test_copy_with_two_to_four_repeats(self):
+        for symbols in (2, 3, 4):
+            for delay in (1196, 1500, 1900):
+                with self.subTest(symbols=symbols, delay=delay):
+                    self.check(51 + delay % 17, [delay], symbols, 2, delay)
 
-    @unittest.expectedFailure
-    def test_repeated_symbols_report_path_at_1124(self):
-        """Known miss: the edge is reported at lag 100, the previous symbol's copy."""
-        self.assertEqual(self.repeated['edge'], 1124, 'edge reported at lag %d' % self.repeated['edge'])
+    def test_path_in_block_zero_with_repeats_stays(self):
+        for symbols in (2, 3, 4):
+            with self.subTest(symbols=symbols):
+                self.check(51, [300], symbols, 2, 300)
 
-    def test_comb_four_replica_at_lag_44(self):
-        profile = self.comb['profile']
-        print('  comb 4, delay 300: lag 44 at %d, lag 300 at %d' % (profile[44], profile[300]))
-        hits = srs_model.crossings(profile, 8, 2, 0x80)
-        self.assertTrue(hits[44] and hits[300])
-        self.assertGreater(profile[44], profile[300] / 2)
+    def test_paths_in_both_blocks(self):
+        for symbols in (2, 3, 4):
+            with self.subTest(symbols=symbols):
+                self.check(52 + symbols, [300, 1500], symbols, 2, 300)
 
-    @unittest.expectedFailure
-    def test_comb_four_reports_path_at_300(self):
-        """Known miss: a comb-4 body repeats every 256 samples and the edge is its replica at lag 44."""
-        self.assertEqual(self.comb['edge'], 300, 'edge reported at lag %d' % self.comb['edge'])
+    def test_copy_across_a_long_prefix(self):
+        # The occasion's second symbol has the slot's long prefix
+        self.check(53, [1500], 2, 13, 1500)
 
-    def test_path_beyond_prefix_has_image_72_lags_earlier(self):
-        profile = self.beyond['profile']
-        print('  delay 600: image at 528 is %d, path at 600 is %d' % (profile[528], profile[600]))
-        hits = srs_model.crossings(profile, 8, 2, 0x80)
-        self.assertTrue(hits[528] and hits[600])
+    # Comb replicas
+    def test_comb_one_path(self):
+        for comb in (2, 4, 8):
+            for delay in (44, 300, 700, 1000):
+                with self.subTest(comb=comb, delay=delay):
+                    self.check(60 + delay % 17, [delay], 1, 2, delay, comb=comb)
+
+    def test_comb_two_paths(self):
+        self.check(61, [100, 400], 1, 2, 100, comb=4, amplitudes=[0.7, 1.0])
 
     @unittest.expectedFailure
-    def test_path_beyond_prefix_reports_600(self):
-        """Known miss: the image at lag 528 is the reported edge."""
-        self.assertEqual(self.beyond['edge'], 600, 'edge reported at lag %d' % self.beyond['edge'])
+    def test_comb_two_two_paths_in_other_classes(self):
+        """Known miss: only the candidate's classes are judged, and 150 lies in another one (600 is reported)."""
+        self.check(62, [150, 600], 1, 2, 150, comb=2, amplitudes=[0.6, 1.0])
+
+    def test_comb_with_repeats(self):
+        self.check(63, [300], 2, 2, 300, comb=4)
+
+    @unittest.expectedFailure
+    def test_comb_eight_two_paths_in_other_classes(self):
+        """Known miss: only the candidate's classes are judged, and 500 lies in another one (650 is reported)."""
+        self.check(64, [500, 650], 1, 2, 500, comb=8, amplitudes=[1.0, 0.7])
+
+    # Image of a path beyond the prefix
+    def test_image(self):
+        for delay in (73, 584, 600, 900, 1024, 1095):
+            with self.subTest(delay=delay):
+                self.check(70 + delay % 17, [delay], 1, 2, delay, noise=2000)
+
+    def test_image_after_long_prefix(self):
+        for delay in (600, 900, 1050):
+            with self.subTest(delay=delay):
+                self.check(71 + delay % 17, [delay], 1, 13, delay, noise=2000)
+
+    def test_image_with_repeats(self):
+        self.check(72, [584], 3, 2, 584)
+
+    # Weaker earlier paths
+    def test_weaker_earlier_path_is_found(self):
+        self.check(80, [200, 400], 1, 2, 200, amplitudes=[0.5, 1.0])
+        self.check(81, [150, 600], 2, 2, 150, amplitudes=[0.5, 1.0])
+        self.check(82, [100, 130, 190], 4, 10, 100, amplitudes=[1.0, 0.6, 0.4])
+        self.check(83, [250, 700], 1, 2, 250, amplitudes=[0.3, 1.0])
+
+    def test_nothing_found_in_noise_alone(self):
+        for seed in range(90, 94):
+            report = run_occasion(seed, [300], 1, 2, amplitudes=[0.0])
+            self.assertEqual(report['found'], 0, 'seed %d' % seed)
 
 
-class ZeroedLagFalseAlarms(unittest.TestCase):
+class GapFalseAlarms(unittest.TestCase):
     """Noise-only one-symbol occasions on symbol 13, window 8, guard 2.
 
-    The 16 zeroed lags count as noise cells, so the lags beside them see a
-    lower threshold. SRS_FALSE_ALARM_TRIALS sets the number of trials.
+    The gap's 16 lags are no cells, so the lags beside it have fewer cells
+    and a false alarm rate that follows from their own count. The trials run
+    at the scale of a 1e-6 design rate and at one of 1e-3, whose hits are
+    frequent enough to compare. SRS_FALSE_ALARM_TRIALS sets the number of
+    trials.
     """
 
     @classmethod
     def setUpClass(cls):
         trials = int(os.environ.get('SRS_FALSE_ALARM_TRIALS', '200'))
-        cls.scale = min(range(256), key=lambda a: abs(math.log(design_false_alarm(a) / 1e-6)))
-        power_shift = false_alarm_trial((1000, cls.scale, None))
+        cls.scales = [min(range(256), key=lambda a: abs(math.log(design_false_alarm(a) / rate))) for rate in (1e-6, 1e-3)]
+        power_shift = false_alarm_trial((1000, cls.scales, None))
         started = time.time()
         with multiprocessing.Pool(4) as pool:
-            results = pool.map(false_alarm_trial, [(1000 + n, cls.scale, power_shift) for n in range(trials)])
-        beside = sum(r[0] for r in results)
-        elsewhere = sum(r[1] for r in results)
-        cls.beside_rate = beside / (trials * len(BESIDE))
-        cls.elsewhere_rate = elsewhere / (trials * results[0][2])
-        print('\n  %d trials in %.0f s, scale %d (design %.2g per lag), power shift %d'
-              % (trials, time.time() - started, cls.scale, design_false_alarm(cls.scale), power_shift))
-        print('  beside the zeroed lags: %d of %d (%.2g per lag)' % (beside, trials * len(BESIDE), cls.beside_rate))
-        print('  elsewhere: %d of %d (%.2g per lag)' % (elsewhere, trials * results[0][2], cls.elsewhere_rate))
+            results = pool.map(false_alarm_trial, [(1000 + n, cls.scales, power_shift) for n in range(trials)])
+        cls.rates = []
+        for index, scale in enumerate(cls.scales):
+            beside = sum(r[index][0] for r in results)
+            elsewhere = sum(r[index][1] for r in results)
+            count = results[0][index][2]
+            design = sum(design_false_alarm(scale, cells=cls.cells(lag)) for lag in BESIDE) / len(BESIDE)
+            cls.rates.append((beside / (trials * len(BESIDE)), elsewhere / (trials * count), design))
+            print('\n  %d trials in %.0f s, scale %d, power shift %d' % (trials, time.time() - started, scale, power_shift))
+            print('  beside the gap: %d of %d (%.2g per lag, design %.2g for their cells)'
+                  % (beside, trials * len(BESIDE), cls.rates[-1][0], design))
+            print('  elsewhere: %d of %d (%.2g per lag, design %.2g)'
+                  % (elsewhere, trials * count, cls.rates[-1][1], design_false_alarm(scale)))
 
-    def test_lags_beside_zeroes_alarm_more_often(self):
-        self.assertGreater(self.beside_rate, 1e-3)
-        self.assertGreater(self.beside_rate, 100 * max(self.elsewhere_rate, 1e-6))
+    @staticmethod
+    def cells(lag):
+        left = [cell for cell in range(lag - GUARD - WINDOW, lag - GUARD) if cell not in GAP]
+        right = [cell for cell in range(lag + GUARD + 1, lag + GUARD + WINDOW + 1) if cell not in GAP]
+        return len(left) + len(right)
 
-    def test_elsewhere_stays_near_design_rate(self):
-        self.assertLess(self.elsewhere_rate, 2e-5)
+    def test_beside_the_gap_within_twice_the_design_rate(self):
+        for beside, _, design in self.rates:
+            self.assertLessEqual(beside, 2 * design)
 
-    @unittest.expectedFailure
-    def test_lags_beside_zeroes_keep_design_rate(self):
-        """Known miss: n counts the zeroed lags, so the lags beside them alarm at about 2e-3, not 1e-6."""
-        self.assertLess(self.beside_rate, 10 * design_false_alarm(self.scale))
+    def test_elsewhere_within_twice_the_design_rate(self):
+        for (_, elsewhere, _), scale in zip(self.rates, self.scales):
+            self.assertLessEqual(elsewhere, 2 * design_false_alarm(scale))
 
 
 def main():

@@ -63,6 +63,42 @@ def qpsk_body(rng, rms, comb=1, occupied=srs_model.BODY):
     return [(quantize(x.real * gain), quantize(x.imag * gain)) for x in samples]
 
 
+def largest_prime_below(limit):
+    for candidate in range(limit - 1, 1, -1):
+        if all(candidate % d for d in range(2, int(candidate ** 0.5) + 1)):
+            return candidate
+    raise ValueError('no prime below %d' % limit)
+
+
+# Cyclic shifts of each transmission comb, TS 38.211 section 6.4.1.4.2
+MAX_CYCLIC_SHIFTS = {2: 8, 4: 12, 8: 6}
+
+
+def srs_body(rms, comb, blocks_of_twelve=72, group=0, cyclic_shift=0, comb_offset=0):
+    """Make a 1,024-sample SRS body as TS 38.211 section 6.4.1.4 builds it.
+
+    The low-PAPR sequence of section 5.2.2 (sequence number 0, no hopping)
+    takes length M = 12 m / comb with m of blocks_of_twelve, is rotated by
+    the cyclic shift and sits on every comb-th subcarrier of a band centred
+    on DC, starting at comb_offset.
+    """
+    length = 12 * blocks_of_twelve // comb
+    prime = largest_prime_below(length)
+    q_bar = prime * (group + 1) / 31.0
+    q = math.floor(q_bar + 0.5)
+    alpha = 2.0 * math.pi * cyclic_shift / MAX_CYCLIC_SHIFTS[comb]
+    bins = [0j] * srs_model.BODY
+    first = -comb * length // 2 + comb_offset
+    for n in range(length):
+        m = n % prime
+        base = cmath.exp(-1j * math.pi * q * m * (m + 1) / prime)
+        bins[(first + comb * n) % srs_model.BODY] = cmath.exp(1j * alpha * n) * base
+    samples = fft(bins, inverse=True)
+    power = sum(abs(x) ** 2 for x in samples) / (2 * len(samples))
+    gain = rms / math.sqrt(power)
+    return [(quantize(x.real * gain), quantize(x.imag * gain)) for x in samples]
+
+
 def reference_from_body(body):
     """Return the 512 reference words of a body, in store order.
 

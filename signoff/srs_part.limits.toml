@@ -30,3 +30,9 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.027]
+
+# Outline at the 53% starting utilization, fixed at RTL freeze: 3,575 um2 of
+# scan-netlist cells / 0.53 + 10,674 um2 of macros, 100.818 by 172.8 um
+[[goal]]
+figure = "die_area_um2"
+max = 17422

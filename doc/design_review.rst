@@ -26,8 +26,8 @@ First review
      - A path d samples after the body start (d above 72) also shows as an
        image 72 lags earlier. At d = 584 both peaks are at -6 dB and the
        leading edge is reported 72 lags early.
-     - None that keeps the required prefix dropping. The specification
-       states the image and the lag-to-delay mapping.
+     - The prefix dropping stays. The leading-edge rules judge the image
+       against its path (see S3).
      - bench ``image`` (d = 584 and d = 900 against the model)
    * - R2
      - serious
@@ -95,8 +95,9 @@ First review
        outputs cannot meet 480 ps after the edge.
      - No change. Port delays count from the mean clock arrival at the
        level's own registers.
-     - sign-off timing of ``srs_top`` in ``func`` and ``mbist``, and flat
-       timing (the top's whole run and the flat check are still open)
+     - sign-off timing of ``srs_top`` in ``func`` and ``mbist`` (whole
+       runs T9 and T10, SIGNOFF PASS) and flat timing of both levels (run
+       C2, 12 of 12 modes and corners)
    * - R10
      - serious as reported
      - The sizing rule can pick four units where two meet the search time.
@@ -110,8 +111,8 @@ First review
        about 50 ps of data delay, on thousands of pins.
      - Each macro clock pin has its own clock gate, placed on the register
        tree at an earlier tap.
-     - fast-corner hold in sign-off: +11.1 ps at the partition (run P7); the
-       top's whole run is still open
+     - fast-corner hold in sign-off: +10.0 ps at the partition (runs P9 and
+       P10) and +14.7 ps at the top (runs T9 and T10), both SIGNOFF PASS
    * - R12
      - minor
      - The register file's Liberty charges clock energy on both clocks at
@@ -138,29 +139,43 @@ Second review
      - Four identical symbols and one path at delay 1,196: every symbol after
        the first also sees the previous symbol's copy at lag 100, so the
        leading edge is reported at lag 100, one symbol early.
-     - Open. The method correlates each symbol against a window that holds
-       the previous symbol's tail. A fix compares the power at L and
-       L + 1,024 before choosing the edge, which the spine does not do yet.
-     - model test (known miss), and the report of bench ``long_prefix``
+     - The spine compares the chosen block-0 path with the lags 1,024 and
+       1,040 later, images included and noise taken out, and reports the
+       block-1 path where it holds as much (specification, Leading edge).
+     - model tests ``test_copy_with_two_to_four_repeats`` and
+       ``test_paths_in_both_blocks``, bench ``repeats`` (case
+       ``repeats_late``, delay 1,500 over three symbols) and ``long_prefix``
    * - S2
      - serious
      - A comb-4 SRS repeats every 256 samples, so a path at delay 300 also
        gives a stronger replica at lag 44, which is reported.
-     - Open. The block has no comb setting and no rule for replicas.
-     - model test (known miss)
+     - ``COMB`` gives the occasion's comb, and the candidate's replica
+       classes are judged against the amplitudes that the comb gives each
+       path and image.
+     - model tests ``test_comb_one_path`` (combs 2, 4 and 8, delays 44 to
+       1,000) and ``test_comb_two_paths``, bench ``comb`` (case ``comb4``).
+       Two comb-8 paths with interleaved replicas stay a listed miss.
    * - S3
      - serious
      - A path at delay 600 gives a peak at 600 and a stronger image at 528,
        and 528 is reported.
-     - Open, as R1. Testing each candidate against L + 72 is not built.
-     - model test (known miss) and bench ``image``
+     - Each candidate is judged as a path against its image 72 (88) lags
+       earlier, and as the image of a path 72 (88) lags later, with the
+       amplitude ratio of the specification. A path at 1,024 to 1,095 is
+       reported from its image.
+     - model tests ``test_image`` (delays 73 to 1,095) and
+       ``test_image_after_long_prefix``, bench ``image`` (584 and 900) and
+       the case ``image_1050``
    * - S4
      - minor
      - Zeroed lags 1,024 to 1,039 of a one-symbol occasion before a long
        prefix halve the CFAR noise estimate beside them and raise the false
        alarm rate there.
-     - Open. CFAR leaves out only the cells outside the profile.
-     - model test (known miss)
+     - The CFAR leaves the 16 lags out of its cells and divides by the cells
+       used, and the report's n follows.
+     - model test ``GapFalseAlarms`` (200 trials, rates within twice the
+       design rate of each lag's cells), unit bench ``cfar`` and bench case
+       ``gap``
    * - S5
      - minor
      - A reset synchronizer output falls asynchronously and reaches flops
@@ -176,3 +191,113 @@ Second review
      - Each occasion carries the ``TAG`` written before ``ARM``, returned in
        beat 0 of its report.
      - bench ``backpressure`` (tags of every report)
+
+Review of the leading-edge rules
+--------------------------------
+
+The rules for S1 to S4 were reviewed before their RTL was merged, by a
+reader who had only the requirements, the specification and the model and
+ran cases through the model. The rules were then changed where a fault held.
+Counts are passes over seeds in the review's runs, with the rules as
+reviewed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - L1
+     - serious
+     - Paths at 40 and 112 (72 apart): the fallback took the stronger
+       member of class B and moved the edge to 112 with nothing judged
+       there.
+     - The fallback takes class A's strongest member only, and moves it by
+       D only where the lag D later has no lag of its own, cannot be judged
+       or fits its image within a factor of four.
+     - model test ``test_review_cases``
+   * - L2
+     - serious
+     - A later path's image or copy led the profile and the earlier path
+       between them was never judged: paths at 300 and 1,300 over two
+       symbols reported 1,300 (0 of 54 such cases).
+     - The CFAR keeps the second run's peak, which is judged too where the
+       first path lies beyond it, and the earlier path is reported.
+     - model test ``test_review_cases``, bench case ``two_paths``
+   * - L3
+     - serious
+     - With repeats, a path at 2,000 to 2,119 was reported from its block-0
+       copy (about half of the cases).
+     - The copy rule compares sums with the images and without the noise.
+       A path at 2,080 over two symbols still reports its image at 2,008,
+       because the copy's own lag is too weak to judge.
+     - model test ``test_repeats_beyond_delay_two_thousand`` (listed miss)
+   * - L4
+     - serious
+     - The copy rule compared two lags that held only noise (delay 1,000
+       over two symbols reported 2,096).
+     - The copy rule applies only to a chosen lag that crosses the first
+       crossing lag's threshold.
+     - model test ``test_review_cases``
+   * - L5
+     - serious
+     - An image lag judged against noise beat the true path (delay 350
+       reported 278, 3 of 660 single paths).
+     - A member is judged only with its image four mean noise cells clear
+       and its own lag at twice the mean noise.
+     - model test ``test_review_cases``
+   * - L6
+     - minor
+     - The edge could exceed 2,119 when a block-1 member moved by D.
+     - A path is never moved past block lag 1,023 in block 1.
+     - unit bench ``resolve`` (random profiles)
+   * - L7
+     - serious
+     - Comb 8, one symbol: the replica before the path was reported in 11
+       of 48 cases.
+     - None. The replica's image ratio lies within a factor of 1.2 to 1.7
+       of the path's, and noise decides. Listed in the specification.
+     - model test ``test_comb_one_path`` (fixed seeds)
+   * - L8
+     - serious
+     - Comb 2 sequences: sidelobes of the truncated correlations near
+       -13 dB cross the CFAR threshold and become the candidate (134 of 144
+       cases pass).
+     - None in the rules, which judge the candidate that the CFAR gives.
+       Listed in the specification.
+     - none
+   * - L9
+     - serious
+     - At a high SNR the sidelobes of a strong path cross the local-mean
+       threshold (16 of 24 noise-free cases pass).
+     - None. A threshold relative to the strongest lag would change the
+       required CFAR. Listed in the specification.
+     - none
+   * - L10
+     - minor
+     - A weaker path within W + G lags of a stronger one is masked.
+     - None, a property of cell-averaging CFAR. Listed.
+     - none
+   * - L11
+     - minor
+     - The model tests of the old known misses passed unexpectedly.
+     - Replaced by the leading-edge tests.
+     - model tests
+   * - L12
+     - minor
+     - The specification's table, the image's crossover delay, lg() for
+       small values, the missing-image code, the offset rule for mixed
+       prefixes and the product widths were stated loosely.
+     - Corrected in the specification.
+     - review of the text only
+   * - L13
+     - minor
+     - Occasions with a long prefix after only some searched symbols split
+       the images between 72 and 88 lags (not run in the review, found
+       with the model afterwards: delay 600 over two symbols reports 584).
+     - None. The rules take the offset of 72. Listed in the specification.
+     - model test ``test_image_with_a_long_prefix_inside_the_occasion``
+       (listed miss)

@@ -19,8 +19,9 @@ Unit                Contents
 =================== ========================================================
 ``srs_spine``       sample input, symbol tracking and scheduler, reference
                     store (2 x fakeram_256x128) and broadcast, profile sum,
-                    CFAR, report queue, ring node and registers, reset
-                    synchronizers, BIST controller of the reference macros
+                    CFAR, leading-edge rules, report queue, ring node and
+                    registers, reset synchronizers, BIST controller of the
+                    reference macros
 ``srs_part``        root clock gate, sample ring (4 x fakeram_256x128),
                     window assembly, FFT engine with its store
                     (8 x fakeregfile_128x64), accumulator
@@ -147,7 +148,11 @@ Profile sum and CFAR
 After the last symbol, ``OP_READ`` makes every partition send its profile,
 lag 0 first, one lag a cycle on ``prof_*``, starting ``READ_LEAD`` cycles after
 the command was in its command register. The spine adds the four, which gives
-the 34-bit summed profile S[L] for L from 0 to ``LAGS``-1.
+the 34-bit summed profile S[L] for L from 0 to ``LAGS``-1. The spine sends
+``OP_READ`` three times when the CFAR finds a crossing lag, and once when it
+does not. The first read feeds the CFAR, and the second and third feed the
+leading-edge rules below, each sent once the stream before it has ended and
+the rules have used it. The readout leaves the profile as it is.
 
 With window W cells a side, guard G cells a side and threshold factor A (the
 ``CFAR_SCALE`` value), the noise cells of lag L are L-G-W to L-G-1 and L+G+1
@@ -167,15 +172,15 @@ Leading edge
 The candidate is not always the path that reaches the antennas first. A
 path that arrives d samples after the body start, with d above 72, is split
 by the dropped prefix into a peak at its own lag and an image 72 lags
-earlier, and the image is the stronger one for d above 584. With repeated
-symbols, the search of each symbol after the first also holds the previous
-symbol's copy of a path beyond lag 1,023, 1,024 lags earlier. A comb-K SRS
-(TS 38.211, section 6.4.1.4) repeats every 1,024/K samples, so each path
-and each image has a replica every T = 1,024/K lags, and a replica before a
-path is stronger than the path. The spine therefore reads the profile twice
-more after the search and chooses the reported path from the candidate by
-the rules below. The report's edge is the path's delay in samples from the
-body start.
+earlier. The image is the stronger one for d above 548 with one symbol and
+above 584 with many. With repeated symbols, the search of each symbol after
+the first also holds the previous symbol's copy of a path beyond lag 1,023,
+1,024 lags earlier. A comb-K SRS (TS 38.211, section 6.4.1.4) repeats every
+1,024/K samples, so each path and each image has a replica every
+T = 1,024/K lags, and a replica before a path is stronger than the path.
+The spine therefore reads the profile again after the search and chooses
+the reported path by the rules below. The report's edge is the path's delay
+in samples from the body start.
 
 For one path of delay d in block 0, with N symbols of which the last has no
 successor, the amplitudes in units of the full correlation are:
@@ -187,7 +192,7 @@ d (the path)                 (1,024 + D - d) for the N-1 symbols that another
                              symbol follows, (1,024 - d) for the last
 d - D (its image)            (d - D)
 d + mT, m > 0 (comb)         as d, with the last symbol's term (1,024 - L)
-d - mT, m > 0 (comb)         (1,096 - d) for each symbol
+d - mT, m > 0 (comb)         (1,024 + P - d), P the symbol's own prefix
 d - D - mT (comb)            (d - D - mT) for each symbol
 d - D + mT (comb)            (d - D) for each symbol
 ============================ ================================================
@@ -199,61 +204,81 @@ The delay of a path at block-1 lag u is 1,096 + u.
 
 The rules use these settings of the occasion, all known to the spine:
 
-- N, and the comb K (``COMB``), so T = 1,024/K. K = 1 stands for a reference
-  with every subcarrier, which has no replicas.
+- N, the threshold factor A and the comb K (``COMB``), so T = 1,024/K.
+  K = 1 stands for a reference with every subcarrier, which has no replicas.
 - Block 0's image offset D0: 88 if the symbol after every searched symbol
   has a long prefix, else 72. Block 1's D1: 88 if the second symbol after
   every searched symbol has a long prefix, else 72.
 - Block 1's offset o: 16 if the symbol after every searched symbol has a
   long prefix, else 0.
-- The copy offset C: 1,040 if every searched symbol but the first has a long
-  prefix, else 1,024.
+- Z and n of the first crossing lag. x(L) = max(0, n S[L] - Z) is a lag's
+  excess over the mean noise, times n, and is zero outside the profile.
 
-With a prefix length that differs between the symbols of one occasion, the
-rules take the offsets of the majority (72), and the images and copies of
-the other symbols are not used.
+Judging a candidate
+~~~~~~~~~~~~~~~~~~~
 
-The candidate c lies in block 0 (base 0, offset D0) or block 1 (base
+A candidate c lies in block 0 (base 0, offset D0) or block 1 (base
 1,024 + o, offset D1), at block lag u = c - base, in replica class
 p = u mod T. Class A holds the lags p + mT and class B the lags
 (p + D) mod T + mT, for m = 0 to K-1. With K = 1, A holds u and B holds
 u + D if that is below 1,024. Each member v of A and B is judged as a path
-at v against its image at v - D, with the noise taken out: with Z and n of
-the first crossing lag, x(L) = max(0, n S[base + L] - Z), and x is zero
-for a lag outside its block or the profile.
-
-::
+at v against its image at v - D, with x taken in the block (zero below
+lag 0 and from block lag 1,024 on)::
 
     E(v)   = N (v - D)^2
     F(v)   = (N - 1) (1,024 + D - v)^2 + (1,024 - v)^2
     image  = x(v - D) * F(v)
     path   = x(v) * E(v)
 
-A member with v at most D, or with path at most F(v) * Z, casts no image
-above the noise and is not judged. Otherwise its distance is
-|lg(image) - lg(path)|, or 255 if image is zero, where lg(y) is
-16 * floor(log2 y) plus the four bits below the leading one of y. The
-chosen member is the judged member of least distance, if that is 16 or less
-(a factor of two), taking A before B and lower m first on a tie.
+A member is judged only if v is above D, path > 4 * Z * F(v), and
+x(v) > Z (its own lag at least twice the mean noise). Its distance is
+|lg(image) - lg(path)|, or 255 if image is zero, which fails every test
+below. lg(y) is 16 * floor(log2 y) plus the four bits below the leading
+one of y, with zeros below the last bit. The chosen member is the judged
+member of least distance, if that is 16 or less (a factor of two), taking
+A before B and lower m first on a tie.
 
-If no member is chosen, the strongest member of A and B (the highest S, at
-the lowest v on a tie) is taken, and if path > 4 * F * Z for it, the
-member is taken to be an image and the path lies at v + D. A path at
-v + D of 1,024 or more in block 0 (delays 1,024 to 1,095) has no lag of its
-own, and the report then gives the image's lag and value.
+If no member is chosen, the strongest member v of A alone (the highest S,
+at the lowest v on a tie) is taken. It is taken to be the image of a path
+at v + D if a path at v would cast an image clear of the noise
+(path > 4 * Z * F(v)) and less than an eighth of that is found
+(8 * image < path), and if v + D has no lag of its own in block 0 (delays
+1,024 to 1,095), or is a member of B that was not judged or lies within a
+distance of 32. In block 1 a path is never moved past block lag 1,023. A
+path without a lag of its own is reported with its image's lag and value,
+and a block-1 lag past the profile's last lag (o of 16, block lags 1,008
+to 1,023) with a value of zero.
 
-The previous symbol's copy: with N above 1, two blocks and a chosen lag L
-in block 0, the spine reads S[L] and S[L + C] in the second extra pass. If
-L + C is a profile lag and S[L + C] >= S[L], the block-0 peak is taken to be
-the copy of the path at lag L + C, which is reported. A path in block 0 has
-N copies there and N-1 in block 1, and a path beyond lag 1,023 has N in
-block 1 and N-1 copies in block 0, so the larger of the two is the path.
+The previous symbol's copy: with N above 1, two blocks, a chosen lag L in
+block 0 and L detected (16 * n * S[L] > A * Z), the sums
+x(L) + x(L - D0) and x(L + C) + x(L + C - D1) are compared for C of 1,024
+and then 1,040 (the copy of a symbol with a long prefix). The first C whose
+sum is as large as L's makes the path at L + C the reported one. A path in
+block 0 has N copies there and N-1 in block 1, and a path beyond lag 1,023
+has N in block 1 and N-1 copies in block 0, so the larger sum is the path.
 
-The report then gives the chosen path's delay (its lag in block 0, its
-lag plus 72 in block 1, or v + D for a path without a lag of its own), the
-lag whose value it reports and that value.
+The result of a candidate is its path's delay (the lag in block 0, the lag
+plus 72 in block 1, or base + v + D, plus 72 in block 1, for a path without
+a lag of its own), the lag whose value it reports and that value.
 
-What the rules can and cannot tell apart:
+The second run
+~~~~~~~~~~~~~~
+
+The CFAR also keeps the peak of the second run of crossing lags. A path
+that is found beyond it can hide a separate, earlier path behind its own
+image or copy. If the first candidate's path lies at a profile lag (its
+delay, less 72 from delay 1,096 on) beyond the second run's peak, and that
+peak is not in the replica class of the path or of its image in the same
+block, the second peak is judged as a candidate too, and the earlier of the
+two paths (the lower delay, the first on a tie) is reported.
+
+The spine reads the profile once for each candidate's members and once for
+its chosen lag and copies, so an occasion takes two or four reads after the
+CFAR's. The products need 64 bits (x is at most 40 bits, F and E at most 22
+bits).
+
+What the rules cannot tell apart
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - With one butterfly unit (one block), the profile ends at lag 1,023, and
   the copy rule is not applied.
@@ -262,16 +287,31 @@ What the rules can and cannot tell apart:
   equal and either lag can be reported.
 - Two paths exactly D apart, whose powers happen to match the image ratio,
   are taken as one path and its image.
-- With a comb, only the candidate's classes are judged. A second path in
-  another class is not seen, and a weaker earlier path whose replicas fall
-  into the classes of a stronger one is not told apart from them.
+- A weaker path within W + G lags before a stronger one lies among the
+  stronger one's noise cells and can be masked or merged into its run, as
+  in any cell-averaging CFAR.
+- The CFAR compares each lag with its local mean only. At a high SNR the
+  sidelobes of a strong path, about -30 dB with every subcarrier and about
+  -13 dB for the truncated correlations of a comb-2 sequence, cross the
+  threshold ahead of the path and are reported as paths.
 - With a comb, the own peak and the images of a path differ by the last
-  symbol's term only, which is 1/N of the power. The rules need the image
-  and the path well clear of the noise, and with eight replicas the
-  replicas next to the path lie within a factor of 1.2 to 1.7 of it.
+  symbol's term only, which is 1/N of the power, and the rules need the
+  image and the path well clear of the noise. With eight replicas the
+  replica before a path lies within a factor of 1.2 to 1.7 of its image
+  ratio, so noise can choose it.
+- With a comb, two paths whose replicas interleave are judged in the
+  candidate's classes only, and a path in another class is found only as a
+  second run.
 - A path whose own lag carries less than the noise (one symbol, d above
   about 1,000) is found from its image only where the image is the strongest
-  member.
+  member of its class.
+- With prefixes that differ within the occasion (the slot's long prefix
+  after one of the searched symbols), the rules take the offset of 72 and
+  the images split between two offsets. A one-path case at delay 600 over
+  two symbols before and after a long prefix reports 584.
+- With repeated symbols and a path beyond delay 2,000, the block-0 copy's
+  own lag is too weak to judge and its image can be reported, 72 lags
+  early.
 
 Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from

@@ -75,6 +75,10 @@ def case_list(blocks):
         # the path's first crossing lag has some of them among its cells
         dict(name='gap', seed=111, slot=13, noise=4000, occasions=[
             occasion(0, 1, (1118,), (1.0,), 0x0B)]),
+        # The later path's copy leads, and the earlier path is found from the
+        # second run of crossing lags
+        dict(name='two_paths', seed=112, slot=2, noise=4000, occasions=[
+            occasion(0, 2, (300, 1300), (1.0, 0.5), 0x0C)]),
     ]
 
 

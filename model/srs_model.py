@@ -329,40 +329,58 @@ def log_code(x):
     return 16 * top + (((x << 4) >> top) & 15)
 
 
+def excess(profile, base, u, noise):
+    """Return n S - Z of block lag u, its excess over the mean noise times n."""
+    noise_sum, cells = noise
+    return max(0, block_value(profile, base, u) * cells - noise_sum)
+
+
+def lag_excess(profile, lag, noise):
+    """Return n S - Z of a profile lag, zero outside the profile."""
+    noise_sum, cells = noise
+    value = profile[lag] if 0 <= lag < len(profile) else 0
+    return max(0, value * cells - noise_sum)
+
+
+def member_sides(profile, base, u, delta, symbols, noise):
+    """Return (image, path, noise) sides of lag u judged as a path at delay u.
+
+    image is the excess at u - delta times F(u), path the excess at u times
+    E(u), and noise Z F(u).
+    """
+    expected = symbols * (u - delta) ** 2
+    own = (symbols - 1) * (HALF + delta - u) ** 2 + (HALF - u) ** 2
+    image_side = excess(profile, base, u - delta, noise) * own
+    path_side = excess(profile, base, u, noise) * expected
+    return image_side, path_side, noise[0] * own
+
+
 def member_test(profile, base, u, delta, symbols, noise):
     """Judge lag u of a block as a path at delay u against its image at u - delta.
 
-    noise is (Z, n) of the first crossing lag, and each value is taken as
-    n S - Z, its excess over the mean noise, times n. Returns None where the
-    image that a path at u would cast is no stronger than the noise (always
-    for u at most delta), else the distance of the image from that power in
-    sixteenths of a factor of two, or 255 when the image is not there.
+    Returns None where the image that a path at u would cast is not clear of
+    the noise or u itself holds less than twice the mean noise (always for u
+    at most delta), else the distance of the image
+    from that power in sixteenths of a factor of two, or MISSING when the
+    image lag holds no excess.
     """
     if u <= delta:
         return None
-    noise_sum, cells = noise
-    image = max(0, block_value(profile, base, u - delta) * cells - noise_sum)
-    value = max(0, block_value(profile, base, u) * cells - noise_sum)
-    expected = symbols * (u - delta) ** 2
-    own = (symbols - 1) * (HALF + delta - u) ** 2 + (HALF - u) ** 2
-    image_side = image * own
-    path_side = value * expected
-    if path_side <= own * noise_sum:
+    image_side, path_side, noise_side = member_sides(profile, base, u, delta, symbols, noise)
+    if path_side <= 4 * noise_side or excess(profile, base, u, noise) <= noise[0]:
         return None
     if image_side == 0:
         return MISSING
     return abs(log_code(image_side) - log_code(path_side))
 
 
-def image_expected(profile, base, u, delta, symbols, noise):
-    """Return whether a path at u would cast an image of four mean noise cells or more."""
+def image_missing(profile, base, u, delta, symbols, noise):
+    """Return whether a path at u would cast an image clear of the noise and
+    the lag u - delta holds less than an eighth of it."""
     if u <= delta:
         return False
-    noise_sum, cells = noise
-    value = max(0, block_value(profile, base, u) * cells - noise_sum)
-    expected = symbols * (u - delta) ** 2
-    own = (symbols - 1) * (HALF + delta - u) ** 2 + (HALF - u) ** 2
-    return value * expected > 4 * own * noise_sum
+    image_side, path_side, noise_side = member_sides(profile, base, u, delta, symbols, noise)
+    return path_side > 4 * noise_side and 8 * image_side < path_side
 
 
 def class_members(phases, period, limit):
@@ -382,17 +400,15 @@ def best_member(profile, base, members, delta, symbols, noise):
 
 
 def occasion_offsets(marks, settings):
-    """Return the image offsets of both blocks, block 1's lag offset and the copy offset."""
+    """Return the image offsets of both blocks, block 1's lag offset and the gap."""
     symbols = settings['symbols']
     blocks = settings['blocks']
     next_long = all(marks[j + 1][1] for j in range(symbols))
     after_long = blocks == 2 and all(marks[j + 2][1] for j in range(symbols))
-    copy_long = symbols > 1 and all(marks[j][1] for j in range(1, symbols))
     return dict(
         image0=LONG_PREFIX if next_long else SHORT_PREFIX,
         image1=LONG_PREFIX if after_long else SHORT_PREFIX,
         offset1=LONG_OFFSET if next_long and blocks == 2 else 0,
-        copy=HALF + (LONG_OFFSET if copy_long else 0),
         gap=(HALF, HALF + LONG_OFFSET - 1) if next_long and blocks == 2 else None)
 
 
@@ -400,7 +416,8 @@ def resolve(profile, settings, offsets, candidate, noise):
     """Return (delay, lag, value) of the path that explains the candidate lag.
 
     The candidate's replica class (A), the class one image offset later (B)
-    and the class one offset earlier hold every lag that the rules read.
+    and the class one offset earlier hold every lag that the rules read
+    before the copy rule.
     """
     symbols = settings['symbols']
     period = HALF // settings['comb']
@@ -421,26 +438,85 @@ def resolve(profile, settings, offsets, candidate, noise):
     members = class_members(phases, period, HALF)
     chosen = best_member(profile, base, members, delta, symbols, noise)
 
-    # Else take the strongest member, or the path delta after it when a
-    # path at the member would cast an image clear of the noise
+    # Else take class A's strongest member, or the path delta after it when
+    # a path at the member would cast an image clear of the noise that is
+    # missing, and the lag delta later has no lag of its own in block 0,
+    # cannot be judged, or fits its image within a factor of four
     virtual = False
     if chosen is None:
-        chosen = max(members, key=lambda m: (block_value(profile, base, m), -m))
-        if image_expected(profile, base, chosen, delta, symbols, noise):
-            chosen += delta
-            if chosen >= HALF:
+        own_class = class_members(phases[:1], period, HALF)
+        chosen = max(own_class, key=lambda m: (block_value(profile, base, m), -m))
+        later = chosen + delta
+        if image_missing(profile, base, chosen, delta, symbols, noise):
+            if later >= HALF and base == 0:
+                chosen = later
                 virtual = True
+            elif later < HALF:
+                distance = member_test(profile, base, later, delta, symbols, noise)
+                if distance is None or distance <= 2 * PASS_DISTANCE:
+                    chosen = later
 
-    # Take a block 0 path as the previous symbol's copy when block 1 holds more
     lag = base + chosen
     delay = lag if base == 0 else lag + SHORT_PREFIX
     if virtual:
         return delay, lag - delta, profile[lag - delta]
-    if base == 0 and symbols > 1 and settings['blocks'] == 2:
-        later = lag + offsets['copy']
-        if later < len(profile) and profile[later] >= profile[lag]:
-            return later + SHORT_PREFIX, later, profile[later]
-    return delay, lag, profile[lag]
+    value = profile[lag] if lag < len(profile) else 0
+
+    # Take a block 0 path that crosses the first crossing lag's threshold as
+    # the previous symbol's copy when block 1 holds as much 1,024 or 1,040
+    # lags later, each with its image and without the noise
+    noise_sum, cells = noise
+    detected = 16 * cells * value > settings['scale'] * noise_sum
+    if base == 0 and symbols > 1 and settings['blocks'] == 2 and detected:
+        here = lag_excess(profile, lag, noise) + lag_excess(profile, lag - offsets['image0'], noise)
+        for copy in (HALF, HALF + LONG_OFFSET):
+            later = lag + copy
+            if later >= len(profile):
+                continue
+            there = lag_excess(profile, later, noise) + lag_excess(profile, later - offsets['image1'], noise)
+            if there >= here:
+                return later + SHORT_PREFIX, later, profile[later]
+    return delay, lag, value
+
+
+def path_position(delay):
+    """Return the profile lag at which a reported delay lies."""
+    return delay if delay < HALF + SHORT_PREFIX else delay - SHORT_PREFIX
+
+
+def explained(lag, delay, settings, offsets):
+    """Return whether a lag lies in the replica class of the reported path or
+    of its image, in the same block."""
+    position = path_position(delay)
+    if position < HALF + SHORT_PREFIX and delay < HALF + SHORT_PREFIX:
+        path_base = 0
+        delta = offsets['image0']
+    else:
+        path_base = HALF + offsets['offset1']
+        delta = offsets['image1']
+    lag_base = 0 if lag < HALF else HALF + offsets['offset1']
+    if lag_base != path_base:
+        return False
+    period = HALF // settings['comb']
+    difference = (lag - lag_base) - (position - path_base)
+    return difference % period == 0 or (difference + delta) % period == 0
+
+
+def second_candidate(profile, hits, edge):
+    """Return the peak of the second run of crossing lags, or None."""
+    lag = edge
+    while lag < len(profile) and hits[lag]:
+        lag += 1
+    while lag < len(profile) and not hits[lag]:
+        lag += 1
+    if lag >= len(profile):
+        return None
+    peak = lag
+    while lag < len(profile) and hits[lag]:
+        if profile[lag] > profile[peak]:
+            peak = lag
+        lag += 1
+    return peak
 
 
 # Occasion from the sample stream
@@ -586,15 +662,33 @@ def fit_power_shift(blocks, settings):
     return low
 
 
+def leading_edge(profile, settings, offsets, candidate, second, noise):
+    """Return (delay, lag, value) of the reported path.
+
+    The second run's peak is resolved too where the first candidate's path
+    lies beyond it and is not a replica of that path or of its image, and
+    the earlier of the two paths is reported.
+    """
+    delay, lag, value = resolve(profile, settings, offsets, candidate, noise)
+    if second is not None and path_position(delay) > second and not explained(second, delay, settings, offsets):
+        other = resolve(profile, settings, offsets, second, noise)
+        if other[0] < delay:
+            return other
+    return delay, lag, value
+
+
 def report_from_profiles(profiles, settings, offsets):
     summed = [sum(values) for values in zip(*profiles)]
     found, edge, peak_lag, peak_value, noise_sum, noise_cells = cfar(
         summed, settings['window'], settings['guard'], settings['scale'], offsets['gap'])
+    second = None
     delay = 0
     lag = 0
     value = 0
     if found:
-        delay, lag, value = resolve(summed, settings, offsets, peak_lag, (noise_sum, noise_cells))
+        hits = crossings(summed, settings['window'], settings['guard'], settings['scale'], offsets['gap'])
+        second = second_candidate(summed, hits, edge)
+        delay, lag, value = leading_edge(summed, settings, offsets, peak_lag, second, (noise_sum, noise_cells))
     beats = pack_report(settings['tag'], found, delay, lag, value, noise_sum, noise_cells)
     report = unpack_report(beats)
     report['beats'] = beats
@@ -602,6 +696,7 @@ def report_from_profiles(profiles, settings, offsets):
     report['antenna_profiles'] = profiles
     report['first_crossing'] = edge
     report['candidate'] = peak_lag
+    report['second_candidate'] = second
     return report
 
 

@@ -529,19 +529,17 @@ class LeadingEdge(unittest.TestCase):
 
     def test_comb_two_paths(self):
         self.check(61, [100, 400], 1, 2, 100, comb=4, amplitudes=[0.7, 1.0])
+        self.check(62, [150, 600], 1, 2, 150, comb=2, amplitudes=[0.6, 1.0])
+        self.check(64, [500, 650], 1, 2, 500, comb=8, amplitudes=[1.0, 0.7])
 
     @unittest.expectedFailure
-    def test_comb_two_two_paths_in_other_classes(self):
-        """Known miss: only the candidate's classes are judged, and 150 lies in another one (600 is reported)."""
-        self.check(62, [150, 600], 1, 2, 150, comb=2, amplitudes=[0.6, 1.0])
+    def test_comb_eight_two_paths_in_other_classes(self):
+        """Known miss: the replicas of both paths interleave every 128 lags, and 372 is reported."""
+        self.check(100, [500, 650], 1, 2, 500, comb=8, amplitudes=[1.0, 0.7])
 
     def test_comb_with_repeats(self):
         self.check(63, [300], 2, 2, 300, comb=4)
 
-    @unittest.expectedFailure
-    def test_comb_eight_two_paths_in_other_classes(self):
-        """Known miss: only the candidate's classes are judged, and 500 lies in another one (650 is reported)."""
-        self.check(64, [500, 650], 1, 2, 500, comb=8, amplitudes=[1.0, 0.7])
 
     # Image of a path beyond the prefix
     def test_image(self):
@@ -554,6 +552,11 @@ class LeadingEdge(unittest.TestCase):
             with self.subTest(delay=delay):
                 self.check(71 + delay % 17, [delay], 1, 13, delay, noise=2000)
 
+    @unittest.expectedFailure
+    def test_image_with_a_long_prefix_inside_the_occasion(self):
+        """Known miss: the images split between 72 and 88 lags early, and 584 is reported."""
+        self.check(73, [600], 2, 13, 600)
+
     def test_image_with_repeats(self):
         self.check(72, [584], 3, 2, 584)
 
@@ -563,6 +566,22 @@ class LeadingEdge(unittest.TestCase):
         self.check(81, [150, 600], 2, 2, 150, amplitudes=[0.5, 1.0])
         self.check(82, [100, 130, 190], 4, 10, 100, amplitudes=[1.0, 0.6, 0.4])
         self.check(83, [250, 700], 1, 2, 250, amplitudes=[0.3, 1.0])
+
+    def test_review_cases(self):
+        # Two paths 72 apart, a crossing path between the candidate and its
+        # path, a block-0 path with repeats and a path found from its image
+        self.check(1113, [40, 112], 1, 1, 40, amplitudes=[0.707, 1.0])
+        self.check(1223, [150, 222], 4, 1, 150, amplitudes=[0.707, 1.0])
+        self.check(1431, [400, 430], 1, 1, 400, amplitudes=[0.316, 1.0])
+        self.check(1461, [400, 460], 4, 1, 400, amplitudes=[0.707, 1.0])
+        self.check(14600, [300, 1300], 2, 1, 300, amplitudes=[1.0, 0.5])
+        self.check(6222, [1000], 2, 1, 1000)
+        self.check(5572, [350], 1, 1, 350)
+
+    @unittest.expectedFailure
+    def test_repeats_beyond_delay_two_thousand(self):
+        """Known miss: the block-0 copy's own lag is too weak to judge, and its image at 2,008 is reported."""
+        self.check(7080, [2080], 2, 1, 2080)
 
     def test_nothing_found_in_noise_alone(self):
         for seed in range(90, 94):

@@ -7,6 +7,8 @@ PYTHON ?= python3
 -include tools/check.mk
 -include tools/equiv.mk
 -include scripts/checks.mk
+-include scripts/pins.mk
+-include scripts/handoff.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
 

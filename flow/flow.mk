@@ -305,16 +305,22 @@ $(TOP_BUILD)/views/srs_top.lef: $(TOP_BUILD)/views/srs_top_slow.lib ;
 top-views: $(TOP_VIEWS)
 
 # Hand-off views of both levels, gathered in one folder a level: GDS, LEF,
-# Liberty of each corner, netlist, parasitics, constraints by mode and the
-# scan chain map
+# Liberty of each corner, netlist, parasitics, constraints by mode (the
+# project's and the stand-alone ones of each corner), the scan chain map,
+# the MBIST map, the partition budgets and the port order tables
 HANDOFF := build/handoff
 
 handoff: part-gds top-gds top-views
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/srs_part $(HANDOFF)/srs_top
+	@$(MAKE) --no-print-directory pin-order-check
 	@cp $(PART_BUILD)/final/srs_part.gds $(PART_BUILD)/final/srs_part.v $(PART_BUILD)/final/srs_part.spef \
-	  $(PART_VIEWS) $(PART_SDC) $(PART_BUILD)/scan_chains.tsv $(HANDOFF)/srs_part/
+	  $(PART_VIEWS) $(PART_SDC) $(PART_BUILD)/scan_chains.tsv doc/pins/srs_part_pins.tsv \
+	  doc/pins/srs_part_pins_mirrored.tsv $(HANDOFF)/srs_part/
 	@cp $(TOP_BUILD)/final/srs_top.gds $(TOP_BUILD)/final/srs_top.v $(TOP_BUILD)/final/srs_top.spef \
-	  $(TOP_VIEWS) $(TOP_SDC) $(TOP_BUILD)/scan_chains.tsv $(HANDOFF)/srs_top/
+	  $(TOP_VIEWS) $(TOP_SDC) $(TOP_BUILD)/scan_chains.tsv doc/pins/srs_top_pins.tsv $(HANDOFF)/srs_top/
+	@for level in srs_part srs_top; do cp doc/mbist_map.rst doc/budgets.rst $(HANDOFF)/$$level/; done
+	@$(MAKE) --no-print-directory handoff-sdc && \
+	  for level in srs_part srs_top; do cp build/handoff_sdc/$${level}_*.sdc $(HANDOFF)/$$level/; done
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
 	@echo "== hand-off views in $(HANDOFF): $$(ls $(HANDOFF)/srs_part | wc -l) files of srs_part, $$(ls $(HANDOFF)/srs_top | wc -l) of srs_top"
 
@@ -324,5 +330,8 @@ handoff: part-gds top-gds top-views
 signoff: handoff
 	@echo "== sign-off of srs_part"
 	@status=0; signoff run signoff/srs_part.toml || status=1; \
+	  echo "== power feed points of srs_top"; $(MAKE) --no-print-directory power-sources-check || status=1; \
 	  echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml || status=1; \
-	  echo "== own checks"; $(MAKE) --no-print-directory checks || status=1; exit $$status
+	  echo "== own checks"; $(MAKE) --no-print-directory checks || status=1; \
+	  echo "== hand-off constraints against the project's"; $(MAKE) --no-print-directory handoff-sdc-check || status=1; \
+	  echo "== partition budgets"; $(MAKE) --no-print-directory budgets-check || status=1; exit $$status

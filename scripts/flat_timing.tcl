@@ -202,6 +202,11 @@ foreach {corner role} $corners {
   }
 }
 
+# Worst slack through each partition port group, for the budgets document
+if {[info exists ::env(FLAT_BUDGET_SLACKS)]} {
+  source scripts/budget_slacks.tcl
+}
+
 # The run's own checks. Wires estimated from a placement leave a few nets
 # bare, so those runs leave the completeness of the wires out.
 if {$wires eq "estimated"} {

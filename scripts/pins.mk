@@ -1,0 +1,26 @@
+# Port order tables and the top's power feed points
+
+PYTHON ?= python3
+
+.PHONY: pin-order pin-order-check pin-order-part-check power-sources-check
+
+# Write the port tables of both levels from their final layouts
+pin-order: build/srs_part/10_final.odb build/srs_top/10_final.odb
+	@mkdir -p doc/pins
+	$(PYTHON) scripts/pin_order.py
+
+# Check both levels' tables, and the mirrored one, against the final layouts
+pin-order-check: build/srs_part/10_final.odb build/srs_top/10_final.odb
+	@status=0; \
+	  $(PYTHON) scripts/pin_order.py --check srs_part --top-def build/srs_top/final/srs_top.def || status=1; \
+	  $(PYTHON) scripts/pin_order.py --check srs_top || status=1; exit $$status
+
+# The ports are placed by the floorplan and never move, so CI checks the
+# partition's table against its placed layout; the mirrored table needs the
+# top's layout and is left to pin-order-check
+pin-order-part-check: build/srs_part/7_detail_place.odb
+	$(PYTHON) scripts/pin_order.py --check srs_part build/srs_part/7_detail_place.def
+
+# Compare the sign-off feed points with those that the top's power grid wrote
+power-sources-check: build/srs_top/3_pdn.odb
+	$(PYTHON) scripts/power_sources_check.py

@@ -7,11 +7,12 @@ read_db $build_dir/7_detail_place.odb
 
 source $flow_dir/common/modes.tcl
 
-# Price the tree's wires on M5, where it is routed, and bound its skew so
-# that the tree spends none of it on timing. The partitions' clock pins count
+# Price the tree's wires on M7, where the router puts most of its trunks
+# (M5 pricing left the CFAR's gated subtree 7 ps early once routed), and
+# bound its skew so that the tree spends none of it on timing. The partitions' clock pins count
 # with the insertion delay that their timing views give, so the tree reaches
 # them that much before the spine's registers.
-set_wire_rc -clock -layer M5
+set_wire_rc -clock -layer M7
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
 # Read the constraints again behind the tree, so that the port budgets count

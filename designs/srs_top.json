@@ -31,6 +31,7 @@
     "rtl/srs_ref_store.sv",
     "rtl/srs_prof_sum.sv",
     "rtl/srs_cfar.sv",
+    "rtl/srs_resolve.sv",
     "rtl/srs_report.sv",
     "rtl/srs_regs.sv",
     "rtl/srs_ring_node.sv",
@@ -87,7 +88,9 @@
       "+test=resets +seed=6",
       "+test=reset_cdc +seed=7",
       "+test=settings +seed=8",
-      "+test=backpressure +seed=9"
+      "+test=backpressure +seed=9",
+      "+test=late +seed=10",
+      "+test=comb +seed=11"
     ],
     "timescale": "1ns/1ps"
   },

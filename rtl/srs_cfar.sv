@@ -13,6 +13,7 @@ module srs_cfar
   input  logic [1:0]             window_code,
   input  logic [2:0]             guard,
   input  logic [7:0]             scale,
+  input  logic                   gap,
 
   input  logic                   in_valid,
   input  logic [33:0]            in_data,
@@ -23,16 +24,22 @@ module srs_cfar
   output logic [LAG_BITS-1:0]    peak_lag,
   output logic [33:0]            peak_value,
   output logic [39:0]            noise_sum,
-  output logic [5:0]             noise_cells
+  output logic [5:0]             noise_cells,
+  output logic                   second_found,
+  output logic [LAG_BITS-1:0]    second_peak
 );
 
   localparam int WINDOW_STAGES = 16;
   localparam int GUARD_STAGES = 7;
   localparam logic [LAG_BITS-1:0] LAST_LAG = LAG_BITS'(LAGS - 1);
+  localparam int GAP_FIRST = 1024;
+  localparam int GAP_LAST = 1039;
 
-  typedef enum logic [1:0] {
+  typedef enum logic [2:0] {
     SEARCH,
     IN_RUN,
+    SECOND_SEARCH,
+    SECOND_RUN,
     FINISHED
   } phase_e;
 
@@ -55,6 +62,8 @@ module srs_cfar
   logic [LAG_BITS:0]            ahead_room;
   logic [4:0]                   behind_cells;
   logic [4:0]                   ahead_cells;
+  logic [4:0]                   behind_gap;
+  logic [4:0]                   ahead_gap;
 
   logic                         c1_valid;
   logic                         c1_last;
@@ -90,8 +99,12 @@ module srs_cfar
   logic                         c4_cross;
   logic                         c4_above_peak;
   logic                         c4_above_last;
+  logic                         c4_above_second;
   logic                         peak_is_last;
+  logic                         second_is_last;
   logic                         above;
+  logic                         second_above;
+  logic [33:0]                  second_value;
 
   logic                         running;
   phase_e                       phase;
@@ -222,6 +235,41 @@ module srs_cfar
     end
   end
 
+  // Count the cells of the gap that no symbol covers. Its lags hold zeros,
+  // so Z needs no change, only n.
+  always_comb begin
+    int low;
+    int high;
+    behind_gap = 5'd0;
+    ahead_gap = 5'd0;
+    low = 0;
+    high = 0;
+    if (gap && LAGS > GAP_LAST) begin
+      low = int'(lag_count) - int'(guard) - int'(width);
+      high = int'(lag_count) - int'(guard) - 1;
+      if (low < GAP_FIRST) begin
+        low = GAP_FIRST;
+      end
+      if (high > GAP_LAST) begin
+        high = GAP_LAST;
+      end
+      if (high >= low) begin
+        behind_gap = 5'(high - low + 1);
+      end
+      low = int'(lag_count) + int'(guard) + 1;
+      high = int'(lag_count) + int'(guard) + int'(width);
+      if (low < GAP_FIRST) begin
+        low = GAP_FIRST;
+      end
+      if (high > GAP_LAST) begin
+        high = GAP_LAST;
+      end
+      if (high >= low) begin
+        ahead_gap = 5'(high - low + 1);
+      end
+    end
+  end
+
   // Stage 1: noise sum and cell count
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -236,7 +284,7 @@ module srs_cfar
     c1_value <= c0_value;
     c1_lag <= lag_count;
     c1_noise <= {1'b0, lead_sum} + {1'b0, lag_sum};
-    c1_cells <= {1'b0, behind_cells} + {1'b0, ahead_cells};
+    c1_cells <= {1'b0, behind_cells} + {1'b0, ahead_cells} - {1'b0, behind_gap} - {1'b0, ahead_gap};
   end
 
   // Stage 2: products by 2-bit groups of A and n
@@ -299,13 +347,16 @@ module srs_cfar
     c4_cross <= (c3_cells != 6'd0) && ({4'b0000, weighted, 4'b0000} > scaled);
     c4_above_peak <= (c3_value > peak_value);
     c4_above_last <= (c3_value > c4_value);
+    c4_above_second <= (c3_value > second_value);
   end
 
   // Compare with the peak one stage early: against the lag ahead when that
   // lag becomes the peak at this edge, else against the peak as it stands
   assign above = peak_is_last ? c4_above_last : c4_above_peak;
+  assign second_above = second_is_last ? c4_above_last : c4_above_second;
 
-  // Find the leading edge and the peak of its run
+  // Find the leading edge and the peak of its run, then the peak of the
+  // next run, which the leading-edge rules may judge too
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       running <= 1'b0;
@@ -322,6 +373,7 @@ module srs_cfar
 
   always_ff @(posedge gclk) begin
     peak_is_last <= c4_valid & (((phase == SEARCH) & c4_cross) | ((phase == IN_RUN) & c4_cross & above));
+    second_is_last <= c4_valid & (((phase == SECOND_SEARCH) & c4_cross) | ((phase == SECOND_RUN) & c4_cross & second_above));
   end
 
   always_ff @(posedge gclk) begin
@@ -333,6 +385,9 @@ module srs_cfar
       peak_value <= '0;
       noise_sum <= '0;
       noise_cells <= '0;
+      second_found <= 1'b0;
+      second_peak <= '0;
+      second_value <= '0;
     end else if (c4_valid) begin
       case (phase)
         SEARCH: begin
@@ -348,10 +403,26 @@ module srs_cfar
         end
         IN_RUN: begin
           if (!c4_cross) begin
-            phase <= FINISHED;
+            phase <= SECOND_SEARCH;
           end else if (above) begin
             peak_lag <= c4_lag;
             peak_value <= c4_value;
+          end
+        end
+        SECOND_SEARCH: begin
+          if (c4_cross) begin
+            phase <= SECOND_RUN;
+            second_found <= 1'b1;
+            second_peak <= c4_lag;
+            second_value <= c4_value;
+          end
+        end
+        SECOND_RUN: begin
+          if (!c4_cross) begin
+            phase <= FINISHED;
+          end else if (second_above) begin
+            second_peak <= c4_lag;
+            second_value <= c4_value;
           end
         end
         default: begin

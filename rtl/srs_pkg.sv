@@ -36,7 +36,7 @@ package srs_pkg;
 
   // Scan chains
   parameter int PART_SCAN_CHAINS = 16;
-  parameter int SPINE_SCAN_CHAINS = 12;
+  parameter int SPINE_SCAN_CHAINS = 16;
   parameter int RING_SCAN_CHAINS = 2;
   parameter int TOP_SCAN_CHAINS = ANTENNAS * PART_SCAN_CHAINS + SPINE_SCAN_CHAINS + RING_SCAN_CHAINS;
 

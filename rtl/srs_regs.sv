@@ -21,6 +21,7 @@ module srs_regs
   output logic [7:0]               cfar_scale,
   output logic [5:0]               power_shift,
   output logic [7:0]               tag,
+  output logic [1:0]               comb,
 
   output logic                     arm,
   output logic                     mbist_start,
@@ -46,6 +47,7 @@ module srs_regs
   localparam logic [9:0] INDEX_DROP_COUNT  = 10'h017;
   localparam logic [9:0] INDEX_REF_ADDR    = 10'h018;
   localparam logic [9:0] INDEX_REF_COMMIT  = 10'h019;
+  localparam logic [9:0] INDEX_COMB        = 10'h01A;
   localparam logic [9:0] INDEX_MBIST_FAIL0 = 10'h020;
   localparam logic [9:0] INDEX_MBIST_FAIL1 = 10'h021;
   localparam logic [9:0] INDEX_MBIST_FAIL2 = 10'h022;
@@ -154,6 +156,7 @@ module srs_regs
       cfar_scale <= 8'h80;
       power_shift <= 6'd0;
       tag <= 8'd0;
+      comb <= 2'd0;
       commit_address <= 9'd0;
     end else if (act_write) begin
       case (request_index)
@@ -163,6 +166,7 @@ module srs_regs
         INDEX_CFAR_SCALE: cfar_scale <= request_data[7:0];
         INDEX_POWER_SHIFT: power_shift <= request_data[5:0];
         INDEX_TAG: tag <= request_data[7:0];
+        INDEX_COMB: comb <= request_data[1:0];
         INDEX_REF_ADDR: commit_address <= request_data[8:0];
         default: begin
         end
@@ -183,6 +187,7 @@ module srs_regs
       INDEX_TAG: read_value = {8'd0, tag};
       INDEX_DROP_COUNT: read_value = {8'd0, drop_count};
       INDEX_REF_ADDR: read_value = {7'd0, commit_address};
+      INDEX_COMB: read_value = {14'd0, comb};
       INDEX_MBIST_FAIL0: read_value = mbist_fail_bits[15:0];
       INDEX_MBIST_FAIL1: read_value = mbist_fail_bits[31:16];
       INDEX_MBIST_FAIL2: read_value = mbist_fail_bits[47:32];

@@ -2,9 +2,7 @@
 
 module srs_report
   import srs_pkg::*;
-#(
-  parameter int LAG_BITS = (LAGS > 1024) ? 11 : 10
-) (
+(
   input  logic                   clk,
   input  logic                   rst_n,
   input  logic                   port_rst_n,
@@ -12,8 +10,8 @@ module srs_report
   input  logic                   push,
   input  logic [7:0]             tag,
   input  logic                   found,
-  input  logic [LAG_BITS-1:0]    edge_lag,
-  input  logic [LAG_BITS-1:0]    peak_lag,
+  input  logic [11:0]            edge_delay,
+  input  logic [11:0]            peak_lag,
   input  logic [33:0]            peak_value,
   input  logic [39:0]            noise_sum,
   input  logic [5:0]             noise_cells,
@@ -31,8 +29,8 @@ module srs_report
   typedef struct packed {
     logic [7:0]            tag;
     logic                  found;
-    logic [LAG_BITS-1:0]   edge_lag;
-    logic [LAG_BITS-1:0]   peak_lag;
+    logic [11:0]           edge_delay;
+    logic [11:0]           peak_lag;
     logic [33:0]           peak_value;
     logic [39:0]           noise_sum;
     logic [5:0]            noise_cells;
@@ -59,7 +57,7 @@ module srs_report
 
   always_comb begin
     case (next_beat)
-      2'd0: beat_data = {20'd0, 12'(head_entry.peak_lag), 4'd0, 12'(head_entry.edge_lag), 7'd0, head_entry.found, head_entry.tag};
+      2'd0: beat_data = {20'd0, head_entry.peak_lag, 4'd0, head_entry.edge_delay, 7'd0, head_entry.found, head_entry.tag};
       2'd1: beat_data = {30'd0, head_entry.peak_value};
       default: beat_data = {18'd0, head_entry.noise_cells, head_entry.noise_sum};
     endcase
@@ -97,7 +95,7 @@ module srs_report
 
   always_ff @(posedge clk) begin
     if (push && !drop) begin
-      entry[tail] <= '{tag, found, edge_lag, peak_lag, peak_value, noise_sum, noise_cells};
+      entry[tail] <= '{tag, found, edge_delay, peak_lag, peak_value, noise_sum, noise_cells};
     end
   end
 

@@ -99,7 +99,7 @@ module srs_ring_node
   assign is_id = (beat_index == 10'h000);
   assign is_status = (beat_index == 10'h001);
   assign is_ref_data = (beat_index[9:3] == 7'h01);
-  assign is_core = ((beat_index >= 10'h010) && (beat_index <= 10'h019)) || ((beat_index >= 10'h020) && (beat_index <= 10'h023));
+  assign is_core = ((beat_index >= 10'h010) && (beat_index <= 10'h01A)) || ((beat_index >= 10'h020) && (beat_index <= 10'h023));
   assign repeat_match = (beat_write == xfer_write) & (beat_index == xfer_index) & (~beat_write | (beat_data == xfer_data));
 
   // Answer ID and STATUS reads at once, finish a transfer only on its exact

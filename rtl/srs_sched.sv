@@ -15,6 +15,7 @@ module srs_sched
   input  logic [2:0]                   cfar_guard,
   input  logic [7:0]                   cfar_scale,
   input  logic [7:0]                   tag,
+  input  logic [1:0]                   comb,
 
   output logic                         busy,
   output logic                         arm_refused,
@@ -23,6 +24,10 @@ module srs_sched
   output logic [2:0]                   occasion_cfar_guard,
   output logic [7:0]                   occasion_cfar_scale,
   output logic [7:0]                   occasion_tag,
+  output logic [1:0]                   occasion_comb,
+  output logic [1:0]                   occasion_symbols,
+  output logic                         next_long,
+  output logic                         after_long,
 
   output logic                         track_start,
   input  logic                         mark_next,
@@ -33,6 +38,7 @@ module srs_sched
   output logic                         block_start,
   input  logic                         read_done,
   output logic                         profile_start,
+  input  logic                         read_request,
   input  logic                         report_done,
 
   output logic [ANTENNAS-1:0]          part_cmd_valid,
@@ -71,15 +77,16 @@ module srs_sched
   logic                    timer_free;
   logic                    next_timer_free;
   logic                    next_due;
-  logic [1:0]              occasion_symbols;
   logic [5:0]              occasion_shift;
   logic [1:0]              first_entry;
   logic [1:0]              second_entry;
+  logic [1:0]              after_entry;
   logic [1:0]              next_entry;
   logic [9:0]              command_seg0;
   logic [9:0]              command_seg1;
   logic                    command_first;
   logic                    command_long;
+  logic                    command_after_long;
 
   // Accept an ARM only when idle and out of BIST
   assign arm_accept = arm & (state == IDLE) & ~mbist_mode & ~bist_active;
@@ -103,6 +110,7 @@ module srs_sched
       occasion_cfar_guard <= cfar_guard;
       occasion_cfar_scale <= cfar_scale;
       occasion_tag <= tag;
+      occasion_comb <= comb;
     end
   end
 
@@ -125,13 +133,15 @@ module srs_sched
     end else begin
       arm_ready <= (state == OPENING) & ~issue_arm & (open_wait <= 2'd1);
       issue_block <= (state == SEARCHING) & next_timer_free & ~all_issued & (block | next_due);
-      issue_read <= (state == SEARCHING) & ~issue_read & next_timer_free & all_issued;
+      issue_read <= ((state == SEARCHING) & ~issue_read & next_timer_free & all_issued) |
+                    ((state == REPORTING) & read_request);
     end
   end
 
+  // The first read feeds the CFAR, the later ones only the leading-edge rules
   assign track_start = issue_arm;
   assign block_start = issue_block;
-  assign profile_start = issue_read;
+  assign profile_start = issue_read & (state == SEARCHING);
 
   // Step through the occasion
   always_ff @(posedge clk) begin
@@ -221,12 +231,26 @@ module srs_sched
   assign first_entry = symbol + {1'b0, block};
   assign second_entry = first_entry + 2'd1;
   assign next_entry = symbol + 2'd1;
+  assign after_entry = symbol + 2'd2;
 
   always_ff @(posedge clk) begin
     command_seg0 <= body_word[first_entry];
     command_seg1 <= body_word[second_entry];
     command_first <= (symbol == 2'd0);
     command_long <= long_prefix[next_entry];
+    command_after_long <= long_prefix[after_entry];
+  end
+
+  // Collect the prefixes that the leading-edge rules need, at each symbol's
+  // first block: the next symbol's and the second next symbol's
+  always_ff @(posedge clk) begin
+    if (issue_arm) begin
+      next_long <= 1'b1;
+      after_long <= (BLOCKS == 2);
+    end else if (issue_block && block == 1'b0) begin
+      next_long <= next_long & command_long;
+      after_long <= after_long & command_after_long;
+    end
   end
 
   // Send the command to every partition

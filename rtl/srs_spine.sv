@@ -104,6 +104,21 @@ module srs_spine
   logic [LAG_BITS-1:0]         edge_lag;
   logic [LAG_BITS-1:0]         peak_lag;
   logic [33:0]                 peak_value;
+  logic                        cfar_pass;
+  logic                        second_found;
+  logic [LAG_BITS-1:0]         second_peak;
+  logic                        cfar_valid;
+  logic [33:0]                 cfar_data;
+  logic [1:0]                  comb;
+  logic [1:0]                  occasion_comb;
+  logic [1:0]                  occasion_symbols;
+  logic                        next_long;
+  logic                        after_long;
+  logic                        read_request;
+  logic                        resolve_done;
+  logic [11:0]                 edge_delay;
+  logic [11:0]                 report_lag;
+  logic [33:0]                 report_value;
   logic [39:0]                 noise_sum;
   logic [5:0]                  noise_cells;
   logic                        overflow;
@@ -191,6 +206,7 @@ module srs_spine
     .cfar_scale      (cfar_scale),
     .power_shift     (power_shift),
     .tag             (tag),
+    .comb            (comb),
     .arm             (arm),
     .mbist_start     (mbist_start),
     .clear_overflow  (clear_overflow),
@@ -234,6 +250,7 @@ module srs_spine
     .cfar_guard           (cfar_guard),
     .cfar_scale           (cfar_scale),
     .tag                  (tag),
+    .comb                 (comb),
     .busy                 (busy),
     .arm_refused          (arm_refused),
     .multiply_left        (multiply_left),
@@ -241,6 +258,10 @@ module srs_spine
     .occasion_cfar_guard  (occasion_cfar_guard),
     .occasion_cfar_scale  (occasion_cfar_scale),
     .occasion_tag         (occasion_tag),
+    .occasion_comb        (occasion_comb),
+    .occasion_symbols     (occasion_symbols),
+    .next_long            (next_long),
+    .after_long           (after_long),
     .track_start          (track_start),
     .mark_next            (mark_next),
     .next_marks_seen      (next_marks_seen),
@@ -249,7 +270,8 @@ module srs_spine
     .block_start          (block_start),
     .read_done            (read_done),
     .profile_start        (profile_start),
-    .report_done          (cfar_done),
+    .read_request         (read_request),
+    .report_done          (resolve_done),
     .part_cmd_valid       (part_cmd_valid),
     .part_cmd_op          (part_cmd_op),
     .part_cmd_seg0        (part_cmd_seg0),
@@ -288,6 +310,21 @@ module srs_spine
     .sum_data        (sum_data)
   );
 
+  // Feed the CFAR the first read only; the later reads serve the
+  // leading-edge rules. Zeros between profiles keep its lines clean.
+  always_ff @(posedge clk) begin
+    if (!unit_rst_n) begin
+      cfar_pass <= 1'b0;
+    end else if (profile_start) begin
+      cfar_pass <= 1'b1;
+    end else if (cfar_done) begin
+      cfar_pass <= 1'b0;
+    end
+  end
+
+  assign cfar_valid = sum_valid & cfar_pass;
+  assign cfar_data = cfar_pass ? sum_data : 34'd0;
+
   srs_cfar u_cfar (
     .clk         (clk),
     .rst_n       (unit_rst_n),
@@ -296,27 +333,55 @@ module srs_spine
     .window_code (occasion_cfar_window),
     .guard       (occasion_cfar_guard),
     .scale       (occasion_cfar_scale),
-    .in_valid    (sum_valid),
-    .in_data     (sum_data),
+    .gap         (next_long & (BLOCKS == 2)),
+    .in_valid    (cfar_valid),
+    .in_data     (cfar_data),
     .done        (cfar_done),
     .found       (found),
     .edge_lag    (edge_lag),
     .peak_lag    (peak_lag),
     .peak_value  (peak_value),
     .noise_sum   (noise_sum),
-    .noise_cells (noise_cells)
+    .noise_cells  (noise_cells),
+    .second_found (second_found),
+    .second_peak  (second_peak)
+  );
+
+  srs_resolve u_resolve (
+    .clk          (clk),
+    .rst_n        (unit_rst_n),
+    .test_mode    (test_mode),
+    .start        (cfar_done),
+    .found        (found),
+    .candidate    (peak_lag),
+    .second_found (second_found),
+    .second_peak  (second_peak),
+    .noise_sum    (noise_sum),
+    .noise_cells  (noise_cells),
+    .symbols      (occasion_symbols),
+    .comb_code    (occasion_comb),
+    .next_long    (next_long),
+    .after_long   (after_long),
+    .scale        (occasion_cfar_scale),
+    .read_request (read_request),
+    .in_valid     (sum_valid),
+    .in_data      (sum_data),
+    .done         (resolve_done),
+    .edge_delay   (edge_delay),
+    .report_lag   (report_lag),
+    .report_value (report_value)
   );
 
   srs_report u_report (
     .clk            (clk),
     .rst_n          (unit_rst_n),
     .port_rst_n     (core_rst_n),
-    .push           (cfar_done),
+    .push           (resolve_done),
     .tag            (occasion_tag),
     .found          (found),
-    .edge_lag       (edge_lag),
-    .peak_lag       (peak_lag),
-    .peak_value     (peak_value),
+    .edge_delay     (edge_delay),
+    .peak_lag       (report_lag),
+    .peak_value     (report_value),
     .noise_sum      (noise_sum),
     .noise_cells    (noise_cells),
     .clear_overflow (clear_overflow),

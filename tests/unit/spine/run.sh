@@ -119,6 +119,25 @@ if build cfar tests/unit/spine/cfar.f tb_cfar; then
 fi
 run_four_state cfar tb_cfar "+seed=$seed" +rounds=1
 
+# Leading-edge resolver against the model, with two blocks and with one
+echo "== resolve vectors"
+if python3 tests/unit/spine/resolve_vectors.py --seed "$seed" --out "$out/resolve_vectors.hex" > "$out/resolve_vectors.log" 2>&1 \
+   && python3 tests/unit/spine/resolve_vectors.py --seed "$seed" --blocks 1 \
+        --out "$out/resolve_vectors_blocks1.hex" >> "$out/resolve_vectors.log" 2>&1; then
+  grep " cases to " "$out/resolve_vectors.log"
+  if build resolve tests/unit/spine/resolve.f tb_resolve; then
+    run resolve resolve "+seed=$seed"
+    run_broken resolve resolve_broken "+seed=$seed" +corrupt=1 +cases=4
+  fi
+  run_four_state resolve tb_resolve "+seed=$seed"
+  variant_list resolve 1 "$out/units1"
+  if build resolve_units1 "$out/units1/resolve.f" tb_resolve; then
+    run resolve_units1 resolve_units1 "+seed=$seed" "+vectors=$out/resolve_vectors_blocks1.hex"
+  fi
+else
+  fail "resolve vectors, see $out/resolve_vectors.log"
+fi
+
 # Whole spine with partition stand-ins
 if build spine tests/unit/spine/spine.f tb_spine; then
   run spine spine "+seed=$seed"

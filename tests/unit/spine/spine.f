@@ -12,6 +12,7 @@ rtl/srs_sched.sv
 rtl/srs_ref_store.sv
 rtl/srs_prof_sum.sv
 rtl/srs_cfar.sv
+rtl/srs_resolve.sv
 rtl/srs_report.sv
 rtl/srs_ring_node.sv
 rtl/srs_regs.sv

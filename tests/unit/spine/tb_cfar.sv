@@ -11,6 +11,7 @@ module tb_cfar;
   logic [1:0]            window_code = 2'd0;
   logic [2:0]            guard = 3'd0;
   logic [7:0]            scale = 8'd0;
+  logic                  gap = 1'b0;
   logic                  in_valid = 1'b0;
   logic [33:0]           in_data = '0;
 
@@ -21,11 +22,14 @@ module tb_cfar;
   logic [33:0]           peak_value;
   logic [39:0]           noise_sum;
   logic [5:0]            noise_cells;
+  logic                  second_found;
+  logic [LAG_BITS-1:0]   second_peak;
 
   longint unsigned       profile [];
   int                    errors = 0;
   int                    checked = 0;
   int                    found_count = 0;
+  int                    second_count = 0;
   int                    corrupt = 0;
   int                    rounds = 2;
 
@@ -37,6 +41,7 @@ module tb_cfar;
     .window_code  (window_code),
     .guard        (guard),
     .scale        (scale),
+    .gap          (gap),
     .in_valid     (in_valid),
     .in_data      (in_data),
     .done         (done),
@@ -45,7 +50,9 @@ module tb_cfar;
     .peak_lag     (peak_lag),
     .peak_value   (peak_value),
     .noise_sum    (noise_sum),
-    .noise_cells  (noise_cells)
+    .noise_cells  (noise_cells),
+    .second_found (second_found),
+    .second_peak  (second_peak)
   );
 
   always #452 clk = ~clk;
@@ -98,7 +105,15 @@ module tb_cfar;
     int wait_cycles;
     width = 2 << code;
     make_profile(shape);
-    g = cfar_golden_pkg::search(profile, width, guard_cells, factor);
+
+    // Zero the gap's lags in one profile of three, as the partitions do
+    gap = (LAGS > 1024) && ($urandom_range(2, 0) == 0);
+    if (gap) begin
+      for (int lag = 1024; lag < 1040; lag++) begin
+        profile[lag] = 0;
+      end
+    end
+    g = cfar_golden_pkg::search(profile, width, guard_cells, factor, gap);
     g_found = g.found;
     g_edge = g.edge_lag;
     g_peak_lag = g.peak_lag;
@@ -136,7 +151,8 @@ module tb_cfar;
     end else if (found !== g_found
                  || (g_found && (edge_lag !== LAG_BITS'(g_edge) || peak_lag !== LAG_BITS'(g_peak_lag)
                                  || peak_value !== 34'(g_peak) || noise_sum !== 40'(g_noise)
-                                 || noise_cells !== 6'(g_cells)))
+                                 || noise_cells !== 6'(g_cells) || second_found !== g.second_found
+                                 || (g.second_found && second_peak !== LAG_BITS'(g.second_peak))))
                  || (!g_found && (edge_lag !== '0 || peak_lag !== '0 || peak_value !== '0
                                   || noise_sum !== '0 || noise_cells !== '0))) begin
       $error("window %0d guard %0d scale %0d shape %0d: got found %0d edge %0d peak %0d at %0d Z %0d n %0d, expected found %0d edge %0d peak %0d at %0d Z %0d n %0d",
@@ -146,6 +162,9 @@ module tb_cfar;
     end
     if (g_found) begin
       found_count++;
+    end
+    if (g.second_found) begin
+      second_count++;
     end
   endtask
 
@@ -177,7 +196,7 @@ module tb_cfar;
     if (corrupt != 0) begin
       run_one(0, 0, 128, 0);
     end
-    $display("tb_cfar: %0d profiles, %0d with a crossing", checked, found_count);
+    $display("tb_cfar: %0d profiles, %0d with a crossing, %0d with a second run", checked, found_count, second_count);
     if (errors == 0) begin
       $display("1 passed, 0 failed");
     end else begin

@@ -14,8 +14,8 @@ module tb_report;
   logic                  push = 1'b0;
   logic [7:0]            tag = '0;
   logic                  found = 1'b0;
-  logic [LAG_BITS-1:0]   edge_lag = '0;
-  logic [LAG_BITS-1:0]   peak_lag = '0;
+  logic [11:0]           edge_delay = '0;
+  logic [11:0]           peak_lag = '0;
   logic [33:0]           peak_value = '0;
   logic [39:0]           noise_sum = '0;
   logic [5:0]            noise_cells = '0;
@@ -48,7 +48,7 @@ module tb_report;
     .push            (push),
     .tag             (tag),
     .found           (found),
-    .edge_lag        (edge_lag),
+    .edge_delay      (edge_delay),
     .peak_lag        (peak_lag),
     .peak_value      (peak_value),
     .noise_sum       (noise_sum),
@@ -106,7 +106,7 @@ module tb_report;
       if (push) begin
         expected_t e;
         pushed++;
-        e.beat[0] = {20'd0, 12'(peak_lag), 4'd0, 12'(edge_lag), 7'd0, found, tag};
+        e.beat[0] = {20'd0, peak_lag, 4'd0, edge_delay, 7'd0, found, tag};
         e.beat[1] = {30'd0, peak_value};
         e.beat[2] = {18'd0, noise_cells, noise_sum};
         if (corrupt == 1 && pushed == 5) begin
@@ -157,8 +157,8 @@ module tb_report;
       push = ($urandom_range(99, 0) < push_percent);
       tag = 8'($urandom());
       found = 1'($urandom());
-      edge_lag = LAG_BITS'($urandom());
-      peak_lag = LAG_BITS'($urandom());
+      edge_delay = 12'($urandom());
+      peak_lag = 12'($urandom());
       peak_value = {2'($urandom()), 32'($urandom())};
       noise_sum = {8'($urandom()), 32'($urandom())};
       noise_cells = 6'($urandom());

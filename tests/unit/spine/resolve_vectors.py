@@ -1,0 +1,384 @@
+#!/usr/bin/env python3
+"""Write leading-edge resolver vectors from the model.
+
+Each case holds the settings and offset flags of one occasion, the CFAR's
+candidate, second candidate and noise, the expected (delay, lag, value) of
+leading_edge() with the number of profile reads it takes, and the summed
+profile. Cases come from whole model searches and from random profiles, some
+of them shaped so that an image lies near the expected ratio.
+"""
+
+import argparse
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
+sys.path.insert(0, os.path.join(ROOT, 'model'))
+
+import srs_model  # noqa: E402
+import test_model  # noqa: E402
+import waveform  # noqa: E402
+
+HALF = srs_model.HALF
+VALUE_MASK = (1 << 34) - 1
+
+
+def second_round(profile, settings, offsets, candidate, second, noise):
+    """Return whether leading_edge() resolves the second candidate too."""
+    delay = srs_model.resolve(profile, settings, offsets, candidate, noise)[0]
+    return (second is not None and srs_model.path_position(delay) > second
+            and not srs_model.explained(second, delay, settings, offsets))
+
+
+def expected_result(profile, settings, offsets, candidate, second, noise):
+    """Return leading_edge()'s result and the number of profile reads."""
+    result = srs_model.leading_edge(profile, settings, offsets, candidate, second, noise)
+    rounds = 2 if second_round(profile, settings, offsets, candidate, second, noise) else 1
+    return result, 2 * rounds
+
+
+def flags_of(offsets):
+    return (int(offsets['image0'] == srs_model.LONG_PREFIX),
+            int(offsets['image1'] == srs_model.LONG_PREFIX))
+
+
+def model_occasion(seed, delays, symbols, slot, blocks, comb=1, noise=4000, amplitudes=None):
+    """Search one occasion as test_model.run_occasion() does, for either block count."""
+    rng = random.Random(seed)
+    if comb == 1:
+        body = waveform.qpsk_body(rng, 2000)
+    else:
+        body = waveform.srs_body(2000, comb, group=seed % 30)
+    reference = waveform.reference_from_body(body)
+    channel = waveform.random_paths(rng, delays, amplitudes or [1.0] * len(delays))
+    transmission = dict(first=0, count=symbols, body=body, channel=channel)
+    beats, marks = waveform.build_stream(rng, symbols + 3, slot, 8, [transmission], noise)
+    settings = test_model.settings_for(symbols, blocks=blocks, first_mark=marks[0], comb=comb)
+    blocks_found = srs_model.search_blocks(beats, settings, reference)
+    settings['power_shift'] = srs_model.fit_power_shift(blocks_found, settings)
+    report = srs_model.search(beats, settings, reference)
+    offsets = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    return report, settings, offsets
+
+
+def case_from_search(seed, delays, symbols, slot, blocks, comb=1, noise=4000):
+    report, settings, offsets = model_occasion(seed, delays, symbols, slot, blocks, comb, noise)
+    profile = report['profile']
+    noise_pair = (report['noise_sum'], report['noise_cells'])
+    second = report['second_candidate']
+    if report['found']:
+        result, reads = expected_result(profile, settings, offsets, report['candidate'], second, noise_pair)
+        # The report packs the same result, so check the two agree
+        if (report['edge'], report['peak_lag'], report['peak_value']) != result:
+            raise RuntimeError('report and leading_edge() differ for delays %s' % delays)
+    else:
+        result, reads = (0, 0, 0), 0
+    label = 'search d=%s N=%d K=%d slot %d' % (delays, symbols, comb, slot)
+    return dict(label=label, found=report['found'], candidate=report['candidate'] if report['found'] else 0,
+                second=second, noise=noise_pair, settings=settings, offsets=offsets, profile=profile,
+                result=result, reads=reads)
+
+
+def random_offsets(rng, settings):
+    """Draw prefix lengths for the occasion's marks and derive the offsets."""
+    needed = settings['symbols'] + settings['blocks'] + 1
+    style = rng.randrange(4)
+    if style == 0:
+        longs = [False] * needed
+    elif style == 1:
+        longs = [True] * needed
+    elif style == 2:
+        longs = [False] + [True] * (needed - 1)
+    else:
+        longs = [rng.random() < 0.5 for _ in range(needed)]
+    marks = [(4 * k, long) for k, long in enumerate(longs)]
+    return srs_model.occasion_offsets(marks, settings)
+
+
+def place_of(candidate, offsets):
+    if candidate < HALF:
+        return 0, offsets['image0']
+    return HALF + offsets['offset1'], offsets['image1']
+
+
+def random_case(rng, blocks, index):
+    lags = HALF * blocks
+    settings = dict(symbols=rng.randint(1, 4), blocks=blocks, comb=rng.choice(srs_model.COMBS),
+                    scale=rng.choice((0x80, rng.randint(0, 255))))
+    offsets = random_offsets(rng, settings)
+
+    # Draw a noise floor with a few peaks
+    floor = rng.choice((0, 50, 3000, 1 << 20, 1 << 30))
+    profile = [rng.randint(0, floor) for _ in range(lags)]
+    for _ in range(rng.randint(0, 12)):
+        at = rng.randrange(lags)
+        height = rng.choice((rng.randint(1, 1 << 16), rng.randint(1, 1 << 34) - 1, VALUE_MASK))
+        for lag in range(at, min(lags, at + rng.randint(1, 4))):
+            profile[lag] = height
+    if offsets['gap']:
+        low, high = offsets['gap']
+        for lag in range(low, min(high + 1, lags)):
+            profile[lag] = 0
+
+    # Take a candidate outside the gap, which the CFAR never reports
+    while True:
+        candidate = rng.randrange(lags)
+        if not offsets['gap'] or not offsets['gap'][0] <= candidate <= offsets['gap'][1]:
+            break
+    cells = rng.choice((0, 1, 2, 4, 16, 32, rng.randint(1, 63)))
+    noise_sum = rng.choice((0, rng.randint(0, max(1, floor) * max(1, cells)), rng.randint(0, (1 << 40) - 1)))
+    if rng.random() < 0.7:
+        shape_images(rng, profile, settings, offsets, candidate, (noise_sum, cells))
+
+    # Make some ties between members
+    if rng.random() < 0.3:
+        members = class_lags(settings, offsets, candidate)
+        if len(members) > 1:
+            first, second = rng.sample(members, 2)
+            if first < lags and second < lags:
+                profile[second] = profile[first]
+    profile = [min(VALUE_MASK, max(0, value)) for value in profile]
+    second = draw_second(rng, profile, settings, offsets, candidate, (noise_sum, cells))
+    if second is not None and rng.random() < 0.5:
+        shape_images(rng, profile, settings, offsets, second, (noise_sum, cells))
+        profile = [min(VALUE_MASK, max(0, value)) for value in profile]
+    result, reads = expected_result(profile, settings, offsets, candidate, second, (noise_sum, cells))
+    return dict(label='random %d' % index, found=1, candidate=candidate, second=second, noise=(noise_sum, cells),
+                settings=settings, offsets=offsets, profile=profile, result=result, reads=reads)
+
+
+def fallback_case(rng, blocks, index):
+    """Build a case for the rule that takes class A's strongest member as an
+    image: a strong member v with no image, its lag D later at a random ratio,
+    and v + D near the block's end or past the profile's end."""
+    lags = HALF * blocks
+    settings = dict(symbols=rng.randint(1, 4), blocks=blocks, comb=rng.choice(srs_model.COMBS),
+                    scale=rng.choice((0x80, rng.randint(0, 255))))
+    offsets = random_offsets(rng, settings)
+    high = blocks == 2 and rng.random() < 0.5
+    base, delta = place_of(HALF if high else 0, offsets)
+    cells = rng.randint(1, 63)
+    floor = rng.choice((100, 3000, 1 << 20))
+    noise_sum = max(0, cells * floor + rng.randint(-cells, cells) * floor // 4)
+    profile = [rng.randint(0, 2 * floor) for _ in range(lags)]
+    if offsets['gap']:
+        for lag in range(offsets['gap'][0], offsets['gap'][1] + 1):
+            profile[lag] = 0
+
+    # Put the path D after v near the block's end or anywhere
+    if base + HALF > lags and rng.random() < 0.5:
+        later = rng.randint(lags - base, HALF - 1)
+    elif rng.random() < 0.6:
+        later = rng.randint(HALF - 40, HALF + delta - 1)
+    else:
+        later = rng.randint(2 * delta + 1, HALF - 1)
+    v = min(later - delta, lags - base - 1)
+    strong = rng.randint(1000 * floor, min(VALUE_MASK, 1 << 33))
+    profile[base + v] = strong
+    profile[base + v - delta] = rng.randint(0, floor)
+    if base + v + delta < lags:
+        profile[base + v + delta] = int(strong * 2.0 ** rng.uniform(-8, 2))
+    profile = [min(VALUE_MASK, max(0, value)) for value in profile]
+    candidate = base + v
+    second = None
+    if rng.random() < 0.5:
+        second = draw_second(rng, profile, settings, offsets, candidate, (noise_sum, cells))
+    result, reads = expected_result(profile, settings, offsets, candidate, second, (noise_sum, cells))
+    return dict(label='fallback %d' % index, found=1, candidate=candidate, second=second,
+                noise=(noise_sum, cells), settings=settings, offsets=offsets, profile=profile,
+                result=result, reads=reads)
+
+
+def in_gap(lag, offsets):
+    return offsets['gap'] is not None and offsets['gap'][0] <= lag <= offsets['gap'][1]
+
+
+def draw_second(rng, profile, settings, offsets, candidate, noise):
+    """Draw a second candidate: none, one between the candidate and its
+    path, one in the class of that path or of its image, or any later lag."""
+    lags = len(profile)
+    delay = srs_model.resolve(profile, settings, offsets, candidate, noise)[0]
+    position = srs_model.path_position(delay)
+    style = rng.randrange(8)
+    if style == 0:
+        return None
+    if style <= 3 and min(position, lags) > candidate + 1:
+        second = rng.randrange(candidate + 1, min(position, lags))
+    elif style <= 5:
+        period = HALF // settings['comb']
+        delta = offsets['image0'] if delay < HALF + srs_model.SHORT_PREFIX else offsets['image1']
+        second = position - rng.choice((0, delta)) - period * rng.randint(0, settings['comb'])
+        second += rng.choice((0, 0, 0, -1, 1))
+    elif style == 6:
+        second = rng.randrange(lags)
+    else:
+        second = rng.randrange(candidate, lags)
+    if not 0 <= second < lags or in_gap(second, offsets):
+        return None
+    return second
+
+
+def class_lags(settings, offsets, candidate):
+    """Return the profile lags of the members of classes A and B."""
+    base, delta = place_of(candidate, offsets)
+    period = HALF // settings['comb']
+    u = candidate - base
+    phases = [u, u + delta] if period == HALF else [u % period, (u % period + delta) % period]
+    return [base + v for v in srs_model.class_members(phases, period, HALF)]
+
+
+def shape_images(rng, profile, settings, offsets, candidate, noise):
+    """Set the images of some members near the ratio that a single path gives."""
+    base, delta = place_of(candidate, offsets)
+    noise_sum, cells = noise
+    symbols = settings['symbols']
+    lags = len(profile)
+    for lag in class_lags(settings, offsets, candidate):
+        v = lag - base
+        if v <= delta or lag >= lags or rng.random() < 0.3:
+            continue
+        if profile[lag] < 1000:
+            profile[lag] = rng.randint(1000, 1 << 33)
+        value = max(0, profile[lag] * cells - noise_sum)
+        expected = symbols * (v - delta) ** 2
+        own = (symbols - 1) * (HALF + delta - v) ** 2 + (HALF - v) ** 2
+        if value == 0 or own == 0 or cells == 0:
+            continue
+        if rng.random() < 0.7:
+            ratio = 2.0 ** rng.uniform(-1.3, 1.3)
+        else:
+            ratio = 2.0 ** (rng.choice((-1, 1)) * rng.uniform(1.05, 4.0))
+        image = int(value * expected / own * ratio)
+        profile[lag - delta] = (image + noise_sum) // cells
+
+
+def outcome(case):
+    """Name the rule that gave the case's result."""
+    if not case['found']:
+        return 'none'
+    profile = case['profile']
+    settings = case['settings']
+    base, delta = place_of(case['candidate'], case['offsets'])
+    members = [lag - base for lag in class_lags(settings, case['offsets'], case['candidate'])]
+    if srs_model.best_member(profile, base, members, delta, settings['symbols'], case['noise']) is not None:
+        return 'closest'
+    delay, lag, _ = srs_model.resolve(profile, settings, case['offsets'], case['candidate'], case['noise'])
+    if delay != lag and delay != lag + srs_model.SHORT_PREFIX:
+        return 'beyond'
+    period = HALF // settings['comb']
+    phase = (case['candidate'] - base) % period
+    own_class = srs_model.class_members([phase], period, HALF)
+    strongest = max(own_class, key=lambda m: (srs_model.block_value(profile, base, m), -m))
+    if srs_model.image_missing(profile, base, strongest, delta, settings['symbols'], case['noise']):
+        return 'after image'
+    return 'strongest'
+
+
+def search_cases(blocks):
+    cases = []
+    seed = 100
+    plans = []
+    for delay in (584, 600, 900, 1024, 1050, 1095):
+        plans.append(([delay], 1, 2, 1))
+    plans.append(([700], 1, 13, 1))
+    plans.append(([1050], 1, 13, 1))
+    for comb in (2, 4, 8):
+        for delay in (40, 300, 600, 1050):
+            plans.append(([delay], 1, 2, comb))
+        plans.append(([600], 2, 13, comb))
+    for symbols in (2, 3, 4):
+        for delay in (1196, 1500):
+            plans.append(([delay], symbols, 1, 1))
+        plans.append(([1196], symbols, 13, 1))
+        plans.append(([300], symbols, 13, 1))
+        plans.append(([1500], symbols, 3, 4))
+    plans.append(([40, 640], 2, 5, 1))
+    plans.append(([200, 900], 1, 13, 2))
+    for delays, symbols, slot, comb in plans:
+        if blocks == 1 and max(delays) >= HALF:
+            continue
+        seed += 1
+        cases.append(case_from_search(seed, delays, symbols, slot, blocks, comb))
+        print('resolve_vectors: %s gives %s' % (cases[-1]['label'], cases[-1]['result']), flush=True)
+    # A weak path under heavy noise leaves no crossing
+    seed += 1
+    report, settings, offsets = model_occasion(seed, [300], 1, 2, blocks, noise=4000, amplitudes=[0.0])
+    cases.append(dict(label='search, no path', found=report['found'], candidate=report['candidate'],
+                      second=None, noise=(report['noise_sum'], report['noise_cells']), settings=settings,
+                      offsets=offsets, profile=report['profile'], result=(0, 0, 0), reads=0))
+    return cases
+
+
+def empty_cases(rng, blocks, count):
+    cases = []
+    for index in range(count):
+        settings = dict(symbols=rng.randint(1, 4), blocks=blocks, comb=rng.choice(srs_model.COMBS),
+                    scale=rng.choice((0x80, rng.randint(0, 255))))
+        profile = [rng.randint(0, VALUE_MASK) for _ in range(HALF * blocks)]
+        cases.append(dict(label='no crossing %d' % index, found=0, candidate=rng.randrange(HALF * blocks),
+                          second=rng.choice((None, rng.randrange(HALF * blocks))),
+                          noise=(rng.randint(0, (1 << 40) - 1), rng.randint(0, 63)), settings=settings,
+                          offsets=random_offsets(rng, settings), profile=profile, result=(0, 0, 0),
+                          reads=0))
+    return cases
+
+
+def write(path, cases, blocks):
+    with open(path, 'w') as out:
+        out.write('%x %x\n' % (len(cases), HALF * blocks))
+        for case in cases:
+            settings = case['settings']
+            next_long, after_long = flags_of(case['offsets'])
+            delay, lag, value = case['result']
+            second = case['second']
+            fields = [case['found'], case['candidate'], int(second is not None), second or 0,
+                      case['noise'][0], case['noise'][1],
+                      settings['symbols'] - 1, settings['comb'].bit_length() - 1,
+                      next_long, after_long, settings['scale'], case['reads'], delay, lag, value]
+            out.write(' '.join('%x' % f for f in fields) + '\n')
+            for start in range(0, len(case['profile']), 16):
+                out.write(' '.join('%x' % v for v in case['profile'][start:start + 16]) + '\n')
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser.add_argument('--out', default=os.path.join(ROOT, 'build/spine/unit/resolve_vectors.hex'))
+    parser.add_argument('--blocks', type=int, choices=(1, 2), default=2)
+    parser.add_argument('--random', type=int, default=600)
+    parser.add_argument('--seed', type=int, default=1)
+    parser.add_argument('--no-search', action='store_true', help='leave out the whole model searches')
+    args = parser.parse_args()
+
+    rng = random.Random(args.seed)
+    cases = [] if args.no_search else search_cases(args.blocks)
+    cases += empty_cases(rng, args.blocks, 4)
+    cases += [random_case(rng, args.blocks, index) for index in range(args.random)]
+    cases += [fallback_case(rng, args.blocks, index) for index in range(args.random // 4)]
+    rng.shuffle(cases)
+
+    # Count the outcomes, so that a thin spread shows
+    counts = dict(found=0, copy=0, block1=0, past_end=0, closest=0, strongest=0)
+    counts['after image'] = 0
+    counts['beyond'] = 0
+    counts['second round'] = 0
+    counts['second earlier'] = 0
+    for case in cases:
+        if not case['found']:
+            continue
+        counts['found'] += 1
+        counts[outcome(case)] += 1
+        counts['copy'] += case['candidate'] < HALF and case['result'][1] >= HALF
+        counts['block1'] += case['candidate'] >= HALF
+        counts['past_end'] += case['result'][1] >= len(case['profile'])
+        first = srs_model.resolve(case['profile'], case['settings'], case['offsets'], case['candidate'], case['noise'])
+        counts['second round'] += case['reads'] == 4
+        counts['second earlier'] += case['result'] != first
+    os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
+    write(args.out, cases, args.blocks)
+    print('resolve_vectors: %d cases to %s, %s' % (len(cases), args.out,
+          ', '.join('%s %d' % item for item in counts.items())))
+
+
+if __name__ == '__main__':
+    main()

@@ -7,13 +7,28 @@ read_db $build_dir/7_detail_place.odb
 
 source $flow_dir/common/modes.tcl
 
-# Price the tree's wires on M7, where the router puts most of its trunks
-# (M5 pricing left the CFAR's gated subtree 7 ps early once routed), and
-# bound its skew so that the tree spends none of it on timing. The partitions' clock pins count
+# Price the tree's wires on M5 and bound its skew so that the tree spends
+# none of it on timing. The partitions' clock pins count
 # with the insertion delay that their timing views give, so the tree reaches
 # them that much before the spine's registers.
-set_wire_rc -clock -layer M7
+set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
+
+# Clock the report queue one buffer later. rpt_tready reaches every queue
+# register through the pop, and its input delay counts from the mean clock
+# arrival, which the gated CFAR and resolver subtrees hold about 25 ps after
+# the queue's leaves. The queue's own outputs have over 80 ps to spare.
+set report_loads [dict create]
+foreach pin [get_pins u_spine.u_report.*/CLK] {
+  dict lappend report_loads [get_full_name [get_nets -of_objects $pin]] $pin
+}
+set report_leaf 0
+dict for {net pins} $report_loads {
+  insert_buffer -buffer_cell $report_skew_buffer -load_pins $pins \
+    -buffer_name report_skew_$report_leaf -net_name report_skew_clk_$report_leaf
+  incr report_leaf
+}
+puts "cts: report queue clocked behind $report_leaf buffers, [llength [get_pins u_spine.u_report.*/CLK]] registers"
 
 # Read the constraints again behind the tree, so that the port budgets count
 # from the registers' mean clock arrival
@@ -24,7 +39,7 @@ foreach mode [lsort [array names flow_sdc]] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup
+repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 check_placement

@@ -86,7 +86,12 @@ set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_max_skew 30
+set report_skew_buffer BUFx12f_ASAP7_75t_R
 set hold_margin 10
+
+# Setup margin of each repair in ps: sign-off's extraction read the worst
+# input path 7 ps worse than the router's own estimate
+set setup_margin 15
 
 # Fill: filler cells of both flavours only, since the metal of a decap cell
 # could meet the routed wires

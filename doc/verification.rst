@@ -12,7 +12,7 @@ The bench is made of these parts:
 File                      Module or package   Role
 ========================= =================== ================================================
 ``tb/srs_tb.sv``          ``srs_tb``          clocks, resets, the design as ``dut``, the runs
-``tb/srs_tb_pkg.sv``      ``srs_tb_pkg``      register map, case reader, CFAR of a profile
+``tb/srs_tb_pkg.sv``      ``srs_tb_pkg``      register map, case reader, report of a profile
 ``tb/srs_tb_ring.sv``     ``srs_tb_ring``     ring driver and forwarding checker
 ``tb/srs_tb_source.sv``   ``srs_tb_source``   sample stream and ``smp_tready`` checks
 ``tb/srs_tb_monitor.sv``  ``srs_tb_monitor``  report consumer and AXI4-Stream assertion
@@ -81,16 +81,23 @@ These checks are on from the end of the first reset:
 * ``scan_out`` is zero.
 * Every register reads its reset value after power-up, unnamed bits read as
   zero, an unlisted index reads as zero and ignores a write, and ``STATUS``
-  sets no bit above bit 6.
+  sets no bit above bit 6. ``COMB`` takes a write of each of its two bits.
 * No report is left over at the end of the run.
+* The search of an occasion's last symbol takes at most 39,456 cycles (one
+  symbol with a short prefix), as ``search_cycles`` measures it.
 
 Each report is compared, all three beats, with the report for the settings
 used. For the case's own settings this is the model's ``expected.hex``. For
-other CFAR settings the bench applies the rule of the specification
-(Profile sum and CFAR) to the model's ``profile.hex``, since the profile does
-not depend on ``CFAR_WINDOW``, ``CFAR_GUARD`` or ``CFAR_SCALE``. Loading a
-case checks that this rule gives ``expected.hex`` for every occasion of the
-case.
+other CFAR settings or another ``COMB`` the bench applies the rules of the
+specification (Profile sum and CFAR, Leading edge) to the model's
+``profile.hex``, since the profile does not depend on ``CFAR_WINDOW``,
+``CFAR_GUARD``, ``CFAR_SCALE`` or ``COMB``. The image offsets, the block 1
+offset, the copy offset and the gap are taken from the prefixes of the case's
+marks. Loading a case checks that these rules give ``expected.hex`` for every
+occasion of the case.
+
+Each occasion writes all seven settings, ``COMB`` as log2 K of the case's
+``comb``, and reads them back before ``CTRL.ARM``.
 
 Runs
 ----
@@ -106,7 +113,7 @@ Runs
    * - workload
      - ``+test=workload +seed=1``
      - The four-symbol occasion of case ``workload`` against the model, and the
-       figure ``search_cycles``.
+       figures ``search_cycles`` and ``report_latency_cycles``.
      - R10
    * - mbist
      - ``+test=mbist +seed=2``
@@ -131,20 +138,23 @@ Runs
      - R4, R5
    * - image
      - ``+test=image +seed=3``
-     - Single paths at delays 584 and 900 against the model (leading edges at
-       the image lags 512 and 828). The second case's reference is written
-       between the two occasions.
+     - Single paths at delays 584, 900 and 1,050 against the model. The CFAR
+       finds the images at lags 512, 828 and 978, and the image rule must
+       report the paths at lags 584 and 900, and the path at delay 1,050,
+       which has no lag of its own, with the lag and value of its image. Each
+       case's reference is written between the occasions.
      - R1, S3
    * - long_prefix
      - ``+test=long_prefix +seed=4``
      - Symbols 12 and 13 with a long prefix next and a path at delay 1,300,
        against the model. The case's profile must peak once above lag 1,023, at
-       lag 1,228. Then case ``long_prefix_late``, in which only symbol 13
-       carries the path. Its leading edge is lag 1,228, which moves if any
+       lag 1,228, and the copy rule reports it from the candidate at lag 204.
+       Then case ``long_prefix_late``, in which only symbol 13 carries the
+       path. Its candidate and report are lag 1,228, which moves if any
        antenna loses the 16-lag offset of the long prefix, and the bench
-       checks that the case's edge lies past lag 1,023. In this occasion an
-       extra mark follows the mark that starts the last search by 100 beats
-       and must leave the report unchanged.
+       checks that both lie past lag 1,023. In this occasion an extra mark
+       follows the mark that starts the last search by 100 beats and must
+       leave the report unchanged.
      - R2
    * - reference_write
      - ``+test=reference_write +seed=5``
@@ -160,7 +170,7 @@ Runs
        ``REF_ADDR``, ``REF_COMMIT``, ``ID`` and ``STATUS`` requests come back
        unchanged and take no effect, ``REF_DATA0`` to ``REF_DATA7`` are kept
        and the core registers reset. A core reset in mid-block gives no report.
-       The next occasion, with random CFAR settings, runs through a ring reset
+       The next occasion, with random CFAR settings and comb, runs through a ring reset
        alone, which clears ``REF_DATA0`` to ``REF_DATA7`` and leaves the
        settings and the report.
      - R4, R7
@@ -176,19 +186,35 @@ Runs
    * - settings
      - ``+test=settings +seed=8``
      - Case ``back_to_back``: every setting rewritten during the first
-       occasion, an ``ARM`` while busy refused with ``ARM_REFUSED`` held until
-       the next ``ARM``, and the second occasion armed right after the first
-       report. Both end at different phases of the sample beats, with a
-       reference commit between them.
+       occasion, ``COMB`` with a code from 1 to 3 drawn from the seed, an
+       ``ARM`` while busy refused with ``ARM_REFUSED`` held until the next
+       ``ARM``, and the second occasion armed right after the first report.
+       Both end at different phases of the sample beats, with a reference
+       commit between them.
      - R5, R8
    * - backpressure
      - ``+test=backpressure +seed=9``
      - ``rpt_tready`` low over three occasions with windows of 2, 16 and random
-       cells and random guard, scale and tag: two reports held, the third
+       cells and random guard, scale, tag and comb: two reports held, the third
        dropped with ``OVERFLOW`` and ``DROP_COUNT`` of 1. The held reports
        arrive in order with their own tags, the dropped one never follows, and
        ``CLEAR_OVERFLOW`` clears both.
      - R6, S6, R8
+   * - late
+     - ``+test=late +seed=10``
+     - Case ``repeats_late``, three symbols with a path at delay 1,500: the
+       CFAR's candidate is the image at lag 332 of the previous symbol's copy
+       at lag 404, and the image and copy rules must report lag 1,428. Then
+       case ``gap``, one symbol before a long prefix with a path at delay
+       1,118 (lag 1,046), whose first crossing lag has lags 1,024 to 1,039
+       among its cells and must count 12 cells, not 16.
+     - S1, S4
+   * - comb
+     - ``+test=comb +seed=11``
+     - Case ``comb4``, a comb-4 reference with ``COMB`` at 2 and a path at
+       delay 300, whose replica at lag 44 crosses first. The bench checks that
+       the rules with K = 1 give another report.
+     - S2
 
 Every reset in ``resets``, ``reset_cdc`` and ``mbist`` is released while an
 ``ID`` read is sent in every ``ring_clk`` cycle, the first one taken in the
@@ -259,14 +285,22 @@ Report                                           offered after the mark that sta
                                                  and within (N + ``BLOCKS`` + 1) x 1,112 x 36 +
                                                  ``BLOCKS`` x ``BLOCK_CYCLES`` + 8 x ``LAGS`` + 20,000
                                                  cycles of arming
+Search of one symbol (specification)             ``search_cycles`` of every occasion at most 39,456
 ================================================ ====================================================
 
 ``search_cycles`` counts ``clk`` cycles from the beat that carries the mark of
 symbol j + 1 + ``BLOCKS`` (j being the last symbol of the occasion), which
 starts the last search, to the first cycle of the first report beat. It
-includes the profile readout and the CFAR, so it bounds the search of one
-symbol from above. ``mbist_cycles`` counts ``clk`` cycles from the acceptance
-of the ``MBIST_START`` write to the ``STATUS`` read that first shows
+includes the profile readout, the CFAR, the two extra profile reads of the
+leading-edge rules and the report queue, so it bounds the search of one
+symbol from above. ``report_latency_cycles`` counts ``clk`` cycles from the
+beat that carries the last sample of symbol j's body (the beat before the
+mark of symbol j + 1) to the same first report cycle. It adds the ``BLOCKS``
+symbols that the last search waits for, so it is ``search_cycles`` plus
+``BLOCKS`` symbols plus one beat. Each run that reports an occasion to a
+ready consumer prints the largest of both over its occasions.
+``mbist_cycles`` counts ``clk`` cycles from the acceptance of the
+``MBIST_START`` write to the ``STATUS`` read that first shows
 ``MBIST_DONE``.
 
 Results
@@ -337,13 +371,27 @@ Fault What is corrupted                                   Run                 Ch
 20    commits accepted at their first request              reference_write     commit held during an occasion
 21    bit 2 of ``SYMBOLS`` set on reads                    mbist               reset values
 22    ``rpt_tlast`` unknown (four-state run)               mbist               control outputs known
+23    first report held back for 8,000 cycles              workload            search of one symbol
+24    bit 1 of ``COMB`` cleared on reads                   comb                ``COMB`` write and read back
 ===== =================================================== =================== ==============================================
 
-Three broken copies of the cases are also run: one without ``profile.hex``,
-which must fail because the file cannot be read, one with a changed bit in
-``expected.hex``, which must fail the check of the bench's CFAR against the
-model, and one with ``long_prefix`` in place of ``long_prefix_late``, which
-must fail because its leading edge lies below lag 1,024.
+Broken copies of the cases are also run: one without ``profile.hex``, which
+must fail because the file cannot be read, one with a changed bit in
+``expected.hex``, which must fail the check of the bench's rules against the
+model, and one with ``short`` in place of ``long_prefix_late``, which must
+fail because its report lies below lag 1,024. Five more each put another case
+in place of one leading-edge case, and the run must stop on that case's own
+check before it starts:
+
+=============== ================= ======== ====================================================
+Case replaced   Replaced by       Run      Check that fails
+=============== ================= ======== ====================================================
+single_d584     short             image    report 72 lags after the candidate
+image_1050      single_d900       image    report of a path without a lag of its own
+repeats_late    long_prefix_late  late     candidate below lag 1,024, report above it
+gap             image_1050        late     report changes with the gap's lags taken as cells
+comb4           short             comb     report changes with K = 1
+=============== ================= ======== ====================================================
 
 Limits
 ------
@@ -352,11 +400,6 @@ Limits
   first cycle of the reset". The core reset passes two retiming flops after
   its synchronizer, so both fall at the third ``clk`` edge after ``rst_n``
   falls, and the bench allows this.
-* The report cannot show lag 1,228 in ``long_prefix``, because the copy of
-  symbol 12's path in symbol 13's window at lag 204 crosses first (design
-  review S1). The single peak at 1,228 is checked there in the model's
-  profile, and in the report of ``long_prefix_late``, whose first symbol
-  carries no path.
 * The window of the checkerboard fault relies on the measured lead of the
   BIST sweep over the ring's acceptance of the start (Memory BIST faults).
 * A collar's compare is checked at one bit of each byte in a run of
@@ -368,8 +411,19 @@ Limits
   occasions.
 * ``ring_clk`` runs at 10 ns in every run, and ``clk`` only at the period of
   the specification.
-* The image peak is checked through the model's report. The bench has no
-  rule of its own for it.
+* The bench's leading-edge rules follow the specification and agree with
+  the model on every case. Where the strongest member's path one offset on
+  would fall past the last profile lag (block 1 after a long prefix), the
+  specification gives no lag, and the bench then reports the image as for a
+  path of delay 1,024 to 1,095. No case reaches this.
+* The specification gives the delay of block 1 lag u as 1,096 + u, which
+  holds only with o of 0. The bench and the model take a block 1 lag L as
+  delay L + 72, as the interface document does, which with o of 16 is
+  1,112 + u.
+* ``COMB`` bit 0 changes no case's report: ``comb4`` gives the same report
+  with K = 4 and 8, and with K = 1 and 2. Only bit 1 reaches a report check.
+* The random comb of ``resets`` and ``backpressure`` changes no report for
+  case ``short``, whose reference has no comb.
 * The partition's assertions start only once their module's reset has been
   seen low (commit 62a5e82). Before that, from a random start state, they
   fired at time 0 in the sign-off's gate-level runs of the top (run T8).

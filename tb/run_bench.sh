@@ -22,6 +22,8 @@ runs=(
   "+test=reset_cdc +seed=7"
   "+test=settings +seed=8"
   "+test=backpressure +seed=9"
+  "+test=late +seed=10"
+  "+test=comb +seed=11"
 )
 four_state_run="+test=reset_cdc +seed=7"
 
@@ -110,6 +112,8 @@ faults=(
   "19 long_prefix no report for"
   "20 reference_write first request of a commit during an occasion was accepted"
   "21 mbist index 011 reads"
+  "23 workload more than the 39456 of a symbol"
+  "24 comb COMB mask: index 01a reads"
 )
 
 # Expect a run to end in a failure that names the check
@@ -149,17 +153,39 @@ for entry in "backpressure cannot read .*profile.hex" "long_prefix differs from 
   expect_failure "$name" "$pattern" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
 done
 
-# A late-path case whose leading edge lies below lag 1,024, in a second copy
+# A late-path case whose report lies below lag 1,024, in a second copy
 late=$out/broken_late_case
 rm -rf "$late"
 mkdir -p "$late/tests"
 cp -r tests/cases "$late/tests/cases"
-cp tests/cases/long_prefix/* "$late/tests/cases/long_prefix_late/"
+cp tests/cases/short/* "$late/tests/cases/long_prefix_late/"
 name="broken_late,test=long_prefix"
 log="$out/$name.log"
 started=$(date +%s.%N)
 (cd "$late" && "$OLDPWD/$out/verilator/srs_tb" +test=long_prefix +seed=1 "+period_ns=$period") > "$log" 2>&1
-expect_failure "$name" "long_prefix_late has its leading edge at lag" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
+expect_failure "$name" "long_prefix_late reports lag" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
+
+# Each leading-edge case replaced by one that does not test its rule
+swaps=(
+  "single_d584 short image does not report the path 72 lags after its image"
+  "image_1050 single_d900 image does not report a path without a lag of its own"
+  "repeats_late long_prefix_late late does not report the block 1 path"
+  "gap image_1050 late reports the same with the gap"
+  "comb4 short comb reports the same without its comb"
+)
+for entry in "${swaps[@]}"; do
+  read -r target source test pattern <<< "$entry"
+  swapped=$out/swapped_cases
+  rm -rf "$swapped"
+  mkdir -p "$swapped/tests"
+  cp -r tests/cases "$swapped/tests/cases"
+  cp "tests/cases/$source"/* "$swapped/tests/cases/$target/"
+  name="swapped_$target,test=$test"
+  log="$out/$name.log"
+  started=$(date +%s.%N)
+  (cd "$swapped" && "$OLDPWD/$out/verilator/srs_tb" "+test=$test" +seed=1 "+period_ns=$period") > "$log" 2>&1
+  expect_failure "$name" "$pattern" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
+done
 
 # An unknown control output in the four-state simulator
 name="four_state_fault22,test=mbist"

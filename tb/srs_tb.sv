@@ -14,6 +14,7 @@ module srs_tb;
     int scale;
     int power_shift;
     int tag;
+    int comb;
   } settings_t;
 
   logic                       clk = 1'b0;
@@ -27,6 +28,7 @@ module srs_tb;
   logic [63:0]                rpt_tdata;
   logic                       rpt_tvalid;
   logic                       rpt_tready;
+  logic                       dut_rpt_tready;
   logic                       rpt_tlast;
   logic [RING_BITS-1:0]       ring_in;
   logic [RING_BITS-1:0]       ring_out;
@@ -47,6 +49,11 @@ module srs_tb;
   realtime ring_rise_time = 0.0;
   bit outputs_checked = 1'b0;
   realtime slowest_release = 0.0;
+
+  // Longest search and report latency of the run's occasions
+  localparam int SEARCH_LIMIT_CYCLES = SHORT_SYMBOL_BEATS * BEAT_CYCLES;
+  longint unsigned slowest_search = 0;
+  longint unsigned slowest_latency = 0;
 
   // Macros that take a stuck bit in the BIST run, and their fail bits
   localparam int FAULT_TARGETS = 5;
@@ -87,7 +94,7 @@ module srs_tb;
     .smp_tuser  (smp_tuser),
     .rpt_tdata  (dut_rpt_tdata),
     .rpt_tvalid (dut_rpt_tvalid),
-    .rpt_tready (rpt_tready),
+    .rpt_tready (dut_rpt_tready),
     .rpt_tlast  (dut_rpt_tlast),
     .ring_clk   (ring_clk),
     .ring_rst_n (ring_rst_n),
@@ -114,6 +121,7 @@ module srs_tb;
     .dut_scan_out   (dut_scan_out),
     .ring_in        (ring_in),
     .rpt_tready     (rpt_tready),
+    .dut_rpt_tready (dut_rpt_tready),
     .smp_tready     (smp_tready),
     .rpt_tdata      (rpt_tdata),
     .rpt_tvalid     (rpt_tvalid),
@@ -488,6 +496,7 @@ module srs_tb;
     expect_reg(REG_TAG, 16'h0000, what);
     expect_reg(REG_DROP_COUNT, 16'h0000, what);
     expect_reg(REG_REF_ADDR, 16'h0000, what);
+    expect_reg(REG_COMB, 16'h0000, what);
     for (int i = 0; i < 4; i++) begin
       expect_reg(REG_MBIST_FAIL0 + 10'(i), 16'h0000, what);
     end
@@ -519,6 +528,10 @@ module srs_tb;
     expect_reg(REG_TAG, 16'h00FF, "TAG mask");
     write_reg(REG_REF_ADDR, 16'hFFFF);
     expect_reg(REG_REF_ADDR, 16'h01FF, "REF_ADDR mask");
+    write_reg(REG_COMB, 16'hFFFE);
+    expect_reg(REG_COMB, 16'h0002, "COMB mask");
+    write_reg(REG_COMB, 16'h0001);
+    expect_reg(REG_COMB, 16'h0001, "COMB");
     write_reg(REG_REF_ADDR, 16'h0000);
     for (int i = 0; i < 8; i++) begin
       write_reg(REG_REF_DATA0 + 10'(i), 16'hA5C3 ^ 16'(i * 16'h1111));
@@ -559,6 +572,10 @@ module srs_tb;
     s.scale = c.setting("scale", occasion);
     s.power_shift = c.setting("power_shift", occasion);
     s.tag = c.setting("tag", occasion);
+    s.comb = $clog2(c.setting("comb", occasion));
+    if (c.setting("comb", occasion) != 1 << s.comb || s.comb > 3) begin
+      fail($sformatf("case %s: comb of %0d", c.name, c.setting("comb", occasion)));
+    end
     return s;
   endfunction
 
@@ -569,12 +586,14 @@ module srs_tb;
     write_reg(REG_CFAR_SCALE, 16'(s.scale));
     write_reg(REG_POWER_SHIFT, 16'(s.power_shift));
     write_reg(REG_TAG, 16'(s.tag));
+    write_reg(REG_COMB, 16'(s.comb));
     expect_reg(REG_SYMBOLS, 16'(s.symbols), "SYMBOLS");
     expect_reg(REG_CFAR_WINDOW, 16'(s.window), "CFAR_WINDOW");
     expect_reg(REG_CFAR_GUARD, 16'(s.guard), "CFAR_GUARD");
     expect_reg(REG_CFAR_SCALE, 16'(s.scale), "CFAR_SCALE");
     expect_reg(REG_POWER_SHIFT, 16'(s.power_shift), "POWER_SHIFT");
     expect_reg(REG_TAG, 16'(s.tag), "TAG");
+    expect_reg(REG_COMB, 16'(s.comb), "COMB");
   endtask
 
   // Commit one reference word at the address that REF_ADDR holds
@@ -649,6 +668,7 @@ module srs_tb;
     report_t got;
     longint unsigned first_cycle;
     longint unsigned limit;
+    longint unsigned latency;
     int search_mark;
     limit = start_cycle + occasion_cycles(s.symbols + 1);
     if (limit < cycle + 20000) begin
@@ -659,21 +679,41 @@ module srs_tb;
     if (u_source.mark_cycle.size() <= search_mark || first_cycle <= u_source.mark_cycle[search_mark]) begin
       fail("report offered before the mark that starts the last search");
     end
-    search_cycles = first_cycle - u_source.mark_cycle[search_mark];
     check_report(got, expected_report(c, occasion, s), $sformatf("report of occasion %0d of %s", occasion, c.name));
+
+    // Time the search from its mark, and the report from the last sample of the last symbol
+    search_cycles = first_cycle - u_source.mark_cycle[search_mark];
+    latency = first_cycle - u_source.body_end_cycle[mark_base + s.symbols + 1];
+    note($sformatf("search of the last symbol took %0d cycles, report %0d cycles after the symbol's last sample",
+                   search_cycles, latency));
+    if (search_cycles > SEARCH_LIMIT_CYCLES) begin
+      fail($sformatf("search of the last symbol took %0d cycles, more than the %0d of a symbol", search_cycles,
+                     SEARCH_LIMIT_CYCLES));
+    end
+    if (search_cycles > slowest_search) begin
+      slowest_search = search_cycles;
+    end
+    if (latency > slowest_latency) begin
+      slowest_latency = latency;
+    end
   endtask
 
   // Report for an occasion's settings, from the model's profile
   function automatic report_t expected_report(input srs_case c, input int occasion, input settings_t s);
-    return c.search_report(occasion, 2 << s.window, s.guard, s.scale, s.tag);
+    if (s.symbols != c.setting("symbols", occasion) - 1) begin
+      fail($sformatf("case %s: the profile is for %0d symbols, not %0d", c.name, c.setting("symbols", occasion),
+                     s.symbols + 1));
+    end
+    return c.search_report(occasion, 2 << s.window, s.guard, s.scale, s.tag, 1 << s.comb);
   endfunction
 
-  // Draw the CFAR settings, which leave the profile as it is
+  // Draw the CFAR settings and comb, which leave the profile as it is
   function automatic settings_t random_cfar(input settings_t s, input int window);
     s.window = window;
     s.guard = random_range(0, 7);
     s.scale = random_range(16, 255);
     s.tag = random_range(0, 255);
+    s.comb = random_range(0, 3);
     return s;
   endfunction
 
@@ -718,7 +758,6 @@ module srs_tb;
     c = load_case("workload");
     load_reference(c, c.reference_set(0));
     run_occasion(c, 0, search_cycles);
-    $display("FIGURE search_cycles %0d", search_cycles);
     wait_status(ST_BUSY, 1'b0, 2000, "BUSY after the report", status);
   endtask
 
@@ -978,20 +1017,89 @@ module srs_tb;
     mbist_mode = 1'b0;
   endtask
 
+  // Describe how the rules moved a case's report away from the CFAR's candidate
+  function automatic report_t explain_case(srs_case c, int occasion);
+    report_t model;
+    model = c.report(occasion);
+    void'(c.search_report(occasion, c.setting("window", occasion), c.setting("guard", occasion),
+                          c.setting("scale", occasion), c.setting("tag", occasion), c.setting("comb", occasion)));
+    note($sformatf("case %s: candidate at lag %0d, path at delay %0d reported at lag %0d", c.name, c.candidate,
+                   model[0][27:16], model[0][43:32]));
+    return model;
+  endfunction
+
+  // Check that the image cases test the image rule, then run them
   task automatic test_image();
-    string names [2];
-    srs_case c;
+    string names [3];
+    srs_case cases [3];
     longint unsigned search_cycles;
-    report_t got;
+    report_t model;
     names[0] = "single_d584";
     names[1] = "single_d900";
+    names[2] = "image_1050";
     foreach (names[i]) begin
-      c = load_case(names[i]);
-      load_reference(c, c.reference_set(0));
-      run_occasion(c, 0, search_cycles);
-      got = c.report(0);
-      note($sformatf("%s: leading edge at lag %0d, peak at lag %0d", names[i], got[0][27:16], got[0][43:32]));
+      cases[i] = load_case(names[i]);
+      model = explain_case(cases[i], 0);
+
+      // The CFAR finds the image, and the rules must move the report 72 lags on
+      if (i < 2 && (cases[i].candidate >= LAGS / 2 || model[0][43:32] != cases[i].candidate + SHORT_PREFIX_SAMPLES ||
+                    model[0][27:16] != model[0][43:32])) begin
+        fail($sformatf("case %s does not report the path 72 lags after its image", names[i]));
+      end
+
+      // A path at delays 1,024 to 1,095 has no lag, and its image is reported
+      if (i == 2 && (model[0][27:16] < LAGS / 2 || model[0][43:32] != cases[i].candidate ||
+                     model[0][27:16] != model[0][43:32] + SHORT_PREFIX_SAMPLES)) begin
+        fail($sformatf("case %s does not report a path without a lag of its own", names[i]));
+      end
     end
+    foreach (cases[i]) begin
+      load_reference(cases[i], cases[i].reference_set(0));
+      run_occasion(cases[i], 0, search_cycles);
+    end
+  endtask
+
+  task automatic test_late();
+    srs_case repeats;
+    srs_case gap;
+    longint unsigned search_cycles;
+    report_t model;
+
+    // Three repeats of a path beyond lag 1,023, whose copy in block 0 crosses first
+    repeats = load_case("repeats_late");
+    model = explain_case(repeats, 0);
+    if (repeats.setting("symbols", 0) < 2 || repeats.candidate >= LAGS / 2 || model[0][43:32] < LAGS / 2) begin
+      fail("case repeats_late does not report the block 1 path of a copy that crosses first");
+    end
+
+    // One symbol before a long prefix, whose first crossing lag has lags 1,024 to 1,039 among its cells
+    gap = load_case("gap");
+    model = explain_case(gap, 0);
+    if (gap.search_report(0, gap.setting("window", 0), gap.setting("guard", 0), gap.setting("scale", 0),
+                          gap.setting("tag", 0), gap.setting("comb", 0), 1'b0) === model) begin
+      fail("case gap reports the same with the gap's lags counted as cells");
+    end
+
+    load_reference(repeats, repeats.reference_set(0));
+    run_occasion(repeats, 0, search_cycles);
+    load_reference(gap, gap.reference_set(0));
+    run_occasion(gap, 0, search_cycles);
+  endtask
+
+  task automatic test_comb();
+    srs_case c;
+    longint unsigned search_cycles;
+    report_t model;
+
+    // A replica leads the path, so the report holds only with the case's COMB
+    c = load_case("comb4");
+    model = explain_case(c, 0);
+    if (c.setting("comb", 0) == 1 || c.search_report(0, c.setting("window", 0), c.setting("guard", 0),
+                                                    c.setting("scale", 0), c.setting("tag", 0), 1) === model) begin
+      fail("case comb4 reports the same without its comb");
+    end
+    load_reference(c, c.reference_set(0));
+    run_occasion(c, 0, search_cycles);
   endtask
 
   task automatic test_long_prefix();
@@ -1023,9 +1131,10 @@ module srs_tb;
     // With the path in the second symbol only, the report itself comes from past
     // lag 1,023 and so depends on that symbol's long-prefix offset in every antenna
     c = load_case("long_prefix_late");
-    got = c.report(0);
-    if (got[0][8] !== 1'b1 || got[0][27:16] < LAGS / 2) begin
-      fail($sformatf("case long_prefix_late has its leading edge at lag %0d, not past %0d", got[0][27:16], LAGS / 2 - 1));
+    got = explain_case(c, 0);
+    if (got[0][8] !== 1'b1 || got[0][43:32] < LAGS / 2 || c.candidate < LAGS / 2) begin
+      fail($sformatf("case long_prefix_late reports lag %0d from the candidate at %0d, not past %0d", got[0][43:32],
+                     c.candidate, LAGS / 2 - 1));
     end
     wait_status(ST_BUSY, 1'b0, 2000, "BUSY after the report", status);
     load_reference(c, c.reference_set(0));
@@ -1304,6 +1413,7 @@ module srs_tb;
     end
     first = case_settings(c, 0);
     second = case_settings(c, 1);
+    second.comb = random_range(1, 3);
     if (first == second) begin
       fail("case back_to_back has the same settings twice");
     end
@@ -1404,6 +1514,10 @@ module srs_tb;
     note($sformatf("ring requests accepted %0d, refused %0d; sample beats %0d, lost in reset %0d; reports %0d",
                    u_ring.accepted_count, u_ring.refused_count, u_source.beat_total,
                    u_source.lost_beats, u_monitor.report_total));
+    if (slowest_search > 0) begin
+      $display("FIGURE search_cycles %0d", slowest_search);
+      $display("FIGURE report_latency_cycles %0d", slowest_latency);
+    end
     $display("BENCH PASS");
     $finish;
   endtask
@@ -1439,6 +1553,7 @@ module srs_tb;
       "workload": limit_us = 600;
       "resets": limit_us = 700;
       "backpressure": limit_us = 1100;
+      "image": limit_us = 1000;
       default: limit_us = 900;
     endcase
     fork
@@ -1457,6 +1572,8 @@ module srs_tb;
       "workload": test_workload();
       "mbist": test_mbist();
       "image": test_image();
+      "late": test_late();
+      "comb": test_comb();
       "long_prefix": test_long_prefix();
       "reference_write": test_reference_write();
       "resets": test_resets();

@@ -18,6 +18,7 @@ module srs_tb_faults
   input  logic [RING_BITS-1:0]       ring_in,
   input  logic                       rpt_tready,
 
+  output logic                       dut_rpt_tready,
   output logic                       smp_tready,
   output logic [63:0]                rpt_tdata,
   output logic                       rpt_tvalid,
@@ -49,8 +50,13 @@ module srs_tb_faults
     REPORT_LOST,
     COMMIT_EARLY,
     SYMBOLS_MASK_WRONG,
-    RLAST_UNKNOWN
+    RLAST_UNKNOWN,
+    REPORT_LATE,
+    COMB_BIT_LOW
   } fault_e;
+
+  // Cycles for which the first report is hidden, enough to push a search past a symbol
+  localparam int LATE_CYCLES = 8000;
 
   fault_e fault = NONE;
   logic [RING_BITS-1:0] ring_in_seen;
@@ -60,6 +66,8 @@ module srs_tb_faults
   int since_release = 1 << 20;
   longint unsigned up_cycles = 0;
   int commits = 0;
+  int hidden_cycles = 0;
+  logic hiding;
 
   initial begin
     int number;
@@ -77,6 +85,9 @@ module srs_tb_faults
   always @(posedge clk) begin
     stalled <= dut_rpt_tvalid && !rpt_tready;
     up_cycles <= rst_n ? up_cycles + 1 : 0;
+    if (hiding) begin
+      hidden_cycles <= hidden_cycles + 1;
+    end
     if (stalled && !struck && (fault == TVALID_GAP || fault == TDATA_CHANGE)) begin
       struck <= 1'b1;
     end
@@ -96,8 +107,12 @@ module srs_tb_faults
     return is_request(entered) && !entered[RING_WRITE] && entered[25:16] == index && dut_ring_out[RING_ACCEPT];
   endfunction
 
+  // Hold the first report back from both sides of the stream
+  assign hiding = fault == REPORT_LATE && dut_rpt_tvalid === 1'b1 && hidden_cycles < LATE_CYCLES;
+
   // Corrupt one output as the fault says
   always_comb begin
+    dut_rpt_tready = rpt_tready && !hiding;
     smp_tready = dut_smp_tready;
     rpt_tdata = dut_rpt_tdata;
     rpt_tvalid = dut_rpt_tvalid;
@@ -127,6 +142,8 @@ module srs_tb_faults
       COMMIT_EARLY: if (commits >= REF_WORDS && is_request(entered) && entered[RING_WRITE] && entered[25:16] == REG_REF_COMMIT) ring_out[RING_ACCEPT] = 1'b1;
       SYMBOLS_MASK_WRONG: if (read_of(REG_SYMBOLS)) ring_out[2] = 1'b1;
       RLAST_UNKNOWN: rpt_tlast = 1'bx;
+      REPORT_LATE: rpt_tvalid = dut_rpt_tvalid && !hiding;
+      COMB_BIT_LOW: if (read_of(REG_COMB)) ring_out[1] = 1'b0;
       default: ;
     endcase
   end

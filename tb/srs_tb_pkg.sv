@@ -22,6 +22,7 @@ package srs_tb_pkg;
   localparam logic [9:0] REG_DROP_COUNT = 10'h017;
   localparam logic [9:0] REG_REF_ADDR = 10'h018;
   localparam logic [9:0] REG_REF_COMMIT = 10'h019;
+  localparam logic [9:0] REG_COMB = 10'h01A;
   localparam logic [9:0] REG_MBIST_FAIL0 = 10'h020;
 
   localparam logic [15:0] ID_VALUE = 16'h5253;
@@ -58,7 +59,24 @@ package srs_tb_pkg;
   // Generated clk period: 0.9042 ns at the 1 ps step of the bench
   localparam real CLK_PERIOD_NS = 0.904;
 
+  // Block lags, prefixes and the leading-edge rules' pass distance
+  localparam int BLOCK_LAGS = 1024;
+  localparam int SHORT_PREFIX_SAMPLES = 72;
+  localparam int LONG_PREFIX_SAMPLES = 88;
+  localparam int LONG_OFFSET = 16;
+  localparam int PASS_DISTANCE = 16;
+  localparam int MISSING_IMAGE = 255;
+
   typedef logic [2:0][63:0] report_t;
+
+  // Offsets that the prefixes of an occasion's marks give the leading-edge rules
+  typedef struct {
+    int image0;
+    int image1;
+    int offset1;
+    int copy;
+    bit gap;
+  } offsets_t;
 
   // Run state
   string test_name = "";
@@ -185,6 +203,7 @@ package srs_tb_pkg;
     logic [63:0] expected [$];
     logic [33:0] profile [$];
     int settings [string][$];
+    int candidate;
 
     function new(string name);
       this.name = name;
@@ -289,11 +308,14 @@ package srs_tb_pkg;
         fail($sformatf("%s/profile.hex holds %0d lags, not a profile for each occasion", folder, profile.size()));
       end
 
-      // The bench's own CFAR must give the model's reports from the model's profiles
+      // The bench's own rules must give the model's reports from the model's profiles
       for (int occasion = 0; occasion < occasions(); occasion++) begin
-        if (search_report(occasion, setting("window", occasion), setting("guard", occasion),
-                          setting("scale", occasion), setting("tag", occasion)) !== report(occasion)) begin
-          fail($sformatf("%s: the bench's CFAR of profile.hex differs from expected.hex for occasion %0d", folder, occasion));
+        if (!(setting("comb", occasion) inside {1, 2, 4, 8})) begin
+          fail($sformatf("%s/settings.txt: comb of %0d", folder, setting("comb", occasion)));
+        end
+        if (search_report(occasion, setting("window", occasion), setting("guard", occasion), setting("scale", occasion),
+                          setting("tag", occasion), setting("comb", occasion)) !== report(occasion)) begin
+          fail($sformatf("%s: the bench's rules on profile.hex give a report that differs from expected.hex for occasion %0d", folder, occasion));
         end
       end
       note($sformatf("case %s: %0d beats, %0d reference words, %0d occasions",
@@ -314,72 +336,274 @@ package srs_tb_pkg;
       return settings[key][settings[key].size() - 1];
     endfunction
 
-    // Report of the summed profile that the model wrote, for any CFAR setting, from the rule
-    // of the specification: the profile does not depend on CFAR_WINDOW, CFAR_GUARD or CFAR_SCALE
-    function automatic report_t search_report(int occasion, int window, int guard, int scale, int tag);
-      report_t value;
-      int lags;
-      int base;
-      int edge_lag;
-      int peak_lag;
-      longint noise;
-      longint cells;
-      longint edge_noise;
-      longint edge_cells;
-      lags = profile.size() / occasions();
-      base = lags * occasion;
-      edge_lag = -1;
-      for (int lag = 0; lag < lags && edge_lag < 0; lag++) begin
-        noise = 0;
-        cells = 0;
-        for (int k = guard + 1; k <= guard + window; k++) begin
-          if (lag - k >= 0) begin
-            noise += profile[base + lag - k];
-            cells++;
-          end
-          if (lag + k < lags) begin
-            noise += profile[base + lag + k];
-            cells++;
-          end
-        end
-        if (cells > 0 && 16 * cells * longint'(profile[base + lag]) > longint'(scale) * noise) begin
-          edge_lag = lag;
-          edge_noise = noise;
-          edge_cells = cells;
+    // Prefix offsets of an occasion, from the marks that its case plays
+    function automatic offsets_t occasion_offsets(int occasion);
+      offsets_t offsets;
+      bit long_marks [$];
+      int symbols;
+      int blocks;
+      bit next_long;
+      bit after_long;
+      bit copy_long;
+      symbols = setting("symbols", occasion);
+      blocks = setting("blocks", occasion);
+      for (int i = setting("first_mark", occasion); i < tuser.size() && long_marks.size() < symbols + blocks + 1; i++) begin
+        if (tuser[i][0]) begin
+          long_marks.push_back(tuser[i][1]);
         end
       end
+      if (long_marks.size() < symbols + blocks + 1) begin
+        fail($sformatf("%s: occasion %0d has %0d of the %0d marks it needs", folder, occasion, long_marks.size(),
+                       symbols + blocks + 1));
+      end
+      next_long = 1'b1;
+      after_long = blocks == 2;
+      copy_long = symbols > 1;
+      for (int j = 0; j < symbols; j++) begin
+        next_long &= long_marks[j + 1];
+        if (blocks == 2) begin
+          after_long &= long_marks[j + 2];
+        end
+        if (j > 0) begin
+          copy_long &= long_marks[j];
+        end
+      end
+      offsets.image0 = next_long ? LONG_PREFIX_SAMPLES : SHORT_PREFIX_SAMPLES;
+      offsets.image1 = after_long ? LONG_PREFIX_SAMPLES : SHORT_PREFIX_SAMPLES;
+      offsets.offset1 = (next_long && blocks == 2) ? LONG_OFFSET : 0;
+      offsets.copy = BLOCK_LAGS + (copy_long ? LONG_OFFSET : 0);
+      offsets.gap = next_long && blocks == 2;
+      return offsets;
+    endfunction
+
+    function automatic int profile_lags();
+      return profile.size() / occasions();
+    endfunction
+
+    function automatic longint value_at(int occasion, int lag);
+      return longint'(profile[profile_lags() * occasion + lag]);
+    endfunction
+
+    // Noise sum and cell count of one lag, without the lags that no symbol covers
+    function automatic void noise_of(int occasion, int lag, int window, int guard, bit gap,
+                                     output longint noise, output int cells);
+      int neighbour;
+      noise = 0;
+      cells = 0;
+      for (int k = guard + 1; k <= guard + window; k++) begin
+        for (int side = -1; side <= 1; side += 2) begin
+          neighbour = lag + side * k;
+          if (neighbour < 0 || neighbour >= profile_lags() || (gap && neighbour >= BLOCK_LAGS && neighbour < BLOCK_LAGS + LONG_OFFSET)) begin
+            continue;
+          end
+          noise += value_at(occasion, neighbour);
+          cells++;
+        end
+      end
+    endfunction
+
+    function automatic bit crosses(int occasion, int lag, int window, int guard, int scale, bit gap,
+                                   output longint noise, output int cells);
+      noise_of(occasion, lag, window, guard, gap, noise, cells);
+      return cells > 0 && 16 * longint'(cells) * value_at(occasion, lag) > longint'(scale) * noise;
+    endfunction
+
+    // Value of lag u of a block, zero outside the block and the profile
+    function automatic longint block_value(int occasion, int base, int u);
+      if (u < 0 || u >= BLOCK_LAGS || base + u >= profile_lags()) begin
+        return 0;
+      end
+      return value_at(occasion, base + u);
+    endfunction
+
+    // Excess of a block lag over the mean noise, in units of one cell over n
+    function automatic logic [127:0] excess(int occasion, int base, int u, longint noise, int cells);
+      longint x;
+      x = block_value(occasion, base, u) * cells - noise;
+      return (x > 0) ? 128'(x) : '0;
+    endfunction
+
+    // Sixteen times log2, with the four bits below the leading one as fraction
+    function automatic int log_code(logic [127:0] y);
+      int top;
+      logic [127:0] fraction;
+      top = 0;
+      for (int i = 0; i < 128; i++) begin
+        if (y[i]) begin
+          top = i;
+        end
+      end
+      fraction = (y << 4) >> top;
+      return 16 * top + int'(fraction[3:0]);
+    endfunction
+
+    // Image powers that a path at block lag v casts: E(v) and F(v)
+    function automatic logic [127:0] path_weight(int v, int delta, int symbols);
+      return 128'(symbols) * 128'((v - delta) * (v - delta));
+    endfunction
+
+    function automatic logic [127:0] image_weight(int v, int delta, int symbols);
+      return 128'(symbols - 1) * 128'((BLOCK_LAGS + delta - v) * (BLOCK_LAGS + delta - v)) +
+             128'((BLOCK_LAGS - v) * (BLOCK_LAGS - v));
+    endfunction
+
+    // Distance of a member from its image, or -1 for a member that is not judged
+    function automatic int member_distance(int occasion, int base, int v, int delta, int symbols,
+                                           longint noise, int cells);
+      logic [127:0] image;
+      logic [127:0] path;
+      int distance;
+      if (v <= delta) begin
+        return -1;
+      end
+      image = excess(occasion, base, v - delta, noise, cells) * image_weight(v, delta, symbols);
+      path = excess(occasion, base, v, noise, cells) * path_weight(v, delta, symbols);
+      if (path <= image_weight(v, delta, symbols) * 128'(noise)) begin
+        return -1;
+      end
+      if (image == 0) begin
+        return MISSING_IMAGE;
+      end
+      distance = log_code(image) - log_code(path);
+      return (distance < 0) ? -distance : distance;
+    endfunction
+
+    // Path, reported lag and value that explain a candidate lag
+    function automatic void resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells,
+                                    int comb, output int delay, output int lag, output longint value);
+      int symbols;
+      int period;
+      int base;
+      int delta;
+      int u;
+      int members [$];
+      int chosen;
+      int best;
+      int distance;
+      bit beyond;
+      symbols = setting("symbols", occasion);
+      period = BLOCK_LAGS / comb;
+      if (candidate < BLOCK_LAGS) begin
+        base = 0;
+        delta = offsets.image0;
+      end else begin
+        base = BLOCK_LAGS + offsets.offset1;
+        delta = offsets.image1;
+      end
+      u = candidate - base;
+
+      // Classes A and B, lower m first
+      if (comb == 1) begin
+        members.push_back(u);
+        if (u + delta < BLOCK_LAGS) begin
+          members.push_back(u + delta);
+        end
+      end else begin
+        for (int m = 0; m < comb; m++) begin
+          members.push_back(u % period + m * period);
+        end
+        for (int m = 0; m < comb; m++) begin
+          members.push_back((u + delta) % period + m * period);
+        end
+      end
+
+      // The member whose image fits best, within a factor of two
+      chosen = -1;
+      best = PASS_DISTANCE + 1;
+      foreach (members[i]) begin
+        distance = member_distance(occasion, base, members[i], delta, symbols, noise, cells);
+        if (distance >= 0 && distance < best) begin
+          best = distance;
+          chosen = members[i];
+        end
+      end
+
+      // Else the strongest member, or the path one offset after it where its image stands clear
+      beyond = 1'b0;
+      if (chosen < 0) begin
+        chosen = members[0];
+        foreach (members[i]) begin
+          if (block_value(occasion, base, members[i]) > block_value(occasion, base, chosen) ||
+              (block_value(occasion, base, members[i]) == block_value(occasion, base, chosen) && members[i] < chosen)) begin
+            chosen = members[i];
+          end
+        end
+        if (chosen > delta && excess(occasion, base, chosen, noise, cells) * path_weight(chosen, delta, symbols) >
+                              4 * image_weight(chosen, delta, symbols) * 128'(noise)) begin
+          chosen += delta;
+          beyond = chosen >= BLOCK_LAGS || base + chosen >= profile_lags();
+        end
+      end
+
+      lag = base + chosen;
+      delay = (base == 0) ? lag : lag + SHORT_PREFIX_SAMPLES;
+      if (beyond) begin
+        lag -= delta;
+        value = value_at(occasion, lag);
+        return;
+      end
+      value = value_at(occasion, lag);
+
+      // The previous symbol's copy, where block 1 holds at least as much
+      if (base == 0 && symbols > 1 && setting("blocks", occasion) == 2 && lag + offsets.copy < profile_lags() &&
+          value_at(occasion, lag + offsets.copy) >= value) begin
+        lag += offsets.copy;
+        delay = lag + SHORT_PREFIX_SAMPLES;
+        value = value_at(occasion, lag);
+      end
+    endfunction
+
+    // Report of the summed profile that the model wrote, for any CFAR setting and comb, from the
+    // specification's CFAR and leading-edge rules. The profile depends on neither. Without
+    // gap, the lags that no symbol covers count as noise cells.
+    function automatic report_t search_report(int occasion, int window, int guard, int scale, int tag, int comb,
+                                              bit gap = 1'b1);
+      report_t value;
+      offsets_t offsets;
+      int first_lag;
+      int peak_lag;
+      int delay;
+      int lag;
+      longint peak_value;
+      longint noise;
+      longint edge_noise;
+      int cells;
+      int edge_cells;
+      offsets = occasion_offsets(occasion);
+      gap &= offsets.gap;
       value = '0;
       value[0][7:0] = 8'(tag);
-      if (edge_lag < 0) begin
+      first_lag = -1;
+      candidate = -1;
+      for (int probe = 0; probe < profile_lags(); probe++) begin
+        if (crosses(occasion, probe, window, guard, scale, gap, noise, cells)) begin
+          first_lag = probe;
+          edge_noise = noise;
+          edge_cells = cells;
+          break;
+        end
+      end
+      if (first_lag < 0) begin
         return value;
       end
 
-      // Follow the run of crossing lags for its peak
-      peak_lag = edge_lag;
-      for (int lag = edge_lag + 1; lag < lags; lag++) begin
-        noise = 0;
-        cells = 0;
-        for (int k = guard + 1; k <= guard + window; k++) begin
-          if (lag - k >= 0) begin
-            noise += profile[base + lag - k];
-            cells++;
-          end
-          if (lag + k < lags) begin
-            noise += profile[base + lag + k];
-            cells++;
-          end
-        end
-        if (!(16 * cells * longint'(profile[base + lag]) > longint'(scale) * noise)) begin
+      // Peak of the run of crossing lags
+      peak_lag = first_lag;
+      for (int probe = first_lag + 1; probe < profile_lags(); probe++) begin
+        if (!crosses(occasion, probe, window, guard, scale, gap, noise, cells)) begin
           break;
         end
-        if (profile[base + lag] > profile[base + peak_lag]) begin
-          peak_lag = lag;
+        if (value_at(occasion, probe) > value_at(occasion, peak_lag)) begin
+          peak_lag = probe;
         end
       end
+      candidate = peak_lag;
+
+      resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, delay, lag, peak_value);
       value[0][8] = 1'b1;
-      value[0][27:16] = 12'(edge_lag);
-      value[0][43:32] = 12'(peak_lag);
-      value[1][33:0] = profile[base + peak_lag];
+      value[0][27:16] = 12'(delay);
+      value[0][43:32] = 12'(lag);
+      value[1][33:0] = 34'(peak_value);
       value[2][39:0] = 40'(edge_noise);
       value[2][45:40] = 6'(edge_cells);
       return value;

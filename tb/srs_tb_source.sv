@@ -28,9 +28,11 @@ module srs_tb_source
   int since_fall = 0;
   bit was_up = 1'b0;
 
-  // Marks sent, with the cycle of each
+  // Marks sent, with the cycle of each and of the last beat before it
   int mark_total = 0;
   longint unsigned mark_cycle [$];
+  longint unsigned body_end_cycle [$];
+  longint unsigned beat_cycle = 0;
   int beats_since_mark = 1 << 20;
   int symbol_beats = SHORT_SYMBOL_BEATS;
   int beat_total = 0;
@@ -100,6 +102,7 @@ module srs_tb_source
       if (smp_tuser[0]) begin
         mark_total++;
         mark_cycle.push_back(cycle);
+        body_end_cycle.push_back(beat_cycle);
         if (mark_total - 1 == shift_mark) begin
           shift_countdown = 100;
         end
@@ -107,6 +110,7 @@ module srs_tb_source
           extra_countdown = 100;
         end
       end
+      beat_cycle = cycle;
     end
 
     // Send one beat every 36 cycles, with noise on the bus between beats

@@ -25,8 +25,12 @@ module fakeram_256x128 (
         mem[addr_in] <= wd_in;
       end else begin
         word = mem[addr_in];
-        if (srs_fault_pkg::is_faulty(instance_path) && addr_in == srs_fault_pkg::fault_word[7:0]) begin
-          word[srs_fault_pkg::fault_bit] = 1'b1;
+        // Compare the address first, because the simulator evaluates both sides of
+        // the AND and the path compare is slow enough to dominate a BIST run
+        if (addr_in == srs_fault_pkg::fault_word[7:0]) begin
+          if (srs_fault_pkg::is_faulty(instance_path)) begin
+            word[srs_fault_pkg::fault_bit] = 1'b1;
+          end
         end
         rd_out <= word;
       end

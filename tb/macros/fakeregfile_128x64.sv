@@ -32,8 +32,12 @@ module fakeregfile_128x64 (
   always @(posedge rclk) begin
     if (ren_in) begin
       word = mem[raddr_in];
-      if (srs_fault_pkg::is_faulty(instance_path) && raddr_in == srs_fault_pkg::fault_word[6:0]) begin
-        word[srs_fault_pkg::fault_bit] = 1'b1;
+      // Compare the address first, because the simulator evaluates both sides of
+      // the AND and the path compare is slow enough to dominate a BIST run
+      if (raddr_in == srs_fault_pkg::fault_word[6:0]) begin
+        if (srs_fault_pkg::is_faulty(instance_path)) begin
+          word[srs_fault_pkg::fault_bit] = 1'b1;
+        end
       end
       rdata_out <= word;
     end

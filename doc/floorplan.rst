@@ -312,10 +312,10 @@ stage.
 Level              Chains   Flops     Longest chain
 ================== ======== ========= ====================================
 Partition (P7)     16       3,624     227
-Spine, clk (T7)    12       4,450     371
+Spine, clk (T11)   16       5,943     372
 
 Spine, ring_clk    2        392       196
-(T7)
+(T11)
 ================== ======== ========= ====================================
 
 Each partition's chains end inside it, and the top's scan ports of the

@@ -126,15 +126,16 @@ Runs
        ``u_part_ne``, FFT bank 1 of ``u_part_nw``, FFT bank 5 of
        ``u_part_sw``, accumulator macro 1 of ``u_part_se`` and reference macro
        1 sets exactly fail bit 16, 5, 37, 55 and 57, read right after
-       ``MBIST_DONE``. A start during a run and a start with ``mbist_mode`` low
-       are ignored, an ``ARM`` during BIST is refused, and a core reset clears
-       the results. A start after that reset, with the partition gates
-       closed, and a stuck bit in accumulator macro 0 of ``u_part_nw`` sets
-       exactly fail bit 12. Two core resets in the middle of a sweep, the
-       second in the last element of the checkerboard pass, where every
-       operation is a read, are each followed by a clean run that must take
-       the clean run's length within one STATUS poll (45 cycles) and set no
-       fail bit.
+       ``MBIST_DONE``. A clean run started after a failing one must read all
+       fail bits as zero right after the start. A start during a run and a
+       start with ``mbist_mode`` low are ignored, an ``ARM`` during BIST is
+       refused, and a core reset clears the results. A start after that
+       reset, with the partition gates closed, and a stuck bit in
+       accumulator macro 0 of ``u_part_nw`` sets exactly fail bit 12. Two
+       core resets in the middle of a sweep, the second in the last element
+       of the checkerboard pass, where every operation is a read, are each
+       followed by a clean run that must take the clean run's length within
+       one STATUS poll (45 cycles) and set no fail bit.
      - R4, R5
    * - image
      - ``+test=image +seed=3``
@@ -198,7 +199,10 @@ Runs
        cells and random guard, scale, tag and comb: two reports held, the third
        dropped with ``OVERFLOW`` and ``DROP_COUNT`` of 1. The held reports
        arrive in order with their own tags, the dropped one never follows, and
-       ``CLEAR_OVERFLOW`` clears both.
+       ``CLEAR_OVERFLOW`` clears both. The first occasion's guard and scale
+       are drawn from those (scales 16 to 63) whose first run has three
+       crossing lags or more and falls from its first lag, which must stay
+       the run's peak.
      - R6, S6, R8
    * - late
      - ``+test=late +seed=10``
@@ -207,13 +211,21 @@ Runs
        at lag 404, and the image and copy rules must report lag 1,428. Then
        case ``gap``, one symbol before a long prefix with a path at delay
        1,118 (lag 1,046), whose first crossing lag has lags 1,024 to 1,039
-       among its cells and must count 12 cells, not 16.
+       among its cells and must count 12 cells, not 16. Then case
+       ``two_paths``, two symbols with paths at delays 300 and 1,300. The
+       later path's copy at lag 204 leads the profile, the crossing lags form
+       six runs, and only the second run's peak at lag 228 gives the report
+       of lag 300.
      - S1, S4
    * - comb
      - ``+test=comb +seed=11``
      - Case ``comb4``, a comb-4 reference with ``COMB`` at 2 and a path at
        delay 300, whose replica at lag 44 crosses first. The bench checks that
-       the rules with K = 1 give another report.
+       the rules with K = 1 give another report. Then case ``saturation``,
+       whose samples are clipped to -16,384 to 16,383 and whose first two
+       bodies hold 128 pairs of samples at -16,383 in I and Q, so that block
+       0's first forward stage takes no shift and adds each pair to -32,766,
+       three below the butterfly's saturation bound.
      - S2
 
 Every reset in ``resets``, ``reset_cdc`` and ``mbist`` is released while an
@@ -312,23 +324,30 @@ a build machine with other jobs running:
 ================= ========= ==========================
 Run               Result    Verilator run time (s)
 ================= ========= ==========================
-workload          pass      2.6
-mbist             pass      1.2
-image             pass      2.9
-long_prefix       pass      3.2
-reference_write   pass      1.9
-resets            pass      2.5
+workload          pass      2.3
+mbist             pass      1.4
+image             pass      4.3
+long_prefix       pass      3.9
+reference_write   pass      2.0
+resets            pass      2.7
 reset_cdc         pass      0.4
-settings          pass      2.9
-backpressure      pass      3.7
-All runs                    21.3
+settings          pass      2.8
+backpressure      pass      3.5
+late              pass      5.2
+comb              pass      2.8
+All runs                    31.1
 ================= ========= ==========================
 
-The same run gave ``search_cycles`` 28,011 (limit 39,456) and ``mbist_cycles``
-5,177 (limit 20,000), and every error-injection case failed on its check. The
-first request after a reset was accepted at most 38 ns after the reset ended.
-The four-state run of ``reset_cdc`` passed with every control output known
-after reset. The times vary with the load of the machine.
+The same run gave ``search_cycles`` 32,144 in ``workload`` and at most
+36,272 (``repeats_late`` in ``late``, limit 39,456), ``report_latency_cycles``
+111,668 in ``workload`` and at most 115,220, and ``mbist_cycles`` 5,177
+(limit 20,000). Every error-injection case failed on its check. The first
+request after a reset was accepted at most 39.1 ns after the reset ended. The
+four-state run of ``reset_cdc`` passed with every control output known after
+reset. The times vary with the load of the machine. ``mbist`` took 16 s
+before the macro models compared the fault's address ahead of its instance
+path, because Verilator evaluates both sides of the AND and the path compare
+ran on every read.
 
 Beyond the script, all nine runs also passed in the four-state simulator,
 every run with seeds 31 and 32, ``reset_cdc`` with seeds 31 to 42, and
@@ -337,7 +356,8 @@ state (Verilator with random initial values and the design's assertions off).
 These were made before ``mbist`` and ``long_prefix`` took their present form.
 The present ``mbist`` and ``long_prefix`` passed in the four-state simulator
 with seeds 2 and 31 and with seeds 4 and 32, and from a random start state
-with seeds 2 and 4.
+with seeds 2 and 4. None of these was repeated with the leading-edge rules in
+the RTL, and ``late`` and ``comb`` have run in Verilator only.
 
 Error injection
 ---------------
@@ -379,19 +399,22 @@ Broken copies of the cases are also run: one without ``profile.hex``, which
 must fail because the file cannot be read, one with a changed bit in
 ``expected.hex``, which must fail the check of the bench's rules against the
 model, and one with ``short`` in place of ``long_prefix_late``, which must
-fail because its report lies below lag 1,024. Five more each put another case
-in place of one leading-edge case, and the run must stop on that case's own
-check before it starts:
+fail because its report lies below lag 1,024. Eight more each put another case
+in place of one case, and the run must stop on that case's own check before
+the case's occasion starts:
 
-=============== ================= ======== ====================================================
-Case replaced   Replaced by       Run      Check that fails
-=============== ================= ======== ====================================================
-single_d584     short             image    report 72 lags after the candidate
-image_1050      single_d900       image    report of a path without a lag of its own
-repeats_late    long_prefix_late  late     candidate below lag 1,024, report above it
-gap             image_1050        late     report changes with the gap's lags taken as cells
-comb4           short             comb     report changes with K = 1
-=============== ================= ======== ====================================================
+=============== ================= ============ ====================================================
+Case replaced   Replaced by       Run          Check that fails
+=============== ================= ============ ====================================================
+single_d584     short             image        report 72 lags after the candidate
+image_1050      single_d900       image        report of a path without a lag of its own
+repeats_late    long_prefix_late  late         candidate below lag 1,024, report above it
+gap             image_1050        late         report changes with the gap's lags taken as cells
+two_paths       long_prefix       late         report changes without the second run
+comb4           short             comb         report changes with K = 1
+saturation      short             comb         samples within -16,384 to 16,383, pairs at -16,383
+short           single_d900       backpressure some first run falls from its first lag
+=============== ================= ============ ====================================================
 
 Limits
 ------
@@ -412,16 +435,14 @@ Limits
 * ``ring_clk`` runs at 10 ns in every run, and ``clk`` only at the period of
   the specification.
 * The bench's leading-edge rules follow the specification and agree with
-  the model on every case. Where the strongest member's path one offset on
-  would fall past the last profile lag (block 1 after a long prefix), the
-  specification gives no lag, and the bench then reports the image as for a
-  path of delay 1,024 to 1,095. No case reaches this.
+  the model on every case.
 * The specification gives the delay of block 1 lag u as 1,096 + u, which
   holds only with o of 0. The bench and the model take a block 1 lag L as
   delay L + 72, as the interface document does, which with o of 16 is
   1,112 + u.
 * ``COMB`` bit 0 changes no case's report: ``comb4`` gives the same report
-  with K = 4 and 8, and with K = 1 and 2. Only bit 1 reaches a report check.
+  with K = 4 and 8, and with K = 1 and 2. Only bit 1 reaches a report check
+  beyond the register's read-back.
 * The random comb of ``resets`` and ``backpressure`` changes no report for
   case ``short``, whose reference has no comb.
 * The partition's assertions start only once their module's reset has been
@@ -439,12 +460,24 @@ Limits
 Mutants without a test
 ----------------------
 
-With this bench the mutant check of the top's sign-off (run T9) caught 26 of
-the 30 mutants drawn over all modules and 19 of the 20 drawn in control
-logic; the partition's draw caught 26 of 30 and 17 of 20 in run P9, and
-18 of 20 in run P10 with the core resets in mid-sweep. The top's
-run leaves the following mutants alive. None of them changes an output under any
-input, so no test can catch them.
+With this bench the mutant check of the top's sign-off caught 26 of the 30
+mutants drawn over all modules (at least 26 are needed) and 18 of the 20
+drawn in control logic (at least 14), and one mutant of each draw was proved
+equivalent. The draw depends only on the RTL, and the sign-off run before
+this bench caught 25 and 18 of the same mutants. The one caught since then
+decodes the CFAR's ``FINISHED`` phase in place of ``SEARCH`` for
+``peak_value`` (``srs_cfar.sv`` line 394), so that the first crossing lag
+never loads the peak. It is caught by ``backpressure``, whose first occasion
+takes a guard and scale whose first run of crossing lags falls from its
+first lag. The case ``two_paths`` does not catch it, although its crossing
+lags form six runs, because its first run does not fall from its first lag.
+Earlier figures were 26 of 30 and 19 of 20 in run T9, and 26 of 30 and 17
+of 20 for the partition in run P9, then 18 of 20 in run P10 with the core
+resets in mid-sweep.
+
+The top's run leaves six mutants alive. Each was read from the mutant list
+and reasoned about from the RTL, and none was proved. No run was found that
+shows any of them at the ports:
 
 * The hold of ``done`` in one partition's BIST controller inverted, so that
   ``done`` flips while it should hold. The four partition controllers start
@@ -454,16 +487,25 @@ input, so no test can catch them.
 * The ``settled`` term of the fail-bit capture in the BIST sequencer held
   at 1. The capture also needs every controller's ``done`` to fall and rise
   again after the start, which takes a whole sweep of 5,120 cycles, while
-  ``settled`` is set 31 cycles into the run.
+  ``settled`` is set 31 cycles into the run. The fail bits read right after
+  a start in ``mbist`` are zero with this mutant too, because the sequencer
+  clears them 30 cycles into the run, before the ring's read reaches the
+  core.
 * The read enable of one FFT bank held high. The engine takes a bank's read
   word only in the cycle after a read that it enabled, so the extra reads are
   never used.
-* The reset hold of the partition gates never ending, and the profile
-  readout of one accumulator never stopping. Both only keep the partition
-  clock gates open. The extra profile words are never summed, because the
-  profile sum adds only lags that all four partitions send in the same cycle,
-  the next ``OP_READ`` restarts the readout, and the accumulation's own reads
-  and writes take the macro port ahead of a readout read.
+* The reset hold of the partition gates never ending (bit 3 of its count
+  stuck at 0), and the profile readout of one accumulator never stopping.
+  Both only keep the partition clock gates open, and a partition whose
+  inputs are idle changes no register in the extra cycles. The extra
+  profile words are never summed, because the profile sum adds only lags
+  that all four partitions send in the same cycle, the next ``OP_READ``
+  restarts the readout, and the accumulation's own reads and writes take the
+  macro port ahead of a readout read.
+* The copy rule's ``copy_delay`` in ``srs_resolve`` loaded in every cycle
+  instead of in ``SECOND_REQUEST`` alone. It is computed from the chosen lag,
+  which is loaded one state earlier and not again before the round's result
+  is kept, so it holds the same value whenever it is read.
 
 The partition's draw left seven survivors in run P9. One of them, the BIST
 controller's read flag kept through a core reset, is now caught by the core

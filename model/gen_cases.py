@@ -79,7 +79,39 @@ def case_list(blocks):
         # second run of crossing lags
         dict(name='two_paths', seed=112, slot=2, noise=4000, occasions=[
             occasion(0, 2, (300, 1300), (1.0, 0.5), 0x0C)]),
+        # Four runs of 32 body samples pinned to -16,383 in the first two
+        # bodies: block 0's first forward stage adds each pair to -32,766
+        # unshifted, next to the butterfly's saturation bound
+        dict(name='saturation', seed=113, slot=2, noise=4000, occasions=[
+            occasion(0, 1, (200,), (1.0,), 0x0D)],
+             pinned=dict(symbols=(0, 1), samples=[b + k for b in (0, 256, 512, 768) for k in range(32)],
+                         value=-16383)),
     ]
+
+
+def pin_samples(beats, marks, pinned):
+    """Clip every sample to -16,384 to 16,383 and set chosen body samples to one value.
+
+    With every input in that range the first forward stage takes no shift,
+    so pinned samples 1,024 points apart add up to twice the value.
+    """
+    pinned_beats = set()
+    for k in pinned['symbols']:
+        long = beats[marks[k]][0] & 2
+        start = marks[k] + (srs_model.LONG_PREFIX if long else srs_model.SHORT_PREFIX)
+        pinned_beats.update(start + n for n in pinned['samples'])
+    result = []
+    for index, (tuser, tdata) in enumerate(beats):
+        word = 0
+        for antenna in range(srs_model.ANTENNAS):
+            sample = tdata >> (32 * antenna)
+            i = max(-16384, min(16383, srs_model.signed16(sample >> 16)))
+            q = max(-16384, min(16383, srs_model.signed16(sample)))
+            if index in pinned_beats:
+                i = q = pinned['value']
+            word |= (((i & 0xFFFF) << 16) | (q & 0xFFFF)) << (32 * antenna)
+        result.append((tuser, word))
+    return result
 
 
 def build_case(case, blocks):
@@ -104,6 +136,8 @@ def build_case(case, blocks):
     last = case['occasions'][-1]
     symbols = last['first'] + last['symbols'] + blocks + 1
     beats, marks = waveform.build_stream(rng, symbols, case['slot'], LEAD, transmissions, case['noise'])
+    if 'pinned' in case:
+        beats = pin_samples(beats, marks, case['pinned'])
 
     # Search each occasion with the power shift fitted to it
     results = []

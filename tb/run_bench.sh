@@ -171,7 +171,10 @@ swaps=(
   "image_1050 single_d900 image does not report a path without a lag of its own"
   "repeats_late long_prefix_late late does not report the block 1 path"
   "gap image_1050 late reports the same with the gap"
+  "two_paths long_prefix late two_paths reports the same without its second run"
   "comb4 short comb reports the same without its comb"
+  "saturation short comb saturation has no pair|so block 0 starts with a shift"
+  "short single_d900 backpressure has no guard and scale with a falling first run"
 )
 for entry in "${swaps[@]}"; do
   read -r target source test pattern <<< "$entry"

@@ -914,6 +914,21 @@ module srs_tb;
     end
     srs_fault_pkg::fault_path = "";
 
+    // A start clears the fail bits that the last run left
+    write_reg(REG_CTRL, CTRL_MBIST_START);
+    start = cycle;
+    for (int i = 0; i < 4; i++) begin
+      read_reg(REG_MBIST_FAIL0 + 10'(i), fails[i]);
+      if (fails[i] !== 16'h0000) begin
+        fail($sformatf("MBIST_FAIL%0d reads %04h %0d cycles after a start", i, fails[i], cycle - start));
+      end
+    end
+    note($sformatf("fail bits read as zero up to %0d cycles after a start that followed a failing run", cycle - start));
+    wait_status(ST_MBIST_DONE, 1'b1, MBIST_LIMIT_CYCLES + 100, "clean BIST after a failing run", status);
+    for (int i = 0; i < 4; i++) begin
+      expect_reg(REG_MBIST_FAIL0 + 10'(i), 16'h0000, "clean BIST after a failing run");
+    end
+
     // Checkerboard background. The third element of a pass reads back the
     // inverse of its background, and a stuck bit that only this read of one
     // word sees fails where the inverse holds 0. In the checkerboard pass that
@@ -1062,6 +1077,7 @@ module srs_tb;
   task automatic test_late();
     srs_case repeats;
     srs_case gap;
+    srs_case paths;
     longint unsigned search_cycles;
     report_t model;
 
@@ -1080,10 +1096,22 @@ module srs_tb;
       fail("case gap reports the same with the gap's lags counted as cells");
     end
 
+    // Paths at delays 300 and 1,300, whose later copy crosses first, so that only the second run gives the report
+    paths = load_case("two_paths");
+    model = explain_case(paths, 0);
+    note($sformatf("case two_paths: %0d runs of crossing lags, second run peaks at lag %0d", paths.runs, paths.second));
+    if (paths.runs < 3 || paths.search_report(0, paths.setting("window", 0), paths.setting("guard", 0),
+                                              paths.setting("scale", 0), paths.setting("tag", 0),
+                                              paths.setting("comb", 0), 1'b1, 1'b0) === model) begin
+      fail("case two_paths reports the same without its second run, or has fewer than three runs");
+    end
+
     load_reference(repeats, repeats.reference_set(0));
     run_occasion(repeats, 0, search_cycles);
     load_reference(gap, gap.reference_set(0));
     run_occasion(gap, 0, search_cycles);
+    load_reference(paths, paths.reference_set(0));
+    run_occasion(paths, 0, search_cycles);
   endtask
 
   task automatic test_comb();
@@ -1100,6 +1128,47 @@ module srs_tb;
     end
     load_reference(c, c.reference_set(0));
     run_occasion(c, 0, search_cycles);
+
+    // Pairs of samples whose first forward sum lands next to the butterfly's saturation bound
+    c = load_case("saturation");
+    void'(explain_case(c, 0));
+    check_saturating_pairs(c);
+    load_reference(c, c.reference_set(0));
+    run_occasion(c, 0, search_cycles);
+  endtask
+
+  // Count the body samples that block 0 pairs at -32,766 in its unshifted first forward stage
+  task automatic check_saturating_pairs(input srs_case c);
+    int starts [2];
+    int found;
+    int pairs;
+    int value;
+    found = 0;
+    for (int i = c.setting("first_mark", 0); i < c.tuser.size() && found < 2; i++) begin
+      if (c.tuser[i][0]) begin
+        starts[found] = i + (c.tuser[i][1] ? LONG_PREFIX_SAMPLES : SHORT_PREFIX_SAMPLES);
+        found++;
+      end
+    end
+    pairs = 0;
+    for (int n = 0; n < BLOCK_LAGS; n++) begin
+      bit pinned;
+      pinned = 1'b1;
+      for (int k = 0; k < 2; k++) begin
+        for (int half = 0; half < 2 * ANTENNAS; half++) begin
+          value = int'($signed(c.tdata[starts[k] + n][16 * half +: 16]));
+          if (value < -16384 || value > 16383) begin
+            fail($sformatf("case %s: sample %0d of body %0d is %0d, so block 0 starts with a shift", c.name, n, k, value));
+          end
+          pinned &= value == -16383;
+        end
+      end
+      pairs += pinned;
+    end
+    if (pairs == 0) begin
+      fail($sformatf("case %s has no pair of samples that adds to -32766", c.name));
+    end
+    note($sformatf("case %s: %0d pairs of samples add to -32766 in block 0's first forward stage", c.name, pairs));
   endtask
 
   task automatic test_long_prefix();
@@ -1448,6 +1517,54 @@ module srs_tb;
     note($sformatf("second occasion ended with the stream delayed by %0d cycles", shift));
   endtask
 
+  // Take a guard and scale whose first run of crossing lags has three lags or more and
+  // peaks at its first lag, so that the run's later lags must not replace that peak
+  function automatic settings_t falling_run(input srs_case c, input settings_t s);
+    int guards [$];
+    int scales [$];
+    int window;
+    int first;
+    int length;
+    int pick;
+    bit gap;
+    longint noise;
+    int cells;
+    window = 2 << s.window;
+    gap = c.occasion_offsets(0).gap;
+    for (int guard = 0; guard < 8; guard++) begin
+      for (int scale = 16; scale < 64; scale++) begin
+        first = -1;
+        for (int lag = 0; lag < c.profile_lags() && first < 0; lag++) begin
+          if (c.crosses(0, lag, window, guard, scale, gap, noise, cells)) begin
+            first = lag;
+          end
+        end
+        if (first < 0) begin
+          continue;
+        end
+        length = 1;
+        while (first + length < c.profile_lags() && c.crosses(0, first + length, window, guard, scale, gap, noise, cells) &&
+               c.value_at(0, first + length) <= c.value_at(0, first)) begin
+          length++;
+        end
+        if (length >= 3 && (first + length == c.profile_lags() ||
+                            !c.crosses(0, first + length, window, guard, scale, gap, noise, cells))) begin
+          guards.push_back(guard);
+          scales.push_back(scale);
+        end
+      end
+    end
+    if (guards.size() == 0) begin
+      fail($sformatf("case %s has no guard and scale with a falling first run at a window of %0d", c.name, window));
+    end
+    pick = random_range(0, guards.size() - 1);
+    s.guard = guards[pick];
+    s.scale = scales[pick];
+    note($sformatf("guard %0d and scale %0d give a first run that falls from its first lag (%0d settings do)",
+                   s.guard, s.scale, guards.size()));
+    return s;
+  endfunction
+
   task automatic test_backpressure();
     srs_case c;
     settings_t s [3];
@@ -1464,6 +1581,9 @@ module srs_tb;
     u_monitor.ready_mode = u_monitor.READY_NEVER;
     for (int i = 0; i < 3; i++) begin
       s[i] = random_cfar(case_settings(c, 0), (i == 0) ? 0 : (i == 1) ? 3 : random_range(0, 3));
+      if (i == 0) begin
+        s[i] = falling_run(c, s[i]);
+      end
       if (i > 0 && s[i].tag == s[i - 1].tag) begin
         s[i].tag = (s[i].tag + 1) % 256;
       end

@@ -74,7 +74,6 @@ package srs_tb_pkg;
     int image0;
     int image1;
     int offset1;
-    int copy;
     bit gap;
   } offsets_t;
 
@@ -204,6 +203,8 @@ package srs_tb_pkg;
     logic [33:0] profile [$];
     int settings [string][$];
     int candidate;
+    int second;
+    int runs;
 
     function new(string name);
       this.name = name;
@@ -344,7 +345,6 @@ package srs_tb_pkg;
       int blocks;
       bit next_long;
       bit after_long;
-      bit copy_long;
       symbols = setting("symbols", occasion);
       blocks = setting("blocks", occasion);
       for (int i = setting("first_mark", occasion); i < tuser.size() && long_marks.size() < symbols + blocks + 1; i++) begin
@@ -358,20 +358,15 @@ package srs_tb_pkg;
       end
       next_long = 1'b1;
       after_long = blocks == 2;
-      copy_long = symbols > 1;
       for (int j = 0; j < symbols; j++) begin
         next_long &= long_marks[j + 1];
         if (blocks == 2) begin
           after_long &= long_marks[j + 2];
         end
-        if (j > 0) begin
-          copy_long &= long_marks[j];
-        end
       end
       offsets.image0 = next_long ? LONG_PREFIX_SAMPLES : SHORT_PREFIX_SAMPLES;
       offsets.image1 = after_long ? LONG_PREFIX_SAMPLES : SHORT_PREFIX_SAMPLES;
       offsets.offset1 = (next_long && blocks == 2) ? LONG_OFFSET : 0;
-      offsets.copy = BLOCK_LAGS + (copy_long ? LONG_OFFSET : 0);
       offsets.gap = next_long && blocks == 2;
       return offsets;
     endfunction
@@ -447,18 +442,27 @@ package srs_tb_pkg;
              128'((BLOCK_LAGS - v) * (BLOCK_LAGS - v));
     endfunction
 
+    // Sides of block lag v judged as a path: image x(v - D) F(v), path x(v) E(v), noise Z F(v)
+    function automatic void member_sides(int occasion, int base, int v, int delta, int symbols, longint noise, int cells,
+                                         output logic [127:0] image, output logic [127:0] path,
+                                         output logic [127:0] noise_side);
+      image = excess(occasion, base, v - delta, noise, cells) * image_weight(v, delta, symbols);
+      path = excess(occasion, base, v, noise, cells) * path_weight(v, delta, symbols);
+      noise_side = 128'(noise) * image_weight(v, delta, symbols);
+    endfunction
+
     // Distance of a member from its image, or -1 for a member that is not judged
     function automatic int member_distance(int occasion, int base, int v, int delta, int symbols,
                                            longint noise, int cells);
       logic [127:0] image;
       logic [127:0] path;
+      logic [127:0] noise_side;
       int distance;
       if (v <= delta) begin
         return -1;
       end
-      image = excess(occasion, base, v - delta, noise, cells) * image_weight(v, delta, symbols);
-      path = excess(occasion, base, v, noise, cells) * path_weight(v, delta, symbols);
-      if (path <= image_weight(v, delta, symbols) * 128'(noise)) begin
+      member_sides(occasion, base, v, delta, symbols, noise, cells, image, path, noise_side);
+      if (path <= 4 * noise_side || excess(occasion, base, v, noise, cells) <= 128'(noise)) begin
         return -1;
       end
       if (image == 0) begin
@@ -468,19 +472,45 @@ package srs_tb_pkg;
       return (distance < 0) ? -distance : distance;
     endfunction
 
+    // Whether a path at v would cast an image clear of the noise of which less than an eighth is found
+    function automatic bit image_missing(int occasion, int base, int v, int delta, int symbols, longint noise, int cells);
+      logic [127:0] image;
+      logic [127:0] path;
+      logic [127:0] noise_side;
+      if (v <= delta) begin
+        return 1'b0;
+      end
+      member_sides(occasion, base, v, delta, symbols, noise, cells, image, path, noise_side);
+      return path > 4 * noise_side && 8 * image < path;
+    endfunction
+
+    // Excess of a profile lag over the mean noise, zero outside the profile
+    function automatic longint lag_excess(int occasion, int lag, longint noise, int cells);
+      longint x;
+      if (lag < 0 || lag >= profile_lags()) begin
+        return 0;
+      end
+      x = value_at(occasion, lag) * cells - noise;
+      return (x > 0) ? x : 0;
+    endfunction
+
     // Path, reported lag and value that explain a candidate lag
     function automatic void resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells,
-                                    int comb, output int delay, output int lag, output longint value);
+                                    int comb, int scale, output int delay, output int lag, output longint value);
       int symbols;
       int period;
       int base;
       int delta;
       int u;
       int members [$];
+      int own_class;
       int chosen;
       int best;
       int distance;
+      int later;
       bit beyond;
+      longint here;
+      longint there;
       symbols = setting("symbols", occasion);
       period = BLOCK_LAGS / comb;
       if (candidate < BLOCK_LAGS) begin
@@ -498,6 +528,7 @@ package srs_tb_pkg;
         if (u + delta < BLOCK_LAGS) begin
           members.push_back(u + delta);
         end
+        own_class = 1;
       end else begin
         for (int m = 0; m < comb; m++) begin
           members.push_back(u % period + m * period);
@@ -505,6 +536,7 @@ package srs_tb_pkg;
         for (int m = 0; m < comb; m++) begin
           members.push_back((u + delta) % period + m * period);
         end
+        own_class = comb;
       end
 
       // The member whose image fits best, within a factor of two
@@ -518,20 +550,27 @@ package srs_tb_pkg;
         end
       end
 
-      // Else the strongest member, or the path one offset after it where its image stands clear
+      // Else class A's strongest member, or the path one offset on where that member's image is missing
       beyond = 1'b0;
       if (chosen < 0) begin
         chosen = members[0];
-        foreach (members[i]) begin
+        for (int i = 1; i < own_class; i++) begin
           if (block_value(occasion, base, members[i]) > block_value(occasion, base, chosen) ||
               (block_value(occasion, base, members[i]) == block_value(occasion, base, chosen) && members[i] < chosen)) begin
             chosen = members[i];
           end
         end
-        if (chosen > delta && excess(occasion, base, chosen, noise, cells) * path_weight(chosen, delta, symbols) >
-                              4 * image_weight(chosen, delta, symbols) * 128'(noise)) begin
-          chosen += delta;
-          beyond = chosen >= BLOCK_LAGS || base + chosen >= profile_lags();
+        later = chosen + delta;
+        if (image_missing(occasion, base, chosen, delta, symbols, noise, cells)) begin
+          if (later >= BLOCK_LAGS && base == 0) begin
+            chosen = later;
+            beyond = 1'b1;
+          end else if (later < BLOCK_LAGS) begin
+            distance = member_distance(occasion, base, later, delta, symbols, noise, cells);
+            if (distance < 0 || distance <= 2 * PASS_DISTANCE) begin
+              chosen = later;
+            end
+          end
         end
       end
 
@@ -542,22 +581,63 @@ package srs_tb_pkg;
         value = value_at(occasion, lag);
         return;
       end
-      value = value_at(occasion, lag);
+      value = (lag < profile_lags()) ? value_at(occasion, lag) : 0;
 
-      // The previous symbol's copy, where block 1 holds at least as much
-      if (base == 0 && symbols > 1 && setting("blocks", occasion) == 2 && lag + offsets.copy < profile_lags() &&
-          value_at(occasion, lag + offsets.copy) >= value) begin
-        lag += offsets.copy;
-        delay = lag + SHORT_PREFIX_SAMPLES;
-        value = value_at(occasion, lag);
+      // The previous symbol's copy, 1,024 or 1,040 lags on, where block 1 holds as much with its image and
+      // without the noise. The chosen lag must cross the first crossing lag's threshold.
+      if (base == 0 && symbols > 1 && setting("blocks", occasion) == 2 &&
+          16 * longint'(cells) * value > longint'(scale) * noise) begin
+        here = lag_excess(occasion, lag, noise, cells) + lag_excess(occasion, lag - offsets.image0, noise, cells);
+        for (int copy = BLOCK_LAGS; copy <= BLOCK_LAGS + LONG_OFFSET; copy += LONG_OFFSET) begin
+          later = lag + copy;
+          if (later >= profile_lags()) begin
+            continue;
+          end
+          there = lag_excess(occasion, later, noise, cells) + lag_excess(occasion, later - offsets.image1, noise, cells);
+          if (there >= here) begin
+            lag = later;
+            delay = lag + SHORT_PREFIX_SAMPLES;
+            value = value_at(occasion, lag);
+            return;
+          end
+        end
       end
+    endfunction
+
+    // Profile lag of a path's delay
+    function automatic int path_lag(int delay);
+      return (delay < BLOCK_LAGS + SHORT_PREFIX_SAMPLES) ? delay : delay - SHORT_PREFIX_SAMPLES;
+    endfunction
+
+    // Whether a lag is in the replica class of a path or of its image, in the path's block
+    function automatic bit explained(int lag, int delay, offsets_t offsets, int comb);
+      int period;
+      int path_base;
+      int lag_base;
+      int delta;
+      int difference;
+      period = BLOCK_LAGS / comb;
+      if (delay < BLOCK_LAGS + SHORT_PREFIX_SAMPLES) begin
+        path_base = 0;
+        delta = offsets.image0;
+      end else begin
+        path_base = BLOCK_LAGS + offsets.offset1;
+        delta = offsets.image1;
+      end
+      lag_base = (lag < BLOCK_LAGS) ? 0 : BLOCK_LAGS + offsets.offset1;
+      if (lag_base != path_base) begin
+        return 1'b0;
+      end
+      difference = (lag - lag_base) - (path_lag(delay) - path_base) + 2 * BLOCK_LAGS;
+      return difference % period == 0 || (difference + delta) % period == 0;
     endfunction
 
     // Report of the summed profile that the model wrote, for any CFAR setting and comb, from the
     // specification's CFAR and leading-edge rules. The profile depends on neither. Without
-    // gap, the lags that no symbol covers count as noise cells.
+    // gap, the lags that no symbol covers count as noise cells, and without second_run the
+    // second run of crossing lags is never judged.
     function automatic report_t search_report(int occasion, int window, int guard, int scale, int tag, int comb,
-                                              bit gap = 1'b1);
+                                              bit gap = 1'b1, bit second_run = 1'b1);
       report_t value;
       offsets_t offsets;
       int first_lag;
@@ -569,12 +649,19 @@ package srs_tb_pkg;
       longint edge_noise;
       int cells;
       int edge_cells;
+      bit hit;
+      bit in_run;
+      int second_delay;
+      int second_lag;
+      longint second_value;
       offsets = occasion_offsets(occasion);
       gap &= offsets.gap;
       value = '0;
       value[0][7:0] = 8'(tag);
       first_lag = -1;
       candidate = -1;
+      second = -1;
+      runs = 0;
       for (int probe = 0; probe < profile_lags(); probe++) begin
         if (crosses(occasion, probe, window, guard, scale, gap, noise, cells)) begin
           first_lag = probe;
@@ -587,19 +674,37 @@ package srs_tb_pkg;
         return value;
       end
 
-      // Peak of the run of crossing lags
+      // Peaks of the first two runs of crossing lags, and the number of runs
       peak_lag = first_lag;
+      second = -1;
+      runs = 1;
+      in_run = 1'b1;
       for (int probe = first_lag + 1; probe < profile_lags(); probe++) begin
-        if (!crosses(occasion, probe, window, guard, scale, gap, noise, cells)) begin
-          break;
+        hit = crosses(occasion, probe, window, guard, scale, gap, noise, cells);
+        if (hit && !in_run) begin
+          runs++;
         end
-        if (value_at(occasion, probe) > value_at(occasion, peak_lag)) begin
+        in_run = hit;
+        if (hit && runs == 1 && value_at(occasion, probe) > value_at(occasion, peak_lag)) begin
           peak_lag = probe;
+        end
+        if (hit && runs == 2 && (second < 0 || value_at(occasion, probe) > value_at(occasion, second))) begin
+          second = probe;
         end
       end
       candidate = peak_lag;
 
-      resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, delay, lag, peak_value);
+      resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, scale, delay, lag, peak_value);
+
+      // A second run before the first candidate's path, outside its classes, can hold an earlier path
+      if (second_run && second >= 0 && path_lag(delay) > second && !explained(second, delay, offsets, comb)) begin
+        resolve(occasion, offsets, second, edge_noise, edge_cells, comb, scale, second_delay, second_lag, second_value);
+        if (second_delay < delay) begin
+          delay = second_delay;
+          lag = second_lag;
+          peak_value = second_value;
+        end
+      end
       value[0][8] = 1'b1;
       value[0][27:16] = 12'(delay);
       value[0][43:32] = 12'(lag);

@@ -96,8 +96,8 @@ First review
      - No change. Port delays count from the mean clock arrival at the
        level's own registers.
      - sign-off timing of ``srs_top`` in ``func`` and ``mbist`` (whole
-       runs T9 and T10, SIGNOFF PASS) and flat timing of both levels (run
-       C2, 12 of 12 modes and corners)
+       run T12, SIGNOFF PASS, +22.5 ps at SS) and flat timing of both
+       levels (the own checks of the release run)
    * - R10
      - serious as reported
      - The sizing rule can pick four units where two meet the search time.
@@ -111,8 +111,8 @@ First review
        about 50 ps of data delay, on thousands of pins.
      - Each macro clock pin has its own clock gate, placed on the register
        tree at an earlier tap.
-     - fast-corner hold in sign-off: +10.0 ps at the partition (runs P9 and
-       P10) and +14.7 ps at the top (runs T9 and T10), both SIGNOFF PASS
+     - fast-corner hold in sign-off: +10.0 ps at the partition (run P11)
+       and +10.9 ps at the top (run T12), both SIGNOFF PASS
    * - R12
      - minor
      - The register file's Liberty charges clock energy on both clocks at
@@ -143,7 +143,7 @@ Second review
        1,040 later, images included and noise taken out, and reports the
        block-1 path where it holds as much (specification, Leading edge).
      - model tests ``test_copy_with_two_to_four_repeats`` and
-       ``test_paths_in_both_blocks``, bench ``repeats`` (case
+       ``test_paths_in_both_blocks``, bench ``late`` (case
        ``repeats_late``, delay 1,500 over three symbols) and ``long_prefix``
    * - S2
      - serious
@@ -164,8 +164,8 @@ Second review
        amplitude ratio of the specification. A path at 1,024 to 1,095 is
        reported from its image.
      - model tests ``test_image`` (delays 73 to 1,095) and
-       ``test_image_after_long_prefix``, bench ``image`` (584 and 900) and
-       the case ``image_1050``
+       ``test_image_after_long_prefix``, bench ``image`` (cases
+       ``single_d584``, ``single_d900`` and ``image_1050``)
    * - S4
      - minor
      - Zeroed lags 1,024 to 1,039 of a one-symbol occasion before a long
@@ -174,8 +174,8 @@ Second review
      - The CFAR leaves the 16 lags out of its cells and divides by the cells
        used, and the report's n follows.
      - model test ``GapFalseAlarms`` (200 trials, rates within twice the
-       design rate of each lag's cells), unit bench ``cfar`` and bench case
-       ``gap``
+       design rate of each lag's cells), unit bench ``cfar`` and bench
+       ``late`` (case ``gap``)
    * - S5
      - minor
      - A reset synchronizer output falls asynchronously and reaches flops

@@ -1,73 +1,468 @@
-Integration notes
-=================
+Kamacite-SRS integration
+========================
 
-Kamacite-SRS is delivered as one block, ``srs_top``, which holds the spine
-flat and four instances of the hardened partition ``srs_part``. This page
-gives what you need to place it in the chip. The ports and their behaviour
-are in the interface document, and the floorplan, clock and power plan in the
-floorplan document.
+Kamacite-SRS searches each sounding reference signal occasion that you arm
+over the register ring for the paths that arrive beyond the cyclic prefix. It
+takes four antennas' samples on one AXI4-Stream input, correlates each symbol
+with a reference spectrum by 2,048-point overlap-save FFTs, adds the power of
+up to four repeated symbols and of the four antennas, and returns one report
+per occasion on a second AXI4-Stream, with the leading edge that
+cell-averaging CFAR finds. The block ``srs_top`` is built in ASAP7. It holds a
+spine flat and four instances of the hardened partition ``srs_part``, one for
+each antenna, with 58 SRAM macros, memory BIST and scan. Both levels are
+signed off in the runs that the table under Figures of the signed-off runs
+names. The ports, registers and report are described in the Kamacite-SRS
+interface document, and this guide gives what you need to place and use the
+block in the chip.
 
 Hand-off views
 --------------
 
-``make handoff`` builds every view from a clean checkout and gathers them
-in one folder a level, with a ``SHA256SUMS`` file over both. ``make signoff``
-builds them too. None of them is committed.
+``make handoff`` builds both levels to GDS with their views, checks the pin
+order tables against the final layouts, and gathers the views in
+``build/handoff``, one folder a level (``srs_part`` and ``srs_top``).
+``make signoff`` runs it first and then signs off both levels on what it
+built.
 
-=========================== =========================================================
-View                        Where make handoff puts it
-=========================== =========================================================
-GDS                         ``build/handoff/srs_top/srs_top.gds`` (partitions merged),
-                            ``build/handoff/srs_part/srs_part.gds``
-LEF                         ``srs_top.lef`` and ``srs_part.lef`` beside them
-Liberty                     ``srs_top_{slow,typical,fast}.lib`` and
-                            ``srs_part_{slow,typical,fast}.lib``
-Netlists                    ``srs_top.v`` and ``srs_part.v``
-Parasitics                  ``srs_top.spef`` and ``srs_part.spef``
-Constraints                 each level's ``*_{func,shift,mbist,ports}.sdc``, the top's
-                            ``srs_top_crossings.sdc`` and the shared ``srs_derates.sdc``
-Scan map                    ``scan_chains.tsv`` of each level (chain, order, flop), also
-                            kept in ``doc/scan`` (generated, with its generator)
-MBIST map                   ``doc/mbist_map.rst`` (generated from the netlists)
-=========================== =========================================================
+===================== ============================================ ==========================================
+View                  Files                                        Contents
+===================== ============================================ ==========================================
+GDS                   ``srs_top.gds``, ``srs_part.gds``            final layout, the top with the partition
+                                                                   merged in its four places
+LEF                   ``srs_top.lef``, ``srs_part.lef``            abstract: outline, pins and blockages
+Liberty               ``LEVEL_slow.lib``, ``LEVEL_typical.lib``,   timing view of the SS, TT and FF corner
+                      ``LEVEL_fast.lib``
+Netlist               ``srs_top.v``, ``srs_part.v``                final netlist of the level, after fill
+Parasitics            ``srs_top.spef``, ``srs_part.spef``          extracted wires of the level's own nets
+Project constraints   ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``,     the constraints as the project keeps them
+                      ``LEVEL_mbist.sdc``, ``LEVEL_ports.sdc``,
+                      ``srs_derates.sdc``, and at the top
+                      ``srs_top_crossings.sdc``
+Hand-off constraints  ``LEVEL_MODE_CORNER.sdc``                    one file per mode and corner, every
+                                                                   value resolved to a number
+Scan chain map        ``scan_chains.tsv``                          chain, order and flop of every chain flop
+MBIST map             the Memory BIST map page, in both folders    fail bit, macro, collar and controller of
+                                                                   each of the 58 macros
+Partition budgets     the Partition port budgets page, in both     each partition port group's budget split
+                      folders                                      and its worst flat slack
+Pin order             ``srs_part_pins.tsv`` and                    port, direction, layer, edge and offset
+                      ``srs_part_pins_mirrored.tsv`` (partition),  of every signal pin
+                      ``srs_top_pins.tsv`` (top)
+Checksums             ``SHA256SUMS``, beside the two folders       SHA-256 of every file in both folders
+===================== ============================================ ==========================================
+
+LEVEL stands for ``srs_top`` or ``srs_part``, MODE for ``func``, ``shift`` or
+``mbist``, and CORNER for ``SS``, ``TT`` or ``FF``. You can check a copy of
+the views with ``sha256sum -c SHA256SUMS`` in the folder that holds both level
+folders.
+
+The top's GDS holds the partition's GDS as one cell placed four times, and the
+partition's vias carry its name so that they cannot meet the top's. Standard
+cells are instances of the kit's own layout. The macros (``fakeram_256x128``
+and ``fakeregfile_128x64``) have no layout in the kit and stay empty cells.
+
+The LEF blocks every layer that the level uses over its whole area, its pins
+excepted: M1 to M9 at the top and M1 to M6 in the partition. Every signal pin
+is therefore reached from outside the edge.
 
 Each Liberty view is written in a session of its own, with only its corner
-loaded, from the functional constraints without input drivers and without
-case analysis, so one view carries the arcs of every mode. The top's views
-time each partition by the partition's view of the same corner. They leave
-out the clock-to-clock and reset-port exceptions of the crossings
-constraints, so those arcs are timed as full single-cycle paths, the
-tighter reading. The LEF blocks every layer that the level uses over its
-whole area, its pins excepted.
+loaded, behind the built clock tree and on the extracted wires. It is timed by
+the functional constraints without input drivers and without case analysis,
+so one view carries the arcs of every mode, the scan and BIST arcs included.
+The top's views time each partition by the partition's view of the same
+corner. Each view states the clock tree path from the ``clk`` and
+``ring_clk`` pins to the level's registers, which your clock tree builder can
+balance against.
 
-Clocks and resets
------------------
+The top's netlist instantiates ``srs_part`` as ``u_part_nw``, ``u_part_ne``,
+``u_part_sw`` and ``u_part_se`` for antennas 0 to 3. For a flat view, link the
+partition's netlist under each instance and read the partition's parasitics
+under each. On ASAP7 one set of parasitics serves every corner.
 
-``clk`` enters at the south centre of the block and runs at 1,105.92 MHz in
-operation and in BIST, and at 100 MHz in scan shift. ``ring_clk`` runs at
-100 MHz and is asynchronous to ``clk``. Both resets may assert at any time and
-must stay low for the lengths given in the interface document, with both
-clocks running. Port budgets count from the mean clock arrival at the
-block's own registers, so the block's insertion delay is not part of them.
+The project constraints take the clock arrival at the level's registers from
+the loaded layout through a procedure of the sign-off command, so they can be
+read only where the project's timing scripts run. Use the hand-off
+constraints everywhere else.
 
-Test
-----
+Hand-off constraints
+~~~~~~~~~~~~~~~~~~~~
 
-``test_mode`` and ``mbist_mode`` are static. Hold ``test_mode`` high and pulse
-``scan_en`` for scan shift, and hold ``mbist_mode`` high for memory BIST.
-The scan chains are ordered as ``TOP_SCAN_CHAINS`` in the project package
-gives: 16 chains of each partition in antenna order, then the spine's 12 core
-chains, then its 2 ``ring_clk`` chains. Every chain is at most 400 flops and
-lies inside one partition or the spine. The chain flops are scan flops with
-only an inverted output, so each flop inverts the shifted data. ``scan_out``
-is forced low while ``test_mode`` is low.
+The hand-off constraints are the project's constraints of one level, mode and
+corner as the timer holds them, written out by ``scripts/handoff_sdc.tcl``
+with every value a number, in ps and fF. They source nothing and need no
+layout database. ``make handoff-sdc`` writes them to ``build/handoff_sdc``, and
+``make handoff`` copies them into the level folders.
 
-BIST results are read over the ring. The MBIST map gives, for each of the 58
-macros, its fail bit, collar and controller.
+The port delays of each clock count from its arrival at one register, the one
+nearest the mean clock arrival of the level's own registers. The header of
+each file names that register and gives its early and late arrival at the
+file's corner. Each ``-max`` port delay holds the late arrival and each
+``-min`` delay the early one, added at inputs and taken off at outputs, and
+carries ``-network_latency_included``. Global derates are written as separate
+cell and net derates, because some timers read an untyped derate differently.
+
+Time each file on the level's routed netlist and parasitics with the Liberty
+views of its corner alone, and at the top with the partition's view of the
+same corner. Enable recovery, removal and clock gating checks. In shift, the
+clock gates must pass the clock while their scan enable is held at 1. In
+OpenSTA you must therefore remove the condition on the CLK to GCLK arc of the
+kit's ICG cells, or every register behind a gate goes untimed in shift.
+
+``make handoff-sdc-check`` times each level, mode and corner once under the
+project's constraints and once under the hand-off constraints alone, on the
+hand-off netlists, parasitics and views, and compares the worst slacks and the
+slack at every port.
+
+Placement and pin order
+-----------------------
+
+``srs_top`` has ports on its north and south edges only, all on the spine's
+part of each edge. Two partitions lie on each side of the vertical spine, one
+north and one south. ``u_part_ne`` and ``u_part_se`` are placed as drawn (R0),
+and ``u_part_nw`` and ``u_part_sw`` are mirrored about the vertical axis (MY),
+so that every partition's ports face the spine.
+
+===== ================================================================ ===========
+Edge  Ports, from west to east                                         Layers
+===== ================================================================ ===========
+North ``smp_tvalid``, ``smp_tready``, ``smp_tuser``, ``smp_tdata``     M5 and M7
+South ``rpt_*``, ``ring_rst_n``, ``ring_clk``, ``ring_in``,            M5 and M7
+      ``ring_out``, ``rst_n``, ``test_mode``, ``mbist_mode``,
+      ``scan_en``, ``scan_in`` (highest index first, with ``clk``
+      among them at the centre of the edge), ``scan_out``
+===== ================================================================ ===========
+
+Adjacent pins alternate between M5 and M7. Each pin order table is
+tab-separated, with comment lines that begin with ``#``, and gives the port,
+direction, layer, edge and the offset of the pin centre in um. The offset is
+taken from the south end of the east and west edges and from the west end of
+the north and south edges, with the origin at the lower-left corner of the
+die. Supply pins are not listed.
+
+The partition has every signal port on its west edge as drawn, on M4 and M6,
+grouped from north to south as scan inputs, samples, commands, reset and gate
+enable, reference data with ``clk`` at the middle of the edge, profile, BIST,
+test controls and scan outputs. The partition pin table gives the ports as
+drawn, which is how the east instances are placed. The mirrored table gives
+them as ``u_part_nw`` and ``u_part_sw`` see them: on the east edge, at the
+same offsets from the south end, with the drawn edge and offset beside them.
+
+Clocks and insertion delay
+--------------------------
+
+``clk`` runs at 1,105.92 MHz (904.2 ps) in operation and in memory BIST, and
+at 100 MHz (10,000 ps) in scan shift. ``ring_clk`` runs at 100 MHz in every
+mode and is asynchronous to ``clk``. Every crossing between the two ends on a
+two-flop synchronizer or on a word that a synchronized handshake holds, so
+the two clocks can come from unrelated sources.
+
+The top's tree runs up the spine from the ``clk`` pin and branches to the
+four partition clock pins and to the spine's registers. Inside each partition
+the tree starts at a root clock gate beside the clock pin. The top's tree is
+balanced so that the spine's registers see nearly the same edge as the
+partitions' registers. The insertion delay at the spine's registers is
+therefore the trunk to the partition clock pins plus the partition's own
+tree. The table under Figures of the signed-off runs gives both parts.
+
+Every port delay counts from the mean arrival of its clock at the level's own
+registers: the spine's at the top and the partition's in ``srs_part``. The
+budgets therefore leave out the insertion delay, which changes with each
+layout. If your tree brings the edge to your registers when the block's tree
+brings it to the block's registers, your side of each path has the whole
+budget. At the top the mean is taken over the spine's registers alone,
+because the partitions are blocks there. ``ring_clk`` port delays count in
+the same way from the ring node's registers.
+
+The constraints derate cells and nets by 5% early and late, and the macros by
+10%, because the macros have only a typical view. A port path shares no clock
+path with its reference register, so it pays the derate on the whole
+insertion delay, while a path inside the block pays on the unshared part
+alone.
+
+Port budgets
+------------
+
+A budget is the delay that your side of the path may take outside the block,
+counted from the reference edge above. The minimum delay is 0 on every port.
+Every input is driven by ``BUFx4_ASAP7_75t_R`` in the constraints.
+
+=================================== ===== ============ =============== ========== =====
+Ports                               Dir   Clock        func, mbist     shift      Load
+=================================== ===== ============ =============== ========== =====
+``smp_tdata``, ``smp_tvalid``,      in    ``clk``      400 ps          4,000 ps
+``smp_tuser``
+``smp_tready``                      out   ``clk``      400 ps          4,000 ps   4 fF
+``rpt_tready``                      in    ``clk``      480 ps          4,000 ps
+``rpt_tdata``, ``rpt_tvalid``,      out   ``clk``      480 ps          4,000 ps   10 fF
+``rpt_tlast``
+``ring_in``, ``ring_rst_n``         in    ``ring_clk`` 4,000 ps        4,000 ps
+``ring_out``                        out   ``ring_clk`` 4,000 ps        4,000 ps   4 fF
+``scan_in[75:0]``                   in    ``clk``      90 ps, static   4,000 ps
+``scan_out[75:0]``                  out   ``clk``      90 ps, held low 4,000 ps   4 fF
+``scan_in[77:76]``,                 both  ``ring_clk`` 4,000 ps        4,000 ps   4 fF
+``scan_out[77:76]``
+``test_mode``, ``mbist_mode``,      in    ``clk``      constant        4,000 ps
+``scan_en``
+``rst_n``                           in    none         904.2 ps bound  4,000 ps
+=================================== ===== ============ =============== ========== =====
+
+Outside shift the scan ports are static and keep a nominal budget of a tenth
+of the period only so that every endpoint stays constrained. The last two
+chains are the ring node's, on ``ring_clk``, and keep the ring's budget. The
+crossings and the two resets carry the block's only exceptions: each is a
+``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold``.
+
+============================ =================== =============
+Paths                        Bound, func, mbist  Bound, shift
+============================ =================== =============
+``clk`` to ``ring_clk``      10,000 ps           10,000 ps
+``ring_clk`` to ``clk``      904.2 ps            10,000 ps
+``rst_n``                    904.2 ps            10,000 ps
+``ring_rst_n``               10,000 ps           10,000 ps
+============================ =================== =============
+
+Partition budgets
+~~~~~~~~~~~~~~~~~
+
+Each port of ``srs_part`` splits the period between the spine and the
+partition, counted from the mean clock arrival at the partition's
+registers. The Partition port budgets page gives every group with the worst
+flat slack through it. In short:
+
+=================================================== ===== =============== ================
+Ports                                               Dir   Spine's share   Partition's share
+=================================================== ===== =============== ================
+``rst_n``, ``smp_*``, ``cmd_*``, ``ref_*``,         in    406.9 ps (45%)  497.3 ps (55%)
+``bist_start``, ``scan_in*``
+``prof_*``, ``bist_done``, ``bist_fail*``           out   406.9 ps (45%)  497.3 ps (55%)
+``cg_en``                                           in    271.3 ps (30%)  632.9 ps (70%)
+every port but the test controls, in shift          both  4,000 ps (40%)  6,000 ps (60%)
+=================================================== ===== =============== ================
+
+``cg_en`` gets a smaller share because it is captured at the root clock gate,
+a tree's latency before the partition's registers. ``scan_en``, ``test_mode``
+and ``mbist_mode`` are constant in every mode, and ``scan_out*`` is held low
+outside shift, so they carry no budget there.
+
+Resets
+------
+
+Both resets assert asynchronously and release through synchronizers. Each must
+stay low for its minimum length with both clocks running.
+
+============== ====================== ==================================================
+Reset          Minimum length         After release
+============== ====================== ==================================================
+``rst_n``      128 ``clk`` cycles     the core accepts samples from the fourth ``clk``
+                                      edge after ``rst_n`` rises
+``ring_rst_n`` 8 ``ring_clk`` cycles  the ring node accepts requests no later than 4
+                                      ``ring_clk`` cycles after the later of the two
+                                      resets rises
+============== ====================== ==================================================
+
+``smp_tready`` and ``rpt_tvalid`` are low from the second ``clk`` edge after
+``rst_n`` falls until the reset ends, and undefined before that edge at
+power-up. What each reset clears is given in the interface document, section
+Resets.
+
+Power feed
+----------
+
+The block has VDD and VSS only. The supply enters through flip-chip bumps on
+a 40 um grid, VDD and VSS in a checkerboard, 5 columns by 8 rows on the die.
+Each bump is taken as a pad 16 um wide that feeds every M9 strap of its net
+lying wholly under it, at points every 2 um along each covered strap. The
+top's power grid step places the bump columns, shifting a column by less than
+one M9 pitch where that gives a pad more straps, and writes the feed points
+to ``build/srs_top/bumps.tsv``. The ``[power]`` sources of the top's sign-off
+configuration are those points, and ``make power-sources-check``, which
+``make signoff`` runs, fails when they differ from the power grid's. The drop
+figures hold for these feed points only, so the chip's bumps over the block
+must match them, or the drop must be judged again with your feed points.
+
+Under the bumps, M9 straps of 1.9 um at 6.4 um and M8 straps of 1.9 um at
+8 um carry the current sideways. M7 straps of 0.544 um at 5.4 um join the
+partitions' M6 supply pins. The static drop allowed per rail is 2.5% in all,
+split between the two levels:
+
+========= ====== ==================================
+Level     Budget Judged from
+========= ====== ==================================
+Top       1.5%   the bump feed points
+Partition 1.0%   the partition's M6 supply pins
+Block     2.5%   the bump feed points
+========= ====== ==================================
+
+A cell in a partition sees the top's drop at its partition's supply pins plus
+the partition's own drop, so the two budgets add up to the limit of the
+block. The measured drops are in the table under Figures of the signed-off
+runs.
+
+Memory BIST
+-----------
+
+Five controllers, one in each partition for its 14 macros and one in the
+spine for the two reference macros, run March C- with a solid and a
+checkerboard background on all 58 macros in parallel, at the full ``clk``
+rate. You run it over the register ring, with the block as node ``0x2B``:
+
+==== =========================================== ================ ==============================
+Step Action                                      Ring beat        Done when
+==== =========================================== ================ ==============================
+1    Set ``mbist_mode`` high and keep it high.
+2    Write ``CTRL`` (0x010) with ``MBIST_START`` ``0xCAC100002``  the beat returns with
+     (bit 1).                                                     ``ACCEPT`` set
+3    Read ``STATUS`` (0x001).                    ``0x8AC010000``  ``MBIST_DONE`` (bit 3) is set,
+                                                                  and ``MBIST_FAIL`` (bit 4)
+                                                                  then shows whether any macro
+                                                                  failed
+4    Read ``MBIST_FAIL0`` to ``MBIST_FAIL3``     ``0x8AC200000``  each beat returns with
+     (0x020 to 0x023).                           to               ``ACCEPT`` set
+                                                 ``0x8AC230000``
+5    Set ``mbist_mode`` low.
+==== =========================================== ================ ==============================
+
+``CTRL`` and the fail registers are core registers. The first request to one
+starts a transfer to the ``clk`` domain and returns unaccepted, so send the
+same beat again until it returns accepted. ``STATUS`` is a ring register and
+answers at once. ``MBIST_DONE`` rises within 6,000 ``clk`` cycles of the start
+(about 5.4 us, or 543 ``ring_clk`` cycles), and the fail registers are stable
+before it rises. The table of figures gives the run time that the bench
+measured.
+
+Bit b of ``MBIST_FAILn`` is fail bit 16n + b, and ``MBIST_FAIL3`` holds fail
+bits 48 to 57 in bits 9:0. A set bit means that its macro failed the last run.
+The Memory BIST map gives, for each fail bit, the antenna, the macro, its master,
+instance and collar, and the controller. Antenna a (``u_part_nw``,
+``u_part_ne``, ``u_part_sw``, ``u_part_se`` for a = 0 to 3) owns fail bits 14a
+to 14a + 13, and bits 56 and 57 are the spine's reference macros.
+
+A start during a run, or with ``mbist_mode`` low, is ignored, and a start
+clears ``MBIST_DONE`` and every fail bit. ``rst_n`` clears the results too.
+While ``mbist_mode`` is high, an ``ARM`` is refused and a ``REF_COMMIT`` waits.
+The March test writes every address of every macro, the reference store's
+included, so write the reference spectrum again after a BIST run before you
+arm an occasion.
+
+Scan test
+---------
+
+Hold ``test_mode`` high for the whole test, which holds every clock gate
+open, and keep ``mbist_mode`` low. Hold ``scan_en`` high while you shift.
+Shift runs at 100 MHz on both ``clk`` and ``ring_clk``. The block has
+``TOP_SCAN_CHAINS`` chains, 78 in all, in this order:
+
+================= ================================= ============ =========
+Scan ports        Chains                            Clock        Map
+================= ================================= ============ =========
+16a to 16a + 15   chains 0 to 15 of antenna a's     ``clk``      partition
+                  partition, a = 0 to 3
+                  (``u_part_nw``, ``u_part_ne``,
+                  ``u_part_sw``, ``u_part_se``)
+64 to 75          the spine's core chains           ``clk``      top
+76 and 77         the ring node's chains            ``ring_clk`` top
+================= ================================= ============ =========
+
+Every chain holds at most 400 flops and lies inside one partition or the
+spine. Scan port 16a + c of a partition chain runs straight to pin
+``scan_in[c]`` of its partition, and the partition's map, with its flop names
+under the instance, holds for all four instances. In a map, order 0 is the
+flop that ``scan_in`` drives, and the highest order drives ``scan_out``. The
+number of rows of a chain is its length L. The flops of the reset
+synchronizers are in no chain.
+
+The ASAP7 scan flop (SDFH) has only an inverted output, so every flop passes
+its bit on inverted. A bit that enters ``scan_in[k]`` leaves ``scan_out[k]``
+L shift cycles later, inverted if L is odd. To load a value into the flop of
+order i, shift it in inverted if i is odd. The value of the flop of order i
+leaves ``scan_out`` inverted if L - i is odd.
+
+The last flop of every chain drives its scan output through an AND gate with
+``test_mode``, so every ``scan_out`` is low while ``test_mode`` is low.
+
+Figures of the signed-off runs
+------------------------------
+
+The figures below depend on the layout and change when a level is rebuilt.
+Run P11 signed off the partition and run T12 the top at commit c4e7e8f; the
+release run R2 rebuilt both from a clean checkout and signed them off again.
+The clock latency breakdown and the derate costs were traced on run T9's
+top (run K1), before the leading-edge rules were added.
+
+===================================================== ================================ ========
+Figure                                                Value                            Run
+===================================================== ================================ ========
+Whole sign-off, partition and top                     SIGNOFF PASS, both               P11, T12
+Die of ``srs_top``                                    237.654 by 354.24 um             T12
+Die of ``srs_part``                                   100.818 by 172.8 um              P11
+Worst setup at SS, hold at FF, ``srs_part``           +37.22 ps, +9.99 ps              P11
+Worst setup at SS, hold at FF, ``srs_top``            +22.51 ps, +10.94 ps             T12
+``clk`` mean latency at the spine's registers, SS     509 ps                           T12
+Report ports from the mean arrival, SS                41.6 ps (limit 45.2 ps)          T12
+``clk`` latency inside the partition, SS              about 277 ps                     K1 (T9)
+Setup lost to the clock derates, worst input path, SS 47.9 ps                          K1 (T9)
+Static drop on VDD, partition plus top                0.36% + 1.10% = 1.46%            P11, T12
+Static drop on VSS, partition plus top                0.55% + 1.43% = 1.98%            P11, T12
+Power on the workload, ``srs_top``                    306.4 mW, of which 301.4 mW are  T12
+                                                      the macros' estimates
+Memory BIST of all 58 macros                          5,177 ``clk`` cycles             T12
+Search of the last symbol, worst bench case           36,272 ``clk`` cycles            T12
+Longest scan chain, partition and spine               227 and 372 flops                T11
+===================================================== ================================ ========
+
+The report queue's registers are clocked one buffer behind the tree (run
+T11), so the report ports lie 41.6 ps after the mean arrival that their
+480 ps output delay counts from.
 
 Known limits
 ------------
 
-The block is not signed off. The open items, each with its figure, are in
-``signoff/pending``, and the README's table gives the measured results
-against the targets.
+The leading-edge rules cannot tell every case apart. The specification lists
+them in its section What the rules cannot tell apart:
+
+- With one butterfly unit the profile ends at lag 1,023, and the previous
+  symbol's copy rule is not applied.
+- The copy rule assumes that the occasion's first symbol is the first that the
+  UE sends. Otherwise either copy's lag can be reported.
+- Two paths exactly D apart, whose powers happen to match the image ratio, are
+  taken as one path and its image.
+- A weaker path within W + G lags before a stronger one can be masked or
+  merged into its run, as in any cell-averaging CFAR.
+- At a high SNR the sidelobes of a strong path can cross the threshold ahead
+  of it and are reported as paths.
+- With a comb, the own peak and the images of a path differ by 1/N of the
+  power, and with eight replicas noise can choose the replica before a path.
+- With a comb, a path in a class other than the candidate's is found only as
+  a second run.
+- A path whose own lag carries less than the noise is found from its image
+  only where the image is the strongest member of its class.
+- With prefixes that differ within the occasion, the rules take the offset of
+  72, and the images split between two offsets.
+- With repeated symbols and a path beyond delay 2,000, the image of its
+  block-0 copy can be reported, 72 lags early.
+
+The kit's macros have a typical Liberty view only, used at every corner with
+a derate of 10%. Their power is the specification's estimate (6.0 mW for
+``fakeram_256x128`` and 3.0 mW for ``fakeregfile_128x64``), so the power and
+drop figures are estimates. The macros have no layout, and sign-off takes
+them as black boxes.
+
+The sign-off's DRC runs on windows that it draws by a seed: 40 of the
+partition's 198 and 173 of the top's 864 in each run. Four more draws of each
+level (seeds 2 to 5) passed in run R1. How many distinct windows the draws
+covered together was not counted.
+
+The top's Liberty views leave out the clock-to-clock and reset-port
+exceptions of the crossings, so those arcs are timed as full single-cycle
+paths, which is the tighter reading. The hand-off constraints keep the
+exceptions.
+
+At an output, the hand-off constraints take the reference register's late
+arrival off the ``-max`` delay and its early arrival off the ``-min`` delay,
+as the timer read the project's constraints in sign-off. A capture edge is
+usually taken early for setup and late for hold, so this reading is the
+timer's and not the tighter one.
+
+No mode of the constraints holds ``test_mode`` high with ``scan_en`` low, so a
+capture cycle in test mode is not timed, and the project's scan check shifts
+without capture.

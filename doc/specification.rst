@@ -200,7 +200,7 @@ d - D + mT (comb)            (d - D) for each symbol
 D is the image offset, 72, or 88 where the prefix between the two bodies is
 long. Block 1 repeats the table in its own lags u = L - 1,024 - o, with o of
 16 when every block-1 command of the occasion had a long prefix, else 0.
-The delay of a path at block-1 lag u is 1,096 + u.
+A path at profile lag L in block 1 has a delay of L + 72 samples.
 
 The rules use these settings of the occasion, all known to the spine:
 
@@ -355,3 +355,6 @@ RTL freeze
 The RTL is frozen at commit e7f00af. From there on, an RTL change needs a
 reason from a report, a review finding or a failing test, written in its
 commit message.
+Commit d336049 changed the spine for the design review's cases S1 to S4
+and the review of their rules (L1 to L13), and the partition's netlist
+stayed the same byte for byte.

@@ -356,8 +356,9 @@ state (Verilator with random initial values and the design's assertions off).
 These were made before ``mbist`` and ``long_prefix`` took their present form.
 The present ``mbist`` and ``long_prefix`` passed in the four-state simulator
 with seeds 2 and 31 and with seeds 4 and 32, and from a random start state
-with seeds 2 and 4. None of these was repeated with the leading-edge rules in
-the RTL, and ``late`` and ``comb`` have run in Verilator only.
+with seeds 2 and 4. With the leading-edge rules in the RTL, all eleven runs
+passed again in the four-state simulator with the seeds of the table. The
+runs from a random start state were not repeated.
 
 Error injection
 ---------------
@@ -513,8 +514,8 @@ resets in mid-sweep of ``mbist``: the read in flight when the reset arrives
 sets a fail bit after the next start has cleared them. The second reset is
 placed where every operation is a read, because one at a random point of
 the sweep met a read over a non-zero background in only about one run of
-five. The other six were read from the mutant list and reasoned about; none
-was proved, and none has a test of its own:
+five. The other six were read from the mutant list and reasoned about, and
+none was proved. Five of them have no test of their own:
 
 * The accumulator's reset held off (``rst_accum_n`` stuck at 1). After a
   core reset the accumulator may finish a readout, but the CFAR takes no
@@ -526,10 +527,16 @@ was proved, and none has a test of its own:
   The spine never changes them before the block uses them, so no top-level
   run can reach this.
 * The read gate of one FFT bank held open: extra reads, never used.
-* Bit 2 of the saturation bound in the butterfly inverted (``value <
-  -32764``): only sums from -32,768 to -32,765 tell it apart, which no
-  workload reaches.
 * The ``wr`` bit of the BIST operation stuck at 1 in one register-file
   collar's write enable. In a March C- read the collar then also writes the
   read's own expected word to the same address, which changes nothing in a
   good macro, and the injected faults act on the read side.
+
+The sixth, bit 2 of the saturation bound in the butterfly inverted
+(``value < -32764``, partition mutant 26), is now caught by case
+``saturation`` in ``comb``. Only sums from -32,767 to -32,765 tell it
+apart. The case makes butterfly unit 0 add pairs to -32,766 in block 0's
+first forward stage, where the mutant clamps them to -32,768, and the report
+then differs in beats 1 and 2. This was shown on the partition's mutated
+netlist of the present draw, with and without the mutant selected, and not
+yet in a whole sign-off run of the partition.

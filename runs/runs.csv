@@ -21,3 +21,8 @@ M1,srs_top and srs_part (top figures),make signoff from a clean checkout (GDS an
 P10,srs_part,whole sign-off (GDS),37.22,0,9.99,none reported,0,3907,P10.rst
 T10,srs_top,whole sign-off (GDS),17.21,0,14.74,none reported,0,3502,T10.rst
 R1,srs_part and srs_top (top figures),whole sign-off with the release bars,17.21,0,14.74,none reported,0,3502,R1.rst
+K1,srs_top,clock trace of run T9 (no layout run),17.21,0,14.74,,,3502,K1.rst
+H1,srs_part and srs_top,hand-off constraints against the project's (P10 and T10 layouts),30.63,0,9.63,,,,H1.rst
+T11,srs_top,GDS (layouts a to f) and whole sign-off (FAIL: mutants and levels),22.51,0,10.94,none reported,0,5444,T11.rst
+P11,srs_part,whole sign-off of the P10 layout (PASS),37.22,0,9.99,none reported,0,3907,P11.rst
+T12,srs_top,whole sign-off of the T11 layout (PASS),22.51,0,10.94,none reported,0,5444,T12.rst

@@ -1,6 +1,7 @@
 name,figure,value
 srs_part,bench_mbist_cycles,5177
-srs_part,bench_search_cycles,28011
+srs_part,bench_report_latency_cycles,111668
+srs_part,bench_search_cycles,32144
 srs_part,cell_area_um2,3907.34
 srs_part,core_area_um2,17421.4
 srs_part,die_area_um2,17421.4
@@ -8,23 +9,24 @@ srs_part,excepted_endpoints,0
 srs_part,exceptions,9
 srs_part,hold_slack_ns,0.009995
 srs_part,period_ns,0.9042
-srs_part,power_mw,72.3053
+srs_part,power_mw,72.2643
 srs_part,setup_slack_ns,0.037215
 srs_part,synth_cells,23970
 srs_part,timed_endpoints,26322
 srs_part,wire_length_um,291941
 srs_top,bench_mbist_cycles,5177
-srs_top,bench_search_cycles,28011
-srs_top,cell_area_um2,3501.66
+srs_top,bench_report_latency_cycles,111668
+srs_top,bench_search_cycles,32144
+srs_top,cell_area_um2,5444.17
 srs_top,core_area_um2,84186.6
 srs_top,die_area_um2,84186.6
 srs_top,excepted_endpoints,1080
 srs_top,exceptions,17
-srs_top,hold_slack_ns,0.014742
+srs_top,hold_slack_ns,0.010941
 srs_top,max_delays_ns,10.9042
 srs_top,period_ns,0.9042
-srs_top,power_mw,305.859
-srs_top,setup_slack_ns,0.01721
-srs_top,synth_cells,16901
-srs_top,timed_endpoints,32257
-srs_top,wire_length_um,264678
+srs_top,power_mw,306.438
+srs_top,setup_slack_ns,0.022509
+srs_top,synth_cells,27579
+srs_top,timed_endpoints,41180
+srs_top,wire_length_um,323547

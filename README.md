@@ -13,16 +13,11 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 The picture shows the routed top of run T9, with the four partitions as
 their abstracts (see `runs/`).
 
-**Status: signed off at both levels.** Both levels are built at full size
-from the RTL to GDS at the real clock. The whole sign-off says SIGNOFF PASS
-for the partition `srs_part` (runs P9 and P10) and for the top `srs_top`
-(runs T9 and T10), and both pass under the release bars too (run R1). The
-project's own checks pass (run C2): flat timing across both levels in every
-mode at both corners, a scan shift through all 78 chains, the targets, and
-idle power. `make signoff` from a clean checkout repeats all of it (run M1).
-`signoff/pending` lists nothing. The RTL is frozen at commit e7f00af. The
-known properties of the method and the weaknesses found so far are listed
-under Known limits below.
+**Status: signed off at both levels with the leading-edge rules.** The
+whole sign-off says SIGNOFF PASS for the partition `srs_part` (run P11) and
+for the top `srs_top` (run T12). The design review's cases S1 to S4 are
+corrected in the specification, the model, the RTL and the bench. Release
+1.0 is made by `make signoff` from a clean checkout, recorded in `runs/`.
 
 ## Targets
 
@@ -65,13 +60,10 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
 
 ## Known limits
 
-- Four properties of the method are not corrected in the block (design
-  review S1 to S4): with repeated symbols the previous symbol's copy of a
-  path beyond lag 1,023 can be reported one symbol early; a comb-4 replica
-  256 lags early can be stronger than the path; the image 72 lags before a
-  path beyond the prefix can be the reported edge (also R1); and the 16
-  zeroed lags before a long prefix count as CFAR noise cells. Each has a
-  model test that is listed as a known miss.
+- The leading-edge rules cannot tell every case apart; the specification
+  lists the cases (section Leading edge), and three stay as listed misses of
+  the model tests: two comb-8 paths with interleaved replicas, images split
+  by a long prefix inside the occasion, and repeats beyond delay 2,000.
 - Macro power and so the drop figures rest on the macros' typical-only
   Liberty and the specification's estimates; they are estimates.
 - The sign-off's DRC runs on windows that it draws: 173 of the top's 864

@@ -10,43 +10,51 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run T9, with the four partitions as
+The picture shows the routed top of run T12 (release 1.0), with the four partitions as
 their abstracts (see `runs/`).
 
-**Status: signed off at both levels with the leading-edge rules.** The
-whole sign-off says SIGNOFF PASS for the partition `srs_part` (run P11) and
-for the top `srs_top` (run T12). The design review's cases S1 to S4 are
-corrected in the specification, the model, the RTL and the bench. Release
-1.0 is made by `make signoff` from a clean checkout, recorded in `runs/`.
+**Status: release 1.0, signed off at both levels.** Release 1.0 is commit
+290d678. Run R2, `make signoff` from a clean checkout of it, rebuilt both
+levels (the same layouts as runs P11 and T12, byte for byte) and gave
+SIGNOFF PASS for the partition `srs_part` and the top `srs_top`; the
+project's own checks, the hand-off constraints check and the budgets check
+passed. The design review's cases S1 to S4 are corrected in the
+specification, the model, the RTL and the bench. `signoff run --release`
+was not completed at 290d678 (see Known limits). `signoff/pending` lists
+nothing.
+
+## Release 1.0
+
+Release 1.0 holds the RTL with the leading-edge rules, both levels' layouts
+and hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlists,
+SPEF, the project's and stand-alone constraints per mode and corner, scan
+and MBIST maps, partition budgets, pin order, SHA256SUMS), and the records
+in `runs/`. Open: the misses listed below.
 
 ## Targets
 
-The layouts were built at commit bb67dff (RTL frozen at e7f00af). Runs P9,
-T9 and C2 judged them, and run M1 rebuilt and judged them again from a clean
-checkout with `make signoff`, with the same figures. Runs P10 and T10 judged
-them once more with the bench of commit 144cf9e. `runs/` holds their
-records.
+Figures are from run R2 at commit 290d678 unless the row says otherwise.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +17.2 ps setup, +14.7 ps hold at FF | P9, T9 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +22.5 ps setup, +10.9 ps hold at FF | R2 |
 | Partition starting utilization | 53% | 52.99% (3,575 um2 of scan-netlist cells over 17,421 um2 of core less 10,674 um2 of macros) | C2 |
 | Channels between partitions | at most 12 um | 8.64 um | C2 |
 | Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P9, T9 |
 | SLVT share of cells | at most 28% | 0% at both levels | C2 |
-| Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.35% + 1.21% = 1.56%; VSS 0.55% + 1.43% = 1.98% (estimates: macro power from the specification) | P9, T9, C2 |
-| Idle standard-cell power | at most 15% of full load | 7.8% (4.41 of 56.53 mW) | C2 |
+| Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.36% + 1.10% = 1.46%; VSS 0.55% + 1.43% = 1.98% (estimates: macro power from the specification) | R2 |
+| Idle standard-cell power | at most 15% of full load | 8.9% (5.11 of 57.24 mW) | R2 |
 | Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | C2 |
 | SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | C2 |
-| MBIST of 58 macros | at most 20,000 cycles | 5,177 | bench `mbist` in T10 |
-| Search of one symbol | at most 39,456 cycles | 28,011 | bench `workload` in T10 |
-| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 14 chains of at most 372 | C2 |
+| MBIST of 58 macros | at most 20,000 cycles | 5,177 | R2 (bench `mbist`) |
+| Search of one symbol | at most 39,456 cycles | 32,144 (workload), at most 36,272 in every bench case | R2 |
+| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 18 chains of at most 372 | R2 |
 | Partition cells | at most 48,000 | 23,970 | P9 |
-| Spine cells | at most 30,000 | 16,901 (the top's netlist without the partitions) | T9 |
-| Flat timing across both levels | no negative slack | +17.1 ps setup (slow), +10.0 ps hold (fast), every mode | C2 |
-| Scan shift through every chain | all chains flush | 78 of 78 | C2 |
-| Mutants (all modules, control) | 85%, 70% | top 26 of 30, 19 of 20; partition 26 of 30, 18 of 20 | T10, P10 |
-| Coverage (lines, branches) | 90%, 90% | 99.0%, 98.6% | T9 |
+| Spine cells | at most 30,000 | 27,579 (the top's netlist without the partitions) | R2 |
+| Flat timing across both levels | no negative slack | +17.4 ps setup (slow), +10.0 ps hold (fast), every mode | R2 |
+| Scan shift through every chain | all chains flush | 82 of 82 | R2 |
+| Mutants (all modules, control) | 85%, 70% | top 26 of 30, 18 of 20; partition 26 of 30, 18 of 20 | R2 |
+| Coverage (lines, branches) | 90%, 90% | top 99.1%, 98.5% | R2 |
 
 ## Partition outline
 
@@ -70,9 +78,14 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
   and 40 of the partition's 198 in each whole run. Four more draws of each
   level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
   draws covered together was not counted (run R1).
-- Mutant survivors 3, 17, 25, 27 and 90 of the top's draw, and six of the
-  partition's, are listed with the reasoning in `doc/verification.rst`; none
-  was proved unobservable.
+- Mutant survivors 3, 18, 26, 28, 90 and 105 of the top's draw, and six of
+  the partition's, are listed with the reasoning in `doc/verification.rst`;
+  none was proved unobservable.
+- `signoff run --release` was started on the release checkout after run R2
+  and had not finished when release 1.0 was recorded; the release bars are
+  not shown at 290d678 (run R1 showed them at the earlier design).
+- The partition's bench case `saturation` (for its mutant 26) came after
+  run P11, and no partition whole run with it is recorded apart from R2.
 - The top's Liberty views leave out its clock-to-clock and reset-port
   exceptions, so those arcs are timed as full single-cycle paths.
 - The nine bench runs take 31 to 52 s of RTL simulation together, with the

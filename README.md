@@ -38,14 +38,14 @@ Figures are from run R2 at commit 290d678 unless the row says otherwise.
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +22.5 ps setup, +10.9 ps hold at FF | R2 |
-| Partition starting utilization | 53% | 52.99% (3,575 um2 of scan-netlist cells over 17,421 um2 of core less 10,674 um2 of macros) | C2 |
-| Channels between partitions | at most 12 um | 8.64 um | C2 |
-| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P9, T9 |
-| SLVT share of cells | at most 28% | 0% at both levels | C2 |
+| Partition starting utilization | 53% | 52.99% (3,575 um2 of scan-netlist cells over 17,421 um2 of core less 10,674 um2 of macros) | R2 |
+| Channels between partitions | at most 12 um | 8.64 um | R2 |
+| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | R2 |
+| SLVT share of cells | at most 28% | 0% at both levels | R2 |
 | Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.36% + 1.10% = 1.46%; VSS 0.55% + 1.43% = 1.98% (estimates: macro power from the specification) | R2 |
 | Idle standard-cell power | at most 15% of full load | 8.9% (5.11 of 57.24 mW) | R2 |
-| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | C2 |
-| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | C2 |
+| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | R2 |
+| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | R2 |
 | MBIST of 58 macros | at most 20,000 cycles | 5,177 | R2 (bench `mbist`) |
 | Search of one symbol | at most 39,456 cycles | 32,144 (workload), at most 36,272 in every bench case | R2 |
 | Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 18 chains of at most 372 | R2 |

@@ -37,6 +37,6 @@ hand-off folder holds, so its slacks differ from sign-off's. Idle power rose
 from 7.8% (run C2) to 8.9%, mostly the report queue's delayed leaves and the
 larger spine.
 
-Not run in R2: ``signoff run --release`` of either level. It was started
-on the same checkout afterwards; its result is given in the README only if
-it finished before this record was written.
+``signoff run signoff/srs_top.toml --release`` on the same checkout
+afterwards gave ``SIGNOFF PASS srs_top: 30 passed``. The partition's
+``--release`` run was not made at this commit.

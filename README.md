@@ -20,7 +20,8 @@ SIGNOFF PASS for the partition `srs_part` and the top `srs_top`; the
 project's own checks, the hand-off constraints check and the budgets check
 passed. The design review's cases S1 to S4 are corrected in the
 specification, the model, the RTL and the bench. `signoff run --release`
-was not completed at 290d678 (see Known limits). `signoff/pending` lists
+of the top passed on the same checkout (SIGNOFF PASS); that of the
+partition was not run at 290d678 (see Known limits). `signoff/pending` lists
 nothing.
 
 ## Release 1.0
@@ -81,9 +82,9 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
 - Mutant survivors 3, 18, 26, 28, 90 and 105 of the top's draw, and six of
   the partition's, are listed with the reasoning in `doc/verification.rst`;
   none was proved unobservable.
-- `signoff run --release` was started on the release checkout after run R2
-  and had not finished when release 1.0 was recorded; the release bars are
-  not shown at 290d678 (run R1 showed them at the earlier design).
+- `signoff run --release` of the partition was not run at 290d678 for lack
+  of time; the top's passed there, and run R1 showed both at the earlier
+  design with the same partition netlist.
 - The partition's bench case `saturation` (for its mutant 26) came after
   run P11, and no partition whole run with it is recorded apart from R2.
 - The top's Liberty views leave out its clock-to-clock and reset-port

@@ -193,11 +193,35 @@ then those of its image, 72 lags earlier (88 after a long prefix). Z and n
 leave out the lags that no symbol covers, and n counts only the cells used.
 
 The report output runs on the ungated clock and obeys the AXI4-Stream rules:
-once ``rpt_tvalid`` is high, it and ``rpt_tdata`` and ``rpt_tlast`` hold until
-``rpt_tready`` takes the beat. The block holds at most two reports, the one
-being sent included. A report that completes while two are held is dropped,
-``OVERFLOW`` is set and ``DROP_COUNT`` counts it. ``CLEAR_OVERFLOW`` clears
-both. The search never waits for the consumer.
+
+- once ``rpt_tvalid`` is high, it stays high until ``rpt_tready`` takes the
+  beat, and ``rpt_tdata`` and ``rpt_tlast`` hold their values while
+  ``rpt_tvalid`` is high and ``rpt_tready`` low;
+- ``rpt_tdata``, ``rpt_tvalid`` and ``rpt_tlast`` come straight from
+  registers: no path runs from ``rpt_tready`` to an output without one;
+- under continuous ``rpt_tready`` the block sends one beat every cycle, the
+  three beats of a report and the reports behind it back to back;
+- under any pattern of ``rpt_tready`` no beat is lost, repeated or
+  reordered.
+
+The output is a skid buffer: an output register and a skid register, whose
+ready towards the queue is a register too. ``rpt_tready`` reaches only the
+stage's own registers (its valid bits, the output data and last, and the
+held-report flag below), so a consumer's input delay meets only them. The
+stage adds no cycle: the first beat of a report is valid at the same clock
+edge as without it, so the report latency is unchanged.
+
+The block holds at most two reports, the one being sent included. A report
+counts as held until the cycle after ``rpt_tready`` takes its last beat. A
+report that completes while two are held is dropped, ``OVERFLOW`` is set and
+``DROP_COUNT`` counts it. ``CLEAR_OVERFLOW`` clears both. The search never
+waits for the consumer.
+
+A core reset empties the queue and the stage: a beat that is valid when
+``rst_n`` falls is withdrawn (``rpt_tvalid`` falls, see Resets) and never
+sent, and the rest of that report and the reports held are lost. After the
+reset the first beat sent is the first beat of a new report. ``rpt_tready``
+may take any value during the reset.
 
 Reference spectrum
 ------------------

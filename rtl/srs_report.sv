@@ -42,18 +42,30 @@ module srs_report
   logic [1:0]       count;
   logic [1:0]       next_beat;
   logic             tail;
-  logic             take;
   logic             pop;
   logic             drop;
-  logic             load;
-  logic             out_valid;
+  logic             beat_valid;
+  logic             beat_last;
+  logic             beat_take;
   logic [63:0]      beat_data;
 
-  // Move beats to the output register
-  assign take = out_valid & rpt_tready;
-  assign pop = take & rpt_tlast;
-  assign load = (count != 2'd0) & (next_beat != 2'd3) & (~out_valid | take);
+  // Output stage: a skid buffer with a registered ready. rpt_tready reaches
+  // only the registers of this stage (out_*, skid_valid, tail_held); the
+  // queue sees skid_valid, a register, as its ready.
+  logic             out_valid;
+  logic             out_free;
+  logic             skid_valid;
+  logic             skid_last;
+  logic [63:0]      skid_data;
+  logic             tail_held;
+
+  // Hand the head report's beats to the output stage, one a cycle while
+  // the skid register is empty
   assign head_entry = entry[head];
+  assign beat_valid = (count != 2'd0);
+  assign beat_last = (next_beat == 2'd2);
+  assign beat_take = beat_valid & ~skid_valid;
+  assign pop = beat_take & beat_last;
 
   always_comb begin
     case (next_beat)
@@ -65,32 +77,56 @@ module srs_report
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      out_valid <= 1'b0;
-      rpt_tlast <= 1'b0;
       next_beat <= 2'd0;
-    end else begin
-      if (load) begin
-        out_valid <= 1'b1;
-        rpt_tlast <= (next_beat == 2'd2);
-        next_beat <= next_beat + 2'd1;
-      end else if (take) begin
-        out_valid <= 1'b0;
-        rpt_tlast <= 1'b0;
-      end
-      if (pop) begin
-        next_beat <= 2'd0;
-      end
+    end else if (pop) begin
+      next_beat <= 2'd0;
+    end else if (beat_take) begin
+      next_beat <= next_beat + 2'd1;
+    end
+  end
+
+  // The output register takes the skid register's beat first, else the
+  // queue's; a beat that the stalled output cannot take waits in the skid
+  // register, which loads whenever it is empty
+  assign out_free = ~out_valid | rpt_tready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      out_valid <= 1'b0;
+      skid_valid <= 1'b0;
+    end else if (out_free) begin
+      out_valid <= skid_valid | beat_take;
+      skid_valid <= 1'b0;
+    end else if (beat_take) begin
+      skid_valid <= 1'b1;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (load) begin
-      rpt_tdata <= beat_data;
+    if (out_free) begin
+      rpt_tdata <= skid_valid ? skid_data : beat_data;
+      rpt_tlast <= skid_valid ? skid_last : beat_last;
+    end
+    if (!skid_valid) begin
+      skid_data <= beat_data;
+      skid_last <= beat_last;
     end
   end
 
-  // Drop the newest report when two are held
-  assign drop = push & (count == 2'd2) & ~pop;
+  // A report whose last beat has left the queue stays held until the port
+  // takes that beat; it counts until the cycle after
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      tail_held <= 1'b0;
+    end else if (pop) begin
+      tail_held <= 1'b1;
+    end else if (out_valid && rpt_tready && rpt_tlast) begin
+      tail_held <= 1'b0;
+    end
+  end
+
+  // Drop the newest report when two are held, the one being sent included
+  assign drop = push & ((count == 2'd2) | ((count == 2'd1) & tail_held));
   assign tail = head ^ count[0];
 
   always_ff @(posedge clk) begin

@@ -14,22 +14,6 @@ source $flow_dir/common/modes.tcl
 set_wire_rc -clock -layer M5
 clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew $cts_max_skew
 
-# Clock the report queue one buffer later. rpt_tready reaches every queue
-# register through the pop, and its input delay counts from the mean clock
-# arrival, which the gated CFAR and resolver subtrees hold about 25 ps after
-# the queue's leaves. The queue's own outputs have over 80 ps to spare.
-set report_loads [dict create]
-foreach pin [get_pins u_spine.u_report.*/CLK] {
-  dict lappend report_loads [get_full_name [get_nets -of_objects $pin]] $pin
-}
-set report_leaf 0
-dict for {net pins} $report_loads {
-  insert_buffer -buffer_cell $report_skew_buffer -load_pins $pins \
-    -buffer_name report_skew_$report_leaf -net_name report_skew_clk_$report_leaf
-  incr report_leaf
-}
-puts "cts: report queue clocked behind $report_leaf buffers, [llength [get_pins u_spine.u_report.*/CLK]] registers"
-
 # Read the constraints again behind the tree, so that the port budgets count
 # from the registers' mean clock arrival
 set ::clock_tree_built 1

@@ -86,6 +86,10 @@ for name in allowed:
 # Write the design's own hierarchy only
 save = pya.SaveLayoutOptions()
 save.format = "GDS2"
+
+# Leave the write time out of the library and cell headers, so that the same
+# layout gives the same file and a rebuild compares by its SHA-256
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(gds_file, save)
 print(f"gds merge: wrote {gds_file} with {len(placed)} kinds of placed cell")

@@ -202,6 +202,86 @@ foreach {corner role} $corners {
   }
 }
 
+# Worst slack at each group of the top's ports in operation, and inside
+# each partition, at both corners
+set worst_index 0
+proc worst_of {side scene args} {
+  global build_dir worst_index
+  incr worst_index
+  set report $build_dir/worst$worst_index.$scene.$side.rpt
+  report_checks -path_delay $side -scenes $scene {*}$args -format end -digits 2 > $report
+  set file [open $report]
+  set slacks [regexp -all -inline -- {-?\d+\.\d+(?=\s+\((?:MET|VIOLATED)\))} [read $file]]
+  close $file
+  if {[llength $slacks] == 0} {
+    fail_to_run "no $side path in $scene for $args"
+  }
+  return [lindex [lsort -real $slacks] 0]
+}
+
+set port_groups {
+  samples_in   {-from {smp_tdata* smp_tvalid smp_tuser*}}
+  smp_tready   {-to smp_tready}
+  rpt_tready   {-from rpt_tready}
+  report_out   {-to {rpt_tdata* rpt_tvalid rpt_tlast}}
+  ring_in      {-from {ring_in*}}
+  ring_out     {-to {ring_out*}}
+}
+foreach {group selection} $port_groups {
+  lassign $selection direction patterns
+  set ports [get_ports $patterns]
+  foreach {corner role} $corners {
+    set setup [worst_of max func_$role $direction $ports]
+    set hold [worst_of min func_$role $direction $ports]
+    puts [format "flat timing: ports %-10s func %-4s setup %8.2f ps  hold %8.2f ps" $group $role $setup $hold]
+    puts "FIGURE flat_port_setup_${group}_$role $setup"
+    puts "FIGURE flat_port_hold_${group}_$role $hold"
+  }
+}
+
+# rpt_tready must reach only the report's output stage, so that the
+# consumer's input delay meets those registers alone
+set ready_stage {out_valid skid_valid rpt_tdata rpt_tlast tail_held}
+set ready_pattern "^u_spine\\.u_report\\.([join $ready_stage |])(\\\[|\\$)"
+set report $build_dir/ready_reach.rpt
+report_checks -path_delay max -scenes func_slow -from [get_ports rpt_tready] -group_path_count 100000 \
+  -endpoint_path_count 1 -format end > $report
+set file [open $report]
+set reached {}
+foreach line [split [read $file] "\n"] {
+  if {[regexp {^\s*(\S+)/\S+\s+(?:\(\S+\)\s+)?-?\d+\.\d+\s+-?\d+\.\d+\s+-?\d+\.\d+\s+\((?:MET|VIOLATED)\)\s*$} $line -> cell]} {
+    lappend reached $cell
+  }
+}
+close $file
+set strays [lsearch -all -inline -regexp -not $reached $ready_pattern]
+if {![llength $reached]} {
+  fail_to_run "rpt_tready reaches no register"
+}
+incr checked
+if {[llength $strays]} {
+  incr failed
+  puts "FAIL  rpt_tready reaches [llength $strays] registers outside the report's output stage, such as [lrange $strays 0 4]"
+} else {
+  puts "PASS  rpt_tready reaches [llength $reached] registers, all in the report's output stage"
+}
+
+set data_pins [all_registers -data_pins]
+foreach instance $part_instances {
+  set pins [lsearch -all -inline -glob [lmap pin $data_pins {get_full_name $pin}] $instance/*]
+  if {![llength $pins]} {
+    fail_to_run "no register inside $instance"
+  }
+  set pins [get_pins $pins]
+  foreach {corner role} $corners {
+    set setup [worst_of max func_$role -to $pins]
+    set hold [worst_of min func_$role -to $pins]
+    puts [format "flat timing: inside %-9s func %-4s setup %8.2f ps  hold %8.2f ps" $instance $role $setup $hold]
+    puts "FIGURE flat_inside_setup_${instance}_$role $setup"
+    puts "FIGURE flat_inside_hold_${instance}_$role $hold"
+  }
+}
+
 # Worst slack through each partition port group, for the budgets document
 if {[info exists ::env(FLAT_BUDGET_SLACKS)]} {
   source scripts/budget_slacks.tcl

@@ -15,7 +15,7 @@ File                      Module or package   Role
 ``tb/srs_tb_pkg.sv``      ``srs_tb_pkg``      register map, case reader, report of a profile
 ``tb/srs_tb_ring.sv``     ``srs_tb_ring``     ring driver and forwarding checker
 ``tb/srs_tb_source.sv``   ``srs_tb_source``   sample stream and ``smp_tready`` checks
-``tb/srs_tb_monitor.sv``  ``srs_tb_monitor``  report consumer and AXI4-Stream assertion
+``tb/srs_tb_monitor.sv``  ``srs_tb_monitor``  report consumer and AXI4-Stream assertions
 ``tb/srs_tb_faults.sv``   ``srs_tb_faults``   port faults for the error-injection runs
 ========================= =================== ================================================
 
@@ -76,8 +76,27 @@ These checks are on from the end of the first reset:
   ``rst_n`` falls.
 * ``rpt_tvalid``, ``rpt_tlast`` and, while valid, ``rpt_tdata`` are never
   unknown. ``rpt_tlast`` is set on the third beat of a report only.
-* A report beat that is offered and not taken holds ``rpt_tvalid``,
-  ``rpt_tdata`` and ``rpt_tlast`` until it is taken (a concurrent assertion).
+* The report stream obeys the rules of the interface document (Report), as
+  the monitor checks them:
+
+  =============== ==============================================================
+  Check           Rule
+  =============== ==============================================================
+  ``valid_held``  a beat offered and not taken keeps ``rpt_tvalid`` high
+  ``data_held``   a beat offered and not taken keeps ``rpt_tdata``
+  ``last_held``   a beat offered and not taken keeps ``rpt_tlast``
+  ``beat_rate``   with ``rpt_tready`` high at the two edges before, the next
+                  beat is valid while a report is part sent or while the run
+                  knows that reports are held
+  ``reset``       no beat is offered in the first 2,000 cycles after a core
+                  reset, since no new report can be ready so soon, so any beat
+                  there was held across the reset
+  =============== ==============================================================
+
+  The first three are concurrent assertions.
+
+  Beats that are lost, repeated or reordered show as a report that differs
+  from the model or as ``rpt_tlast`` on another beat than the third.
 * ``scan_out`` is zero.
 * Every register reads its reset value after power-up, unnamed bits read as
   zero, an unlisted index reads as zero and ignores a write, and ``STATUS``
@@ -170,10 +189,13 @@ Runs
      - A core reset while idle, during which ``MBIST_START``, ``REF_DATA0``,
        ``REF_ADDR``, ``REF_COMMIT``, ``ID`` and ``STATUS`` requests come back
        unchanged and take no effect, ``REF_DATA0`` to ``REF_DATA7`` are kept
-       and the core registers reset. A core reset in mid-block gives no report.
-       The next occasion, with random CFAR settings and comb, runs through a ring reset
-       alone, which clears ``REF_DATA0`` to ``REF_DATA7`` and leaves the
-       settings and the report.
+       and the core registers reset. A report is then held with
+       ``rpt_tready`` low and lost in a core reset that ``rpt_tready`` stays
+       low across, and nothing of it may follow. A core reset in mid-block
+       gives no report. The next occasion, with random CFAR settings and comb
+       and a random ``rpt_tready`` from the second reset on, runs through a
+       ring reset alone, which clears ``REF_DATA0`` to ``REF_DATA7`` and
+       leaves the settings and the report.
      - R4, R7
    * - reset_cdc
      - ``+test=reset_cdc +seed=7``
@@ -198,9 +220,13 @@ Runs
      - ``rpt_tready`` low over three occasions with windows of 2, 16 and random
        cells and random guard, scale, tag and comb: two reports held, the third
        dropped with ``OVERFLOW`` and ``DROP_COUNT`` of 1. The held reports
-       arrive in order with their own tags, the dropped one never follows, and
-       ``CLEAR_OVERFLOW`` clears both. The first occasion's guard and scale
-       are drawn from those (scales 16 to 63) whose first run has three
+       arrive in order with their own tags, back to back (six beats in six
+       cycles) under continuous ``rpt_tready``, the dropped one never
+       follows, and ``CLEAR_OVERFLOW`` clears both. Two more occasions follow,
+       one with ``rpt_tready`` toggling every cycle and one with stalls of
+       2,000 to 8,000 cycles between open windows of 1 to 20 cycles, and
+       both reports must equal the model. The first occasion's guard and
+       scale are drawn from those (scales 16 to 63) whose first run has three
        crossing lags or more and falls from its first lag, which must stay
        the run's peak.
      - R6, S6, R8
@@ -324,25 +350,27 @@ a build machine with other jobs running:
 ================= ========= ==========================
 Run               Result    Verilator run time (s)
 ================= ========= ==========================
-workload          pass      2.3
-mbist             pass      1.4
-image             pass      4.3
-long_prefix       pass      3.9
-reference_write   pass      2.0
-resets            pass      2.7
+workload          pass      2.7
+mbist             pass      1.6
+image             pass      4.9
+long_prefix       pass      3.3
+reference_write   pass      1.9
+resets            pass      5.7
 reset_cdc         pass      0.4
-settings          pass      2.8
-backpressure      pass      3.5
-late              pass      5.2
-comb              pass      2.8
-All runs                    31.1
+settings          pass      2.9
+backpressure      pass      6.8
+late              pass      5.7
+comb              pass      3.7
+All runs                    39.4
 ================= ========= ==========================
 
-The same run gave ``search_cycles`` 32,144 in ``workload`` and at most
-36,272 (``repeats_late`` in ``late``, limit 39,456), ``report_latency_cycles``
-111,668 in ``workload`` and at most 115,220, and ``mbist_cycles`` 5,177
-(limit 20,000). Every error-injection case failed on its check. The first
-request after a reset was accepted at most 39.1 ns after the reset ended. The
+The same run, with the skid buffer in the report block, gave
+``search_cycles`` 32,144 in ``workload`` and at most 36,272 (``repeats_late``
+in ``late``, limit 39,456), ``report_latency_cycles`` 111,668 in
+``workload`` and at most 115,220, and ``mbist_cycles`` 5,177 (limit 20,000),
+the same figures as before the stage was added. Every error-injection case
+failed on its check. The first request after a reset was accepted at most
+38.8 ns after the reset ended. The
 four-state run of ``reset_cdc`` passed with every control output known after
 reset. The times vary with the load of the machine. ``mbist`` took 16 s
 before the macro models compared the fault's address ahead of its instance
@@ -370,8 +398,8 @@ and counts it as passed only when the run fails on the check named here.
 ===== =================================================== =================== ==============================================
 Fault What is corrupted                                   Run                 Check that fails
 ===== =================================================== =================== ==============================================
-1     ``rpt_tvalid`` drops for one cycle of a stall        backpressure        AXI4-Stream assertion
-2     ``rpt_tdata`` changes in a stall                     backpressure        AXI4-Stream assertion
+1     ``rpt_tvalid`` drops for one cycle of a stall        backpressure        ``valid_held``
+2     ``rpt_tdata`` changes in a stall                     backpressure        ``data_held``
 3     ``rpt_tlast`` on every beat                          reference_write     ``rpt_tlast`` on the third beat only
 4     one bit of the leading-edge lag                      reference_write     report against the model
 5     a bit of beats without ``VALID``                     mbist               ring forwarding
@@ -394,6 +422,9 @@ Fault What is corrupted                                   Run                 Ch
 22    ``rpt_tlast`` unknown (four-state run)               mbist               control outputs known
 23    first report held back for 8,000 cycles              workload            search of one symbol
 24    bit 1 of ``COMB`` cleared on reads                   comb                ``COMB`` write and read back
+25    ``rpt_tlast`` changes in a stall                     backpressure        ``last_held``
+26    the second beat of a report hidden for one cycle     workload            ``beat_rate``
+27    ``rpt_tvalid`` high 100 cycles after a reset         mbist               ``reset``
 ===== =================================================== =================== ==============================================
 
 Broken copies of the cases are also run: one without ``profile.hex``, which
@@ -417,6 +448,131 @@ saturation      short             comb         samples within -16,384 to 16,383,
 short           single_d900       backpressure some first run falls from its first lag
 =============== ================= ============ ====================================================
 
+Report output stage
+-------------------
+
+The report block ends in a skid buffer (interface document, Report), and
+``tests/unit/spine/tb_report.sv`` tests it at the block's ports. You run it
+with the other spine benches as ``tests/unit/spine/run.sh``, in Verilator and
+in the four-state simulator. The bench pushes reports with fields drawn from
+the seed and keeps its own queue of expected beats. A report stays in that
+queue until the edge after its last beat is taken, so a push at the edge of
+that take is dropped when two are held, and the model predicts every drop,
+``OVERFLOW`` and ``DROP_COUNT`` from this. The phases run in this order:
+
+======================= =========================================== ===============================
+Phase                   ``rpt_tready``                              Reports pushed
+======================= =========================================== ===============================
+Continuous ready        high                                        every third cycle, then in 25%
+                                                                    of cycles
+Light and heavy load    random, high in 70% and then 20% of cycles  in 3% and then 10% of cycles
+Toggling                inverted every cycle                        in 8% of cycles
+Long stalls             low for 1,000 to 4,000 cycles, then high    in 1% of cycles
+                        for 1 to 60
+Last take               high                                        two held, then one at the edge
+                                                                    that takes the first one's last
+                                                                    beat and one at the edge after
+Saturation              low                                         in 50% of cycles, until
+                                                                    ``DROP_COUNT`` is 255, then
+                                                                    ``CLEAR_OVERFLOW``
+Resets                  low or random across 12 core resets         in 5% of cycles between them
+======================= =========================================== ===============================
+
+Six of the resets come with a beat stalled at the output and the skid
+register full, and six after part of a report was taken. These checks run at
+every edge:
+
+=================== ================================================================
+Check               Rule
+=================== ================================================================
+``valid_held``      as in the top-level bench, a concurrent assertion
+``data_held``       as in the top-level bench, a concurrent assertion
+``last_held``       as in the top-level bench, a concurrent assertion
+``beat_rate``       with ``rpt_tready`` high at the two edges before, a beat is
+                    valid while a report pushed two or more edges earlier is
+                    held. A report pushed into an empty block is valid at the
+                    second edge after its push, as it would be without the stage.
+``scoreboard``      every beat taken is the next expected beat, with
+                    ``rpt_tlast`` on the third only, and nothing is left after
+                    the drain
+``reset``           ``rpt_tvalid`` is low from the first cycle of the reset (the
+                    bench ties ``port_rst_n`` to ``rst_n``), and
+                    the first beat after it is the first beat of a report pushed
+                    after it
+``drops``           ``OVERFLOW`` and ``DROP_COUNT`` equal the model's
+``ready_paths``     ``rpt_tready`` is inverted for one time step in mid-cycle,
+                    and no output and none of ``beat_take``, ``pop`` and
+                    ``drop`` (the inputs of the queue's registers) may follow it
+=================== ================================================================
+
+``ready_paths`` is the only check that looks inside the block, because a
+ready that reaches the queue without a register gives the same port
+behaviour. The run fails if a phase missed its case: a beat due under
+continuous ready, two reports back to back, a report into an empty block, a
+push dropped at the take of a last beat and one accepted at the edge after.
+
+``run.sh`` also builds the bench on twelve broken copies of
+``rtl/srs_report.sv``, each made by ``sed`` under ``build/spine/unit/broken/``,
+and passes only if each run fails first in the check named here:
+
+======================== ============================================================ ==================
+Copy                     Edit                                                         Check that fails
+======================== ============================================================ ==================
+report_data_stalled      the output data reloads from the queue while stalled         ``data_held``
+report_last_stalled      ``rpt_tlast`` reloads from the queue while stalled           ``last_held``
+report_valid_gap         ``rpt_tvalid`` hidden while the skid register is full        ``valid_held``
+report_skid_unused       the skid register never loads, so its beat is lost           ``scoreboard``
+report_skid_twice        the queue keeps a beat that went to the skid register, so    ``scoreboard``
+                         it is sent twice
+report_bubble            no beat leaves the queue while a last beat is in the output  ``beat_rate``
+report_ready_to_queue    the queue takes ``rpt_tready`` as its ready (no skid)        ``ready_paths``
+report_ready_to_output   ``rpt_tvalid`` raised by ``rpt_tready`` with a beat queued   ``ready_paths``
+report_reset_keeps_skid  the reset leaves the skid register valid                     ``reset``
+report_reset_valid_late  ``rpt_tvalid`` not masked by the reset                       ``reset``
+report_stage_not_held    a report whose last beat is in the stage not counted held    ``drops``
+report_old_free_rule     a report freed at the take of its last beat (with            ``drops``
+                         ``+ready_paths=0``, since this rule reads ``rpt_tready``)
+======================== ============================================================ ==================
+
+The runs ``report_broken`` and ``report_stream_broken`` corrupt an expected
+beat and a stalled output beat, and must fail too.
+
+The same kind of copy was built into the top-level bench by hand, one at a
+time, and run with ``+seed=9``. The copy is listed ahead of ``-y rtl`` in a
+copy of ``tb/srs_tb.f`` under ``build/srs_tb/broken/``. For example:
+
+.. code-block:: sh
+
+   sed -z 's/\(rpt_tlast <= skid_valid ? skid_last : beat_last;\n    end\)/\1\n    if (!out_free) rpt_tdata <= beat_data;/' \
+     rtl/srs_report.sv > build/srs_tb/broken/data_stalled/srs_report.sv
+   sed 's#^-y rtl$#build/srs_tb/broken/data_stalled/srs_report.sv\n-y rtl#' tb/srs_tb.f \
+     > build/srs_tb/broken/data_stalled/srs_tb.f
+   verilator --binary --timing -j 4 -Wno-fatal --top-module srs_tb \
+     -f build/srs_tb/broken/data_stalled/srs_tb.f -MAKEFLAGS "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0" \
+     --Mdir build/srs_tb/broken/data_stalled/verilator -o srs_tb
+   build/srs_tb/broken/data_stalled/verilator/srs_tb +test=backpressure +seed=9 +period_ns=0.9042
+
+The other copies carry the edit of the unit bench's copy of the same name
+(without ``report_``):
+
+================= ============ ==================================================================
+Copy              Run          First failure
+================= ============ ==================================================================
+data_stalled      backpressure ``data_held``
+last_stalled      backpressure ``last_held``
+valid_gap         backpressure ``valid_held``
+bubble            backpressure ``beat_rate``, between the two held reports
+skid_unused       backpressure ``OVERFLOW`` is 0 after three stalled reports, because the lost
+                               beats let the first report leave the queue
+skid_twice        backpressure ``rpt_tlast`` on beat 2 of a report is 0
+reset_keeps_skid  resets       ``reset``, a beat offered 7 cycles after the core reset
+================= ============ ==================================================================
+
+Each of these builds took one to two minutes on a loaded machine, and the
+bench's own build five to seven minutes at the default optimization, so
+``tb/run_bench.sh`` does not run them. Faults 1, 2 and 25 to 27 keep each
+top-level stream check in the script's runs.
+
 Limits
 ------
 
@@ -432,7 +588,12 @@ Limits
   which the interface does not allow. It is the only input that breaks an
   interface rule, and it lies after the last mark that the occasion needs.
 * ``DROP_COUNT`` saturating at 255 is not reached, since that needs 257
-  occasions.
+  occasions. The unit bench of the report block reaches it.
+* At the top level, ``beat_rate`` covers the rest of a report and the two
+  reports held in ``backpressure``, and not a report pushed while another is
+  being sent. The unit bench covers that case. The check that
+  ``rpt_tready`` reaches no output and no queue register runs only in the
+  unit bench.
 * ``ring_clk`` runs at 10 ns in every run, and ``clk`` only at the period of
   the specification.
 * The bench's leading-edge rules follow the specification and agree with

@@ -91,8 +91,8 @@ fi
 
 # Each check must fail on a fault injected at the ports or on a broken case
 faults=(
-  "1 backpressure stalled report beat changed or was withdrawn"
-  "2 backpressure stalled report beat changed or was withdrawn"
+  "1 backpressure valid_held"
+  "2 backpressure data_held"
   "3 reference_write rpt_tlast is"
   "4 reference_write differs from the model"
   "5 mbist for another node left as"
@@ -114,6 +114,9 @@ faults=(
   "21 mbist index 011 reads"
   "23 workload more than the 39456 of a symbol"
   "24 comb COMB mask: index 01a reads"
+  "25 backpressure last_held"
+  "26 workload beat_rate"
+  "27 mbist reset: a report beat offered"
 )
 
 # Expect a run to end in a failure that names the check

@@ -1335,6 +1335,22 @@ module srs_tb;
     expect_reg(REG_REF_ADDR, 16'h0000, "REF_ADDR after refused commits");
     mbist_mode = 1'b0;
 
+    // A report held with the consumer stalled, lost in a core reset with
+    // rpt_tready low across it
+    u_monitor.ready_mode = u_monitor.READY_NEVER;
+    s.tag = 8'hA5 ^ s.tag;
+    write_settings(s);
+    start_occasion(c, 0, mark_base, start_cycle);
+    wait_status(ST_BUSY, 1'b0, occasion_cycles(s.symbols + 1), "BUSY while the consumer stalls", status, 500);
+    wait_cycles(random_range(0, 200));
+    if (rpt_tvalid !== 1'b1) begin
+      fail("no report offered while the consumer stalls");
+    end
+    requests.delete();
+    reset_with_requests(1'b1, 1'b0, random_range(0, 100), requests, "core reset with a report held");
+    check_reset_values("after the core reset with a report held", 1'b0);
+    u_monitor.ready_mode = u_monitor.READY_RANDOM;
+
     // Core reset in the middle of a block: no report
     s.tag = 8'h5A ^ s.tag;
     write_settings(s);
@@ -1601,8 +1617,10 @@ module srs_tb;
       note($sformatf("occasion with tag %0d over, %0d reports held", s[i].tag, (i < 2) ? i + 1 : 2));
     end
 
-    // The held reports arrive in order with their own tags and CFAR settings
-    u_monitor.ready_mode = u_monitor.READY_RANDOM;
+    // The held reports arrive in order with their own tags and CFAR settings,
+    // back to back under continuous ready
+    u_monitor.reports_waiting = 2;
+    u_monitor.ready_mode = u_monitor.READY_ALWAYS;
     for (int i = 0; i < 2; i++) begin
       u_monitor.wait_report(cycle + 5000, got, first_cycle, "a held report");
       check_report(got, expected_report(c, 0, s[i]), $sformatf("held report %0d", i));
@@ -1625,6 +1643,26 @@ module srs_tb;
     end
     expect_reg(REG_DROP_COUNT, 16'h0000, "DROP_COUNT after CLEAR_OVERFLOW");
     expect_reg(REG_CTRL, 16'h0000, "CTRL after a write");
+
+    // One report under a ready that toggles every cycle, one under long stalls
+    u_monitor.ready_mode = u_monitor.READY_TOGGLE;
+    s[0] = random_cfar(case_settings(c, 0), random_range(0, 3));
+    run_report(c, s[0], "ready toggling every cycle");
+    u_monitor.ready_mode = u_monitor.READY_STALLS;
+    s[1] = random_cfar(case_settings(c, 0), random_range(0, 3));
+    run_report(c, s[1], "long stalls");
+  endtask
+
+  // One occasion under the monitor's ready mode, its report against the model
+  task automatic run_report(input srs_case c, input settings_t s, input string what);
+    int mark_base;
+    longint unsigned start_cycle;
+    longint unsigned search_cycles;
+    write_settings(s);
+    start_occasion(c, 0, mark_base, start_cycle);
+    shift_end(mark_base, s.symbols + 1, random_range(0, BEAT_CYCLES - 1));
+    finish_occasion(c, 0, s, mark_base, start_cycle, search_cycles);
+    note($sformatf("report under %s equal to the model", what));
   endtask
 
   task automatic finish_run();

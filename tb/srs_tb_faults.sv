@@ -52,7 +52,10 @@ module srs_tb_faults
     SYMBOLS_MASK_WRONG,
     RLAST_UNKNOWN,
     REPORT_LATE,
-    COMB_BIT_LOW
+    COMB_BIT_LOW,
+    TLAST_CHANGE,
+    BEAT_GAP,
+    VALID_AFTER_RESET
   } fault_e;
 
   // Cycles for which the first report is hidden, enough to push a search past a symbol
@@ -68,6 +71,9 @@ module srs_tb_faults
   int commits = 0;
   int hidden_cycles = 0;
   logic hiding;
+  int beats_taken = 0;
+  logic gapped = 1'b0;
+  logic gap;
 
   initial begin
     int number;
@@ -88,8 +94,14 @@ module srs_tb_faults
     if (hiding) begin
       hidden_cycles <= hidden_cycles + 1;
     end
-    if (stalled && !struck && (fault == TVALID_GAP || fault == TDATA_CHANGE)) begin
+    if (stalled && !struck && (fault == TVALID_GAP || fault == TDATA_CHANGE || fault == TLAST_CHANGE)) begin
       struck <= 1'b1;
+    end
+    if (rpt_tvalid && rpt_tready) begin
+      beats_taken <= beats_taken + 1;
+    end
+    if (gap) begin
+      gapped <= 1'b1;
     end
   end
 
@@ -110,9 +122,12 @@ module srs_tb_faults
   // Hold the first report back from both sides of the stream
   assign hiding = fault == REPORT_LATE && dut_rpt_tvalid === 1'b1 && hidden_cycles < LATE_CYCLES;
 
+  // Hide the second beat of the first report for one cycle, with the block held
+  assign gap = fault == BEAT_GAP && beats_taken == 1 && !gapped && dut_rpt_tvalid === 1'b1;
+
   // Corrupt one output as the fault says
   always_comb begin
-    dut_rpt_tready = rpt_tready && !hiding;
+    dut_rpt_tready = rpt_tready && !hiding && !gap;
     smp_tready = dut_smp_tready;
     rpt_tdata = dut_rpt_tdata;
     rpt_tvalid = dut_rpt_tvalid;
@@ -144,6 +159,9 @@ module srs_tb_faults
       RLAST_UNKNOWN: rpt_tlast = 1'bx;
       REPORT_LATE: rpt_tvalid = dut_rpt_tvalid && !hiding;
       COMB_BIT_LOW: if (read_of(REG_COMB)) ring_out[1] = 1'b0;
+      TLAST_CHANGE: rpt_tlast = dut_rpt_tlast ^ (stalled && !struck);
+      BEAT_GAP: rpt_tvalid = dut_rpt_tvalid && !gap;
+      VALID_AFTER_RESET: rpt_tvalid = dut_rpt_tvalid || up_cycles == 100;
       default: ;
     endcase
   end

@@ -12,7 +12,11 @@ module srs_tb_monitor
   input  logic            rpt_tlast
 );
 
-  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM} ready_mode_e;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_TOGGLE, READY_STALLS} ready_mode_e;
+
+  // No report can be ready this soon after a core reset, since an occasion
+  // takes several symbols, so a beat in this window was held across the reset
+  localparam int RESET_QUIET_CYCLES = 2000;
 
   // Reports taken, with the cycle at which each first showed valid
   report_t reports [$];
@@ -26,7 +30,15 @@ module srs_tb_monitor
   ready_mode_e ready_mode = READY_ALWAYS;
   bit checking = 1'b0;
   int since_fall = 0;
+  int since_rise = 0;
   bit was_up = 1'b0;
+
+  // Reports that the test knows to be waiting in the block
+  int reports_waiting = 0;
+  bit ready_before = 1'b0;
+  bit ready_before_that = 1'b0;
+  int stall_left = 0;
+  int open_left = 0;
 
   initial begin
     rpt_tready = 1'b1;
@@ -34,13 +46,17 @@ module srs_tb_monitor
   end
 
   // Hold each offered beat until it is taken
-  property beat_held;
-    @(posedge clk) disable iff (rst_n !== 1'b1)
-      rpt_tvalid && !rpt_tready |=> rpt_tvalid && $stable(rpt_tdata) && $stable(rpt_tlast);
-  endproperty
+  valid_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    rpt_tvalid && !rpt_tready |=> rpt_tvalid)
+    else fail("valid_held: a stalled report beat was withdrawn");
 
-  assert property (beat_held)
-    else fail("a stalled report beat changed or was withdrawn");
+  data_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    rpt_tvalid && !rpt_tready |=> $stable(rpt_tdata))
+    else fail("data_held: rpt_tdata of a stalled report beat changed");
+
+  last_held: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
+    rpt_tvalid && !rpt_tready |=> $stable(rpt_tlast))
+    else fail("last_held: rpt_tlast of a stalled report beat changed");
 
   always @(posedge clk) begin
     if (rst_n !== 1'b1) begin
@@ -50,9 +66,24 @@ module srs_tb_monitor
       end
       beat_index = 0;
       waiting = 1'b0;
+      since_rise = 0;
     end else begin
       since_fall = 0;
       was_up = 1'b1;
+      since_rise++;
+    end
+
+    // Check that nothing held across a core reset is sent after it
+    if (rst_n === 1'b1 && since_rise <= RESET_QUIET_CYCLES && rpt_tvalid === 1'b1) begin
+      fail($sformatf("reset: a report beat offered %0d cycles after the core reset", since_rise));
+    end
+
+    // Expect one beat a cycle under continuous ready, for the rest of a
+    // report and for the reports known to wait behind it
+    if (rst_n === 1'b1 && ready_before && ready_before_that && (beat_index != 0 || reports_waiting > 0) &&
+        rpt_tvalid !== 1'b1) begin
+      fail($sformatf("beat_rate: no beat under continuous ready, beat %0d of a report and %0d reports waiting",
+                     beat_index, reports_waiting));
     end
 
     if (checking && rst_n === 1'b1) begin
@@ -80,6 +111,9 @@ module srs_tb_monitor
         reports.push_back(partial);
         report_cycle.push_back(first_valid_cycle);
         report_total++;
+        if (reports_waiting > 0) begin
+          reports_waiting--;
+        end
         note($sformatf("report %0d received: %s", report_total, report_text(partial)));
         beat_index = 0;
         waiting = 1'b0;
@@ -89,12 +123,31 @@ module srs_tb_monitor
     end
 
     // Drive the ready for the next edge
+    ready_before_that = ready_before;
+    ready_before = (rpt_tready === 1'b1);
     case (ready_mode)
       READY_NEVER: rpt_tready <= 1'b0;
       READY_RANDOM: rpt_tready <= (random_next() % 3) != 0;
+      READY_TOGGLE: rpt_tready <= !rpt_tready;
+      READY_STALLS: rpt_tready <= stalls_next();
       default: rpt_tready <= 1'b1;
     endcase
   end
+
+  // Long stalls of thousands of cycles between short open windows
+  function automatic logic stalls_next();
+    if (stall_left > 0) begin
+      stall_left--;
+      return 1'b0;
+    end
+    if (open_left > 0) begin
+      open_left--;
+      return 1'b1;
+    end
+    stall_left = random_range(2000, 8000);
+    open_left = random_range(1, 20);
+    return 1'b0;
+  endfunction
 
   // Wait for a report until a cycle limit
   task automatic wait_report(input longint unsigned limit, output report_t report,

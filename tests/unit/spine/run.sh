@@ -71,6 +71,41 @@ run_broken() {
   fi
 }
 
+# Run a built bench on a broken design; it must fail in the check named
+run_caught() {
+  local name=$1 label=$2 pattern=$3
+  shift 3
+  echo "== $label, expected to fail in $pattern"
+  "$out/$name/sim" "$@" > "$out/$label.log" 2>&1
+  local status=$?
+  grep -E "Error" "$out/$label.log" | head -2
+  if [ "$status" -ne 0 ] && ! grep -q "^1 passed, 0 failed" "$out/$label.log" \
+     && grep -E "Error" "$out/$label.log" | head -1 | grep -q "$pattern"; then
+    pass "$label caught by $pattern"
+  else
+    fail "$label not caught by $pattern, see $out/$label.log"
+  fi
+}
+
+# Build the report bench on a copy of the report block edited by sed, and
+# run it; the edit must change the copy
+broken_stage() {
+  local name=$1 pattern=$2 args=$3
+  shift 3
+  local dir=$out/broken/$name
+  mkdir -p "$dir"
+  sed "$@" rtl/srs_report.sv > "$dir/srs_report.sv"
+  if cmp -s rtl/srs_report.sv "$dir/srs_report.sv"; then
+    fail "$name: the edit left the report block unchanged"
+    return
+  fi
+  sed "s#^rtl/srs_report.sv\$#$dir/srs_report.sv#" tests/unit/spine/report.f > "$dir/report.f"
+  # shellcheck disable=SC2086
+  if build "$name" "$dir/report.f" tb_report; then
+    run_caught "$name" "$name" "$pattern" "+seed=$seed" $args
+  fi
+}
+
 # Run a bench in the four-state simulator, on at most four CPUs
 run_four_state() {
   local bench=$1 top=$2
@@ -104,6 +139,34 @@ if build report tests/unit/spine/report.f tb_report; then
   run_broken report report_stream_broken "+seed=$seed" +corrupt=2
 fi
 run_four_state report tb_report "+seed=$seed"
+
+# Broken output stages of the report block
+broken_stage report_data_stalled data_held "" -z \
+  's/\(rpt_tlast <= skid_valid ? skid_last : beat_last;\n    end\)/\1\n    if (!out_free) rpt_tdata <= beat_data;/'
+broken_stage report_last_stalled last_held "" -z \
+  's/\(rpt_tlast <= skid_valid ? skid_last : beat_last;\n    end\)/\1\n    if (!out_free) rpt_tlast <= beat_last;/'
+broken_stage report_valid_gap valid_held "" \
+  's/assign rpt_tvalid = out_valid & port_rst_n;/assign rpt_tvalid = out_valid \& port_rst_n \& ~skid_valid;/'
+broken_stage report_skid_unused scoreboard "" \
+  "s/skid_valid <= 1'b1;/skid_valid <= 1'b0;/"
+broken_stage report_skid_twice scoreboard "" -z \
+  's/end else if (beat_take) begin\n      next_beat/end else if (beat_take \&\& out_free) begin\n      next_beat/'
+broken_stage report_bubble beat_rate "" \
+  's/assign beat_take = beat_valid & ~skid_valid;/assign beat_take = beat_valid \& ~skid_valid \& ~(out_valid \& rpt_tlast);/'
+broken_stage report_ready_to_queue ready_paths "" \
+  's/assign beat_take = beat_valid & ~skid_valid;/assign beat_take = beat_valid \& (~out_valid | rpt_tready);/'
+broken_stage report_ready_to_output ready_paths "" \
+  's/assign rpt_tvalid = out_valid & port_rst_n;/assign rpt_tvalid = (out_valid | beat_valid \& rpt_tready) \& port_rst_n;/'
+broken_stage report_reset_keeps_skid reset: "" -z \
+  "s/      out_valid <= 1'b0;\n      skid_valid <= 1'b0;/      out_valid <= 1'b0;/"
+broken_stage report_reset_valid_late reset: "" \
+  's/assign rpt_tvalid = out_valid & port_rst_n;/assign rpt_tvalid = out_valid;/'
+broken_stage report_stage_not_held drops: "" \
+  "s/ | ((count == 2'd1) \& tail_held)//"
+# The previous freeing rule reads rpt_tready, so the ready-path check is off
+# here to show that the drop model catches it by itself
+broken_stage report_old_free_rule drops: +ready_paths=0 \
+  "s/((count == 2'd1) & tail_held)/((count == 2'd1) \& tail_held \& ~(out_valid \& rpt_tready \& rpt_tlast))/"
 
 # Clock-gate enables
 if build gate_enable tests/unit/spine/gate_enable.f tb_gate_enable; then

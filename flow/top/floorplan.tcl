@@ -28,7 +28,13 @@ set partition [[ord::get_db] findMaster srs_part]
 set part_width [expr {[$partition getWidth] / double($dbu)}]
 set part_height [expr {[$partition getHeight] / double($dbu)}]
 set spine_left $part_width
-set spine_right [snap [expr {$part_width + $spine_width}] $site_width]
+
+# Snap the spine's east edge down, not to the nearest site. The router's
+# 0.57 um gcells then see an open column at the east partitions' ports: at
+# x 136.836 the ports' gcell lay 94% under the partitions' obstructions, was
+# closed on M2 to M6, and the clock branches to u_part_ne and u_part_se ran
+# 180 um round through the channel on M7.
+set spine_right [expr {floor(($part_width + $spine_width) / $site_width + 1e-6) * $site_width}]
 set die_width [expr {$spine_right + $part_width}]
 set die_height [expr {2 * $part_height + $partition_channel}]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \

@@ -9,6 +9,27 @@ source $flow_dir/common/modes.tcl
 set_propagated_clock [all_clocks]
 
 global_route -congestion_iterations 100
+
+# Stop on a partition clock branch that is guided the long way round, since
+# the floorplan keeps it short only as long as the ports' gcells stay open
+set block [ord::get_db_block]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "srs_part"} {
+    continue
+  }
+  set net [[$inst findITerm clk] getNet]
+  set box [$net getTermBBox]
+  set direct [expr {([$box dx] + [$box dy]) / 1000.0}]
+  set guided 0.0
+  foreach guide [$net getGuides] {
+    set shape [$guide getBox]
+    set guided [expr {$guided + (max([$shape dx], [$shape dy]) - min([$shape dx], [$shape dy])) / 1000.0}]
+  }
+  puts [format "route: %s/clk on %s guided %.1f um for %.1f um apart" [$inst getName] [$net getName] $guided $direct]
+  if {$guided > 2 * $direct + 20} {
+    error "route: the clock branch to [$inst getName]/clk is guided $guided um for $direct um"
+  }
+}
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin

@@ -86,6 +86,8 @@ set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_max_skew 30
+set partition_feed_root BUFx16f_ASAP7_75t_R
+set partition_feed_leaf BUFx12f_ASAP7_75t_R
 set hold_margin 10
 
 # Setup margin of each repair in ps: sign-off's extraction read the worst

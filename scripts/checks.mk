@@ -10,7 +10,7 @@ include tools/tools.mk
 endif
 include tools/checks.mk
 
-.PHONY: checks flat-timing scan-shift targets idle-power
+.PHONY: checks flat-timing scan-shift targets idle-power clock-pins
 
 CHECKS_BUILD := build/checks
 CHECK_PART := build/srs_part
@@ -33,7 +33,7 @@ show_log = tee $(1) | sed -u -n $(tool_summary) -e '/^\(flat timing:\|idle power
 # Run every check, and fail at the end if one failed
 checks:
 	@failed=""; \
-	for check in flat-timing scan-shift targets idle-power; do \
+	for check in flat-timing scan-shift targets idle-power clock-pins; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -99,3 +99,17 @@ idle-power:
 	  $(if $(filter top,$(POWER_MODE)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(call level_spef,srs_top,TT))
 	@set -o pipefail; POWER_MODE=$(POWER_MODE) POWER_INPUTS=$(POWER_BUILD)/inputs POWER_WINDOWS=$(POWER_BUILD)/windows \
 	  $(call layout,scripts/idle_power.tcl,$(POWER_BUILD),$(POWER_BUILD)/run.json) 2>&1 | $(call show_log,$(POWER_BUILD)/idle_power.log)
+
+# Clock arrival at the four partition pins of the routed top, one corner a
+# session, within CLOCK_PINS_SPREAD_PS of each other
+CLOCK_PINS_BUILD := $(CHECKS_BUILD)/clock_pins
+CLOCK_PINS_SPREAD_PS ?= 5
+
+clock-pins:
+	@rm -rf $(CLOCK_PINS_BUILD) && mkdir -p $(CLOCK_PINS_BUILD)
+	@set -o pipefail; status=0; for corner in SS FF; do \
+	  PINS_CORNER=$$corner PINS_SPREAD_PS=$(CLOCK_PINS_SPREAD_PS) PINS_DB=$(CHECK_TOP)/10_final.odb \
+	  PINS_SPEF=$$(if [ $$corner = SS ]; then echo $(call level_spef,srs_top,SS); else echo $(call level_spef,srs_top,FF); fi) \
+	  $(call layout,scripts/clock_pins.tcl,$(CLOCK_PINS_BUILD),$(CLOCK_PINS_BUILD)/$$corner.json,$(TOP_LAYOUT_ALLOW)) 2>&1 \
+	  | tee $(CLOCK_PINS_BUILD)/$$corner.log | sed -u -n -e '/^\(clock pins:\|PASS\|FAIL\)/p' || status=1; \
+	done; exit $$status

@@ -13,7 +13,7 @@ PARTITIONS = 4
 
 # Names that the layout steps give the cells they add, by step
 ORIGINS = [
-    ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|report_skew)")),
+    ("clock tree", re.compile(r"^(clkbuf|clkload|clkinv|report_skew|partition_clock)")),
     ("setup repair", re.compile(r"^(rebuffer|split|remap)")),
     ("hold repair", re.compile(r"^hold")),
     ("slew, load and length repair", re.compile(r"^(load_slew|max_cap|max_length|wire)")),

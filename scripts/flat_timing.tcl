@@ -279,6 +279,12 @@ foreach instance $part_instances {
     puts [format "flat timing: inside %-9s func %-4s setup %8.2f ps  hold %8.2f ps" $instance $role $setup $hold]
     puts "FIGURE flat_inside_setup_${instance}_$role $setup"
     puts "FIGURE flat_inside_hold_${instance}_$role $hold"
+    set edge [get_pins $instance/*]
+    set setup [worst_of max func_$role -through $edge]
+    set hold [worst_of min func_$role -through $edge]
+    puts [format "flat timing: edge   %-9s func %-4s setup %8.2f ps  hold %8.2f ps" $instance $role $setup $hold]
+    puts "FIGURE flat_edge_setup_${instance}_$role $setup"
+    puts "FIGURE flat_edge_hold_${instance}_$role $hold"
   }
 }
 

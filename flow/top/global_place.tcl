@@ -24,6 +24,43 @@ set density [expr {min(0.95, $cell_area / $row_area + $place_density_margin)}]
 puts [format "global_place: cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 global_placement -timing_driven -density $density
 
+# Bring the reference store's read registers that the broadcast to the west
+# partitions pulled into the channel back into the strip between the west
+# partitions' edge and the macros' pins; detailed placement legalizes them
+set macro_boxes [lmap inst [$block getInsts] {
+  expr {[string match $reference_read_macros [$inst getName]] ? [$inst getBBox] : [continue]}
+}]
+if {[llength $macro_boxes] == 0} {
+  error "global_place: no macro matches $reference_read_macros"
+}
+set strip_right [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box xMin}]]
+set strip_left [tcl::mathfunc::max {*}[lmap inst [$block getInsts] {
+  expr {[[$inst getMaster] getName] eq "srs_part" && [[$inst getBBox] xMax] <= $strip_right ? [[$inst getBBox] xMax] : [continue]}
+}]]
+set strip_bottom [tcl::mathfunc::min {*}[lmap box $macro_boxes {$box yMin}]]
+set strip_top [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box yMax}]]
+set moved 0
+set members 0
+foreach inst [$block getInsts] {
+  if {![string match $reference_read_registers [$inst getName]]} {
+    continue
+  }
+  incr members
+  lassign [$inst getLocation] x y
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  set new_x [expr {min(max($x, $strip_left), $strip_right - $width)}]
+  set new_y [expr {min(max($y, $strip_bottom), $strip_top - $height)}]
+  if {$new_x != $x || $new_y != $y} {
+    $inst setLocation $new_x $new_y
+    incr moved
+  }
+}
+if {$members == 0} {
+  error "global_place: no register matches $reference_read_registers"
+}
+puts "global_place: $moved of $members reference read registers moved into the strip west of the macros"
+
 estimate_parasitics -placement
 report_worst_slack -max
 report_tns

@@ -79,6 +79,8 @@ set scan_end_barred {*meta*}
 # Placement and repair: the density margin, the test controls that every
 # mode holds constant, and the cells that synthesis bars
 set place_density_margin 0.10
+set reference_read_macros {*u_ref_store*u_macro}
+set reference_read_registers {u_spine.u_ref_store.read_data*}
 set test_controls {test_mode mbist_mode scan_en}
 set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 

@@ -327,11 +327,16 @@ handoff: part-gds top-gds top-views
 # Whole sign-off of the partition, then of the top, whose check of the levels
 # reads the partition's run, then the project's own checks; all run even if
 # one fails
+# SIGNOFF_FLAGS passes options to both levels' sign-off, such as --release
+SIGNOFF_FLAGS ?=
+
 signoff: handoff
 	@echo "== sign-off of srs_part"
-	@status=0; signoff run signoff/srs_part.toml || status=1; \
+	@status=0; signoff run signoff/srs_part.toml $(SIGNOFF_FLAGS) || status=1; \
 	  echo "== power feed points of srs_top"; $(MAKE) --no-print-directory power-sources-check || status=1; \
-	  echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml || status=1; \
+	  echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	  echo "== own checks"; $(MAKE) --no-print-directory checks || status=1; \
 	  echo "== hand-off constraints against the project's"; $(MAKE) --no-print-directory handoff-sdc-check || status=1; \
-	  echo "== partition budgets"; $(MAKE) --no-print-directory budgets-check || status=1; exit $$status
+	  echo "== partition budgets"; $(MAKE) --no-print-directory budgets-check || status=1; \
+	  echo "== SHA-256 of the final layouts"; sha256sum $(PART_BUILD)/final/srs_part.def $(PART_BUILD)/final/srs_part.gds \
+	    $(TOP_BUILD)/final/srs_top.def $(TOP_BUILD)/final/srs_top.gds || status=1; exit $$status

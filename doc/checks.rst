@@ -1,10 +1,11 @@
 Project checks
 ==============
 
-The sign-off command judges each level on its own. Four checks of the
+The sign-off command judges each level on its own. Five checks of the
 project's own cover what it leaves out: timing across both levels at once, a
 scan shift through every chain, the targets of the specification that no
-sign-off check measures, and the power between occasions. Each check reads
+sign-off check measures, the power between occasions, and the clock's
+arrival at the four partitions. Each check reads
 the layouts that the flow left under ``build/srs_part`` and ``build/srs_top``,
 rebuilds nothing, and writes its own files under ``build/checks/NAME``.
 
@@ -12,7 +13,7 @@ Running the checks
 ------------------
 
 Run a check from the project root with ``make -f scripts/checks.mk NAME``, or
-all four with ``make -f scripts/checks.mk checks``, which goes on past a
+all five with ``make -f scripts/checks.mk checks``, which goes on past a
 failed check and fails at the end. Tool threads follow ``TOOL_THREADS`` (4).
 
 =============== ========================================= ============
@@ -26,6 +27,8 @@ Target          What it reads                             Time
                 reports
 ``idle-power``  final netlists and parasitics, the top    15 minutes
                 testbench's workload run
+``clock-pins``  the top's final database and parasitics,  2 minutes
+                the partition's timing views
 =============== ========================================= ============
 
 Every check prints its progress, one ``PASS`` or ``FAIL`` line for each item
@@ -230,6 +233,18 @@ Limits: the idle window includes the workload's reference writes, so it is
 an upper bound of the power of a quiet host. Glitches are not counted, and
 the macros' power is left out on purpose.
 
+Clock at the partition pins
+---------------------------
+
+The check times the routed top with the partitions as their timing views,
+one corner a session (slow, then fast), with the functional constraints and
+the top's parasitics, and reports the late and early rising arrival and the
+slew at each partition's clock pin with the cell that drives it. It fails
+when the four late arrivals spread over more than 5 ps at either corner
+(``CLOCK_PINS_SPREAD_PS``). Flat timing also reports the worst path through
+each partition's edge and inside it, and fails when ``rpt_tready`` reaches a
+register outside the report's output stage.
+
 Bad inputs
 ----------
 
@@ -250,4 +265,8 @@ Check           Input                                              Result
                 enable tied high                                   parasitics no longer fit;
                                                                    with those messages let
                                                                    pass, idle at 64%
+``clock-pins``  the routed top of release 1.0 (run T12), whose     fails, 41.8 ps at SS and
+                east branches detour through the channel           33.5 ps at FF
+``flat-timing`` the same top, whose ``rpt_tready`` reaches the     fails, 240 registers
+                report queue                                       outside the stage
 =============== ================================================== ==========================

@@ -102,19 +102,38 @@ the spine.
 .. image:: images/srs_top_routed.png
    :width: 45%
 
-The picture shows the final top of run T8, the partitions as their
+The picture shows the final top of run T13, the partitions as their
 abstracts, without the wires and straps from M5 up.
 
 ================================= ============================================
-Item                              Size (run T8)
+Item                              Size (run T13)
 ================================= ============================================
-Die                               237.654 by 354.24 um
+Die                               237.600 by 354.24 um
 Partitions                        100.818 by 172.8 um each
 Channel between north and south   8.64 um (32 rows)
-Spine                             36.018 um, from x 100.818 to 136.836 um
+Spine                             35.964 um, from x 100.818 to 136.782 um
 Reference macros                  stacked at the die's vertical centre, in the
                                   middle of the spine, pins west (R0)
 ================================= ============================================
+
+The spine's east edge is rounded down to a site, never up. The router's
+0.57 um gcells start at x = 0, and a partition's abstract blocks M1 to M6 over
+its whole outline, ports included. With the east partitions at x 136.836 um,
+the gcell column that holds their clock ports lay 94% under that blockage, the
+router closed it on M2 to M6, and the clock branches to ``u_part_ne`` and
+``u_part_se`` ran about 170 um round through the channel on M7 (runs K1 and
+T12). At x 136.782 um the ports reach into a gcell that lies wholly in the
+spine. The route stage stops when a partition clock branch is guided more
+than twice its pins' spread plus 20 um, so a change of the grid cannot bring
+the detour back unseen.
+
+After global placement, the reference store's read registers that lie
+outside the strip between the west partitions' edge and the reference
+macros' pins are moved into it, and detailed placement legalizes them. The
+broadcast to the west partitions otherwise pulls some of them into the
+channel: in run T13 15 stood there, one 26.4 um from the macros' pins
+against the 20 um that the targets check allows. An inclusive region over
+the strip was tried first and left global routing with overflow.
 
 The channel is 32 rows so that the north partitions start at
 y = 181.44 um, a multiple of 0.192 um. The top's M4 tracks (0.048 um pitch)
@@ -134,30 +153,39 @@ Clocks
 ------
 
 ``clk`` enters at the south centre of the spine. The top's tree runs up the
-spine and branches to the four partition clock pins, which sit at the middle
-of each spine-facing edge, and to the spine's own registers. It is balanced to
-the partitions' insertion delay as their timing views give it: each view
-states its clock tree path (288 ps at the slow corner for a sharp clock edge
-in run P8), and the tree builder counts it, so the top's tree reaches the
-partition pins about that much before the spine's registers. Inside a
-partition, the tree starts at the root clock gate beside the clock pin. Each
-macro's clock gate hangs on the register tree. In the spine, the CFAR's own
-clock gate drives a subtree for its 2,573 registers, which the tree builder
-balances with the rest.
+spine to the spine's own registers, and is balanced to the partitions'
+insertion delay as their timing views give it. Inside a partition, the tree
+starts at the root clock gate beside the clock pin. Each macro's clock gate
+hangs on the register tree. In the spine, the CFAR's own clock gate drives a
+subtree for its registers, which the tree builder balances with the rest.
+
+The four partition clock pins sit at the middle of each spine-facing edge, two
+at y 86.4 um and two at y 267.9 um. The tree builder clustered them unevenly
+(one leaf buffer for the north pair, one each in the south), which left the
+pins 13 ps apart at the slow corner. After the tree is built, the clock stage
+therefore feeds them from an H of their own: a BUFx16f at the centre of the
+spine drives a BUFx12f in each row, and each of those drives the row's two
+pins over 18 um. The H hangs on the last tree buffer that all four pins
+shared, and the leaf buffers that drove only partition pins are removed. The
+four pins then see the same cells and the same wire lengths, and the own
+check ``make clock-pins`` holds them within 5 ps at the slow and the fast
+corner.
 
 Both trees are built with BUFx4, BUFx8 and BUFx12f, a BUFx16f root and a skew
-bound of 30 ps, with clock wires priced on M5. The top's tree reaches the
-partitions' clock pins from about 276 ps at the slow corner, so their
-registers and the spine's see nearly the same edge.
+bound of 30 ps, with clock wires priced on M5. No register sits behind a
+delay buffer placed by hand.
 
 =========================== ============== ============== ==============
-Figure (sign-off, slow)     Partition (P9) Top (T8)       Top (T9)
+Figure (sign-off, slow)     Partition (P9) Top (T12)      Top (T13)
 =========================== ============== ============== ==============
-Mean latency at registers   279 ps         466 ps         477 ps
-Skew                        18.8 ps        12.7 ps        23.1 ps
-Registers on port paths,    8.4 ps         6.4 ps         10.4 ps
-spread about the mean
+Mean latency at registers   279 ps         509 ps         451 ps
+Skew                        18.8 ps        53.4 ps        23.9 ps
+Port skew                   8.4 ps         41.6 ps        17.4 ps
+Partition pins, spread      n/a            41.8 ps        1.4 ps
 =========================== ============== ============== ==============
+
+Run T12 clocked the report queue one buffer late to meet ``rpt_tready``,
+which raised the skew; release 1.1 registers that port's ready instead.
 
 ``ring_clk`` clocks only the ring node, the register file and their
 synchronizers, which have their own scan chains. Its tree had a latency of

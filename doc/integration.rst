@@ -384,35 +384,42 @@ Figures of the signed-off runs
 ------------------------------
 
 The figures below depend on the layout and change when a level is rebuilt.
-Run P11 signed off the partition and run T12 the top at commit c4e7e8f; the
-release run R2 rebuilt both from a clean checkout and signed them off again.
-The clock latency breakdown and the derate costs were traced on run T9's
-top (run K1), before the leading-edge rules were added.
+Run P11 signed off the partition and run T13 the top of release 1.1; the
+release run R3 rebuilt both from a clean checkout and signed them off again
+with the release bars. The breakdown of the partition's clock latency and
+the derate costs were traced on run T9's top (run K1), before the
+leading-edge rules were added.
 
 ===================================================== ================================ ========
 Figure                                                Value                            Run
 ===================================================== ================================ ========
-Whole sign-off, partition and top                     SIGNOFF PASS, both               P11, T12
-Die of ``srs_top``                                    237.654 by 354.24 um             T12
+Whole sign-off, partition and top                     SIGNOFF PASS, both               P11, T13
+Die of ``srs_top``                                    237.600 by 354.24 um             T13
 Die of ``srs_part``                                   100.818 by 172.8 um              P11
 Worst setup at SS, hold at FF, ``srs_part``           +37.22 ps, +9.99 ps              P11
-Worst setup at SS, hold at FF, ``srs_top``            +22.51 ps, +10.94 ps             T12
-``clk`` mean latency at the spine's registers, SS     509 ps                           T12
-Report ports from the mean arrival, SS                41.6 ps (limit 45.2 ps)          T12
+Worst setup at SS, hold at FF, ``srs_top``            +46.33 ps, +13.23 ps             T13
+``clk`` mean latency at the spine's registers, SS     451 ps                           T13
+Spine register skew and port skew, SS                 23.9 ps and 17.4 ps              T13
+``clk`` at the four partition pins, SS and FF         238.6 to 240.0 ps, 141.4 to      T13
+                                                      142.7 ps, slew 22.1 to 22.9 ps
+                                                      at SS
 ``clk`` latency inside the partition, SS              about 277 ps                     K1 (T9)
 Setup lost to the clock derates, worst input path, SS 47.9 ps                          K1 (T9)
-Static drop on VDD, partition plus top                0.36% + 1.10% = 1.46%            P11, T12
-Static drop on VSS, partition plus top                0.55% + 1.43% = 1.98%            P11, T12
-Power on the workload, ``srs_top``                    306.4 mW, of which 301.4 mW are  T12
+Static drop on VDD, partition plus top                0.36% + 1.08% = 1.44%            P11, T13
+Static drop on VSS, partition plus top                0.55% + 1.43% = 1.98%            P11, T13
+Power on the workload, ``srs_top``                    306.1 mW, of which 301.4 mW are  T13
                                                       the macros' estimates
-Memory BIST of all 58 macros                          5,177 ``clk`` cycles             T12
-Search of the last symbol, worst bench case           36,272 ``clk`` cycles            T12
-Longest scan chain, partition and spine               227 and 372 flops                T11
+Memory BIST of all 58 macros                          5,177 ``clk`` cycles             T13
+Search of the last symbol, worst bench case           36,272 ``clk`` cycles            T13
+Longest scan chain, partition and spine               227 and 376 flops                T13
 ===================================================== ================================ ========
 
-The report queue's registers are clocked one buffer behind the tree (run
-T11), so the report ports lie 41.6 ps after the mean arrival that their
-480 ps output delay counts from.
+The four partition clock pins are fed from an H of their own, so they
+arrive within 5 ps of each other at both corners, and every partition
+meets the clock edge that its own constraints assume to within 1.4 ps.
+``rpt_tready`` reaches only the 68 registers of the report's output stage;
+its worst flat setup slack at SS is 49.8 ps within the 480 ps budget (run
+T13).
 
 Known limits
 ------------

@@ -637,6 +637,13 @@ Earlier figures were 26 of 30 and 19 of 20 in run T9, and 26 of 30 and 17
 of 20 for the partition in run P9, then 18 of 20 in run P10 with the core
 resets in mid-sweep.
 
+The skid buffer changed the RTL and so the draw (run T13). Its draw holds
+two mutants of the report block, a stuck bit of the output data's select
+(caught by ``reference_write``) and an inverted ``rpt_tlast`` load (caught by
+``resets``), and caught 26 of 30 and 18 of 20 again. The six survivors are
+the same changes as before; the FFT bank's read enable moved from number 18
+to 19 of the draw.
+
 The top's run leaves six mutants alive. Each was read from the mutant list
 and reasoned about from the RTL, and none was proved. No run was found that
 shows any of them at the ports:

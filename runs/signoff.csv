@@ -17,16 +17,16 @@ srs_part,wire_length_um,291941
 srs_top,bench_mbist_cycles,5177
 srs_top,bench_report_latency_cycles,111668
 srs_top,bench_search_cycles,32144
-srs_top,cell_area_um2,5444.17
-srs_top,core_area_um2,84186.6
-srs_top,die_area_um2,84186.6
+srs_top,cell_area_um2,5146.51
+srs_top,core_area_um2,84167.4
+srs_top,die_area_um2,84167.4
 srs_top,excepted_endpoints,1080
 srs_top,exceptions,17
-srs_top,hold_slack_ns,0.010941
+srs_top,hold_slack_ns,0.013226
 srs_top,max_delays_ns,10.9042
 srs_top,period_ns,0.9042
-srs_top,power_mw,306.438
-srs_top,setup_slack_ns,0.022509
-srs_top,synth_cells,27579
-srs_top,timed_endpoints,41180
-srs_top,wire_length_um,323547
+srs_top,power_mw,306.061
+srs_top,setup_slack_ns,0.046328
+srs_top,synth_cells,27761
+srs_top,timed_endpoints,41582
+srs_top,wire_length_um,332254

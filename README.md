@@ -10,52 +10,112 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run T12 (release 1.0), with the four partitions as
-their abstracts (see `runs/`).
+The picture shows the routed top of run T13 (release 1.1), with the four
+partitions as their abstracts (see `runs/`).
 
-**Status: release 1.0, signed off at both levels.** Release 1.0 is commit
-290d678. Run R2, `make signoff` from a clean checkout of it, rebuilt both
-levels (the same layouts as runs P11 and T12, byte for byte) and gave
-SIGNOFF PASS for the partition `srs_part` and the top `srs_top`; the
-project's own checks, the hand-off constraints check and the budgets check
-passed. The design review's cases S1 to S4 are corrected in the
-specification, the model, the RTL and the bench. `signoff run --release`
-of the top passed on the same checkout (SIGNOFF PASS); that of the
-partition was not run at 290d678 (see Known limits). `signoff/pending` lists
-nothing.
+**Status: release 1.1, signed off at both levels.** The top of release 1.1
+(run T13) and the partition of release 1.0 (run P11, the same layout) each
+passed a whole sign-off (SIGNOFF PASS). Release 1.1 is recorded by run R3,
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
+commit, which signs both levels off with the release bars (`runs/R3.rst`).
+`signoff/pending` lists nothing.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 holds the RTL with the leading-edge rules, both levels' layouts
-and hand-off views (`make handoff`: GDS, LEF, Liberty per corner, netlists,
-SPEF, the project's and stand-alone constraints per mode and corner, scan
-and MBIST maps, partition budgets, pin order, SHA256SUMS), and the records
-in `runs/`. Open: the misses listed below.
+Release 1.1 changes the top only; the partition's RTL, netlist and layout
+are those of release 1.0.
+
+- The report output ends in a skid buffer with a registered ready, so
+  `rpt_tready` reaches only the 68 registers of that stage (the flat timing
+  check fails otherwise). Release 1.0 met that port's 480 ps input delay only
+  by clocking the report queue's 29 leaf nets one buffer late (run T11). The
+  stream rules, the holding of reports and the reset behaviour are in the
+  interface document, section Report; the report latency is unchanged.
+- No register sits behind a hand-placed clock delay. The spine's register
+  skew and the port skew are back under 30 ps.
+- The clock branches to the two east partitions were routed about 170 um
+  round through the channel on M7, because the gcell column of their clock
+  ports lay 94% under the partition abstract's blockage. The spine's east
+  edge is now rounded down to a site, the route stage stops on a partition
+  clock branch guided the long way, and the four partition clock pins are
+  fed from an H of their own (run T13, floorplan document section Clocks).
+- The GDS merge writes no time stamps, so a rebuild can be compared with the
+  release by the SHA-256 of its files, which `make signoff` prints.
+
+| Figure | Release 1.0 | Run | Release 1.1 | Run |
+|---|---|---|---|---|
+| Top setup at SS, hold at FF (sign-off) | +22.5 ps, +10.9 ps | R2 | +46.3 ps, +13.2 ps | T13 |
+| Flat timing, setup at SS, hold at FF | +17.36 ps, +10.00 ps | R2 | +34.64 ps, +10.00 ps | T13 |
+| `rpt_tready` worst setup at SS (flat) | +27.4 ps | T12 | +49.8 ps | T13 |
+| Spine register skew, SS | 53.4 ps | T12 | 23.9 ps | T13 |
+| Port skew, SS | 41.6 ps (limit 45.2 ps) | T12 | 17.4 ps | T13 |
+| Mean `clk` latency at the spine's registers, SS | 509 ps | T12 | 451 ps | T13 |
+| Partition clock pins nw, ne, sw, se, SS late | 240.6, 268.8, 231.7, 273.5 ps | T12 | 240.0, 239.8, 238.8, 238.6 ps | T13 |
+| Their spread at SS and FF | 41.8 ps, 33.5 ps | T12 | 1.4 ps, 1.3 ps | T13 |
+| Slew at those pins, SS | 23.4 to 120.9 ps | T12 | 22.1 to 22.9 ps | T13 |
+| Synthesized cells, placed cells (die) | 123,459, 148,791 | R2 | 123,641, 144,749 | T13 |
+| Idle standard-cell power | 8.9% | R2 | 8.3% (4.74 of 56.86 mW) | T13 |
+| Search of one symbol, workload and worst case | 32,144, 36,272 cycles | R2 | 32,144, 36,272 cycles | T13 |
+| Report latency after the last symbol (bench range) | 111,092 to 115,220 cycles | R2 | 111,088 to 115,220 cycles | T13 |
+
+Release 1.0 stays buildable: it is commit 290d678, and `git checkout 290d678`
+followed by `make signoff` in a clean clone rebuilds it (run R2). Its GDS
+files carry the time they were written, so compare a rebuild of 1.0 by its
+final DEFs: SHA-256 fbaf8d66a8354af1... (partition) and 569e1798cecfffb3...
+(top) are those of run R2 and of runs P11 and T12.
+
+Still open after 1.1: the listed misses and mutant survivors under Known
+limits, the estimated macro power and drops, and DRC on sampled windows.
 
 ## Targets
 
-Figures are from run R2 at commit 290d678 unless the row says otherwise.
+Figures are from run T13 (the top of release 1.1) and run P11 (the partition)
+unless the row says otherwise; R3 repeats them from a clean checkout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +22.5 ps setup, +10.9 ps hold at FF | R2 |
-| Partition starting utilization | 53% | 52.99% (3,575 um2 of scan-netlist cells over 17,421 um2 of core less 10,674 um2 of macros) | R2 |
-| Channels between partitions | at most 12 um | 8.64 um | R2 |
-| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | R2 |
-| SLVT share of cells | at most 28% | 0% at both levels | R2 |
-| Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.36% + 1.10% = 1.46%; VSS 0.55% + 1.43% = 1.98% (estimates: macro power from the specification) | R2 |
-| Idle standard-cell power | at most 15% of full load | 8.9% (5.11 of 57.24 mW) | R2 |
-| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | R2 |
-| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins | R2 |
-| MBIST of 58 macros | at most 20,000 cycles | 5,177 | R2 (bench `mbist`) |
-| Search of one symbol | at most 39,456 cycles | 32,144 (workload), at most 36,272 in every bench case | R2 |
-| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 18 chains of at most 372 | R2 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +46.3 ps setup, +13.2 ps hold at FF | P11, T13 |
+| Partition starting utilization | 53% | 52.99% (3,575 um2 of scan-netlist cells over 17,421 um2 of core less 10,674 um2 of macros) | T13 |
+| Channels between partitions | at most 12 um | 8.64 um | T13 |
+| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P11, T13 |
+| SLVT share of cells | at most 28% | 0% at both levels | T13 |
+| Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.36% + 1.08% = 1.44%; VSS 0.55% + 1.43% = 1.98% (estimates: macro power from the specification) | P11, T13 |
+| Idle standard-cell power | at most 15% of full load | 8.3% (4.74 of 56.86 mW) | T13 |
+| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | T13 |
+| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins in the partition and 11.1 um at the top | T13 |
+| MBIST of 58 macros | at most 20,000 cycles | 5,177 | T13 (bench `mbist`) |
+| Search of one symbol | at most 39,456 cycles | 32,144 (workload), at most 36,272 in every bench case | T13 |
+| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 18 chains of at most 376 | T13 |
 | Partition cells | at most 48,000 | 23,970 | P9 |
-| Spine cells | at most 30,000 | 27,579 (the top's netlist without the partitions) | R2 |
-| Flat timing across both levels | no negative slack | +17.4 ps setup (slow), +10.0 ps hold (fast), every mode | R2 |
-| Scan shift through every chain | all chains flush | 82 of 82 | R2 |
-| Mutants (all modules, control) | 85%, 70% | top 26 of 30, 18 of 20; partition 26 of 30, 18 of 20 | R2 |
-| Coverage (lines, branches) | 90%, 90% | top 99.1%, 98.5% | R2 |
+| Placed cells, whole die | about 111,000 | 144,749 in run T13 (4 x 27,459 and 34,913 at the top), 148,791 in run R2 (release 1.0); taps and fill not counted. See Placed cells below | T13, R2 |
+| Spine cells | at most 30,000 | 27,761 (the top's netlist without the partitions) | T13 |
+| Flat timing across both levels | no negative slack | +34.6 ps setup (slow), +10.0 ps hold (fast), every mode | T13 |
+| Scan shift through every chain | all chains flush | 82 of 82 | T13 |
+| Mutants (all modules, control) | 85%, 70% | top 26 of 30, 18 of 20; partition 26 of 30, 18 of 20 | T13, P11 |
+| Coverage (lines, branches) | 90%, 90% | top 99.1%, 98.5% | T13 |
+
+## Placed cells
+
+The requirements plan about 111,000 placed cells. The count below is of
+logic cells in the final netlists, taps and fill left out, as the targets
+check counts them; `python3 scripts/cell_origins.py` gives it from a build.
+
+| | Release 1.0 (R2) | Release 1.1 (T13) |
+|---|---|---|
+| Synthesized: 4 partitions + spine | 4 x 23,970 + 27,579 = 123,459 | 4 x 23,970 + 27,761 = 123,641 |
+| Added in each partition: clock tree, setup repair, hold repair, port buffers, other | 181, 2,095, 792, 215, 560 (+3,489 net of 354 removed) | the same |
+| Added at the top: clock tree, setup repair, hold repair, slew and length repair, port buffers, other | 424, 4,456, 1,835, 4,543, 346, 21 (+11,376 net of 249 removed) | 363, 2,879, 2,608, 1,226, 347, 21 (+7,152 net of 292 removed) |
+| Placed | 148,791 | 144,749 |
+
+Two things make the difference from the plan. The leading-edge rules took
+the spine from 16,901 synthesized cells (run T9) to 27,579 (run T11), so the
+synthesized design alone is 123,459 cells; with the spine of T9 it was
+112,781. The layout steps then add buffers: about 3,500 in each partition
+and 7,200 to 11,400 at the top, mostly setup, hold and slew repair. The
+top's slew and length repair fell from 4,543 cells in 1.0 to 1,226 in 1.1;
+the cause was not traced. The "other" cells are registers cloned by repair,
+slew repair inside the partition and the scan output gates. Tap cells
+are not counted; with taps and fill the partition holds 102,660 instances.
 
 ## Partition outline
 
@@ -79,19 +139,19 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
   and 40 of the partition's 198 in each whole run. Four more draws of each
   level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
   draws covered together was not counted (run R1).
-- Mutant survivors 3, 18, 26, 28, 90 and 105 of the top's draw, and six of
+- Mutant survivors 3, 19, 26, 28, 90 and 105 of the top's draw (run T13), and six of
   the partition's, are listed with the reasoning in `doc/verification.rst`;
   none was proved unobservable.
-- `signoff run --release` of the partition was not run at 290d678 for lack
-  of time; the top's passed there, and run R1 showed both at the earlier
-  design with the same partition netlist.
-- The partition's bench case `saturation` (for its mutant 26) came after
-  run P11, and no partition whole run with it is recorded apart from R2.
+- Partition mutant 26 (a saturation bound) is caught by the bench case
+  `saturation`: the partition's whole run with the release bars on this
+  session's tree caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,
+  100 and 108 left (run T13's record of the partition runs). 1.0's GDS
+  files carried their write time, so 1.0 rebuilds compare by DEF only.
 - The top's Liberty views leave out its clock-to-clock and reset-port
   exceptions, so those arcs are timed as full single-cycle paths.
-- The nine bench runs take 31 to 52 s of RTL simulation together, with the
-  machine's load (runs T9 to R1), against the 40 s that the sign-off asks
-  for; over 40 s the sign-off only notes it.
+- The eleven bench runs take 31 to 52 s of RTL simulation together, with the
+  machine's load (runs T9 to T13, 34.4 s in T13), against the 40 s that the
+  sign-off asks for; over 40 s the sign-off only notes it.
 
 ## Tools
 

@@ -144,7 +144,13 @@ report outputs   79.69 / 112.22 ps   87.93 / 105.62 ps   driven straight from re
 and sets its valid, and ``smp_tdata`` and ``smp_tuser`` reach only those
 registers (read from ``srs_sample_in.sv``, not traced in the netlist); no port other than ``rpt_tready`` reached more than the
 registers beside it, so none else was changed. The ring ports run on
-``ring_clk`` with a 4 ns budget (over 5.4 ns of setup slack).
+``ring_clk`` with a 4 ns budget (over 5.4 ns of setup slack). Each
+``scan_in`` reaches only the first flop of its chain and each ``scan_out``
+comes from its chain's last flop through the ``test_mode`` gate; ``scan_en``
+reaches every scan flop by its nature and is timed in shift (over 5.2 ns of
+setup slack). ``rst_n`` reaches only the reset synchronizers, under its
+``set_max_delay``. These were read from the constraints and the RTL, not
+traced in the netlist.
 
 Whole sign-off
 --------------

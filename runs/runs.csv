@@ -28,3 +28,4 @@ P11,srs_part,whole sign-off of the P10 layout (PASS),37.22,0,9.99,none reported,
 T12,srs_top,whole sign-off of the T11 layout (PASS),22.51,0,10.94,none reported,0,5444,T12.rst
 R2,srs_part and srs_top (top figures),make signoff from a clean checkout of 290d678 (GDS and whole sign-off of both levels; own checks),22.51,0,10.94,none reported,0,5444,R2.rst
 T13,srs_top,"GDS (layouts a to e) and whole sign-off of layouts c and e (PASS)",46.33,0,13.23,"none reported (d: overflow, stopped)",0,5147,T13.rst
+R3,srs_part and srs_top (top figures),"make signoff SIGNOFF_FLAGS=--release from a clean checkout of 82d3d69 (GDS and whole sign-off of both levels with the release bars; own checks)",46.33,0,13.23,none reported,0,5147,R3.rst

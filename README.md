@@ -13,11 +13,13 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 The picture shows the routed top of run T13 (release 1.1), with the four
 partitions as their abstracts (see `runs/`).
 
-**Status: release 1.1, signed off at both levels.** The top of release 1.1
-(run T13) and the partition of release 1.0 (run P11, the same layout) each
-passed a whole sign-off (SIGNOFF PASS). Release 1.1 is recorded by run R3,
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of the release
-commit, which signs both levels off with the release bars (`runs/R3.rst`).
+**Status: release 1.1, signed off at both levels.** Release 1.1 is commit
+82d3d69. Run R3, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
+that commit with an empty build folder, rebuilt both levels to GDS and gave
+SIGNOFF PASS for the partition and for the top, both with the release bars,
+and passed the project's own checks, the hand-off constraints check and the
+budgets check (`runs/R3.rst`). Its final DEF and GDS files are byte for byte
+those of runs P11 and T13, whose SHA-256 `runs/R3.rst` lists.
 `signoff/pending` lists nothing.
 
 ## Release 1.1
@@ -32,7 +34,10 @@ are those of release 1.0.
   stream rules, the holding of reports and the reset behaviour are in the
   interface document, section Report; the report latency is unchanged.
 - No register sits behind a hand-placed clock delay. The spine's register
-  skew and the port skew are back under 30 ps.
+  skew and the port skew are back under 30 ps. The H that feeds the four
+  partition clock pins (below) is three buffers that the clock stage's
+  script places, not the tree builder; it carries the clock to the pins and
+  adds no delay on purpose.
 - The clock branches to the two east partitions were routed about 170 um
   round through the channel on M7, because the gcell column of their clock
   ports lay 94% under the partition abstract's blockage. The spine's east
@@ -44,19 +49,19 @@ are those of release 1.0.
 
 | Figure | Release 1.0 | Run | Release 1.1 | Run |
 |---|---|---|---|---|
-| Top setup at SS, hold at FF (sign-off) | +22.5 ps, +10.9 ps | R2 | +46.3 ps, +13.2 ps | T13 |
-| Flat timing, setup at SS, hold at FF | +17.36 ps, +10.00 ps | R2 | +34.64 ps, +10.00 ps | T13 |
-| `rpt_tready` worst setup at SS (flat) | +27.4 ps | T12 | +49.8 ps | T13 |
-| Spine register skew, SS | 53.4 ps | T12 | 23.9 ps | T13 |
-| Port skew, SS | 41.6 ps (limit 45.2 ps) | T12 | 17.4 ps | T13 |
-| Mean `clk` latency at the spine's registers, SS | 509 ps | T12 | 451 ps | T13 |
-| Partition clock pins nw, ne, sw, se, SS late | 240.6, 268.8, 231.7, 273.5 ps | T12 | 240.0, 239.8, 238.8, 238.6 ps | T13 |
-| Their spread at SS and FF | 41.8 ps, 33.5 ps | T12 | 1.4 ps, 1.3 ps | T13 |
-| Slew at those pins, SS | 23.4 to 120.9 ps | T12 | 22.1 to 22.9 ps | T13 |
-| Synthesized cells, placed cells (die) | 123,459, 148,791 | R2 | 123,641, 144,749 | T13 |
-| Idle standard-cell power | 8.9% | R2 | 8.3% (4.74 of 56.86 mW) | T13 |
-| Search of one symbol, workload and worst case | 32,144, 36,272 cycles | R2 | 32,144, 36,272 cycles | T13 |
-| Report latency after the last symbol (bench range) | 111,092 to 115,220 cycles | R2 | 111,088 to 115,220 cycles | T13 |
+| Top setup at SS, hold at FF (sign-off) | +22.5 ps, +10.9 ps | R2 | +46.3 ps, +13.2 ps | T13, R3 |
+| Flat timing, setup at SS, hold at FF | +17.36 ps, +10.00 ps | R2 | +34.64 ps, +10.00 ps | T13, R3 |
+| `rpt_tready` worst setup at SS (flat) | +27.4 ps | T12 | +49.8 ps | T13, R3 |
+| Spine register skew, SS | 53.4 ps | T12 | 23.9 ps | T13, R3 |
+| Port skew, SS | 41.6 ps (limit 45.2 ps) | T12 | 17.4 ps | T13, R3 |
+| Mean `clk` latency at the spine's registers, SS | 509 ps | T12 | 451 ps | T13, R3 |
+| Partition clock pins nw, ne, sw, se, SS late | 240.6, 268.8, 231.7, 273.5 ps | T12 | 240.0, 239.8, 238.8, 238.6 ps | T13, R3 |
+| Their spread at SS and FF | 41.8 ps, 33.5 ps | T12 | 1.4 ps, 1.3 ps | T13, R3 |
+| Slew at those pins, SS | 23.4 to 120.9 ps | T12 | 22.1 to 22.9 ps | T13, R3 |
+| Synthesized cells, placed cells (die) | 123,459, 148,791 | R2 | 123,641, 144,749 | T13, R3 |
+| Idle standard-cell power | 8.9% | R2 | 8.3% (4.74 of 56.86 mW) | T13, R3 |
+| Search of one symbol, workload and worst case | 32,144, 36,272 cycles | R2 | 32,144, 36,272 cycles | T13, R3 |
+| Report latency after the last symbol (bench range) | 111,092 to 115,220 cycles | R2 | 111,088 to 115,220 cycles | T13, R3 |
 
 Release 1.0 stays buildable: it is commit 290d678, and `git checkout 290d678`
 followed by `make signoff` in a clean clone rebuilds it (run R2). Its GDS
@@ -70,7 +75,8 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 ## Targets
 
 Figures are from run T13 (the top of release 1.1) and run P11 (the partition)
-unless the row says otherwise; R3 repeats them from a clean checkout.
+unless the row says otherwise; run R3 gave the same figures from a clean
+checkout of the release commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -143,15 +149,17 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
   the partition's, are listed with the reasoning in `doc/verification.rst`;
   none was proved unobservable.
 - Partition mutant 26 (a saturation bound) is caught by the bench case
-  `saturation`: the partition's whole run with the release bars on this
-  session's tree caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,
-  100 and 108 left (run T13's record of the partition runs). 1.0's GDS
+  `saturation`: the partition's whole runs with the release bars at the
+  release commit caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,
+  100 and 108 left (run T13's record of the partition runs, and run R3). 1.0's GDS
   files carried their write time, so 1.0 rebuilds compare by DEF only.
 - The top's Liberty views leave out its clock-to-clock and reset-port
   exceptions, so those arcs are timed as full single-cycle paths.
 - The eleven bench runs take 31 to 52 s of RTL simulation together, with the
-  machine's load (runs T9 to T13, 34.4 s in T13), against the 40 s that the
-  sign-off asks for; over 40 s the sign-off only notes it.
+  machine's load (runs T9 to T13, 34.4 s in T13), and 58 s (partition) and
+  65 s (top) in run R3 on a replacement machine with nothing else running,
+  against the 40 s that the sign-off asks the runs to stay under; over 40 s
+  the sign-off only notes it. The benches were not shortened.
 
 ## Tools
 

@@ -9,11 +9,31 @@ up to four repeated symbols and of the four antennas, and returns one report
 per occasion on a second AXI4-Stream, with the leading edge that
 cell-averaging CFAR finds. The block ``srs_top`` is built in ASAP7. It holds a
 spine flat and four instances of the hardened partition ``srs_part``, one for
-each antenna, with 58 SRAM macros, memory BIST and scan. Both levels are
-signed off in the runs that the table under Figures of the signed-off runs
-names. The ports, registers and report are described in the Kamacite-SRS
-interface document, and this guide gives what you need to place and use the
-block in the chip.
+each antenna, with 58 SRAM macros, memory BIST and scan. This guide covers
+release 1.2. Release 1.1's two levels are signed off in the runs that the
+table under Figures of the signed-off runs names. The ports, registers and
+report are described in the Kamacite-SRS interface document, and this guide
+gives what you need to place and use the block in the chip.
+
+Release 1.2
+-----------
+
+Release 1.2 changes how the block takes a reference commit while the
+reference is locked, during an occasion or a BIST run. The core accepts the
+commit at once and holds its word until the reference is free, so the ring
+stays open for the settings, ``DROP_COUNT``, the BIST fail registers and
+``CTRL`` while the word waits. In release 1.1 the commit closed the register
+path until the occasion's last multiply or until ``mbist_mode`` fell. The
+software sequence is under Loading the reference, and the interface document
+gives the full behaviour and what release 1.1 did.
+
+The change is confined to the spine's core registers. The layout of
+``srs_top`` is an ECO of release 1.1's final top. The changed logic is placed
+in free sites beside the logic that it serves, with every other cell fixed,
+and only the touched nets are routed again. The die, the ports and the
+places of the four partitions are therefore those of release 1.1. The
+partition ``srs_part`` and its views are unchanged. No register is added or
+removed, so the scan chains and the clock tree keep their sinks.
 
 Hand-off views
 --------------
@@ -265,6 +285,12 @@ Reset          Minimum length         After release
 power-up. What each reset clears is given in the interface document, section
 Resets.
 
+In release 1.2 a held reference word survives either reset alone and is
+written after it, and ``REF_ADDR`` keeps the held word's address through a
+core reset. Only both resets low at the same time, as at power-up, drop the
+word and return ``REF_ADDR`` to zero. Write ``REF_ADDR`` before you load the
+reference after any reset.
+
 Power feed
 ----------
 
@@ -297,6 +323,46 @@ A cell in a partition sees the top's drop at its partition's supply pins plus
 the partition's own drop, so the two budgets add up to the limit of the
 block. The measured drops are in the table under Figures of the signed-off
 runs.
+
+Loading the reference
+---------------------
+
+The reference spectrum is 512 words, each loaded into ``REF_DATA0`` to
+``REF_DATA7`` and then committed to the word at ``REF_ADDR``. Between
+occasions every commit is written at once. During an occasion the core holds
+one committed word until the occasion's last multiply, so you can load the
+first word of the next occasion's reference early and keep the ring free:
+
+==== =========================================== ================= ==============================
+Step Action                                      Ring beat         Done when
+==== =========================================== ================= ==============================
+1    Write ``REF_ADDR`` (0x018) with the first   ``0xCAC180000``   the beat returns with
+     word's address, in ``DATA``.                plus the address  ``ACCEPT`` set
+2    Write ``REF_DATA0`` to ``REF_DATA7``        ``0xCAC080000``   each beat returns with
+     (0x008 to 0x00F) with the first word.       to                ``ACCEPT`` set
+                                                 ``0xCAC0F0000``,
+                                                 data in ``DATA``
+3    Write ``REF_COMMIT`` (0x019).               ``0xCAC190000``   the beat returns with
+                                                                   ``ACCEPT`` set, and the word
+                                                                   is held (``REF_PENDING``)
+4    Write ``REF_DATA0`` to ``REF_DATA7`` with   as in step 2      each beat returns with
+     the second word. Use the other registers                      ``ACCEPT`` set
+     as usual, for example the next occasion's
+     settings.
+5    Read ``STATUS`` (0x001).                    ``0x8AC010000``   ``REF_PENDING`` (bit 2) reads
+                                                                   0, after the occasion's last
+                                                                   multiply
+6    Write ``REF_COMMIT``, then load and commit  as in steps 2     all 512 words are committed,
+     each remaining word.                        and 3             before the next ``ARM``
+==== =========================================== ================= ==============================
+
+``REF_ADDR`` and ``REF_COMMIT`` are core registers, so the first beat of each
+returns unaccepted and you send the same beat again until it returns accepted.
+Write ``REF_ADDR`` only while no word is held. A ``REF_COMMIT`` or
+``REF_ADDR`` write sent while a word is held is not lost, but its transfer
+stays open until the held word is written, and every other core register
+access waits behind it, as behind a locked commit in release 1.1. The
+interface document gives how long the 512 words take.
 
 Memory BIST
 -----------
@@ -339,10 +405,11 @@ to 14a + 13, and bits 56 and 57 are the spine's reference macros.
 
 A start during a run, or with ``mbist_mode`` low, is ignored, and a start
 clears ``MBIST_DONE`` and every fail bit. ``rst_n`` clears the results too.
-While ``mbist_mode`` is high, an ``ARM`` is refused and a ``REF_COMMIT`` waits.
-The March test writes every address of every macro, the reference store's
-included, so write the reference spectrum again after a BIST run before you
-arm an occasion.
+While ``mbist_mode`` is high, an ``ARM`` is refused, and a ``REF_COMMIT`` is
+accepted but its word is held until ``mbist_mode`` falls. The fail registers
+stay readable while the word is held. The March test writes every address of
+every macro, the reference store's included, so write the reference spectrum
+again after a BIST run before you arm an occasion.
 
 Scan test
 ---------
@@ -384,11 +451,12 @@ Figures of the signed-off runs
 ------------------------------
 
 The figures below depend on the layout and change when a level is rebuilt.
-Run P11 signed off the partition and run T13 the top of release 1.1; the
-release run R3 rebuilt both from a clean checkout and signed them off again
-with the release bars. The breakdown of the partition's clock latency and
-the derate costs were traced on run T9's top (run K1), before the
-leading-edge rules were added.
+They are release 1.1's. Run P11 signed off the partition and run T13 the top,
+and the release run R3 rebuilt both from a clean checkout and signed them off
+again with the release bars. The partition is the same in release 1.2, while
+the figures of the 1.2 top's ECO layout are not in the table yet. The
+breakdown of the partition's clock latency and the derate costs were traced on
+run T9's top (run K1), before the leading-edge rules were added.
 
 ===================================================== ================================ ========
 Figure                                                Value                            Run

@@ -4,9 +4,9 @@ Kamacite-SRS interface
 Kamacite-SRS takes four antennas' samples on one AXI4-Stream input, searches
 each sounding reference signal occasion that you arm over the register ring,
 and returns one report per occasion on a second AXI4-Stream. This document
-gives what is seen at the ports and in the registers, fully enough to verify
-the block from. The arithmetic and the schedule behind the report are in the
-specification.
+gives what release 1.2 shows at the ports and in the registers, fully enough
+to verify the block from. The arithmetic and the schedule behind the report
+are in the specification.
 
 Ports
 -----
@@ -75,18 +75,26 @@ accepted.
 
 Ring registers (``ID``, ``STATUS`` and ``REF_DATA0`` to ``REF_DATA7``) are
 carried out at once. A core register is reached through a transfer to the
-``clk`` domain that holds index, data and direction until the core has acted
-on it. The first request to a core register starts the transfer and leaves
-unaccepted. Its repeat is accepted once the transfer is complete, with the
-read data. While a transfer is pending, every other request except a read of
-``ID`` or ``STATUS`` leaves unaccepted, and so does a repeat whose
-``WRITE``, ``INDEX`` or write ``DATA`` differ from the pending one.
+``clk`` domain, which holds index, data and direction until the core has
+acted on it. The first request to a core register opens the transfer and
+leaves unaccepted. Its repeat is accepted with the read data once the core
+has acknowledged the transfer, and that closes it. The block has one
+transfer. While it is open, every other request except a read of ``ID`` or
+``STATUS`` leaves unaccepted, and so does a repeat whose ``WRITE``, ``INDEX``
+or write ``DATA`` differ from the open one.
 
-While ``ring_rst_n`` is low, or while the core is in reset as ``STATUS.CORE_RESET``
-shows, every beat is forwarded unchanged and no request is accepted. This
-includes a request in the first ``ring_clk`` cycle after either reset ends
-only if the block is not yet out of reset; the tables below give how long
-that takes.
+The core carries out a request as soon as the transfer reaches it, with one
+exception. While a reference word is held (see Reference spectrum), a
+``REF_COMMIT`` or a write of ``REF_ADDR`` waits in the core. Its transfer
+stays open and its repeats leave unaccepted until the held word has been
+written. The core then carries it out, and its repeat is accepted as usual.
+Every other request waits behind it meanwhile, because the transfer is open.
+
+While ``ring_rst_n`` is low, or while the core is in reset as
+``STATUS.CORE_RESET`` shows, every beat is forwarded unchanged and no request
+is accepted. After a reset the ring node takes requests again once both
+resets have ended and the core's reset has crossed to ``ring_clk``. Resets
+gives how long that takes.
 
 Registers
 ---------
@@ -112,9 +120,10 @@ Index   Name             Domain Access  Contents
 0x015   ``POWER_SHIFT``  core   RW      bits 5:0: power scaling P, 0 to 63
 0x016   ``TAG``          core   RW      bits 7:0: returned in the occasion's report
 0x017   ``DROP_COUNT``   core   R       bits 7:0: reports dropped, saturating at 255
-0x018   ``REF_ADDR``     core   RW      bits 8:0: reference word written next
-0x019   ``REF_COMMIT``   core   W       writes ``REF_DATA0`` to ``REF_DATA7`` at
-                                        ``REF_ADDR`` and advances ``REF_ADDR``
+0x018   ``REF_ADDR``     core   RW      bits 8:0: reference word written next, or
+                                        the held word's address while one is held
+0x019   ``REF_COMMIT``   core   W       commits ``REF_DATA0`` to ``REF_DATA7`` as the
+                                        word at ``REF_ADDR``
 0x01A   ``COMB``         core   RW      bits 1:0: transmission comb K = 2^code
                                         (1, 2, 4 or 8)
 0x020   ``MBIST_FAIL0``  core   R       fail bits of macros 0 to 15
@@ -124,7 +133,8 @@ Index   Name             Domain Access  Contents
 ======= ================ ====== ======= ================================================
 
 Core registers reset with the core to zero, except ``CFAR_SCALE``, which resets
-to 0x80 (a factor of 8), and ``CFAR_WINDOW``, which resets to 2 (8 cells).
+to 0x80 (a factor of 8), ``CFAR_WINDOW``, which resets to 2 (8 cells), and
+``REF_ADDR``, which keeps its value while a word is held (see Resets).
 
 ``STATUS`` bits, each taken through a two-flop synchronizer from the core:
 
@@ -133,7 +143,7 @@ Bit Name             Set while
 === ================ =========================================================
 0   ``CORE_RESET``   the core is in reset
 1   ``BUSY``         an occasion is armed or being searched, until its report is queued
-2   ``REF_PENDING``  a ``REF_COMMIT`` waits for an armed occasion's last multiply
+2   ``REF_PENDING``  a committed reference word is held and not yet written
 3   ``MBIST_DONE``   the last memory BIST run has finished; clears at its start
 4   ``MBIST_FAIL``   some macro failed the last run; valid with ``MBIST_DONE``
 5   ``OVERFLOW``     a report was dropped; sticky until ``CLEAR_OVERFLOW``
@@ -230,18 +240,71 @@ The reference is 2,048 bins of 16-bit I and Q in the order of the FFT store
 (bit-reversed), four bins a word: word w holds the bins of store points 4w to
 4w+3, point 4w+i in bits 32i+31 to 32i, I in the upper half. Point p holds
 bin bitrev11(p). Write ``REF_ADDR`` once, then for each word write
-``REF_DATA0`` to ``REF_DATA7`` and ``REF_COMMIT``. The commit is accepted once
-the word is written.
+``REF_DATA0`` to ``REF_DATA7`` and ``REF_COMMIT``.
 
-While an armed or running occasion still has a multiply to do, or while
-``mbist_mode`` is high, a commit is not carried out: ``REF_PENDING`` is set
-and the repeat of the commit stays unaccepted until the occasion's last
-multiply is over. The occasion therefore always uses the reference as it was
-when its first multiply began. While the commit waits, every other core
-register access is refused too. Between occasions that need different
-references, write all 512 words after the first occasion's last multiply and
-before the second occasion's ``ARM``. At about 24 ``ring_clk`` cycles a word
-this takes about 123 us, or a little over three symbols.
+The core carries out every commit as soon as its transfer reaches the core.
+It takes the word (``REF_DATA0`` to ``REF_DATA7`` as they were when the
+commit's transfer opened) and its address from ``REF_ADDR``, holds both, sets
+``REF_PENDING`` and acknowledges the commit. The held word is written to the
+reference store in the first ``clk`` cycle in which the reference is not
+locked. ``REF_ADDR`` then advances by one, modulo 512, and ``REF_PENDING``
+clears. A word committed while the reference is not locked reaches its macro
+within three ``clk`` cycles of the acknowledge, before the ring can accept
+the commit's repeat.
+
+The reference is locked while an armed or running occasion still has a
+multiply to do, and while ``mbist_mode`` is high. An occasion therefore
+always uses the reference as it was when its first multiply began. Because
+an ``ARM`` is carried out only while no occasion is busy and ``mbist_mode``
+is low, a word committed before an ``ARM`` is written before that occasion's
+first multiply, and a word committed after it waits for the occasion's last
+multiply.
+
+While a word is held, every other request is carried out as usual. You can
+load ``REF_DATA0`` to ``REF_DATA7`` with the next word, read and write the
+settings, read ``DROP_COUNT`` and ``MBIST_FAIL0`` to ``MBIST_FAIL3``, and
+write every ``CTRL`` bit. A read of ``REF_ADDR`` returns the held word's
+address, and after the write that address plus one. A further ``REF_COMMIT``
+or a write of ``REF_ADDR`` waits with its transfer open, as Register ring
+describes, until the held word has been written. The core then carries it
+out, so commits are written in the order in which you sent them. A further
+commit is held in turn and written at once if the reference is not locked.
+
+``STATUS.REF_PENDING`` reads high in every ``STATUS`` read that the ring
+takes after it has accepted the commit, for as long as the word is held. The
+core sets the flag at the same ``clk`` edge as the commit's acknowledge. Both
+leave the core from a flop and cross to ``ring_clk`` through a two-flop
+synchronizer each, and two synchronizers whose inputs change in the same
+``clk`` cycle resolve at most one ``ring_clk`` cycle apart. The ring node
+accepts the repeat of a core request only in the ``ring_clk`` cycle after
+its synchronizer shows the acknowledge, and a later ``STATUS`` read is taken
+at least one cycle after that, so the flag has crossed by then. After the
+write, ``REF_PENDING`` can still read high for up to three ``ring_clk``
+cycles. Once the commit has been accepted, a ``STATUS`` read with
+``REF_PENDING`` low therefore means that the word is in the store.
+
+To load a new reference for the next occasion, you can commit its first word
+during the current occasion and then load ``REF_DATA0`` to ``REF_DATA7`` with
+the second. Wait until ``REF_PENDING`` reads low before you send the next
+commit. A commit sent earlier is not lost, but its transfer stays open until
+the occasion's last multiply, and every other core register access waits
+behind it. Write the remaining words after the last multiply and before the
+next occasion's ``ARM``. At about 24 ``ring_clk`` cycles a word, all 512
+words take about 123 us, or a little over three symbols.
+
+What release 1.1 did
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.1 a commit that found the reference locked was not carried out
+until the lock ended. Its transfer stayed open, so its repeat and every other
+core register access were refused for most of the occasion, and a commit
+during a BIST run kept ``MBIST_FAIL0`` to ``MBIST_FAIL3`` unreadable until
+``mbist_mode`` fell. ``REF_PENDING`` showed the waiting commit. A core reset
+dropped a waiting commit, which had not been accepted, and returned
+``REF_ADDR`` to zero in every case. A commit that found the reference
+unlocked was written one ``clk`` cycle earlier than in release 1.2. If your
+software relies on ``REF_ADDR`` being zero after a core reset, write it
+explicitly instead (see Resets).
 
 Memory BIST
 -----------
@@ -264,17 +327,17 @@ Reset          Minimum length                  What it clears
 ``rst_n``      128 ``clk`` cycles, with both   every core register, the occasion in
                clocks running                  progress (no report), the report queue,
                                                settings, BIST results and the core side
-                                               of a pending ring transfer
-``ring_rst_n`` 8 ``ring_clk`` cycles, with     the ring registers and the pending
-               both clocks running             transfer on both sides
+                                               of an open ring transfer, but not a held
+                                               reference word
+``ring_rst_n`` 8 ``ring_clk`` cycles, with     the ring registers and the open transfer
+               both clocks running             on both sides
 ============== =============================== ===========================================
 
 A core reset alone leaves the ring forwarding, refusing every request until
-``STATUS.CORE_RESET`` falls, and a pending transfer is abandoned: repeat it
-from the start. The reference spectrum stays in its macros. ``smp_tready``
-and ``rpt_tvalid`` are low from the second ``clk`` edge after ``rst_n``
-falls, and stay low until the reset ends. Their value before that edge is
-undefined at power-up.
+``STATUS.CORE_RESET`` falls, and an open transfer is abandoned. The reference
+spectrum stays in its macros. ``smp_tready`` and ``rpt_tvalid`` are low from
+the second ``clk`` edge after ``rst_n`` falls, and stay low until the reset
+ends. Their value before that edge is undefined at power-up.
 
 A ring reset alone leaves the core running: an armed occasion is still
 searched and reported. A transfer that the core had already carried out
@@ -285,22 +348,66 @@ rises. The ring node accepts requests no later than 4 ``ring_clk`` cycles
 after the later of the two resets rises, because the core's reset reaches the
 ring through a synchronizer.
 
+Held reference word
+~~~~~~~~~~~~~~~~~~~
+
+A held word survives either reset alone:
+
+- After a ring reset alone the word stays held and is written when the lock
+  ends, as without the reset.
+- After a core reset alone the word and its address stay held, and the core
+  writes the word in the first cycle after the reset in which the reference
+  is not locked. The reset ends the occasion, so that is at once unless
+  ``mbist_mode`` is high. ``REF_ADDR`` keeps the held word's address through
+  the reset instead of returning to zero, and advances when the word is
+  written. A word whose write falls in the first cycle of the core reset
+  stays held and is written after the reset as well.
+- Only when both resets are low at the same time, as at power-up, is a held
+  word dropped, together with every other state of the block. ``REF_ADDR``
+  then returns to zero.
+
+The first access after a reset ends is taken as in release 1.1, once both
+resets have ended and the core's reset has crossed to ``ring_clk``, and it
+sees a held word as any later access does. A ``REF_ADDR`` read returns the
+held word's address while the word is still held, else the address after it,
+and a ``REF_COMMIT`` or a ``REF_ADDR`` write waits until the word has been
+written. After a core reset the word is still held only while ``mbist_mode``
+is high.
+
+Either reset drops a request that the ring had not yet accepted, as in
+release 1.1, and you must send it again. The core may already have carried
+it out, and a commit's word may then be held or written. To send a commit
+again after a reset, write ``REF_ADDR`` and ``REF_DATA0`` to ``REF_DATA7``
+first (a ring reset clears the latter), so that the word goes to the address
+you intend. Likewise, after any core reset, write ``REF_ADDR`` before you
+load a reference, because it is zero only when no word was held.
+
 Where requests meet
 -------------------
 
 =========================================== ================================================
 Case                                        Outcome
 =========================================== ================================================
-``REF_COMMIT`` during an occasion           held until the occasion's last multiply, then
-                                            written; the occasion uses the old reference
+``REF_COMMIT`` during an occasion           accepted, the word held (``REF_PENDING``) until
+                                            the occasion's last multiply, then written, and
+                                            the occasion uses the old reference
+``REF_COMMIT`` during a BIST run            accepted, the word held until ``mbist_mode``
+                                            falls
+``REF_COMMIT`` or ``REF_ADDR`` write while  waits with its transfer open until the held
+a word is held                              word is written, then carried out
+Other requests while a word is held         carried out as usual
+``REF_ADDR`` read while a word is held      the held word's address
 Settings write while an occasion is armed   written, used from the next ``ARM``
 ``ARM`` while busy or in BIST               ignored, ``ARM_REFUSED`` set
 Ring request during either reset            forwarded unchanged, not accepted
+Either reset alone while a word is held     the word stays held and is written once the
+                                            reference is not locked
+Both resets low at once, a word held        the word is dropped, ``REF_ADDR`` returns to zero
 ``rpt_tready`` low across an occasion's end the report waits in the queue; the search goes on
 A third report while two are held           the new one is dropped, ``OVERFLOW`` and
                                             ``DROP_COUNT``
 ``MBIST_START`` during a search             ignored (``mbist_mode`` is low)
 ``MBIST_START`` during a BIST run           ignored
-Two requests to the block in flight         the first starts its transfer, the second is
+Two requests to the block in flight         the first opens its transfer, the second is
                                             refused until the first is accepted
 =========================================== ================================================

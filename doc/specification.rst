@@ -317,16 +317,45 @@ Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from
 ``smp_tuser[1]`` and assumes no pattern.
 
+Reference writes
+----------------
+
+The core registers (``srs_regs``) write the reference store one word at a
+time. ``commit_data`` follows the word that the ring node holds for the
+open transfer while no word is held, so it holds a commit's word from the
+cycle that the core carries the commit out. The core then sets
+``ref_pending`` at the same edge as ``xfer_ack``. ``ref_pending`` is
+``STATUS.REF_PENDING``. The write pulse ``commit`` is ``ref_pending`` in the
+first cycle in which ``commit_blocked`` is low, one cycle long, and
+``commit_address`` advances with it. ``commit_blocked`` is the OR of
+``mbist_mode`` and the scheduler's ``multiply_left``, which is set when an
+``ARM`` is carried out and cleared when the reference read of the
+occasion's last block ends. An occasion therefore never sees a word change
+under it.
+
+``ref_pending`` clears once the pulse has reached the store while the core is
+out of reset, so a pulse that meets the first cycle of a core reset leaves
+the word held. Only the core reset and the synchronized ring reset low
+together reset it, and the core reset returns ``commit_address`` to zero only
+when no word is held. While ``ref_pending`` is set, the core does not carry
+out a commit or a ``REF_ADDR`` write (``hold``), so that request's transfer
+stays open. Every other request is carried out and leaves ``commit_data`` as
+it is. The interface document gives the behaviour that software sees.
+
+This is the design of release 1.2, which ``eco/rtl.patch`` applies to a copy
+of ``rtl/``. In ``rtl/``, which holds release 1.1, a commit is not carried
+out while ``commit_blocked`` is high, and ``ref_pending`` marks that wait.
+
 Clocks and gating
 -----------------
 
 ``clk`` runs at 1,105.92 MHz (904.2 ps). Each partition's clock passes one
 clock gate at its clock pin, enabled by ``cg_en`` from a spine register beside
 that pin. The enable is the OR of the occasion window, the reset hold, the
-BIST run and a pending reference write. A gate opens when an occasion is
-armed, before the ``OP_ARM`` command and the first sample reach the
-partition, and closes only after a cycle in which every partition input and
-output carries idle values. The report output, its queue, the sample input
+BIST run and a held reference word (``ref_pending``). A gate opens when an
+occasion is armed, before the ``OP_ARM`` command and the first sample reach
+the partition, and closes only after a cycle in which every partition input
+and output carries idle values. The report output, its queue, the sample input
 and the symbol tracking run on the ungated clock. Every macro clock pin has
 its own clock gate, opened by that macro's access enable.
 
@@ -358,3 +387,7 @@ commit message.
 Commit d336049 changed the spine for the design review's cases S1 to S4
 and the review of their rules (L1 to L13), and the partition's netlist
 stayed the same byte for byte.
+Release 1.2 changes ``srs_regs`` for the finding recorded in the release
+1.2 plan (``doc/release_1_2.rst``), in which a commit during an occasion
+closed the register path until the occasion's last multiply. The partition
+is unchanged.

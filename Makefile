@@ -9,6 +9,7 @@ PYTHON ?= python3
 -include scripts/checks.mk
 -include scripts/pins.mk
 -include scripts/handoff.mk
+-include eco/eco.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
 

@@ -307,22 +307,25 @@ top-views: $(TOP_VIEWS)
 # Hand-off views of both levels, gathered in one folder a level: GDS, LEF,
 # Liberty of each corner, netlist, parasitics, constraints by mode (the
 # project's and the stand-alone ones of each corner), the scan chain map,
-# the MBIST map, the partition budgets and the port order tables
+# the MBIST map, the partition budgets and the port order tables. With ECO=1
+# the top's views are those of the ECO's top (CHECK_TOP in
+# scripts/checks.mk), which keeps the top's file names.
 HANDOFF := build/handoff
+HANDOFF_TOP_VIEWS = $(addprefix $(CHECK_TOP)/views/,srs_top.lef srs_top_slow.lib srs_top_typical.lib srs_top_fast.lib)
 
-handoff: part-gds top-gds top-views
+handoff: part-gds $(if $(filter 1,$(ECO)),eco-finish eco-gds eco-views,top-gds top-views)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/srs_part $(HANDOFF)/srs_top
 	@$(MAKE) --no-print-directory pin-order-check
 	@cp $(PART_BUILD)/final/srs_part.gds $(PART_BUILD)/final/srs_part.v $(PART_BUILD)/final/srs_part.spef \
 	  $(PART_VIEWS) $(PART_SDC) $(PART_BUILD)/scan_chains.tsv doc/pins/srs_part_pins.tsv \
 	  doc/pins/srs_part_pins_mirrored.tsv $(HANDOFF)/srs_part/
-	@cp $(TOP_BUILD)/final/srs_top.gds $(TOP_BUILD)/final/srs_top.v $(TOP_BUILD)/final/srs_top.spef \
-	  $(TOP_VIEWS) $(TOP_SDC) $(TOP_BUILD)/scan_chains.tsv doc/pins/srs_top_pins.tsv $(HANDOFF)/srs_top/
+	@cp $(CHECK_TOP)/final/srs_top.gds $(CHECK_TOP)/final/srs_top.v $(CHECK_TOP)/final/srs_top.spef \
+	  $(HANDOFF_TOP_VIEWS) $(TOP_SDC) $(CHECK_TOP)/scan_chains.tsv doc/pins/srs_top_pins.tsv $(HANDOFF)/srs_top/
 	@for level in srs_part srs_top; do cp doc/mbist_map.rst doc/budgets.rst $(HANDOFF)/$$level/; done
 	@$(MAKE) --no-print-directory handoff-sdc && \
-	  for level in srs_part srs_top; do cp build/handoff_sdc/$${level}_*.sdc $(HANDOFF)/$$level/; done
+	  for level in srs_part srs_top; do cp $(HANDOFF_SDC_DIR)/$${level}_*.sdc $(HANDOFF)/$$level/; done
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS
-	@echo "== hand-off views in $(HANDOFF): $$(ls $(HANDOFF)/srs_part | wc -l) files of srs_part, $$(ls $(HANDOFF)/srs_top | wc -l) of srs_top"
+	@echo "== hand-off views in $(HANDOFF): $$(ls $(HANDOFF)/srs_part | wc -l) files of srs_part, $$(ls $(HANDOFF)/srs_top | wc -l) of srs_top from $(CHECK_TOP)"
 
 # Whole sign-off of the partition, then of the top, whose check of the levels
 # reads the partition's run, then the project's own checks; all run even if
@@ -330,13 +333,20 @@ handoff: part-gds top-gds top-views
 # SIGNOFF_FLAGS passes options to both levels' sign-off, such as --release
 SIGNOFF_FLAGS ?=
 
-signoff: handoff
+# With ECO=1, for release 1.2, 1.1's top is rebuilt to GDS and views as well,
+# because the ECO starts from its final database, and srs_top_eco is signed
+# off in place of srs_top. The hash of 1.1's top DEF shows that 1.1 rebuilt
+# unchanged.
+signoff: $(if $(filter 1,$(ECO)),top-gds top-views eco-src) handoff
 	@echo "== sign-off of srs_part"
 	@status=0; signoff run signoff/srs_part.toml $(SIGNOFF_FLAGS) || status=1; \
-	  echo "== power feed points of srs_top"; $(MAKE) --no-print-directory power-sources-check || status=1; \
-	  echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml $(SIGNOFF_FLAGS) || status=1; \
+	  echo "== power feed points of $(CHECK_TOP_LEVEL)"; $(MAKE) --no-print-directory power-sources-check || status=1; \
+	  echo "== sign-off of $(CHECK_TOP_LEVEL)"; signoff run signoff/$(CHECK_TOP_LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(if $(filter 1,$(ECO)),echo "== removed gates excepted in the ECO's sign-off"; \
+	    $(MAKE) --no-print-directory eco-except-check || status=1;) \
 	  echo "== own checks"; $(MAKE) --no-print-directory checks || status=1; \
 	  echo "== hand-off constraints against the project's"; $(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	  echo "== partition budgets"; $(MAKE) --no-print-directory budgets-check || status=1; \
 	  echo "== SHA-256 of the final layouts"; sha256sum $(PART_BUILD)/final/srs_part.def $(PART_BUILD)/final/srs_part.gds \
-	    $(TOP_BUILD)/final/srs_top.def $(TOP_BUILD)/final/srs_top.gds || status=1; exit $$status
+	    $(CHECK_TOP)/final/srs_top.def $(CHECK_TOP)/final/srs_top.gds $(if $(filter 1,$(ECO)),$(TOP_BUILD)/final/srs_top.def) \
+	    || status=1; exit $$status

@@ -14,17 +14,27 @@ include tools/checks.mk
 
 CHECKS_BUILD := build/checks
 CHECK_PART := build/srs_part
-CHECK_TOP := build/srs_top
 CHECK_PART_NETLIST := $(CHECK_PART)/final/srs_part.v
-CHECK_TOP_NETLIST := $(CHECK_TOP)/final/srs_top.v
 CHECK_PART_MAP := $(CHECK_PART)/scan_chains.tsv
+
+# Top under check: release 1.1's, or with ECO=1 the ECO's top, which keeps
+# the top's file names in a folder of its own and is signed off as
+# srs_top_eco
+CHECK_ECO := $(filter 1,$(ECO))
+CHECK_TOP_LEVEL := $(if $(CHECK_ECO),srs_top_eco,srs_top)
+CHECK_TOP := build/$(CHECK_TOP_LEVEL)
+CHECK_TOP_SIGNOFF := build/signoff/$(CHECK_TOP_LEVEL)
+CHECK_TOP_DESIGN := designs/$(CHECK_TOP_LEVEL).json
+CHECK_TOP_NETLIST := $(CHECK_TOP)/final/srs_top.v
 CHECK_TOP_MAP := $(CHECK_TOP)/scan_chains.tsv
 
 # Parasitics of a level at a corner: sign-off's own extraction where it is
 # newer than the level's final layout, else the flow's
-# $(call level_spef,level,corner)
-level_spef = $(shell spef=build/signoff/$(1)/parasitics/$(2).spef; \
-  if [ -f $$spef ] && [ $$spef -nt build/$(1)/final/$(1).def ]; then echo $$spef; else echo build/$(1)/final/$(1).spef; fi)
+# $(call level_spef,sign-off folder,build folder,design,corner)
+level_spef = $(shell spef=$(1)/parasitics/$(4).spef; \
+  if [ -f $$spef ] && [ $$spef -nt $(2)/final/$(3).def ]; then echo $$spef; else echo $(2)/final/$(3).spef; fi)
+part_spef = $(call level_spef,build/signoff/srs_part,$(CHECK_PART),srs_part,$(1))
+top_spef = $(call level_spef,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP),srs_top,$(1))
 
 # Show a tool's progress, verdicts and figures while the whole log is kept
 # $(call show_log,log file)
@@ -41,18 +51,19 @@ checks:
 
 # Flat timing of the routed top with each partition's netlist and wires, in
 # every mode at both corners. Until the top is routed, its placed database
-# gives the netlist and wires estimated from the placement.
+# gives the netlist and wires estimated from the placement. The ECO's top has
+# no placed stage, so it is always timed as routed.
 FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
-FLAT_PLACED ?= $(if $(wildcard $(CHECK_TOP_NETLIST)),,1)
+FLAT_PLACED ?= $(if $(or $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_ECO)),,1)
 FLAT_PLACED_STAGE ?=
 
 flat-timing:
 	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
 ifeq ($(FLAT_PLACED),)
 	@set -o pipefail; FLAT_WIRES=extracted FLAT_TREE=1 FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  FLAT_TOP_SPEF_SS=$(call level_spef,srs_top,SS) FLAT_TOP_SPEF_FF=$(call level_spef,srs_top,FF) \
-	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call level_spef,srs_part,SS) \
-	  FLAT_PART_SPEF_FF=$(call level_spef,srs_part,FF) \
+	  FLAT_TOP_SPEF_SS=$(call top_spef,SS) FLAT_TOP_SPEF_FF=$(call top_spef,FF) \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call part_spef,SS) \
+	  FLAT_PART_SPEF_FF=$(call part_spef,FF) \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD),$(FLAT_BUILD)/run.json) 2>&1 | $(call show_log,$(FLAT_BUILD)/flat_timing.log)
 else
 	@set -o pipefail; stage=$(FLAT_PLACED_STAGE); \
@@ -65,8 +76,8 @@ else
 	tree=$$([ $$stage = 8_cts ] && echo 1 || echo 0); \
 	FLAT_WIRES=estimated FLAT_TREE=$$tree FLAT_TOP_NETLIST=$(FLAT_BUILD)/placed/srs_top.v \
 	  FLAT_TOP_SPEF_SS=$(FLAT_BUILD)/placed/srs_top.spef FLAT_TOP_SPEF_FF=$(FLAT_BUILD)/placed/srs_top.spef \
-	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call level_spef,srs_part,SS) \
-	  FLAT_PART_SPEF_FF=$(call level_spef,srs_part,FF) \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call part_spef,SS) \
+	  FLAT_PART_SPEF_FF=$(call part_spef,FF) \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD),$(FLAT_BUILD)/run.json,$(PLACED_TIMING_ALLOW)) 2>&1 \
 	  | $(call show_log,$(FLAT_BUILD)/flat_timing.log)
 endif
@@ -85,18 +96,20 @@ targets:
 	  --part-def $(CHECK_PART)/final/srs_part.def --top-def $(CHECK_TOP)/final/srs_top.def \
 	  --part-netlist $(CHECK_PART_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --part-lef $(CHECK_PART)/views/srs_part.lef --part-map $(CHECK_PART_MAP) --top-map $(CHECK_TOP_MAP) \
-	  --part-report build/signoff/srs_part/report.json --top-report build/signoff/srs_top/report.json
+	  --part-report build/signoff/srs_part/report.json --top-report $(CHECK_TOP_SIGNOFF)/report.json
 
 # Standard-cell power of an idle window against the workload's full load.
 # Until the top is routed, the routed partition alone, with its activity in
-# the RTL top.
+# the RTL top. The ECO's top runs its own bench from the patched copy of the
+# sources (make eco-src).
 POWER_BUILD := $(CHECKS_BUILD)/idle_power
-POWER_MODE ?= $(if $(wildcard $(CHECK_TOP_NETLIST)),top,partition)
+POWER_MODE ?= $(if $(or $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_ECO)),top,partition)
 
 idle-power:
 	@$(PYTHON) scripts/power_activity.py --build $(POWER_BUILD) --mode $(POWER_MODE) --threads $(TOOL_THREADS) \
-	  --part-netlist $(CHECK_PART_NETLIST) --part-spef $(call level_spef,srs_part,TT) \
-	  $(if $(filter top,$(POWER_MODE)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(call level_spef,srs_top,TT))
+	  --design $(CHECK_TOP_DESIGN) \
+	  --part-netlist $(CHECK_PART_NETLIST) --part-spef $(call part_spef,TT) \
+	  $(if $(filter top,$(POWER_MODE)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(call top_spef,TT))
 	@set -o pipefail; POWER_MODE=$(POWER_MODE) POWER_INPUTS=$(POWER_BUILD)/inputs POWER_WINDOWS=$(POWER_BUILD)/windows \
 	  $(call layout,scripts/idle_power.tcl,$(POWER_BUILD),$(POWER_BUILD)/run.json) 2>&1 | $(call show_log,$(POWER_BUILD)/idle_power.log)
 
@@ -109,7 +122,7 @@ clock-pins:
 	@rm -rf $(CLOCK_PINS_BUILD) && mkdir -p $(CLOCK_PINS_BUILD)
 	@set -o pipefail; status=0; for corner in SS FF; do \
 	  PINS_CORNER=$$corner PINS_SPREAD_PS=$(CLOCK_PINS_SPREAD_PS) PINS_DB=$(CHECK_TOP)/10_final.odb \
-	  PINS_SPEF=$$(if [ $$corner = SS ]; then echo $(call level_spef,srs_top,SS); else echo $(call level_spef,srs_top,FF); fi) \
+	  PINS_SPEF=$$(if [ $$corner = SS ]; then echo $(call top_spef,SS); else echo $(call top_spef,FF); fi) \
 	  $(call layout,scripts/clock_pins.tcl,$(CLOCK_PINS_BUILD),$(CLOCK_PINS_BUILD)/$$corner.json,$(TOP_LAYOUT_ALLOW)) 2>&1 \
 	  | tee $(CLOCK_PINS_BUILD)/$$corner.log | sed -u -n -e '/^\(clock pins:\|PASS\|FAIL\)/p' || status=1; \
 	done; exit $$status

@@ -6,9 +6,12 @@ PYTHON ?= python3
 ifeq ($(filter tools/tools.mk,$(MAKEFILE_LIST)),)
 include tools/tools.mk
 endif
+ifeq ($(filter scripts/checks.mk,$(MAKEFILE_LIST)),)
+include scripts/checks.mk
+endif
 
 .DELETE_ON_ERROR:
-.PHONY: handoff-sdc handoff-sdc-check budgets budgets-check budget-groups-force
+.PHONY: handoff-sdc handoff-sdc-check handoff-top-match budgets budgets-check handoff-force
 
 HANDOFF_LEVELS := srs_part srs_top
 HANDOFF_MODES := func shift mbist
@@ -31,25 +34,39 @@ $(HANDOFF_LIBERTY)/%.lib: $(HANDOFF_NLDM)/%.lib
 	  { previous = $$0; print }' $< > $@
 	@if cmp -s $< $@; then echo "handoff sdc: FAIL, no clock gate condition found in $<"; rm -f $@; exit 1; fi
 
+# The top comes from release 1.1's build or, with ECO=1, from the ECO's,
+# whose files are newer. Its folder is written to a file that changes only
+# when the folder does, so that after a switch back to 1.1 no result of the
+# ECO's top is taken as up to date.
+HANDOFF_TOP_SOURCE := $(HANDOFF_WORK)/top_source.txt
+
+$(HANDOFF_TOP_SOURCE): handoff-force
+	@mkdir -p $(dir $@)
+	@echo $(CHECK_TOP) > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
+
+# Build folder of a level
+level_build = $(if $(filter srs_top,$(1)),$(CHECK_TOP),build/$(1))
+
 # Stand-alone constraints, one file for each level, mode and corner, with
 # the clock arrivals that the project's constraints take from the routed
 # layout written in as numbers
 HANDOFF_SDC_DIR ?= build/handoff_sdc
 HANDOFF_SDC_NAMES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
   $(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
-HANDOFF_SDC_FILES := $(HANDOFF_SDC_NAMES:%=build/handoff_sdc/%.sdc)
+HANDOFF_SDC_FILES := $(HANDOFF_SDC_NAMES:%=$(HANDOFF_SDC_DIR)/%.sdc)
 HANDOFF_SDC_SCRIPTS := scripts/handoff_sdc.tcl scripts/netlist_views.tcl constraints/srs_derates.sdc $(HANDOFF_SEQ_VIEWS)
 
 # $(call level_inputs,level,corner)
-level_inputs = build/$(1)/final/$(1).v build/$(1)/final/$(1).spef $(wildcard constraints/$(1)_*.sdc) \
-  $(if $(filter srs_top,$(1)),build/srs_part/views/srs_part_$(call corner_role,$(2)).lib build/srs_part/views/srs_part.lef)
+level_inputs = $(call level_build,$(1))/final/$(1).v $(call level_build,$(1))/final/$(1).spef \
+  $(wildcard constraints/$(1)_*.sdc) $(if $(filter srs_top,$(1)),$(HANDOFF_TOP_SOURCE) \
+  build/srs_part/views/srs_part_$(call corner_role,$(2)).lib build/srs_part/views/srs_part.lef)
 
 # $(call handoff_sdc_rule,level,mode,corner)
 define handoff_sdc_rule
-build/handoff_sdc/$(1)_$(2)_$(3).sdc: $(call level_inputs,$(1),$(3)) $(HANDOFF_SDC_SCRIPTS)
+$(HANDOFF_SDC_DIR)/$(1)_$(2)_$(3).sdc: $(call level_inputs,$(1),$(3)) $(HANDOFF_SDC_SCRIPTS)
 	@mkdir -p $$(dir $$@) $(HANDOFF_WORK)/handoff_sdc
 	@set -o pipefail; HANDOFF_LEVEL=$(1) HANDOFF_MODE=$(2) HANDOFF_CORNER=$(3) HANDOFF_SEQ_LIBERTY=$(HANDOFF_LIBERTY) \
-	  HANDOFF_NETLIST=build/$(1)/final/$(1).v HANDOFF_SPEF=build/$(1)/final/$(1).spef \
+	  HANDOFF_NETLIST=$(call level_build,$(1))/final/$(1).v HANDOFF_SPEF=$(call level_build,$(1))/final/$(1).spef \
 	  HANDOFF_PART_LIB=build/srs_part/views/srs_part_$(call corner_role,$(3)).lib \
 	  HANDOFF_PART_LEF=build/srs_part/views/srs_part.lef HANDOFF_OUTPUT=$$@ BUILD_DIR=$(HANDOFF_WORK)/handoff_sdc \
 	  openroad -threads $(TOOL_THREADS) -no_splash -exit scripts/handoff_sdc.tcl 2>&1 \
@@ -60,7 +77,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corn
   $(eval $(call handoff_sdc_rule,$(level),$(mode),$(corner))))))
 
 handoff-sdc: $(HANDOFF_SDC_FILES)
-	@echo "== hand-off constraints in build/handoff_sdc: $(words $(HANDOFF_SDC_FILES)) files"
+	@echo "== hand-off constraints in $(HANDOFF_SDC_DIR): $(words $(HANDOFF_SDC_FILES)) files, the top from $(CHECK_TOP)"
 
 # Worst setup and hold slack, and the slack at every port, of each level,
 # mode and corner, once under the project's constraints and once under the
@@ -100,27 +117,32 @@ $(foreach level,$(HANDOFF_CHECK_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreac
   $(eval $(call slack_rule,$(level),$(mode),$(corner),handoff,\
     $(HANDOFF_SDC_DIR)/$(level)_$(mode)_$(corner).sdc,$(HANDOFF_FIGURES),sta)))))
 
-handoff-sdc-check: $(HANDOFF_CHECK_NAMES:%=$(HANDOFF_PROJECT_FIGURES)/%.tsv) $(HANDOFF_CHECK_NAMES:%=$(HANDOFF_FIGURES)/%.tsv)
+# Stop before timing anything when the gathered top is not the one under
+# check, as after make handoff without ECO=1 and a check with it
+handoff-top-match:
+	@cmp -s $(HANDOFF_FROM)/srs_top/srs_top.v $(CHECK_TOP_NETLIST) || \
+	  { echo "handoff sdc check: FAIL, cannot run: $(HANDOFF_FROM)/srs_top/srs_top.v is not $(CHECK_TOP_NETLIST);" \
+	    "gather the hand-off again with the same ECO setting"; exit 1; }
+
+handoff-sdc-check: $(if $(filter srs_top,$(HANDOFF_CHECK_LEVELS)),handoff-top-match) \
+  $(HANDOFF_CHECK_NAMES:%=$(HANDOFF_PROJECT_FIGURES)/%.tsv) $(HANDOFF_CHECK_NAMES:%=$(HANDOFF_FIGURES)/%.tsv)
 	@$(PYTHON) scripts/handoff_sdc_compare.py --project $(HANDOFF_PROJECT_FIGURES) --handoff $(HANDOFF_FIGURES) \
 	  --levels $(HANDOFF_CHECK_LEVELS) --modes $(HANDOFF_MODES) --corners $(HANDOFF_CHECK_CORNERS) \
 	  --table $(HANDOFF_FIGURES)/table.txt
 
 # Partition port budgets with the worst flat slack through each port group,
 # from a flat timing run of its own beside the project's checks
-ifeq ($(filter scripts/checks.mk,$(MAKEFILE_LIST)),)
-include scripts/checks.mk
-endif
-
 BUDGET_BUILD := $(HANDOFF_WORK)/flat
 BUDGET_SLACKS := $(BUDGET_BUILD)/budget_slacks.tsv
 BUDGET_GROUPS := $(HANDOFF_WORK)/budget_groups.txt
-BUDGET_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(call level_spef,srs_top,SS) $(call level_spef,srs_top,FF) \
-  $(call level_spef,srs_part,SS) $(call level_spef,srs_part,FF) $(wildcard constraints/srs_top_*.sdc) \
-  constraints/srs_derates.sdc scripts/flat_timing.tcl scripts/budget_slacks.tcl scripts/netlist_views.tcl $(BUDGET_GROUPS)
+BUDGET_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(call top_spef,SS) $(call top_spef,FF) \
+  $(call part_spef,SS) $(call part_spef,FF) $(wildcard constraints/srs_top_*.sdc) \
+  constraints/srs_derates.sdc scripts/flat_timing.tcl scripts/budget_slacks.tcl scripts/netlist_views.tcl $(BUDGET_GROUPS) \
+  $(HANDOFF_TOP_SOURCE)
 
 # Rewrite the group list only when it changes, so that a change to the
 # document's text alone does not time the design again
-$(BUDGET_GROUPS): budget-groups-force
+$(BUDGET_GROUPS): handoff-force
 	@mkdir -p $(dir $@)
 	@$(PYTHON) scripts/budgets.py --groups > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
@@ -128,9 +150,9 @@ $(BUDGET_SLACKS): $(BUDGET_INPUTS)
 	@rm -rf $(BUDGET_BUILD) && mkdir -p $(BUDGET_BUILD)
 	@echo "== flat timing for the partition budgets"
 	@set -o pipefail; FLAT_WIRES=extracted FLAT_TREE=1 FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  FLAT_TOP_SPEF_SS=$(call level_spef,srs_top,SS) FLAT_TOP_SPEF_FF=$(call level_spef,srs_top,FF) \
-	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call level_spef,srs_part,SS) \
-	  FLAT_PART_SPEF_FF=$(call level_spef,srs_part,FF) FLAT_BUDGET_SLACKS=$@ \
+	  FLAT_TOP_SPEF_SS=$(call top_spef,SS) FLAT_TOP_SPEF_FF=$(call top_spef,FF) \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call part_spef,SS) \
+	  FLAT_PART_SPEF_FF=$(call part_spef,FF) FLAT_BUDGET_SLACKS=$@ \
 	  FLAT_BUDGET_GROUPS="$$(cat $(BUDGET_GROUPS))" \
 	  $(call layout,scripts/flat_timing.tcl,$(BUDGET_BUILD),$(BUDGET_BUILD)/run.json) 2>&1 \
 	  | $(call show_log,$(BUDGET_BUILD)/flat_timing.log)

@@ -39,17 +39,25 @@ def snapshot(inputs, folder):
     return copies
 
 
-def source_list(mode, copies, models):
+def source_list(mode, design_path, copies, models):
     """Bench files around the netlists; with the partition alone, the spine stays RTL"""
-    with open("designs/srs_top.json") as file:
+    with open(design_path) as file:
         design = json.load(file)
-    bench = [path for path in design["bench"]["files"] if path not in MACRO_MODELS]
-    files = [models, *MACRO_MODELS]
+    # Compare by file name, since the ECO's design lists a patched copy of the sources
+    macro_names = {os.path.basename(path) for path in MACRO_MODELS}
+    bench = [path for path in design["bench"]["files"] if os.path.basename(path) not in macro_names]
     if mode == "top":
-        files += ["rtl/srs_pkg.sv", copies["part_netlist"], copies["top_netlist"]]
+        rtl = [path for path in design["files"] if os.path.basename(path) == "srs_pkg.sv"]
+        netlists = [copies["part_netlist"], copies["top_netlist"]]
     else:
-        files += [path for path in design["files"] if path != "rtl/srs_part.sv"] + [copies["part_netlist"]]
-    return files + bench + ["scripts/power_windows.sv"]
+        rtl = [path for path in design["files"] if os.path.basename(path) != "srs_part.sv"]
+        netlists = [copies["part_netlist"]]
+    missing = [path for path in rtl + bench if not os.path.isfile(path)]
+    if missing:
+        raise CannotRun(f"no file {missing[0]}, which {design_path} names")
+    if not rtl:
+        raise CannotRun(f"{design_path} names no srs_pkg.sv")
+    return [models, *MACRO_MODELS, *rtl, *netlists, *bench, "scripts/power_windows.sv"]
 
 
 def fix_window(path, begin, end):
@@ -79,6 +87,7 @@ def main():
     parser.add_argument("--top-spef")
     parser.add_argument("--part-spef", required=True)
     parser.add_argument("--threads", default="4")
+    parser.add_argument("--design", default="designs/srs_top.json", help="the top's design, for its bench and RTL")
     arguments = parser.parse_args()
 
     try:
@@ -98,7 +107,7 @@ def main():
         say(f"models of {count} kit cells from Liberty")
         files = os.path.join(arguments.build, "files.f")
         with open(files, "w") as file:
-            file.write("\n".join(source_list(arguments.mode, copies, models)) + "\n")
+            file.write("\n".join(source_list(arguments.mode, arguments.design, copies, models)) + "\n")
         objects = os.path.join(arguments.build, "obj")
         command = ["verilator", *VERILATOR_OPTIONS, "-j", arguments.threads, "-Mdir", objects, "-f", files,
                    "scripts/power_harness.cpp"]

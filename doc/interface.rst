@@ -316,6 +316,13 @@ start, and the fail registers are stable before it rises. A start during a
 run, or with ``mbist_mode`` low, is ignored. A start clears ``MBIST_DONE`` and
 every fail bit.
 
+A BIST run overwrites the reference macros, so write all 512 reference words
+again after ``mbist_mode`` falls. A commit sent while ``mbist_mode`` is high
+is accepted and its word held, and the word is written when ``mbist_mode``
+falls. It keeps the register path open during the run, so you can read
+``MBIST_FAIL0`` to ``MBIST_FAIL3``, but it does not take the place of the
+reload.
+
 Resets
 ------
 

@@ -120,7 +120,9 @@ the reference store and the partition are unchanged.
   ``ref_pending`` is set. A waiting request is carried out from the cycle
   after ``ref_pending`` clears, so a waiting ``REF_ADDR`` write always lands
   after the advance.
-- ``commit_address`` is reset by the core reset only when no word is held.
+- ``commit_address`` is reset by the core reset when no word is held, or
+  when the synchronized ring reset is low too, so that both resets together
+  drop the word and clear the address in the same cycle.
 
 No register is added or removed, so the scan chains and the clock tree keep
 their sinks. The registers whose next state changes are ``ref_pending``,

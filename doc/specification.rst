@@ -336,8 +336,8 @@ under it.
 ``ref_pending`` clears once the pulse has reached the store while the core is
 out of reset, so a pulse that meets the first cycle of a core reset leaves
 the word held. Only the core reset and the synchronized ring reset low
-together reset it, and the core reset returns ``commit_address`` to zero only
-when no word is held. While ``ref_pending`` is set, the core does not carry
+together reset it, and the core reset returns ``commit_address`` to zero
+when no word is held or when the ring reset is low as well. While ``ref_pending`` is set, the core does not carry
 out a commit or a ``REF_ADDR`` write (``hold``), so that request's transfer
 stays open. Every other request is carried out and leaves ``commit_data`` as
 it is. The interface document gives the behaviour that software sees.

@@ -111,7 +111,7 @@ Apply with: patch -p1 -d COPY < eco/rtl.patch, where COPY holds rtl/.
      end else if (act_write) begin
        case (request_index)
          INDEX_SYMBOLS: symbols <= request_data[1:0];
-@@ -167,10 +198,21 @@
+@@ -167,10 +198,22 @@
          INDEX_POWER_SHIFT: power_shift <= request_data[5:0];
          INDEX_TAG: tag <= request_data[7:0];
          INDEX_COMB: comb <= request_data[1:0];
@@ -122,11 +122,12 @@ Apply with: patch -p1 -d COPY < eco/rtl.patch, where COPY holds rtl/.
 +    end
 +  end
 +
-+  // The reference address keeps a held word's address through a core reset,
-+  // and advances when a write leaves for the reference store
++  // The reference address keeps a held word's address through a core reset
++  // alone, and advances when a write leaves for the reference store. Both
++  // resets together drop the word and clear the address in the same cycle.
 +  always_ff @(posedge clk) begin
 +    if (!rst_n) begin
-+      if (!ref_pending) begin
++      if (!ref_pending || !ring_up) begin
 +        commit_address <= 9'd0;
 +      end
 +    end else if (act_write && request_index == INDEX_REF_ADDR) begin

@@ -899,29 +899,24 @@ report = "build/signoff/srs_part/report.json"
 start = "build/srs_top/final/srs_top.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 except = [
-  "_49563_",
   "_49690_",
   "_49694_",
-  "_49706_",
-  "_49710_",
+  "_49714_",
   "_49718_",
-  "_49805_",
   "_49872_",
   "_49878_",
   "load_slew8024",
   "load_slew8142",
+  "rebuffer1278",
   "rebuffer1279",
   "_49684_",
   "_49717_",
-  "_49804_",
-  "load_slew8007",
   "rebuffer1280",
   "rebuffer3215",
   "_49683_",
-  "rebuffer1278",
+  "load_slew7950",
   "rebuffer1673",
   "_49682_",
-  "load_slew7950",
   "rebuffer2668",
   "rebuffer1674"
 ]

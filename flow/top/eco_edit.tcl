@@ -186,10 +186,11 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# Size and buffer the new logic for its wires, with every start cell and
+# Size the new logic for its wires, with every start cell and
 # every untouched net out of reach. Synthesis sized it for estimated wires,
 # and the routed top's estimate has read 55 ps short of extraction on these
-# paths, so the repair aims that far past the flow's margin.
+# paths, so the repair aims that far past the flow's margin. Only
+# repair_design may add buffers, for slew and capacitance on new nets.
 set new_names [dict create]
 foreach name $new_cells {
   dict set new_names $name 1
@@ -211,7 +212,7 @@ foreach net [$block getNets] {
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin [expr {$setup_margin + 55}] -skip_last_gasp -skip_cell_moves \
-  -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap
+  -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffering
 detailed_placement
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

@@ -74,7 +74,8 @@ global_route -congestion_iterations 100
 detailed_route -output_drc $build_dir/12_eco_route_drc.rpt
 
 # Size the new logic once more on extracted wires, which go round the fixed
-# ones, with every start cell fixed and out of reach
+# ones, with every start cell fixed and out of reach. Sizes only: the ECO's
+# goal on cells added leaves no room for buffers.
 set new_names [dict create]
 set file [open $build_dir/eco_cells.txt]
 foreach name [split [string trim [read $file]] "\n"] {
@@ -91,9 +92,9 @@ foreach inst [$block getInsts] {
     }
   }
 }
-repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_layers \
+repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_layers -skip_design \
   -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-  -repair_args "-skip_last_gasp -skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap" \
+  -repair_args "-skip_last_gasp -skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffering" \
   -route_args "-output_drc $build_dir/12_eco_route_drc.rpt"
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

@@ -10,6 +10,7 @@ PYTHON ?= python3
 -include scripts/pins.mk
 -include scripts/handoff.mk
 -include eco/eco.mk
+-include eco/bench.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
 

@@ -71,6 +71,7 @@
       "build/eco/src/tb/srs_tb_ring.sv",
       "build/eco/src/tb/srs_tb_source.sv",
       "build/eco/src/tb/srs_tb_monitor.sv",
+      "build/eco/src/tb/srs_tb_pending.sv",
       "build/eco/src/tb/srs_tb_faults.sv",
       "build/eco/src/tb/srs_tb.sv"
     ],
@@ -90,7 +91,8 @@
       "+test=settings +seed=8",
       "+test=backpressure +seed=9",
       "+test=late +seed=10",
-      "+test=comb +seed=11"
+      "+test=comb +seed=11",
+      "+test=commit_open,commit_open_bist,held_requests,held_resets,lock_end,reset_overlap +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

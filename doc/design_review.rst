@@ -301,3 +301,126 @@ reviewed.
      - None. The rules take the offset of 72. Listed in the specification.
      - model test ``test_image_with_a_long_prefix_inside_the_occasion``
        (listed miss)
+
+Release 1.2 review
+------------------
+
+The plan of the release 1.2 change (the release 1.2 plan document) was
+reviewed before the RTL change was written, by a reader who had only the
+requirements, the interface document of release 1.1 and the plan. The
+failing cases were traced by hand through those documents. Where a case
+rests on an assumption about the design that does not hold, the row says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - E1
+     - serious
+     - The plan deferred to the interface document, which still gave the
+       1.1 behaviour in six places (commit acceptance, ``REF_PENDING``,
+       refused accesses, ``REF_ADDR`` after a core reset, the table of
+       requests that meet, resets). A bench built from it fails on 1.2, and
+       software that reloads from ``REF_ADDR`` zero after a core reset
+       writes the reference rotated by the held word's address plus one.
+     - The interface document was changed in the same release and gives the
+       1.2 behaviour, with a section on what 1.1 did and the advice to write
+       ``REF_ADDR`` after any reset. The plan now names the 1.2 interface.
+     - bench ``commit_open`` and ``held_resets`` (built from the 1.2
+       interface), ``commit_open`` on the 1.1 RTL (``make eco-bench-old``)
+   * - E2
+     - serious
+     - A commit that the core carried out but the ring never accepted,
+       because a reset came between, is written; software that sends it
+       again writes it a second time at the next address.
+     - The interface tells you to resend a word after any reset in the order
+       ``REF_ADDR``, ``REF_DATA0`` to ``REF_DATA7``, ``REF_COMMIT``; the
+       ``REF_ADDR`` write waits for a held word, so the word lands once at
+       its address. The same race existed in 1.1 for a ring reset.
+     - bench ``held_resets`` (a reset in each cycle of a locked commit, then
+       the word sent again ``REF_ADDR`` first)
+   * - E3
+     - serious
+     - A reset asserted in mid-cycle clears the write pulse and the store's
+       write register but not ``ref_pending``, so a word is lost or written
+       twice.
+     - None needed: the core registers and the reference store take the
+       synchronous core reset (``unit_rst_n``) and the synchronized ring
+       reset, so the write, the clear of ``ref_pending`` and the advance of
+       ``REF_ADDR`` are decided by one value of the reset on one edge. The
+       ring node's transfer copy of the word is not cleared by a ring reset,
+       so a waiting commit carried out during one takes the word sent.
+     - bench ``lock_end`` (a core reset at 14 phases around the held word's
+       write), ``held_resets``
+   * - E4
+     - moderate
+     - A second commit, or a ``REF_ADDR`` write, while a word is held keeps
+       the register path closed until the lock ends, as in 1.1.
+     - Kept by design: only one word is held. The interface tells you to
+       wait for ``REF_PENDING`` low before the next commit, and that a
+       reference load otherwise goes after the occasion's last multiply.
+     - bench ``held_requests`` (a second commit and a ``REF_ADDR`` write
+       wait, in order)
+   * - E5
+     - moderate
+     - The order of the write pulse, the clear of ``ref_pending`` and the
+       advance of ``REF_ADDR`` was not stated; read one way the pulse lasts
+       two cycles, read another ``ref_pending`` sticks.
+     - The plan gives the logic: ``commit`` is ``ref_pending & ~commit &
+       ~locked`` registered, and the clear and advance happen on the edge
+       where the store takes the pulse. A waiting ``REF_ADDR`` write lands
+       after the advance.
+     - bench ``lock_end`` (a commit at each cycle offset around the lock's
+       end), ``held_requests``
+   * - E6
+     - moderate
+     - A held word is cleared only by both resets together, so a power-up
+       without the two resets overlapping can leave ``ref_pending`` set, and
+       the four-state run shows it unknown.
+     - The interface asks for both resets low together at power-up. The
+       clear is synchronous, from ``clk``-domain signals, so scan controls
+       it like every other register. A one-cycle overlap of the two resets
+       at the end of a core reset left ``REF_ADDR`` at the held word's
+       address (found by the bench run ``reset_overlap``); the core reset
+       now clears the address whenever the ring reset is low too.
+     - bench ``reset_overlap`` (both resets overlapping by as little as one
+       cycle), ``held_resets``; a power-up with the core reset alone was not
+       run
+   * - E7
+     - moderate
+     - A word held through a BIST run is written into a reference that
+       March C- has overwritten, when the static ``mbist_mode`` falls.
+     - The interface states that a BIST run overwrites the reference and that
+       all 512 words must be written after it; a commit during BIST only
+       keeps the register path open. ``mbist_mode`` is static, as in 1.1,
+       whose waiting commit was also written when it fell.
+     - bench ``commit_open_bist`` (the held word is written when
+       ``mbist_mode`` falls, checked by a later occasion), ``lock_end``
+       (``mbist_mode`` falling at 24 phases around the commit). A metastable
+       write pulse on the asynchronous fall of ``mbist_mode`` cannot be shown
+       in simulation and is listed in the verification document.
+   * - E8
+     - moderate
+     - A ``STATUS`` read in the first ring cycles after a ring reset could
+       show ``REF_PENDING`` low while a word is held, if the status
+       synchronizers were reset.
+     - None needed: the ring node's status synchronizers are not reset, so
+       ``STATUS`` is current in the first cycle after a ring reset.
+     - bench ``held_resets`` (a ``REF_ADDR`` read in every cycle from each
+       reset's end)
+   * - E9
+     - minor
+     - The ordering argument needs the two crossing paths to arrive close
+       together, and an assertion on the flag that defines the held state
+       cannot fail.
+     - The crossings keep their 1.1 bounds in the top's constraints. The
+       bench's checker holds ``STATUS.REF_PENDING`` as the ring reads it
+       against the reference writes that it sees, and was seen to fail on a
+       copy whose flag clears early.
+     - the bench's ``pending_shown`` check in every run, seen to fail on the
+       broken copy of ``make eco-bench-broken``

@@ -70,10 +70,19 @@ Behaviour in release 1.2
    reference is not locked, and ``REF_ADDR`` keeps the held word's address
    through that reset instead of returning to zero. A word whose write pulse
    meets the first cycle of a core reset stays held and is written after
-   the reset. Only the two resets low together (as at power-up) drop a held
+   the reset. A word whose write falls in the first cycles of a core reset
+   is either written before the reset takes hold, and ``REF_ADDR`` then
+   returns to zero, or held through it and written after it, with
+   ``REF_ADDR`` advancing then; read or write ``REF_ADDR`` after any reset.
+   Only the two resets low together (as at power-up) drop a held
    word, together with every other state of the block; software that
    drives both resets knows that it did. A request that the ring had not
-   yet accepted is dropped by either reset as in 1.1 and must be sent again.
+   yet accepted is dropped by either reset as in 1.1. A commit that the
+   core carried out before the reset but the ring never accepted is held
+   all the same, so send an interrupted word again in the order
+   ``REF_ADDR``, ``REF_DATA0`` to ``REF_DATA7``, ``REF_COMMIT``; the
+   ``REF_ADDR`` write waits for a held word, so the word lands once at its
+   address.
 7. The first access after each reset ends behaves as in 1.1: the ring
    refuses requests until both resets have ended and the core's reset has
    crossed, and then a ``REF_ADDR`` read returns the held word's address if

@@ -388,6 +388,6 @@ Commit d336049 changed the spine for the design review's cases S1 to S4
 and the review of their rules (L1 to L13), and the partition's netlist
 stayed the same byte for byte.
 Release 1.2 changes ``srs_regs`` for the finding recorded in the release
-1.2 plan (``doc/release_1_2.rst``), in which a commit during an occasion
+1.2 plan ("Release 1.2 plan: a held reference commit"), in which a commit during an occasion
 closed the register path until the occasion's last multiply. The partition
 is unchanged.

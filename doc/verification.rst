@@ -708,3 +708,257 @@ first forward stage, where the mutant clamps them to -32,768, and the report
 then differs in beats 1 and 2. This was shown on the partition's mutated
 netlist of the present draw, with and without the mutant selected, and not
 yet in a whole sign-off run of the partition.
+
+Release 1.2 bench
+-----------------
+
+In release 1.2 the core carries out a ``REF_COMMIT`` at once, locked or not,
+holds its word while the reference is locked and writes it when the lock
+ends (see "Release 1.2 plan: a held reference commit"). The bench for this change is a patch,
+``eco/tb.patch``, which ``make eco-src`` applies to the copy of ``tb/`` in
+``build/eco/src/`` after ``eco/rtl.patch``. The release's own ``tb/`` is
+not changed.
+
+These targets run it:
+
+=========================== ==================================================================
+Target                      What it does
+=========================== ==================================================================
+``make eco-bench``          builds the patched bench on the patched RTL in ``build/eco/bench/``
+                            and runs what ``tb/run_bench.sh`` runs, with the twelve entries of
+                            ``designs/srs_top_eco.json``. It fails on any failed run.
+``make eco-bench-old``      runs ``commit_open`` and ``commit_open_bist`` of the patched bench
+                            on the RTL of release 1.1 in ``build/eco/old/``. It passes only if
+                            both fail at the acceptance bound.
+``make eco-bench-broken``   applies each patch of ``eco/broken/`` to its own copy of the
+                            patched RTL under ``build/eco/broken/`` and passes only if the named
+                            run fails at the named check.
+=========================== ==================================================================
+
+The patched ``run_bench.sh`` takes the project root from ``BENCH_PROJECT``
+and its output folder from ``BENCH_OUT``, and reads the sources from the
+folder that holds it. ``eco/expect_failure.sh`` builds a copy without
+optimization and checks that each run fails on its pattern.
+
+Each test now runs in a process of its own. With every test inlined into
+one initial block, Verilator made one function of it, whose compile took
+most of the bench's ten-minute build. With the new tests added it had not
+finished after 27 minutes. Now the bench builds in about two minutes.
+
+New runs
+~~~~~~~~
+
+The sign-off allows twelve runs, so the new tests run in order as one
+entry, ``+test=commit_open,commit_open_bist,held_requests,held_resets,lock_end,reset_overlap +seed=12``.
+``+test=`` takes names separated by commas. You can run each test alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Test
+     - What it checks
+   * - commit_open
+     - The failing case of release 1.1. One symbol into an occasion of case
+       ``workload`` (four symbols), ``REF_ADDR``, ``REF_DATA0`` to
+       ``REF_DATA7`` and ``REF_COMMIT`` for a word that the occasion must not
+       use, then a ``DROP_COUNT`` read, ``TAG`` and ``SYMBOLS`` writes and
+       ``CTRL.CLEAR_OVERFLOW``. Every request is timed, the longest wait is
+       printed as ``FIGURE register_closed_ring_cycles``, and then each must
+       have been accepted within the bound below. ``REF_ADDR`` reads the held
+       word's address during the occasion, the report equals the model with
+       the old reference, ``REF_ADDR`` reads the next address after it, and
+       ``TAG`` and ``SYMBOLS`` keep the values written during the occasion.
+   * - commit_open_bist
+     - The same during a BIST run. The commit and the reads of
+       ``MBIST_FAIL0`` to ``MBIST_FAIL3`` are accepted within the bound while
+       the run goes on, and ``REF_DATA0`` to ``REF_DATA7`` take another word.
+       The word stays held until ``mbist_mode`` falls. BIST overwrites the
+       reference macros, so the other 511 words are written again, and an
+       occasion of case ``short``, which needs the held word, must equal the
+       model.
+   * - held_requests
+     - During an occasion of case ``short`` with a word held, every other
+       kind of request within the bound: ``ID``, ``STATUS``, ``REF_DATA0`` to
+       ``REF_DATA7`` written and read, every setting written and read back,
+       ``DROP_COUNT``, ``MBIST_FAIL0`` to ``MBIST_FAIL3``, ``CTRL``, an
+       unlisted index written and read, and ``CTRL`` writes of ``ARM``
+       (refused, busy), ``MBIST_START`` (ignored, ``mbist_mode`` low),
+       ``CLEAR_OVERFLOW`` and zero. A second commit then waits: no copy is accepted, ``ID`` and
+       ``STATUS`` are, and a ``TAG`` read waits behind it. It is accepted no
+       earlier than the occasion's last multiply (the bound of
+       ``reference_write``). With ``mbist_mode`` high, a second commit and
+       then a ``REF_ADDR`` write wait for a held word and are carried out in
+       order when it falls. Wrong words placed first at their four addresses
+       must all be replaced, which the next occasion's report shows.
+   * - held_resets
+     - A word held through a ring reset during an occasion, a ring reset and
+       a core reset with ``mbist_mode`` high, a core reset during an
+       occasion (which ends the lock, so the word is written right after the
+       reset) and both resets (which drop it). Each reset falls in ring
+       traffic with a settings write in its transfer, and ``REF_ADDR`` is read
+       in every ring cycle from the one in which the reset ends. Every
+       accepted read must return the held address, or the next one, or zero
+       after both resets. Then a ring reset and a core reset in each of seven
+       ring cycles of a locked commit's transfer. Where the core carried the
+       commit out and the ring never accepted it, the word is sent again
+       ``REF_ADDR`` first, that write must wait for the held word, and the
+       word must land at its own address only. The last occasion needs every
+       held word and must not see the dropped one.
+   * - lock_end
+     - ``mbist_mode`` falls at 24 phases, half a ``clk`` cycle apart, from two
+       cycles before the commit reaches the core to ten after. Each commit is
+       accepted within the bound and written once. Then a core reset at 14
+       phases from four and a half cycles before the lock ends to two after.
+       A word written before the reset leaves ``REF_ADDR`` cleared by it, and
+       one held through it is written after it at its address. The sweep
+       must see both. The last occasion needs every one of these words.
+   * - reset_overlap
+     - Both resets with a word held, the core reset rising 12 ns to 20 ns
+       after the ring reset falls, in steps of 100 ps. The word must be kept
+       with its address or dropped with ``REF_ADDR`` cleared, and the sweep
+       must see both.
+
+``reference_write`` (seed 5) is rewritten for the new behaviour. A commit
+one symbol into the first occasion of case ``reference_swap`` has its first
+request refused, its repeat accepted within the bound, and ``REF_ADDR``
+reads 0 while the word is held. The second word's commit then waits until
+no earlier than the occasion's last multiply. The rest of the new reference
+follows, the first report equals the model with the old reference and the
+second occasion, now run too, the model with the new one.
+
+Every wrong word that a test places is the inverse of the reference word,
+so a word written early, late, twice or at another address changes a
+report. ``eco/broken/word_at_take.patch`` shows that one wrong word is
+enough.
+
+Acceptance bound
+~~~~~~~~~~~~~~~~
+
+A core request must be accepted by its third copy. The request reaches the
+core through a two-flop synchronizer and is acknowledged within about four
+``clk`` cycles, well inside one ring cycle. The acknowledge crosses back in
+two ``ring_clk`` cycles and sets the node's complete flag one cycle later, so
+the copy that the driver sends four ring cycles after the first is accepted.
+The third copy allows for a synchronizer that resolves a cycle late.
+
+Pending checker
+~~~~~~~~~~~~~~~
+
+``tb/srs_tb_pending.sv`` watches the ring in every run. It follows
+``REF_ADDR`` through the accepted ``REF_ADDR`` writes and commits and
+through the resets, and takes each accepted commit as a held word. A
+``REF_ADDR`` read that still returns a held word's address shows the word
+unwritten, and the assertion ``pending_shown`` then fails if any ``STATUS``
+read taken since the commit's acceptance showed ``REF_PENDING`` clear. A read
+of any other address, a later commit or a ``REF_ADDR`` write ends the held
+word, and both resets together drop it. Where a test holds a word with the
+bench's task ``hold_word``, it sends a ``STATUS`` read in the ring cycle
+after the commit's acceptance and reads ``REF_ADDR`` right after, so that
+read is judged.
+
+On ``eco/broken/pending_early.patch``, whose ``STATUS`` bit falls with the
+commit's acknowledge, ``commit_open_bist`` fails with::
+
+   pending_shown: STATUS read at 4819.2 ns showed REF_PENDING clear, but the
+   word committed at 4809.2 ns for address 1ff was still held at 4899.2 ns
+
+Fault 13 (``REF_PENDING`` read as 0 at the ports) now fails
+``reference_write`` on the same assertion.
+
+Broken copies
+~~~~~~~~~~~~~
+
+``make eco-bench-broken`` builds these, and each fails first at the check
+named here:
+
+======================== ====================================================== ================ ================================
+Copy                     Fault                                                  Run              Check that fails
+======================== ====================================================== ================ ================================
+pending_early            ``STATUS.REF_PENDING`` falls with the acknowledge      commit_open_bist ``pending_shown``
+word_at_take             the held word reloaded at every request, as in 1.1     commit_open_bist report against the model
+address_write_passes     a ``REF_ADDR`` write passes a held word                held_requests    the write accepted while it
+                                                                                                 should wait
+address_reset            the core reset clears ``REF_ADDR`` under a held word   held_resets      ``REF_ADDR`` in the first cycles
+                                                                                                 after the reset
+address_kept             both resets drop the word but keep ``REF_ADDR``        reset_overlap    ``REF_ADDR`` after a dropped word
+======================== ====================================================== ================ ================================
+
+The last puts back the expression of an earlier ``eco/rtl.patch``, in which
+the core reset cleared ``REF_ADDR`` only where no word was held.
+``reset_overlap`` found that fault on it. Where the two resets overlap at
+the registers for exactly one cycle, that cycle clears ``ref_pending`` but
+not the address, so the word is dropped and ``REF_ADDR`` keeps its address
+(``STATUS`` 0000 and ``REF_ADDR`` 1f3 with the core reset rising 15.2 ns
+after the ring reset fell, seed 12). The present patch clears the address
+whenever the ring reset is low too.
+
+Closed register path
+~~~~~~~~~~~~~~~~~~~~
+
+``register_closed_ring_cycles`` is the longest time, in ``ring_clk`` cycles,
+from the first copy of a request of ``commit_open`` to the copy that was
+accepted. The figures come from ``make eco-bench`` (release 1.2) and ``make
+eco-bench-old`` (release 1.1), seed 12:
+
+========== =============================== ========== =================================================
+RTL        ``register_closed_ring_cycles`` Time       Longest request
+========== =============================== ========== =================================================
+1.1        19,676                          196.8 us   ``REF_COMMIT``, accepted at copy 4,920
+1.2        4                               40 ns      every core request, accepted at its second copy
+========== =============================== ========== =================================================
+
+In 1.2 the path still closes while a second commit or a ``REF_ADDR`` write
+waits for a held word, as ``held_requests`` shows. ``commit_open`` sends one
+commit, as the failing case does.
+
+Results of the release 1.2 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-bench`` passed all 51 of its runs and error-injection cases on
+the patched RTL, and ``make eco-bench-old`` and ``make eco-bench-broken``
+passed, on a build machine with other jobs running. Each new test was also
+run alone on the RTL of release 1.1, from the build that ``make
+eco-bench-old`` leaves in ``build/eco/old/``:
+
+================== =========== ===================================== ==================================
+Run                Seed        Release 1.2 (patched RTL)             Release 1.1
+================== =========== ===================================== ==================================
+workload to comb   1 to 11     pass, 61.6 s together                 not run again
+reference_write    5           pass, 3.9 s                           fails, the commit refused 3 times
+commit_open        12          pass                                  fails, the commit accepted at copy
+                                                                     4,920
+commit_open_bist   12          pass                                  fails, the commit refused 3 times
+held_requests      12          pass                                  fails, the commit refused 3 times
+held_resets        12          pass                                  fails, the commit refused 3 times
+lock_end           12          pass                                  fails in the core reset sweep, the
+                                                                     commit refused 3 times
+reset_overlap      12          pass                                  fails, the commit refused 3 times
+new tests as one   12          pass, 14.5 s                          not run
+================== =========== ===================================== ==================================
+
+The sign-off of the patched top with these runs
+(``signoff run signoff/srs_top_eco.toml --only lock,design,bench,coverage,mutants``)
+passed those five checks:
+
+======================= ====================================================================
+Check                   Result
+======================= ====================================================================
+design                  14 of 14 items, 12 runs (at most 12), no reach inside the design
+bench                   all 12 runs, 58 s together, ``register_closed_ring_cycles`` 4
+coverage                lines 99.08 % (2,045 of 2,064), branches 98.53 % (1,006 of 1,021)
+mutants                 26 of 30 caught over all modules, 18 of 20 in control logic
+======================= ====================================================================
+
+The six survivors are those of release 1.1 (see Mutants without a test). The
+new draw has one mutant in ``srs_regs``, bit 0 of the index inverted in the
+``REF_ADDR`` write decode, which the new tests catch. No line or branch of
+``srs_regs`` is left uncovered. After that sign-off run, comments of the
+bench and an unused counter of the pending checker were edited, and ``make
+eco-bench`` passed again on the final patch.
+
+These were not run: the new tests in the four-state simulator or on the
+netlists (the sign-off's gate-level check), seeds other than 12, and a
+commit at each phase of an occasion's last multiply. The lock's end is swept
+only through ``mbist_mode``, because the last multiply is not seen at the
+ports.

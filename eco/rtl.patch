@@ -7,7 +7,8 @@ core register request waited behind it. With this change the core keeps the
 word and its address (ref_pending), acknowledges the commit at once and
 writes the word in the first cycle that the reference is not locked. While
 a word is held, only a further commit and a REF_ADDR write wait. A held
-word survives either reset alone. The plan is doc/release_1_2.rst.
+word survives either reset alone. The plan is "Release 1.2 plan: a held
+reference commit" in doc/.
 
 Apply with: patch -p1 -d COPY < eco/rtl.patch, where COPY holds rtl/.
 

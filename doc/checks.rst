@@ -15,6 +15,9 @@ Running the checks
 Run a check from the project root with ``make -f scripts/checks.mk NAME``, or
 all five with ``make -f scripts/checks.mk checks``, which goes on past a
 failed check and fails at the end. Tool threads follow ``TOOL_THREADS`` (4).
+With ``ECO=1`` every check reads the top of release 1.2 instead, the ECO's
+layout under ``build/srs_top_eco`` and the sign-off report of
+``srs_top_eco``, and the idle power runs the patched bench.
 
 =============== ========================================= ============
 Target          What it reads                             Time

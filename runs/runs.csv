@@ -29,3 +29,4 @@ T12,srs_top,whole sign-off of the T11 layout (PASS),22.51,0,10.94,none reported,
 R2,srs_part and srs_top (top figures),make signoff from a clean checkout of 290d678 (GDS and whole sign-off of both levels; own checks),22.51,0,10.94,none reported,0,5444,R2.rst
 T13,srs_top,"GDS (layouts a to e) and whole sign-off of layouts c and e (PASS)",46.33,0,13.23,"none reported (d: overflow, stopped)",0,5147,T13.rst
 R3,srs_part and srs_top (top figures),"make signoff SIGNOFF_FLAGS=--release from a clean checkout of 82d3d69 (GDS and whole sign-off of both levels with the release bars; own checks)",46.33,0,13.23,none reported,0,5147,R3.rst
+E1,srs_top_eco,"ECO of 1.1's routed top to GDS and views; whole sign-off with --record (PASS)",48.61,0,13.23,none reported,0,5150,E1.rst

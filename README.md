@@ -22,6 +22,53 @@ budgets check (`runs/R3.rst`). Its final DEF and GDS files are byte for byte
 those of runs P11 and T13, whose SHA-256 `runs/R3.rst` lists.
 `signoff/pending` lists nothing.
 
+## Release 1.2
+
+Release 1.2 is a functional ECO of the spine on the routed top of release
+1.1. In 1.1 a `REF_COMMIT` that arrived while the reference was locked (an
+occasion with a multiply still to do, or `mbist_mode` high) kept the ring's
+one transfer open until the lock ended, so every other core register
+request, settings writes and `MBIST_FAIL0` to `MBIST_FAIL3` reads included,
+was refused for most of an occasion. In 1.2 the core carries every commit
+out at once, holds the word and its address (`STATUS.REF_PENDING`) and
+writes it when the lock ends; only a further commit or a `REF_ADDR` write
+waits. A held word survives either reset alone. The interface document
+(sections Register ring, Reference spectrum and Resets) gives the behaviour
+and what 1.1 did; the release 1.2 plan in `doc/` gives the design, and the
+design review table its review (E1 to E9).
+
+The change is made the way an ECO is made on a frozen design:
+
+- `rtl/`, `tb/` and the flow scripts are 1.1's and still rebuild it. The RTL
+  and bench changes are `eco/rtl.patch` and `eco/tb.patch`, which make
+  applies to a copy in `build/eco/src` (`make eco-src`).
+- The ECO is a scripted stage on 1.1's final top database as make rebuilds
+  it: `scripts/eco_diff.py` finds the endpoints whose logic the patch
+  changes and the least set of gates that makes the routed netlist compute
+  what the patched synthesis computes, and `flow/top/eco_edit.tcl`,
+  `eco_route.tcl` and `eco_finish.tcl` edit and place, route the touched
+  nets and fill (`make eco-finish eco-gds eco-views`, into
+  `build/srs_top_eco`). The partition is not touched.
+- `signoff/srs_top_eco.toml` (level `srs_top_eco`) includes the locked limits
+  of the top, a `[frozen]` table from 1.1's final top (ports, pins, pin
+  order, outline, placement, clock tree; the removed gates listed by name)
+  and the ECO's goals, set from the patch's netlist difference before the
+  first routed ECO: at most 69 cells added, 40 removed, none moved, 300 nets
+  rerouted.
+
+| Figure | Release 1.1 | Run | Release 1.2 | Run |
+|---|---|---|---|---|
+| Register path closed during an occasion, longest | 19,676 ring cycles (196.8 us) | bench `commit_open` on 1.1 (`make eco-bench-old`) | 4 ring cycles (40 ns) | E1 (sign-off bench) |
+| Cells added, removed, moved by the ECO; nets rerouted | | | 42, 20, 0; 179 | E1 |
+| Top setup at SS, hold at FF (sign-off) | +46.3 ps, +13.2 ps | R3 | +48.6 ps, +13.2 ps | E1 |
+| Flat timing, setup at SS, hold at FF | +34.64 ps, +10.00 ps | R3 | +34.64 ps, +10.00 ps | E1 |
+| Coverage (lines, branches) | 99.1%, 98.5% | T13 | 99.08%, 98.53% | E1 |
+| Mutants (all, control) | 26 of 30, 18 of 20 | T13 | 26 of 30, 18 of 20, the same survivors | E1 |
+
+Still open after 1.2: those of 1.1 below, and a metastable write pulse when
+the asynchronous `mbist_mode` falls while a word is held, which no
+simulation can show (1.1 took the same pin into its commit decision).
+
 ## Release 1.1
 
 Release 1.1 changes the top only; the partition's RTL, netlist and layout
@@ -118,8 +165,19 @@ the spine from 16,901 synthesized cells (run T9) to 27,579 (run T11), so the
 synthesized design alone is 123,459 cells; with the spine of T9 it was
 112,781. The layout steps then add buffers: about 3,500 in each partition
 and 7,200 to 11,400 at the top, mostly setup, hold and slew repair. The
-top's slew and length repair fell from 4,543 cells in 1.0 to 1,226 in 1.1;
-the cause was not traced. The "other" cells are registers cloned by repair,
+top's slew and length repair fell from 4,543 cells in 1.0 to 1,226 in 1.1.
+In 1.1 the 1,226 come from two repairs, as the logs of run R3 show: the
+detailed placement's repair added 224 buffers (the clock stage's setup
+repair took 53 out), and the repair on extracted wires at the end of the
+route stage added 1,041 and 14, mostly on nets into or over the partitions
+and reference macros. Between the two releases neither repair's commands,
+the constraints, the synthesis script nor the density margin changed, and
+detailed placement saw nearly the same netlist, so the drop most likely
+arose in the repair after routing, whose inputs changed with the new clock
+stage (the report queue's delay buffers gone, the partition clock H added)
+and the narrower spine. No log or netlist of a 1.0 build is kept, so 1.0's
+4,543 cannot be split by stage and which change removed the 3,317 was not
+traced. Release 1.2's ECO adds 42 cells to the top and removes 20. The "other" cells are registers cloned by repair,
 slew repair inside the partition and the scan output gates. Tap cells
 are not counted; with taps and fill the partition holds 102,660 instances.
 
@@ -180,9 +238,12 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `make top-place` | the top through detailed placement |
 | `make part-gds`, `make top-gds` | both levels to GDS and the partition's views |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff` |
-| `make signoff` | every level from a clean checkout with its hand-off views, the sign-off of the partition and the top, then the own checks |
-| `make checks` | the project's own checks (flat timing, scan shift, targets, idle power) |
-| `.ci/run` | what CI runs on every landing |
+| `make signoff` | release 1.1: every level from a clean checkout with its hand-off views, the sign-off of the partition and the top, then the own checks |
+| `make signoff ECO=1` | release 1.2: the same, with 1.1's top rebuilt, the ECO applied and `srs_top_eco` signed off in place of `srs_top`; add `SIGNOFF_FLAGS=--release` for the release bars |
+| `make eco-src`, `make eco-finish eco-gds eco-views` | the patched copy of the sources, and the ECO of the top into `build/srs_top_eco` |
+| `make eco-bench`, `make eco-bench-old`, `make eco-bench-broken` | the 1.2 bench on the patched RTL, its failing case on 1.1's RTL, and its checks on broken copies |
+| `make checks` | the project's own checks (flat timing, scan shift, targets, idle power); `ECO=1` runs them, the hand-off and its checks on the ECO's top |
+| `.ci/run` | what CI runs on every landing: 1.1's benches, and the ECO configuration's lock, design, bench, coverage and mutants on the patched RTL |
 
 ## Documents
 

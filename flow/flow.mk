@@ -333,11 +333,12 @@ handoff: part-gds $(if $(filter 1,$(ECO)),eco-finish eco-gds eco-views,top-gds t
 # SIGNOFF_FLAGS passes options to both levels' sign-off, such as --release
 SIGNOFF_FLAGS ?=
 
-# With ECO=1, for release 1.2, 1.1's top is rebuilt to GDS and views as well,
-# because the ECO starts from its final database, and srs_top_eco is signed
-# off in place of srs_top. The hash of 1.1's top DEF shows that 1.1 rebuilt
+# With ECO=1, for release 1.2, the partition and then 1.1's top are rebuilt
+# to GDS and views first, in that order, since the top's stages read the
+# partition's views and the ECO starts from the top's final database, and
+# srs_top_eco is signed off in place of srs_top. The hash of 1.1's top DEF shows that 1.1 rebuilt
 # unchanged.
-signoff: $(if $(filter 1,$(ECO)),top-gds top-views eco-src) handoff
+signoff: $(if $(filter 1,$(ECO)),part-gds top-gds top-views eco-src) handoff
 	@echo "== sign-off of srs_part"
 	@status=0; signoff run signoff/srs_part.toml $(SIGNOFF_FLAGS) || status=1; \
 	  echo "== power feed points of $(CHECK_TOP_LEVEL)"; $(MAKE) --no-print-directory power-sources-check || status=1; \

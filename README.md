@@ -11,9 +11,19 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 ![Routed top](doc/images/srs_top_routed.png)
 
 The picture shows the routed top of run T13 (release 1.1), with the four
-partitions as their abstracts (see `runs/`).
+partitions as their abstracts (see `runs/`); release 1.2's ECO changes 62
+cells of it and was not drawn again.
 
-**Status: release 1.1, signed off at both levels.** Release 1.1 is commit
+**Status: release 1.2, signed off at both levels.** Run R4, `make signoff
+ECO=1 SIGNOFF_FLAGS=--release` in a clean clone of commit 9da4fc8 with an
+empty build folder, rebuilt the partition and release 1.1's top, applied the
+ECO and gave SIGNOFF PASS for the partition and for `srs_top_eco`, both with
+the release bars, and passed the own checks, the hand-off constraints check
+and the budgets check (`runs/R4.rst`). The partition's DEF and GDS and 1.1's
+top DEF came out with the SHA-256 of run R3, so 1.1 still rebuilds.
+`signoff/pending` lists nothing.
+
+Release 1.1 is commit
 82d3d69. Run R3, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
 that commit with an empty build folder, rebuilt both levels to GDS and gave
 SIGNOFF PASS for the partition and for the top, both with the release bars,
@@ -60,8 +70,12 @@ The change is made the way an ECO is made on a frozen design:
 |---|---|---|---|---|
 | Register path closed during an occasion, longest | 19,676 ring cycles (196.8 us) | bench `commit_open` on 1.1 (`make eco-bench-old`) | 4 ring cycles (40 ns) | E1 (sign-off bench) |
 | Cells added, removed, moved by the ECO; nets rerouted | | | 42, 20, 0; 179 | E1 |
-| Top setup at SS, hold at FF (sign-off) | +46.3 ps, +13.2 ps | R3 | +48.6 ps, +13.2 ps | E1 |
-| Flat timing, setup at SS, hold at FF | +34.64 ps, +10.00 ps | R3 | +34.64 ps, +10.00 ps | E1 |
+| Top setup at SS, hold at FF (sign-off) | +46.3 ps, +13.2 ps | R3 | +48.6 ps, +13.2 ps | E1, R4 |
+| Register skew, port skew (SS) | 23.9 ps, 17.4 ps | R3 | 24.3 ps, 17.9 ps | E1 |
+| Flat timing, setup at SS, hold at FF | +34.64 ps, +10.00 ps | R3 | +34.64 ps, +10.00 ps | R4 |
+| `rpt_tready` worst setup at SS (flat) | +49.8 ps | R3 | +49.7 ps | R4 |
+| Idle standard-cell power | 8.3% | R3 | 8.4% (4.78 of 56.86 mW) | R4 |
+| Partition clock pins, spread at SS and FF | 1.4 ps, 1.3 ps | R3 | 1.4 ps, 1.3 ps | R4 |
 | Coverage (lines, branches) | 99.1%, 98.5% | T13 | 99.08%, 98.53% | E1 |
 | Mutants (all, control) | 26 of 30, 18 of 20 | T13 | 26 of 30, 18 of 20, the same survivors | E1 |
 
@@ -123,7 +137,13 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 
 Figures are from run T13 (the top of release 1.1) and run P11 (the partition)
 unless the row says otherwise; run R3 gave the same figures from a clean
-checkout of the release commit.
+checkout of the release commit. For release 1.2 the ECO's runs E1 and R4
+give these figures of the top: sign-off +48.6 ps setup and +13.2 ps hold,
+flat timing +34.6 ps and +10.0 ps in every mode, idle power 8.4%, scan shift
+82 of 82 chains, targets 8 of 8 (the chains, SLVT share, reference stages
+and SRAM reads unchanged; the ECO adds no register), placed cells 34,935 at
+the top, static drop unchanged at 1.43% (estimate), and coverage 99.08% of
+lines and 98.53% of branches on the patched RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|

@@ -2,14 +2,26 @@
 # Top-level testbench runs
 
 set -u
-cd "$(dirname "$0")/.."
 
-out=build/srs_tb/bench
+# The bench may run from a patched copy of rtl/ and tb/, named by its own
+# place, while the cases and the tool include are read from the project
+sources=$(cd "$(dirname "$0")/.." && pwd)
+cd "${BENCH_PROJECT:-$sources}"
+
+out=${BENCH_OUT:-build/srs_tb/bench}
 cpus=${BENCH_CPUS:-0-3}
 period=0.9042
 passed=0
 failed=0
 mkdir -p "$out"
+bench=$(cd "$out" && pwd)/verilator/srs_tb
+
+# Name every file of the list from the project root
+list=tb/srs_tb.f
+if [ "$sources" != "$(pwd)" ]; then
+  list=$out/srs_tb.f
+  sed -e "s#^\([a-z]\)#$sources/\1#" -e "s#^-y #-y $sources/#" "$sources/tb/srs_tb.f" > "$list"
+fi
 
 # One entry per run, as the sign-off configuration lists them
 runs=(
@@ -24,6 +36,7 @@ runs=(
   "+test=backpressure +seed=9"
   "+test=late +seed=10"
   "+test=comb +seed=11"
+  "+test=commit_open,commit_open_bist,held_requests,held_resets,lock_end,reset_overlap +seed=12"
 )
 four_state_run="+test=reset_cdc +seed=7"
 
@@ -42,7 +55,7 @@ verdict() {
 
 echo "== build in Verilator"
 started=$(date +%s.%N)
-if ! verilator --binary --timing -j 4 -Wno-fatal --top-module srs_tb -f tb/srs_tb.f \
+if ! verilator --binary --timing -j 4 -Wno-fatal --top-module srs_tb -f "$list" \
      --Mdir "$out/verilator" -o srs_tb > "$out/build.log" 2>&1; then
   echo "FAIL build, see $out/build.log"
   echo "0 passed, 1 failed"
@@ -79,7 +92,7 @@ echo "== $name"
 started=$(date +%s.%N)
 printf 'four-state:\n\t$(call simulate,$(LIST),$(TOP),$(SEED)) $(ARGS)\n' |
   taskset -c "$cpus" make -s --no-print-directory -f tools/tools.mk -f - four-state \
-    LIST=tb/srs_tb.f TOP=srs_tb SEED=1 ARGS="$four_state_run +period_ns=$period" > "$log" 2>&1
+    LIST="$list" TOP=srs_tb SEED=1 ARGS="$four_state_run +period_ns=$period" > "$log" 2>&1
 seconds=$(echo "$(date +%s.%N) - $started" | bc)
 if verdict "$log"; then
   printf 'PASS %-32s %6.2f s\n' "$name" "$seconds"
@@ -103,7 +116,7 @@ faults=(
   "10 mbist rpt_tvalid is 1"
   "11 mbist scan_out is"
   "12 long_prefix BUSY after ARM"
-  "13 reference_write REF_PENDING clear while the commit waits"
+  "13 reference_write pending_shown"
   "14 backpressure OVERFLOW is 0"
   "15 backpressure DROP_COUNT"
   "16 mbist MBIST_FAIL"
@@ -152,7 +165,7 @@ for entry in "backpressure cannot read .*profile.hex" "long_prefix differs from 
   name="broken_case,test=$test"
   log="$out/$name.log"
   started=$(date +%s.%N)
-  (cd "$broken" && "$OLDPWD/$out/verilator/srs_tb" "+test=$test" +seed=1 "+period_ns=$period") > "$log" 2>&1
+  (cd "$broken" && "$bench" "+test=$test" +seed=1 "+period_ns=$period") > "$log" 2>&1
   expect_failure "$name" "$pattern" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
 done
 
@@ -165,7 +178,7 @@ cp tests/cases/short/* "$late/tests/cases/long_prefix_late/"
 name="broken_late,test=long_prefix"
 log="$out/$name.log"
 started=$(date +%s.%N)
-(cd "$late" && "$OLDPWD/$out/verilator/srs_tb" +test=long_prefix +seed=1 "+period_ns=$period") > "$log" 2>&1
+(cd "$late" && "$bench" +test=long_prefix +seed=1 "+period_ns=$period") > "$log" 2>&1
 expect_failure "$name" "long_prefix_late reports lag" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
 
 # Each leading-edge case replaced by one that does not test its rule
@@ -189,7 +202,7 @@ for entry in "${swaps[@]}"; do
   name="swapped_$target,test=$test"
   log="$out/$name.log"
   started=$(date +%s.%N)
-  (cd "$swapped" && "$OLDPWD/$out/verilator/srs_tb" "+test=$test" +seed=1 "+period_ns=$period") > "$log" 2>&1
+  (cd "$swapped" && "$bench" "+test=$test" +seed=1 "+period_ns=$period") > "$log" 2>&1
   expect_failure "$name" "$pattern" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
 done
 
@@ -199,7 +212,7 @@ log="$out/$name.log"
 started=$(date +%s.%N)
 printf 'four-state:\n\t$(call simulate,$(LIST),$(TOP),$(SEED)) $(ARGS)\n' |
   taskset -c "$cpus" make -s --no-print-directory -f tools/tools.mk -f - four-state \
-    LIST=tb/srs_tb.f TOP=srs_tb SEED=1 ARGS="+test=mbist +seed=1 +fault=22 +period_ns=$period" > "$log" 2>&1
+    LIST="$list" TOP=srs_tb SEED=1 ARGS="+test=mbist +seed=1 +fault=22 +period_ns=$period" > "$log" 2>&1
 expect_failure "$name" "rpt_tlast x is unknown" "$log" "$(echo "$(date +%s.%N) - $started" | bc)"
 
 echo "$passed passed, $failed failed"

@@ -11,5 +11,6 @@ tb/srs_tb_pkg.sv
 tb/srs_tb_ring.sv
 tb/srs_tb_source.sv
 tb/srs_tb_monitor.sv
+tb/srs_tb_pending.sv
 tb/srs_tb_faults.sv
 tb/srs_tb.sv

@@ -81,6 +81,28 @@ module srs_tb;
   // BIST run can move by that much with the phase of the two clocks
   localparam int MBIST_POLL_CYCLES = 45;
 
+  // A core request must be accepted by its third copy. The request reaches
+  // the core and its acknowledge leaves within one ring cycle, the
+  // acknowledge crosses back in two and sets the node's complete flag in one
+  // more, and the driver sends a copy every four ring cycles or more. The
+  // third copy allows for a synchronizer that resolves a cycle late.
+  localparam int OPEN_COPIES = 3;
+
+  // Longest wait of a core request in the failing case, in ring cycles
+  int slowest_open = 0;
+  string slowest_open_what = "";
+  int slowest_open_copies = 0;
+
+  // Phases of the lock's end in test lock_end, in half clk cycles
+  localparam int FALL_STEPS = 24;
+  localparam int RESET_STEPS = 14;
+
+  // Phases of the ring reset's fall in test reset_overlap, 100 ps apart
+  localparam int OVERLAP_STEPS = 80;
+
+  // Ring cycles of a commit's transfer that test held_resets meets with a reset
+  localparam int RESEND_STEPS = 7;
+
   // Reference words as last written, to skip words that a new case keeps
   logic [127:0] reference_shadow [REF_WORDS];
   bit reference_known [REF_WORDS];
@@ -134,6 +156,14 @@ module srs_tb;
     .ring_clk (ring_clk),
     .ring_in  (ring_in),
     .ring_out (ring_out)
+  );
+
+  srs_tb_pending u_pending (
+    .ring_clk   (ring_clk),
+    .rst_n      (rst_n),
+    .ring_rst_n (ring_rst_n),
+    .ring_in    (ring_in),
+    .ring_out   (ring_out)
   );
 
   srs_tb_source u_source (
@@ -1224,6 +1254,7 @@ module srs_tb;
     settings_t s;
     int mark_base;
     int search_mark;
+    int next_set;
     longint unsigned start_cycle;
     longint unsigned accepted_cycle;
     longint unsigned earliest;
@@ -1231,21 +1262,21 @@ module srs_tb;
     logic [35:0] commit;
     logic [35:0] back;
     logic [15:0] status;
-    bit pending_seen;
 
     c = load_case("reference_swap");
     if (c.occasions() < 2 || c.reference_set(1) == c.reference_set(0)) begin
       fail("case reference_swap needs two references and two occasions");
     end
+    next_set = c.reference_set(1);
     load_reference(c, c.reference_set(0));
     s = case_settings(c, 0);
     write_settings(s);
     start_occasion(c, 0, mark_base, start_cycle);
 
-    // Commit the first word of the new reference during the occasion
+    // The first word of the new reference is held at once
     wait (u_source.mark_total > mark_base + 1);
     write_reg(REG_REF_ADDR, 16'h0000);
-    u_ring.write_reference_data(c.reference[REF_WORDS * c.reference_set(1)]);
+    u_ring.write_reference_data(c.reference[REF_WORDS * next_set]);
     commit = request(1'b1, REG_REF_COMMIT, 16'h0000);
     u_ring.lock();
     u_ring.exchange(commit, back);
@@ -1253,51 +1284,38 @@ module srs_tb;
     if (back !== commit) begin
       fail("the first request of a commit during an occasion was accepted");
     end
-    pending_seen = 1'b0;
-    for (int tries = 0; ; tries++) begin
-      read_status(status);
-      if (status[ST_REF_PENDING] === 1'b1) begin
-        pending_seen = 1'b1;
-      end else if (pending_seen || tries > 10) begin
-        fail($sformatf("REF_PENDING clear while the commit waits, STATUS %04h", status));
-      end
-      if (status[ST_BUSY] !== 1'b1) begin
-        fail($sformatf("occasion over with the commit still waiting, STATUS %04h", status));
-      end
-      wait_cycles(400);
-      u_ring.lock();
-      u_ring.exchange(commit, back);
-      u_ring.unlock();
-      if (back[RING_ACCEPT] === 1'b1) begin
-        break;
-      end
-      if (tries > 2000) begin
-        fail("commit never accepted");
-      end
-    end
-    accepted_cycle = cycle;
-    reference_shadow[0] = c.reference[REF_WORDS * c.reference_set(1)];
+    commit_with_status(OPEN_COPIES, "commit during an occasion", status);
+    expect_reg(REG_REF_ADDR, 16'h0000, "REF_ADDR of the held word");
 
-    // The commit must wait for the last multiply of the last search
+    // The second word waits for the last multiply of the last search
+    u_ring.write_reference_data(c.reference[REF_WORDS * next_set + 1]);
+    expect_waiting(commit, 4, "the second word's commit");
+    finish_waiting(commit, 4000, 400, "the second word's commit");
+    accepted_cycle = cycle;
     search_mark = mark_base + s.symbols + 1 + BLOCKS;
     if (u_source.mark_cycle.size() <= search_mark) begin
-      fail("commit accepted before the last search started");
+      fail("second commit accepted before the last search started");
     end
     earliest = u_source.mark_cycle[search_mark] + (BLOCKS - 1) * BLOCK_CYCLES + REF_LEAD + FFT_POINTS / BFLY_UNITS - 16;
-    note($sformatf("commit accepted %0d cycles after the mark that starts the last search, last multiply no earlier than %0d",
+    note($sformatf("second commit accepted %0d cycles after the mark that starts the last search, last multiply no earlier than %0d",
                    accepted_cycle - u_source.mark_cycle[search_mark], earliest - u_source.mark_cycle[search_mark]));
     if (accepted_cycle < earliest) begin
       fail("commit carried out before the occasion's last multiply");
     end
-    expect_reg(REG_REF_ADDR, 16'h0001, "REF_ADDR after the held commit");
+    expect_reg(REG_REF_ADDR, 16'h0002, "REF_ADDR after the two words");
     read_status(status);
     if (status[ST_REF_PENDING] !== 1'b0) begin
-      fail($sformatf("REF_PENDING still set after the commit, STATUS %04h", status));
+      fail($sformatf("REF_PENDING still set after the lock ended, STATUS %04h", status));
     end
+    reference_shadow[0] = c.reference[REF_WORDS * next_set];
+    reference_shadow[1] = c.reference[REF_WORDS * next_set + 1];
 
     // The rest of the new reference goes in at once, while the occasion ends
-    load_reference(c, c.reference_set(1));
+    // on the old one, and the next occasion searches with the new one
+    load_reference(c, next_set);
     finish_occasion(c, 0, s, mark_base, start_cycle, search_cycles);
+    wait_status(ST_BUSY, 1'b0, 2000, "BUSY after the report", status);
+    run_occasion(c, 1, search_cycles);
   endtask
 
   task automatic test_resets();
@@ -1665,6 +1683,845 @@ module srs_tb;
     note($sformatf("report under %s equal to the model", what));
   endtask
 
+  // ------------------------------------------------------------------
+  // Held reference words
+
+  // Repeat a request until it is accepted, counting copies and ring cycles from the first
+  task automatic timed_access(input bit write, input logic [9:0] index, input logic [15:0] data, input int limit,
+                              input string what, output logic [15:0] value, output int copies,
+                              output int ring_cycles);
+    logic [35:0] beat;
+    logic [35:0] sent;
+    logic [35:0] back;
+    realtime first;
+    realtime driven;
+    beat = request(write, index, data);
+    u_ring.lock();
+    u_ring.post(beat);
+    u_ring.take(sent, back, first);
+    driven = first;
+    copies = 1;
+    while (back[RING_ACCEPT] !== 1'b1) begin
+      if (copies >= limit) begin
+        fail($sformatf("%s refused %0d times, %0d ring cycles", what, copies, int'((driven - first) / RING_PERIOD_NS)));
+      end
+      u_ring.post(beat);
+      u_ring.take(sent, back, driven);
+      copies++;
+    end
+    u_ring.unlock();
+    value = back[15:0];
+    ring_cycles = int'((driven - first) / RING_PERIOD_NS);
+  endtask
+
+  // A request that must pass a held word
+  task automatic open_access(input bit write, input logic [9:0] index, input logic [15:0] data, input string what,
+                             output logic [15:0] value);
+    int copies;
+    int ring_cycles;
+    timed_access(write, index, data, OPEN_COPIES, $sformatf("%s with a word held", what), value, copies, ring_cycles);
+  endtask
+
+  task automatic open_write(input logic [9:0] index, input logic [15:0] data, input string what);
+    logic [15:0] value;
+    open_access(1'b1, index, data, what, value);
+  endtask
+
+  task automatic open_expect(input logic [9:0] index, input logic [15:0] expected, input string what);
+    logic [15:0] value;
+    open_access(1'b0, index, 16'h0000, what, value);
+    if (value !== expected) begin
+      fail($sformatf("%s: index %03h reads %04h, expected %04h", what, index, value, expected));
+    end
+  endtask
+
+  // One request of the failing case, timed and judged only at the end, so
+  // that a design that keeps the path closed still gives its figure
+  task automatic open_step(input bit write, input logic [9:0] index, input logic [15:0] data, input string what,
+                           output logic [15:0] value);
+    int copies;
+    int ring_cycles;
+    timed_access(write, index, data, 1 << 20, what, value, copies, ring_cycles);
+    note($sformatf("%s accepted at copy %0d, %0d ring cycles after the first", what, copies, ring_cycles));
+    if (ring_cycles > slowest_open) begin
+      slowest_open = ring_cycles;
+      slowest_open_what = what;
+      slowest_open_copies = copies;
+    end
+  endtask
+
+  // Send a commit until it is accepted, each copy followed at once by a
+  // STATUS read, so that one read is taken in the ring cycle after the acceptance
+  task automatic commit_with_status(input int limit, input string what, output logic [15:0] status);
+    logic [35:0] commit;
+    logic [35:0] sent;
+    logic [35:0] back;
+    logic [35:0] status_back;
+    realtime driven;
+    commit = request(1'b1, REG_REF_COMMIT, 16'h0000);
+    u_ring.lock();
+    for (int copies = 1; ; copies++) begin
+      u_ring.post(commit);
+      u_ring.post(request(1'b0, REG_STATUS, 16'(random_next())));
+      u_ring.take(sent, back, driven);
+      u_ring.take(sent, status_back, driven);
+      if (status_back[RING_ACCEPT] !== 1'b1) begin
+        fail($sformatf("%s: STATUS read refused behind a commit", what));
+      end
+      if (back[RING_ACCEPT] === 1'b1) begin
+        break;
+      end
+      if (copies >= limit) begin
+        fail($sformatf("%s: commit refused %0d times", what, copies));
+      end
+    end
+    u_ring.unlock();
+    status = status_back[15:0];
+    if (status[15:7] !== '0) begin
+      fail($sformatf("STATUS %04h sets bits that the interface does not name", status));
+    end
+  endtask
+
+  // Commit a word while the reference is locked. The REF_ADDR read that
+  // follows lets the pending checker judge the STATUS read taken right
+  // after the acceptance.
+  task automatic hold_word(input int address, input logic [127:0] word, input string what);
+    logic [15:0] status;
+    open_write(REG_REF_ADDR, 16'(address), $sformatf("%s: REF_ADDR write", what));
+    u_ring.write_reference_data(word);
+    commit_with_status(OPEN_COPIES, what, status);
+    open_expect(REG_REF_ADDR, 16'(address), $sformatf("%s: REF_ADDR of the held word", what));
+  endtask
+
+  // Commit a word while nothing locks the reference, and note it
+  task automatic place_word(input int address, input logic [127:0] word);
+    write_reg(REG_REF_ADDR, 16'(address));
+    commit_reference_word(word);
+    reference_shadow[address] = word;
+    reference_known[address] = 1'b1;
+  endtask
+
+  // A request that waits for a held word: no copy is accepted, ID and
+  // STATUS are, and another core request waits behind it
+  task automatic expect_waiting(input logic [35:0] beat, input int copies, input string what);
+    logic [35:0] sent;
+    logic [35:0] back;
+    realtime driven;
+    u_ring.lock();
+    for (int i = 0; i < copies; i++) begin
+      u_ring.post(beat);
+      u_ring.post(request(1'b0, (i % 2 == 0) ? REG_STATUS : REG_ID, 16'h0000));
+      u_ring.post(request(1'b0, REG_TAG, 16'h0000));
+      u_ring.take(sent, back, driven);
+      if (back[RING_ACCEPT] === 1'b1) begin
+        fail($sformatf("%s accepted while a word is held", what));
+      end
+      u_ring.take(sent, back, driven);
+      if (back[RING_ACCEPT] !== 1'b1) begin
+        fail($sformatf("%s: %s read refused while it waits", what, (i % 2 == 0) ? "STATUS" : "ID"));
+      end
+      if (i % 2 == 0 && back[ST_REF_PENDING] !== 1'b1) begin
+        fail($sformatf("%s: STATUS %04h shows no held word while it waits", what, back[15:0]));
+      end
+      u_ring.take(sent, back, driven);
+      if (back[RING_ACCEPT] === 1'b1) begin
+        fail($sformatf("a TAG read accepted while %s waits", what));
+      end
+    end
+    u_ring.unlock();
+    note($sformatf("%s waits for the held word, and a TAG read behind it", what));
+  endtask
+
+  // Repeat a waiting request until it is accepted, with a pause between copies
+  task automatic finish_waiting(input logic [35:0] beat, input int limit, input int gap_cycles, input string what);
+    logic [35:0] back;
+    for (int copies = 1; ; copies++) begin
+      u_ring.lock();
+      u_ring.exchange(beat, back);
+      u_ring.unlock();
+      if (back[RING_ACCEPT] === 1'b1) begin
+        break;
+      end
+      if (copies >= limit) begin
+        fail($sformatf("%s refused %0d times after the held word could be written", what, copies));
+      end
+      wait_cycles(gap_cycles);
+    end
+  endtask
+
+  // Send traffic of every kind, a settings write opening its transfer
+  // first, and assert the chosen resets while it flows
+  task automatic reset_in_traffic(input bit core, input bit ring, input string what);
+    logic [35:0] beats [$];
+    logic [35:0] sent;
+    logic [35:0] back;
+    realtime driven;
+    logic [15:0] symbols;
+    symbols = 16'(random_range(0, 3));
+    beats.push_back(request(1'b1, REG_SYMBOLS, symbols));
+    for (int i = 0; i < 14; i++) begin
+      case (random_range(0, 4))
+        0: beats.push_back(request(1'b1, REG_REF_DATA0 + 10'(random_range(0, 7)), 16'(random_next())));
+        1: beats.push_back(request(1'b0, REG_STATUS, 16'h0000));
+        2: beats.push_back(request(1'b0, REG_ID, 16'h0000));
+        3: beats.push_back(request(1'b0, REG_DROP_COUNT, 16'h0000));
+        default: beats.push_back(request(1'b1, REG_SYMBOLS, symbols));
+      endcase
+    end
+    u_ring.lock();
+    foreach (beats[i]) begin
+      u_ring.post(beats[i]);
+    end
+    transfer_reset_core = core;
+    transfer_reset_ring = ring;
+    transfer_reset_ps = random_range(2000, 12 * 10000);
+    transfer_reset_busy = 1'b1;
+    ->transfer_reset_go;
+    foreach (beats[i]) begin
+      u_ring.take(sent, back, driven);
+    end
+    wait (!transfer_reset_busy);
+    u_ring.unlock();
+    note($sformatf("%s asserted in ring traffic", what));
+  endtask
+
+  // Read REF_ADDR in every ring cycle across the release of a reset, the
+  // first copy taken in the cycle in which the reset ends, and check each answer
+  task automatic probe_address(input bit core, input bit ring, input int expected, input string what,
+                               output int answer, input int other = -1);
+    logic [35:0] beat;
+    logic [35:0] sent;
+    logic [35:0] back;
+    realtime driven;
+    realtime captured;
+    realtime refuse_until;
+    realtime bound;
+    realtime first_accept;
+    bit seen_accept;
+    int count;
+    beat = request(1'b0, REG_REF_ADDR, 16'h0000);
+    count = 60 + int'((core ? CORE_RESET_CYCLES : 0) * CLK_PERIOD_NS / RING_PERIOD_NS);
+    u_ring.lock();
+    for (int i = 0; i < count; i++) begin
+      u_ring.post(beat);
+    end
+    release_resets(core, ring, core ? CORE_RESET_CYCLES : 0, ring ? RING_RESET_CYCLES : 0);
+    refuse_until = (core && ring) ? ((core_rise_time > ring_rise_time) ? core_rise_time : ring_rise_time)
+                 : (core ? core_rise_time : ring_rise_time);
+
+    // The first copy after the node opens starts the transfer, a later one finishes it
+    bound = ready_bound(core, ring) + 2 * (OPEN_COPIES - 1) * RING_PERIOD_NS;
+    seen_accept = 1'b0;
+    first_accept = 0.0;
+    answer = -1;
+    for (int i = 0; i < count; i++) begin
+      u_ring.take(sent, back, driven);
+      captured = driven + RING_PERIOD_NS;
+      if (back[RING_ACCEPT] !== 1'b1) begin
+        continue;
+      end
+      if (captured <= refuse_until) begin
+        fail($sformatf("%s: REF_ADDR read taken at %0t during the reset", what, captured));
+      end
+      if (!seen_accept) begin
+        first_accept = captured;
+        answer = int'(back[15:0]);
+      end
+      seen_accept = 1'b1;
+      if (int'(back[15:0]) != answer || (answer != expected && answer != other)) begin
+        fail($sformatf("%s: REF_ADDR read taken at %0t returned %04h, expected %04h", what, captured, back[15:0],
+                       16'(expected)));
+      end
+    end
+    u_ring.unlock();
+    if (!seen_accept || first_accept > bound) begin
+      fail($sformatf("%s: no REF_ADDR read accepted by %0t", what, bound));
+    end
+
+    // A later copy may have opened another transfer, which its repeat closes
+    expect_reg(REG_REF_ADDR, 16'(answer), what);
+    note($sformatf("%s: first REF_ADDR read accepted %0.1f ns after the reset ended, address %03h", what,
+                   first_accept - refuse_until, answer));
+  endtask
+
+  // Mark BIST's patterns in the reference macros as unknown
+  function automatic void forget_reference();
+    for (int i = 0; i < REF_WORDS; i++) begin
+      reference_known[i] = 1'b0;
+    end
+  endfunction
+
+  // The failing case of release 1.1: a commit one symbol into an occasion of
+  // four symbols, then the next occasion's set-up
+  task automatic test_commit_open();
+    srs_case c;
+    settings_t s;
+    int mark_base;
+    longint unsigned start_cycle;
+    longint unsigned search_cycles;
+    int address;
+    logic [127:0] word;
+    logic [15:0] value;
+    logic [15:0] status;
+    logic [15:0] tag;
+    logic [15:0] symbols;
+
+    c = load_case("workload");
+    load_reference(c, c.reference_set(0));
+    s = case_settings(c, 0);
+    write_settings(s);
+    start_occasion(c, 0, mark_base, start_cycle);
+
+    // Commit a word that the occasion must not use
+    wait (u_source.mark_total > mark_base + 1);
+    address = random_range(0, REF_WORDS - 1);
+    word = ~reference_shadow[address];
+    tag = 16'(s.tag ^ random_range(1, 255));
+    symbols = 16'((s.symbols + random_range(1, 3)) % 4);
+    slowest_open = 0;
+    open_step(1'b1, REG_REF_ADDR, 16'(address), "REF_ADDR write", value);
+    for (int i = 0; i < 8; i++) begin
+      open_step(1'b1, REG_REF_DATA0 + 10'(i), word[16 * i +: 16], $sformatf("REF_DATA%0d write", i), value);
+    end
+    open_step(1'b1, REG_REF_COMMIT, 16'h0000, "REF_COMMIT", value);
+    open_step(1'b0, REG_DROP_COUNT, 16'h0000, "DROP_COUNT read", value);
+    if (value !== 16'h0000) begin
+      fail($sformatf("DROP_COUNT reads %04h", value));
+    end
+    open_step(1'b1, REG_TAG, tag, "TAG write", value);
+    open_step(1'b1, REG_SYMBOLS, symbols, "SYMBOLS write", value);
+    open_step(1'b1, REG_CTRL, CTRL_CLEAR_OVERFLOW, "CLEAR_OVERFLOW write", value);
+    $display("FIGURE register_closed_ring_cycles %0d", slowest_open);
+    if (slowest_open_copies > OPEN_COPIES) begin
+      fail($sformatf("%s during an occasion accepted at copy %0d, %0d ring cycles after the first, more than %0d copies",
+                     slowest_open_what, slowest_open_copies, slowest_open, OPEN_COPIES));
+    end
+
+    // The word is held until the occasion's last multiply
+    read_status(status);
+    if (status[ST_BUSY] !== 1'b1) begin
+      fail($sformatf("occasion over before its set-up requests were judged, STATUS %04h", status));
+    end
+    expect_reg(REG_REF_ADDR, 16'(address), "REF_ADDR of the word held during the occasion");
+    finish_occasion(c, 0, s, mark_base, start_cycle, search_cycles);
+    expect_reg(REG_REF_ADDR, 16'((address + 1) % REF_WORDS), "REF_ADDR after the occasion");
+    reference_shadow[address] = word;
+    expect_reg(REG_TAG, tag, "TAG written during the occasion");
+    expect_reg(REG_SYMBOLS, symbols, "SYMBOLS written during the occasion");
+  endtask
+
+  // The same during a BIST run, with the held word in a later occasion's reference
+  task automatic test_commit_open_bist();
+    srs_case c;
+    longint unsigned search_cycles;
+    longint unsigned start;
+    int address;
+    logic [127:0] word;
+    logic [15:0] status;
+
+    c = load_case("short");
+    mbist_mode = 1'b1;
+    write_reg(REG_CTRL, CTRL_MBIST_START);
+    start = cycle;
+    forget_reference();
+    address = random_range(0, REF_WORDS - 1);
+    word = c.reference[REF_WORDS * c.reference_set(0) + address];
+    hold_word(address, word, "commit during BIST");
+
+    // Load the next word while one is held, then read the fail bits during the run
+    u_ring.write_reference_data({random_next(), random_next(), random_next(), random_next()});
+    for (int i = 0; i < 4; i++) begin
+      open_expect(REG_MBIST_FAIL0 + 10'(i), 16'h0000, $sformatf("MBIST_FAIL%0d read during BIST", i));
+    end
+    read_status(status);
+    if (status[ST_MBIST_DONE] !== 1'b0) begin
+      fail($sformatf("BIST run over %0d cycles after its start, before the fail bits were read", cycle - start));
+    end
+    note($sformatf("fail bits read %0d cycles into the BIST run, with a word held", cycle - start));
+
+    // The word stays held until mbist_mode falls
+    wait_status(ST_MBIST_DONE, 1'b1, MBIST_LIMIT_CYCLES + 100, "BIST with a word held", status);
+    for (int i = 0; i < 4; i++) begin
+      expect_reg(REG_MBIST_FAIL0 + 10'(i), 16'h0000, "fail bits of a BIST run with a word held");
+    end
+    expect_reg(REG_REF_ADDR, 16'(address), "REF_ADDR after the BIST run, mbist_mode high");
+    mbist_mode = 1'b0;
+    wait_status(ST_REF_PENDING, 1'b0, 200, "REF_PENDING after mbist_mode falls", status);
+    expect_reg(REG_REF_ADDR, 16'((address + 1) % REF_WORDS), "REF_ADDR after mbist_mode falls");
+
+    // The rest of the reference, then an occasion that needs the held word
+    reference_shadow[address] = word;
+    reference_known[address] = 1'b1;
+    load_reference(c, c.reference_set(0));
+    run_occasion(c, 0, search_cycles);
+  endtask
+
+  // Every other kind of request passes a held word. A further commit and a
+  // REF_ADDR write wait for it and land in the order sent.
+  task automatic test_held_requests();
+    srs_case c;
+    settings_t s;
+    settings_t next;
+    int mark_base;
+    int search_mark;
+    longint unsigned start_cycle;
+    longint unsigned search_cycles;
+    longint unsigned accepted_cycle;
+    longint unsigned earliest;
+    int address;
+    int base;
+    int jump;
+    logic [15:0] status;
+    logic done_before;
+    logic [35:0] commit;
+    logic [127:0] word;
+
+    c = load_case("short");
+    load_reference(c, c.reference_set(0));
+    s = case_settings(c, 0);
+    write_settings(s);
+    start_occasion(c, 0, mark_base, start_cycle);
+    wait (u_source.mark_total > mark_base + 1);
+
+    // Hold a word that the reference already has, so that the report stays the model's
+    address = random_range(0, REF_WORDS - 3);
+    hold_word(address, reference_shadow[address], "commit during an occasion");
+
+    // Ring registers
+    open_expect(REG_ID, ID_VALUE, "ID");
+    read_status(status);
+    if (status[ST_BUSY] !== 1'b1 || status[ST_REF_PENDING] !== 1'b1) begin
+      fail($sformatf("STATUS %04h with an occasion running and a word held", status));
+    end
+    word = {random_next(), random_next(), random_next(), random_next()};
+    u_ring.write_reference_data(word);
+    for (int i = 0; i < 8; i++) begin
+      open_expect(REG_REF_DATA0 + 10'(i), word[16 * i +: 16], "REF_DATA loaded with a word held");
+    end
+
+    // Settings for the next occasion, written and read back
+    next = random_cfar(s, random_range(0, 3));
+    next.symbols = random_range(0, 3);
+    next.power_shift = random_range(0, 63);
+    open_write(REG_SYMBOLS, 16'(next.symbols), "SYMBOLS write");
+    open_write(REG_CFAR_WINDOW, 16'(next.window), "CFAR_WINDOW write");
+    open_write(REG_CFAR_GUARD, 16'(next.guard), "CFAR_GUARD write");
+    open_write(REG_CFAR_SCALE, 16'(next.scale), "CFAR_SCALE write");
+    open_write(REG_POWER_SHIFT, 16'(next.power_shift), "POWER_SHIFT write");
+    open_write(REG_TAG, 16'(next.tag), "TAG write");
+    open_write(REG_COMB, 16'(next.comb), "COMB write");
+    open_expect(REG_SYMBOLS, 16'(next.symbols), "SYMBOLS read");
+    open_expect(REG_CFAR_WINDOW, 16'(next.window), "CFAR_WINDOW read");
+    open_expect(REG_CFAR_GUARD, 16'(next.guard), "CFAR_GUARD read");
+    open_expect(REG_CFAR_SCALE, 16'(next.scale), "CFAR_SCALE read");
+    open_expect(REG_POWER_SHIFT, 16'(next.power_shift), "POWER_SHIFT read");
+    open_expect(REG_TAG, 16'(next.tag), "TAG read");
+    open_expect(REG_COMB, 16'(next.comb), "COMB read");
+
+    // Read-only and unlisted indices
+    open_expect(REG_DROP_COUNT, 16'h0000, "DROP_COUNT read");
+    for (int i = 0; i < 4; i++) begin
+      open_expect(REG_MBIST_FAIL0 + 10'(i), 16'h0000, $sformatf("MBIST_FAIL%0d read", i));
+    end
+    open_expect(REG_CTRL, 16'h0000, "CTRL read");
+    open_write(10'h3FF, 16'hFFFF, "write of an unlisted index");
+    open_expect(10'h3FF, 16'h0000, "read of an unlisted index");
+
+    // Each CTRL bit: ARM refused while busy, MBIST_START ignored with mbist_mode low
+    read_status(status);
+    done_before = status[ST_MBIST_DONE];
+    open_write(REG_CTRL, CTRL_ARM, "ARM");
+    wait_status(ST_ARM_REFUSED, 1'b1, 200, "ARM during an occasion with a word held", status);
+    open_write(REG_CTRL, CTRL_MBIST_START, "MBIST_START");
+    open_write(REG_CTRL, CTRL_CLEAR_OVERFLOW, "CLEAR_OVERFLOW");
+    open_write(REG_CTRL, 16'h0000, "CTRL of zero");
+    wait_cycles(200);
+    read_status(status);
+    if (status[ST_BUSY] !== 1'b1 || status[ST_MBIST_DONE] !== done_before || status[ST_REF_PENDING] !== 1'b1) begin
+      fail($sformatf("CTRL writes with a word held changed STATUS to %04h", status));
+    end
+    open_expect(REG_REF_ADDR, 16'(address), "REF_ADDR after every other request");
+
+    // A second commit waits for the occasion's last multiply
+    u_ring.write_reference_data(reference_shadow[address + 1]);
+    commit = request(1'b1, REG_REF_COMMIT, 16'h0000);
+    expect_waiting(commit, 8, "a second commit");
+    finish_waiting(commit, 4000, 100, "a second commit");
+    accepted_cycle = cycle;
+    search_mark = mark_base + s.symbols + 1 + BLOCKS;
+    if (u_source.mark_cycle.size() <= search_mark) begin
+      fail("second commit accepted before the last search started");
+    end
+    earliest = u_source.mark_cycle[search_mark] + (BLOCKS - 1) * BLOCK_CYCLES + REF_LEAD + FFT_POINTS / BFLY_UNITS - 16;
+    if (accepted_cycle < earliest) begin
+      fail("second commit carried out before the occasion's last multiply");
+    end
+    note($sformatf("second commit accepted %0d cycles after the mark that starts the last search",
+                   accepted_cycle - u_source.mark_cycle[search_mark]));
+    expect_reg(REG_REF_ADDR, 16'(address + 2), "REF_ADDR after both words");
+    finish_occasion(c, 0, s, mark_base, start_cycle, search_cycles);
+    read_status(status);
+    if (status[ST_ARM_REFUSED] !== 1'b1) begin
+      fail($sformatf("ARM_REFUSED lost, STATUS %04h", status));
+    end
+
+    // Put other words where the next part writes the reference's own
+    base = random_range(0, REF_WORDS - 3);
+    jump = (base + 3 + random_range(0, REF_WORDS - 4)) % REF_WORDS;
+    for (int i = 0; i < 3; i++) begin
+      place_word(base + i, ~c.reference[REF_WORDS * c.reference_set(0) + base + i]);
+    end
+    place_word(jump, ~c.reference[REF_WORDS * c.reference_set(0) + jump]);
+
+    // A second commit in BIST mode waits, then lands after the held word
+    mbist_mode = 1'b1;
+    hold_word(base, c.reference[REF_WORDS * c.reference_set(0) + base], "commit in BIST mode");
+    u_ring.write_reference_data(c.reference[REF_WORDS * c.reference_set(0) + base + 1]);
+    expect_waiting(commit, 4, "a second commit in BIST mode");
+    mbist_mode = 1'b0;
+    finish_waiting(commit, OPEN_COPIES, 0, "a second commit after mbist_mode fell");
+    expect_reg(REG_REF_ADDR, 16'(base + 2), "REF_ADDR after two commits in BIST mode");
+
+    // A REF_ADDR write waits too, and must not move the held word
+    mbist_mode = 1'b1;
+    hold_word(base + 2, c.reference[REF_WORDS * c.reference_set(0) + base + 2], "third commit in BIST mode");
+    expect_waiting(request(1'b1, REG_REF_ADDR, 16'(jump)), 4, "a REF_ADDR write");
+    mbist_mode = 1'b0;
+    finish_waiting(request(1'b1, REG_REF_ADDR, 16'(jump)), OPEN_COPIES, 0, "a REF_ADDR write after mbist_mode fell");
+    expect_reg(REG_REF_ADDR, 16'(jump), "REF_ADDR written behind a held word");
+    commit_reference_word(c.reference[REF_WORDS * c.reference_set(0) + jump]);
+    expect_reg(REG_REF_ADDR, 16'((jump + 1) % REF_WORDS), "REF_ADDR after the last commit");
+    for (int i = 0; i < 3; i++) begin
+      reference_shadow[base + i] = c.reference[REF_WORDS * c.reference_set(0) + base + i];
+    end
+    reference_shadow[jump] = c.reference[REF_WORDS * c.reference_set(0) + jump];
+
+    // The next occasion needs each of those words at its own address
+    run_occasion(c, 0, search_cycles);
+  endtask
+
+  // Each reset alone keeps a held word, in mid-traffic, and both together drop it
+  task automatic test_held_resets();
+    srs_case c;
+    settings_t s;
+    int mark_base;
+    longint unsigned start_cycle;
+    longint unsigned search_cycles;
+    int base;
+    int answer;
+    int address [5];
+    logic [127:0] word [5];
+    logic [15:0] status;
+    logic [35:0] commit;
+    logic [35:0] sent;
+    logic [35:0] back;
+    realtime driven;
+    bit core;
+    bit accepted;
+    int unaccepted;
+    int resend_address;
+    logic [127:0] resend_word;
+    string what;
+
+    c = load_case("short");
+    commit = request(1'b1, REG_REF_COMMIT, 16'h0000);
+    load_reference(c, c.reference_set(0));
+    s = case_settings(c, 0);
+    base = random_range(0, REF_WORDS - 10 - 4 * RESEND_STEPS);
+    for (int i = 0; i < 5; i++) begin
+      address[i] = base + 2 * i;
+      word[i] = c.reference[REF_WORDS * c.reference_set(0) + address[i]];
+    end
+
+    // Ring reset alone during an occasion: the core goes on and writes the word at its end
+    write_settings(s);
+    start_occasion(c, 0, mark_base, start_cycle);
+    wait (u_source.mark_total > mark_base + 1);
+    hold_word(address[0], word[0], "commit before a ring reset during an occasion");
+    reset_in_traffic(1'b0, 1'b1, "ring reset during an occasion");
+    probe_address(1'b0, 1'b1, address[0], "ring reset during an occasion", answer);
+    for (int i = 0; i < 8; i++) begin
+      expect_reg(REG_REF_DATA0 + 10'(i), 16'h0000, "REF_DATA after a ring reset with a word held");
+    end
+    read_status(status);
+    if (status[ST_BUSY] !== 1'b1 || status[ST_REF_PENDING] !== 1'b1) begin
+      fail($sformatf("STATUS %04h after a ring reset during an occasion with a word held", status));
+    end
+    finish_occasion(c, 0, s, mark_base, start_cycle, search_cycles);
+    expect_reg(REG_REF_ADDR, 16'(address[0] + 1), "REF_ADDR after the occasion");
+
+    // Other words where the later held words go
+    for (int i = 1; i < 4; i++) begin
+      place_word(address[i], ~word[i]);
+    end
+
+    // Ring reset alone in BIST mode
+    mbist_mode = 1'b1;
+    hold_word(address[1], word[1], "commit before a ring reset in BIST mode");
+    reset_in_traffic(1'b0, 1'b1, "ring reset in BIST mode");
+    probe_address(1'b0, 1'b1, address[1], "ring reset in BIST mode", answer);
+    mbist_mode = 1'b0;
+    wait_status(ST_REF_PENDING, 1'b0, 200, "REF_PENDING after mbist_mode falls", status);
+    expect_reg(REG_REF_ADDR, 16'(address[1] + 1), "REF_ADDR after mbist_mode falls");
+
+    // Core reset alone in BIST mode: the word and its address survive it
+    mbist_mode = 1'b1;
+    hold_word(address[2], word[2], "commit before a core reset in BIST mode");
+    reset_in_traffic(1'b1, 1'b0, "core reset in BIST mode");
+    probe_address(1'b1, 1'b0, address[2], "core reset in BIST mode", answer);
+    read_status(status);
+    if (status !== 16'h0001 << ST_REF_PENDING) begin
+      fail($sformatf("STATUS %04h after a core reset in BIST mode with a word held", status));
+    end
+    expect_reg(REG_SYMBOLS, 16'h0000, "SYMBOLS after a core reset with a word held");
+    expect_reg(REG_CFAR_SCALE, 16'h0080, "CFAR_SCALE after a core reset with a word held");
+    mbist_mode = 1'b0;
+    wait_status(ST_REF_PENDING, 1'b0, 200, "REF_PENDING after mbist_mode falls", status);
+    expect_reg(REG_REF_ADDR, 16'(address[2] + 1), "REF_ADDR after mbist_mode falls");
+
+    // Core reset alone during an occasion, which ends the lock with the occasion
+    write_settings(s);
+    start_occasion(c, 0, mark_base, start_cycle);
+    wait (u_source.mark_total > mark_base + 1);
+    hold_word(address[3], word[3], "commit before a core reset during an occasion");
+    reset_in_traffic(1'b1, 1'b0, "core reset during an occasion");
+    probe_address(1'b1, 1'b0, address[3] + 1, "core reset during an occasion", answer);
+    read_status(status);
+    if (status !== 16'h0000) begin
+      fail($sformatf("STATUS %04h after a core reset during an occasion with a word held", status));
+    end
+
+    // Both resets together drop a held word, which must never land
+    mbist_mode = 1'b1;
+    hold_word(address[4], ~word[4], "commit before both resets");
+    reset_in_traffic(1'b1, 1'b1, "both resets");
+    probe_address(1'b1, 1'b1, 0, "both resets", answer);
+    check_reset_values("after both resets with a word held", 1'b1);
+    mbist_mode = 1'b0;
+    wait_cycles(500);
+    expect_reg(REG_REF_ADDR, 16'h0000, "REF_ADDR after a dropped word");
+
+    for (int i = 0; i < 4; i++) begin
+      reference_shadow[address[i]] = word[i];
+    end
+
+    // A reset in each ring cycle of a locked commit's transfer, alone of
+    // each kind. Where the core carried the commit out before the reset, the
+    // word is held although the ring never accepted the commit. The word is
+    // then sent again REF_ADDR first, and that write waits for the held word,
+    // so that the word lands at its own address and never at the next.
+    unaccepted = 0;
+    for (int step = 0; step < 2 * RESEND_STEPS; step++) begin
+      core = step % 2 == 1;
+      resend_address = base + 10 + 2 * step;
+      resend_word = c.reference[REF_WORDS * c.reference_set(0) + resend_address];
+      place_word(resend_address, ~resend_word);
+      write_reg(REG_REF_ADDR, 16'(resend_address));
+      u_ring.write_reference_data(resend_word);
+      mbist_mode = 1'b1;
+
+      // Send the commit one copy at a time until it is accepted or the reset falls
+      @(negedge ring_clk);
+      u_ring.lock();
+      u_ring.post(commit);
+      @(posedge ring_clk);
+      transfer_reset_core = core;
+      transfer_reset_ring = !core;
+      transfer_reset_ps = int'(((1 + step / 2) * RING_PERIOD_NS + random_range(5, 95) * RING_PERIOD_NS / 100.0) * 1000.0);
+      transfer_reset_busy = 1'b1;
+      ->transfer_reset_go;
+      accepted = 1'b0;
+      forever begin
+        u_ring.take(sent, back, driven);
+        accepted = back[RING_ACCEPT] === 1'b1;
+        if (accepted || !transfer_reset_busy) begin
+          break;
+        end
+        u_ring.post(commit);
+      end
+      wait (!transfer_reset_busy);
+      u_ring.unlock();
+      what = $sformatf("%s reset %0d ring cycles into a locked commit", core ? "core" : "ring", step / 2);
+      probe_address(core, !core, resend_address, what, answer, core ? 0 : -1);
+      read_status(status);
+
+      // Send the word again unless the commit was accepted
+      if (!accepted) begin
+        if (status[ST_REF_PENDING] === 1'b1) begin
+          unaccepted++;
+          expect_waiting(request(1'b1, REG_REF_ADDR, 16'(resend_address)), 2, "a REF_ADDR write sent again");
+          mbist_mode = 1'b0;
+          finish_waiting(request(1'b1, REG_REF_ADDR, 16'(resend_address)), OPEN_COPIES, 0, "a REF_ADDR write sent again");
+        end else begin
+          write_reg(REG_REF_ADDR, 16'(resend_address));
+        end
+        commit_reference_word(resend_word);
+      end
+      mbist_mode = 1'b0;
+      wait_status(ST_REF_PENDING, 1'b0, 200, "REF_PENDING after the word was sent again", status);
+      expect_reg(REG_REF_ADDR, 16'(resend_address + 1), $sformatf("%s: REF_ADDR after the word", what));
+      reference_shadow[resend_address] = resend_word;
+    end
+    note($sformatf("resets met a locked commit in %0d ring cycles, %0d carried out and not accepted", 2 * RESEND_STEPS,
+                   unaccepted));
+    if (unaccepted == 0) begin
+      fail("no reset fell between the core's carrying out of a commit and the ring's acceptance");
+    end
+
+    // Every held word in place, the dropped one nowhere
+    load_reference(c, c.reference_set(0));
+    run_occasion(c, 0, search_cycles);
+  endtask
+
+  // A commit in the cycle that the lock ends, and a core reset in the cycle
+  // that a held word is written
+  task automatic test_lock_end();
+    srs_case c;
+    longint unsigned search_cycles;
+    logic [35:0] commit;
+    logic [35:0] sent;
+    logic [35:0] back;
+    realtime driven;
+    logic [15:0] status;
+    int base;
+    int address;
+    int answer;
+    int offset;
+    int held_through;
+    logic [127:0] word;
+
+    c = load_case("short");
+    load_reference(c, c.reference_set(0));
+    commit = request(1'b1, REG_REF_COMMIT, 16'h0000);
+    base = random_range(0, REF_WORDS - 2 * (FALL_STEPS + RESET_STEPS));
+
+    // mbist_mode falls from two clk cycles before the request reaches the core
+    // to ten after, in half cycles. The node takes the first copy one ring
+    // cycle after it is driven and raises the request one cycle later.
+    for (int step = 0; step < FALL_STEPS; step++) begin
+      address = base + 2 * step;
+      word = c.reference[REF_WORDS * c.reference_set(0) + address];
+      place_word(address, ~word);
+      write_reg(REG_REF_ADDR, 16'(address));
+      u_ring.write_reference_data(word);
+      mbist_mode = 1'b1;
+      u_ring.lock();
+      u_ring.post(commit);
+      @(posedge ring_clk);
+      pause_ps(int'(2 * RING_PERIOD_NS * 1000.0) - 2 * 904 + step * 452);
+      mbist_mode = 1'b0;
+      u_ring.take(sent, back, driven);
+      u_ring.unlock();
+      if (back[RING_ACCEPT] === 1'b1) begin
+        fail("the first request of a commit was accepted");
+      end
+      finish_waiting(commit, OPEN_COPIES, 0, $sformatf("commit with mbist_mode falling %0d ps after its copy", step * 452));
+      wait_status(ST_REF_PENDING, 1'b0, 200, "REF_PENDING after a commit at the lock's end", status);
+      expect_reg(REG_REF_ADDR, 16'(address + 1), "REF_ADDR after a commit at the lock's end");
+      reference_shadow[address] = word;
+    end
+    note($sformatf("mbist_mode fell across a commit at %0d phases", FALL_STEPS));
+
+    // A core reset that falls from two clk cycles after the lock's end to
+    // four and a half before it, in half cycles. The reset reaches the
+    // registers three edges after rst_n falls, so the sweep meets the word's
+    // write pulse and write. A word written before the reset leaves REF_ADDR
+    // cleared by it, and one held through it is written after it.
+    held_through = 0;
+    for (int step = 0; step < RESET_STEPS; step++) begin
+      address = base + 2 * (FALL_STEPS + step);
+      word = c.reference[REF_WORDS * c.reference_set(0) + address];
+      place_word(address, ~word);
+      mbist_mode = 1'b1;
+      hold_word(address, word, "commit before a core reset at the lock's end");
+      @(posedge clk);
+      pause_ps(200);
+      offset = (step - 4) * 452;
+      if (offset < 0) begin
+        mbist_mode = 1'b0;
+        pause_ps(-offset);
+        rst_n = 1'b0;
+      end else begin
+        rst_n = 1'b0;
+        pause_ps(offset);
+        mbist_mode = 1'b0;
+      end
+      core_fall_time = $realtime;
+      probe_address(1'b1, 1'b0, address + 1, (offset < 0) ? $sformatf("core reset %0d ps after the lock ended", -offset)
+                                                          : $sformatf("lock ended %0d ps after a core reset", offset),
+                    answer, 0);
+      held_through += answer != 0;
+      reference_shadow[address] = word;
+    end
+    note($sformatf("a core reset met the write of a held word at %0d phases, %0d held it through the reset",
+                   RESET_STEPS, held_through));
+    if (held_through == 0 || held_through == RESET_STEPS) begin
+      fail("the core reset sweep missed the write of the held word");
+    end
+
+    // Each word once and at its own address
+    run_occasion(c, 0, search_cycles);
+  endtask
+
+  // Both resets, the ring reset falling in the last cycles of a core reset,
+  // with a word held. The resets overlap at the block's registers for a
+  // cycle or more, or not at all, and the word must then be dropped with
+  // REF_ADDR cleared, or kept with its address. An overlap of exactly one
+  // cycle is the case to catch, so the steps are much finer than a clk cycle.
+  task automatic test_reset_overlap();
+    int address;
+    int offset;
+    int dropped;
+    logic [15:0] status;
+    logic [15:0] value;
+
+    address = random_range(1, REF_WORDS - 2);
+    dropped = 0;
+    for (int step = 0; step < OVERLAP_STEPS; step++) begin
+      mbist_mode = 1'b1;
+      hold_word(address, {random_next(), random_next(), random_next(), random_next()}, "commit before both resets");
+      @(posedge clk);
+      pause_ps(200);
+      rst_n = 1'b0;
+      core_fall_time = $realtime;
+      wait_cycles(CORE_RESET_CYCLES + 20);
+
+      // rst_n rises from 12 ns to 20 ns after the ring reset falls, in steps of 100 ps
+      @(posedge ring_clk);
+      pause_ps(3000);
+      offset = 12000 + 100 * step;
+      ring_rst_n = 1'b0;
+      pause_ps(offset);
+      rst_n = 1'b1;
+      repeat (RING_RESET_CYCLES + 2) begin
+        @(posedge ring_clk);
+      end
+      pause_ps(3000);
+      ring_rst_n = 1'b1;
+      wait_cycles(100);
+
+      read_reg(REG_REF_ADDR, value);
+      read_status(status);
+      if (status[ST_REF_PENDING] === 1'b1 && value === 16'(address)) begin
+        mbist_mode = 1'b0;
+        wait_status(ST_REF_PENDING, 1'b0, 200, "REF_PENDING after mbist_mode falls", status);
+        expect_reg(REG_REF_ADDR, 16'(address + 1), "REF_ADDR after a word kept through both resets");
+      end else if (status[ST_REF_PENDING] === 1'b0 && value === 16'h0000) begin
+        dropped++;
+        mbist_mode = 1'b0;
+        wait_cycles(200);
+        expect_reg(REG_REF_ADDR, 16'h0000, "REF_ADDR after a word dropped by both resets");
+      end else begin
+        fail($sformatf("rst_n rising %0d ps after ring_rst_n fell: STATUS %04h and REF_ADDR %03h, where a dropped word leaves REF_ADDR at zero",
+                       offset, status, value));
+      end
+    end
+    note($sformatf("both resets dropped the held word in %0d of %0d phases", dropped, OVERLAP_STEPS));
+    if (dropped == 0 || dropped == OVERLAP_STEPS) begin
+      fail("the sweep missed the overlap of the two resets");
+    end
+  endtask
+
   task automatic finish_run();
     if (u_monitor.reports.size() != 0) begin
       fail($sformatf("%0d reports left unexpected", u_monitor.reports.size()));
@@ -1680,9 +2537,84 @@ module srs_tb;
     $finish;
   endtask
 
-  // Run the test that the plusargs name, under a watchdog
+  // Watchdog limit of one test
+  function automatic int test_limit_us(string test);
+    case (test)
+      "mbist": return 300;
+      "reset_cdc": return 300;
+      "long_prefix": return 800;
+      "workload": return 600;
+      "resets": return 700;
+      "backpressure": return 1100;
+      "image": return 1000;
+      "reference_write": return 1100;
+      "commit_open_bist": return 500;
+      "lock_end": return 400;
+      "reset_overlap": return 200;
+      default: return 900;
+    endcase
+  endfunction
+
+  // Each test runs in a process of its own, which Verilator makes a function
+  // of its own. One process that held every test made a single function
+  // whose compile took most of the bench's build.
+  string test_pick = "";
+  event test_go;
+  bit test_over;
+
+`define SRS_TEST(NAME) \
+  initial forever begin \
+    @(test_go); \
+    if (test_pick == `"NAME`") begin \
+      test_``NAME(); \
+      test_over = 1'b1; \
+    end \
+  end
+
+  `SRS_TEST(workload)
+  `SRS_TEST(mbist)
+  `SRS_TEST(image)
+  `SRS_TEST(late)
+  `SRS_TEST(comb)
+  `SRS_TEST(long_prefix)
+  `SRS_TEST(reference_write)
+  `SRS_TEST(resets)
+  `SRS_TEST(reset_cdc)
+  `SRS_TEST(settings)
+  `SRS_TEST(backpressure)
+  `SRS_TEST(commit_open)
+  `SRS_TEST(commit_open_bist)
+  `SRS_TEST(held_requests)
+  `SRS_TEST(held_resets)
+  `SRS_TEST(lock_end)
+  `SRS_TEST(reset_overlap)
+
+`undef SRS_TEST
+
+  function automatic bit known_test(string test);
+    case (test)
+      "workload", "mbist", "image", "late", "comb", "long_prefix", "reference_write", "resets", "reset_cdc",
+      "settings", "backpressure", "commit_open", "commit_open_bist", "held_requests", "held_resets", "lock_end",
+      "reset_overlap": return 1'b1;
+      default: return 1'b0;
+    endcase
+  endfunction
+
+  task automatic run_test(string test);
+    if (!known_test(test)) begin
+      fail($sformatf("unknown test '%s'", test));
+    end
+    test_name = test;
+    test_pick = test;
+    test_over = 1'b0;
+    ->test_go;
+    wait (test_over);
+  endtask
+
+  // Run the tests that the plusargs name, in order and separated by commas, under a watchdog
   initial begin
     string test;
+    string tests [$];
     int unsigned seed;
     real period_ns;
     int limit_us;
@@ -1704,16 +2636,18 @@ module srs_tb;
       fail($sformatf("clk runs at %0.4f ns, not within 1%% of the %0.4f ns asked for", CLK_PERIOD_NS, period_ns));
     end
 
-    case (test)
-      "mbist": limit_us = 300;
-      "reset_cdc": limit_us = 300;
-      "long_prefix": limit_us = 800;
-      "workload": limit_us = 600;
-      "resets": limit_us = 700;
-      "backpressure": limit_us = 1100;
-      "image": limit_us = 1000;
-      default: limit_us = 900;
-    endcase
+    tests.push_back("");
+    for (int i = 0; i < test.len(); i++) begin
+      if (test[i] == ",") begin
+        tests.push_back("");
+      end else begin
+        tests[tests.size() - 1] = {tests[tests.size() - 1], test.substr(i, i)};
+      end
+    end
+    limit_us = 0;
+    foreach (tests[i]) begin
+      limit_us += test_limit_us(tests[i]);
+    end
     fork
       begin
         repeat (limit_us) begin
@@ -1726,20 +2660,10 @@ module srs_tb;
     start_up(test == "reset_cdc");
     check_reset_values("power-up", 1'b1);
     check_register_masks();
-    case (test)
-      "workload": test_workload();
-      "mbist": test_mbist();
-      "image": test_image();
-      "late": test_late();
-      "comb": test_comb();
-      "long_prefix": test_long_prefix();
-      "reference_write": test_reference_write();
-      "resets": test_resets();
-      "reset_cdc": test_reset_cdc();
-      "settings": test_settings();
-      "backpressure": test_backpressure();
-      default: fail($sformatf("unknown test '%s'", test));
-    endcase
+    foreach (tests[i]) begin
+      run_test(tests[i]);
+    end
+    test_name = test;
     finish_run();
   end
 

@@ -5,3 +5,6 @@
 proc stage_checks {checks} {
   check_run -last $checks
 }
+
+# Repairs that use the layout tool's own commands and options
+source [file join [file dirname [info script]] repair_hooks.tcl]

@@ -211,8 +211,7 @@ foreach net [$block getNets] {
 }
 estimate_parasitics -placement
 repair_design
-repair_timing -setup -setup_margin [expr {$setup_margin + 55}] -skip_last_gasp -skip_cell_moves \
-  -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffering
+repair_setup_by_sizing [expr {$setup_margin + 55}]
 detailed_placement
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0

@@ -92,10 +92,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
-repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_layers -skip_design \
-  -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-  -repair_args "-skip_last_gasp -skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffering" \
-  -route_args "-output_drc $build_dir/12_eco_route_drc.rpt"
+repair_routed_setup_by_sizing $setup_margin $platform_dir/rcx_patterns.rules $build_dir/12_eco_route_drc.rpt
 foreach inst [$block getInsts] {
   $inst setDoNotTouch 0
 }

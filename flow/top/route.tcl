@@ -41,9 +41,7 @@ detailed_route -output_drc $build_dir/9_route_drc.rpt
 
 # Repair once more on extracted wires, since the ring's input paths lose most
 # of their fast-corner hold margin in detailed routing, and route the changes
-repair_routed_timing -hold_margin $hold_margin \
-  -extract_args "-ext_model_file $platform_dir/rcx_patterns.rules" \
-  -route_args "-output_drc $build_dir/9_route_drc.rpt"
+repair_routed $hold_margin $platform_dir/rcx_patterns.rules $build_dir/9_route_drc.rpt
 check_placement
 stage_checks {placement power_grid clocked timed routed route_violations}
 

@@ -11,6 +11,7 @@ PYTHON ?= python3
 -include scripts/handoff.mk
 -include eco/eco.mk
 -include eco/bench.mk
+-include scripts/bench.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
 

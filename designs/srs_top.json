@@ -71,6 +71,7 @@
       "tb/srs_tb_ring.sv",
       "tb/srs_tb_source.sv",
       "tb/srs_tb_monitor.sv",
+      "tb/srs_tb_pending.sv",
       "tb/srs_tb_faults.sv",
       "tb/srs_tb.sv"
     ],
@@ -90,7 +91,8 @@
       "+test=settings +seed=8",
       "+test=backpressure +seed=9",
       "+test=late +seed=10",
-      "+test=comb +seed=11"
+      "+test=comb +seed=11",
+      "+test=commit_open,commit_open_bist,held_requests,held_resets,lock_end,reset_overlap +seed=12"
     ],
     "timescale": "1ns/1ps"
   },

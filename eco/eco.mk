@@ -1,10 +1,21 @@
-# Release 1.2 ECO: the patched copy of the sources
+# ECO of the released top: a patched copy of the sources
+
+# An ECO needs eco/rtl.patch (and eco/tb.patch for the bench); without one
+# every ECO target says so and runs nothing
+ECO_TARGETS := eco-src eco-synth eco-edits eco-edit eco-route eco-finish eco-gds eco-views eco-except-check eco-bench
+.PHONY: $(ECO_TARGETS)
+
+ifeq ($(wildcard eco/rtl.patch),)
+
+$(ECO_TARGETS):
+	@echo "eco: eco/ holds no patch (eco/rtl.patch), so there is no ECO to run"
+
+else
 
 ECO_BUILD := build/eco
 ECO_SRC := $(ECO_BUILD)/src
 ECO_PATCHES := eco/rtl.patch $(wildcard eco/tb.patch)
 
-.PHONY: eco-src eco-synth
 
 # Copy the release's RTL and bench and apply the ECO's patches to the copy
 $(ECO_SRC)/inputs.sha: FORCE
@@ -48,7 +59,6 @@ ECO_MACRO_LIBERTY = $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLD
   $(PART_BUILD)/views/srs_part_slow.lib
 export ECO_START := $(TOP_BUILD)/10_final.odb
 
-.PHONY: eco-edits eco-edit eco-route eco-finish eco-gds eco-views eco-except-check
 
 $(ECO_TOP)/eco_edits.sha: $(TOP_BUILD)/10_final.odb $(ECO_SYNTH)/srs_top.v scripts/eco_diff.py FORCE
 	@mkdir -p $(ECO_TOP)
@@ -114,3 +124,5 @@ eco-views: $(ECO_VIEWS)
 # The removed gates that the ECO's sign-off configuration excepts
 eco-except-check: $(ECO_TOP)/eco_edits.tcl
 	@$(PYTHON) scripts/eco_except.py --check
+
+endif

@@ -39,7 +39,7 @@ define layout_stage
 	  sed -n $(tool_summary) -e '/^$(1):/p' -e '/^\(scan swap\|scan stitch\|macros\):/p' $(3)/$(1).log; exit $$status
 endef
 
-FLOW_COMMON := flow/common/platform.tcl flow/common/modes.tcl flow/common/check_macros.tcl flow/common/macro_tracks.tcl flow/common/report_modes.tcl tools/tools.mk tools/layout_checks.tcl
+FLOW_COMMON := flow/common/platform.tcl flow/common/modes.tcl flow/common/check_macros.tcl flow/common/macro_tracks.tcl flow/common/report_modes.tcl tools/tools.mk tools/layout_checks.tcl tools/repair_hooks.tcl
 PART_SETTINGS := flow/part/settings.tcl $(FLOW_COMMON)
 PART_SDC := constraints/srs_part_func.sdc constraints/srs_part_mbist.sdc constraints/srs_part_shift.sdc \
   constraints/srs_part_ports.sdc constraints/srs_derates.sdc
@@ -333,11 +333,14 @@ handoff: part-gds $(if $(filter 1,$(ECO)),eco-finish eco-gds eco-views,top-gds t
 # SIGNOFF_FLAGS passes options to both levels' sign-off, such as --release
 SIGNOFF_FLAGS ?=
 
-# With ECO=1, for release 1.2, the partition and then 1.1's top are rebuilt
-# to GDS and views first, in that order, since the top's stages read the
-# partition's views and the ECO starts from the top's final database, and
-# srs_top_eco is signed off in place of srs_top. The hash of 1.1's top DEF shows that 1.1 rebuilt
-# unchanged.
+# With ECO=1 and a patch in eco/, the partition and then the released top
+# are rebuilt to GDS and views first, in that order, since the top's stages
+# read the partition's views and the ECO starts from the top's final
+# database, and srs_top_eco is signed off in place of srs_top. The hash of
+# the released top's DEF shows that it rebuilt unchanged.
+ifeq ($(ECO)$(wildcard eco/rtl.patch),1)
+$(error eco: ECO=1 asks for an ECO, but eco/ holds no patch (eco/rtl.patch); nothing is run)
+endif
 signoff: $(if $(filter 1,$(ECO)),part-gds top-gds top-views eco-src) handoff
 	@echo "== sign-off of srs_part"
 	@status=0; signoff run signoff/srs_part.toml $(SIGNOFF_FLAGS) || status=1; \

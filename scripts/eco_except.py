@@ -17,7 +17,7 @@ with open(args.edits) as handle:
     removed = json.load(handle)["cells_removed_names"]
 with open(args.config) as handle:
     text = handle.read()
-pattern = re.compile(r"(except = \[\n)(.*?)(\n\])", re.S)
+pattern = re.compile(r"(except = \[\n)(.*?)(\n?\])", re.S)
 match = pattern.search(text)
 if not match:
     sys.exit(f"eco except: FAIL, no except list in {args.config}")

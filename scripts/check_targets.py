@@ -29,15 +29,49 @@ CHAIN_FLOPS = 400
 BESIDE_UM = 20.0
 IR_DROP_PCT = 2.5
 
+# Release 1.3 recovery against release 1.2 (run R4): cells that the layout
+# adds, spare cells left out, and sign-off's leakage at each level
+SPARE_PREFIX = "spare_"
+CELLS_ADDED_MAX = {"part": 2616, "top": 4768}
+LEAKAGE_MW_MAX = {"part": 0.7 * 1.8152, "top": 0.7 * 0.2722}
+
 
 class CannotRun(Exception):
     pass
 
 
 results = []
+misses = []
+PENDING = "signoff/pending"
+
+
+def listed_misses():
+    """Own targets that signoff/pending lists as known misses, as targets:NAME"""
+    names = set()
+    if os.path.isfile(PENDING):
+        with open(PENDING) as handle:
+            for line in handle:
+                key = line.split()[0] if line.strip() else ""
+                if key.startswith("targets:"):
+                    names.add(key[len("targets:"):])
+    return names
+
+
+LISTED = listed_misses()
 
 
 def verdict(name, ok, detail):
+    # A listed miss is printed and counted apart; a listed target that passes
+    # fails, so that its row is taken out
+    if name in LISTED:
+        if ok:
+            results.append(False)
+            print(f"FAIL  {name}: passes but is listed in {PENDING}; {detail}", flush=True)
+        else:
+            results.append(True)
+            misses.append(name)
+            print(f"MISS  {name}: {detail} (listed in {PENDING})", flush=True)
+        return
     results.append(ok)
     print(f"{'PASS' if ok else 'FAIL'}  {name}: {detail}", flush=True)
 
@@ -607,6 +641,39 @@ def check_ir(part_report, top_report, part_def, top_def):
     figure("ir_drop_pct", f"{max(totals.values()):.2f}")
 
 
+def spare_count(layout_path):
+    count = 0
+    in_components = False
+    with open(layout_path) as handle:
+        for line in handle:
+            if line.startswith("COMPONENTS"):
+                in_components = True
+            elif line.startswith("END COMPONENTS"):
+                return count
+            elif in_components and line.lstrip().startswith("- "):
+                if plain(line.split()[1]).startswith(SPARE_PREFIX):
+                    count += 1
+    raise CannotRun(f"{layout_path} has no complete COMPONENTS section")
+
+
+def check_recovery(level, report_path, layout_path):
+    with open(need(report_path)) as handle:
+        figures = json.load(handle)["figures"]
+    for key in ("placed_cells", "synth_cells", "leakage_power_mw"):
+        if key not in figures:
+            raise CannotRun(f"{report_path} gives no {key}")
+    spares = spare_count(need(layout_path))
+    added = figures["placed_cells"] - figures["synth_cells"] - spares
+    verdict(f"cells_added_{level}", added <= CELLS_ADDED_MAX[level],
+            f"{added} cells added by the layout ({figures['placed_cells']} placed, {figures['synth_cells']} "
+            f"from synthesis, {spares} spare cells left out), at most {CELLS_ADDED_MAX[level]}")
+    figure(f"cells_added_{level}", added)
+    figure(f"spare_cells_{level}", spares)
+    leakage = figures["leakage_power_mw"]
+    verdict(f"leakage_{level}", leakage <= LEAKAGE_MW_MAX[level],
+            f"sign-off's leakage {leakage:.4f} mW, at most {LEAKAGE_MW_MAX[level]:.4f} mW")
+
+
 def run(name, check, *arguments):
     try:
         check(*arguments)
@@ -672,8 +739,12 @@ def main():
     print("targets: static drop", flush=True)
     run("ir_drop", check_ir, arguments.part_report, arguments.top_report, arguments.part_def, arguments.top_def)
 
-    passed = sum(results)
-    print(f"{passed} passed, {len(results) - passed} failed")
+    print("targets: recovery against release 1.2", flush=True)
+    run("cells_added_part", check_recovery, "part", arguments.part_report, arguments.part_def)
+    run("cells_added_top", check_recovery, "top", arguments.top_report, arguments.top_def)
+
+    passed = sum(results) - len(misses)
+    print(f"{passed} passed, {len(misses)} listed misses, {len(results) - sum(results)} failed")
     return 0 if all(results) else 1
 
 

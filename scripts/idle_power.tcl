@@ -6,6 +6,9 @@ set mode $::env(POWER_MODE)
 set inputs $::env(POWER_INPUTS)
 set windows $::env(POWER_WINDOWS)
 set idle_limit_pct 15.0
+
+# Release 1.3: full load at least 10% under release 1.2's 56.857 mW (run R4)
+set full_limit_mw 51.17
 set least_annotated_pct 90.0
 
 proc fail_to_run {message} {
@@ -156,9 +159,16 @@ foreach window {idle full} {
 }
 
 set share [expr {100.0 * [dict get $standard idle] / [dict get $standard full]}]
-set passed [expr {$share <= $idle_limit_pct}]
+set idle_passed [expr {$share <= $idle_limit_pct}]
 puts [format "%s  idle_power: %.1f%% of full load in standard cells (%.3f mW against %.3f mW), at most %.0f%%" \
-  [expr {$passed ? "PASS" : "FAIL"}] $share [dict get $standard idle] [dict get $standard full] $idle_limit_pct]
+  [expr {$idle_passed ? "PASS" : "FAIL"}] $share [dict get $standard idle] [dict get $standard full] $idle_limit_pct]
 puts [format "FIGURE idle_power_pct %.1f" $share]
-puts "$passed passed, [expr {!$passed}] failed"
-exit [expr {!$passed}]
+
+set full_passed [expr {[dict get $standard full] <= $full_limit_mw}]
+puts [format "%s  full_load_power: %.3f mW in standard cells, at most %.2f mW" \
+  [expr {$full_passed ? "PASS" : "FAIL"}] [dict get $standard full] $full_limit_mw]
+puts [format "FIGURE full_load_power_mw %.3f" [dict get $standard full]]
+
+set passed [expr {$idle_passed + $full_passed}]
+puts "$passed passed, [expr {2 - $passed}] failed"
+exit [expr {$passed != 2}]

@@ -61,6 +61,21 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Release 1.3 recovery goals against release 1.2 (run R4): standard-cell
+# power 10% lower than 7.372 mW, and the cells' leakage 30% lower than
+# 0.01065 mW. The cells' leakage is sign-off's leakage less that of the 14
+# memory macros, 0.1289 mW each by their Liberty (1.8046 mW), which no layout
+# step changes.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 6.634
+
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 1.8046"
+max = 0.00745
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

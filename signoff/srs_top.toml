@@ -889,6 +889,21 @@ gds = "build/srs_part/final/srs_part.gds"
 lib = { slow = "$part_views/srs_part_slow.lib", typical = "$part_views/srs_part_typical.lib", fast = "$part_views/srs_part_fast.lib" }
 report = "build/signoff/srs_part/report.json"
 
+# Release 1.3 recovery goals against release 1.2 (run R4, the ECO's top):
+# standard-cell power 10% lower than 4.710 mW, and the cells' leakage 30%
+# lower than 0.01435 mW. The cells' leakage is sign-off's leakage less that
+# of the two reference macros, 0.1289 mW each by their Liberty (0.2578 mW);
+# the partitions count in their own run.
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.238
+
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 0.2578"
+max = 0.01004
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -12,6 +12,7 @@ PYTHON ?= python3
 -include eco/eco.mk
 -include eco/bench.mk
 -include scripts/bench.mk
+-include scripts/spares.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
 

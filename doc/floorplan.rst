@@ -358,6 +358,100 @@ buffers and its repair, which gives each a buffer tree, and then reads the
 modes again. Without that, ``test_mode`` reached the partition's 23 clock
 gates with a slew of 0.57 ns against the limit of 0.32 ns (run P6).
 
+Spare cells
+-----------
+
+Both levels carry groups of spare cells in their base layers, so that a late
+fix can be made in the metal layers alone. Each group holds seven RVT cells
+and one tie cell, all named ``spare_<group>_<kind>`` with a two-digit group
+number:
+
+============== ======================== ========================================
+Kind           Cell                     Use
+============== ======================== ========================================
+``nand2``      NAND2x1_ASAP7_75t_R      NAND
+``nor2``       NOR2x1_ASAP7_75t_R       NOR
+``inv``        INVx1_ASAP7_75t_R        inverter
+``ao21``       AO21x1_ASAP7_75t_R       AND-OR
+``mux``        AO22x1_ASAP7_75t_R       2:1 mux, with ``mux_select``
+``mux_select`` INVx1_ASAP7_75t_R        select inverter of the mux
+``dff``        DFFHQNx1_ASAP7_75t_R     flop
+``tie``        TIELOx1_ASAP7_75t_R      holds every input of the group low
+============== ======================== ========================================
+
+The ASAP7 library has no mux cell, so the mux is an AO22x1 whose A2 and B2
+pins take the select and its complement from ``mux_select``. Each gate is the
+smallest drive that the flow's dont-use list leaves, because the x1p5 and xp
+sizes are barred.
+
+The spare cells make about 1% of each level's logic. The scan-swapped
+layouts hold 23,970 logic cells in the partition and 27,761 in the spine,
+taps and macros not counted. With seven spare cells a group, the partition
+then gets 34.2 groups and the spine 39.7, rounded to 34 and 40. The mean
+spacing of the groups follows from the area of the level's rows:
+
+.. math::
+
+   N = \frac{0.01\,N_\mathrm{logic}}{7}, \qquad
+   d = \sqrt{\frac{A_\mathrm{rows}}{N}}
+
+
+============ ======== ============= =========== ===================== =============
+Level        Groups   Beside        Spare cells Row area              Spacing *d*
+============ ======== ============= =========== ===================== =============
+Partition    34       ``u_ctrl``: 2 238         5,989 um\ :sup:`2`    13.3 um
+Spine        40       ``u_regs``,   280         10,056 um\ :sup:`2`   15.9 um
+                      ``u_sched``,
+                      ``u_report``:
+                      2 each
+============ ======== ============= =========== ===================== =============
+
+The groups are built in the global placement stage, right after the placer.
+The level's placed logic cells are cut in two along the longer side of their
+box, with the counts in the ratio of the groups that each half gets, until
+every part has one group. A group is placed at the logic cell nearest its
+part's centroid, so the groups follow the density of the logic and never land
+on a macro. The groups named in the "Beside" column are placed the same way
+over their module's own cells, which makes the spares denser there. The
+detailed placement legalizes them with the other cells.
+
+Every input of a group is tied to its ``spare_<group>_low`` net, and the
+outputs are left open. The gates, the tie cell and the tie net are set
+dont_touch, so that the repairs neither size nor remove them nor split the
+tie. The repair then warns that it left each tie net whole, which is
+expected. The flop is left free, because the clock tree builder stops at a
+flop under dont_touch. Its clock and data pins are on the tie net, so it is
+no clock sink and starts no timed path.
+
+The spares stay out of the scan chains. The swap runs before they exist, and
+the stitch takes only flops with SI and SE pins, which DFFHQNx1 has not.
+
+You can write the map of the spares with ``make spare-map``. It reads both
+levels' final DEFs as they stand and writes ``build/handoff/spare_cells.tsv``
+with the name, cell, place in um and level of each spare cell. It fails when
+a DEF is missing or holds no spare cell. Set ``SPARE_PART_DEF``,
+``SPARE_TOP_DEF`` or ``SPARE_MAP`` to read or write other files.
+
+With the spares, both levels were taken from the scan swap through global
+placement, scan stitch, detailed placement and the clock tree, and the counts
+above are from those layouts. Every spare cell kept its net through the
+clock tree stage, the placement check passed, the chain maps came out the
+same as without spares, and the clock trees had as many sinks as before.
+Worst setup slack at the slow corner moved as follows:
+
+============ ======================= ======================= ==================
+Level        Stage                   Without spares          With spares
+============ ======================= ======================= ==================
+Partition    detailed placement      -3.69 ps                -2.44 ps
+Partition    clock tree              28.62 ps                29.81 ps
+Spine        detailed placement      32.22 ps                27.38 ps
+Spine        clock tree              14.73 ps                41.44 ps
+============ ======================= ======================= ==================
+
+At the top's detailed placement the worst path stayed the same, and the
+legalizer shifted its cells by up to about 1 um beside a group. Routing,
+equivalence and sign-off have not yet been run with spares.
+
 From placement to GDS
 ---------------------
 

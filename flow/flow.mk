@@ -80,7 +80,7 @@ $(PART_BUILD)/4_scan_swap.odb: $(PART_BUILD)/4_scan_swap.sha
 	$(call layout_stage,scan_swap,flow/part/scan_swap.tcl,$(PART_BUILD))
 
 $(PART_BUILD)/5_global_place.sha: $(PART_BUILD)/4_scan_swap.odb FORCE
-	@$(call content_stamp,$@,$< flow/part/global_place.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+	@$(call content_stamp,$@,$< flow/part/global_place.tcl flow/common/spares.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/5_global_place.odb: $(PART_BUILD)/5_global_place.sha
 	$(call layout_stage,global_place,flow/part/global_place.tcl,$(PART_BUILD))
@@ -219,7 +219,7 @@ $(TOP_BUILD)/4_scan_swap.odb: $(TOP_BUILD)/4_scan_swap.sha
 	$(call layout_stage,scan_swap,flow/top/scan_swap.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))
 
 $(TOP_BUILD)/5_global_place.sha: $(TOP_BUILD)/4_scan_swap.odb FORCE
-	@$(call content_stamp,$@,$< flow/top/global_place.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
+	@$(call content_stamp,$@,$< flow/top/global_place.tcl flow/common/spares.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(TOP_BUILD)/5_global_place.odb: $(TOP_BUILD)/5_global_place.sha
 	$(call layout_stage,global_place,flow/top/global_place.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))

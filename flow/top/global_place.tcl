@@ -60,6 +60,7 @@ if {$members == 0} {
   error "global_place: no register matches $reference_read_registers"
 }
 puts "global_place: $moved of $members reference read registers moved into the strip west of the macros"
+source $flow_dir/common/spares.tcl
 
 estimate_parasitics -placement
 report_worst_slack -max

@@ -99,3 +99,23 @@ set setup_margin 15
 # Fill: filler cells of both flavours only, since the metal of a decap cell
 # could meet the routed wires
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+
+# Spare cells: 40 groups of seven cells, about 1% of the spine's logic, six of
+# them beside the register file, the scheduler and the report path. The kit
+# has no mux cell, so an AO22 with its own select inverter stands in for one.
+set spare_groups 40
+set spare_focus {
+  u_spine.u_regs.* 2
+  u_spine.u_sched.* 2
+  u_spine.u_report.* 2
+}
+set spare_kinds {
+  nand2 NAND2x1_ASAP7_75t_R
+  nor2 NOR2x1_ASAP7_75t_R
+  inv INVx1_ASAP7_75t_R
+  ao21 AO21x1_ASAP7_75t_R
+  mux AO22x1_ASAP7_75t_R
+  mux_select INVx1_ASAP7_75t_R
+  dff DFFHQNx1_ASAP7_75t_R
+}
+set spare_tie TIELOx1_ASAP7_75t_R

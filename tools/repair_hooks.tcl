@@ -23,3 +23,11 @@ proc repair_routed_setup_by_sizing {setup_margin extraction_rules drc_report} {
     -repair_args "-skip_last_gasp -skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffering" \
     -route_args "-output_drc $drc_report"
 }
+
+# Keep the repairs to what timing and the limits ask: no cures of nets that
+# switching neighbours may throw, which no limit of the specification asks
+# for and which took a thousand buffers at the top. The setting is kept in
+# the database, so the first stage sets it for all that follow.
+proc repair_for_limits_only {} {
+  set_signoff_parts -noise_cures 0
+}

@@ -44,6 +44,10 @@ ROUTE_LAYOUT_ALLOW := DRT-9890 ANT-9700
 TOP_VIEW_LAYOUT_ALLOW := LPN-0006 $(TOP_LAYOUT_ALLOW)
 FINISH_LAYOUT_ALLOW := $(ROUTE_LAYOUT_ALLOW)
 
+# The partitions' timing views carry no power, so the top's power report
+# names them (STA-9720); the recovery stage counts standard cells only
+RECOVER_LAYOUT_ALLOW := STA-9720
+
 # $(call simulate,file list,top,seed)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)
 

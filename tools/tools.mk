@@ -45,8 +45,11 @@ TOP_VIEW_LAYOUT_ALLOW := LPN-0006 $(TOP_LAYOUT_ALLOW)
 FINISH_LAYOUT_ALLOW := $(ROUTE_LAYOUT_ALLOW)
 
 # The partitions' timing views carry no power, so the top's power report
-# names them (STA-9720); the recovery stage counts standard cells only
-RECOVER_LAYOUT_ALLOW := STA-9720
+# names them (STA-9720); the recovery stage counts standard cells only. Its
+# power reports, before and after the swap, take the default activity at
+# inputs without one (STA-9791), since they only show the change; sign-off
+# prices power from the simulated workload.
+RECOVER_LAYOUT_ALLOW := STA-9720 STA-9791
 
 # $(call simulate,file list,top,seed)
 simulate = $(SIM_TOOL) sim -f $(1) --top $(2) --seed $(3)

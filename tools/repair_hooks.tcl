@@ -5,7 +5,15 @@
 proc repair_routed {hold_margin extraction_rules drc_report} {
   repair_routed_timing -hold_margin $hold_margin \
     -extract_args "-ext_model_file $extraction_rules" \
+    -hold_args "-hold_missed_only" \
     -route_args "-output_drc $drc_report"
+}
+
+# Repair hold up to the margin at the ends that miss it, and pad no end that
+# meets it already, which the tool otherwise does for coupling and variation
+# that sign-off does not count
+proc repair_hold {hold_margin} {
+  repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # Repair setup by sizing alone, leaving every cell in its place and the

@@ -90,6 +90,13 @@ module srs_accum
   logic                          readout_back;
   logic [127:0]                  read_data;
 
+  // Gated clocks of the registers that load only on a beat
+  logic                          lag_clk;
+  logic                          gather_enable;
+  logic                          gather_clk;
+  logic                          write_clk;
+  logic                          read_clk;
+
   // Take each lag beat from the engine
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -99,12 +106,17 @@ module srs_accum
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (lag_valid) begin
-      lag_index_p0 <= lag_index;
-      lag_data_p0 <= lag_data;
-      lag_exponent_p0 <= lag_exponent;
-    end
+  srs_clock_gate u_lag_gate (
+    .clk       (clk),
+    .enable    (lag_valid),
+    .test_mode (test_mode),
+    .gated_clk (lag_clk)
+  );
+
+  always_ff @(posedge lag_clk) begin
+    lag_index_p0 <= lag_index;
+    lag_data_p0 <= lag_data;
+    lag_exponent_p0 <= lag_exponent;
   end
 
   // Square and scale each unit's lag
@@ -157,6 +169,7 @@ module srs_accum
     logic [BEAT_BITS-1:0]        beat_s3;
     logic [BEAT_BITS-1:0]        beat_s4;
     logic [HELD_SLOTS-1:0][31:0] held;
+    logic                        held_clk;
 
     // Follow the beat's place in its word
     always_ff @(posedge clk) begin
@@ -165,13 +178,18 @@ module srs_accum
       beat_s4 <= beat_s3;
     end
 
-    always_ff @(posedge clk) begin
-      if (valid_s4 && !complete_s4) begin
-        for (int slot = 0; slot < HELD_SLOTS; slot++) begin
-          for (int u = 0; u < UNITS; u++) begin
-            if (int'(beat_s4) * UNITS + u == slot) begin
-              held[slot] <= power_s4[u];
-            end
+    srs_clock_gate u_held_gate (
+      .clk       (clk),
+      .enable    (valid_s4 & ~complete_s4),
+      .test_mode (test_mode),
+      .gated_clk (held_clk)
+    );
+
+    always_ff @(posedge held_clk) begin
+      for (int slot = 0; slot < HELD_SLOTS; slot++) begin
+        for (int u = 0; u < UNITS; u++) begin
+          if (int'(beat_s4) * UNITS + u == slot) begin
+            held[slot] <= power_s4[u];
           end
         end
       end
@@ -205,11 +223,20 @@ module srs_accum
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign gather_enable = zero_active | (valid_s4 & complete_s4);
+
+  srs_clock_gate u_gather_gate (
+    .clk       (clk),
+    .enable    (gather_enable),
+    .test_mode (test_mode),
+    .gated_clk (gather_clk)
+  );
+
+  always_ff @(posedge gather_clk) begin
     if (zero_active) begin
       gather_word <= {7'b1000000, zero_count};
       gather_data <= '0;
-    end else if (valid_s4 && complete_s4) begin
+    end else begin
       gather_word <= word_s4[8:0];
       gather_data <= lag_word;
     end
@@ -274,9 +301,17 @@ module srs_accum
         port_addr[m] <= read_word[8:1];
       end
     end
-    if (write_req) begin
-      port_wdata <= write_data;
-    end
+  end
+
+  srs_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_req),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    port_wdata <= write_data;
   end
 
   for (genvar m = 0; m < 2; m++) begin : g_macro
@@ -314,10 +349,15 @@ module srs_accum
   end
 
   // Read register of the add pipeline, placed beside the macros
-  always_ff @(posedge clk) begin
-    if (read_back) begin
-      read_data <= macro_rdata[read_macro_back];
-    end
+  srs_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_back),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_rdata[read_macro_back];
   end
 
   // Send the profile, one lag a cycle

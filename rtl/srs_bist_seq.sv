@@ -5,6 +5,7 @@ module srs_bist_seq
 (
   input  logic                                  clk,
   input  logic                                  rst_n,
+  input  logic                                  test_mode,
   input  logic                                  mbist_mode,
 
   input  logic                                  start_request,
@@ -41,6 +42,8 @@ module srs_bist_seq
   logic [CONTROLLERS-1:0]   done_in;
   logic [CONTROLLERS-1:0]   seen_low;
   logic                     all_done;
+  logic                     fail_enable;
+  logic                     fail_clk;
 
   assign accept = start_request & mbist_mode & (state == IDLE) & ~occasion_busy;
   assign active = (state != IDLE);
@@ -116,7 +119,6 @@ module srs_bist_seq
     if (!rst_n) begin
       mbist_done <= 1'b0;
       mbist_fail <= 1'b0;
-      fail_bits <= '0;
     end else begin
       if (accept) begin
         mbist_done <= 1'b0;
@@ -125,11 +127,30 @@ module srs_bist_seq
       end
       if (state == RUNNING && settle == 5'd30) begin
         mbist_fail <= 1'b0;
-        fail_bits <= '0;
       end else if (state == RUNNING && settled && all_done) begin
         mbist_fail <= |{spine_fail, part_bist_fail};
-        fail_bits <= {spine_fail, part_bist_fail};
       end
+    end
+  end
+
+  // Clock the fail bits only in a reset and at the two steps that write
+  // them. mbist_done and mbist_fail cross to the ring, so they stay on clk.
+  assign fail_enable = !rst_n || (state == RUNNING && (settle == 5'd30 || (settled && all_done)));
+
+  srs_clock_gate u_fail_gate (
+    .clk       (clk),
+    .enable    (fail_enable),
+    .test_mode (test_mode),
+    .gated_clk (fail_clk)
+  );
+
+  always_ff @(posedge fail_clk) begin
+    if (!rst_n) begin
+      fail_bits <= '0;
+    end else if (state == RUNNING && settle == 5'd30) begin
+      fail_bits <= '0;
+    end else begin
+      fail_bits <= {spine_fail, part_bist_fail};
     end
   end
 

@@ -31,6 +31,8 @@ module srs_part_ring (
   logic [1:0]            read_macro_issued;
   logic                  read_back;
   logic [1:0]            read_macro_back;
+  logic                  write_clk;
+  logic                  read_clk;
 
   // Give the writer the macro, so a read of the same macro waits a cycle
   assign read_grant = read_req & ~(write_req & (write_word[9:8] == read_word[9:8]));
@@ -56,9 +58,19 @@ module srs_part_ring (
         port_addr[m] <= read_word[7:0];
       end
     end
-    if (write_req) begin
-      port_wdata <= write_data;
-    end
+  end
+
+  // The writer sends a word every fourth sample and the window reads 512
+  // words a block, so both data registers take a gated clock
+  srs_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_req),
+    .test_mode (test_mode),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    port_wdata <= write_data;
   end
 
   for (genvar m = 0; m < 4; m++) begin : g_macro
@@ -96,10 +108,15 @@ module srs_part_ring (
   end
 
   // Window read register, placed beside the macros
-  always_ff @(posedge clk) begin
-    if (read_back) begin
-      read_data <= macro_rdata[read_macro_back];
-    end
+  srs_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_back),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= macro_rdata[read_macro_back];
   end
 
 endmodule

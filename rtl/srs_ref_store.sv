@@ -58,6 +58,10 @@ module srs_ref_store
   logic                    broadcast_valid;
   logic [BEAT_BITS-1:0]    broadcast_data;
 
+  logic                    read_clk;
+  logic                    broadcast_clk;
+  logic                    output_clk;
+
   // A beat never straddles two store words
   initial assert (4 % BFLY_UNITS == 0);
 
@@ -171,10 +175,17 @@ module srs_ref_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (select_valid) begin
-      read_data <= BEAT_BITS'(bank_word >> (32 * select_quarter));
-    end
+  // Clock the beat registers only while a beat moves, since the store is
+  // read for 1,024 cycles a block and idle the rest
+  srs_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (select_valid),
+    .test_mode (test_mode),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data <= BEAT_BITS'(bank_word >> (32 * select_quarter));
   end
 
   // Broadcast to the partitions
@@ -186,10 +197,15 @@ module srs_ref_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_valid) begin
-      broadcast_data <= read_data;
-    end
+  srs_clock_gate u_broadcast_gate (
+    .clk       (clk),
+    .enable    (read_valid),
+    .test_mode (test_mode),
+    .gated_clk (broadcast_clk)
+  );
+
+  always_ff @(posedge broadcast_clk) begin
+    broadcast_data <= read_data;
   end
 
   always_ff @(posedge clk) begin
@@ -200,11 +216,16 @@ module srs_ref_store
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (broadcast_valid) begin
-      for (int a = 0; a < ANTENNAS; a++) begin
-        part_ref_data[a] <= broadcast_data;
-      end
+  srs_clock_gate u_output_gate (
+    .clk       (clk),
+    .enable    (broadcast_valid),
+    .test_mode (test_mode),
+    .gated_clk (output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      part_ref_data[a] <= broadcast_data;
     end
   end
 

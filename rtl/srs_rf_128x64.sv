@@ -32,6 +32,8 @@ module srs_rf_128x64 (
   logic [63:0] expected;
   logic [7:0]  byte_miss;
   logic        fail;
+  logic        check_enable;
+  logic        check_clk;
 
   // Skip the upper half of the controller's 256-word sweep
   assign bist_in_range = ~bist_op.addr[7];
@@ -85,8 +87,21 @@ module srs_rf_128x64 (
     .wmask_in ({64{1'b1}})
   );
 
+  // Clock the check registers only while a BIST runs or they still hold
+  // something to settle. In function they would take the same values on
+  // every edge.
+  assign check_enable = mbist_mode || bist_clear || check_pending || (byte_miss != '0)
+                     || (expected_pair != pattern[1:0]);
+
+  srs_clock_gate u_check_gate (
+    .clk       (clk),
+    .enable    (check_enable),
+    .test_mode (test_mode),
+    .gated_clk (check_clk)
+  );
+
   // Hold the expected pattern of a BIST read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     check_pending <= mbist_mode & bist_op.rd & bist_in_range;
     expected_pair <= pattern[1:0];
   end
@@ -96,14 +111,14 @@ module srs_rf_128x64 (
   // Reduce the read word to one miss bit a byte, so that the macro read
   // and the wide OR fall in separate cycles. The compare only taps the macro
   // output, whose functional path carries no logic of the collar.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     for (int b = 0; b < 8; b++) begin
       byte_miss[b] <= check_pending & (|(rdata[8*b +: 8] ^ expected[8*b +: 8]));
     end
   end
 
   // Keep any miss
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (bist_clear) begin
       fail <= 1'b0;
     end else if (byte_miss != '0) begin

@@ -5,6 +5,7 @@ module srs_sample_in
 (
   input  logic                         clk,
   input  logic                         rst_n,
+  input  logic                         test_mode,
 
   input  logic [127:0]                 smp_tdata,
   input  logic                         smp_tvalid,
@@ -41,6 +42,13 @@ module srs_sample_in
   logic [9:0]   mark_word;
   logic [9:0]   prefix_words;
 
+  logic         beat_clk;
+  logic         antenna_clk;
+  logic         track_enable;
+  logic         track_clk;
+  logic         body_enable;
+  logic         body_clk;
+
   // Stall the stream only in reset
   assign smp_tready = rst_n;
 
@@ -53,12 +61,19 @@ module srs_sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (smp_tvalid) begin
-      beat_data <= smp_tdata;
-      beat_mark <= smp_tuser[0];
-      beat_long <= smp_tuser[1];
-    end
+  // Samples arrive on a few percent of the cycles, so the beat and antenna
+  // registers take a gated clock
+  srs_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (smp_tvalid),
+    .test_mode (test_mode),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
+    beat_data <= smp_tdata;
+    beat_mark <= smp_tuser[0];
+    beat_long <= smp_tuser[1];
   end
 
   assign mark_next = beat_valid & beat_mark;
@@ -74,11 +89,16 @@ module srs_sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (beat_valid) begin
-      for (int a = 0; a < ANTENNAS; a++) begin
-        part_smp_data[a] <= beat_data[32*a +: 32];
-      end
+  srs_clock_gate u_antenna_gate (
+    .clk       (clk),
+    .enable    (beat_valid),
+    .test_mode (test_mode),
+    .gated_clk (antenna_clk)
+  );
+
+  always_ff @(posedge antenna_clk) begin
+    for (int a = 0; a < ANTENNAS; a++) begin
+      part_smp_data[a] <= beat_data[32*a +: 32];
     end
   end
 
@@ -119,11 +139,20 @@ module srs_sample_in
     end
   end
 
-  always_ff @(posedge clk) begin
+  assign track_enable = first_mark || (tracking && beat_valid);
+
+  srs_clock_gate u_track_gate (
+    .clk       (clk),
+    .enable    (track_enable),
+    .test_mode (test_mode),
+    .gated_clk (track_clk)
+  );
+
+  always_ff @(posedge track_clk) begin
     if (first_mark) begin
       position <= 12'd1;
       symbol <= 2'd1;
-    end else if (tracking && beat_valid) begin
+    end else begin
       position <= position + 12'd1;
       if (beat_mark) begin
         symbol <= symbol + 2'd1;
@@ -136,11 +165,18 @@ module srs_sample_in
   assign mark_word = first_mark ? 10'd0 : position[11:2];
   assign prefix_words = beat_long ? LONG_PREFIX_WORDS : SHORT_PREFIX_WORDS;
 
-  always_ff @(posedge clk) begin
-    if (first_mark || later_mark) begin
-      body_word[entry] <= mark_word + prefix_words;
-      long_prefix[entry] <= beat_long;
-    end
+  assign body_enable = first_mark || later_mark;
+
+  srs_clock_gate u_body_gate (
+    .clk       (clk),
+    .enable    (body_enable),
+    .test_mode (test_mode),
+    .gated_clk (body_clk)
+  );
+
+  always_ff @(posedge body_clk) begin
+    body_word[entry] <= mark_word + prefix_words;
+    long_prefix[entry] <= beat_long;
   end
 
 endmodule

@@ -223,6 +223,7 @@ module srs_spine
   srs_sample_in u_sample_in (
     .clk             (clk),
     .rst_n           (sample_rst_n),
+    .test_mode       (test_mode),
     .smp_tdata       (smp_tdata),
     .smp_tvalid      (smp_tvalid),
     .smp_tready      (smp_tready),
@@ -241,6 +242,7 @@ module srs_spine
   srs_sched u_sched (
     .clk                  (clk),
     .rst_n                (unit_rst_n),
+    .test_mode            (test_mode),
     .arm                  (arm),
     .mbist_mode           (mbist_mode),
     .bist_active          (bist_active),
@@ -304,6 +306,7 @@ module srs_spine
   srs_prof_sum u_prof_sum (
     .clk             (clk),
     .rst_n           (unit_rst_n),
+    .test_mode       (test_mode),
     .part_prof_valid (part_prof_valid),
     .part_prof_data  (part_prof_data),
     .sum_valid       (sum_valid),
@@ -397,6 +400,7 @@ module srs_spine
   srs_bist_seq u_bist_seq (
     .clk             (clk),
     .rst_n           (unit_rst_n),
+    .test_mode       (test_mode),
     .mbist_mode      (mbist_mode),
     .start_request   (mbist_start),
     .occasion_busy   (busy),

@@ -28,6 +28,8 @@ module srs_sram_256x128 (
   logic [127:0] expected;
   logic [15:0]  byte_miss;
   logic         fail;
+  logic         check_enable;
+  logic         check_clk;
 
   // Build the BIST data word from the registered pattern bits. The
   // controller has already folded the address into the background, so no
@@ -66,8 +68,21 @@ module srs_sram_256x128 (
     .rd_out (rdata)
   );
 
+  // Clock the check registers only while a BIST runs or they still hold
+  // something to settle. In function they would take the same values on
+  // every edge.
+  assign check_enable = mbist_mode || bist_clear || check_pending || (byte_miss != '0)
+                     || (expected_pair != pattern[1:0]);
+
+  srs_clock_gate u_check_gate (
+    .clk       (clk),
+    .enable    (check_enable),
+    .test_mode (test_mode),
+    .gated_clk (check_clk)
+  );
+
   // Hold the expected pattern of a BIST read
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     check_pending <= mbist_mode & bist_op.rd;
     expected_pair <= pattern[1:0];
   end
@@ -77,14 +92,14 @@ module srs_sram_256x128 (
   // Reduce the read word to one miss bit a byte, so that the 218 ps macro read
   // and the wide OR fall in separate cycles. The compare only taps the macro
   // output, whose functional path carries no logic of the collar.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     for (int b = 0; b < 16; b++) begin
       byte_miss[b] <= check_pending & (|(rdata[8*b +: 8] ^ expected[8*b +: 8]));
     end
   end
 
   // Keep any miss
-  always_ff @(posedge clk) begin
+  always_ff @(posedge check_clk) begin
     if (bist_clear) begin
       fail <= 1'b0;
     end else if (byte_miss != '0) begin

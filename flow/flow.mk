@@ -11,8 +11,8 @@ EMPTY_MACROS := ^fake(ram_256x128|regfile_128x64)$$
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE part-synth part-floorplan part-pdn part-scan-swap part-global-place part-finish part-gds \
-  part-scan-stitch part-place part-cts part-route part-check part-picture part-views top-synth top-floorplan \
-  top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-cts top-route top-finish top-gds \
+  part-scan-stitch part-place part-cts part-route part-recover part-check part-picture part-views top-synth top-floorplan \
+  top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-cts top-route top-recover top-finish top-gds \
   top-check top-picture top-views handoff signoff
 FORCE:
 
@@ -92,7 +92,7 @@ $(PART_BUILD)/6_scan_stitch.odb: $(PART_BUILD)/6_scan_stitch.sha
 	$(call layout_stage,scan_stitch,flow/part/scan_stitch.tcl,$(PART_BUILD))
 
 $(PART_BUILD)/7_detail_place.sha: $(PART_BUILD)/6_scan_stitch.odb FORCE
-	@$(call content_stamp,$@,$< flow/part/detail_place.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+	@$(call content_stamp,$@,$< flow/part/detail_place.tcl flow/common/macro_ties.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/7_detail_place.odb: $(PART_BUILD)/7_detail_place.sha
 	$(call layout_stage,detail_place,flow/part/detail_place.tcl,$(PART_BUILD))
@@ -109,7 +109,13 @@ $(PART_BUILD)/9_route.sha: $(PART_BUILD)/8_cts.odb FORCE
 $(PART_BUILD)/9_route.odb: $(PART_BUILD)/9_route.sha
 	$(call layout_stage,route,flow/part/route.tcl,$(PART_BUILD),$(ROUTE_LAYOUT_ALLOW))
 
-$(PART_BUILD)/10_final.sha: $(PART_BUILD)/9_route.odb FORCE
+$(PART_BUILD)/9_recover.sha: $(PART_BUILD)/9_route.odb FORCE
+	@$(call content_stamp,$@,$< flow/part/recover.tcl flow/common/recover_power.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+
+$(PART_BUILD)/9_recover.odb: $(PART_BUILD)/9_recover.sha
+	$(call layout_stage,recover,flow/part/recover.tcl,$(PART_BUILD),$(ROUTE_LAYOUT_ALLOW) $(RECOVER_LAYOUT_ALLOW))
+
+$(PART_BUILD)/10_final.sha: $(PART_BUILD)/9_recover.odb FORCE
 	@$(call content_stamp,$@,$< flow/part/finish.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/10_final.odb: $(PART_BUILD)/10_final.sha
@@ -128,6 +134,7 @@ part-scan-stitch: $(PART_BUILD)/6_scan_stitch.odb
 part-place: $(PART_BUILD)/7_detail_place.odb
 part-cts: $(PART_BUILD)/8_cts.odb
 part-route: $(PART_BUILD)/9_route.odb
+part-recover: $(PART_BUILD)/9_recover.odb
 part-finish: $(PART_BUILD)/10_final.odb
 part-gds: $(PART_BUILD)/final/srs_part.gds part-views
 
@@ -248,7 +255,13 @@ $(TOP_BUILD)/9_route.sha: $(TOP_BUILD)/8_cts.odb FORCE
 $(TOP_BUILD)/9_route.odb: $(TOP_BUILD)/9_route.sha
 	$(call layout_stage,route,flow/top/route.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW) $(ROUTE_LAYOUT_ALLOW))
 
-$(TOP_BUILD)/10_final.sha: $(TOP_BUILD)/9_route.odb FORCE
+$(TOP_BUILD)/9_recover.sha: $(TOP_BUILD)/9_route.odb FORCE
+	@$(call content_stamp,$@,$< flow/top/recover.tcl flow/common/recover_power.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
+
+$(TOP_BUILD)/9_recover.odb: $(TOP_BUILD)/9_recover.sha
+	$(call layout_stage,recover,flow/top/recover.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW) $(ROUTE_LAYOUT_ALLOW) $(RECOVER_LAYOUT_ALLOW))
+
+$(TOP_BUILD)/10_final.sha: $(TOP_BUILD)/9_recover.odb FORCE
 	@$(call content_stamp,$@,$< flow/top/finish.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/10_final.sha
@@ -267,6 +280,7 @@ top-scan-stitch: $(TOP_BUILD)/6_scan_stitch.odb
 top-place: $(TOP_BUILD)/7_detail_place.odb
 top-cts: $(TOP_BUILD)/8_cts.odb
 top-route: $(TOP_BUILD)/9_route.odb
+top-recover: $(TOP_BUILD)/9_recover.odb
 top-finish: $(TOP_BUILD)/10_final.odb
 top-gds: $(TOP_BUILD)/final/srs_top.gds
 

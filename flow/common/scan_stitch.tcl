@@ -37,6 +37,24 @@ proc clock_port_of {iterm} {
   return ""
 }
 
+# Name the clock gate that drives a clock pin, or the root for none
+proc clock_gate_of {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      return [expr {$driver eq "" ? "root" : [$driver getName]}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return root
+}
+
 # Give an output pin a net, made if it has none
 proc net_of {iterm name} {
   set net [$iterm getNet]
@@ -100,15 +118,40 @@ foreach {clock chains} $scan_groups {
     error "scan stitch: [llength $flops] flops on $clock need chains of $length, over $scan_max_chain"
   }
 
-  # Snake through bands of rows: west to east, then east to west
-  set keyed {}
+  # Keep the flops of each clock gate together, so that a shift path seldom
+  # runs between a gated and a free branch of the tree, whose skew calls for
+  # hold buffers. Within a gate's flops, snake through bands of rows: west to
+  # east, then east to west. The gates follow one another by the place of
+  # their flops' centre.
+  set domains {}
   foreach inst $flops {
-    lassign [$inst getLocation] x y
-    set row_band [expr {($y - [$core yMin]) / $band}]
-    set along [expr {$row_band % 2 ? -$x : $x}]
-    lappend keyed [list $row_band $along [$inst getName] $inst]
+    dict lappend domains [clock_gate_of [$inst findITerm CLK]] $inst
   }
-  set ordered [lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }]
+  set domain_keys {}
+  dict for {domain members} $domains {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+    set centre_band [expr {int(($sum_y / [llength $members] - [$core yMin]) / $band)}]
+    set centre_x [expr {round($sum_x / [llength $members])}]
+    lappend domain_keys [list $centre_band [expr {$centre_band % 2 ? -$centre_x : $centre_x}] $domain]
+  }
+  set ordered {}
+  foreach key [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $domain_keys]]] {
+    set keyed {}
+    foreach inst [dict get $domains [lindex $key 2]] {
+      lassign [$inst getLocation] x y
+      set row_band [expr {($y - [$core yMin]) / $band}]
+      set along [expr {$row_band % 2 ? -$x : $x}]
+      lappend keyed [list $row_band $along [$inst getName] $inst]
+    }
+    lappend ordered {*}[lmap item [lsort -integer -index 0 [lsort -integer -index 1 [lsort -index 2 $keyed]]] { lindex $item 3 }]
+  }
+  puts "scan stitch: [llength $flops] flops on $clock behind [dict size $domains] clock gates or roots"
 
   foreach chain $chains {
     set members [lrange $ordered 0 [expr {$length - 1}]]

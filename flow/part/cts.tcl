@@ -21,7 +21,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

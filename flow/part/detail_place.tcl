@@ -4,6 +4,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/platform.tcl
 read_db $build_dir/6_scan_stitch.odb
 source $flow_dir/common/modes.tcl
+source $flow_dir/common/macro_ties.tcl
 
 # Put a buffer on every port, as sign-off asks, then buffer long and wide
 # nets and legalize. The test controls are constant in every mode, so the

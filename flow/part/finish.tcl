@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/common/platform.tcl
-read_db $build_dir/9_route.odb
+read_db $build_dir/9_recover.odb
 set ::clock_tree_built 1
 source $flow_dir/common/modes.tcl
 set_propagated_clock [all_clocks]

@@ -10,7 +10,7 @@ set_propagated_clock [all_clocks]
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 repair_timing -setup
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

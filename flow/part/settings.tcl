@@ -85,7 +85,14 @@ set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 set cts_buffers {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
 set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_max_skew 30
-set hold_margin 10
+# Hold margin 6 ps on top of the constraints' 8 ps: in release 1.2, 215 of
+# the partition's 792 hold cells served ends that met hold without them but
+# within the 10 ps margin then used (run B1)
+set hold_margin 6
+
+# Power recovery: setup slack in ps that the threshold swap keeps at every
+# endpoint
+set recover_setup_margin 10
 
 # Fill: filler cells of both flavours only, since the metal of a decap cell
 # could meet the routed wires

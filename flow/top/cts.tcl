@@ -126,7 +126,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement
 

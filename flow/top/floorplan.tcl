@@ -7,6 +7,8 @@ source $flow_dir/common/macro_tracks.tcl
 
 read_verilog $build_dir/synth/$design.v
 link_design $design
+# Keep the repairs to what timing and the limits ask
+repair_for_limits_only
 read_sdc $flow_sdc(func)
 
 set block [ord::get_db_block]

@@ -96,6 +96,10 @@ set hold_margin 10
 # input path 7 ps worse than the router's own estimate
 set setup_margin 15
 
+# Power recovery: setup slack in ps that the threshold swap keeps at every
+# endpoint
+set recover_setup_margin 15
+
 # Fill: filler cells of both flavours only, since the metal of a decap cell
 # could meet the routed wires
 set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}

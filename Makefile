@@ -13,6 +13,7 @@ PYTHON ?= python3
 -include eco/bench.mk
 -include scripts/bench.mk
 -include scripts/spares.mk
+-include scripts/causes.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
 

@@ -321,7 +321,8 @@ top-views: $(TOP_VIEWS)
 # Hand-off views of both levels, gathered in one folder a level: GDS, LEF,
 # Liberty of each corner, netlist, parasitics, constraints by mode (the
 # project's and the stand-alone ones of each corner), the scan chain map,
-# the MBIST map, the partition budgets and the port order tables. With ECO=1
+# the MBIST map, the partition budgets, the port order tables and the spare
+# cell map. With ECO=1
 # the top's views are those of the ECO's top (CHECK_TOP in
 # scripts/checks.mk), which keeps the top's file names.
 HANDOFF := build/handoff
@@ -330,12 +331,13 @@ HANDOFF_TOP_VIEWS = $(addprefix $(CHECK_TOP)/views/,srs_top.lef srs_top_slow.lib
 handoff: part-gds $(if $(filter 1,$(ECO)),eco-finish eco-gds eco-views,top-gds top-views)
 	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)/srs_part $(HANDOFF)/srs_top
 	@$(MAKE) --no-print-directory pin-order-check
+	@$(MAKE) --no-print-directory spare-map-check
 	@cp $(PART_BUILD)/final/srs_part.gds $(PART_BUILD)/final/srs_part.v $(PART_BUILD)/final/srs_part.spef \
 	  $(PART_VIEWS) $(PART_SDC) $(PART_BUILD)/scan_chains.tsv doc/pins/srs_part_pins.tsv \
 	  doc/pins/srs_part_pins_mirrored.tsv $(HANDOFF)/srs_part/
 	@cp $(CHECK_TOP)/final/srs_top.gds $(CHECK_TOP)/final/srs_top.v $(CHECK_TOP)/final/srs_top.spef \
 	  $(HANDOFF_TOP_VIEWS) $(TOP_SDC) $(CHECK_TOP)/scan_chains.tsv doc/pins/srs_top_pins.tsv $(HANDOFF)/srs_top/
-	@for level in srs_part srs_top; do cp doc/mbist_map.rst doc/budgets.rst $(HANDOFF)/$$level/; done
+	@for level in srs_part srs_top; do cp doc/mbist_map.rst doc/budgets.rst doc/spare_cells.tsv $(HANDOFF)/$$level/; done
 	@$(MAKE) --no-print-directory handoff-sdc && \
 	  for level in srs_part srs_top; do cp $(HANDOFF_SDC_DIR)/$${level}_*.sdc $(HANDOFF)/$$level/; done
 	@cd $(HANDOFF) && sha256sum */* > SHA256SUMS

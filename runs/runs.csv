@@ -31,3 +31,4 @@ T13,srs_top,"GDS (layouts a to e) and whole sign-off of layouts c and e (PASS)",
 R3,srs_part and srs_top (top figures),"make signoff SIGNOFF_FLAGS=--release from a clean checkout of 82d3d69 (GDS and whole sign-off of both levels with the release bars; own checks)",46.33,0,13.23,none reported,0,5147,R3.rst
 E1,srs_top_eco,"ECO of 1.1's routed top to GDS and views; whole sign-off with --record (PASS)",48.61,0,13.23,none reported,0,5150,E1.rst
 R4,srs_part and srs_top_eco (top figures),"make signoff ECO=1 SIGNOFF_FLAGS=--release from a clean checkout of 9da4fc8 (1.1 rebuilt, ECO applied, whole sign-off of srs_part and srs_top_eco with the release bars; own checks)",48.61,0,13.23,none reported,0,5150,R4.rst
+B1,srs_part and srs_top (release 1.2),"baseline of the 1.3 recovery from run R4: power by component, full load, Vt mix, cells by stage and cause (no layout run)",,,,,,,B1.rst

@@ -1,0 +1,123 @@
+B1: release 1.2 baseline for the release 1.3 recovery
+=====================================================
+
+Run B1 reads the results of run R4 (release 1.2, ``make signoff ECO=1
+SIGNOFF_FLAGS=--release`` from a clean checkout of 9da4fc8) and measures
+nothing anew. It sets the baseline against which release 1.3's power and
+cell goals were written, before the first 1.3 layout. The power figures are
+sign-off's, from the bench's workload at the typical corner; the full-load
+figure is the project's own (``make idle-power``, full window); the cells
+by stage and cause come from ``scripts/cell_causes.py`` on R4's stage DEFs.
+
+Power from sign-off
+-------------------
+
+======================  =========  ===========================
+Figure (mW)             srs_part   srs_top (the ECO's top)
+======================  =========  ===========================
+power_mw                72.264     306.063
+macro_power_mw          64.892     301.353
+power_mw less macros    7.372      4.710
+leakage_power_mw        1.8152     0.2722
+clock_power_mw          1.849      1.750
+internal_power_mw       7.924      3.561
+switching_power_mw      2.525      1.172
+======================  =========  ===========================
+
+The macros give almost all of sign-off's leakage: 14 macros of 0.1289 mW
+each in the partition (1.8046 of 1.8152 mW) and two at the top (0.2578 of
+0.2722 mW), as their Liberty states. The cells' own leakage is 0.0106 mW in
+the partition and 0.0144 mW at the top. No layout step changes the macros'
+share, so a 30% cut of ``leakage_power_mw`` (to 1.2706 and 0.1905 mW) is out
+of reach by the cells alone; release 1.3 holds the cells' leakage to 30%
+under theirs as a sign-off goal and lists the whole figure as a miss.
+
+Where the standard-cell power goes, from sign-off's instance report:
+
+========================  ==========================  ==========================
+Share                     srs_part (7.37 mW)          srs_top (4.71 mW)
+========================  ==========================  ==========================
+Flip-flops                3.84 mW (3,624 flops)       2.70 mW (6,404 flops)
+Clock tree                1.85 mW                     1.75 mW
+Other logic               1.33 mW                     0.04 mW
+Setup repair buffers      0.32 mW (1,913)             0.05 mW (2,525)
+Hold buffers              0.02 mW (792)               0.07 mW (2,612)
+========================  ==========================  ==========================
+
+The die's full-load standard-cell power on the project's workload is
+56.857 mW (sequential 26.521, combinational 17.990, clock 12.346), and the
+idle window 4.781 mW, 8.4% of it.
+
+Threshold voltage mix
+---------------------
+
+Placed cells, taps and fill left out:
+
+========  ==============  ==============
+Level     RVT             LVT
+========  ==============  ==============
+srs_part  20,097 (73.2%)  7,362 (26.8%)
+srs_top   28,792 (82.4%)  6,143 (17.6%)
+========  ==============  ==============
+
+No SLVT cell is used. Synthesis maps with RVT first and LVT second; most
+LVT cells come from the repairs after the clock tree, which swap the
+threshold of thousands of cells for setup.
+
+Cells added by the layout
+-------------------------
+
+Partition, 23,970 synthesized and 27,459 placed cells:
+
+   ================================  ==============  =============  ==============  =========  ========  =====
+   cause                             5_global_place  6_scan_stitch  7_detail_place  8_cts      9_route   net
+   ================================  ==============  =============  ==============  =========  ========  =====
+   hold                              ..              ..             ..              +612       +180      +792
+   setup buffering                   +1803           ..             ..              +332 -352  +171 -41  +1913
+   setup remap/resize                ..              ..             ..              +137       +57 -12   +182
+   design rules: slew/length/fanout  ..              ..             +31             -6         ..        +25
+   port buffers                      ..              ..             +215            ..         ..        +215
+   clock tree                        ..              ..             ..              +181       ..        +181
+   scan stitch                       ..              +16            ..              ..         ..        +16
+   tie copies                        ..              ..             +519            ..         ..        +519
+   synthesized logic                 -73             -16            ..              -212       -53       -354
+   all                               +1730           +0             +765            +692       +302      +3489
+   cells after                       25700           25700          26465           27157      27459     27459
+   ================================  ==============  =============  ==============  =========  ========  =====
+
+
+Top (release 1.1's layout, which 1.2 kept; the ECO then added 42 and
+removed 20, 7,022 in all against its own synthesis):
+
+   ================================  ==============  =============  ==============  =========  =======  =====
+   cause                             5_global_place  6_scan_stitch  7_detail_place  8_cts      9_route  net
+   ================================  ==============  =============  ==============  =========  =======  =====
+   hold                              ..              ..             ..              +1026      +1582    +2608
+   setup buffering                   +2575           ..             ..              +322 -364  -1       +2532
+   setup remap/resize                ..              ..             ..              +319       +50 -22  +347
+   design rules: slew/length/fanout  ..              ..             +224            -53        +1055    +1226
+   port buffers                      ..              ..             +347            ..         ..       +347
+   clock tree                        ..              ..             ..              +363       ..       +363
+   scan stitch                       ..              +18            ..              ..         ..       +18
+   tie copies                        ..              ..             +3              ..         ..       +3
+   synthesized logic                 ..              -19            ..              -245       -28      -292
+   all                               +2575           -1             +574            +1368      +2636    +7152
+   cells after                       30336           30335          30909           32277      34913    34913
+   ================================  ==============  =============  ==============  =========  =======  =====
+
+
+Other figures
+-------------
+
+=========================  ============  ============
+Figure                     srs_part      srs_top
+=========================  ============  ============
+Setup slack, SS            +37.2 ps      +48.6 ps
+Hold slack, FF             +10.0 ps      +13.2 ps
+Clock skew                 18.8 ps       24.3 ps
+Port skew                  8.4 ps        17.9 ps
+Wire length                291,941 um    333,191 um
+IR drop                    0.55%         1.43%
+Die area                   17,421 um2    84,167 um2
+Flat setup / hold, top     \            +34.64 / +10.00 ps
+=========================  ============  ============

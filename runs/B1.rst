@@ -121,3 +121,44 @@ IR drop                    0.55%         1.43%
 Die area                   17,421 um2    84,167 um2
 Flat setup / hold, top     \            +34.64 / +10.00 ps
 =========================  ============  ============
+
+Hold cells traced to their ends
+-------------------------------
+
+Each ``hold*`` buffer of R4's final top (1.1's layout) and partition was
+followed forward to the endpoints it serves, and each endpoint was timed for
+hold at the fast corner of all three modes on the final database with its
+SPEF. The scripts of this trace were scratch work and are not kept in the
+repository. "Without" is the slack less the delay of the hold cells on the
+worst path, which leaves out the load that a removed buffer leaves behind.
+
+=========================================  ======  =====================
+Top: class of endpoint                     cells   median slack without
+=========================================  ======  =====================
+Scan inputs (shift mode)                   1,669   9.5 ps
+``u_sample_in`` from the ``smp_tdata``     508     -21.0 ps
+ports
+SRAM data and address pins                 139     6 to 16 ps
+``u_report`` data                          102     32.7 ps
+Other spine data                           120     18 to 55 ps
+Ring clock domain from ``ring_in``         31      -11.8 ps
+=========================================  ======  =====================
+
+All 1,142 scan inputs with a hold buffer had their launch and capture flops
+on different leaves of the tree, with a median skew of 15.7 ps after
+pessimism removal; the chains were ordered by bands of rows alone. Of all
+the top's hold cells, 749 serve ends that fail without them, 1,081 ends that
+meet hold but within the 10 ps margin, and 778 ends that meet 10 ps anyway,
+which the router's last round padded "for coupling and variation".
+
+In the partition, 346 of the 792 hold cells serve the port registers of
+``ref_data``, ``smp_data`` and ``cmd_*``, whose minimum input delay is 0 at
+the registers' mean clock arrival (2 to 3 buffers each), 178 serve scan
+inputs, and 219 SRAM pins. By slack without them, 364 serve ends that fail,
+215 ends within the 10 ps margin, and 213 ends that meet 10 ps anyway.
+
+The top's 1,055 ``load_slew`` and ``max_length`` cells at the route stage
+came from the design repair inside the router's last repair. Its log counts
+48 slew violations and 102 long wires, and 1,134 nets "into or over blocks
+that need sharper edges", a crosstalk rule of the layout tool that no limit
+of the specification asks for.

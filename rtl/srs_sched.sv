@@ -5,7 +5,6 @@ module srs_sched
 (
   input  logic                         clk,
   input  logic                         rst_n,
-  input  logic                         test_mode,
 
   input  logic                         arm,
   input  logic                         mbist_mode,
@@ -88,8 +87,6 @@ module srs_sched
   logic                    command_first;
   logic                    command_long;
   logic                    command_after_long;
-  logic                    occasion_clk;
-  logic                    command_clk;
 
   // Accept an ARM only when idle and out of BIST
   assign arm_accept = arm & (state == IDLE) & ~mbist_mode & ~bist_active;
@@ -105,21 +102,16 @@ module srs_sched
   end
 
   // Copy the settings for the occasion
-  srs_clock_gate u_occasion_gate (
-    .clk       (clk),
-    .enable    (arm_accept),
-    .test_mode (test_mode),
-    .gated_clk (occasion_clk)
-  );
-
-  always_ff @(posedge occasion_clk) begin
-    occasion_symbols <= symbols;
-    occasion_shift <= power_shift;
-    occasion_cfar_window <= cfar_window;
-    occasion_cfar_guard <= cfar_guard;
-    occasion_cfar_scale <= cfar_scale;
-    occasion_tag <= tag;
-    occasion_comb <= comb;
+  always_ff @(posedge clk) begin
+    if (arm_accept) begin
+      occasion_symbols <= symbols;
+      occasion_shift <= power_shift;
+      occasion_cfar_window <= cfar_window;
+      occasion_cfar_guard <= cfar_guard;
+      occasion_cfar_scale <= cfar_scale;
+      occasion_tag <= tag;
+      occasion_comb <= comb;
+    end
   end
 
   // Decide each command one cycle ahead, from the next state of the timer
@@ -282,21 +274,16 @@ module srs_sched
     end
   end
 
-  srs_clock_gate u_command_gate (
-    .clk       (clk),
-    .enable    (issue_block),
-    .test_mode (test_mode),
-    .gated_clk (command_clk)
-  );
-
-  always_ff @(posedge command_clk) begin
-    for (int a = 0; a < ANTENNAS; a++) begin
-      part_cmd_seg0[a] <= command_seg0;
-      part_cmd_seg1[a] <= command_seg1;
-      part_cmd_block[a] <= block;
-      part_cmd_first[a] <= command_first;
-      part_cmd_long[a] <= command_long;
-      part_cmd_shift[a] <= occasion_shift;
+  always_ff @(posedge clk) begin
+    if (issue_block) begin
+      for (int a = 0; a < ANTENNAS; a++) begin
+        part_cmd_seg0[a] <= command_seg0;
+        part_cmd_seg1[a] <= command_seg1;
+        part_cmd_block[a] <= block;
+        part_cmd_first[a] <= command_first;
+        part_cmd_long[a] <= command_long;
+        part_cmd_shift[a] <= occasion_shift;
+      end
     end
   end
 

@@ -242,7 +242,6 @@ module srs_spine
   srs_sched u_sched (
     .clk                  (clk),
     .rst_n                (unit_rst_n),
-    .test_mode            (test_mode),
     .arm                  (arm),
     .mbist_mode           (mbist_mode),
     .bist_active          (bist_active),

@@ -9,6 +9,7 @@ module tb_ring;
   localparam logic [9:0] INDEX_CTRL        = 10'h010;
   localparam logic [9:0] INDEX_SYMBOLS     = 10'h011;
   localparam logic [9:0] INDEX_CFAR_WINDOW = 10'h012;
+  localparam logic [9:0] INDEX_CFAR_GUARD  = 10'h013;
   localparam logic [9:0] INDEX_CFAR_SCALE  = 10'h014;
   localparam logic [9:0] INDEX_TAG         = 10'h016;
   localparam logic [9:0] INDEX_DROP_COUNT  = 10'h017;
@@ -241,6 +242,27 @@ module tb_ring;
     end
   endtask
 
+  // Send a request that must wait behind a held word
+  task automatic expect_waiting(input logic [9:0] index, input logic [15:0] data, input string name);
+    logic [RING_BITS-1:0] returned;
+    for (int i = 0; i < 20; i++) begin
+      send(make_beat(1'b1, index, data), returned);
+      if (returned[33]) begin
+        fail($sformatf("%s accepted while a word is held", name));
+        break;
+      end
+    end
+  endtask
+
+  // Drop a waiting transfer by a ring reset, which keeps the held word
+  task automatic reset_ring_while_held(input string dropped);
+    ring_rst_n = 1'b0;
+    repeat (8) @(posedge ring_clk);
+    ring_rst_n = 1'b1;
+    check_read(INDEX_STATUS, 16'h0004, $sformatf("STATUS after a ring reset that dropped %s", dropped));
+    check_read(INDEX_REF_ADDR, 16'h0105, $sformatf("REF_ADDR after a ring reset that dropped %s", dropped));
+  endtask
+
   // Send a request in every cycle and return the cycle of the first acceptance
   task automatic first_acceptance(input int rise_edge, output int cycle);
     cycle = -1;
@@ -378,23 +400,54 @@ module tb_ring;
     end
     write_register(INDEX_REF_ADDR, 16'h0105);
     commit_blocked = 1'b1;
-    send(make_beat(1'b1, INDEX_REF_COMMIT, 16'h0000), returned);
-    for (int i = 0; i < 20; i++) begin
-      expect_refused(1'b1, INDEX_REF_COMMIT, 16'h0000, "blocked REF_COMMIT");
+    tries = 0;
+    do begin
+      send(make_beat(1'b1, INDEX_REF_COMMIT, 16'h0000), returned);
+      tries++;
+    end while (!returned[33] && tries < 20);
+    if (!returned[33]) begin
+      fail("REF_COMMIT not accepted while the reference is locked");
     end
-    check_read(INDEX_STATUS, 16'h0004, "STATUS with REF_PENDING");
+    $display("tb_ring: REF_COMMIT accepted after %0d tries with the reference locked", tries);
+    repeat (40) @(posedge clk);
+    check_read(INDEX_STATUS, 16'h0004, "STATUS with a word held");
+    check_read(INDEX_REF_ADDR, 16'h0105, "REF_ADDR with a word held");
+
+    // Serve other requests while the word is held
+    for (int i = 0; i < 8; i++) begin
+      expect_accepted(1'b1, INDEX_REF_DATA0 + 10'(i), 16'(16'hB000 + i), "REF_DATA write with a word held");
+    end
+    write_register(INDEX_CFAR_GUARD, 16'h0005);
+    check_read(INDEX_CFAR_GUARD, 16'h0005, "CFAR_GUARD with a word held");
+    check_read(INDEX_SYMBOLS, 16'h0003, "SYMBOLS with a word held");
+
+    // Keep a further commit and a REF_ADDR write waiting. A ring reset drops
+    // each one's open transfer and keeps the held word, so the REF_ADDR write
+    // is refused for the held word alone and nothing else is written later.
+    expect_waiting(INDEX_REF_COMMIT, 16'h0000, "second REF_COMMIT");
+    reset_ring_while_held("the second REF_COMMIT");
+    expect_waiting(INDEX_REF_ADDR, 16'h01A0, "REF_ADDR write");
+    reset_ring_while_held("the REF_ADDR write");
     if (commits != 0) begin
-      fail("commit carried out while blocked");
+      fail($sformatf("%0d commit pulses while the reference is locked", commits));
     end
+    $display("tb_ring: word held while locked, further commit and REF_ADDR write waited");
+
+    // Write the held word once the lock ends
     commit_blocked = 1'b0;
-    access(1'b1, INDEX_REF_COMMIT, 16'h0000, value, tries);
+    repeat (4) @(posedge clk);
+    #1;
+    if (commits == 0) begin
+      fail("no commit pulse within 4 cycles of the lock's end");
+    end
+    repeat (60) @(posedge clk);
     if (commits != 1 || last_commit_address !== 9'h105
         || last_commit_data !== {16'hA007, 16'hA006, 16'hA005, 16'hA004, 16'hA003, 16'hA002, 16'hA001, 16'hA000}) begin
-      fail($sformatf("commit %0d at %h with %h", commits, last_commit_address, last_commit_data));
+      fail($sformatf("%0d commit pulses, the last at %h with %h", commits, last_commit_address, last_commit_data));
     end
-    check_read(INDEX_REF_ADDR, 16'h0106, "REF_ADDR after a commit");
-    check_read(INDEX_STATUS, 16'h0000, "STATUS after the commit");
-    $display("tb_ring: commit held while locked, then written");
+    check_read(INDEX_REF_ADDR, 16'h0106, "REF_ADDR after the held word");
+    check_read(INDEX_STATUS, 16'h0000, "STATUS after the held word");
+    $display("tb_ring: held word written once when the lock ended");
 
     // Refuse during a ring reset and accept in the first open cycle
     ring_rst_n = 1'b0;

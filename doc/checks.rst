@@ -4,8 +4,8 @@ Project checks
 The sign-off command judges each level on its own. Five checks of the
 project's own cover what it leaves out: timing across both levels at once, a
 scan shift through every chain, the targets of the specification that no
-sign-off check measures, the power between occasions, and the clock's
-arrival at the four partitions. Each check reads
+sign-off check measures, the power between occasions and at full load, and
+the clock's arrival at the four partitions. Each check reads
 the layouts that the flow left under ``build/srs_part`` and ``build/srs_top``,
 rebuilds nothing, and writes its own files under ``build/checks/NAME``.
 
@@ -15,9 +15,15 @@ Running the checks
 Run a check from the project root with ``make -f scripts/checks.mk NAME``, or
 all five with ``make -f scripts/checks.mk checks``, which goes on past a
 failed check and fails at the end. Tool threads follow ``TOOL_THREADS`` (4).
-With ``ECO=1`` every check reads the top of release 1.2 instead, the ECO's
-layout under ``build/srs_top_eco`` and the sign-off report of
-``srs_top_eco``, and the idle power runs the patched bench.
+
+``ECO=1`` applies only while ``eco/`` holds a patch (``eco/rtl.patch``). Every
+check then reads the ECO's top instead, its layout under
+``build/srs_top_eco`` and the sign-off report of ``srs_top_eco``, and the idle
+power runs the patched bench. Release 1.2 is now part of ``rtl/``, so
+``eco/`` holds no patch and you leave ``ECO`` unset. The project's Makefile
+stops on ``ECO=1`` without a patch, but ``scripts/checks.mk`` alone does not
+look for one and would read whatever an earlier ECO left in
+``build/srs_top_eco``.
 
 =============== ========================================= ============
 Target          What it reads                             Time
@@ -40,6 +46,12 @@ exits non-zero on a failure. A missing file, a report or line that cannot be
 read, a crash or a failed tool run fails the check too, with ``cannot run`` in
 its line. A miss stands in ``signoff/pending`` under the check's name, which
 has no colon, for example ``idle-power``.
+
+A single item of the ``targets`` check can stand there instead as
+``targets:NAME``, for example ``targets:leakage_top``. The check prints that
+item as ``MISS`` and counts it apart in its closing line
+(``N passed, N listed misses, N failed``), so it does not fail the check. A
+listed item that passes fails the check, so that you remove its line.
 
 Results
 -------
@@ -86,6 +98,11 @@ ran on the ungated clock between occasions. With the CFAR's own clock gate
 The top's other cells (clock tree and port buffers) take 1.72 mW of the idle
 window, the reference store 0.63 mW and the sample input 0.44 mW.
 
+The release 1.3 items (``cells_added_*`` and ``leakage_*`` of the targets,
+``full_load_power`` of the idle power) came after C2. On release 1.2's
+results (run R4) each of them fails, as it must. None has been judged on a
+release 1.3 layout yet.
+
 Scan chain maps
 ---------------
 
@@ -98,6 +115,60 @@ built one, and CI checks the partition's (``make scan-map-part-check``) after
 its placement. The check was seen to fail on a kept map with one order
 changed (line 100), and, with ``cannot run``, on a missing built map, a map
 without its header and a row without a flop name.
+
+Sign-off goals
+--------------
+
+Release 1.3 adds two goals to each level's sign-off configuration
+(``signoff/srs_part.toml`` and ``signoff/srs_top.toml``), set from release
+1.2's run R4 before the first 1.3 layout. Sign-off works each figure out from
+its own report and judges it against the limit.
+
+=================== ========================================= ============ ============
+Figure              Value                                     ``srs_part`` ``srs_top``
+=================== ========================================= ============ ============
+``cell_power_mw``   ``power_mw - macro_power_mw``             6.634 mW     4.238 mW
+``cell_leakage_mw`` ``leakage_power_mw`` less the macros'     0.00745 mW   0.01004 mW
+                    Liberty leakage, 1.8046 mW in the
+                    partition and 0.2578 mW at the top
+=================== ========================================= ============ ============
+
+The limits are 10% under release 1.2's standard-cell power (7.372 and
+4.710 mW) and 30% under its cells' leakage (0.01065 and 0.01435 mW). Each
+macro leaks 0.1289 mW by its Liberty, which no layout step changes. The
+partition holds 14 macros. The top's figure counts the spine's two reference
+macros only, because the partitions count in their own run.
+
+Cells added by the layout
+-------------------------
+
+``make cell-causes`` counts the cells that each layout stage adds and
+removes at both levels, by cause, with ``scripts/cell_causes.py``. It reads
+the synthesized netlist and the stage DEFs under ``build/srs_part`` and
+``build/srs_top``, counts kit cells with signal pins only (no tap, fill,
+decap or macro), and gives each added cell a cause by the name that the
+repair or the step gave it (hold, setup buffering, design rules, port
+buffers, clock tree, scan stitch, spare cells), or by its cell for copies of
+a tie cell. It prints one table a level and writes it with a CSV to
+``build/checks/cell_causes``.
+
+Each level's total must equal sign-off's ``placed_cells - synth_cells``, and
+the target fails when it does not, or when a netlist, a DEF or the sign-off
+report cannot be read. Run it after both levels' sign-off. Run B1 gives
+release 1.2's tables.
+
+Spare cell map
+--------------
+
+The map of the spare cells (name, cell, x and y in um, level) is kept in
+``doc/spare_cells.tsv`` as a generated file, with its generator
+``scripts/spare_map.py`` named in its first line. ``make spare-map`` writes
+it from both levels' final DEFs as they stand, and fails when a DEF is
+missing or holds no spare cell. ``make spare-map-check`` writes the map
+afresh to ``build/handoff_check/spare_cells.tsv`` and fails when the kept map
+differs from it or is missing, so it fails until the map is first committed.
+``make handoff`` runs that check. Whenever a layout moves a spare cell, run
+``make spare-map`` and commit the map.
 
 Flat timing
 -----------
@@ -190,6 +261,14 @@ Item                    How it is measured
 ``ir_drop``             drop of each rail in the partition's and the top's sign-off
                         reports, added, at most 2.5%. Each report must name the
                         current final DEF of its level, else it counts as missing
+``cells_added_part``,   cells that the layout adds, taken as sign-off's
+``cells_added_top``     ``placed_cells - synth_cells`` less the spare cells, which
+                        are counted by the ``spare_`` prefix of their names in the
+                        level's final DEF. At most 2,616 in the partition and 4,768
+                        at the top, a quarter and a third under release 1.2's 3,489
+                        and 7,152 (run B1)
+``leakage_part``,       sign-off's whole ``leakage_power_mw`` of each level, at most
+``leakage_top``         70% of release 1.2's 1.8152 and 0.2722 mW (run B1)
 ======================= ===========================================================
 
 A register that holds its own value through its enable adds no stage to the
@@ -197,6 +276,13 @@ reference count. The 20 um bound is about the depth of the widest logic
 channel that faces macro pins (the FFT channel, 18.8 um). A read register
 that selects between macros lies between them, so its distance is taken to
 the nearest one.
+
+The memory macros hold 1.8046 mW of the partition's leakage and 0.2578 mW of
+the top's by their Liberty, more than the limits of ``leakage_part`` and
+``leakage_top`` allow, so no layout change can meet them. List both in
+``signoff/pending`` as ``targets:leakage_part`` and ``targets:leakage_top``.
+The sign-off goal ``cell_leakage_mw`` (see Sign-off goals) holds the cells'
+own share instead.
 
 Limits: the traces follow connectivity, not logic, so a path that a constant
 blocks still counts, and the utilization is that of the partition alone, as
@@ -224,13 +310,18 @@ The layout tool then reads the netlists, the parasitics and the functional
 constraints at the typical corner, takes each window's activity, and reports
 power by group. Standard-cell power is the sum of the sequential,
 combinational and clock groups, without macros and pads. The figure is the
-idle window's share of the full window's, at most 15%. The check also lists
-the idle window's power by unit, and fails when less than 90% of the pins
-take an activity from the run. It copies its inputs first, so the run and the
-power analysis see one netlist even while the flow writes new ones.
+idle window's share of the full window's, at most 15%. A second item,
+``full_load_power``, holds the die's standard-cell power in the full window
+to at most 51.17 mW, 10% under release 1.2's 56.857 mW (run B1). The check
+also lists the idle window's power by unit, and fails when less than 90% of
+the pins take an activity from the run. It copies its inputs first, so the
+run and the power analysis see one netlist even while the flow writes new
+ones.
 
 Until the top is routed, the check runs the routed partition inside the RTL
 top and judges ``u_part_ne`` alone (``POWER_MODE=partition``), and says so.
+``full_load_power`` then holds one partition to the die's limit, so it means
+something only on the routed top.
 
 Limits: the idle window includes the workload's reference writes, so it is
 an upper bound of the power of a quiet host. Glitches are not counted, and

@@ -332,7 +332,8 @@ rests on an assumption about the design that does not hold, the row says so.
        1.2 behaviour, with a section on what 1.1 did and the advice to write
        ``REF_ADDR`` after any reset. The plan now names the 1.2 interface.
      - bench ``commit_open`` and ``held_resets`` (built from the 1.2
-       interface), ``commit_open`` on the 1.1 RTL (``make eco-bench-old``)
+       interface), ``commit_open`` on the 1.1 register file
+       (``make bench-old``)
    * - E2
      - serious
      - A commit that the core carried out but the ring never accepted,
@@ -423,4 +424,4 @@ rests on an assumption about the design that does not hold, the row says so.
        against the reference writes that it sees, and was seen to fail on a
        copy whose flag clears early.
      - the bench's ``pending_shown`` check in every run, seen to fail on the
-       broken copy of ``make eco-bench-broken``
+       broken copy ``pending_early`` of ``make bench-broken``

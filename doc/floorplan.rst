@@ -330,11 +330,19 @@ Flops are swapped for their scan twins after the floorplan: DFFHQNx1 to x3
 become SDFHx1 to x3, which keep D, CLK and QN, so every chain inverts at
 each flop. The reset synchronizers' flops have an asynchronous clear and no
 scan twin, and stay out of the chains. After a first global placement the
-flops are stitched by place: they are ordered along bands of 40 rows, west to
-east and back, cut into equal chains, and each chain is turned to end at its
-west end near the ports. The last flop of a chain drives the scan output
-through an AND2 with ``test_mode``. No chain ends on a synchronizer's first
-stage.
+flops are stitched by place. The flops behind each clock gate, or on the
+tree's root, are kept together, and these groups follow one another by the
+place of their flops' centre along bands of 40 rows, west to east and back.
+Within a group the flops are ordered along the same bands. The order is cut
+into equal chains, and each chain is turned to end at its west end near the
+ports. The last flop of a chain drives the scan output through an AND2 with
+``test_mode``. No chain ends on a synchronizer's first stage.
+
+Keeping a clock gate's flops together keeps most shift paths on one leaf of
+the tree, where they need no hold buffer. In release 1.2, whose chains
+followed the bands alone, 1,142 of the top's 1,559 hold-buffered endpoints
+were scan inputs, and every one of them lay between flops on different
+leaves (run B1).
 
 ================== ======== ========= ====================================
 Level              Chains   Flops     Longest chain
@@ -427,10 +435,12 @@ The spares stay out of the scan chains. The swap runs before they exist, and
 the stitch takes only flops with SI and SE pins, which DFFHQNx1 has not.
 
 You can write the map of the spares with ``make spare-map``. It reads both
-levels' final DEFs as they stand and writes ``build/handoff/spare_cells.tsv``
-with the name, cell, place in um and level of each spare cell. It fails when
-a DEF is missing or holds no spare cell. Set ``SPARE_PART_DEF``,
-``SPARE_TOP_DEF`` or ``SPARE_MAP`` to read or write other files.
+levels' final DEFs as they stand and writes ``doc/spare_cells.tsv``, which
+is committed and goes into the hand-off, with the name, cell, place in um
+and level of each spare cell. It fails when a DEF is missing or holds no
+spare cell. ``make spare-map-check`` writes the map afresh and fails if the
+committed one differs. Set ``SPARE_PART_DEF``, ``SPARE_TOP_DEF`` or
+``SPARE_MAP`` to read or write other files.
 
 With the spares, both levels were taken from the scan swap through global
 placement, scan stitch, detailed placement and the clock tree, and the counts
@@ -456,13 +466,53 @@ From placement to GDS
 ---------------------
 
 Every layout stage times each mode at the slow and the fast corner, in a
-scene of each. Setup is repaired at the slow corner and hold at both, with a
-margin of 10 ps, so that fast-corner hold keeps some room for flat timing.
-The top also repairs once more on extracted wires after detailed routing,
-because the ring's input paths lose most of their fast-corner hold margin
-there.
+scene of each. Setup is repaired at the slow corner and hold at both. Hold is
+repaired to a margin on top of the constraints' 8 ps of uncertainty, 6 ps in
+the partition and 10 ps at the top, so that fast-corner hold keeps some room
+for flat timing. The hold repair (the hook ``repair_hold`` in ``tools/``)
+pads only the ends that miss the margin, because the layout tool otherwise
+also pads ends that meet it, for coupling and variation that sign-off does
+not count. The partition's margin was 10 ps in release 1.2, when 215 of its
+792 hold cells served ends that met hold without them but within that margin
+(run B1). The top also repairs once more on extracted wires after detailed
+routing, because the ring's input paths lose most of their fast-corner hold
+margin there.
 
-The last stage of each level fills every gap in the rows with filler cells of
+The floorplan stage keeps every later repair to what timing and the limits
+ask, through the hook ``repair_for_limits_only`` in ``tools/``. The setting is
+kept in the database, so the stages that follow inherit it. Without it the
+layout tool also cures nets against crosstalk from their neighbours, which no
+limit of the specification asks for. Those cures put about a thousand
+buffers on nets beside the top's blocks in release 1.2, and a trial on that
+release's netlist cut the cells that the top's route stage adds from 2,636 to
+about 730.
+
+Synthesis ties every constant macro pin of the partition to one tie cell,
+the register files' 512 write mask pins among them, and in release 1.2 the
+repair put 519 buffers behind it. Detailed placement therefore gives each
+macro a tie cell of its own for its constant pins
+(``flow/common/macro_ties.tcl``), placed just outside the macro's edge at the
+middle of those pins, and sets the cell and its net dont_touch. A tie net has
+no slew or load limit to meet.
+
+After routing, the recover stage (``flow/part/recover.tcl`` and
+``flow/top/recover.tcl``, with ``flow/common/recover_power.tcl``) swaps LVT
+cells to their RVT twins to cut leakage. It times on the extracted wires,
+which a swap within one footprint leaves as they are, and swaps the cells
+with the most setup slack through them first, in batches of up to 512. After
+each batch it times again and undoes the batch if any mode's worst setup
+slack at the slow corner falls below 10 ps in the partition or 15 ps at the
+top, or any hold slack below the hold margin. Where a slack starts below its
+margin, its start is the floor. A failed batch is tried again at half its
+size, and a cell with less slack through it than the margin stays LVT. Cells
+that drive a clock net are not swapped, because a slower clock buffer would
+move the skew that the tree and the hold repair were balanced to. The stage
+prints the standard-cell leakage and total power at the typical corner
+before and after. A trial on release 1.2's routed layouts cut the cells'
+leakage by 41% in the partition and 48% at the top.
+
+The last stage of each level, finish, reads the recover stage's database
+(``9_recover.odb``). It fills every gap in the rows with filler cells of
 both flavours, checks the antennas (the kit has no antenna rules, so none can
 fail) and writes the final DEF, netlist and SPEF. Decap cells are not used,
 because their metal could meet the routed wires. The GDS is streamed from
@@ -482,10 +532,12 @@ routed.
 Running the flow
 ----------------
 
-``flow/flow.mk`` holds the rules. Each stage writes a database and a DEF
-under ``build/srs_part`` or ``build/srs_top`` and is redone only when the
-content of one of its inputs changes, which a stamp of their SHA-256 sums
-follows.
+``flow/flow.mk`` holds the rules. The layout stages of each level are
+floorplan, power grid, scan swap, global placement, scan stitch, detailed
+placement, clock tree, route, recover and finish, in that order. Each stage
+writes a database and a DEF under ``build/srs_part`` or ``build/srs_top`` and
+is redone only when the content of one of its inputs changes, which a stamp
+of their SHA-256 sums follows.
 
 ================================ ===============================================
 Target                           Result
@@ -495,6 +547,8 @@ Target                           Result
 ``part-place``                   floorplan, grid, scan swap, global placement,
                                  stitch and detailed placement of the partition
 ``part-cts``, ``part-route``     clock tree and routing of the partition
+``part-recover``                 threshold recovery of the routed partition,
+                                 ``build/srs_part/9_recover.odb``
 ``part-finish``                  fill, ``build/srs_part/final/srs_part.def``,
                                  its netlist and SPEF
 ``part-views``                   the partition's LEF and one timing view a

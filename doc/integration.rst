@@ -40,9 +40,10 @@ Hand-off views
 
 ``make handoff`` builds both levels to GDS with their views, checks the pin
 order tables against the final layouts, and gathers the views in
-``build/handoff``, one folder a level (``srs_part`` and ``srs_top``).
-``make signoff`` runs it first and then signs off both levels on what it
-built.
+``build/handoff``, one folder a level (``srs_part`` and ``srs_top``). It
+fails when the committed spare cell map (``doc/spare_cells.tsv``) does not
+match the final layouts. ``make signoff`` runs it first and then signs off
+both levels on what it built.
 
 ===================== ============================================ ==========================================
 View                  Files                                        Contents
@@ -65,6 +66,8 @@ MBIST map             the Memory BIST map page, in both folders    fail bit, mac
                                                                    each of the 58 macros
 Partition budgets     the Partition port budgets page, in both     each partition port group's budget split
                       folders                                      and its worst flat slack
+Spare cell map        ``spare_cells.tsv``, in both folders         name, cell, x and y in um, and level of
+                                                                   every spare cell
 Pin order             ``srs_part_pins.tsv`` and                    port, direction, layer, edge and offset
                       ``srs_part_pins_mirrored.tsv`` (partition),  of every signal pin
                       ``srs_top_pins.tsv`` (top)
@@ -446,6 +449,23 @@ leaves ``scan_out`` inverted if L - i is odd.
 
 The last flop of every chain drives its scan output through an AND gate with
 ``test_mode``, so every ``scan_out`` is low while ``test_mode`` is low.
+
+Spare cells
+-----------
+
+From release 1.3, both levels carry spare cells in their base layers, so
+that a late fix can be made in the metal layers alone. The partition holds
+34 groups and the top's spine 40, each of eight cells: a NAND2, a NOR2, an
+inverter, an AO21, a mux made of an AO22 and its select inverter, a flop,
+and a tie cell that holds every input of the group low. Every output is
+open, and the spare flops are in no scan chain. The floorplan document gives
+the cells, the count and how the groups are spread.
+
+The spare cell map gives each spare cell by name, with its cell, its place in
+um and its level. A partition row gives the place in the partition as drawn,
+and a top row the place on the die. The partition's groups lie in each of
+its four instances, mirrored about the vertical axis in ``u_part_nw`` and
+``u_part_sw`` as their pins are.
 
 Figures of the signed-off runs
 ------------------------------

@@ -16,6 +16,7 @@ File                      Module or package   Role
 ``tb/srs_tb_ring.sv``     ``srs_tb_ring``     ring driver and forwarding checker
 ``tb/srs_tb_source.sv``   ``srs_tb_source``   sample stream and ``smp_tready`` checks
 ``tb/srs_tb_monitor.sv``  ``srs_tb_monitor``  report consumer and AXI4-Stream assertions
+``tb/srs_tb_pending.sv``  ``srs_tb_pending``  held reference word and ``REF_PENDING``
 ``tb/srs_tb_faults.sv``   ``srs_tb_faults``   port faults for the error-injection runs
 ========================= =================== ================================================
 
@@ -178,11 +179,10 @@ Runs
      - R2
    * - reference_write
      - ``+test=reference_write +seed=5``
-     - A commit during an occasion: its first request is refused,
-       ``REF_PENDING`` is seen, the repeat is accepted only after the last
-       multiply, and the report equals the model with the old reference. The
-       other 511 words of the new reference follow at once, and ``REF_ADDR``
-       advances.
+     - A commit during an occasion: it is accepted at its repeat and its word
+       is held, a second commit waits until the last multiply, and the first
+       report equals the model with the old reference, the second with the
+       new one (see Release 1.2 bench).
      - R3, R4
    * - resets
      - ``+test=resets +seed=6``
@@ -253,6 +253,11 @@ Runs
        0's first forward stage takes no shift and adds each pair to -32,766,
        three below the butterfly's saturation bound.
      - S2
+   * - commit_open to reset_overlap
+     - ``+test=commit_open,commit_open_bist,held_requests,held_resets,lock_end,reset_overlap +seed=12``
+     - The six tests of the held reference commit, in order (see Release 1.2
+       bench).
+     - E1 to E9
 
 Every reset in ``resets``, ``reset_cdc`` and ``mbist`` is released while an
 ``ID`` read is sent in every ``ring_clk`` cycle, the first one taken in the
@@ -714,31 +719,37 @@ Release 1.2 bench
 
 In release 1.2 the core carries out a ``REF_COMMIT`` at once, locked or not,
 holds its word while the reference is locked and writes it when the lock
-ends (see "Release 1.2 plan: a held reference commit"). The bench for this change is a patch,
-``eco/tb.patch``, which ``make eco-src`` applies to the copy of ``tb/`` in
-``build/eco/src/`` after ``eco/rtl.patch``. The release's own ``tb/`` is
-not changed.
+ends (see "Release 1.2 plan: a held reference commit"). Its bench was first
+kept as a patch in ``eco/`` and is now part of ``tb/``. It adds the pending
+checker, rewrites ``reference_write`` and adds six tests, which run in order
+as the twelfth entry of ``tb/run_bench.sh`` and of both levels' sign-off
+lists. ``make bench`` runs them with the rest.
 
-These targets run it:
+Two more targets, in ``scripts/bench.mk``, show that the new tests can fail:
 
 =========================== ==================================================================
 Target                      What it does
 =========================== ==================================================================
-``make eco-bench``          builds the patched bench on the patched RTL in ``build/eco/bench/``
-                            and runs what ``tb/run_bench.sh`` runs, with the twelve entries of
-                            ``designs/srs_top_eco.json``. It fails on any failed run.
-``make eco-bench-old``      runs ``commit_open`` and ``commit_open_bist`` of the patched bench
-                            on the RTL of release 1.1 in ``build/eco/old/``. It passes only if
-                            both fail at the acceptance bound.
-``make eco-bench-broken``   applies each patch of ``eco/broken/`` to its own copy of the
-                            patched RTL under ``build/eco/broken/`` and passes only if the named
-                            run fails at the named check.
+``make bench-old``          copies ``rtl/`` and ``tb/`` to ``build/bench_fail/old/``, puts back
+                            release 1.1's ``rtl/srs_regs.sv`` from commit 82d3d69 (read with
+                            git, so the checkout needs its history) and runs ``commit_open``
+                            and ``commit_open_bist``. It passes only if both fail at the
+                            acceptance bound.
+``make bench-broken``       applies each patch of ``tests/broken/`` to its own copy of
+                            ``rtl/`` and ``tb/`` under ``build/bench_fail/broken/`` and passes
+                            only if the named run fails at the named check.
 =========================== ==================================================================
 
-The patched ``run_bench.sh`` takes the project root from ``BENCH_PROJECT``
-and its output folder from ``BENCH_OUT``, and reads the sources from the
-folder that holds it. ``eco/expect_failure.sh`` builds a copy without
+Both call ``scripts/expect_failure.sh``, which builds a copy without
 optimization and checks that each run fails on its pattern.
+``tb/run_bench.sh`` takes the project root from ``BENCH_PROJECT`` and its
+output folder from ``BENCH_OUT``, and reads the sources from the folder that
+holds it, so that it can also run from a patched copy. ``make eco-bench``
+runs it that way for the next change to the released top, on a copy of
+``rtl/`` and ``tb/`` with ``eco/rtl.patch`` applied, and ``eco/tb.patch``
+where there is one.
+While ``eco/`` holds no patch, every ``eco-*`` target only prints that there
+is none.
 
 Each test now runs in a process of its own. With every test inlined into
 one initial block, Verilator made one function of it, whose compile took
@@ -829,7 +840,7 @@ second occasion, now run too, the model with the new one.
 
 Every wrong word that a test places is the inverse of the reference word,
 so a word written early, late, twice or at another address changes a
-report. ``eco/broken/word_at_take.patch`` shows that one wrong word is
+report. ``tests/broken/word_at_take.patch`` shows that one wrong word is
 enough.
 
 Acceptance bound
@@ -857,7 +868,7 @@ bench's task ``hold_word``, it sends a ``STATUS`` read in the ring cycle
 after the commit's acceptance and reads ``REF_ADDR`` right after, so that
 read is judged.
 
-On ``eco/broken/pending_early.patch``, whose ``STATUS`` bit falls with the
+On ``tests/broken/pending_early.patch``, whose ``STATUS`` bit falls with the
 commit's acknowledge, ``commit_open_bist`` fails with::
 
    pending_shown: STATUS read at 4819.2 ns showed REF_PENDING clear, but the
@@ -869,7 +880,7 @@ Fault 13 (``REF_PENDING`` read as 0 at the ports) now fails
 Broken copies
 ~~~~~~~~~~~~~
 
-``make eco-bench-broken`` builds these, and each fails first at the check
+``make bench-broken`` builds these, and each fails first at the check
 named here:
 
 ======================== ====================================================== ================ ================================
@@ -884,13 +895,13 @@ address_reset            the core reset clears ``REF_ADDR`` under a held word   
 address_kept             both resets drop the word but keep ``REF_ADDR``        reset_overlap    ``REF_ADDR`` after a dropped word
 ======================== ====================================================== ================ ================================
 
-The last puts back the expression of an earlier ``eco/rtl.patch``, in which
-the core reset cleared ``REF_ADDR`` only where no word was held.
-``reset_overlap`` found that fault on it. Where the two resets overlap at
+The last puts back the expression of an earlier draft of the release 1.2
+RTL, in which the core reset cleared ``REF_ADDR`` only where no word was
+held. ``reset_overlap`` found that fault on it. Where the two resets overlap at
 the registers for exactly one cycle, that cycle clears ``ref_pending`` but
 not the address, so the word is dropped and ``REF_ADDR`` keeps its address
 (``STATUS`` 0000 and ``REF_ADDR`` 1f3 with the core reset rising 15.2 ns
-after the ring reset fell, seed 12). The present patch clears the address
+after the ring reset fell, seed 12). The released RTL clears the address
 whenever the ring reset is low too.
 
 Closed register path
@@ -898,8 +909,9 @@ Closed register path
 
 ``register_closed_ring_cycles`` is the longest time, in ``ring_clk`` cycles,
 from the first copy of a request of ``commit_open`` to the copy that was
-accepted. The figures come from ``make eco-bench`` (release 1.2) and ``make
-eco-bench-old`` (release 1.1), seed 12:
+accepted. The figures come from release 1.2's run of its targets ``make
+eco-bench`` (release 1.2) and ``make eco-bench-old`` (release 1.1), seed 12,
+which ``make bench`` and ``make bench-old`` have since replaced:
 
 ========== =============================== ========== =================================================
 RTL        ``register_closed_ring_cycles`` Time       Longest request
@@ -915,9 +927,12 @@ commit, as the failing case does.
 Results of the release 1.2 bench
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make eco-bench`` passed all 51 of its runs and error-injection cases on
-the patched RTL, and ``make eco-bench-old`` and ``make eco-bench-broken``
-passed, on a build machine with other jobs running. Each new test was also
+These results are release 1.2's run, made before the release was folded
+into ``rtl/`` and ``tb/``, with that release's targets and folders under
+``build/eco/``. ``make eco-bench`` passed all 51 of its runs and
+error-injection cases on the patched RTL, and ``make eco-bench-old`` and
+``make eco-bench-broken`` passed, on a build machine with other jobs
+running. Each new test was also
 run alone on the RTL of release 1.1, from the build that ``make
 eco-bench-old`` leaves in ``build/eco/old/``:
 

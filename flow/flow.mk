@@ -207,7 +207,8 @@ $(TOP_BUILD)/synth/srs_top.v: $(TOP_BUILD)/synth/inputs.sha
 	  srs_part $(PART_PLACED_VIEW)) > $(TOP_BUILD)/synth/synth.log 2>&1; status=$$?; \
 	  sed -n $(tool_summary) $(TOP_BUILD)/synth/synth.log; exit $$status
 
-$(TOP_BUILD)/2_floorplan.sha: $(TOP_BUILD)/synth/srs_top.v FORCE
+# The top's stages read the final partition's views, so build them first
+$(TOP_BUILD)/2_floorplan.sha: $(TOP_BUILD)/synth/srs_top.v $(PART_VIEWS) FORCE
 	@$(call content_stamp,$@,$< flow/top/floorplan.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_floorplan.sha

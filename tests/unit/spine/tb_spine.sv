@@ -395,6 +395,8 @@ module tb_spine;
     logic [15:0] value;
     logic [15:0] status;
     logic [127:0] word;
+    logic [127:0] held_word;
+    int unsigned accept_cycle;
     bit backdoor;
     int unsigned bist_start_cycle;
     if (!$value$plusargs("seed=%d", seed)) begin
@@ -443,30 +445,52 @@ module tb_spine;
     fork
       run_occasion(0, 2, 2, 3, 8'h80, 5, 8'h3C);
       begin
-        logic [127:0] new_word;
         repeat (2000) @(negedge clk);
-        new_word = ~reference[77];
+        held_word = ~reference[77];
         write_register(INDEX_REF_ADDR, 16'd77);
         for (int i = 0; i < 8; i++) begin
-          write_register(INDEX_REF_DATA0 + 10'(i), new_word[16*i +: 16]);
+          write_register(INDEX_REF_DATA0 + 10'(i), held_word[16*i +: 16]);
         end
-        fork
-          write_register(INDEX_REF_COMMIT, 16'h0000);
-          begin
-            repeat (4000) @(negedge clk);
-            read_register(INDEX_STATUS, status);
-            if (!status[STATUS_REF_PENDING]) begin
-              fail("REF_PENDING not set for a commit during the occasion");
-            end
-          end
-        join
-        reference[77] = new_word;
-        if (commit_cycle <= last_read_cycle) begin
-          fail($sformatf("commit at %0d, last reference read at %0d", commit_cycle, last_read_cycle));
+        write_register(INDEX_REF_COMMIT, 16'h0000);
+        accept_cycle = cycle;
+
+        // Check the held state while the occasion is locked
+        read_register(INDEX_STATUS, status);
+        if (!status[STATUS_REF_PENDING]) begin
+          fail("REF_PENDING not set after the commit was accepted during the occasion");
         end
-        $display("tb_spine: held commit written %0d cycles after the last reference read", commit_cycle - last_read_cycle);
+        read_register(INDEX_REF_ADDR, value);
+        if (value !== 16'd77) begin
+          fail($sformatf("REF_ADDR reads %0d while word 77 is held", value));
+        end
+
+        // Reload the data registers, which must leave the held word as it is
+        for (int i = 0; i < 8; i++) begin
+          write_register(INDEX_REF_DATA0 + 10'(i), reference[77][16*i +: 16]);
+        end
       end
     join
+
+    // Update the model only after occasion 0. The store takes the held word
+    // when the lock ends, so occasion 0 used the old word and occasion 1 must
+    // use the new one.
+    if (accept_cycle >= last_read_cycle) begin
+      fail($sformatf("REF_COMMIT accepted at %0d, not before the last reference read at %0d", accept_cycle, last_read_cycle));
+    end
+    if (commit_cycle <= last_read_cycle) begin
+      fail($sformatf("held word written at %0d, last reference read at %0d", commit_cycle, last_read_cycle));
+    end
+    read_register(INDEX_STATUS, status);
+    if (status[STATUS_REF_PENDING]) begin
+      fail("REF_PENDING still set after occasion 0");
+    end
+    read_register(INDEX_REF_ADDR, value);
+    if (value !== 16'd78) begin
+      fail($sformatf("REF_ADDR reads %0d after the held word 77 was written", value));
+    end
+    reference[77] = held_word;
+    $display("tb_spine: commit accepted %0d cycles before the last reference read, written %0d cycles after it",
+             int'(last_read_cycle - accept_cycle), int'(commit_cycle - last_read_cycle));
 
     // Second occasion with other settings, consumer stalled across its end
     fork

@@ -158,13 +158,18 @@ def def_cells(path):
 
 
 def cause(name, master):
+    leaf = re.split(r"[./]", name)[-1]
+    if leaf.startswith("spare_"):
+        return "spare cells"
     if TIE.match(master):
         return TIE_CAUSE
-    leaf = re.split(r"[./]", name)[-1]
     for label, pattern in CAUSES:
         if pattern.match(leaf):
             return label
     return OTHER
+
+
+STAGES_WITHIN_NUMBER = ["route", "recover"]
 
 
 def stage_files(level_dir, level):
@@ -172,7 +177,10 @@ def stage_files(level_dir, level):
     for file_name in os.listdir(level_dir):
         match = STAGE_DEF.match(file_name)
         if match:
-            stages.append((int(match.group(1)), f"{match.group(1)}_{match.group(2)}", os.path.join(level_dir, file_name)))
+            # Stages of one number run in the flow's order: route, then recover
+            order = STAGES_WITHIN_NUMBER.index(match.group(2)) if match.group(2) in STAGES_WITHIN_NUMBER else 0
+            stages.append(((int(match.group(1)), order), f"{match.group(1)}_{match.group(2)}",
+                           os.path.join(level_dir, file_name)))
     if not stages:
         raise CauseError(f"{level_dir} holds no stage DEF")
     stages.sort()

@@ -90,6 +90,11 @@ set cts_max_skew 30
 # within the 10 ps margin then used (run B1)
 set hold_margin 6
 
+# Constant macro pins share a tie cell in groups of 8 along the macro's edge;
+# one tie for a register file's 64 write mask pins left 96 routing faults
+# beside the pins, groups of 16 left 17, groups of 8 none
+set macro_tie_group 8
+
 # Power recovery: setup slack in ps that the threshold swap keeps at every
 # endpoint
 set recover_setup_margin 10

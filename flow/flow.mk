@@ -11,7 +11,7 @@ EMPTY_MACROS := ^fake(ram_256x128|regfile_128x64)$$
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE part-synth part-floorplan part-pdn part-scan-swap part-global-place part-finish part-gds \
-  part-scan-stitch part-place part-cts part-route part-recover part-check part-picture part-views top-synth top-floorplan \
+  part-scan-stitch part-place part-cts part-route part-recover part-check part-picture part-spares-picture part-views top-synth top-floorplan \
   top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-cts top-route top-recover top-finish top-gds \
   top-check top-picture top-views handoff signoff
 FORCE:
@@ -92,7 +92,7 @@ $(PART_BUILD)/6_scan_stitch.odb: $(PART_BUILD)/6_scan_stitch.sha
 	$(call layout_stage,scan_stitch,flow/part/scan_stitch.tcl,$(PART_BUILD))
 
 $(PART_BUILD)/7_detail_place.sha: $(PART_BUILD)/6_scan_stitch.odb FORCE
-	@$(call content_stamp,$@,$< flow/part/detail_place.tcl flow/common/macro_ties.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+	@$(call content_stamp,$@,$< flow/part/detail_place.tcl flow/common/macro_ties.tcl flow/common/hold_test_trees.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/7_detail_place.odb: $(PART_BUILD)/7_detail_place.sha
 	$(call layout_stage,detail_place,flow/part/detail_place.tcl,$(PART_BUILD))
@@ -186,6 +186,14 @@ part-picture: $(PART_BUILD)/final/srs_part.gds
 	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl \
 	  > $(PART_BUILD)/picture.log 2>&1
 
+# Picture of the final partition's spare cells among its macros, with the
+# other cells and every wire left out
+part-spares-picture: $(PART_BUILD)/final/srs_part.gds
+	@echo "== picture of the spare cells of srs_part"
+	PICTURE_DEF=$(PART_BUILD)/final/srs_part.def PICTURE_PNG=doc/images/srs_part_spares.png PICTURE_ONLY="spare_*" \
+	  PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl > $(PART_BUILD)/spares_picture.log 2>&1
+
 # Top
 TOP_BUILD := build/srs_top
 TOP_DESIGN := designs/srs_top.json
@@ -239,7 +247,7 @@ $(TOP_BUILD)/6_scan_stitch.odb: $(TOP_BUILD)/6_scan_stitch.sha
 	$(call layout_stage,scan_stitch,flow/top/scan_stitch.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))
 
 $(TOP_BUILD)/7_detail_place.sha: $(TOP_BUILD)/6_scan_stitch.odb FORCE
-	@$(call content_stamp,$@,$< flow/top/detail_place.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
+	@$(call content_stamp,$@,$< flow/top/detail_place.tcl flow/common/hold_test_trees.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/7_detail_place.sha
 	$(call layout_stage,detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))

@@ -23,4 +23,13 @@ set options {}
 foreach layer $::env(PICTURE_HIDE) {
   lappend options -display_option [list Layers/$layer false]
 }
+# Keep only the macros and the cells that a name pattern picks, such as the
+# spare cells, so that they stand out
+if {[info exists ::env(PICTURE_ONLY)]} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_ONLY) [$inst getName]]} {
+      odb::dbInst_destroy $inst
+    }
+  }
+}
 save_image -width 500 {*}$options $::env(PICTURE_PNG)

@@ -134,8 +134,11 @@ while {[llength $candidates]} {
       lappend ranked [list [slack_through [lindex $candidate 0]] $candidate]
     }
     set candidates {}
+    # A cell on no timed path, such as a buffer of the test controls that
+    # every mode holds constant, keeps its flavour: no check here would see
+    # its slower edge, while sign-off still holds its slew to the limit
     foreach entry [lsort -real -decreasing -index 0 $ranked] {
-      if {[lindex $entry 0] < $recover_setup_margin} {
+      if {[lindex $entry 0] < $recover_setup_margin || [lindex $entry 0] >= 1e29} {
         incr kept_lvt
       } else {
         lappend candidates [lindex $entry 1]

@@ -20,6 +20,7 @@ repair_design
 foreach mode [lsort [array names flow_sdc]] {
   read_sdc -mode $mode $flow_sdc($mode)
 }
+source $flow_dir/common/hold_test_trees.tcl
 detailed_placement
 improve_placement
 check_placement

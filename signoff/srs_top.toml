@@ -312,15 +312,6 @@ sources.VDD = [
   ["M9", 158.800, 81.120],
   ["M9", 158.800, 83.120],
   ["M9", 158.800, 85.120],
-  ["M9", 165.200, 69.120],
-  ["M9", 165.200, 71.120],
-  ["M9", 165.200, 73.120],
-  ["M9", 165.200, 75.120],
-  ["M9", 165.200, 77.120],
-  ["M9", 165.200, 79.120],
-  ["M9", 165.200, 81.120],
-  ["M9", 165.200, 83.120],
-  ["M9", 165.200, 85.120],
   ["M9", 152.400, 149.120],
   ["M9", 152.400, 151.120],
   ["M9", 152.400, 153.120],
@@ -339,15 +330,6 @@ sources.VDD = [
   ["M9", 158.800, 161.120],
   ["M9", 158.800, 163.120],
   ["M9", 158.800, 165.120],
-  ["M9", 165.200, 149.120],
-  ["M9", 165.200, 151.120],
-  ["M9", 165.200, 153.120],
-  ["M9", 165.200, 155.120],
-  ["M9", 165.200, 157.120],
-  ["M9", 165.200, 159.120],
-  ["M9", 165.200, 161.120],
-  ["M9", 165.200, 163.120],
-  ["M9", 165.200, 165.120],
   ["M9", 152.400, 229.120],
   ["M9", 152.400, 231.120],
   ["M9", 152.400, 233.120],
@@ -366,15 +348,6 @@ sources.VDD = [
   ["M9", 158.800, 241.120],
   ["M9", 158.800, 243.120],
   ["M9", 158.800, 245.120],
-  ["M9", 165.200, 229.120],
-  ["M9", 165.200, 231.120],
-  ["M9", 165.200, 233.120],
-  ["M9", 165.200, 235.120],
-  ["M9", 165.200, 237.120],
-  ["M9", 165.200, 239.120],
-  ["M9", 165.200, 241.120],
-  ["M9", 165.200, 243.120],
-  ["M9", 165.200, 245.120],
   ["M9", 152.400, 309.120],
   ["M9", 152.400, 311.120],
   ["M9", 152.400, 313.120],
@@ -393,15 +366,6 @@ sources.VDD = [
   ["M9", 158.800, 321.120],
   ["M9", 158.800, 323.120],
   ["M9", 158.800, 325.120],
-  ["M9", 165.200, 309.120],
-  ["M9", 165.200, 311.120],
-  ["M9", 165.200, 313.120],
-  ["M9", 165.200, 315.120],
-  ["M9", 165.200, 317.120],
-  ["M9", 165.200, 319.120],
-  ["M9", 165.200, 321.120],
-  ["M9", 165.200, 323.120],
-  ["M9", 165.200, 325.120],
   ["M9", 197.200, 29.120],
   ["M9", 197.200, 31.120],
   ["M9", 197.200, 33.120],
@@ -566,15 +530,6 @@ sources.VSS = [
   ["M9", 78.800, 41.120],
   ["M9", 78.800, 43.120],
   ["M9", 78.800, 45.120],
-  ["M9", 85.200, 29.120],
-  ["M9", 85.200, 31.120],
-  ["M9", 85.200, 33.120],
-  ["M9", 85.200, 35.120],
-  ["M9", 85.200, 37.120],
-  ["M9", 85.200, 39.120],
-  ["M9", 85.200, 41.120],
-  ["M9", 85.200, 43.120],
-  ["M9", 85.200, 45.120],
   ["M9", 72.400, 109.120],
   ["M9", 72.400, 111.120],
   ["M9", 72.400, 113.120],
@@ -593,15 +548,6 @@ sources.VSS = [
   ["M9", 78.800, 121.120],
   ["M9", 78.800, 123.120],
   ["M9", 78.800, 125.120],
-  ["M9", 85.200, 109.120],
-  ["M9", 85.200, 111.120],
-  ["M9", 85.200, 113.120],
-  ["M9", 85.200, 115.120],
-  ["M9", 85.200, 117.120],
-  ["M9", 85.200, 119.120],
-  ["M9", 85.200, 121.120],
-  ["M9", 85.200, 123.120],
-  ["M9", 85.200, 125.120],
   ["M9", 72.400, 189.120],
   ["M9", 72.400, 191.120],
   ["M9", 72.400, 193.120],
@@ -620,15 +566,6 @@ sources.VSS = [
   ["M9", 78.800, 201.120],
   ["M9", 78.800, 203.120],
   ["M9", 78.800, 205.120],
-  ["M9", 85.200, 189.120],
-  ["M9", 85.200, 191.120],
-  ["M9", 85.200, 193.120],
-  ["M9", 85.200, 195.120],
-  ["M9", 85.200, 197.120],
-  ["M9", 85.200, 199.120],
-  ["M9", 85.200, 201.120],
-  ["M9", 85.200, 203.120],
-  ["M9", 85.200, 205.120],
   ["M9", 72.400, 269.120],
   ["M9", 72.400, 271.120],
   ["M9", 72.400, 273.120],
@@ -647,15 +584,6 @@ sources.VSS = [
   ["M9", 78.800, 281.120],
   ["M9", 78.800, 283.120],
   ["M9", 78.800, 285.120],
-  ["M9", 85.200, 269.120],
-  ["M9", 85.200, 271.120],
-  ["M9", 85.200, 273.120],
-  ["M9", 85.200, 275.120],
-  ["M9", 85.200, 277.120],
-  ["M9", 85.200, 279.120],
-  ["M9", 85.200, 281.120],
-  ["M9", 85.200, 283.120],
-  ["M9", 85.200, 285.120],
   ["M9", 117.200, 69.120],
   ["M9", 117.200, 71.120],
   ["M9", 117.200, 73.120],

@@ -53,7 +53,8 @@ foreach net [$block getNets] {
         }
       }
 
-      # Stand the tie just outside the macro's edge, at the middle of its pins
+      # Stand the tie macro_tie_gap outside the macro's edge, at the middle of
+      # its pins, clear of the cells that the other pins need beside them
       set sum_x 0
       set sum_y 0
       foreach member $group {
@@ -65,10 +66,11 @@ foreach net [$block getNets] {
       }
       set pin_x [expr {$sum_x / [llength $group]}]
       set pin_y [expr {$sum_y / [llength $group]}]
+      set gap [expr {round($macro_tie_gap * [[ord::get_db_tech] getDbUnitsPerMicron])}]
       if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
-        set x [expr {[$box xMin] - 2 * [$tie_master getWidth]}]
+        set x [expr {[$box xMin] - $gap - [$tie_master getWidth]}]
       } else {
-        set x [expr {[$box xMax] + [$tie_master getWidth]}]
+        set x [expr {[$box xMax] + $gap}]
       }
       set x [expr {max([$core xMin], min($x, [$core xMax] - [$tie_master getWidth]))}]
       $tie setLocation $x $pin_y

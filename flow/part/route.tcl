@@ -16,6 +16,32 @@ global_route -start_incremental
 global_route -end_incremental
 
 detailed_route -output_drc $build_dir/9_route_drc.rpt
+
+# Route the nets of any violation left anew, wires removed, on the router's
+# other draws: a register file's read data pin beside the ends of the
+# macro's M4 rails was left shorted after all rounds of the first draw
+for {set draw 1} {$draw <= 3} {incr draw} {
+  set report [open $build_dir/9_route_drc.rpt]
+  set nets {}
+  foreach {match name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    if {$name ni {VDD VSS}} {
+      lappend nets $name
+    }
+  }
+  close $report
+  set nets [lsort -unique $nets]
+  if {[llength $nets] == 0} {
+    break
+  }
+  puts "route: [llength $nets] nets with violations routed again, draw $draw: [join $nets { }]"
+  foreach name $nets {
+    set net [[ord::get_db_block] findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $build_dir/9_route_drc.rpt -or_seed $draw
+}
 check_placement
 stage_checks {placement power_grid clocked timed routed route_violations}
 

@@ -94,6 +94,9 @@ set hold_margin 6
 # one tie for a register file's 64 write mask pins left 96 routing faults
 # beside the pins, groups of 16 left 17, groups of 8 none
 set macro_tie_group 8
+# and stand 2 um off the macro's edge: beside the pins they left a read data
+# pin of a register file without access
+set macro_tie_gap 2.0
 
 # Power recovery: setup slack in ps that the threshold swap keeps at every
 # endpoint

@@ -67,13 +67,18 @@ The macros are six fakeram_256x128 (16.72 by 84 um) and eight
 fakeregfile_128x64 (8.36 by 33.6 um), 10,674 um\ :sup:`2` in all. Runs P7
 and P9 gave 3,575 um\ :sup:`2` of cells and so a width of 100.818 um, rounded
 up to the 0.054 um site, a die of 17,421 um\ :sup:`2`. The check of the
-placed partition measured 52.99% (run C2).
+placed partition measured 52.99% (run C2). Release 1.3's clock gates took
+out the load enables of the gated registers, and the scan netlist fell 2.5%
+to 3,487 um\ :sup:`2`, so the outline was derived again: 99.9 by 172.8 um,
+a die of 17,263 um\ :sup:`2`, under the 17,422 um\ :sup:`2` ceiling of the
+specification. The top's die follows at 235.764 by 354.24 um.
 
 The logic channels share the width that the macros and keep-outs leave, as
 25%, 55% and 20% for the IO, FFT and window channels. The floorplan is drawn
 again from the netlist on every run, so the outline follows the RTL until it
-is frozen and then becomes a limit. The RTL is frozen at commit e7f00af, so
-100.818 by 172.8 um can now stand as the partition's outline.
+is frozen and then becomes a limit. The RTL was frozen at commit e7f00af,
+with an outline of 100.818 by 172.8 um; a change that moves the scan
+netlist's cell area by more than 1% derives it again, as release 1.3 did.
 
 Ports
 ~~~~~
@@ -108,7 +113,7 @@ abstracts, without the wires and straps from M5 up.
 ================================= ============================================
 Item                              Size (run T13)
 ================================= ============================================
-Die                               237.600 by 354.24 um
+Die                               235.764 by 354.24 um (237.600 until release 1.2)
 Partitions                        100.818 by 172.8 um each
 Channel between north and south   8.64 um (32 rows)
 Spine                             35.964 um, from x 100.818 to 136.782 um

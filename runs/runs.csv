@@ -32,3 +32,5 @@ R3,srs_part and srs_top (top figures),"make signoff SIGNOFF_FLAGS=--release from
 E1,srs_top_eco,"ECO of 1.1's routed top to GDS and views; whole sign-off with --record (PASS)",48.61,0,13.23,none reported,0,5150,E1.rst
 R4,srs_part and srs_top_eco (top figures),"make signoff ECO=1 SIGNOFF_FLAGS=--release from a clean checkout of 9da4fc8 (1.1 rebuilt, ECO applied, whole sign-off of srs_part and srs_top_eco with the release bars; own checks)",48.61,0,13.23,none reported,0,5150,R4.rst
 B1,srs_part and srs_top (release 1.2),"baseline of the 1.3 recovery from run R4: power by component, full load, Vt mix, cells by stage and cause (no layout run)",,,,,,,B1.rst
+P12,srs_part,"release 1.3 partition: make part-views part-gds with the 1.3 flow; whole sign-off with --record (PASS)",12.9,0,3.6,none reported,0,3871,P12.rst
+T14,srs_top,"release 1.3 top on P12's views: make top-views top-gds; whole sign-off with --record (PASS); own checks",3.9,0,9.8,none reported,0,4778,T14.rst

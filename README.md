@@ -32,10 +32,81 @@ budgets check (`runs/R3.rst`). Its final DEF and GDS files are byte for byte
 those of runs P11 and T13, whose SHA-256 `runs/R3.rst` lists.
 `signoff/pending` lists nothing.
 
+## Release 1.3
+
+Release 1.3 is a base-layer release. It folds release 1.2 into the sources,
+designs spare cells into both levels, and recovers power and area, with the
+function of 1.2, the locked bench and every target unchanged. The recovery
+goals were set from release 1.2's results (run B1) before the first 1.3
+layout and are checked at each level: by sign-off for the standard-cell
+power and the cells' own leakage, and by the own checks for the die's
+full-load power and the cells that the layout adds.
+
+- **Fold.** `rtl/` and `tb/` hold release 1.2's register file and bench, and
+  `tb/` equals the locked bench. The ECO stages, `scripts/eco_diff.py` and
+  the `srs_top_eco` configuration stay for the next change and start from the
+  released top; with no patch in `eco/`, every `eco-*` target and `ECO=1`
+  say so and run nothing. The 1.2 cases' fail checks are now `make bench-old`
+  (1.1's register file) and `make bench-broken` (`tests/broken/`), and the
+  spine's ring and whole-spine unit benches follow 1.2's commit rule.
+- **Spare cells.** 34 groups in the partition and 40 in the spine, each a
+  NAND2, NOR2, inverter, AO21, a mux (AO22 and its select inverter, since the
+  kit has no mux cell), a flop and a tie cell, 1% of each level's logic,
+  spread with the logic and denser beside the spine's register file,
+  scheduler and report path and the partition's control (floorplan
+  document, section Spare cells). Inputs are tied low, outputs open, gates
+  and ties dont_touch, flops free and outside the scan chains.
+  `doc/spare_cells.tsv` is their map (`make spare-map`), which the hand-off
+  ships and checks. The picture below shows the partition's groups among
+  its macros (run R5).
+- **Clock gates (power).** Sign-off's instance power of 1.2 put 94% of the
+  spine's standard-cell power and 77% of the partition's in flops and the
+  clock tree. The registers that the workload loads on a few percent of
+  cycles now take a gated clock through `srs_clock_gate`, with the exact
+  load condition as enable: the reference store, profile summer, sample
+  input and BIST sequencer in the spine, and the accumulator's and ring's
+  macro data registers and the memory collars in the partition. The
+  scheduler's gates were taken out again, since MBIST mode holds their
+  enables at 0 and left 86 endpoints unclocked.
+- **Cells at their causes.** The scan stitch keeps each clock gate's flops
+  together (1.2 had 1,142 of its hold-buffered ends on scan inputs, all
+  between leaves of the tree); the repairs skip the layout tool's crosstalk
+  cures, which added about a thousand buffers beside the top's blocks with
+  no limit asking for them; hold repair pads only ends that miss the margin,
+  and the partition's margin is 6 ps; the partition's constant macro pins
+  take one tie per 8 pins, 2 um off the macro, in place of the 519 buffers
+  behind synthesis' single tie.
+- **Threshold recovery.** A stage after routing swaps LVT cells to RVT by
+  setup slack (10 ps kept in the partition, 15 ps at the top), leaving
+  untimed cells and the test controls' trees as repaired.
+- **Outline.** The gates took the partition's scan-netlist cell area down
+  2.5% (3,575 to 3,487 um2), so the outline was derived again from the 53%
+  starting utilization: 99.9 by 172.8 um (17,263 um2, under the 17,422 um2
+  ceiling), and the top's die follows at 235.764 by 354.24 um with 360 bump
+  feed points a rail.
+- **Tool commands.** The layout tool's own repair commands and options are
+  behind the neutral hooks of `tools/repair_hooks.tcl`; the flow scripts keep
+  to OpenROAD's commands.
+
+![Partition spare cells](doc/images/srs_part_spares.png)
+
+@TABLE@
+
+Still open after 1.3: sign-off's whole `leakage_power_mw` cannot fall 30% at
+either level, because the memory macros' Liberty leakage is 99.4% of the
+partition's figure and 94.7% of the top's; the cells' own leakage meets the
+goal, and both whole-figure targets are listed misses. The partition's
+layout-added cells miss their goal of 2,616 (@PARTADDED@ in run R5; three
+attempts are in `runs/R5.rst`), and the clock-pin spread at SS came out at
+@PINSPREAD@ ps against the own limit of 5 ps.
+
 ## Release 1.2
 
-Release 1.2 is a functional ECO of the spine on the routed top of release
-1.1. In 1.1 a `REF_COMMIT` that arrived while the reference was locked (an
+Release 1.2 is commit 9da4fc8: `git checkout 9da4fc8` and `make signoff
+ECO=1` in a clean clone rebuild it (run R4), and its final DEFs then have
+the SHA-256 b439ffc1... (top after the ECO) and fbaf8d66... (partition), as
+`runs/R4.rst` lists in full. Release 1.3 folds it into the sources. It is a
+functional ECO of the spine on the routed top of release 1.1. In 1.1 a `REF_COMMIT` that arrived while the reference was locked (an
 occasion with a multiply still to do, or `mbist_mode` high) kept the ring's
 one transfer open until the lock ended, so every other core register
 request, settings writes and `MBIST_FAIL0` to `MBIST_FAIL3` reads included,
@@ -47,9 +118,9 @@ waits. A held word survives either reset alone. The interface document
 and what 1.1 did; the release 1.2 plan in `doc/` gives the design, and the
 design review table its review (E1 to E9).
 
-The change is made the way an ECO is made on a frozen design:
+The change was made the way an ECO is made on a frozen design:
 
-- `rtl/`, `tb/` and the flow scripts are 1.1's and still rebuild it. The RTL
+- At commit 9da4fc8, `rtl/`, `tb/` and the flow scripts are 1.1's and still rebuild it. The RTL
   and bench changes are `eco/rtl.patch` and `eco/tb.patch`, which make
   applies to a copy in `build/eco/src` (`make eco-src`).
 - The ECO is a scripted stage on 1.1's final top database as make rebuilds
@@ -68,7 +139,7 @@ The change is made the way an ECO is made on a frozen design:
 
 | Figure | Release 1.1 | Run | Release 1.2 | Run |
 |---|---|---|---|---|
-| Register path closed during an occasion, longest | 19,676 ring cycles (196.8 us) | bench `commit_open` on 1.1 (`make eco-bench-old`) | 4 ring cycles (40 ns) | E1 (sign-off bench) |
+| Register path closed during an occasion, longest | 19,676 ring cycles (196.8 us) | bench `commit_open` on 1.1 (then `make eco-bench-old`, now `make bench-old`) | 4 ring cycles (40 ns) | E1 (sign-off bench) |
 | Cells added, removed, moved by the ECO; nets rerouted | | | 42, 20, 0; 179 | E1 |
 | Top setup at SS, hold at FF (sign-off) | +46.3 ps, +13.2 ps | R3 | +48.6 ps, +13.2 ps | E1, R4 |
 | Register skew, port skew (SS) | 23.9 ps, 17.4 ps | R3 | 24.3 ps, 17.9 ps | E1 |
@@ -258,12 +329,15 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `make top-place` | the top through detailed placement |
 | `make part-gds`, `make top-gds` | both levels to GDS and the partition's views |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff` |
-| `make signoff` | release 1.1: every level from a clean checkout with its hand-off views, the sign-off of the partition and the top, then the own checks |
-| `make signoff ECO=1` | release 1.2: the same, with 1.1's top rebuilt, the ECO applied and `srs_top_eco` signed off in place of `srs_top`; add `SIGNOFF_FLAGS=--release` for the release bars |
-| `make eco-src`, `make eco-finish eco-gds eco-views` | the patched copy of the sources, and the ECO of the top into `build/srs_top_eco` |
-| `make eco-bench`, `make eco-bench-old`, `make eco-bench-broken` | the 1.2 bench on the patched RTL, its failing case on 1.1's RTL, and its checks on broken copies |
-| `make checks` | the project's own checks (flat timing, scan shift, targets, idle power); `ECO=1` runs them, the hand-off and its checks on the ECO's top |
-| `.ci/run` | what CI runs on every landing: 1.1's benches, and the ECO configuration's lock, design, bench, coverage and mutants on the patched RTL |
+| `make signoff` | every level from a clean checkout with its hand-off views, the sign-off of the partition and the top, the power feed points, the own checks, the hand-off constraints and budgets checks and the SHA-256 of the final layouts; add `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff ECO=1` | only while `eco/` holds a patch: the released top rebuilt, the ECO applied and `srs_top_eco` signed off in place of `srs_top` (release 1.2 at its commit) |
+| `make eco-src`, `make eco-finish eco-gds eco-views`, `make eco-bench` | an ECO's patched sources, its stages into `build/srs_top_eco`, and its bench; each says so and runs nothing while `eco/` holds no patch |
+| `make bench-old`, `make bench-broken` | the release 1.2 cases on release 1.1's register file, and the bench's checks on the broken copies of `tests/broken/`; each run must fail |
+| `make cell-causes` | the cells that each layout stage adds and removes, by cause, checked against sign-off's count |
+| `make spare-map`, `make spare-map-check` | the spare cell map `doc/spare_cells.tsv` from the final DEFs, and its check |
+| `make part-picture`, `make top-picture`, `make part-spares-picture` | the pictures in `doc/images` |
+| `make checks` | the project's own checks (flat timing, scan shift, targets, idle and full-load power, partition clock pins) |
+| `.ci/run` | what CI runs on every landing: lock, model and unit tests, the bench, coverage and mutants, the partition through detailed placement with its checks and equivalence, the top's synthesis, and the early sign-off of both levels |
 
 ## Documents
 

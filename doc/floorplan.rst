@@ -20,7 +20,7 @@ macro column faces the logic channel that uses it.
 .. image:: images/srs_part_routed.png
    :width: 45%
 
-The picture shows the final partition of run P7 without its M5 and M6 wires
+The picture shows the final partition of run P12 (release 1.3) without its M5 and M6 wires
 and straps.
 
 From west to east the partition holds these columns:
@@ -107,7 +107,7 @@ the spine.
 .. image:: images/srs_top_routed.png
    :width: 45%
 
-The picture shows the final top of run T13, the partitions as their
+The picture shows the final top of run T14 (release 1.3), the partitions as their
 abstracts, without the wires and straps from M5 up.
 
 ================================= ============================================
@@ -438,6 +438,13 @@ no clock sink and starts no timed path.
 
 The spares stay out of the scan chains. The swap runs before they exist, and
 the stitch takes only flops with SI and SE pins, which DFFHQNx1 has not.
+
+.. image:: images/srs_part_spares.png
+   :width: 35%
+
+The picture shows the spare groups of run P12's partition among its
+macros, with the other cells and all wires left out (``make
+part-spares-picture``).
 
 You can write the map of the spares with ``make spare-map``. It reads both
 levels' final DEFs as they stand and writes ``doc/spare_cells.tsv``, which

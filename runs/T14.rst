@@ -56,18 +56,22 @@ Coverage (lines, branches)             99.08%, 98.53%      99.08%, 98.50%
 Mutants (all, control)                 26/30, 18/20        26/30, 18/20
 =====================================  ==================  ==================
 
-Own checks: flat timing 13 of 13, with +3.95 ps setup at the slow corner and
-+5.73 ps hold at the fast corner in every mode; scan shift 82 of 82 chains;
-partition clock pins spread 4.97 ps at SS and 4.11 ps at FF, within 0.03 ps
-of the own limit of 5 ps at SS (the south pair arrives later; not traced);
-idle power 6.7% (3.205 of 47.868 mW); full load 47.868 mW against at most
-51.17 mW (56.857 in 1.2); targets 8 passed with three listed misses
-(``leakage_part``, ``leakage_top``, ``cells_added_part``) and one failure,
-``sram_reads_part``: one accumulator read data register stood 27.9 um from
-its macro's pins against 20 um, now a listed miss.
+Own checks, run before this sign-off had written the top's parasitics, so
+that flat timing and the clock-pin check read the SPEF of an earlier top's
+sign-off in ``build/signoff/srs_top``; their figures here are therefore not
+this layout's, and run R5 gives the valid ones (flat timing +3.87 ps setup
+and +5.73 ps hold; clock pins 7.7 ps apart at SS and 6.4 ps at FF, which
+fails the own limit of 5 ps; idle power 6.6%, 3.181 of 47.842 mW; the
+idle-power check had read the same stale parasitics and gave 6.7%, 3.205 of
+47.868 mW). The others read this layout's files: scan shift 82 of 82
+chains; targets 8 passed with
+three listed misses (``leakage_part``, ``leakage_top``,
+``cells_added_part``) and one failure, ``sram_reads_part``: one accumulator
+read data register stood 27.9 um from its macro's pins against 20 um, now a
+listed miss.
 
 Setup margin is thin: the recover stage keeps 15 ps at the top by the
-flow's own extraction, and sign-off read 3.9 ps, flat timing 3.95 ps. The
+flow's own extraction, and sign-off read 3.9 ps. The
 mutant survivors are 3, 18, 26, 30, 90 and 105. Survivor 18 is 1.2's 19
 renumbered and 1.2's 28 is gone with the rewritten fail bits; survivor 30
 (a constant bit in ``settle == 5'd2`` of ``u_bist_seq.launch``, a line the

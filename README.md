@@ -10,18 +10,23 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run T13 (release 1.1), with the four
-partitions as their abstracts (see `runs/`); release 1.2's ECO changes 62
-cells of it and was not drawn again.
+The picture shows the routed top of run T14 (release 1.3), with the four
+partitions as their abstracts (see `runs/`).
 
-**Status: release 1.2, signed off at both levels.** Run R4, `make signoff
-ECO=1 SIGNOFF_FLAGS=--release` in a clean clone of commit 9da4fc8 with an
-empty build folder, rebuilt the partition and release 1.1's top, applied the
-ECO and gave SIGNOFF PASS for the partition and for `srs_top_eco`, both with
-the release bars, and passed the own checks, the hand-off constraints check
-and the budgets check (`runs/R4.rst`). The partition's DEF and GDS and 1.1's
-top DEF came out with the SHA-256 of run R3, so 1.1 still rebuilds.
-`signoff/pending` lists nothing.
+**Status: release 1.3, signed off at both levels.** Run R5, `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit 1cf6a8a with an empty
+build folder, rebuilt both levels to GDS and gave SIGNOFF PASS for the
+partition and for the top, both with the release bars, and passed the
+power feed points check and the hand-off constraints check. Make ended with exit 2 on two own checks: the partition clock-pin
+check fails at 7.7 ps against its 5 ps (listed in `signoff/pending`), and
+the budgets check found `doc/budgets.rst` out of date, since it had been
+written from stale parasitics; the table was written again from run R5's
+build afterwards. The targets pass but for four listed misses (section
+Release 1.3 below). Its final DEF and GDS files are byte for byte
+those of runs P12 and T14; `runs/R5.rst` lists their SHA-256.
+
+Release 1.2 is commit 9da4fc8 (run R4), rebuilt by `git checkout 9da4fc8`
+and `make signoff ECO=1`; see its section below.
 
 Release 1.1 is commit
 82d3d69. Run R3, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
@@ -90,15 +95,53 @@ full-load power and the cells that the layout adds.
 
 ![Partition spare cells](doc/images/srs_part_spares.png)
 
-@TABLE@
+| Figure | Release 1.2 (B1, R4) | Release 1.3 (P12, T14) | Goal |
+|---|---|---|---|
+| Standard-cell power (sign-off), partition, top | 7.372 mW, 4.710 mW | 6.048 mW (-18.0%), 3.206 mW (-31.9%) | 10% lower at each level |
+| Cells' own leakage (sign-off less the macros), partition, top | 0.0106 mW, 0.0144 mW | 0.0063 mW (-40.8%), 0.0066 mW (-53.7%) | 30% lower |
+| Sign-off `leakage_power_mw`, partition, top | 1.8152 mW, 0.2722 mW | 1.8109 mW, 0.2644 mW | 30% lower: listed miss (macros) |
+| Die's full-load standard-cell power (own workload) | 56.857 mW | 47.842 mW (-15.9%, R5) | 10% lower |
+| Idle power, share of full load | 8.4% | 6.6% (R5) | at most 15% |
+| Cells added by the layout, spares left out, partition | 3,489 | 3,530 | at most 2,616: listed miss |
+| The same at the top | 7,152 (1.1's layout) | 4,648 (-35.0%) | at most 4,768 |
+| Spare cells, partition, top | none | 272, 320 | about 1% of the logic |
+| LVT share of placed cells, partition, top | 26.8%, 17.6% | 8.8%, 3.9% | |
+| Clock power (sign-off), partition, top | 1.849 mW, 1.750 mW | 1.458 mW, 1.332 mW | |
+| Setup at SS, hold at FF (sign-off), partition | +37.2 ps, +10.0 ps | +12.9 ps, +3.6 ps | no negative slack |
+| The same at the top | +48.6 ps, +13.2 ps | +3.9 ps, +9.8 ps | no negative slack |
+| Flat timing, setup at SS, hold at FF | +34.64 ps, +10.00 ps | +3.87 ps, +5.73 ps (R5) | no negative slack |
+| Partition clock pins, spread at SS and FF | 1.4 ps, 1.3 ps | 7.7 ps, 6.4 ps (R5) | own limit 5 ps: fails, listed |
+| Clock skew, port skew, top | 24.3 ps, 17.9 ps | 24.7 ps, 10.7 ps | |
+| Wire length, partition, top | 291,941 um, 333,191 um | 305,083 um, 320,050 um | |
+| Static drop, partition, top (estimates) | 0.55%, 1.43% | 0.52%, 1.43% | 1.0%, 1.5% |
+| Die area, partition, top | 17,421 um2, 84,167 um2 | 17,263 um2, 83,517 um2 | partition at most 17,422 um2 |
 
-Still open after 1.3: sign-off's whole `leakage_power_mw` cannot fall 30% at
-either level, because the memory macros' Liberty leakage is 99.4% of the
-partition's figure and 94.7% of the top's; the cells' own leakage meets the
-goal, and both whole-figure targets are listed misses. The partition's
-layout-added cells miss their goal of 2,616 (@PARTADDED@ in run R5; three
-attempts are in `runs/R5.rst`), and the clock-pin spread at SS came out at
-@PINSPREAD@ ps against the own limit of 5 ps.
+`runs/R5.rst` has the full before-and-after table (`scripts/release_compare.py`)
+and the cells by stage and cause; `runs/B1.rst` has 1.2's.
+
+Still open after 1.3:
+
+- Sign-off's whole `leakage_power_mw` cannot fall 30% at either level,
+  because the memory macros' Liberty leakage is 99.4% of the partition's
+  figure and 94.7% of the top's; the cells' own leakage meets the goal, and
+  both whole-figure targets are listed misses in `signoff/pending`.
+- The partition's layout-added cells miss their goal of 2,616 (3,530; three
+  attempts are in `signoff/pending` and `runs/R5.rst`). The clock gates took
+  1,013 enable muxes out of synthesis and tightened setup, and setup repair
+  rebuilt more logic.
+- One accumulator read data register stands 27.9 um from its macro's pins
+  against the 20 um of the SRAM-read target (listed miss): its clock gate
+  lets placement draw it away. The read stays registered in one cycle.
+- Setup margin is thin at the top: +3.9 ps at sign-off and +3.87 ps in flat
+  timing (1.2: +48.6 and +34.64 ps), after the recovery stage spent slack on
+  RVT cells.
+- The own check of the partition clock pins fails: the south pair arrives
+  7.7 ps (SS) and 6.4 ps (FF) after the north pair, against the own limit of
+  5 ps (1.2: 1.4 and 1.3 ps), so `make signoff` ended with exit 1 in run R5
+  after both levels' SIGNOFF PASS. The cause in the narrower top was not
+  traced; the row is in `signoff/pending`.
+- Top mutant survivor 30 (a constant bit in `u_bist_seq.launch`, on a line
+  this release did not edit) is new to this draw and has no test yet.
 
 ## Release 1.2
 
@@ -206,37 +249,34 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 
 ## Targets
 
-Figures are from run T13 (the top of release 1.1) and run P11 (the partition)
-unless the row says otherwise; run R3 gave the same figures from a clean
-checkout of the release commit. For release 1.2 the ECO's runs E1 and R4
-give these figures of the top: sign-off +48.6 ps setup and +13.2 ps hold,
-flat timing +34.6 ps and +10.0 ps in every mode, idle power 8.4%, scan shift
-82 of 82 chains, targets 8 of 8 (the chains, SLVT share, reference stages
-and SRAM reads unchanged; the ECO adds no register), placed cells 34,935 at
-the top, static drop unchanged at 1.43% (estimate), and coverage 99.08% of
-lines and 98.53% of branches on the patched RTL.
+Figures are from runs P12 (the partition) and T14 (the top) of release 1.3,
+which run R5 rebuilt from a clean checkout of the release commit, unless the
+row says otherwise. Release 1.2's figures are in `runs/B1.rst` and
+`runs/R4.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +37.2 ps setup, +10.0 ps hold at FF; top +46.3 ps setup, +13.2 ps hold at FF | P11, T13 |
-| Partition starting utilization | 53% | 52.99% (3,575 um2 of scan-netlist cells over 17,421 um2 of core less 10,674 um2 of macros) | T13 |
-| Channels between partitions | at most 12 um | 8.64 um | T13 |
-| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P11, T13 |
-| SLVT share of cells | at most 28% | 0% at both levels | T13 |
-| Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.36% + 1.08% = 1.44%; VSS 0.55% + 1.43% = 1.98% (estimates: macro power from the specification) | P11, T13 |
-| Idle standard-cell power | at most 15% of full load | 8.3% (4.74 of 56.86 mW) | T13 |
-| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | T13 |
-| SRAM reads registered beside the macro | one cycle | one register deep, at most 9.7 um from the macro pins in the partition and 11.1 um at the top | T13 |
-| MBIST of 58 macros | at most 20,000 cycles | 5,177 | T13 (bench `mbist`) |
-| Search of one symbol | at most 39,456 cycles | 32,144 (workload), at most 36,272 in every bench case | T13 |
-| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 18 chains of at most 376 | T13 |
-| Partition cells | at most 48,000 | 23,970 | P9 |
-| Placed cells, whole die | about 111,000 | 144,749 in run T13 (4 x 27,459 and 34,913 at the top), 148,791 in run R2 (release 1.0); taps and fill not counted. See Placed cells below | T13, R2 |
-| Spine cells | at most 30,000 | 27,761 (the top's netlist without the partitions) | T13 |
-| Flat timing across both levels | no negative slack | +34.6 ps setup (slow), +10.0 ps hold (fast), every mode | T13 |
-| Scan shift through every chain | all chains flush | 82 of 82 | T13 |
-| Mutants (all modules, control) | 85%, 70% | top 26 of 30, 18 of 20; partition 26 of 30, 18 of 20 | T13, P11 |
-| Coverage (lines, branches) | 90%, 90% | top 99.1%, 98.5% | T13 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +12.9 ps setup, +3.6 ps hold at FF; top +3.9 ps setup, +9.8 ps hold at FF | P12, T14 |
+| Partition starting utilization | 53% | 52.93% (3,487 um2 of scan-netlist cells over 17,263 um2 of core less 10,674 um2 of macros) | P12 |
+| Partition outline | at most 17,422 um2 | 17,263 um2, 99.9 by 172.8 um (derived again, see Partition outline) | P12 |
+| Channels between partitions | at most 12 um | 8.64 um | T14 |
+| Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P12, T14 |
+| SLVT share of cells | at most 28% | 0% at both levels | T14 |
+| Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.52% + 1.29% = 1.81%; VSS 0.50% + 1.43% = 1.92% (estimates: macro power from the specification) | P12, T14 |
+| Idle standard-cell power | at most 15% of full load | 6.6% (3.18 of 47.84 mW) | R5 |
+| Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | T14 |
+| SRAM reads registered beside the macro | one cycle | one register deep; at the top at most 7.5 um from the macro pins; in the partition one register 27.9 um away against 20 um (listed miss) | P12, T14 |
+| MBIST of 58 macros | at most 20,000 cycles | 5,177 | T14 (bench `mbist`) |
+| Search of one symbol | at most 39,456 cycles | 32,144 (workload), at most 36,272 in every bench case | T14 |
+| Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 18 chains of at most 376; spare flops in none | T14 |
+| Partition cells | at most 48,000 | 22,957 synthesized | P12 |
+| Placed cells, whole die | about 111,000 | 138,665 (4 x 26,759 and 31,629 at the top), 592 of them spare cells; taps and fill not counted. See Placed cells below | P12, T14 |
+| Spine cells | at most 30,000 | 26,661 (the top's netlist without the partitions) | T14 |
+| Flat timing across both levels | no negative slack | +3.87 ps setup (slow), +5.73 ps hold (fast), every mode | R5 |
+| Scan shift through every chain | all chains flush | 82 of 82 | T14 |
+| Mutants (all modules, control) | 85%, 70% | top 26 of 30, 18 of 20; partition 27 of 30, 18 of 20 | T14, P12 |
+| Coverage (lines, branches) | 90%, 90% | top 99.08%, 98.50%; partition 99.49%, 98.79% | T14, P12 |
+| Recovery goals of release 1.3 | see Release 1.3 | met, but for the listed misses | P12, T14 |
 
 ## Placed cells
 
@@ -244,12 +284,12 @@ The requirements plan about 111,000 placed cells. The count below is of
 logic cells in the final netlists, taps and fill left out, as the targets
 check counts them; `python3 scripts/cell_origins.py` gives it from a build.
 
-| | Release 1.0 (R2) | Release 1.1 (T13) |
-|---|---|---|
-| Synthesized: 4 partitions + spine | 4 x 23,970 + 27,579 = 123,459 | 4 x 23,970 + 27,761 = 123,641 |
-| Added in each partition: clock tree, setup repair, hold repair, port buffers, other | 181, 2,095, 792, 215, 560 (+3,489 net of 354 removed) | the same |
-| Added at the top: clock tree, setup repair, hold repair, slew and length repair, port buffers, other | 424, 4,456, 1,835, 4,543, 346, 21 (+11,376 net of 249 removed) | 363, 2,879, 2,608, 1,226, 347, 21 (+7,152 net of 292 removed) |
-| Placed | 148,791 | 144,749 |
+| | Release 1.0 (R2) | Release 1.1 (T13) | Release 1.3 (P12, T14) |
+|---|---|---|---|
+| Synthesized: 4 partitions + spine | 4 x 23,970 + 27,579 = 123,459 | 4 x 23,970 + 27,761 = 123,641 | 4 x 22,957 + 26,661 = 118,489 |
+| Added in each partition: clock tree, setup repair, hold repair, port buffers, other | 181, 2,095, 792, 215, 560 (+3,489 net of 354 removed) | the same | 254, 2,741, 740, 213, 140 (+3,530 net of 558 removed), and 272 spare cells |
+| Added at the top: clock tree, setup repair, hold repair, slew and length repair, port buffers, other | 424, 4,456, 1,835, 4,543, 346, 21 (+11,376 net of 249 removed) | 363, 2,879, 2,608, 1,226, 347, 21 (+7,152 net of 292 removed) | 392, 3,218, 1,000, 162, 357, 21 (+4,648 net of 502 removed), and 320 spare cells |
+| Placed | 148,791 | 144,749 | 138,665 (592 of them spare) |
 
 Two things make the difference from the plan. The leading-edge rules took
 the spine from 16,901 synthesized cells (run T9) to 27,579 (run T11), so the
@@ -274,13 +314,14 @@ are not counted; with taps and fill the partition holds 102,660 instances.
 
 ## Partition outline
 
-The partition's outline follows from the starting utilization of 53%. Its
-scan netlist measures 3,575 um2 of standard cells (23,970 cells), and its 14
-macros take 10,674 um2, so 53% gives a core of 3,575 / 0.53 + 10,674 =
-17,419 um2. At the fixed height of 172.8 um (640 rows) that is a width of
-100.818 um on the 0.054 um site, a die of 17,421 um2 (run C2). After the
-clock tree, repair and routing the cells take 3,907 um2 (run P9). With the
-RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
+The partition's outline follows from the starting utilization of 53%. At
+RTL freeze its scan netlist measured 3,575 um2 of standard cells (23,970
+cells) and its 14 macros 10,674 um2, which gave 100.818 by 172.8 um (17,421
+um2, run C2), the outline limit of the specification. Release 1.3's clock
+gates took the scan netlist down 2.5% to 3,487 um2, more than the 1% that
+allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
+= 17,254 um2, 99.9 by 172.8 um on the 0.054 um site, a die of 17,263 um2
+(run P12), under the limit. The top's die follows at 235.764 by 354.24 um.
 
 ## Known limits
 
@@ -294,9 +335,12 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
   and 40 of the partition's 198 in each whole run. Four more draws of each
   level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
   draws covered together was not counted (run R1).
-- Mutant survivors 3, 19, 26, 28, 90 and 105 of the top's draw (run T13), and six of
-  the partition's, are listed with the reasoning in `doc/verification.rst`;
-  none was proved unobservable.
+- Mutant survivors 3, 18, 26, 30, 90 and 105 of the top's draw in release
+  1.3 (run T14; 1.1's 3, 19, 26, 28, 90 and 105, with 19 renumbered, 28 gone
+  with the rewritten fail bits and 30 new) and the partition's 16, 17, 29,
+  101 and 110 (run P12; 1.2's 16, 17, 28, 100 and 108 renumbered). The older
+  ones are listed with the reasoning in `doc/verification.rst`; survivor 30
+  has no test yet, and none was proved unobservable.
 - Partition mutant 26 (a saturation bound) is caught by the bench case
   `saturation`: the partition's whole runs with the release bars at the
   release commit caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,
@@ -308,7 +352,9 @@ RTL frozen, 100.818 by 172.8 um can stand as the partition's outline limit.
   machine's load (runs T9 to T13, 34.4 s in T13), and 58 s (partition) and
   65 s (top) in run R3 on a replacement machine with nothing else running,
   against the 40 s that the sign-off asks the runs to stay under; over 40 s
-  the sign-off only notes it. The benches were not shortened.
+  the sign-off only notes it. Release 1.3's twelve runs took 134 s
+  (partition) and 114 s (top) on a loaded machine (runs P12, T14). The
+  benches were not shortened.
 
 ## Tools
 

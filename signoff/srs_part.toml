@@ -61,6 +61,12 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Release 1.4 asks sign-off's worst setup slack, over every mode and corner
+# (the slow corner's in each run so far), to keep 10 ps in hand; in ns
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
 # Release 1.3 recovery goals against release 1.2 (run R4): standard-cell
 # power 10% lower than 7.372 mW, and the cells' leakage 30% lower than
 # 0.01065 mW. The cells' leakage is sign-off's leakage less that of the 14

@@ -817,6 +817,12 @@ gds = "build/srs_part/final/srs_part.gds"
 lib = { slow = "$part_views/srs_part_slow.lib", typical = "$part_views/srs_part_typical.lib", fast = "$part_views/srs_part_fast.lib" }
 report = "build/signoff/srs_part/report.json"
 
+# Release 1.4 asks sign-off's worst setup slack, over every mode and corner
+# (the slow corner's in each run so far), to keep 10 ps in hand; in ns
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
 # Release 1.3 recovery goals against release 1.2 (run R4, the ECO's top):
 # standard-cell power 10% lower than 4.710 mW, and the cells' leakage 30%
 # lower than 0.01435 mW. The cells' leakage is sign-off's leakage less that

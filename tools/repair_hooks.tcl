@@ -2,8 +2,8 @@
 
 # Repair setup and hold on extracted wires after detailed routing, then route
 # and extract the changes again, undoing a round that makes timing worse
-proc repair_routed {hold_margin extraction_rules drc_report} {
-  repair_routed_timing -hold_margin $hold_margin \
+proc repair_routed {setup_margin hold_margin extraction_rules drc_report} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
     -extract_args "-ext_model_file $extraction_rules" \
     -hold_args "-hold_missed_only" \
     -route_args "-output_drc $drc_report"

@@ -22,6 +22,8 @@ foreach inst [$block getInsts] {
 set density [expr {min(0.95, $cell_area / $row_area + $place_density_margin)}]
 puts [format "global_place: cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
 global_placement -timing_driven -density $density
+source $flow_dir/common/read_regions.tcl
+read_regions
 source $flow_dir/common/spares.tcl
 
 estimate_parasitics -placement

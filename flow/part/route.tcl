@@ -7,6 +7,12 @@ set ::clock_tree_built 1
 source $flow_dir/common/modes.tcl
 set_propagated_clock [all_clocks]
 
+# Obstruct the strips along the register files' pins only now: made in the
+# floorplan, they changed global placement's congestion estimate enough that
+# it spread the cells anew and left 860 global-route overflows
+source $flow_dir/common/macro_pin_access.tcl
+macro_pin_access
+
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
 repair_timing -setup
@@ -18,8 +24,10 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/9_route_drc.rpt
 
 # Route the nets of any violation left anew, wires removed, on the router's
-# other draws: a register file's read data pin beside the ends of the
-# macro's M4 rails was left shorted after all rounds of the first draw
+# other draws. A register file's read data pin beside the ends of the
+# macro's M4 rails was left shorted after all rounds of the first draw until
+# the floorplan obstructed the strip along the pins; the loop stays as a
+# guard, and says when it is needed.
 for {set draw 1} {$draw <= 3} {incr draw} {
   set report [open $build_dir/9_route_drc.rpt]
   set nets {}
@@ -31,7 +39,11 @@ for {set draw 1} {$draw <= 3} {incr draw} {
   close $report
   set nets [lsort -unique $nets]
   if {[llength $nets] == 0} {
+    puts "route: closed on draw [expr {$draw - 1}]"
     break
+  }
+  if {$draw == 1} {
+    puts "route: WARNING the first draw did not close"
   }
   puts "route: [llength $nets] nets with violations routed again, draw $draw: [join $nets { }]"
   foreach name $nets {
@@ -42,6 +54,9 @@ for {set draw 1} {$draw <= 3} {incr draw} {
   }
   detailed_route -output_drc $build_dir/9_route_drc.rpt -or_seed $draw
 }
+# Repair once more on extracted wires: a scan input's path to the first
+# register of its chain lost its hold in detailed routing; route the changes
+repair_routed $setup_margin $hold_margin $platform_dir/rcx_patterns.rules $build_dir/9_route_drc.rpt
 check_placement
 stage_checks {placement power_grid clocked timed routed route_violations}
 

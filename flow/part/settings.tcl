@@ -69,6 +69,17 @@ set straps {
   M6 {0.288 5.400 1.080}
 }
 
+# Read registers of the accumulator and the ring, their bank select and their
+# clock gate: those that global placement leaves farther than 12 um from the
+# macros' pins are held in a region 4 um deep outside the accumulator's halo,
+# or in the channel between the ring's two columns, sized for a quarter of its
+# rows to be filled
+set read_register_reach 12.0
+set read_regions {
+  accumulator {u_accum.g_macro*} {u_accum.read_data* u_accum.read_macro_back* u_accum.u_read_gate.*} 4.0 0.25
+  ring {u_ring.g_macro*} {u_ring.read_data* u_ring.read_macro_back* u_ring.u_read_gate.*} 0 0.25
+}
+
 # Scan: chains of at most 400 flops, ordered through bands of 40 rows
 set scan_max_chain 400
 set scan_band_height 10.8
@@ -89,6 +100,10 @@ set cts_max_skew 30
 # the partition's 792 hold cells served ends that met hold without them but
 # within the 10 ps margin then used (run B1)
 set hold_margin 6
+
+# Setup margin in ps of the repair after detailed routing; the layout tool's
+# extraction read the worst ends 4 to 8 ps worse than sign-off's (run R5)
+set setup_margin 10
 
 # Constant macro pins share a tie cell in groups of 8 along the macro's edge;
 # one tie for a register file's 64 write mask pins left 96 routing faults

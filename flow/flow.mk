@@ -31,6 +31,15 @@ define stream
 	  > $(2).log 2>&1; status=$$?; grep '^gds merge' $(2).log; exit $$status
 endef
 
+# Extract a final DEF as sign-off does, with the open timer's extractor
+# $(call extract,def,spef,lef files)
+define extract
+	@echo "== parasitics of $(basename $(notdir $(2)))"
+	@EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) EXTRACT_LEFS="$(3)" EXTRACT_RULES=$(PLATFORM)/rcx_patterns.rules \
+	  openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/extract.tcl > $(2).log 2>&1; status=$$?; \
+	  grep '^extract:' $(2).log; [ $$status -eq 0 ] && grep -q '^extract:' $(2).log
+endef
+
 # Run one layout stage, show its summary and keep its log
 # $(call layout_stage,name,script,build folder[,codes let pass])
 define layout_stage
@@ -80,7 +89,7 @@ $(PART_BUILD)/4_scan_swap.odb: $(PART_BUILD)/4_scan_swap.sha
 	$(call layout_stage,scan_swap,flow/part/scan_swap.tcl,$(PART_BUILD))
 
 $(PART_BUILD)/5_global_place.sha: $(PART_BUILD)/4_scan_swap.odb FORCE
-	@$(call content_stamp,$@,$< flow/part/global_place.tcl flow/common/spares.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+	@$(call content_stamp,$@,$< flow/part/global_place.tcl flow/common/read_regions.tcl flow/common/spares.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/5_global_place.odb: $(PART_BUILD)/5_global_place.sha
 	$(call layout_stage,global_place,flow/part/global_place.tcl,$(PART_BUILD))
@@ -104,7 +113,7 @@ $(PART_BUILD)/8_cts.odb: $(PART_BUILD)/8_cts.sha
 	$(call layout_stage,cts,flow/part/cts.tcl,$(PART_BUILD))
 
 $(PART_BUILD)/9_route.sha: $(PART_BUILD)/8_cts.odb FORCE
-	@$(call content_stamp,$@,$< flow/part/route.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+	@$(call content_stamp,$@,$< flow/part/route.tcl flow/common/macro_pin_access.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/9_route.odb: $(PART_BUILD)/9_route.sha
 	$(call layout_stage,route,flow/part/route.tcl,$(PART_BUILD),$(ROUTE_LAYOUT_ALLOW))
@@ -124,6 +133,10 @@ $(PART_BUILD)/10_final.odb: $(PART_BUILD)/10_final.sha
 # Stream the final layout with the kit's cells; the macros have no layout
 $(PART_BUILD)/final/srs_part.gds: $(PART_BUILD)/10_final.odb flow/common/gds_merge.py
 	$(call stream,$(PART_BUILD)/final/srs_part.def,$@,$(PLATFORM_LEFS))
+
+# Parasitics of the final layout for the views, the hand-off and the checks
+$(PART_BUILD)/final/srs_part.spef: $(PART_BUILD)/10_final.odb flow/common/extract.tcl
+	$(call extract,$(PART_BUILD)/final/srs_part.def,$@,$(PLATFORM_LEFS))
 
 part-synth: $(PART_BUILD)/synth/srs_part.v
 part-floorplan: $(PART_BUILD)/2_floorplan.odb
@@ -149,8 +162,8 @@ $(PART_BUILD)/views/view.sdc $(PART_BUILD)/placed_views/view.sdc: constraints/sr
 	@mkdir -p $(dir $@)
 	grep -v -e set_driving_cell -e set_case_analysis $< > $@
 
-$(PART_BUILD)/views/inputs.sha: $(PART_BUILD)/10_final.odb $(PART_BUILD)/views/view.sdc FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(PART_BUILD)/final/srs_part.spef flow/part/views.tcl $(PART_SETTINGS) $(PART_SDC))
+$(PART_BUILD)/views/inputs.sha: $(PART_BUILD)/10_final.odb $(PART_BUILD)/final/srs_part.spef $(PART_BUILD)/views/view.sdc FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/part/views.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/placed_views/inputs.sha: $(PART_BUILD)/7_detail_place.odb $(PART_BUILD)/placed_views/view.sdc FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/part/views.tcl $(PART_SETTINGS) $(PART_SDC))
@@ -280,6 +293,9 @@ $(TOP_BUILD)/10_final.odb: $(TOP_BUILD)/10_final.sha
 $(TOP_BUILD)/final/srs_top.gds: $(TOP_BUILD)/10_final.odb $(PART_BUILD)/final/srs_part.gds flow/common/gds_merge.py
 	$(call stream,$(TOP_BUILD)/final/srs_top.def,$@,$(PLATFORM_LEFS) $(PART_BUILD)/views/srs_part.lef,srs_part=$(PART_BUILD)/final/srs_part.gds)
 
+$(TOP_BUILD)/final/srs_top.spef: $(TOP_BUILD)/10_final.odb $(PART_BUILD)/views/srs_part.lef flow/common/extract.tcl
+	$(call extract,$(TOP_BUILD)/final/srs_top.def,$@,$(PLATFORM_LEFS) $(PART_BUILD)/views/srs_part.lef)
+
 top-synth: $(TOP_BUILD)/synth/srs_top.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-pdn: $(TOP_BUILD)/3_pdn.odb
@@ -315,8 +331,8 @@ $(TOP_BUILD)/views/view.sdc: constraints/srs_top_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v -e set_driving_cell -e set_case_analysis $< > $@
 
-$(TOP_BUILD)/views/inputs.sha: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/views/view.sdc FORCE
-	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_BUILD)/final/srs_top.spef flow/top/views.tcl $(TOP_SETTINGS) $(TOP_SDC))
+$(TOP_BUILD)/views/inputs.sha: $(TOP_BUILD)/10_final.odb $(TOP_BUILD)/final/srs_top.spef $(TOP_BUILD)/views/view.sdc FORCE
+	@$(call content_stamp,$@,$(filter-out FORCE,$^) flow/top/views.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(TOP_BUILD)/views/srs_top_%.lib: $(TOP_BUILD)/views/inputs.sha
 	@echo "== $* view of srs_top"

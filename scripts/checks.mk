@@ -28,13 +28,15 @@ CHECK_TOP_DESIGN := designs/$(CHECK_TOP_LEVEL).json
 CHECK_TOP_NETLIST := $(CHECK_TOP)/final/srs_top.v
 CHECK_TOP_MAP := $(CHECK_TOP)/scan_chains.tsv
 
-# Parasitics of a level at a corner: sign-off's own extraction where it is
-# newer than the level's final layout, else the flow's
-# $(call level_spef,sign-off folder,build folder,design,corner)
-level_spef = $(shell spef=$(1)/parasitics/$(4).spef; \
-  if [ -f $$spef ] && [ $$spef -nt $(2)/final/$(3).def ]; then echo $$spef; else echo $(2)/final/$(3).spef; fi)
-part_spef = $(call level_spef,build/signoff/srs_part,$(CHECK_PART),srs_part,$(1))
-top_spef = $(call level_spef,$(CHECK_TOP_SIGNOFF),$(CHECK_TOP),srs_top,$(1))
+# Parasitics of each level: the final layout's, extracted as sign-off does,
+# one file for every corner. The extraction records the SHA-256 of the DEF
+# that it read, and a check refuses parasitics that are missing or whose DEF
+# has changed since.
+part_spef = $(CHECK_PART)/final/srs_part.spef
+top_spef = $(CHECK_TOP)/final/srs_top.spef
+# $(call spef_current,spef file)
+spef_current = { [ -f $(1) ] && [ -f $(1).def.sha256 ] && sha256sum --status -c $(1).def.sha256; } || \
+  { echo "FAIL, cannot run: $(1) is missing or was not extracted from the current final DEF"; exit 1; }
 
 # Show a tool's progress, verdicts and figures while the whole log is kept
 # $(call show_log,log file)
@@ -57,16 +59,17 @@ FLAT_BUILD := $(CHECKS_BUILD)/flat_timing
 FLAT_PLACED ?= $(if $(or $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_ECO)),,1)
 FLAT_PLACED_STAGE ?=
 
-flat-timing:
+flat-timing: $(if $(FLAT_PLACED),,$(part_spef) $(top_spef))
 	@rm -rf $(FLAT_BUILD) && mkdir -p $(FLAT_BUILD)
 ifeq ($(FLAT_PLACED),)
-	@set -o pipefail; FLAT_WIRES=extracted FLAT_TREE=1 FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  FLAT_TOP_SPEF_SS=$(call top_spef,SS) FLAT_TOP_SPEF_FF=$(call top_spef,FF) \
-	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call part_spef,SS) \
-	  FLAT_PART_SPEF_FF=$(call part_spef,FF) \
+	@$(call spef_current,$(part_spef)); $(call spef_current,$(top_spef)); \
+	set -o pipefail; FLAT_WIRES=extracted FLAT_TREE=1 FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
+	  FLAT_TOP_SPEF_SS=$(top_spef) FLAT_TOP_SPEF_FF=$(top_spef) \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(part_spef) \
+	  FLAT_PART_SPEF_FF=$(part_spef) \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD),$(FLAT_BUILD)/run.json) 2>&1 | $(call show_log,$(FLAT_BUILD)/flat_timing.log)
 else
-	@set -o pipefail; stage=$(FLAT_PLACED_STAGE); \
+	@$(call spef_current,$(part_spef)); set -o pipefail; stage=$(FLAT_PLACED_STAGE); \
 	for placed in 8_cts 7_detail_place; do [ -z "$$stage" ] && [ -f $(CHECK_TOP)/$$placed.odb ] && stage=$$placed; done; \
 	if [ -z "$$stage" ]; then echo "flat timing: FAIL, cannot run: the top is not placed"; exit 1; fi; \
 	echo "flat timing: no routed top, so the netlist and estimated wires of $$stage"; \
@@ -76,8 +79,8 @@ else
 	tree=$$([ $$stage = 8_cts ] && echo 1 || echo 0); \
 	FLAT_WIRES=estimated FLAT_TREE=$$tree FLAT_TOP_NETLIST=$(FLAT_BUILD)/placed/srs_top.v \
 	  FLAT_TOP_SPEF_SS=$(FLAT_BUILD)/placed/srs_top.spef FLAT_TOP_SPEF_FF=$(FLAT_BUILD)/placed/srs_top.spef \
-	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call part_spef,SS) \
-	  FLAT_PART_SPEF_FF=$(call part_spef,FF) \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(part_spef) \
+	  FLAT_PART_SPEF_FF=$(part_spef) \
 	  $(call layout,scripts/flat_timing.tcl,$(FLAT_BUILD),$(FLAT_BUILD)/run.json,$(PLACED_TIMING_ALLOW)) 2>&1 \
 	  | $(call show_log,$(FLAT_BUILD)/flat_timing.log)
 endif
@@ -105,11 +108,12 @@ targets:
 POWER_BUILD := $(CHECKS_BUILD)/idle_power
 POWER_MODE ?= $(if $(or $(wildcard $(CHECK_TOP_NETLIST)),$(CHECK_ECO)),top,partition)
 
-idle-power:
-	@$(PYTHON) scripts/power_activity.py --build $(POWER_BUILD) --mode $(POWER_MODE) --threads $(TOOL_THREADS) \
+idle-power: $(part_spef) $(if $(filter top,$(POWER_MODE)),$(top_spef))
+	@$(call spef_current,$(part_spef)); $(if $(filter top,$(POWER_MODE)),$(call spef_current,$(top_spef));) \
+	$(PYTHON) scripts/power_activity.py --build $(POWER_BUILD) --mode $(POWER_MODE) --threads $(TOOL_THREADS) \
 	  --design $(CHECK_TOP_DESIGN) \
-	  --part-netlist $(CHECK_PART_NETLIST) --part-spef $(call part_spef,TT) \
-	  $(if $(filter top,$(POWER_MODE)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(call top_spef,TT))
+	  --part-netlist $(CHECK_PART_NETLIST) --part-spef $(part_spef) \
+	  $(if $(filter top,$(POWER_MODE)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(top_spef))
 	@set -o pipefail; POWER_MODE=$(POWER_MODE) POWER_INPUTS=$(POWER_BUILD)/inputs POWER_WINDOWS=$(POWER_BUILD)/windows \
 	  $(call layout,scripts/idle_power.tcl,$(POWER_BUILD),$(POWER_BUILD)/run.json) 2>&1 | $(call show_log,$(POWER_BUILD)/idle_power.log)
 
@@ -118,11 +122,11 @@ idle-power:
 CLOCK_PINS_BUILD := $(CHECKS_BUILD)/clock_pins
 CLOCK_PINS_SPREAD_PS ?= 5
 
-clock-pins:
+clock-pins: $(top_spef)
 	@rm -rf $(CLOCK_PINS_BUILD) && mkdir -p $(CLOCK_PINS_BUILD)
-	@set -o pipefail; status=0; for corner in SS FF; do \
+	@$(call spef_current,$(top_spef)); set -o pipefail; status=0; for corner in SS FF; do \
 	  PINS_CORNER=$$corner PINS_SPREAD_PS=$(CLOCK_PINS_SPREAD_PS) PINS_DB=$(CHECK_TOP)/10_final.odb \
-	  PINS_SPEF=$$(if [ $$corner = SS ]; then echo $(call top_spef,SS); else echo $(call top_spef,FF); fi) \
+	  PINS_SPEF=$(top_spef) \
 	  $(call layout,scripts/clock_pins.tcl,$(CLOCK_PINS_BUILD),$(CLOCK_PINS_BUILD)/$$corner.json,$(TOP_LAYOUT_ALLOW)) 2>&1 \
 	  | tee $(CLOCK_PINS_BUILD)/$$corner.log | sed -u -n -e '/^\(clock pins:\|PASS\|FAIL\)/p' || status=1; \
 	done; exit $$status

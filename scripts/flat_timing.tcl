@@ -159,7 +159,9 @@ proc worst_path {side scene} {
   return $worst
 }
 
-# Report setup and hold of every scene, with the full worst path beside it
+# Report setup and hold of every scene, with the full worst path beside it.
+# Routed, setup must keep 10 ps in hand, as sign-off's goal asks of each level.
+set setup_floor [expr {$wires eq "extracted" ? 10.0 : 0.0}]
 set failed 0
 set checked 0
 foreach mode $modes {
@@ -172,7 +174,7 @@ foreach mode $modes {
       }
       lassign $worst slack endpoint
       incr checked
-      if {$slack < 0} {
+      if {$slack < ($name eq "setup" ? $setup_floor : 0.0)} {
         incr failed
         set verdict FAIL
       } else {

@@ -135,8 +135,8 @@ handoff-sdc-check: $(if $(filter srs_top,$(HANDOFF_CHECK_LEVELS)),handoff-top-ma
 BUDGET_BUILD := $(HANDOFF_WORK)/flat
 BUDGET_SLACKS := $(BUDGET_BUILD)/budget_slacks.tsv
 BUDGET_GROUPS := $(HANDOFF_WORK)/budget_groups.txt
-BUDGET_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(call top_spef,SS) $(call top_spef,FF) \
-  $(call part_spef,SS) $(call part_spef,FF) $(wildcard constraints/srs_top_*.sdc) \
+BUDGET_INPUTS := $(CHECK_TOP_NETLIST) $(CHECK_PART_NETLIST) $(top_spef) $(top_spef) \
+  $(part_spef) $(part_spef) $(wildcard constraints/srs_top_*.sdc) \
   constraints/srs_derates.sdc scripts/flat_timing.tcl scripts/budget_slacks.tcl scripts/netlist_views.tcl $(BUDGET_GROUPS) \
   $(HANDOFF_TOP_SOURCE)
 
@@ -147,12 +147,13 @@ $(BUDGET_GROUPS): handoff-force
 	@$(PYTHON) scripts/budgets.py --groups > $@.new && { cmp -s $@.new $@ && rm $@.new || mv $@.new $@; }
 
 $(BUDGET_SLACKS): $(BUDGET_INPUTS)
+	@$(call spef_current,$(part_spef)); $(call spef_current,$(top_spef))
 	@rm -rf $(BUDGET_BUILD) && mkdir -p $(BUDGET_BUILD)
 	@echo "== flat timing for the partition budgets"
 	@set -o pipefail; FLAT_WIRES=extracted FLAT_TREE=1 FLAT_TOP_NETLIST=$(CHECK_TOP_NETLIST) \
-	  FLAT_TOP_SPEF_SS=$(call top_spef,SS) FLAT_TOP_SPEF_FF=$(call top_spef,FF) \
-	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(call part_spef,SS) \
-	  FLAT_PART_SPEF_FF=$(call part_spef,FF) FLAT_BUDGET_SLACKS=$@ \
+	  FLAT_TOP_SPEF_SS=$(top_spef) FLAT_TOP_SPEF_FF=$(top_spef) \
+	  FLAT_PART_NETLIST=$(CHECK_PART_NETLIST) FLAT_PART_SPEF_SS=$(part_spef) \
+	  FLAT_PART_SPEF_FF=$(part_spef) FLAT_BUDGET_SLACKS=$@ \
 	  FLAT_BUDGET_GROUPS="$$(cat $(BUDGET_GROUPS))" \
 	  $(call layout,scripts/flat_timing.tcl,$(BUDGET_BUILD),$(BUDGET_BUILD)/run.json) 2>&1 \
 	  | $(call show_log,$(BUDGET_BUILD)/flat_timing.log)

@@ -21,9 +21,11 @@ write_db $build_dir/10_final.odb
 write_def $build_dir/final/$design.def
 write_verilog $build_dir/final/$design.v
 
+# Report on the layout tool's own extraction; the final parasitics come from
+# the open extractor, as sign-off's do
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build_dir/final/$design.spef
-read_spef $build_dir/final/$design.spef
+write_spef $build_dir/10_final.spef
+read_spef $build_dir/10_final.spef
 set stage_name finish
 source $flow_dir/common/report_modes.tcl
 report_tns

@@ -168,13 +168,17 @@ The four partition clock pins sit at the middle of each spine-facing edge, two
 at y 86.4 um and two at y 267.9 um. The tree builder clustered them unevenly
 (one leaf buffer for the north pair, one each in the south), which left the
 pins 13 ps apart at the slow corner. After the tree is built, the clock stage
-therefore feeds them from an H of their own: a BUFx16f at the centre of the
-spine drives a BUFx12f in each row, and each of those drives the row's two
-pins over 18 um. The H hangs on the last tree buffer that all four pins
-shared, and the leaf buffers that drove only partition pins are removed. The
-four pins then see the same cells and the same wire lengths, and the own
-check ``make clock-pins`` holds them within 5 ps at the slow and the fast
-corner.
+therefore feeds them from an H of their own: two BUFx16f trunk buffers,
+mirrored about the row boundary nearest the die's centre line, each drive a
+BUFx12f in their row, and each of those drives the row's two pins over 18
+um. The H hangs on the last tree buffer that all four pins shared, and the
+leaf buffers that drove only partition pins are removed. Each half has a
+trunk net of its own, routed on M6 and M7 with double spacing, as are the
+tree's upper nets. With one trunk net for both rows the router chose where
+the halves parted, 5.7 um north of the centre line in run R5, which left the
+south pair 7.7 ps late at the slow corner. The four pins now see the same
+cells, wire lengths and layers, and the own check ``make clock-pins`` holds
+them within 5 ps at the slow and the fast corner.
 
 Both trees are built with BUFx4, BUFx8 and BUFx12f, a BUFx16f root and a skew
 bound of 30 ps, with clock wires priced on M5. No register sits behind a

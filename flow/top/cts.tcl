@@ -18,7 +18,10 @@ clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -max_skew
 # tree's last buffer common to all four. The tree builder clusters them
 # unevenly (one leaf for a north pair, one each in the south), which left
 # the pins 13 ps apart at SS; the H is symmetric about the die's centre, so
-# the pins see the same cells and wire lengths.
+# the pins see the same cells and wire lengths. Each half of the H has a
+# trunk net of its own. With one trunk for both halves the router chose where
+# they part, and in run R5 it parted them 5.7 um north of the centre line,
+# which left the south pair 7.7 ps late at SS.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set part_pins {}
@@ -86,11 +89,60 @@ foreach pin $part_pins instance {u_part_nw u_part_ne u_part_sw u_part_se} {
 set centre_x [expr {round(([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2.0)}]
 set north [lindex $north_y 0]
 set south [lindex $south_y 0]
-set centre_y [expr {round(($north + $south) / 2.0)}]
 
-proc feed_buffer {name master x y input output} {
+# Find the row boundary nearest the centre line and the free site nearest
+# the centre whose rows above and below are both open. The reference macros
+# cover the centre itself, so the trunk buffers stand beside them.
+proc trunk_site {centre_x centre_y width} {
+  global block
+  set rows {}
+  set boundary ""
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    lappend rows [list [$box yMin] [$box xMin] [$box xMax] [$row getOrient]]
+    if {$boundary eq "" || abs([$box yMin] - $centre_y) < abs($boundary - $centre_y)} {
+      set boundary [$box yMin]
+    }
+  }
+  set site [[[lindex [$block getRows] 0] getSite] getWidth]
+  set height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+  set fixed {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box yMax] > $boundary - $height && [$box yMin] < $boundary + $height} {
+      lappend fixed [list [$box xMin] [$box xMax]]
+    }
+  }
+
+  set best ""
+  foreach upper [lsearch -all -inline -index 0 $rows $boundary] {
+    foreach lower [lsearch -all -inline -index 0 $rows [expr {$boundary - $height}]] {
+      set high [expr {min([lindex $upper 2], [lindex $lower 2]) - $width}]
+      for {set x [expr {max([lindex $upper 1], [lindex $lower 1])}]} {$x <= $high} {incr x $site} {
+        if {$best ne "" && abs($x - $centre_x) >= abs([lindex $best 0] - $centre_x)} {
+          continue
+        }
+        set clear 1
+        foreach span $fixed {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set clear 0
+            break
+          }
+        }
+        if {$clear} {
+          set best [list $x $boundary [lindex $upper 3] [expr {$boundary - $height}] [lindex $lower 3]]
+        }
+      }
+    }
+  }
+  return $best
+}
+
+proc feed_buffer {name master x y orient input output} {
   global block
   set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+  $inst setOrient $orient
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input
@@ -103,18 +155,56 @@ proc clock_net {name} {
   $net setSigType CLOCK
   return $net
 }
-set trunk [clock_net partition_clock_trunk]
+
+# Mirror the two trunk buffers about the row boundary, so that their outputs
+# stand equally far from the centre line
+set root_width [[[ord::get_db] findMaster $partition_feed_root] getWidth]
+set trunk_site [trunk_site $centre_x [expr {($north + $south) / 2.0}] $root_width]
+if {$trunk_site eq ""} {
+  error "cts: no free site pair on the centre line for the partition clock trunks"
+}
+lassign $trunk_site root_x north_root_y north_root_orient south_root_y south_root_orient
+set north_trunk [clock_net partition_clock_north_trunk]
+set south_trunk [clock_net partition_clock_south_trunk]
 set north_net [clock_net partition_clock_north]
 set south_net [clock_net partition_clock_south]
-feed_buffer partition_clock_root_buffer $partition_feed_root $centre_x $centre_y $feed_net $trunk
-feed_buffer partition_clock_north_buffer $partition_feed_leaf $centre_x $north $trunk $north_net
-feed_buffer partition_clock_south_buffer $partition_feed_leaf $centre_x $south $trunk $south_net
+set roots [list \
+  [feed_buffer partition_clock_north_root_buffer $partition_feed_root $root_x $north_root_y $north_root_orient $feed_net $north_trunk] \
+  [feed_buffer partition_clock_south_root_buffer $partition_feed_root $root_x $south_root_y $south_root_orient $feed_net $south_trunk]]
+feed_buffer partition_clock_north_buffer $partition_feed_leaf $centre_x $north R0 $north_trunk $north_net
+feed_buffer partition_clock_south_buffer $partition_feed_leaf $centre_x $south R0 $south_trunk $south_net
 foreach pin $part_pins instance {u_part_nw u_part_ne u_part_sw u_part_se} {
   $pin connect [expr {[string match *_n? $instance] ? $north_net : $south_net}]
 }
 global_connect
+
+# Keep every clock net that drives no register or macro on M6 and M7: the
+# tree's upper levels and the trunks of the H. With the lower layers open,
+# the router took the south trunk some 15 um along M5 round the spine's
+# wiring below the centre, and the south pair arrived late again.
+set_routing_layers -clock $clock_trunk_layers
+
+# Give the trunks double spacing on M6 and M7. Sign-off's extraction counts
+# the coupling to the wires beside each trunk, which differ from north to
+# south.
+create_ndr -name partition_clock_trunk -width *1 -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
+assign_ndr -ndr partition_clock_trunk -net partition_clock_north_trunk
+assign_ndr -ndr partition_clock_trunk -net partition_clock_south_trunk
+
+# Lock the trunk buffers while the placement is legalized, so that the cells
+# under them move instead
+foreach root $roots {
+  $root setPlacementStatus LOCKED
+}
 detailed_placement
+foreach root $roots {
+  $root setPlacementStatus PLACED
+}
 puts "cts: partition clock pins fed by an H from [$common getName], [llength $old_leaves] tree leaves removed"
+foreach inst [concat $roots [lmap name {partition_clock_north_buffer partition_clock_south_buffer} {$block findInst $name}]] {
+  lassign [$inst getLocation] x y
+  puts [format "cts: %s at (%.3f, %.3f) %s" [$inst getName] [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient]]
+}
 
 # Read the constraints again behind the tree, so that the port budgets count
 # from the registers' mean clock arrival

@@ -40,8 +40,9 @@ global_route -end_incremental
 detailed_route -output_drc $build_dir/9_route_drc.rpt
 
 # Repair once more on extracted wires, since the ring's input paths lose most
-# of their fast-corner hold margin in detailed routing, and route the changes
-repair_routed $hold_margin $platform_dir/rcx_patterns.rules $build_dir/9_route_drc.rpt
+# of their fast-corner hold margin in detailed routing, and setup fell from
+# 10 ps after the tree to 4 ps (run R5); route the changes
+repair_routed $setup_margin $hold_margin $platform_dir/rcx_patterns.rules $build_dir/9_route_drc.rpt
 check_placement
 stage_checks {placement power_grid clocked timed routed route_violations}
 

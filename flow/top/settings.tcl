@@ -90,6 +90,7 @@ set cts_root_buffer BUFx16f_ASAP7_75t_R
 set cts_max_skew 30
 set partition_feed_root BUFx16f_ASAP7_75t_R
 set partition_feed_leaf BUFx12f_ASAP7_75t_R
+set clock_trunk_layers M6-M7
 set hold_margin 10
 
 # Setup margin of each repair in ps: sign-off's extraction read the worst
@@ -97,8 +98,11 @@ set hold_margin 10
 set setup_margin 15
 
 # Power recovery: setup slack in ps that the threshold swap keeps at every
-# endpoint
-set recover_setup_margin 15
+# endpoint. The layout tool's extraction reads most of the top's worst ends
+# 4 ps worse than sign-off's, but the BIST clock gate's enable 6 ps better
+# (run R5), so the swap keeps the 10 ps that sign-off's goal asks, the 6 ps,
+# and 2 ps for the partition views.
+set recover_setup_margin 18
 
 # Fill: filler cells of both flavours only, since the metal of a decap cell
 # could meet the routed wires

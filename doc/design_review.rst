@@ -390,8 +390,13 @@ rests on an assumption about the design that does not hold, the row says so.
        address (found by the bench run ``reset_overlap``); the core reset
        now clears the address whenever the ring reset is low too.
      - bench ``reset_overlap`` (both resets overlapping by as little as one
-       cycle), ``held_resets``; a power-up with the core reset alone was not
-       run
+       cycle), ``held_resets``; a power-up with the core reset alone
+       (``tests/powerup``) fails: in four states ``ref_pending``,
+       ``REF_ADDR`` and the partition gate enables stay unknown and the
+       register path closes, and from random start states one of 100 writes
+       the unreset ring registers' word to the reference store and leaves
+       ``REF_ADDR`` at 0x1F8, so both resets must overlap at power-up, as
+       the interface asks
    * - E7
      - moderate
      - A word held through a BIST run is written into a reference that

@@ -1,0 +1,140 @@
+#!/usr/bin/env bash
+# Top-level mutants of release 1.3: each against the test that kills it
+
+set -u
+cd "$(dirname "$0")/../../.."
+root=$(pwd)
+
+out=${MUTANT_BUILD:-build/mutants/top}
+cpus=${MUTANT_CPUS:-0-3}
+mkdir -p "$out"
+out=$(cd "$out" && pwd)
+
+# Number, bench (or a proof), and the check whose message must end the mutant's run
+mutants=(
+  "003 mbist_done done_after_reset"
+  "018 store_clocks macro_read_clock"
+  "026 gate_close gates_close"
+  "030 difference -"
+  "090 readout readout_length"
+  "105 proof -"
+)
+
+killed=0
+open=0
+
+# Copy the sources that a bench reads into a folder of its own
+stage() {
+  local dir=$1
+  rm -rf "$dir"
+  mkdir -p "$dir/tb" "$dir/tests/mutants"
+  cp -r "$root/rtl" "$dir/rtl"
+  cp -r "$root/tb/macros" "$root/tb/cells" "$dir/tb/"
+  cp -r "$root/tests/mutants/top" "$dir/tests/mutants/top"
+}
+
+# Build and run one bench in a staged folder; the log is left beside it
+run_bench() {
+  local dir=$1 bench=$2
+  (
+    cd "$dir" &&
+      verilator --binary --timing -j "${MUTANT_JOBS:-4}" -Wno-fatal --top-module "tb_$bench" \
+        -f "tests/mutants/top/$bench.f" --Mdir obj -o sim > build.log 2>&1 || exit 90
+    taskset -c "$cpus" ./obj/sim > run.log 2>&1
+  )
+}
+
+for entry in "${mutants[@]}"; do
+  read -r number bench check <<< "$entry"
+  patch_file=$(ls "$root"/tests/mutants/top/"$number"_*.patch 2>/dev/null | head -1)
+  dir=$out/$number
+  echo "== mutant $number: ${patch_file#"$root"/}"
+  if [ -z "$patch_file" ]; then
+    echo "mutant $number: SURVIVED (no patch)"
+    open=$((open + 1))
+    continue
+  fi
+
+  # Stage the original and the patched copy
+  stage "$dir/original"
+  stage "$dir/mutant"
+  if ! (cd "$dir/mutant" && patch -p1 -s < "$patch_file"); then
+    echo "mutant $number: SURVIVED (the patch does not apply)"
+    open=$((open + 1))
+    continue
+  fi
+
+  # Prove an equivalent mutant with the equivalence checker, and where it
+  # gives no answer, with the sequential proof written for that mutant
+  if [ "$bench" = "proof" ]; then
+    log=$dir/proof.log
+    if EQUIV_OUT="$dir/proof" "$root/tools/mutant_equiv_top.sh" "$number" "$dir/original/rtl" "$dir/mutant/rtl" \
+         > "$log" 2>&1; then
+      echo "mutant $number: equivalent (proof $(grep -m1 '^proof:' "$log" | sed 's/^proof: //'))"
+      killed=$((killed + 1))
+      continue
+    fi
+    grep -E 'Verdict' "$log" | sed 's/.*\] //' | cut -c1-160
+    case "$number" in
+      105) sequential=$root/tests/mutants/top/prove_copy_delay.sh ;;
+      *) sequential="" ;;
+    esac
+    if [ -n "$sequential" ] &&
+       "$sequential" "$dir/original/rtl" "$dir/mutant/rtl" "$dir/sequential" > "$dir/sequential.log" 2>&1; then
+      grep -E ': (proved|fails)' "$dir/sequential.log"
+      echo "mutant $number: equivalent (proof $(grep -m1 '^proof:' "$dir/sequential.log" | sed 's/^proof: //'))"
+      killed=$((killed + 1))
+    else
+      echo "mutant $number: SURVIVED (no proof, see $log)"
+      open=$((open + 1))
+    fi
+    continue
+  fi
+
+  # A mutant that the checker shows to differ, where no document bounds the difference
+  if [ "$bench" = "difference" ]; then
+    log=$dir/proof.log
+    EQUIV_OUT="$dir/proof" "$root/tools/mutant_equiv_top.sh" "$number" "$dir/original/rtl" "$dir/mutant/rtl" \
+      > "$log" 2>&1
+    status=$?
+    grep -E 'suspect|Verdict' "$log" | sed 's/.*\] //' | head -3
+    if [ "$status" -eq 0 ]; then
+      echo "mutant $number: equivalent (proof $(grep -m1 '^proof:' "$log" | sed 's/^proof: //'))"
+      killed=$((killed + 1))
+    else
+      echo "mutant $number: SURVIVED (not equivalent, exit $status of the checker, and no document bounds the change)"
+      open=$((open + 1))
+    fi
+    continue
+  fi
+
+  # The original must pass
+  run_bench "$dir/original" "$bench"
+  status=$?
+  if [ "$status" -ne 0 ] || ! grep -q "^tb_$bench: 1 passed, 0 failed" "$dir/original/run.log"; then
+    echo "mutant $number: SURVIVED (tb_$bench fails on the original, exit $status, see $dir/original)"
+    open=$((open + 1))
+    continue
+  fi
+  echo "original passes tb_$bench"
+
+  # The mutant must fail in the named check, after a clean build
+  run_bench "$dir/mutant" "$bench"
+  status=$?
+  if [ "$status" -eq 90 ]; then
+    echo "mutant $number: SURVIVED (build failed, see $dir/mutant/build.log)"
+    open=$((open + 1))
+  elif [ "$status" -ne 0 ] && grep -q "$check: " "$dir/mutant/run.log" &&
+       ! grep -q "^tb_$bench: 1 passed" "$dir/mutant/run.log"; then
+    message=$(grep -m1 "$check: " "$dir/mutant/run.log" | sed "s/.*\($check: \)/\1/")
+    echo "mutant $number: killed by tb_$bench (check $message)"
+    killed=$((killed + 1))
+  else
+    grep -E 'Error|passed' "$dir/mutant/run.log" | head -3
+    echo "mutant $number: SURVIVED (tb_$bench exit $status, check $check not seen)"
+    open=$((open + 1))
+  fi
+done
+
+echo "$killed passed, $open failed"
+[ "$open" -eq 0 ]

@@ -15,7 +15,8 @@ PYTHON ?= python3
 -include scripts/spares.mk
 -include scripts/causes.mk
 
-.PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check
+.PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check \
+  mutant-tests mutant-tests-part mutant-tests-top powerup
 
 # Run the model's own tests and the unit benches
 test: test-model test-units cases-check
@@ -27,6 +28,22 @@ test-units:
 	tests/unit/fft/run.sh
 	tests/unit/part/run.sh
 	tests/unit/spine/run.sh
+
+# Tests of the sign-off draw's surviving mutants: each must pass on the RTL
+# and fail on its mutant, or the mutant must be proved equivalent. Top mutant
+# 30 has no test and fails the top's run (listed in README.md).
+mutant-tests: mutant-tests-part mutant-tests-top
+
+mutant-tests-part:
+	tests/mutants/part/run.sh
+
+mutant-tests-top:
+	tests/mutants/top/run.sh
+
+# Power-up with one reset alone (design review row E6); the core reset alone
+# fails, as the interface asks both resets to overlap (listed in README.md)
+powerup:
+	tests/powerup/run.sh
 
 # Check that the committed cases equal what the model writes
 cases-check:

@@ -11,7 +11,7 @@ EMPTY_MACROS := ^fake(ram_256x128|regfile_128x64)$$
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE part-synth part-floorplan part-pdn part-scan-swap part-global-place part-finish part-gds \
-  part-scan-stitch part-place part-cts part-route part-recover part-check part-picture part-spares-picture part-views top-synth top-floorplan \
+  part-scan-stitch part-place part-cts part-route part-recover part-check part-picture part-spares-picture part-reads-picture part-views top-synth top-floorplan \
   top-pdn top-scan-swap top-global-place top-scan-stitch top-place top-cts top-route top-recover top-finish top-gds \
   top-check top-picture top-views handoff signoff
 FORCE:
@@ -206,6 +206,18 @@ part-spares-picture: $(PART_BUILD)/final/srs_part.gds
 	PICTURE_DEF=$(PART_BUILD)/final/srs_part.def PICTURE_PNG=doc/images/srs_part_spares.png PICTURE_ONLY="spare_*" \
 	  PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" QT_QPA_PLATFORM=offscreen \
 	  openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl > $(PART_BUILD)/spares_picture.log 2>&1
+
+# Picture of the final partition's SRAM read and bank select registers and
+# their clock gates beside the macros, with the spare cells, other cells and
+# every wire left out
+PICTURE_READS := u_accum.read_* u_accum.u_read_gate.* u_ring.read_* u_ring.u_read_gate.* u_fft.u_store.read_word* \
+  u_fft.u_store.select_bank*
+part-reads-picture: $(PART_BUILD)/final/srs_part.gds
+	@echo "== picture of the read registers and spare cells of srs_part"
+	PICTURE_DEF=$(PART_BUILD)/final/srs_part.def PICTURE_PNG=doc/images/srs_part_reads.png \
+	  PICTURE_ONLY="spare_* $(PICTURE_READS)" PICTURE_HIDE="M1 M2 M3 M4 M5 M6 M7 M8 M9 V1 V2 V3 V4 V5 V6 V7 V8" \
+	  QT_QPA_PLATFORM=offscreen openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl \
+	  > $(PART_BUILD)/reads_picture.log 2>&1
 
 # Top
 TOP_BUILD := build/srs_top

@@ -35,3 +35,4 @@ B1,srs_part and srs_top (release 1.2),"baseline of the 1.3 recovery from run R4:
 P12,srs_part,"release 1.3 partition: make part-views part-gds with the 1.3 flow; whole sign-off with --record (PASS)",12.9,0,3.6,none reported,0,3871,P12.rst
 T14,srs_top,"release 1.3 top on P12's views: make top-views top-gds; whole sign-off with --record (PASS); own checks",3.9,0,9.8,none reported,0,4778,T14.rst
 R5,srs_part and srs_top (top figures),"make signoff SIGNOFF_FLAGS=--release from a clean checkout of 1cf6a8a (both levels SIGNOFF PASS with the release bars; own checks: clock pins and budgets fail)",3.9,0,9.8,none reported,0,4778,R5.rst
+P13,srs_part,"release 1.4 partition: make part-gds with the 1.4 flow (read regions, pin access strips, routed repair); whole sign-off with --record (PASS)",14.5,0,6.0,none reported,0,3850,P13.rst

@@ -3,39 +3,39 @@ srs_part,bench_mbist_cycles,5177
 srs_part,bench_register_closed_ring_cycles,4
 srs_part,bench_report_latency_cycles,111668
 srs_part,bench_search_cycles,32144
-srs_part,cell_area_um2,3870.84
-srs_part,cell_leakage_mw,0.00630648
-srs_part,cell_power_mw,6.04759
+srs_part,cell_area_um2,3849.6
+srs_part,cell_leakage_mw,0.00643498
+srs_part,cell_power_mw,6.04831
 srs_part,core_area_um2,17262.7
 srs_part,die_area_um2,17262.7
 srs_part,excepted_endpoints,0
 srs_part,exceptions,9
-srs_part,hold_slack_ns,0.003601
+srs_part,hold_slack_ns,0.005967
 srs_part,period_ns,0.9042
-srs_part,power_mw,70.9441
-srs_part,setup_slack_ns,0.012905
+srs_part,power_mw,70.9445
+srs_part,setup_slack_ns,0.0145
 srs_part,synth_cells,22957
 srs_part,timed_endpoints,26371
-srs_part,wire_length_um,305083
+srs_part,wire_length_um,304518
 srs_top,bench_mbist_cycles,5177
 srs_top,bench_register_closed_ring_cycles,4
 srs_top,bench_report_latency_cycles,111668
 srs_top,bench_search_cycles,32144
-srs_top,cell_area_um2,4778.26
-srs_top,cell_leakage_mw,0.00664971
-srs_top,cell_power_mw,3.20559
+srs_top,cell_area_um2,4744.75
+srs_top,cell_leakage_mw,0.00689197
+srs_top,cell_power_mw,3.11576
 srs_top,core_area_um2,83517
 srs_top,die_area_um2,83517
 srs_top,excepted_endpoints,1080
 srs_top,exceptions,17
-srs_top,hold_slack_ns,0.009828
+srs_top,hold_slack_ns,0.008436
 srs_top,max_delays_ns,10.9042
 srs_top,period_ns,0.9042
-srs_top,power_mw,299.278
-srs_top,setup_slack_ns,0.003906
-srs_top,synth_cells,26661
+srs_top,power_mw,299.19
+srs_top,setup_slack_ns,0.019262
+srs_top,synth_cells,26621
 srs_top,timed_endpoints,41633
-srs_top,wire_length_um,320050
+srs_top,wire_length_um,318598
 srs_top_eco,bench_mbist_cycles,5177
 srs_top_eco,bench_register_closed_ring_cycles,4
 srs_top_eco,bench_report_latency_cycles,111668

@@ -138,10 +138,11 @@ def main():
         summary.append([
             name, bases.get(name, ""), cell(shift), cell(worst_value),
             cell(statistics.mean(offsets)) if offsets else "",
-            cell(max(offsets, key=abs)) if offsets else "",
+            cell(min(offsets)) if offsets else "",
+            cell(max(offsets)) if offsets else "",
             f"{sum(abs(offset) <= 3.0 for offset in offsets)}/{len(rows)}",
         ])
-    summary_header = ["column", "base", "mean step", "worst", "mean offset", "largest offset", "within 3 ps"]
+    summary_header = ["column", "base", "mean step", "worst", "mean offset", "most pessimistic", "most optimistic", "within 3 ps"]
     print(rst_table(summary_header, summary))
     print(f"sign-off worst of the {len(rows)}: {rows[0]['signoff']:+.2f} ps at {rows[0]['endpoint']}")
 

@@ -23,11 +23,22 @@ set options {}
 foreach layer $::env(PICTURE_HIDE) {
   lappend options -display_option [list Layers/$layer false]
 }
-# Keep only the macros and the cells that a name pattern picks, such as the
+# Keep only the macros and the cells that name patterns pick, such as the
 # spare cells, so that they stand out
 if {[info exists ::env(PICTURE_ONLY)]} {
   foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock] && ![string match $::env(PICTURE_ONLY) [$inst getName]]} {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set name [string map {\\ {}} [$inst getName]]
+    set kept 0
+    foreach pattern $::env(PICTURE_ONLY) {
+      if {[string match $pattern $name]} {
+        set kept 1
+        break
+      }
+    }
+    if {!$kept} {
       odb::dbInst_destroy $inst
     }
   }

@@ -21,21 +21,21 @@ srs_top,bench_mbist_cycles,5177
 srs_top,bench_register_closed_ring_cycles,4
 srs_top,bench_report_latency_cycles,111668
 srs_top,bench_search_cycles,32144
-srs_top,cell_area_um2,4744.75
-srs_top,cell_leakage_mw,0.00689197
-srs_top,cell_power_mw,3.11576
+srs_top,cell_area_um2,4734.46
+srs_top,cell_leakage_mw,0.00679708
+srs_top,cell_power_mw,3.15134
 srs_top,core_area_um2,83517
 srs_top,die_area_um2,83517
 srs_top,excepted_endpoints,1080
 srs_top,exceptions,17
-srs_top,hold_slack_ns,0.008436
+srs_top,hold_slack_ns,0.006842
 srs_top,max_delays_ns,10.9042
 srs_top,period_ns,0.9042
-srs_top,power_mw,299.19
-srs_top,setup_slack_ns,0.019262
+srs_top,power_mw,299.225
+srs_top,setup_slack_ns,0.015691
 srs_top,synth_cells,26621
 srs_top,timed_endpoints,41633
-srs_top,wire_length_um,318598
+srs_top,wire_length_um,318621
 srs_top_eco,bench_mbist_cycles,5177
 srs_top_eco,bench_register_closed_ring_cycles,4
 srs_top_eco,bench_report_latency_cycles,111668

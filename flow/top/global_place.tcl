@@ -42,7 +42,13 @@ set strip_top [tcl::mathfunc::max {*}[lmap box $macro_boxes {$box yMax}]]
 set moved 0
 set members 0
 foreach inst [$block getInsts] {
-  if {![string match $reference_read_registers [$inst getName]]} {
+  set matched 0
+  foreach pattern $reference_read_registers {
+    if {[string match $pattern [$inst getName]]} {
+      set matched 1
+    }
+  }
+  if {!$matched} {
     continue
   }
   incr members

@@ -80,7 +80,9 @@ set scan_end_barred {*meta*}
 # mode holds constant, and the cells that synthesis bars
 set place_density_margin 0.10
 set reference_read_macros {*u_ref_store*u_macro}
-set reference_read_registers {u_spine.u_ref_store.read_data*}
+# The reference store's read registers and its bank and quarter selects,
+# which global placement drew 28 um from the macros toward their loads
+set reference_read_registers {u_spine.u_ref_store.read_data* u_spine.u_ref_store.select_bank* u_spine.u_ref_store.select_quarter*}
 set test_controls {test_mode mbist_mode scan_en}
 set layout_dont_use {DFFHQx4_* *x1p*_ASAP7* *xp*_ASAP7* ICG*}
 

@@ -10,20 +10,22 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run T14 (release 1.3), with the four
+The picture shows the routed top of run T16 (release 1.4), with the four
 partitions as their abstracts (see `runs/`).
 
-**Status: release 1.3, signed off at both levels.** Run R5, `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit 1cf6a8a with an empty
-build folder, rebuilt both levels to GDS and gave SIGNOFF PASS for the
-partition and for the top, both with the release bars, and passed the
-power feed points check and the hand-off constraints check. Make ended with exit 2 on two own checks: the partition clock-pin
-check fails at 7.7 ps against its 5 ps (listed in `signoff/pending`), and
-the budgets check found `doc/budgets.rst` out of date, since it had been
-written from stale parasitics; the table was written again from run R5's
-build afterwards. The targets pass but for four listed misses (section
-Release 1.3 below). Its final DEF and GDS files are byte for byte
-those of runs P12 and T14; `runs/R5.rst` lists their SHA-256.
+**Status: release 1.4, signed off at both levels in runs P13 and T16.** The
+whole sign-off of the partition (P13) and of the top (T16), each with
+`--record`, gave SIGNOFF PASS, and every own check passed on that build:
+flat timing (+11.00 ps setup, every mode), clock pins (2.2 ps), scan shift,
+targets (one listed miss, the partition's layout-added cells), idle and
+full-load power and budgets; the hand-off constraints (18 of 18) and power
+feed points passed on run T15's top, one placement change earlier. The
+release run from a clean checkout of the release commit, run R6, is
+recorded in `runs/R6.rst`.
+
+Release 1.3 is commit 1cf6a8a (run R5), rebuilt by `git checkout 1cf6a8a`
+and `make signoff SIGNOFF_FLAGS=--release`; `runs/R5.rst` lists its DEF and
+GDS hashes and its section below what it left open.
 
 Release 1.2 is commit 9da4fc8 (run R4), rebuilt by `git checkout 9da4fc8`
 and `make signoff ECO=1`; see its section below.
@@ -36,6 +38,93 @@ and passed the project's own checks, the hand-off constraints check and the
 budgets check (`runs/R3.rst`). Its final DEF and GDS files are byte for byte
 those of runs P11 and T13, whose SHA-256 `runs/R3.rst` lists.
 `signoff/pending` lists nothing.
+
+## Release 1.4
+
+Release 1.4 is a base-layer release that closes release 1.3's misses in
+the layout, with the function, RTL, constraints and locked bench of 1.3.
+Release 1.3 stays buildable from commit 1cf6a8a (run R5, whose final DEF
+and GDS hashes `runs/R5.rst` lists): `git checkout 1cf6a8a` and `make
+signoff SIGNOFF_FLAGS=--release` in a clean clone.
+
+- **SRAM read registers beside their macros.** The accumulator's clock gate
+  let global placement draw six read data registers 28 um from their
+  macro's pins, round its far edge. The global placement stage now moves
+  every read and bank select register of the accumulator and the ring that
+  lies more than 12 um from its macros' pin edge, and their clock gate, into
+  a region beside the pins, and holds it there for the legalizer; the gates
+  stay. At the top, the reference store's bank and quarter selects now join
+  its read registers in the strip beside the macros. The target check
+  measures every read and bank select register at both levels and prints
+  the five farthest; the farthest partition register is 12.8 um from its
+  macro (27.9 um in 1.3, `runs/P13.rst` has the table before and after,
+  `doc/images/srs_part_reads.png` the picture).
+- **Partition clock pins within 5 ps.** One trunk net fed both rows of the
+  partition clock H, and the router parted it 5.7 um north of the die's
+  centre line, which left the south pair 7.7 ps late at SS
+  (`scripts/clock_trace.tcl` traces the four paths stage by stage). Each
+  row now has its own trunk from mirrored buffers beside the centre line, on
+  M6 and M7 with double spacing (floorplan document, section Clocks).
+- **Setup margin that the flow predicts.** The correlation of run R5
+  (`runs/correlation_R5.rst`) found that the top's +3.9 ps was real (routing
+  had left 3.9 ps, which recovery kept), and that the layout tool's
+  extraction carries 7% more capacitance than sign-off's, which made the
+  flow 4 to 5 ps pessimistic on most ends and up to 7 ps optimistic on a
+  few at the top. The final parasitics are now extracted as sign-off does
+  (`flow/common/extract.tcl`), and equal sign-off's. Recovery keeps its
+  layout tool's extraction, so its kept slack is set from the measured
+  offsets: 10 ps in the partition and 18 ps at the top
+  (`runs/correlation_14.rst`). The top's repair after routing now aims at
+  its 15 ps setup margin, and the partition gets a repair after routing too.
+  Each level's configuration has a goal of at least +10 ps sign-off setup,
+  set before the first 1.4 layout, and flat timing asks the same.
+- **A route and a build that repeat.** A register file's abstract leaves a
+  0.1 um strip of M4 open along its pins, where the macro's own rails end;
+  the route stage obstructs M4 and V4 there, and the partition's route
+  closes on its first draw (the retry loop stays as a guard and warns).
+  The flat timing, clock-pin, idle-power and budget checks read the final
+  parasitics as make prerequisites, and refuse a SPEF that was not extracted
+  from the current final DEF (`runs/T16.rst` shows a refusal).
+- **Leakage targets retired.** The two own targets on sign-off's whole
+  `leakage_power_mw` were set on the wrong figure: the memory macros'
+  Liberty leakage is 99.4% and 94.7% of it, and no layout step changes it.
+  The cells' own leakage (`cell_leakage_mw`) measures the recovery and stays
+  a sign-off goal.
+- **Tests still owed.** Tests in new files kill the locked bench's surviving
+  mutants but for three (`make mutant-tests`, see Known limits), and the
+  power-up with the core reset alone is a bench case (`make powerup`), which
+  fails as design review row E6 predicts: both resets must overlap.
+
+![Partition read registers and spare cells](doc/images/srs_part_reads.png)
+
+The picture shows run P13's partition with only its SRAM read and bank
+select registers, their clock gates and the spare cells drawn among the
+macros.
+
+| Figure | Release 1.3 (P12, T14, R5) | Release 1.4 (P13, T16) | Goal |
+|---|---|---|---|
+| Sign-off setup at SS, partition, top | +12.9 ps, +3.9 ps | +14.5 ps, +15.7 ps | at least +10 ps |
+| Sign-off hold at FF, partition, top | +3.6 ps, +9.8 ps | +6.0 ps, +6.8 ps | positive |
+| Flat timing, setup at SS, hold at FF | +3.87 ps, +5.73 ps | +11.00 ps, +6.01 ps | at least +10 ps, positive |
+| Partition clock pins, spread at SS and FF | 7.7 ps, 6.4 ps | 2.2 ps, 1.7 ps | at most 5 ps |
+| Farthest SRAM read register, partition, top | 27.9 um, 7.5 um (read data only) | 12.8 um, 12.5 um (bank selects too) | at most 20 um |
+| Standard-cell power, partition, top | 6.048 mW, 3.206 mW | 6.048 mW, 3.151 mW | at most 6.634, 4.238 mW |
+| Cells' own leakage, partition, top | 0.00631 mW, 0.0066 mW | 0.00643 mW, 0.00680 mW | at most 0.00745, 0.01004 mW |
+| Die's full-load power, idle share | 47.842 mW, 6.6% | 47.700 mW, 6.6% | at most 51.17 mW, 15% |
+| Layout-added cells, partition, top | 3,530, 4,648 | 3,359, 4,179 | at most 2,616 (listed miss), 4,768 |
+| Partition route | closed on the second draw | closed on the first draw | first draw |
+
+The release run R6 and its hashes are in `runs/R6.rst`.
+
+Still open after 1.4:
+
+- The partition's layout-added cells miss their goal of 2,616 (3,359; three
+  attempts are in `signoff/pending`).
+- Top mutant 30 has no test (see Known limits), and the power-up with the
+  core reset alone fails, as design review row E6 records.
+- At the top, the flow reads `u_spine.u_report.tail_held` 7.4 ps better than
+  sign-off (`runs/correlation_14.rst`), so the 18 ps that recovery keeps
+  leaves about 0.6 ps above the +10 ps goal on that end.
 
 ## Release 1.3
 
@@ -188,7 +277,7 @@ The change was made the way an ECO is made on a frozen design:
 | Register skew, port skew (SS) | 23.9 ps, 17.4 ps | R3 | 24.3 ps, 17.9 ps | E1 |
 | Flat timing, setup at SS, hold at FF | +34.64 ps, +10.00 ps | R3 | +34.64 ps, +10.00 ps | R4 |
 | `rpt_tready` worst setup at SS (flat) | +49.8 ps | R3 | +49.7 ps | R4 |
-| Idle standard-cell power | 8.3% | R3 | 8.4% (4.78 of 56.86 mW) | R4 |
+| Idle standard-cell power | at most 15% of full load | 6.6% (3.13 of 47.70 mW) | T16 |
 | Partition clock pins, spread at SS and FF | 1.4 ps, 1.3 ps | R3 | 1.4 ps, 1.3 ps | R4 |
 | Coverage (lines, branches) | 99.1%, 98.5% | T13 | 99.08%, 98.53% | E1 |
 | Mutants (all, control) | 26 of 30, 18 of 20 | T13 | 26 of 30, 18 of 20, the same survivors | E1 |
@@ -234,7 +323,7 @@ are those of release 1.0.
 | Their spread at SS and FF | 41.8 ps, 33.5 ps | T12 | 1.4 ps, 1.3 ps | T13, R3 |
 | Slew at those pins, SS | 23.4 to 120.9 ps | T12 | 22.1 to 22.9 ps | T13, R3 |
 | Synthesized cells, placed cells (die) | 123,459, 148,791 | R2 | 123,641, 144,749 | T13, R3 |
-| Idle standard-cell power | 8.9% | R2 | 8.3% (4.74 of 56.86 mW) | T13, R3 |
+| Idle standard-cell power | at most 15% of full load | 6.6% (3.13 of 47.70 mW) | T16 |
 | Search of one symbol, workload and worst case | 32,144, 36,272 cycles | R2 | 32,144, 36,272 cycles | T13, R3 |
 | Report latency after the last symbol (bench range) | 111,092 to 115,220 cycles | R2 | 111,088 to 115,220 cycles | T13, R3 |
 
@@ -249,34 +338,34 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 
 ## Targets
 
-Figures are from runs P12 (the partition) and T14 (the top) of release 1.3,
-which run R5 rebuilt from a clean checkout of the release commit, unless the
-row says otherwise. Release 1.2's figures are in `runs/B1.rst` and
+Figures are from runs P13 (the partition) and T16 (the top) of release 1.4
+where the row names them, and otherwise from runs P12 and T14 of release
+1.3, whose RTL and synthesis 1.4 keeps. Release 1.2's figures are in `runs/B1.rst` and
 `runs/R4.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +12.9 ps setup, +3.6 ps hold at FF; top +3.9 ps setup, +9.8 ps hold at FF | P12, T14 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +14.5 ps setup, +6.0 ps hold at FF; top +15.7 ps setup, +6.8 ps hold at FF (goal +10 ps setup at each level) | P13, T16 |
 | Partition starting utilization | 53% | 52.93% (3,487 um2 of scan-netlist cells over 17,263 um2 of core less 10,674 um2 of macros) | P12 |
 | Partition outline | at most 17,422 um2 | 17,263 um2, 99.9 by 172.8 um (derived again, see Partition outline) | P12 |
 | Channels between partitions | at most 12 um | 8.64 um | T14 |
 | Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P12, T14 |
 | SLVT share of cells | at most 28% | 0% at both levels | T14 |
 | Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.52% + 1.29% = 1.81%; VSS 0.50% + 1.43% = 1.92% (estimates: macro power from the specification) | P12, T14 |
-| Idle standard-cell power | at most 15% of full load | 6.6% (3.18 of 47.84 mW) | R5 |
+| Idle standard-cell power | at most 15% of full load | 6.6% (3.13 of 47.70 mW) | T16 |
 | Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | T14 |
-| SRAM reads registered beside the macro | one cycle | one register deep; at the top at most 7.5 um from the macro pins; in the partition one register 27.9 um away against 20 um (listed miss) | P12, T14 |
+| SRAM reads registered beside the macro | one cycle, within 20 um of the macro pins | one register deep; every read and bank select register measured: partition at most 12.8 um, top at most 12.5 um | P13, T16 |
 | MBIST of 58 macros | at most 20,000 cycles | 5,177 | T14 (bench `mbist`) |
 | Search of one symbol | at most 39,456 cycles | 32,144 (workload), at most 36,272 in every bench case | T14 |
 | Scan chains | at most 400 flops, none crossing a partition | partition 16 chains of at most 227; spine 18 chains of at most 376; spare flops in none | T14 |
 | Partition cells | at most 48,000 | 22,957 synthesized | P12 |
-| Placed cells, whole die | about 111,000 | 138,665 (4 x 26,759 and 31,629 at the top), 592 of them spare cells; taps and fill not counted. See Placed cells below | P12, T14 |
-| Spine cells | at most 30,000 | 26,661 (the top's netlist without the partitions) | T14 |
-| Flat timing across both levels | no negative slack | +3.87 ps setup (slow), +5.73 ps hold (fast), every mode | R5 |
+| Placed cells, whole die | about 111,000 | 137,472 (4 x 26,588 and 31,120 at the top), 592 of them spare cells; taps and fill not counted. See Placed cells below | P13, T16 |
+| Spine cells | at most 30,000 | 26,621 (the top's netlist without the partitions) | T16 |
+| Flat timing across both levels | no negative slack; own floor +10 ps setup | +11.00 ps setup (slow), +6.01 ps hold (fast), every mode | T16 |
 | Scan shift through every chain | all chains flush | 82 of 82 | T14 |
 | Mutants (all modules, control) | 85%, 70% | top 26 of 30, 18 of 20; partition 27 of 30, 18 of 20 | T14, P12 |
 | Coverage (lines, branches) | 90%, 90% | top 99.08%, 98.50%; partition 99.49%, 98.79% | T14, P12 |
-| Recovery goals of release 1.3 | see Release 1.3 | met, but for the listed misses | P12, T14 |
+| Recovery goals of release 1.3 (ceilings in 1.4) | see Release 1.3 | met, but for the partition's layout-added cells (3,359, listed) | P13, T16 |
 
 ## Placed cells
 
@@ -335,12 +424,18 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   and 40 of the partition's 198 in each whole run. Four more draws of each
   level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
   draws covered together was not counted (run R1).
-- Mutant survivors 3, 18, 26, 30, 90 and 105 of the top's draw in release
-  1.3 (run T14; 1.1's 3, 19, 26, 28, 90 and 105, with 19 renumbered, 28 gone
-  with the rewritten fail bits and 30 new) and the partition's 16, 17, 29,
-  101 and 110 (run P12; 1.2's 16, 17, 28, 100 and 108 renumbered). The older
-  ones are listed with the reasoning in `doc/verification.rst`; survivor 30
-  has no test yet, and none was proved unobservable.
+- The locked bench still lets the same mutants of the sign-off draws live:
+  the top's 3, 18, 26, 30, 90 and 105 and the partition's 16, 17, 29, 101
+  and 110 (runs T15, P13; the RTL is release 1.3's). Tests in new files kill
+  eight of them outside the locked bench (`make mutant-tests`,
+  `tests/mutants/*/README.rst`), partition 17 and top 105 are proved
+  equivalent in function instead (the equivalence checker for 17; for 105 the
+  checker gave no answer within its budget, and an induction proof with the
+  open tools shows the relation that makes the changed register unseen), and
+  top 30 (the BIST controllers launched one cycle later) stays open. The
+  checker finds 30 not equivalent, but no document bounds the launch to the
+  cycle and the start crosses a synchronizer at the interface, so no test
+  from the specification can see it; `make mutant-tests-top` fails on it.
 - Partition mutant 26 (a saturation bound) is caught by the bench case
   `saturation`: the partition's whole runs with the release bars at the
   release commit caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,

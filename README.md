@@ -13,15 +13,15 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 The picture shows the routed top of run T16 (release 1.4), with the four
 partitions as their abstracts (see `runs/`).
 
-**Status: release 1.4, signed off at both levels in runs P13 and T16.** The
-whole sign-off of the partition (P13) and of the top (T16), each with
-`--record`, gave SIGNOFF PASS, and every own check passed on that build:
-flat timing (+11.00 ps setup, every mode), clock pins (2.2 ps), scan shift,
-targets (one listed miss, the partition's layout-added cells), idle and
-full-load power and budgets; the hand-off constraints (18 of 18) and power
-feed points passed on run T15's top, one placement change earlier. The
-release run from a clean checkout of the release commit, run R6, is
-recorded in `runs/R6.rst`.
+**Status: release 1.4, signed off at both levels.** Run R6, `make signoff
+SIGNOFF_FLAGS=--release` in a clean clone of commit 6198b8a with an empty
+build folder, rebuilt both levels to GDS and gave SIGNOFF PASS for the
+partition and the top, both with the release bars, and every own check
+passed: flat timing (+11.00 ps setup, every mode), partition clock pins
+(2.2 ps), scan shift, targets (one listed miss, the partition's
+layout-added cells), idle and full-load power, hand-off constraints, budgets
+and power feed points; make exited 0. Its final DEF and GDS files are byte
+for byte those of runs P13 and T16; `runs/R6.rst` lists their SHA-256.
 
 Release 1.3 is commit 1cf6a8a (run R5), rebuilt by `git checkout 1cf6a8a`
 and `make signoff SIGNOFF_FLAGS=--release`; `runs/R5.rst` lists its DEF and
@@ -114,7 +114,7 @@ macros.
 | Layout-added cells, partition, top | 3,530, 4,648 | 3,359, 4,179 | at most 2,616 (listed miss), 4,768 |
 | Partition route | closed on the second draw | closed on the first draw | first draw |
 
-The release run R6 and its hashes are in `runs/R6.rst`.
+The release run R6 (exit 0) and its hashes are in `runs/R6.rst`.
 
 Still open after 1.4:
 

@@ -73,8 +73,8 @@ the register value in ``DATA``. A request that it does not carry out leaves
 unchanged, and you must send the same beat again until it comes back
 accepted.
 
-Ring registers (``ID``, ``STATUS`` and ``REF_DATA0`` to ``REF_DATA7``) are
-carried out at once. A core register is reached through a transfer to the
+Ring registers (``ID``, ``STATUS``, ``REVISION`` and ``REF_DATA0`` to
+``REF_DATA7``) are carried out at once. A core register is reached through a transfer to the
 ``clk`` domain, which holds index, data and direction until the core has
 acted on it. The first request to a core register opens the transfer and
 leaves unaccepted. Its repeat is accepted with the read data once the core
@@ -108,6 +108,7 @@ Index   Name             Domain Access  Contents
 ======= ================ ====== ======= ================================================
 0x000   ``ID``           ring   R       ``0x5253``
 0x001   ``STATUS``       ring   R       status bits below
+0x002   ``REVISION``     ring   R       bits 3:0: metal revision of the layout (1)
 0x008   ``REF_DATA0``    ring   RW      bits 15:0 of the next reference word
 ...     ...              ring   RW      ...
 0x00F   ``REF_DATA7``    ring   RW      bits 127:112 of the next reference word
@@ -148,7 +149,64 @@ Bit Name             Set while
 4   ``MBIST_FAIL``   some macro failed the last run; valid with ``MBIST_DONE``
 5   ``OVERFLOW``     a report was dropped; sticky until ``CLEAR_OVERFLOW``
 6   ``ARM_REFUSED``  an ``ARM`` was ignored; sticky until the next accepted ``ARM``
+7   ``REPORT_HELD``  the block holds at least one report (see Report and below)
 === ================ =========================================================
+
+Revision and held reports
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``REVISION`` bits 3:0 give the metal revision of the layout: 1 in release
+1.5, 0 in release 1.4, where index 0x002 was not listed and read zero. Its
+other bits read zero. A write to it is accepted and ignored. Like the other
+ring registers it is carried out at once, except while a core transfer is
+open, when a ``REVISION`` request leaves unaccepted as every request other
+than a read of ``ID`` or ``STATUS`` does. Each bit of the value that is one
+is a spare gate that sets that bit of the reply to a ``REVISION`` read. A
+later metal-only change raises the value by one: it wires a spare gate for
+each bit that becomes one and takes the gate out of the path of each bit that
+becomes zero, and says so in its interface document.
+
+``REPORT_HELD`` reads high while the block holds at least one report, as the
+Report section counts them: from the cycle after a report is queued until the
+cycle after ``rpt_tready`` takes the last beat of the last report held. A
+register of the report queue follows that count one ``clk`` cycle late, and
+the bit crosses to ``ring_clk`` through a two-flop synchronizer like the
+other ``STATUS`` bits, so a ``STATUS`` read shows it within one ``clk``
+cycle and two ``ring_clk`` cycles. Under a stalled ``rpt_tready`` it rises
+with the first report and stays high with one report held, with two, and
+while a third is dropped (``OVERFLOW``); it falls only once the consumer has
+taken the last beat. So you can see over the ring that reports are waiting
+before one is dropped.
+
+The register and the synchronizer are spare flops, which have no reset:
+
+- During a core reset alone the queue empties at the reset's first ``clk``
+  edge and the register clears at the second. The synchronizer then shows it
+  two ``ring_clk`` edges later, well within the core reset's 128 ``clk``
+  cycles (at most 12 ``ring_clk`` cycles). The ring node refuses every
+  request during the reset, and the first ``STATUS`` read that it accepts
+  afterwards reads ``REPORT_HELD`` low, until the next report is queued.
+- During a ring reset alone the queue, the register and the synchronizer run
+  on: the reset clears neither. The first ``STATUS`` read accepted after the
+  ring reset ends reads the held state as in any other cycle, two
+  ``ring_clk`` cycles old, and a report still held reads high.
+- At power-up the three flops start at unknown values. Both resets are low
+  together for at least the core reset's 128 ``clk`` cycles, with both
+  clocks running, so the register is low from the second ``clk`` edge of the
+  reset and the synchronizer two ``ring_clk`` edges later. No ``STATUS`` read
+  is accepted before that: from the first ``ring_clk`` cycle in which the
+  ring node accepts requests after the resets end, ``REPORT_HELD`` reads low
+  until a report is queued.
+
+What release 1.4 did
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 had no ``REVISION`` register: index 0x002 was not listed, so a
+read of it returned zero and a write was accepted and ignored, as now. Read
+as ``REVISION``, zero therefore means release 1.4 or earlier. ``STATUS``
+bit 7 read zero. Software that must work with both releases reads
+``REVISION`` first and uses ``REPORT_HELD`` only when ``REVISION`` is 1 or
+more.
 
 Macro numbers for the fail bits: antenna a (partition ``u_part_nw``,
 ``u_part_ne``, ``u_part_sw``, ``u_part_se`` for a = 0 to 3) owns macros 14a to

@@ -342,9 +342,28 @@ out a commit or a ``REF_ADDR`` write (``hold``), so that request's transfer
 stays open. Every other request is carried out and leaves ``commit_data`` as
 it is. The interface document gives the behaviour that software sees.
 
-This is the design of release 1.2, which ``eco/rtl.patch`` applies to a copy
-of ``rtl/``. In ``rtl/``, which holds release 1.1, a commit is not carried
-out while ``commit_blocked`` is high, and ``ref_pending`` marks that wait.
+This is the design since release 1.2. In release 1.1 a commit was not
+carried out while ``commit_blocked`` was high, and ``ref_pending`` marked
+that wait.
+
+Metal revision and held reports
+-------------------------------
+
+Release 1.5 is a metal-only change of release 1.4's spine, which
+``eco/rtl.patch`` applies to a copy of ``rtl/`` (``rtl/`` holds release 1.4).
+The ring node answers ``REVISION`` (index 0x002) with ``METAL_REVISION`` in
+bits 3:0, after the ``ID``, ``STATUS`` and ``REF_DATA`` decodes and after an
+open transfer's result, so that a ``REVISION`` request is carried out only
+when no transfer is open, as the interface gives. ``STATUS`` bit 7 is
+``report_held`` of the spine, taken through ``g_status[7]`` like bits 1 to 6.
+``report_held`` is the report queue's register ``held``, which takes
+``(count != 0) | tail_held`` at every ``clk`` edge, with no reset: it is one
+cycle behind the held-report count of the interface. Its D input loads the
+Q outputs of ``count`` and ``tail_held``, which start only paths inside the
+queue. The three new flops and the gates that decode and merge the two reads
+are spare cells of release 1.4's spine, rewired on the lower metal layers.
+The release 1.5 plan ("Release 1.5 plan: revision and held reports") gives
+the spares used and how they are wired.
 
 Clocks and gating
 -----------------
@@ -378,6 +397,14 @@ collars act only on the lower 128 addresses, which keeps the element order
 for them. A collar compares each read with the expected word and keeps a
 sticky fail bit.
 
+The spine's sequencer (``srs_bist_seq``) starts a run when it takes
+``start_request`` in its idle state with ``mbist_mode`` high and no occasion
+busy; call that ``clk`` edge the accepting edge. The sequencer then counts
+``settle`` up from zero while the partition gates open, and raises every
+controller's start (``part_bist_start`` of all four partitions and
+``spine_start``) together at the third ``clk`` edge after the accepting edge,
+for exactly one cycle. It raises no start at any other time of the run.
+
 RTL freeze
 ----------
 
@@ -391,3 +418,8 @@ Release 1.2 changes ``srs_regs`` for the finding recorded in the release
 1.2 plan ("Release 1.2 plan: a held reference commit"), in which a commit during an occasion
 closed the register path until the occasion's last multiply. The partition
 is unchanged.
+Release 1.5 changes ``srs_ring_node``, ``srs_report`` and ``srs_spine`` as a
+patch (``eco/rtl.patch``) for the change that the release 1.5 plan gives: a
+``REVISION`` register and the ``STATUS.REPORT_HELD`` bit, built from spare
+cells on the metal layers of release 1.4. ``rtl/`` stays release 1.4, and the
+partition is unchanged.

@@ -30,8 +30,7 @@ test-units:
 	tests/unit/spine/run.sh
 
 # Tests of the sign-off draw's surviving mutants: each must pass on the RTL
-# and fail on its mutant, or the mutant must be proved equivalent. Top mutant
-# 30 has no test and fails the top's run (listed in README.md).
+# and fail on its mutant, or the mutant must be proved equivalent.
 mutant-tests: mutant-tests-part mutant-tests-top
 
 mutant-tests-part:

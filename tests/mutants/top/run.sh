@@ -15,7 +15,7 @@ mutants=(
   "003 mbist_done done_after_reset"
   "018 store_clocks macro_read_clock"
   "026 gate_close gates_close"
-  "030 difference -"
+  "030 bist_launch launch_cycle"
   "090 readout readout_length"
   "105 proof -"
 )
@@ -86,23 +86,6 @@ for entry in "${mutants[@]}"; do
       killed=$((killed + 1))
     else
       echo "mutant $number: SURVIVED (no proof, see $log)"
-      open=$((open + 1))
-    fi
-    continue
-  fi
-
-  # A mutant that the checker shows to differ, where no document bounds the difference
-  if [ "$bench" = "difference" ]; then
-    log=$dir/proof.log
-    EQUIV_OUT="$dir/proof" "$root/tools/mutant_equiv_top.sh" "$number" "$dir/original/rtl" "$dir/mutant/rtl" \
-      > "$log" 2>&1
-    status=$?
-    grep -E 'suspect|Verdict' "$log" | sed 's/.*\] //' | head -3
-    if [ "$status" -eq 0 ]; then
-      echo "mutant $number: equivalent (proof $(grep -m1 '^proof:' "$log" | sed 's/^proof: //'))"
-      killed=$((killed + 1))
-    else
-      echo "mutant $number: SURVIVED (not equivalent, exit $status of the checker, and no document bounds the change)"
       open=$((open + 1))
     fi
     continue

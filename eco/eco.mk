@@ -2,7 +2,8 @@
 
 # An ECO needs eco/rtl.patch (and eco/tb.patch for the bench); without one
 # every ECO target says so and runs nothing
-ECO_TARGETS := eco-src eco-synth eco-edits eco-edit eco-route eco-finish eco-gds eco-views eco-except-check eco-bench
+ECO_TARGETS := eco-src eco-synth eco-spares-bad eco-edits eco-edit eco-route eco-finish eco-gds eco-views eco-masks \
+  eco-except-check eco-bench eco-bench-old
 .PHONY: $(ECO_TARGETS)
 
 ifeq ($(wildcard eco/rtl.patch),)
@@ -60,17 +61,30 @@ ECO_MACRO_LIBERTY = $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLD
 export ECO_START := $(TOP_BUILD)/10_final.odb
 
 
-$(ECO_TOP)/eco_edits.sha: $(TOP_BUILD)/10_final.odb $(ECO_SYNTH)/srs_top.v scripts/eco_diff.py FORCE
+$(ECO_TOP)/eco_edits.sha: $(TOP_BUILD)/10_final.odb $(ECO_SYNTH)/srs_top.v eco/spares.tsv scripts/eco_spares.py \
+  scripts/eco_diff.py FORCE
 	@mkdir -p $(ECO_TOP)
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(TOP_BUILD)/final/srs_top.v $(TOP_BUILD)/final/srs_top.def \
 	  $(ECO_MACRO_LIBERTY))
 
+# The spare wiring of eco/spares.tsv, checked against the patched RTL's
+# netlist before it becomes the layout edit
+ECO_SPARES_CHECK = $(PYTHON) scripts/eco_spares.py --routed $(TOP_BUILD)/final/srs_top.v \
+  --synthesized $(ECO_SYNTH)/srs_top.v --def $(TOP_BUILD)/final/srs_top.def \
+  --exact-scope u_spine.u_ring_node. u_spine.u_report. --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY)
+
 $(ECO_TOP)/eco_edits.tcl: $(ECO_TOP)/eco_edits.sha
-	@echo "== ECO edits of srs_top"
-	@set -o pipefail; $(PYTHON) scripts/eco_diff.py --routed $(TOP_BUILD)/final/srs_top.v \
-	  --synthesized $(ECO_SYNTH)/srs_top.v --def $(TOP_BUILD)/final/srs_top.def --exact-scope u_spine.u_regs. \
-	  --liberty $(ECO_LIBERTY) --macro-liberty $(ECO_MACRO_LIBERTY) --tcl $@.new --report $(ECO_TOP)/eco_edits.json \
-	  | tee $(ECO_TOP)/eco_edits.log | grep -v '^eco:   '; mv $@.new $@
+	@echo "== ECO edits of srs_top on its spare cells"
+	@set -o pipefail; $(ECO_SPARES_CHECK) --edits eco/spares.tsv --tcl $@.new --report $(ECO_TOP)/eco_edits.json \
+	  | tee $(ECO_TOP)/eco_edits.log | grep -v ' at [0-9]'; mv $@.new $@
+
+# A wiring with one net of the wrong polarity, which the check must refuse
+eco-spares-bad: $(ECO_SYNTH)/srs_top.v
+	@echo "== spare wiring check on a wrong wiring (tests/eco/spares_wrong_polarity.tsv)"
+	@if $(ECO_SPARES_CHECK) --edits tests/eco/spares_wrong_polarity.tsv > $(ECO_BUILD)/spares_bad.log 2>&1; then \
+	  echo "FAIL, the check passed a wrong wiring"; exit 1; fi; \
+	  grep -q 'FAIL, 1 endpoints differ .*ring_out\[0\]/D' $(ECO_BUILD)/spares_bad.log && \
+	  echo "PASS, the check refused it: $$(grep FAIL $(ECO_BUILD)/spares_bad.log)"
 
 $(ECO_TOP)/11_eco_edit.sha: $(ECO_TOP)/eco_edits.tcl FORCE
 	@$(call content_stamp,$@,$< $(ECO_START) flow/top/eco_edit.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
@@ -90,7 +104,11 @@ $(ECO_TOP)/10_final.sha: $(ECO_TOP)/12_eco_route.odb FORCE
 $(ECO_TOP)/10_final.odb: $(ECO_TOP)/10_final.sha
 	$(call layout_stage,eco_finish,flow/top/eco_finish.tcl,$(ECO_TOP),$(TOP_LAYOUT_ALLOW) $(FINISH_LAYOUT_ALLOW))
 
-# No register is added, so the chains and their map stay the release's
+# Parasitics of the ECO's final layout, extracted as sign-off extracts them
+$(ECO_TOP)/final/srs_top.spef: $(ECO_TOP)/10_final.odb $(PART_BUILD)/views/srs_part.lef flow/common/extract.tcl
+	$(call extract,$(ECO_TOP)/final/srs_top.def,$@,$(PLATFORM_LEFS) $(PART_BUILD)/views/srs_part.lef)
+
+# The spare flops stay out of the chains, so the chains and their map stay the release's
 $(ECO_TOP)/scan_chains.tsv: $(TOP_BUILD)/scan_chains.tsv $(ECO_TOP)/10_final.odb
 	cp $< $@
 
@@ -104,7 +122,7 @@ $(ECO_TOP)/views/view.sdc: constraints/srs_top_func.sdc
 	@mkdir -p $(dir $@)
 	grep -v -e set_driving_cell -e set_case_analysis $< > $@
 
-$(ECO_TOP)/views/inputs.sha: $(ECO_TOP)/10_final.odb $(ECO_TOP)/views/view.sdc FORCE
+$(ECO_TOP)/views/inputs.sha: $(ECO_TOP)/10_final.odb $(ECO_TOP)/final/srs_top.spef $(ECO_TOP)/views/view.sdc FORCE
 	@$(call content_stamp,$@,$(filter-out FORCE,$^) $(ECO_TOP)/final/srs_top.spef flow/top/views.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(ECO_TOP)/views/srs_top_%.lib: $(ECO_TOP)/views/inputs.sha
@@ -117,12 +135,23 @@ $(ECO_TOP)/views/srs_top.lef: $(ECO_TOP)/views/srs_top_slow.lib ;
 eco-edits: $(ECO_TOP)/eco_edits.tcl
 eco-edit: $(ECO_TOP)/11_eco_edit.odb
 eco-route: $(ECO_TOP)/12_eco_route.odb
-eco-finish: $(ECO_TOP)/10_final.odb $(ECO_TOP)/scan_chains.tsv
+eco-finish: $(ECO_TOP)/10_final.odb $(ECO_TOP)/final/srs_top.spef $(ECO_TOP)/scan_chains.tsv
 eco-gds: $(ECO_TOP)/final/srs_top.gds
 eco-views: $(ECO_VIEWS)
 
-# The removed gates that the ECO's sign-off configuration excepts
+# The masks that the ECO changed, layer by layer against the released top's
+# GDS, with the cells' places; V5 and every mask above it must not change
+ECO_HELD_MASKS := V5 M6 V6 M7 V7 M8 V8 M9
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+
+eco-masks: $(ECO_TOP)/final/srs_top.gds $(TOP_BUILD)/final/srs_top.gds
+	@$(KLAYOUT_PYTHON) scripts/mask_diff.py --before $(TOP_BUILD)/final/srs_top.gds --after $(ECO_TOP)/final/srs_top.gds \
+	  --top srs_top --lyt $(PLATFORM)/KLayout/asap7.lyt --blocks srs_part fakeram_256x128 fakeregfile_128x64 \
+	  --held $(ECO_HELD_MASKS) --table $(ECO_TOP)/masks.rst > $(ECO_TOP)/masks.log 2>&1; status=$$?; \
+	  grep -v ' 0 shapes differ' $(ECO_TOP)/masks.log; exit $$status
+
+# The new clock sinks that the ECO's sign-off configuration excepts
 eco-except-check: $(ECO_TOP)/eco_edits.tcl
-	@$(PYTHON) scripts/eco_except.py --check
+	@$(PYTHON) scripts/eco_except.py
 
 endif

@@ -389,21 +389,26 @@ SIGNOFF_FLAGS ?=
 # With ECO=1 and a patch in eco/, the partition and then the released top
 # are rebuilt to GDS and views first, in that order, since the top's stages
 # read the partition's views and the ECO starts from the top's final
-# database, and srs_top_eco is signed off in place of srs_top. The hash of
-# the released top's DEF shows that it rebuilt unchanged.
+# database. The released top is signed off as it stands, and then
+# srs_top_eco, whose own checks follow; the hashes of the released top's
+# DEF and GDS show that it rebuilt unchanged, and the layer comparison
+# lists the masks that the ECO changed.
 ifeq ($(ECO)$(wildcard eco/rtl.patch),1)
 $(error eco: ECO=1 asks for an ECO, but eco/ holds no patch (eco/rtl.patch); nothing is run)
 endif
 signoff: $(if $(filter 1,$(ECO)),part-gds top-gds top-views eco-src) handoff
 	@echo "== sign-off of srs_part"
 	@status=0; signoff run signoff/srs_part.toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(if $(filter 1,$(ECO)),echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml $(SIGNOFF_FLAGS) || status=1;) \
 	  echo "== power feed points of $(CHECK_TOP_LEVEL)"; $(MAKE) --no-print-directory power-sources-check || status=1; \
 	  echo "== sign-off of $(CHECK_TOP_LEVEL)"; signoff run signoff/$(CHECK_TOP_LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(if $(filter 1,$(ECO)),echo "== removed gates excepted in the ECO's sign-off"; \
-	    $(MAKE) --no-print-directory eco-except-check || status=1;) \
+	  $(if $(filter 1,$(ECO)),echo "== clock sinks excepted in the ECO's sign-off"; \
+	    $(MAKE) --no-print-directory eco-except-check || status=1; \
+	    echo "== masks changed by the ECO"; $(MAKE) --no-print-directory eco-masks || status=1;) \
 	  echo "== own checks"; $(MAKE) --no-print-directory checks || status=1; \
 	  echo "== hand-off constraints against the project's"; $(MAKE) --no-print-directory handoff-sdc-check || status=1; \
 	  echo "== partition budgets"; $(MAKE) --no-print-directory budgets-check || status=1; \
 	  echo "== SHA-256 of the final layouts"; sha256sum $(PART_BUILD)/final/srs_part.def $(PART_BUILD)/final/srs_part.gds \
-	    $(CHECK_TOP)/final/srs_top.def $(CHECK_TOP)/final/srs_top.gds $(if $(filter 1,$(ECO)),$(TOP_BUILD)/final/srs_top.def) \
+	    $(if $(filter 1,$(ECO)),$(TOP_BUILD)/final/srs_top.def $(TOP_BUILD)/final/srs_top.gds) \
+	    $(CHECK_TOP)/final/srs_top.def $(CHECK_TOP)/final/srs_top.gds \
 	    || status=1; exit $$status

@@ -1,4 +1,4 @@
-# Kamacite-SRS top level after the release 1.2 ECO
+# Kamacite-SRS top level after the release 1.5 metal-only ECO
 include = "signoff/srs_top_eco.limits.toml"
 design = "designs/srs_top_eco.json"
 patience = 3
@@ -41,6 +41,12 @@ load_ff = 4.0
 scheme = "synchroniser"
 from = ["u_spine.u_bist_seq.mbist_done", "u_spine.u_bist_seq.mbist_fail", "u_spine.u_regs.ref_pending", "u_spine.u_regs.xfer_ack", "u_spine.u_report.overflow", "u_spine.u_ring_node.xfer_request", "u_spine.u_sched.arm_refused", "u_spine.u_sched.busy"]
 reason = "status bits, the request and the acknowledge are single levels, each taken through a two-flop synchronizer in the receiving domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spare_05_dff"]
+to = ["spare_21_dff"]
+reason = "REPORT_HELD: the report queue's held register, a spare flop on clk, reaches ring_clk only through the two spare flops of STATUS bit 7's synchronizer (spare_21_dff, then spare_22_dff), with one inverter before each stage"
 
 [[crossing]]
 scheme = "reset"
@@ -817,23 +823,55 @@ gds = "build/srs_part/final/srs_part.gds"
 lib = { slow = "$part_views/srs_part_slow.lib", typical = "$part_views/srs_part_typical.lib", fast = "$part_views/srs_part_fast.lib" }
 report = "build/signoff/srs_part/report.json"
 
-# The ECO starts from the release's routed top and changes only the logic
-# of the patch: every start cell keeps its place, and the ports, pins, die
-# and clock tree stay. The exceptions are the gates that the patched logic
-# leaves without loads, which the ECO removes; scripts/eco_except.py writes
-# their names from the netlist difference, and checks them (make
-# eco-except-check).
+# The ECO starts from release 1.4's routed top and rewires its spare cells on
+# the metal below V5: every cell keeps its master and place, fill included,
+# and the ports, pins, die, clock tree and every mask from V5 up stay
 [frozen]
 start = "build/srs_top/final/srs_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = [
-]
-reason = "gates left without loads by the patched logic, as the netlist difference lists them in build/srs_top_eco/eco_edits.json, are removed; the list is written for each patch"
+keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
+layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
+except = ["spare_05_dff", "spare_21_dff", "spare_22_dff"]
+reason = "the three spare flops that the ECO wires as clock sinks: spare_05_dff becomes the report queue's held register on a clk leaf, spare_21_dff and spare_22_dff the two stages of STATUS bit 7's synchronizer on a ring_clk leaf (eco/spares.tsv)"
 
-# An ECO's goals on cells_added, cells_removed, cells_moved and
-# nets_rerouted are set here from its patch's netlist difference before its
-# first routed run, and never loosened (release 1.2: 69, 40, 0 and 300, run
-# E1)
+# Goals of the metal-only ECO, set from the spare wiring before its first
+# routed run: no cell added, removed, moved or resized, and no net rerouted
+# beyond the 16 new nets and the 18 routed nets whose pins change
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 34
+
+# The top's goals of release 1.4, unchanged: sign-off setup slack with 10 ps
+# in hand, and the spine's cell power and leakage (the reference macros'
+# 0.2578 mW taken out)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 4.238
+
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 0.2578"
+max = 0.01004
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

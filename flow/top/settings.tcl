@@ -15,6 +15,11 @@ set flow_sdc(shift) constraints/srs_top_shift.sdc
 # so that every partition's ports face the spine
 set site asap7sc7p5t
 set route_layers {M2 M7}
+
+# A metal-only ECO draws its wires below V5, which with every mask above it
+# stays as released
+set eco_route_layers {M2 M5}
+set eco_held_layers {M6 M7}
 set spine_width 36.0
 # The channel between north and south partitions is 32 rows (8.64 um), so
 # that the north partitions start on a multiple of 0.192 um, where the M4 and

@@ -977,3 +977,231 @@ netlists (the sign-off's gate-level check), seeds other than 12, and a
 commit at each phase of an occasion's last multiply. The lock's end is swept
 only through ``mbist_mode``, because the last multiply is not seen at the
 ports.
+
+Release 1.5 bench
+-----------------
+
+Release 1.5 adds the ``REVISION`` register at index 0x002 and ``STATUS`` bit
+7, ``REPORT_HELD`` (see "Release 1.5 plan: revision and held reports"). Its
+bench change is kept as ``eco/tb.patch``, which ``make eco-src`` applies after
+``eco/rtl.patch`` to the copy in ``build/eco/src/``. ``tb/`` stays the bench of
+release 1.4. Two targets in ``eco/bench.mk`` run the patched bench:
+
+=========================== ==================================================================
+Target                      What it does
+=========================== ==================================================================
+``make eco-bench``          runs ``build/eco/src/tb/run_bench.sh`` on the patched RTL: the
+                            twelve sign-off entries, the four-state run and every
+                            error-injection case, with its output in ``build/eco/bench/``.
+``make eco-bench-old``      copies release 1.4's ``rtl/`` and the patched bench to
+                            ``build/eco/old/`` and runs each new test alone through
+                            ``eco/expect_failure.sh``. It passes only if each run fails and
+                            its first ``ERROR`` matches the named check.
+=========================== ==================================================================
+
+New tests
+~~~~~~~~~
+
+The sign-off list stays at twelve entries, so each new test runs after the
+test of an existing entry. The earlier test draws the same random numbers as
+before, so its stimulus does not change.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Test
+     - What it checks
+   * - revision
+     - Entry ``+test=mbist,revision +seed=2``. ``REVISION`` reads 0001. With
+       no transfer open, two writes and two reads of it are each accepted at
+       their first copy, and the reads after a write still return 0001. A
+       ``TAG`` read then opens a core transfer, and a ``REVISION`` read and
+       write sent behind it are refused while an ``ID`` and a ``STATUS`` read
+       pass. Once the ``TAG`` read is accepted with the value written, a
+       ``REVISION`` read is accepted at its first copy again.
+   * - report_held
+     - Entry ``+test=backpressure,report_held +seed=9``. Three occasions of
+       case ``short`` with ``rpt_tready`` low, with ``STATUS`` read on every
+       ring edge from each ``ARM`` until 60 reads after ``BUSY`` falls.
+       Before the first report, ``REPORT_HELD`` must read 0. From the bound
+       below it must read 1, and it must stay 1 through the second occasion
+       (two reports held) and the third (dropped, with ``OVERFLOW`` set and
+       ``DROP_COUNT`` 1). The consumer then takes the three beats of one
+       report, with ``STATUS`` read on every edge, and ``REPORT_HELD`` must
+       stay 1. It takes the last report in the same way, and ``REPORT_HELD``
+       must read 0 from its bound. Both reports equal the model, and the
+       dropped one never follows.
+   * - report_held_resets
+     - Entry ``+test=resets,report_held_resets +seed=6``. One occasion of
+       case ``short`` with its report held. A ring reset alone falls in ring
+       traffic, and ``STATUS`` is read on every ring edge across its release.
+       Every accepted read, the first included, must show ``REPORT_HELD`` 1,
+       and ``REVISION`` still reads 0001. A core reset alone then falls in
+       traffic with the report still held, and every accepted read across
+       its release must show ``REPORT_HELD`` 0 and ``CORE_RESET`` 0. After
+       either reset the first read must be accepted within the bound of
+       ``probe_release``, and after the core reset every register reads its
+       reset value.
+
+Bounds of REPORT_HELD
+~~~~~~~~~~~~~~~~~~~~~
+
+The ports do not show when a report is queued, so the bench takes the
+``clk`` edge at which ``rpt_tvalid`` rises as the latest time at which the
+first report is held. A read driven on ``ring_in`` is taken by the node one
+``ring_clk`` cycle later and leaves two cycles later, and its reply may take
+``STATUS`` in either of those cycles. A read driven at or after the bound
+therefore sees the synchronizer's new value, whichever cycle the node uses.
+
+============================== ================================================================
+Rule                           Bound applied by the bench
+============================== ================================================================
+Rise                           every ``STATUS`` read driven at or after the edge at which
+                               ``rpt_tvalid`` rose, plus one ``clk`` cycle and two ``ring_clk``
+                               cycles, reads 1
+Held                           every read driven up to one ``ring_clk`` cycle before the count
+                               may fall reads 1: the edge that takes the last beat plus one
+                               ``clk`` cycle, or the first ``clk`` edge of a core reset less one
+Fall                           with nothing else held, every read driven at or after the edge
+                               that takes the last beat, plus two ``clk`` cycles and two
+                               ``ring_clk`` cycles, reads 0
+Before the first report        a read followed by one that still shows ``BUSY`` reads 0
+After a ring reset alone       every accepted read, the first included, reads 1 while the
+                               report is held
+After a core reset alone       every accepted read, the first included, reads 0
+============================== ================================================================
+
+The interface counts a report as held "until the cycle after" the take of its
+last beat, which can be read as including that cycle. The fall bound allows
+for that reading with one ``clk`` cycle for the count and one for the
+register. ``BUSY`` and ``REPORT_HELD`` cross in two synchronizers, which may
+resolve a ring cycle apart, hence the rule before the first report.
+
+The checker ``held_shown`` in ``tb/srs_tb.sv`` applies the rise and held
+rules to every accepted ``STATUS`` read in every run, from the design's own
+report ports (before the port faults). It judges each read one ring edge
+after the read returns, so that a test's own check of the same read fails
+first. The tests apply the other rules.
+
+Changed expectations
+~~~~~~~~~~~~~~~~~~~~
+
+Two checks of the release 1.4 bench expect values that release 1.5 changes:
+
+========================================= ================================ ======================================
+Check                                     Release 1.4                      Release 1.5
+========================================= ================================ ======================================
+``read_status``, ``commit_with_status``   ``STATUS`` bits 15:7 read zero   bits 15:8 read zero, and bit 7 is
+                                                                           ``REPORT_HELD``
+``check_register_masks`` (every start)    index 0x002 reads 0000 as an     index 0x003 is read as the unlisted
+                                          unlisted index                   index, and 0x002 (``REVISION``, 0001)
+                                                                           is checked by ``revision``
+========================================= ================================ ======================================
+
+The ``REVISION`` check moves out of the start-up so that on release 1.4 each
+new test reaches its own check. The comparisons of the whole ``STATUS`` value
+(``check_reset_values`` and the checks after the core resets of ``resets`` and
+``held_resets``) keep their values, because each is made after a core reset
+or with no report held, where the interface gives ``REPORT_HELD`` low. The
+runs of ``resets`` and ``backpressure`` hold reports with the consumer
+stalled, so they need the new mask. On the patched RTL the release 1.4 bench
+stops at start-up in every run (``unlisted index: index 002 reads 0001,
+expected 0000``, seen in ``backpressure`` with seed 9). The monitor gains the ready mode ``READY_BEATS``, which takes a given
+number of beats and then holds ``rpt_tready`` low.
+
+Error injection
+~~~~~~~~~~~~~~~
+
+``tb/run_bench.sh`` of the patched bench adds four port faults:
+
+===== =========================================================== ==================== ===============================
+Fault What is corrupted                                           Run                  Check that fails
+===== =========================================================== ==================== ===============================
+28    ``REPORT_HELD`` set in every ``STATUS`` read once a report  report_held          the fall bound
+      has been taken
+29    ``REPORT_HELD`` cleared in ``STATUS`` reads for 30 ring     report_held_resets   the first read after the ring
+      cycles after a ring reset                                                        reset
+30    ``ACCEPT`` set on every request to index 0x002              revision             ``REVISION`` read refused
+                                                                                       behind an open transfer
+31    ``REPORT_HELD`` set in every ``STATUS`` read once a report  report_held          the rule before the first
+      beat has been offered                                                            report
+===== =========================================================== ==================== ===============================
+
+Release 1.4 itself stands for ``REPORT_HELD`` stuck at 0 and ``REVISION`` at
+zero, which ``make eco-bench-old`` shows.
+
+Results of the release 1.5 bench
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-src`` and then ``make eco-bench`` passed all 55 runs and cases on
+the patched RTL: the twelve entries, the four-state run of ``reset_cdc``, the
+31 error-injection cases with faults 28 to 31 among them, and the broken and
+swapped cases. The machine had other jobs running, so the times are high:
+
+==================================================== ======== ========
+Run                                                  Result   Time (s)
+==================================================== ======== ========
+workload, seed 1                                     pass     4.0
+mbist,revision, seed 2                               pass     2.8
+image, seed 3                                        pass     8.5
+long_prefix, seed 4                                  pass     7.0
+reference_write, seed 5                              pass     5.0
+resets,report_held_resets, seed 6                    pass     7.3
+reset_cdc, seed 7                                    pass     0.9
+settings, seed 8                                     pass     5.1
+backpressure,report_held, seed 9                     pass     13.7
+late, seed 10                                        pass     9.2
+comb, seed 11                                        pass     5.3
+the six tests of release 1.2, seed 12                pass     16.9
+All runs                                                      85.6
+==================================================== ======== ========
+
+The figures equal those of release 1.4: ``search_cycles`` at most 36,272,
+``report_latency_cycles`` at most 115,220, ``mbist_cycles`` 5,177 and
+``register_closed_ring_cycles`` 4. In ``report_held`` the first read that
+showed ``REPORT_HELD`` high was driven 6.4 ns after ``rpt_tvalid`` rose
+(bound 20.9 ns), and the first that showed it low 6.7 ns after the last beat
+was taken (bound 21.8 ns). The checker judged 27,448 reads in that run.
+
+Run alone and joined, on the same build one after the other, the new tests
+cost little beside their entries:
+
+================== ============= ============================
+Entry              Test alone    With the new test
+================== ============= ============================
+mbist              2.35 s        2.37 s (``revision``)
+resets             5.47 s        7.02 s (``report_held_resets``)
+backpressure       8.68 s        13.25 s (``report_held``)
+================== ============= ============================
+
+The sign-off asks for all runs together under 40 seconds, and this bench does
+not meet that. The entries of release 1.4 alone took about 66 s on this
+machine, and the new tests add about 6 s. ``signoff run
+signoff/srs_top_eco.toml --only design,bench`` passed both checks (14 of 14
+design items, 16 of 16 bench items) and noted that the runs took 107 s in
+all.
+
+``make eco-bench-old`` passed. On release 1.4's RTL each new test failed
+first at its named check:
+
+=================== ====== ======================================================================
+Test                Seed   First failure on release 1.4
+=================== ====== ======================================================================
+revision            2      ``REVISION: index 002 reads 0000, expected 0001``
+report_held         9      ``held_shown``, the read driven 25.4 ns after ``rpt_tvalid`` was seen
+                           high reads ``REPORT_HELD`` 0
+report_held_resets  6      ``held_shown``, the read driven 21.7 ns after ``rpt_tvalid`` was seen
+                           high reads ``REPORT_HELD`` 0
+=================== ====== ======================================================================
+
+The three new tests also passed alone in the four-state simulator with the
+seeds of their entries.
+
+These were not run: the new tests on the netlists (the sign-off's gate-level
+check, since the ECO's final netlist was not yet built), seeds other than
+those of the entries and seed 1 of the faults, both resets together with a
+report held, and a ``STATUS`` read in the first accepted cycle after power-up
+(the start-up reads ``ID`` there and ``STATUS`` later). Power-up from
+unknown values of the three new flops is seen only by the gate-level check,
+which starts from random values and from all ones.

@@ -430,3 +430,138 @@ rests on an assumption about the design that does not hold, the row says so.
        copy whose flag clears early.
      - the bench's ``pending_shown`` check in every run, seen to fail on the
        broken copy ``pending_early`` of ``make bench-broken``
+
+Release 1.5 review
+------------------
+
+The plan of the release 1.5 change (the release 1.5 plan document) was
+reviewed before the ECO's layout work, by a reader who had not written it
+and had only the specification, the interface document as changed for 1.5
+and the plan. The reader traced the cases by hand through those documents.
+The rows give each finding, the fix and what covers it now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - G1
+     - serious
+     - The plan's table did not say which net gates the two new reply bits.
+       Read as "a transfer is open", every ``REVISION`` read returns 0; read
+       as the raw request, a read during a reset leaves with bit 7 or bit 0
+       set and ``ACCEPT`` clear.
+     - The plan names the release 1.4 nets. Both terms take the node's
+       request decode, which holds ``VALID``, ``NODE``, ``ACCEPT`` clear and
+       both resets ended, and ``WRITE`` clear; the ``REVISION`` term also
+       takes ``pending``. The spare wiring check compares both reply bits
+       with the patched RTL's netlist, and sign-off proves them equal.
+     - ``make eco-edits`` (spare wiring check), sign-off equivalence of the
+       ECO's netlist (run E2), bench ``revision`` and ``report_held``
+   * - G2
+     - serious
+     - Whether 0x002 was a ring index in 1.4 was not stated; had it opened
+       a transfer, the repeat would meet an open transfer and read 0.
+     - The interface states that only 0x010 to 0x01A and 0x020 to 0x023
+       open a transfer, in 1.4 as in 1.5. The ECO leaves the acceptance
+       logic as it was.
+     - bench ``revision`` (accepted at its first copy, and a later core
+       read opens its own transfer)
+   * - G3
+     - moderate
+     - The table listed 15 cells for the sixteen stated; a select inverter
+       wired as a mux pair would leak the synchronizer's value into the
+       decode; the 05 NOR2 lies 34 um from the ring node.
+     - The table lists all sixteen, including the inverter of index bit 0.
+       No select inverter drives its AO22 in the spare groups. The longest
+       new or touched wire is 52 um (``_28010_``); the finish stage found no
+       antenna violation.
+     - ``make eco-edits`` (wire spans in its log), sign-off antenna, drc and
+       routing checks (run E2)
+   * - G4
+     - serious
+     - Three spare flops become clock sinks on a leaf that also clocks the
+       report path, and clock leaves are often routed on upper layers.
+     - The two leaves (``clknet_leaf_20_clk``, ``clknet_leaf_11_ring_clk``)
+       were routed on M1 to M5 in 1.4 and are rerouted there. The frozen
+       check holds the clock tree with only the three flops excepted, and
+       sign-off times every mode at both corners.
+     - sign-off frozen, slack and clocks checks (run E2), the project's
+       flat timing and clock-pins checks
+   * - G5
+     - moderate
+     - The loaded nets and their slack were not given; the held flop's D
+       path is short, a hold risk if its clock comes late.
+     - The loads are on the QN outputs of ``count[0]``, ``count[1]`` and
+       ``tail_held`` (the plan names the nets). Sign-off's setup goal of
+       +10 ps and positive hold cover every path, these included.
+     - sign-off slack check and the setup goal (run E2)
+   * - G6
+     - moderate
+     - The spare flops keep spare names, so rules that select synchronizers
+       by name miss them, and a gate simulation with timing checks could
+       give X.
+     - The sign-off configuration lists the crossing from ``spare_05_dff``
+       to ``spare_21_dff`` with its reason, and the crossings check finds
+       its structure. In the constraints the path from ``clk`` to
+       ``ring_clk`` is bounded to one ``ring_clk`` period, as for the other
+       status bits. Gate simulation here is without delays,
+       so no timing check can give X.
+     - sign-off crossings check (run E2)
+   * - G7
+     - moderate
+     - A hold shorter than a ``ring_clk`` cycle may never be seen, and
+       ``BUSY`` and ``REPORT_HELD`` cross in separate synchronizers.
+     - The interface says both, and gives the bound from the count's change
+       to the read reaching the node.
+     - bench ``held_shown`` checker in every run
+   * - G8
+     - moderate
+     - Cases missing from the bench plan: a ``REVISION`` write, a
+       ``REVISION`` request behind an open transfer, a ``STATUS`` read on the
+       fast path, power-up with unknown spare flops, reset cases that first
+       see the bit high.
+     - The bench adds the write, the request behind a transfer and the fast
+       path, and each reset case first holds a report. Power-up with
+       unknown flops is covered by sign-off's gate simulation, which starts
+       every run from three random states and from all ones. Forwarding of
+       other nodes' beats while the bit is high is not a separate case.
+     - bench ``revision``, ``report_held_resets``; sign-off gatesim (run E2)
+   * - G9
+     - moderate
+     - The wiring is checked by simulation alone before layout.
+     - Sign-off proves the ECO's final netlist equal to the patched RTL's
+       synthesized netlist register by register, the three spare flops
+       included, and LVS compares the GDS with the database.
+     - sign-off equiv and lvs checks (run E2)
+   * - G10
+     - moderate
+     - The new flops are not scan flops, and ``ring_out[7]`` now captures a
+       value from one of them, so release 1.4's test patterns may fail on
+       good parts.
+     - The scan chains are unchanged and the new logic has no scan access;
+       the DFT notes say so. The project has no pattern generation, so new
+       patterns for the ECO's netlist are left to the test engineering of
+       the chip (listed in README.md).
+     - scan shift check on the ECO's netlist (chains only)
+   * - G11
+     - minor
+     - The node accepts requests for two to three ``ring_clk`` cycles after
+       ``rst_n`` falls, so a ``STATUS`` read then can show the bit high for
+       a queue already emptied; "at most 12" read as a limit.
+     - The interface states the window and gives the reset's minimum as
+       about 11.6 ``ring_clk`` cycles.
+     - bench ``report_held_resets`` (every accepted read across the core
+       reset's release)
+   * - G12
+     - minor
+     - Software that compares whole ``STATUS`` words sees a change while a
+       report is held, and the interface's opening still named release 1.2.
+     - The interface tells you to mask the bits that you do not use, states
+       that ``REVISION`` is never zero in a release with ``REPORT_HELD``, and
+       names release 1.5.
+     - none beyond this review

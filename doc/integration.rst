@@ -10,10 +10,30 @@ per occasion on a second AXI4-Stream, with the leading edge that
 cell-averaging CFAR finds. The block ``srs_top`` is built in ASAP7. It holds a
 spine flat and four instances of the hardened partition ``srs_part``, one for
 each antenna, with 58 SRAM macros, memory BIST and scan. This guide covers
-release 1.2. Release 1.1's two levels are signed off in the runs that the
-table under Figures of the signed-off runs names. The ports, registers and
+release 1.5, a metal-only change of release 1.4. The runs that sign off each
+level are named in the table under Figures of the signed-off runs. The ports, registers and
 report are described in the Kamacite-SRS interface document, and this guide
 gives what you need to place and use the block in the chip.
+
+Release 1.5
+-----------
+
+Release 1.5 adds the ``REVISION`` register (index 0x002, metal revision 1)
+and ``STATUS`` bit 7, ``REPORT_HELD``, which reads high while the block holds
+a report, so that you can see a stalled consumer over the ring before a
+report is dropped. The interface document gives both, with what they read
+across each reset.
+
+The change is metal only. Every cell of release 1.4's top keeps its master
+and its place, fill included, and the partition is unchanged. Sixteen spare
+cells of the spine, in three groups beside the report queue and the ring
+node, are wired on M1 to M5 and V1 to V4; V5 and every mask above it are
+release 1.4's. The ports, pins, die, power grid and clock tree are therefore
+those of 1.4, and the clock tree gains three sinks, the spare flops that
+the change uses. These flops have no reset and no scan: the scan chains and
+their map are 1.4's, and the new logic is not reached by scan. Test patterns
+made for release 1.4 must be made again for the 1.5 netlist, since
+``ring_out[7]`` now captures a value from a flop outside the chains.
 
 Release 1.2
 -----------
@@ -458,7 +478,9 @@ that a late fix can be made in the metal layers alone. The partition holds
 34 groups and the top's spine 40, each of eight cells: a NAND2, a NOR2, an
 inverter, an AO21, a mux made of an AO22 and its select inverter, a flop,
 and a tie cell that holds every input of the group low. Every output is
-open, and the spare flops are in no scan chain. The floorplan document gives
+open, and the spare flops are in no scan chain. Release 1.5 wired sixteen of
+the spine's spares (groups 05, 21 and 22); the map marks them in its column
+``use`` as ``wired``, and every other spare as ``free``. The floorplan document gives
 the cells, the count and how the groups are spread.
 
 The spare cell map gives each spare cell by name, with its cell, its place in

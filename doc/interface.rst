@@ -4,7 +4,7 @@ Kamacite-SRS interface
 Kamacite-SRS takes four antennas' samples on one AXI4-Stream input, searches
 each sounding reference signal occasion that you arm over the register ring,
 and returns one report per occasion on a second AXI4-Stream. This document
-gives what release 1.2 shows at the ports and in the registers, fully enough
+gives what release 1.5 shows at the ports and in the registers, fully enough
 to verify the block from. The arithmetic and the schedule behind the report
 are in the specification.
 
@@ -160,7 +160,9 @@ Revision and held reports
 other bits read zero. A write to it is accepted and ignored. Like the other
 ring registers it is carried out at once, except while a core transfer is
 open, when a ``REVISION`` request leaves unaccepted as every request other
-than a read of ``ID`` or ``STATUS`` does. Each bit of the value that is one
+than a read of ``ID`` or ``STATUS`` does. Only the core registers (0x010 to
+0x01A and 0x020 to 0x023) open a transfer. The ring node answers every other
+index itself, and did so for 0x002 in release 1.4 as well. Each bit of the value that is one
 is a spare gate that sets that bit of the reply to a ``REVISION`` read. A
 later metal-only change raises the value by one: it wires a spare gate for
 each bit that becomes one and takes the gate out of the path of each bit that
@@ -171,8 +173,13 @@ Report section counts them: from the cycle after a report is queued until the
 cycle after ``rpt_tready`` takes the last beat of the last report held. A
 register of the report queue follows that count one ``clk`` cycle late, and
 the bit crosses to ``ring_clk`` through a two-flop synchronizer like the
-other ``STATUS`` bits, so a ``STATUS`` read shows it within one ``clk``
-cycle and two ``ring_clk`` cycles. Under a stalled ``rpt_tready`` it rises
+other ``STATUS`` bits. A change of the count therefore shows in every
+``STATUS`` read that reaches the node at least one ``clk`` cycle and two
+``ring_clk`` cycles later. It is a sampled level: a hold shorter than about
+one ``ring_clk`` cycle, as under a consumer that is always ready, may never
+be seen. ``BUSY`` falls when a report is queued but crosses in its own
+synchronizer, so a read can show ``BUSY`` low a ``ring_clk`` cycle before
+``REPORT_HELD`` rises. Under a stalled ``rpt_tready`` it rises
 with the first report and stays high with one report held, with two, and
 while a third is dropped (``OVERFLOW``); it falls only once the consumer has
 taken the last beat. So you can see over the ring that reports are waiting
@@ -182,10 +189,13 @@ The register and the synchronizer are spare flops, which have no reset:
 
 - During a core reset alone the queue empties at the reset's first ``clk``
   edge and the register clears at the second. The synchronizer then shows it
-  two ``ring_clk`` edges later, well within the core reset's 128 ``clk``
-  cycles (at most 12 ``ring_clk`` cycles). The ring node refuses every
-  request during the reset, and the first ``STATUS`` read that it accepts
-  afterwards reads ``REPORT_HELD`` low, until the next report is queued.
+  two ``ring_clk`` edges later, well within the core reset's minimum of 128
+  ``clk`` cycles (about 11.6 ``ring_clk`` cycles). The ring node refuses
+  requests from the cycle in which ``CORE_RESET`` has crossed, two to three
+  ``ring_clk`` cycles after ``rst_n`` falls, and a ``STATUS`` read that it
+  accepts before that may still show ``REPORT_HELD`` high. The first
+  ``STATUS`` read that it accepts after the reset reads ``REPORT_HELD`` low,
+  until the next report is queued.
 - During a ring reset alone the queue, the register and the synchronizer run
   on: the reset clears neither. The first ``STATUS`` read accepted after the
   ring reset ends reads the held state as in any other cycle, two
@@ -206,7 +216,9 @@ read of it returned zero and a write was accepted and ignored, as now. Read
 as ``REVISION``, zero therefore means release 1.4 or earlier. ``STATUS``
 bit 7 read zero. Software that must work with both releases reads
 ``REVISION`` first and uses ``REPORT_HELD`` only when ``REVISION`` is 1 or
-more.
+more, and masks the ``STATUS`` bits that it does not use rather than
+comparing the whole word. A later release that keeps ``REPORT_HELD`` never
+reads ``REVISION`` as zero.
 
 Macro numbers for the fail bits: antenna a (partition ``u_part_nw``,
 ``u_part_ne``, ``u_part_sw``, ``u_part_se`` for a = 0 to 3) owns macros 14a to

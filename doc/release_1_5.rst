@@ -71,10 +71,13 @@ Spare          Function     Wiring
 22 mux select  buffer       meta value for the second stage
 22 flop        stable       ``g_status[7]`` second stage, clock ``ring_clk``
 21 NOR2        AND2         ``is_status`` and the synchronized ``REPORT_HELD``
-22 NOR2        AND2         a request to this node, open, that is a read
+22 NOR2        AND2         a read request to this node that the node may accept now
+                            (``VALID``, ``NODE`` 0x2B, ``ACCEPT`` clear, both resets
+                            ended, ``WRITE`` clear)
 22 AO21        AND-OR       reply bit 7: the old data input, or a ``STATUS`` read
                             with ``REPORT_HELD``
 22 AO22        AND2         index bits 9:2 zero (two existing decode nets)
+21 mux select  inverter     index bit 0 inverted (the net carries bit 0 itself)
 21 AO22        AND2         index bits 1:0 equal to 2 (``~b16`` and ``b16 | b17``)
 22 NAND2       NAND2        not ``is_revision``
 05 NOR2        AND2         ``is_revision`` and no open transfer
@@ -84,9 +87,24 @@ Spare          Function     Wiring
 
 The data inputs of ``ring_out[0]`` and ``ring_out[7]`` move to the two AO21
 outputs, whose third input takes the old data net. Sixteen spare cells are
-used; the other groups keep every input on their ties. Every existing net
-that gains a load is routed today on M1 to M5 only, so that it can be
-rerouted below V5.
+used; the other groups keep every input on their ties, and no select
+inverter drives its AO22 (their outputs are open in every group). Every
+existing net that gains a load, the two clock leaves included, is routed in
+1.4 on M1 to M5 only, so that it can be rerouted below V5.
+
+The release 1.4 nets that the wiring takes are the request decode of the
+ring node (``_27752_``, the inverse of a request to this node with ``ACCEPT``
+clear and both resets ended), ``WRITE`` (``_27693_``), ``is_status``
+inverted (``_28010_``), the two halves of the zero test of index bits 9:2
+(``_27743_``, ``_27745_``), index bit 0 (``net3537``), bits 1 or 0 set
+(``_28001_``), ``pending`` (``_27753_``), the QN outputs of ``count[0]``,
+``count[1]`` and ``tail_held`` (``_03407_``, ``_03409_``, ``_03416_``), the
+old data inputs of ``ring_out[0]`` and ``ring_out[7]`` (``_27659_``,
+``_27666_``), and the clock leaves ``clknet_leaf_20_clk`` and
+``clknet_leaf_11_ring_clk``. A ``STATUS`` read is taken on the node's fast
+path whether or not a transfer is open, so the bit 7 term needs no
+``pending``; a ``REVISION`` read is accepted only with no transfer open, and
+its term has it.
 
 Layout
 ------

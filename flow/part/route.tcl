@@ -39,7 +39,11 @@ for {set draw 1} {$draw <= 3} {incr draw} {
   close $report
   set nets [lsort -unique $nets]
   if {[llength $nets] == 0} {
-    puts "route: closed on draw [expr {$draw - 1}]"
+    if {$draw == 1} {
+      puts "route: closed on the first draw"
+    } else {
+      puts "route: closed on redraw [expr {$draw - 1}]"
+    }
     break
   }
   if {$draw == 1} {

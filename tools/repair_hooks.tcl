@@ -16,22 +16,6 @@ proc repair_hold {hold_margin} {
   repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
-# Repair setup by sizing alone, leaving every cell in its place and the
-# logic as it is, for an ECO on a placed design
-proc repair_setup_by_sizing {setup_margin} {
-  repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_cell_moves \
-    -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffering
-}
-
-# The same after routing: size cells on extracted wires, route the changes,
-# and repair no hold, layers or limits
-proc repair_routed_setup_by_sizing {setup_margin extraction_rules drc_report} {
-  repair_routed_timing -setup_margin $setup_margin -skip_hold -skip_layers -skip_design \
-    -extract_args "-ext_model_file $extraction_rules" \
-    -repair_args "-skip_last_gasp -skip_cell_moves -skip_placing_again -skip_gate_cloning -skip_remap -skip_pin_swap -skip_buffering" \
-    -route_args "-output_drc $drc_report"
-}
-
 # Keep the repairs to what timing and the limits ask: no cures of nets that
 # switching neighbours may throw, which no limit of the specification asks
 # for and which took a thousand buffers at the top. The setting is kept in

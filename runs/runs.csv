@@ -39,3 +39,4 @@ P13,srs_part,"release 1.4 partition: make part-gds with the 1.4 flow (read regio
 T15,srs_top,"release 1.4 top before the reference bank selects joined the strip: whole sign-off with --record (PASS); target check failed on a select 28.0 um from its macro",19.3,0,8.4,none reported,0,4745,T16.rst
 T16,srs_top,"release 1.4 top on P13 views: make top-gds top-views; whole sign-off with --record (PASS); own checks",15.7,0,6.8,none reported,0,4735,T16.rst
 R6,srs_part and srs_top (top figures),"make signoff SIGNOFF_FLAGS=--release from a clean checkout of 6198b8a (both levels SIGNOFF PASS with the release bars; every own check passes; exit 0)",15.7,0,6.8,none reported,0,4735,R6.rst
+E2,srs_top_eco,"release 1.5 metal-only ECO on release 1.4's top: make eco-finish eco-gds; whole sign-off with --record (PASS); frozen V5 to M9",15.6,0,6.9,none reported,0,4734,E2.rst

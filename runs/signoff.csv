@@ -40,16 +40,18 @@ srs_top_eco,bench_mbist_cycles,5177
 srs_top_eco,bench_register_closed_ring_cycles,4
 srs_top_eco,bench_report_latency_cycles,111668
 srs_top_eco,bench_search_cycles,32144
-srs_top_eco,cell_area_um2,5149.5
-srs_top_eco,core_area_um2,84167.4
-srs_top_eco,die_area_um2,84167.4
-srs_top_eco,excepted_endpoints,1080
+srs_top_eco,cell_area_um2,4734.46
+srs_top_eco,cell_leakage_mw,0.00679679
+srs_top_eco,cell_power_mw,3.15449
+srs_top_eco,core_area_um2,83517
+srs_top_eco,die_area_um2,83517
+srs_top_eco,excepted_endpoints,1086
 srs_top_eco,exceptions,17
-srs_top_eco,hold_slack_ns,0.013226
+srs_top_eco,hold_slack_ns,0.006894
 srs_top_eco,max_delays_ns,10.9042
 srs_top_eco,period_ns,0.9042
-srs_top_eco,power_mw,306.063
-srs_top_eco,setup_slack_ns,0.048608
-srs_top_eco,synth_cells,27913
-srs_top_eco,timed_endpoints,41581
-srs_top_eco,wire_length_um,333191
+srs_top_eco,power_mw,299.228
+srs_top_eco,setup_slack_ns,0.015575
+srs_top_eco,synth_cells,26789
+srs_top_eco,timed_endpoints,41642
+srs_top_eco,wire_length_um,319043

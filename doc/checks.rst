@@ -19,11 +19,20 @@ failed check and fails at the end. Tool threads follow ``TOOL_THREADS`` (4).
 ``ECO=1`` applies only while ``eco/`` holds a patch (``eco/rtl.patch``). Every
 check then reads the ECO's top instead, its layout under
 ``build/srs_top_eco`` and the sign-off report of ``srs_top_eco``, and the idle
-power runs the patched bench. Release 1.2 is now part of ``rtl/``, so
-``eco/`` holds no patch and you leave ``ECO`` unset. The project's Makefile
-stops on ``ECO=1`` without a patch, but ``scripts/checks.mk`` alone does not
-look for one and would read whatever an earlier ECO left in
-``build/srs_top_eco``.
+power runs the patched bench. Release 1.5 is such an ECO, so its checks run
+with ``ECO=1``. The project's Makefile stops on ``ECO=1`` without a patch,
+but ``scripts/checks.mk`` alone does not look for one and would read
+whatever an earlier ECO left in ``build/srs_top_eco``.
+
+Two more checks belong to the ECO and run from the project's Makefile:
+``eco-except-check`` fails unless the ``[frozen]`` exceptions of
+``signoff/srs_top_eco.toml`` name exactly the spare flops that the ECO
+makes clock sinks, and ``eco-masks`` compares the ECO's top GDS with the
+released top's layer by layer (``scripts/mask_diff.py``), fails on a change
+in V5 or any mask above it or in a cell's place, and writes the table of
+changed masks to ``build/srs_top_eco/masks.rst``. ``eco-masks`` failed as it
+should on the ECO's first routed layout, which had six nets on M6 and M7
+(run E2), and ``eco-except-check`` on a configuration without the list.
 
 =============== ========================================= ============
 Target          What it reads                             Time
@@ -363,4 +372,10 @@ Check           Input                                              Result
                 east branches detour through the channel           33.5 ps at FF
 ``flat-timing`` the same top, whose ``rpt_tready`` reaches the     fails, 240 registers
                 report queue                                       outside the stage
+spare wiring    ``tests/eco/spares_wrong_polarity.tsv``, index bit fails at
+(``eco-edits``) 0 taken in the wrong polarity                      ``ring_out[0]/D``
+                                                                   (``make eco-spares-bad``)
+``eco-masks``   the ECO's first routed top, six nets on M6 and M7  fails on V5, M6, V6, M7
+``eco-except-`` a file with no ``except`` list                     fails, cannot read it
+``check``
 =============== ================================================== ==========================

@@ -2,7 +2,7 @@
 
 # An ECO needs eco/rtl.patch (and eco/tb.patch for the bench); without one
 # every ECO target says so and runs nothing
-ECO_TARGETS := eco-src eco-synth eco-spares-bad eco-edits eco-edit eco-route eco-finish eco-gds eco-views eco-masks \
+ECO_TARGETS := eco-src eco-synth eco-spares-bad eco-edits eco-edit eco-route eco-finish eco-gds eco-views eco-masks eco-picture \
   eco-except-check eco-bench eco-bench-old
 .PHONY: $(ECO_TARGETS)
 
@@ -138,6 +138,16 @@ eco-route: $(ECO_TOP)/12_eco_route.odb
 eco-finish: $(ECO_TOP)/10_final.odb $(ECO_TOP)/final/srs_top.spef $(ECO_TOP)/scan_chains.tsv
 eco-gds: $(ECO_TOP)/final/srs_top.gds
 eco-views: $(ECO_VIEWS)
+
+# Picture of the ECO's wired spares and rerouted nets around the report queue
+# and the ring node, with every other wire left out
+eco-picture: $(ECO_TOP)/final/srs_top.gds
+	@echo "== picture of the ECO's wiring"
+	PICTURE_DEF=$(ECO_TOP)/final/srs_top.def PICTURE_BLOCKS=$(PART_BUILD)/views/srs_part.lef \
+	  PICTURE_NETS=$(ECO_TOP)/eco_rerouted.txt PICTURE_AREA="122 134 148 180" PICTURE_PNG=doc/images/srs_top_eco.png \
+	  PICTURE_ONLY="spare_* u_spine.u_ring_node.ring_out* u_spine.u_report.count* u_spine.u_report.tail_held*" \
+	  PICTURE_HIDE="M1 M6 M7 M8 M9 V5 V6 V7 V8" QT_QPA_PLATFORM=offscreen \
+	  openroad -threads $(TOOL_THREADS) -exit -no_splash flow/common/picture.tcl > $(ECO_TOP)/picture.log 2>&1
 
 # The masks that the ECO changed, layer by layer against the released top's
 # GDS, with the cells' places; V5 and every mask above it must not change

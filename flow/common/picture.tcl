@@ -43,4 +43,26 @@ if {[info exists ::env(PICTURE_ONLY)]} {
     }
   }
 }
+# Keep only the wires of the nets that a file lists, such as an ECO's
+if {[info exists ::env(PICTURE_NETS)]} {
+  set file [open $::env(PICTURE_NETS)]
+  set kept [dict create]
+  foreach name [split [string trim [read $file]] "\n"] {
+    dict set kept $name 1
+  }
+  close $file
+  foreach net [[ord::get_db_block] getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL" && ![dict exists $kept [$net getName]]} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+
+# Draw a window of the die, in um, without the supply nets, where one is
+# asked for
+if {[info exists ::env(PICTURE_AREA)]} {
+  lappend options -area $::env(PICTURE_AREA) -display_option {Nets/Power false} \
+    -display_option {Nets/Ground false}
+}
 save_image -width 500 {*}$options $::env(PICTURE_PNG)

@@ -437,7 +437,9 @@ Release 1.5 review
 The plan of the release 1.5 change (the release 1.5 plan document) was
 reviewed before the ECO's layout work, by a reader who had not written it
 and had only the specification, the interface document as changed for 1.5
-and the plan. The reader traced the cases by hand through those documents.
+and the plan. The RTL patch had been drafted beside the plan and was not
+held back for the review, which asked for document changes and no RTL
+change. The reader traced the cases by hand through those documents.
 The rows give each finding, the fix and what covers it now.
 
 .. list-table::

@@ -1198,8 +1198,11 @@ report_held_resets  6      ``held_shown``, the read driven 21.7 ns after ``rpt_t
 The three new tests also passed alone in the four-state simulator with the
 seeds of their entries.
 
-These were not run: the new tests on the netlists (the sign-off's gate-level
-check, since the ECO's final netlist was not yet built), seeds other than
+Sign-off's gate-level check then ran every entry, the new tests included,
+on the synthesized patched netlist and on the ECO's final netlist, from
+three random starts and from all ones, and passed 24 of 24 (run E2).
+
+These were not run: seeds other than
 those of the entries and seed 1 of the faults, both resets together with a
 report held, and a ``STATUS`` read in the first accepted cycle after power-up
 (the start-up reads ``ID`` there and ``STATUS`` later). Power-up from

@@ -499,9 +499,11 @@ The rows give each finding, the fix and what covers it now.
      - The loaded nets and their slack were not given; the held flop's D
        path is short, a hold risk if its clock comes late.
      - The loads are on the QN outputs of ``count[0]``, ``count[1]`` and
-       ``tail_held`` (the plan names the nets). Sign-off's setup goal of
-       +10 ps and positive hold cover every path, these included.
-     - sign-off slack check and the setup goal (run E2)
+       ``tail_held`` (the plan names the nets). The worst paths through
+       them keep +36.4, +66.0 and +110.4 ps setup after the ECO (+50.6,
+       +80.5 and +124.8 ps in 1.4), and the new flop's D +28.8 ps hold.
+       Sign-off's setup goal of +10 ps and positive hold cover every path.
+     - sign-off slack check and the setup goal; the slack table of run E2
    * - G6
      - moderate
      - The spare flops keep spare names, so rules that select synchronizers

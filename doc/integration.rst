@@ -459,7 +459,10 @@ spine. Scan port 16a + c of a partition chain runs straight to pin
 under the instance, holds for all four instances. In a map, order 0 is the
 flop that ``scan_in`` drives, and the highest order drives ``scan_out``. The
 number of rows of a chain is its length L. The flops of the reset
-synchronizers are in no chain.
+synchronizers are in no chain, nor are the three spare flops that release
+1.5 wires (the report queue's ``held`` register and the two stages of
+``STATUS`` bit 7's synchronizer), so the chains and their maps are release
+1.4's.
 
 The ASAP7 scan flop (SDFH) has only an inverted output, so every flop passes
 its bit on inverted. A bit that enters ``scan_in[k]`` leaves ``scan_out[k]``

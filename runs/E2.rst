@@ -41,6 +41,21 @@ bit 0 (48.9 um) and ``_28001_`` (40.9 um); every new net spans 23 um or
 less. The two clock leaves that gained a sink span 13.2 um (``clk``) and
 19.8 um (``ring_clk``).
 
+The held flop's next state loads the QN outputs of ``count[0]``,
+``count[1]`` and ``tail_held``, which the plan chose for their slack. Timed
+by the layout tool with the final parasitics of each top (worst setup over
+the modes, slow corner), the worst paths through them lost 14 ps and keep
+plenty:
+
+===================== ================ ================
+Net (QN of)           Release 1.4      Release 1.5
+===================== ================ ================
+``count[0]``          +50.6 ps         +36.4 ps
+``count[1]``          +80.5 ps         +66.0 ps
+``tail_held``         +124.8 ps        +110.4 ps
+``held`` D (new)                       +658.2 ps setup, +28.8 ps hold
+===================== ================ ================
+
 Masks
 -----
 

@@ -142,6 +142,6 @@ Result
 Run E2 built the ECO and signed ``srs_top_eco`` off whole (SIGNOFF PASS):
 16 spares wired, 34 nets rerouted, no cell added, removed, moved or
 resized, and the masks to re-order are M1 to M5 and V1 to V4. The release
-run R7 rebuilt release 1.4 and the ECO from a clean checkout and signed off
-all three levels with the release bars. ``runs/E2.rst`` and ``runs/R7.rst``
+run R8 rebuilt release 1.4 and the ECO from a clean checkout and signed off
+all three levels with the release bars. ``runs/E2.rst`` and ``runs/R8.rst``
 give the details and the hashes.

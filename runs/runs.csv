@@ -40,3 +40,5 @@ T15,srs_top,"release 1.4 top before the reference bank selects joined the strip:
 T16,srs_top,"release 1.4 top on P13 views: make top-gds top-views; whole sign-off with --record (PASS); own checks",15.7,0,6.8,none reported,0,4735,T16.rst
 R6,srs_part and srs_top (top figures),"make signoff SIGNOFF_FLAGS=--release from a clean checkout of 6198b8a (both levels SIGNOFF PASS with the release bars; every own check passes; exit 0)",15.7,0,6.8,none reported,0,4735,R6.rst
 E2,srs_top_eco,"release 1.5 metal-only ECO on release 1.4's top: make eco-finish eco-gds; whole sign-off with --record (PASS); frozen V5 to M9",15.6,0,6.9,none reported,0,4734,E2.rst
+R7,srs_part srs_top srs_top_eco,"make signoff ECO=1 SIGNOFF_FLAGS=--release from a clean checkout of 7d007fd; stopped after srs_part and srs_top passed, since the budgets table was written from 1.4's top",,,,,,,R8.rst
+R8,srs_part srs_top srs_top_eco (ECO figures),"make signoff ECO=1 SIGNOFF_FLAGS=--release from a clean checkout of 0eaa340 (three levels SIGNOFF PASS with the release bars; every own check passes; exit 0)",15.6,0,6.9,none reported,0,4734,R8.rst

@@ -13,31 +13,116 @@ hardened partition, with 58 SRAMs, memory BIST and scan.
 The picture shows the routed top of run T16 (release 1.4), with the four
 partitions as their abstracts (see `runs/`).
 
-**Status: release 1.4, signed off at both levels.** Run R6, `make signoff
-SIGNOFF_FLAGS=--release` in a clean clone of commit 6198b8a with an empty
-build folder, rebuilt both levels to GDS and gave SIGNOFF PASS for the
-partition and the top, both with the release bars, and every own check
-passed: flat timing (+11.00 ps setup, every mode), partition clock pins
-(2.2 ps), scan shift, targets (one listed miss, the partition's
-layout-added cells), idle and full-load power, hand-off constraints, budgets
-and power feed points; make exited 0. Its final DEF and GDS files are byte
-for byte those of runs P13 and T16; `runs/R6.rst` lists their SHA-256.
+**Status: release 1.5, signed off at all three levels.** Run R8, `make
+signoff ECO=1 SIGNOFF_FLAGS=--release` in a clean clone of commit 0eaa340
+with an empty build folder, rebuilt the partition and release 1.4's top to
+GDS, applied the metal-only ECO of release 1.5, and gave SIGNOFF PASS with
+the release bars for `srs_part`, `srs_top` (release 1.4) and `srs_top_eco`
+(release 1.5). Every own check passed on the ECO's top: flat timing
+(+11.00 ps setup, every mode), partition clock pins (2.2 ps), scan shift, targets (one listed
+miss, the partition's layout-added cells), idle and full-load power, the
+ECO's clock-sink exceptions and masks, hand-off constraints, budgets and
+power feed points; make exited 0. Release 1.4's final DEF and GDS rebuilt
+byte for byte as in run R6, and the ECO changed M1 to M5 and V1 to V4 only;
+`runs/R8.rst` lists every hash.
 
-Release 1.3 is commit 1cf6a8a (run R5), rebuilt by `git checkout 1cf6a8a`
-and `make signoff SIGNOFF_FLAGS=--release`; `runs/R5.rst` lists its DEF and
-GDS hashes and its section below what it left open.
+These releases stay buildable from their commits, each in a clean clone:
 
-Release 1.2 is commit 9da4fc8 (run R4), rebuilt by `git checkout 9da4fc8`
-and `make signoff ECO=1`; see its section below.
+| Release | Commit | Command | Run |
+|---|---|---|---|
+| 1.5 | 0eaa340 | `make signoff ECO=1 SIGNOFF_FLAGS=--release` | R8 |
+| 1.4 | 6198b8a | `make signoff SIGNOFF_FLAGS=--release` | R6 |
+| 1.3 | 1cf6a8a | `make signoff SIGNOFF_FLAGS=--release` | R5 |
+| 1.2 | 9da4fc8 | `make signoff ECO=1` | R4 |
 
-Release 1.1 is commit
-82d3d69. Run R3, `make signoff SIGNOFF_FLAGS=--release` in a clean clone of
-that commit with an empty build folder, rebuilt both levels to GDS and gave
-SIGNOFF PASS for the partition and for the top, both with the release bars,
-and passed the project's own checks, the hand-off constraints check and the
-budgets check (`runs/R3.rst`). Its final DEF and GDS files are byte for byte
-those of runs P11 and T13, whose SHA-256 `runs/R3.rst` lists.
-`signoff/pending` lists nothing.
+At this commit, `make signoff` without `ECO=1` signs off release 1.4's top
+but fails its spare map and budgets checks, since the committed spare map
+marks the spares that 1.5 wires and the budgets follow 1.5's flat timing;
+use release 1.4's commit for 1.4.
+
+## Release 1.5
+
+Release 1.5 is a metal-only change of release 1.4's spine, made as after
+tape-out. It adds the `REVISION` register (ring index 0x002, metal revision
+1 in bits 3:0) and `STATUS` bit 7, `REPORT_HELD`, which reads high while the
+block holds a report, so that you can see over the ring that reports are
+waiting on a stalled consumer before one is dropped (interface document,
+"Revision and held reports"). Every cell of 1.4's top keeps its master and
+its place, fill included, and the partition is unchanged.
+
+- **RTL and bench as patches.** `rtl/` and `tb/` stay release 1.4 (`tb/`
+  equals the locked bench). `eco/rtl.patch` and `eco/tb.patch` are applied
+  to a copy by `make eco-src`. The report queue gets a register `held`
+  (`(count != 0) | tail_held`, one `clk` cycle behind the held count, no
+  reset), which crosses to `ring_clk` through a seventh status synchronizer
+  without reset; the ring node answers index 0x002 with the metal revision
+  when no transfer is open. The plan (`doc/release_1_5.rst`) was reviewed
+  by a reader who had only the specification, the interface and the plan;
+  its twelve findings and their fixes are rows G1 to G12 of the design
+  review.
+- **Sixteen spares, 34 nets, M1 to M5.** `eco/spares.tsv` wires 16 spare
+  cells of the spine's groups 05 (beside the report queue's count), 21 and
+  22 (beside the ring node's reply registers); `scripts/eco_spares.py`
+  checks the wiring against the patched RTL's synthesized netlist before any
+  layout step, and refuses a wrong polarity (`make eco-spares-bad`). The
+  ECO's stages reconnect pins only, hold every other net, and route the 34
+  touched nets with the detailed router capped at M5. The masks to re-order
+  are M1 to M5 and V1 to V4 (`make eco-masks`, `runs/E2.rst`); V5 and every
+  mask above are 1.4's, and `signoff/srs_top_eco.toml` holds them in
+  `[frozen]`, with the three spare flops that become clock sinks excepted.
+  The spare map marks the 16 wired spares (column `use`).
+- **Bench.** New tests `revision`, `report_held` and `report_held_resets`
+  run inside three of the twelve sign-off entries, with a `held_shown`
+  checker on every `STATUS` read; each fails on 1.4's RTL (`make
+  eco-bench-old`) and passes on the patched RTL (`make eco-bench`) and on
+  the ECO's final netlist (sign-off's gate simulation, run E2). Two
+  expectations of the locked bench change: `STATUS` bit 7 may be set, and
+  its start-up probe of an unlisted index moves from 0x002 to 0x003. The
+  locked bench as it stands stops at that probe on the 1.5 design, so it was
+  not run on the ECO's netlist.
+- **Top mutant 30.** The specification now gives the BIST sequencer's
+  launch cycle (the third `clk` edge after it takes the start), and a unit
+  bench in a new file, `tests/mutants/top/tb_bist_launch.sv`, kills the
+  mutant; `make mutant-tests-top` passes (6 of 6).
+
+![ECO wiring](doc/images/srs_top_eco.png)
+
+The picture shows run E2's top beside the upper reference macro, with only
+the 34 rerouted nets, the wired spares, the reply and count registers and
+no supply net drawn (`make eco-picture`).
+
+| Figure | Release 1.4 (T16, R6) | Release 1.5 (E2, R8) | Goal |
+|---|---|---|---|
+| Cells added, removed, moved, resized by the ECO | | 0, 0, 0, 0 | 0 each |
+| Nets rerouted | | 34 (16 new, 18 touched) | at most 34 |
+| Spare cells wired | | 16 of the spine's 320 (groups 05, 21, 22) | |
+| Masks changed | | M1 to M5, V1 to V4 | none from V5 up |
+| Sign-off setup at SS, hold at FF, top | +15.7 ps, +6.8 ps | +15.6 ps, +6.9 ps | at least +10 ps, positive |
+| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | +11.00 ps, +6.01 ps | at least +10 ps, positive |
+| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 2.2 ps, 1.7 ps | at most 5 ps |
+| Standard-cell power, top | 3.1513 mW | 3.1545 mW | at most 4.238 mW |
+| Cells' own leakage, top | 0.006797 mW | 0.006797 mW | at most 0.01004 mW |
+| Die's full-load power, idle share | 47.700 mW, 6.6% | 47.703 mW, 6.6% | at most 51.17 mW, 15% |
+| Wire length, top | 318,621 um | 319,040 um | |
+
+Still open after 1.5:
+
+- The partition's layout-added cells miss their goal of 2,616 (3,359; three
+  attempts are in `signoff/pending`). The partition did not change.
+- The power-up with the core reset alone fails, as design review row E6
+  records (`make powerup`).
+- The new logic has no scan access, and no test pattern was made for the
+  1.5 netlist; release 1.4's patterns expect the old capture of
+  `ring_out[0]` and `ring_out[7]` (design review G10).
+- `REPORT_HELD` is a sampled level: a report held for less than about one
+  `ring_clk` cycle may never show (interface document).
+- The twelve bench runs of the ECO's top took 85.6 s (`make eco-bench`) and
+  107 s in sign-off's bench check on a loaded machine, against the 40 s that
+  sign-off asks; sign-off only notes it (see Known limits).
+- The held flop's D input loads `count[0]`, `count[1]` and `tail_held`;
+  the worst paths through them lost 14 ps and keep +36.4 ps or more
+  (`runs/E2.rst`, timed by the layout tool, not by sign-off apart).
+
 
 ## Release 1.4
 
@@ -288,6 +373,14 @@ simulation can show (1.1 took the same pin into its commit decision).
 
 ## Release 1.1
 
+Release 1.1 is commit 82d3d69. Run R3, `make signoff SIGNOFF_FLAGS=--release`
+in a clean clone of that commit with an empty build folder, rebuilt both
+levels to GDS and gave SIGNOFF PASS for the partition and for the top, both
+with the release bars, and passed the project's own checks, the hand-off
+constraints check and the budgets check (`runs/R3.rst`). Its final DEF and
+GDS files are byte for byte those of runs P11 and T13, whose SHA-256
+`runs/R3.rst` lists. At that commit `signoff/pending` listed nothing.
+
 Release 1.1 changes the top only; the partition's RTL, netlist and layout
 are those of release 1.0.
 
@@ -338,21 +431,21 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 
 ## Targets
 
-Figures are from runs P13 (the partition) and T16 (the top) of release 1.4
-where the row names them, and otherwise from runs P12 and T14 of release
+Figures are from runs E2 and R8 (the ECO's top) of release 1.5 and P13
+(the partition) and T16 (release 1.4's top) where the row names them, and otherwise from runs P12 and T14 of release
 1.3, whose RTL and synthesis 1.4 keeps. Release 1.2's figures are in `runs/B1.rst` and
 `runs/R4.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +14.5 ps setup, +6.0 ps hold at FF; top +15.7 ps setup, +6.8 ps hold at FF (goal +10 ps setup at each level) | P13, T16 |
+| Core clock at SS, 0.63 V, 100 C | 904.2 ps | sign-off: partition +14.5 ps setup, +6.0 ps hold at FF; ECO's top +15.6 ps setup, +6.9 ps hold at FF (release 1.4's top +15.7, +6.8 ps; goal +10 ps setup at each level) | P13, E2 |
 | Partition starting utilization | 53% | 52.93% (3,487 um2 of scan-netlist cells over 17,263 um2 of core less 10,674 um2 of macros) | P12 |
 | Partition outline | at most 17,422 um2 | 17,263 um2, 99.9 by 172.8 um (derived again, see Partition outline) | P12 |
 | Channels between partitions | at most 12 um | 8.64 um | T14 |
 | Port budgets (samples, reports, ring and scan) | 400 ps, 480 ps, 4.0 ns | held in the constraints; the sdc and clocks checks pass at both levels | P12, T14 |
 | SLVT share of cells | at most 28% | 0% at both levels | T14 |
 | Static IR drop per rail | at most 2.5% added (1.0% partition, 1.5% top) | VDD 0.52% + 1.29% = 1.81%; VSS 0.50% + 1.43% = 1.92% (estimates: macro power from the specification) | P12, T14 |
-| Idle standard-cell power | at most 15% of full load | 6.6% (3.13 of 47.70 mW) | T16 |
+| Idle standard-cell power | at most 15% of full load | 6.6% (3.13 of 47.70 mW) on the ECO's top | R8 |
 | Reference read to multiplier | 5 cycles, equal in all four | 5 register stages in all four, traced in the final netlists | T14 |
 | SRAM reads registered beside the macro | one cycle, within 20 um of the macro pins | one register deep; every read and bank select register measured: partition at most 12.8 um, top at most 12.5 um | P13, T16 |
 | MBIST of 58 macros | at most 20,000 cycles | 5,177 | T14 (bench `mbist`) |
@@ -361,8 +454,8 @@ where the row names them, and otherwise from runs P12 and T14 of release
 | Partition cells | at most 48,000 | 22,957 synthesized | P12 |
 | Placed cells, whole die | about 111,000 | 137,472 (4 x 26,588 and 31,120 at the top), 592 of them spare cells; taps and fill not counted. See Placed cells below | P13, T16 |
 | Spine cells | at most 30,000 | 26,621 (the top's netlist without the partitions) | T16 |
-| Flat timing across both levels | no negative slack; own floor +10 ps setup | +11.00 ps setup (slow), +6.01 ps hold (fast), every mode | T16 |
-| Scan shift through every chain | all chains flush | 82 of 82 | T14 |
+| Flat timing across both levels | no negative slack; own floor +10 ps setup | +11.00 ps setup (slow), +6.01 ps hold (fast), every mode, on the ECO's top | R8 |
+| Scan shift through every chain | all chains flush | 82 of 82 on the ECO's netlist (the spare flops in none) | R8 |
 | Mutants (all modules, control) | 85%, 70% | top 26 of 30, 18 of 20; partition 27 of 30, 18 of 20 | T14, P12 |
 | Coverage (lines, branches) | 90%, 90% | top 99.08%, 98.50%; partition 99.49%, 98.79% | T14, P12 |
 | Recovery goals of release 1.3 (ceilings in 1.4) | see Release 1.3 | met, but for the partition's layout-added cells (3,359, listed) | P13, T16 |
@@ -397,7 +490,8 @@ arose in the repair after routing, whose inputs changed with the new clock
 stage (the report queue's delay buffers gone, the partition clock H added)
 and the narrower spine. No log or netlist of a 1.0 build is kept, so 1.0's
 4,543 cannot be split by stage and which change removed the 3,317 was not
-traced. Release 1.2's ECO adds 42 cells to the top and removes 20. The "other" cells are registers cloned by repair,
+traced. Release 1.2's ECO adds 42 cells to the top and removes 20; release
+1.5's adds and removes none, and wires 16 of the spine's spare cells. The "other" cells are registers cloned by repair,
 slew repair inside the partition and the scan output gates. Tap cells
 are not counted; with taps and fill the partition holds 102,660 instances.
 
@@ -432,10 +526,9 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   equivalent in function instead (the equivalence checker for 17; for 105 the
   checker gave no answer within its budget, and an induction proof with the
   open tools shows the relation that makes the changed register unseen), and
-  top 30 (the BIST controllers launched one cycle later) stays open. The
-  checker finds 30 not equivalent, but no document bounds the launch to the
-  cycle and the start crosses a synchronizer at the interface, so no test
-  from the specification can see it; `make mutant-tests-top` fails on it.
+  top 30 (the BIST controllers launched one cycle later) is killed by a
+  unit bench of the sequencer since release 1.5, whose specification gives
+  the launch cycle (`make mutant-tests-top` passes).
 - Partition mutant 26 (a saturation bound) is caught by the bench case
   `saturation`: the partition's whole runs with the release bars at the
   release commit caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,
@@ -471,14 +564,15 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `make part-gds`, `make top-gds` | both levels to GDS and the partition's views |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff` |
 | `make signoff` | every level from a clean checkout with its hand-off views, the sign-off of the partition and the top, the power feed points, the own checks, the hand-off constraints and budgets checks and the SHA-256 of the final layouts; add `SIGNOFF_FLAGS=--release` for the release bars |
-| `make signoff ECO=1` | only while `eco/` holds a patch: the released top rebuilt, the ECO applied and `srs_top_eco` signed off in place of `srs_top` (release 1.2 at its commit) |
-| `make eco-src`, `make eco-finish eco-gds eco-views`, `make eco-bench` | an ECO's patched sources, its stages into `build/srs_top_eco`, and its bench; each says so and runs nothing while `eco/` holds no patch |
+| `make signoff ECO=1` | only while `eco/` holds a patch: the partition and the released top rebuilt, the ECO applied, and `srs_part`, `srs_top` and `srs_top_eco` signed off, with the own checks on the ECO's top, its clock-sink exceptions and masks (release 1.5 at this commit) |
+| `make eco-src`, `make eco-edits`, `make eco-finish eco-gds eco-views`, `make eco-bench`, `make eco-bench-old` | an ECO's patched sources, its spare wiring check, its stages into `build/srs_top_eco`, and its bench on the patched RTL and on release 1.4's RTL (where the new tests must fail); each says so and runs nothing while `eco/` holds no patch |
+| `make eco-masks`, `make eco-except-check`, `make eco-spares-bad`, `make eco-picture` | the masks that the ECO changed against the released top, the `[frozen]` exceptions against the ECO's new clock sinks, the wiring check on a wrong wiring (must fail), and the ECO's picture |
 | `make bench-old`, `make bench-broken` | the release 1.2 cases on release 1.1's register file, and the bench's checks on the broken copies of `tests/broken/`; each run must fail |
 | `make cell-causes` | the cells that each layout stage adds and removes, by cause, checked against sign-off's count |
 | `make spare-map`, `make spare-map-check` | the spare cell map `doc/spare_cells.tsv` from the final DEFs, and its check |
 | `make part-picture`, `make top-picture`, `make part-spares-picture` | the pictures in `doc/images` |
 | `make checks` | the project's own checks (flat timing, scan shift, targets, idle and full-load power, partition clock pins) |
-| `.ci/run` | what CI runs on every landing: lock, model and unit tests, the bench, coverage and mutants, the partition through detailed placement with its checks and equivalence, the top's synthesis, and the early sign-off of both levels |
+| `.ci/run` | what CI runs on every landing: lock, model and unit tests, the partition's mutant tests, the bench, coverage and mutants, the partition through detailed placement with its checks and equivalence, the top's synthesis, the early sign-off of both levels, and the ECO's design and bench on the patched sources with its new tests failing on release 1.4's RTL |
 
 ## Documents
 

@@ -19,6 +19,7 @@ module srs_report
   input  logic                   clear_overflow,
   output logic                   overflow,
   output logic [7:0]             drop_count,
+  output logic                   held,
 
   output logic [63:0]            rpt_tdata,
   output logic                   rpt_tvalid,
@@ -122,6 +123,16 @@ module srs_report
       tail_held <= 1'b1;
     end else if (out_valid && rpt_tready && rpt_tlast) begin
       tail_held <= 1'b0;
+    end
+  end
+
+  // Flag that some report is held, one cycle after the count and the last
+  // beat's hold show it. The core reset clears it with the count.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held <= 1'b0;
+    end else begin
+      held <= (count != 2'd0) | tail_held;
     end
   end
 

@@ -10,7 +10,7 @@ module srs_ring_node
   input  logic [RING_BITS-1:0]   ring_in,
   output logic [RING_BITS-1:0]   ring_out,
 
-  input  logic [6:1]             core_status,
+  input  logic [7:1]             core_status,
 
   output logic                   xfer_request,
   output logic                   xfer_write,
@@ -23,6 +23,13 @@ module srs_ring_node
 
   localparam logic [15:0] ID_VALUE = 16'h5253;
 
+  // Revision of the layout, read in REVISION bits 3:0: 1 in the base layers
+  // of the 1,228.8 MHz grade, which keep release 1.5's function. A later
+  // metal change sets another value by rewiring the constant inputs of
+  // these bits in the read multiplexer, with spare gates where a bit needs
+  // one.
+  localparam logic [3:0] METAL_REVISION = 4'd1;
+
   logic [RING_BITS-1:0]   beat;
   logic                   beat_valid;
   logic                   beat_write;
@@ -33,13 +40,14 @@ module srs_ring_node
 
   logic                   core_up;
   logic                   ack_seen;
-  logic [6:1]             status_seen;
+  logic [7:1]             status_seen;
   logic [15:0]            status;
 
   logic                   request;
   logic                   open;
   logic                   is_id;
   logic                   is_status;
+  logic                   is_revision;
   logic                   is_ref_data;
   logic                   is_core;
   logic                   repeat_match;
@@ -55,7 +63,8 @@ module srs_ring_node
   logic [7:0][15:0]       ref_data;
 
   // Take the core's reset, acknowledge and status bits. These synchronizers
-  // run through a ring reset, so STATUS is current in the first cycle after it.
+  // have no reset and run through a ring reset, so STATUS is current in the
+  // first cycle after it.
   srs_sync2 #(.RESET_VALUE(1'b0)) u_core_up (
     .clk      (ring_clk),
     .rst_n    (1'b1),
@@ -70,7 +79,7 @@ module srs_ring_node
     .sync_out (ack_seen)
   );
 
-  for (genvar i = 1; i <= 6; i++) begin : g_status
+  for (genvar i = 1; i <= 7; i++) begin : g_status
     srs_sync2 #(.RESET_VALUE(1'b0)) u_status (
       .clk      (ring_clk),
       .rst_n    (1'b1),
@@ -79,7 +88,7 @@ module srs_ring_node
     );
   end
 
-  assign status = {9'd0, status_seen, ~core_up};
+  assign status = {8'd0, status_seen, ~core_up};
 
   // Take the beat
   always_ff @(posedge ring_clk) begin
@@ -98,6 +107,7 @@ module srs_ring_node
   assign open = ring_reset_n & core_up;
   assign is_id = (beat_index == 10'h000);
   assign is_status = (beat_index == 10'h001);
+  assign is_revision = (beat_index == 10'h002);
   assign is_ref_data = (beat_index[9:3] == 7'h01);
   assign is_core = ((beat_index >= 10'h010) && (beat_index <= 10'h01A)) || ((beat_index >= 10'h020) && (beat_index <= 10'h023));
   assign repeat_match = (beat_write == xfer_write) & (beat_index == xfer_index) & (~beat_write | (beat_data == xfer_data));
@@ -131,6 +141,8 @@ module srs_ring_node
       read_value = ref_data[beat_index[2:0]];
     end else if (pending) begin
       read_value = result;
+    end else if (is_revision) begin
+      read_value = {12'd0, METAL_REVISION};
     end else begin
       read_value = 16'd0;
     end

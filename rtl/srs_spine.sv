@@ -63,7 +63,7 @@ module srs_spine
   logic [127:0]                xfer_reference;
   logic                        xfer_ack;
   logic [15:0]                 xfer_read_data;
-  logic [6:1]                  core_status;
+  logic [7:1]                  core_status;
 
   logic [1:0]                  symbols;
   logic [1:0]                  cfar_window;
@@ -122,6 +122,7 @@ module srs_spine
   logic [39:0]                 noise_sum;
   logic [5:0]                  noise_cells;
   logic                        overflow;
+  logic                        report_held;
   logic [7:0]                  drop_count;
 
   logic                        bist_active;
@@ -171,7 +172,7 @@ module srs_spine
   end
 
   // Register ring
-  assign core_status = {arm_refused, overflow, mbist_fail, mbist_done, ref_pending, busy};
+  assign core_status = {report_held, arm_refused, overflow, mbist_fail, mbist_done, ref_pending, busy};
 
   srs_ring_node u_ring_node (
     .ring_clk       (ring_clk),
@@ -389,6 +390,7 @@ module srs_spine
     .clear_overflow (clear_overflow),
     .overflow       (overflow),
     .drop_count     (drop_count),
+    .held           (report_held),
     .rpt_tdata      (rpt_tdata),
     .rpt_tvalid     (rpt_tvalid),
     .rpt_tready     (rpt_tready),

@@ -26,14 +26,14 @@ fi
 # One entry per run, as the sign-off configuration lists them
 runs=(
   "+test=workload +seed=1"
-  "+test=mbist +seed=2"
+  "+test=mbist,revision +seed=2"
   "+test=image +seed=3"
   "+test=long_prefix +seed=4"
   "+test=reference_write +seed=5"
-  "+test=resets +seed=6"
+  "+test=resets,report_held_resets +seed=6"
   "+test=reset_cdc +seed=7"
   "+test=settings +seed=8"
-  "+test=backpressure +seed=9"
+  "+test=backpressure,report_held +seed=9"
   "+test=late +seed=10"
   "+test=comb +seed=11"
   "+test=commit_open,commit_open_bist,held_requests,held_resets,lock_end,reset_overlap +seed=12"
@@ -130,6 +130,10 @@ faults=(
   "25 backpressure last_held"
   "26 workload beat_rate"
   "27 mbist reset: a report beat offered"
+  "28 report_held REPORT_HELD set in the STATUS read driven at .* after the last beat was taken"
+  "29 report_held_resets ring reset with a report held: STATUS read taken at .* REPORT_HELD 0 where 1"
+  "30 revision REVISION read accepted while a core transfer is open"
+  "31 report_held REPORT_HELD set in the STATUS read driven at .* before the first report was queued"
 )
 
 # Expect a run to end in a failure that names the check

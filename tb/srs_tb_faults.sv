@@ -55,7 +55,11 @@ module srs_tb_faults
     COMB_BIT_LOW,
     TLAST_CHANGE,
     BEAT_GAP,
-    VALID_AFTER_RESET
+    VALID_AFTER_RESET,
+    HELD_STUCK,
+    HELD_LOST_IN_RING_RESET,
+    REVISION_ALWAYS_ACCEPTED,
+    HELD_EARLY
   } fault_e;
 
   // Cycles for which the first report is hidden, enough to push a search past a symbol
@@ -74,6 +78,9 @@ module srs_tb_faults
   int beats_taken = 0;
   logic gapped = 1'b0;
   logic gap;
+  logic offered = 1'b0;
+  logic report_taken = 1'b0;
+  int since_ring_release = 1 << 20;
 
   initial begin
     int number;
@@ -103,12 +110,19 @@ module srs_tb_faults
     if (gap) begin
       gapped <= 1'b1;
     end
+    if (rst_n && dut_rpt_tvalid === 1'b1) begin
+      offered <= 1'b1;
+    end
+    if (rst_n && dut_rpt_tvalid === 1'b1 && rpt_tready === 1'b1 && dut_rpt_tlast === 1'b1) begin
+      report_taken <= 1'b1;
+    end
   end
 
   always @(posedge ring_clk) begin
     ring_in_seen <= ring_in;
     entered <= ring_in_seen;
     since_release <= (!ring_rst_n || !rst_n) ? 0 : since_release + 1;
+    since_ring_release <= !ring_rst_n ? 0 : since_ring_release + 1;
     if (is_request(entered) && entered[RING_WRITE] && entered[25:16] == REG_REF_COMMIT && dut_ring_out[RING_ACCEPT]) begin
       commits <= commits + 1;
     end
@@ -162,6 +176,10 @@ module srs_tb_faults
       TLAST_CHANGE: rpt_tlast = dut_rpt_tlast ^ (stalled && !struck);
       BEAT_GAP: rpt_tvalid = dut_rpt_tvalid && !gap;
       VALID_AFTER_RESET: rpt_tvalid = dut_rpt_tvalid || up_cycles == 100;
+      HELD_STUCK: if (report_taken && read_of(REG_STATUS)) ring_out[ST_REPORT_HELD] = 1'b1;
+      HELD_LOST_IN_RING_RESET: if (since_ring_release < 30 && read_of(REG_STATUS)) ring_out[ST_REPORT_HELD] = 1'b0;
+      REVISION_ALWAYS_ACCEPTED: if (is_request(entered) && entered[25:16] == REG_REVISION) ring_out[RING_ACCEPT] = 1'b1;
+      HELD_EARLY: if (offered && read_of(REG_STATUS)) ring_out[ST_REPORT_HELD] = 1'b1;
       default: ;
     endcase
   end

@@ -12,7 +12,7 @@ module srs_tb_monitor
   input  logic            rpt_tlast
 );
 
-  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_TOGGLE, READY_STALLS} ready_mode_e;
+  typedef enum int {READY_ALWAYS, READY_NEVER, READY_RANDOM, READY_TOGGLE, READY_STALLS, READY_BEATS} ready_mode_e;
 
   // No report can be ready this soon after a core reset, since an occasion
   // takes several symbols, so a beat in this window was held across the reset
@@ -39,6 +39,9 @@ module srs_tb_monitor
   bit ready_before_that = 1'b0;
   int stall_left = 0;
   int open_left = 0;
+
+  // Beats that READY_BEATS still takes before it holds the consumer stalled
+  int ready_beats = 0;
 
   initial begin
     rpt_tready = 1'b1;
@@ -120,6 +123,9 @@ module srs_tb_monitor
       end else begin
         beat_index++;
       end
+      if (ready_beats > 0) begin
+        ready_beats--;
+      end
     end
 
     // Drive the ready for the next edge
@@ -130,6 +136,7 @@ module srs_tb_monitor
       READY_RANDOM: rpt_tready <= (random_next() % 3) != 0;
       READY_TOGGLE: rpt_tready <= !rpt_tready;
       READY_STALLS: rpt_tready <= stalls_next();
+      READY_BEATS: rpt_tready <= ready_beats > 0;
       default: rpt_tready <= 1'b1;
     endcase
   end

@@ -11,6 +11,7 @@ package srs_tb_pkg;
   // Register indices
   localparam logic [9:0] REG_ID = 10'h000;
   localparam logic [9:0] REG_STATUS = 10'h001;
+  localparam logic [9:0] REG_REVISION = 10'h002;
   localparam logic [9:0] REG_REF_DATA0 = 10'h008;
   localparam logic [9:0] REG_CTRL = 10'h010;
   localparam logic [9:0] REG_SYMBOLS = 10'h011;
@@ -26,6 +27,7 @@ package srs_tb_pkg;
   localparam logic [9:0] REG_MBIST_FAIL0 = 10'h020;
 
   localparam logic [15:0] ID_VALUE = 16'h5253;
+  localparam logic [15:0] REVISION_VALUE = 16'h0001;
 
   // CTRL bits
   localparam logic [15:0] CTRL_ARM = 16'h0001;
@@ -39,6 +41,7 @@ package srs_tb_pkg;
   localparam int ST_MBIST_FAIL = 4;
   localparam int ST_OVERFLOW = 5;
   localparam int ST_ARM_REFUSED = 6;
+  localparam int ST_REPORT_HELD = 7;
 
   // Stream and reset timing of the interface
   localparam int BEAT_CYCLES = 36;

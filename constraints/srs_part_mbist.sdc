@@ -1,6 +1,6 @@
 # Partition constraints, memory BIST mode
 
-set clk_period 904.2
+set clk_period 813.8
 set data_share 0.45
 set enable_share 0.30
 

@@ -1,6 +1,6 @@
 # Top constraints, functional mode
 
-set clk_period 904.2
+set clk_period 813.8
 set ring_period 10000
 set sample_budget 400
 set report_budget 480

@@ -27,7 +27,7 @@
     {
       "port": "clk",
       "period_ns": 0.9042,
-      "target_ns": 0.9042
+      "target_ns": 0.8138
     }
   ],
   "reset": {
@@ -71,14 +71,14 @@
     "instance": "dut.u_part_ne",
     "plusargs": [
       "+test=workload +seed=1",
-      "+test=mbist +seed=2",
+      "+test=mbist,revision +seed=2",
       "+test=image +seed=3",
       "+test=long_prefix +seed=4",
       "+test=reference_write +seed=5",
-      "+test=resets +seed=6",
+      "+test=resets,report_held_resets +seed=6",
       "+test=reset_cdc +seed=7",
       "+test=settings +seed=8",
-      "+test=backpressure +seed=9",
+      "+test=backpressure,report_held +seed=9",
       "+test=late +seed=10",
       "+test=comb +seed=11",
       "+test=commit_open,commit_open_bist,held_requests,held_resets,lock_end,reset_overlap +seed=12"

@@ -43,7 +43,7 @@
     {
       "port": "clk",
       "period_ns": 0.9042,
-      "target_ns": 0.9042
+      "target_ns": 0.8138
     },
     {
       "port": "ring_clk",

@@ -48,6 +48,10 @@ define layout_stage
 	  sed -n $(tool_summary) -e '/^$(1):/p' -e '/^\(scan swap\|scan stitch\|macros\):/p' $(3)/$(1).log; exit $$status
 endef
 
+# Sign-off configurations of the grade that the flow builds: 1,228.8 MHz
+PART_CONFIG := srs_part_1228
+TOP_CONFIG := srs_top_1228
+
 FLOW_COMMON := flow/common/platform.tcl flow/common/modes.tcl flow/common/check_macros.tcl flow/common/macro_tracks.tcl flow/common/report_modes.tcl tools/tools.mk tools/layout_checks.tcl tools/repair_hooks.tcl
 PART_SETTINGS := flow/part/settings.tcl $(FLOW_COMMON)
 PART_SDC := constraints/srs_part_func.sdc constraints/srs_part_mbist.sdc constraints/srs_part_shift.sdc \
@@ -188,7 +192,7 @@ part-views: $(PART_VIEWS)
 # Hold the placed partition to its floorplan and scan plan
 part-check: $(PART_BUILD)/7_detail_place.odb
 	@echo "== floorplan check of srs_part"
-	tclsh scripts/check_floorplan.tcl flow/part/settings.tcl signoff/srs_part.limits.toml \
+	tclsh scripts/check_floorplan.tcl flow/part/settings.tcl signoff/$(PART_CONFIG).limits.toml \
 	  $(PART_BUILD)/4_scan_swap.def $(PART_BUILD)/7_detail_place.def $(PART_BUILD)/scan_chains.tsv
 
 # Picture of the final partition for the documents, with the M5 and M6
@@ -323,7 +327,7 @@ top-gds: $(TOP_BUILD)/final/srs_top.gds
 
 top-check: $(TOP_BUILD)/7_detail_place.odb
 	@echo "== floorplan check of srs_top"
-	tclsh scripts/check_floorplan.tcl flow/top/settings.tcl signoff/srs_top.limits.toml \
+	tclsh scripts/check_floorplan.tcl flow/top/settings.tcl signoff/$(TOP_CONFIG).limits.toml \
 	  $(TOP_BUILD)/4_scan_swap.def $(TOP_BUILD)/7_detail_place.def $(TOP_BUILD)/scan_chains.tsv
 
 # Picture of the final top, the partitions as their abstracts, with the
@@ -397,11 +401,11 @@ ifeq ($(ECO)$(wildcard eco/rtl.patch),1)
 $(error eco: ECO=1 asks for an ECO, but eco/ holds no patch (eco/rtl.patch); nothing is run)
 endif
 signoff: $(if $(filter 1,$(ECO)),part-gds top-gds top-views eco-src) handoff
-	@echo "== sign-off of srs_part"
-	@status=0; signoff run signoff/srs_part.toml $(SIGNOFF_FLAGS) || status=1; \
-	  $(if $(filter 1,$(ECO)),echo "== sign-off of srs_top"; signoff run signoff/srs_top.toml $(SIGNOFF_FLAGS) || status=1;) \
-	  echo "== power feed points of $(CHECK_TOP_LEVEL)"; $(MAKE) --no-print-directory power-sources-check || status=1; \
-	  echo "== sign-off of $(CHECK_TOP_LEVEL)"; signoff run signoff/$(CHECK_TOP_LEVEL).toml $(SIGNOFF_FLAGS) || status=1; \
+	@echo "== sign-off of $(PART_CONFIG)"
+	@status=0; signoff run signoff/$(PART_CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
+	  $(if $(filter 1,$(ECO)),echo "== sign-off of $(TOP_CONFIG)"; signoff run signoff/$(TOP_CONFIG).toml $(SIGNOFF_FLAGS) || status=1;) \
+	  echo "== power feed points of $(CHECK_TOP_CONFIG)"; $(MAKE) --no-print-directory power-sources-check || status=1; \
+	  echo "== sign-off of $(CHECK_TOP_CONFIG)"; signoff run signoff/$(CHECK_TOP_CONFIG).toml $(SIGNOFF_FLAGS) || status=1; \
 	  $(if $(filter 1,$(ECO)),echo "== clock sinks excepted in the ECO's sign-off"; \
 	    $(MAKE) --no-print-directory eco-except-check || status=1; \
 	    echo "== masks changed by the ECO"; $(MAKE) --no-print-directory eco-masks || status=1;) \

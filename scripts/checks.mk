@@ -17,13 +17,15 @@ CHECK_PART := build/srs_part
 CHECK_PART_NETLIST := $(CHECK_PART)/final/srs_part.v
 CHECK_PART_MAP := $(CHECK_PART)/scan_chains.tsv
 
-# Top under check: release 1.1's, or with ECO=1 the ECO's top, which keeps
-# the top's file names in a folder of its own and is signed off as
-# srs_top_eco
+# Top under check: the grade's top, signed off as srs_top_1228, or with
+# ECO=1 a metal change's top, which keeps the top's file names in a folder
+# of its own and is signed off as srs_top_1228_eco
 CHECK_ECO := $(filter 1,$(ECO))
 CHECK_TOP_LEVEL := $(if $(CHECK_ECO),srs_top_eco,srs_top)
 CHECK_TOP := build/$(CHECK_TOP_LEVEL)
-CHECK_TOP_SIGNOFF := build/signoff/$(CHECK_TOP_LEVEL)
+CHECK_PART_CONFIG := srs_part_1228
+CHECK_TOP_CONFIG := $(if $(CHECK_ECO),srs_top_1228_eco,srs_top_1228)
+CHECK_TOP_SIGNOFF := build/signoff/$(CHECK_TOP_CONFIG)
 CHECK_TOP_DESIGN := designs/$(CHECK_TOP_LEVEL).json
 CHECK_TOP_NETLIST := $(CHECK_TOP)/final/srs_top.v
 CHECK_TOP_MAP := $(CHECK_TOP)/scan_chains.tsv
@@ -99,7 +101,7 @@ targets:
 	  --part-def $(CHECK_PART)/final/srs_part.def --top-def $(CHECK_TOP)/final/srs_top.def \
 	  --part-netlist $(CHECK_PART_NETLIST) --top-netlist $(CHECK_TOP_NETLIST) \
 	  --part-lef $(CHECK_PART)/views/srs_part.lef --part-map $(CHECK_PART_MAP) --top-map $(CHECK_TOP_MAP) \
-	  --part-report build/signoff/srs_part/report.json --top-report $(CHECK_TOP_SIGNOFF)/report.json
+	  --part-report build/signoff/$(CHECK_PART_CONFIG)/report.json --top-report $(CHECK_TOP_SIGNOFF)/report.json
 
 # Standard-cell power of an idle window against the workload's full load.
 # Until the top is routed, the routed partition alone, with its activity in

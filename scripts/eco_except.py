@@ -9,7 +9,7 @@ import sys
 
 parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
 parser.add_argument("--edits", default="build/srs_top_eco/eco_edits.json")
-parser.add_argument("--config", default="signoff/srs_top_eco.toml")
+parser.add_argument("--config", default="signoff/srs_top_1228_eco.toml")
 args = parser.parse_args()
 
 with open(args.edits) as handle:

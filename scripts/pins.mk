@@ -27,8 +27,8 @@ pin-order-part-check: build/srs_part/7_detail_place.odb
 	$(PYTHON) scripts/pin_order.py --check srs_part build/srs_part/7_detail_place.def
 
 # Compare the sign-off feed points with those that the top's power grid wrote.
-# The ECO leaves 1.1's grid as it is, so srs_top_eco's points are held to the
-# same file.
+# A metal change leaves the grid as it is, so its top's points are held to
+# the same file.
 power-sources-check: build/srs_top/3_pdn.odb
-	$(PYTHON) scripts/power_sources_check.py --signoff signoff/$(CHECK_TOP_LEVEL).toml \
+	$(PYTHON) scripts/power_sources_check.py --signoff signoff/$(CHECK_TOP_CONFIG).toml \
 	  --written build/srs_top/power_sources.toml

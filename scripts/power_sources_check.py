@@ -6,7 +6,7 @@ import sys
 import tomllib
 from collections import Counter
 
-SIGNOFF = "signoff/srs_top.toml"
+SIGNOFF = "signoff/srs_top_1228.toml"
 WRITTEN = "build/srs_top/power_sources.toml"
 SHOWN = 20
 

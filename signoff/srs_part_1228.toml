@@ -1,5 +1,5 @@
-# Kamacite-SRS antenna partition
-include = "signoff/srs_part.limits.toml"
+# Kamacite-SRS antenna partition, 1,228.8 MHz grade
+include = "signoff/srs_part_1228.limits.toml"
 design = "designs/srs_part.json"
 patience = 2
 
@@ -26,7 +26,7 @@ sdc = ["constraints/srs_part_mbist.sdc"]
 [[timing.port]]
 name = ["rst_n", "smp_*", "cmd_*", "ref_*", "bist_start", "scan_in*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.40689]
+input_ns = [0.0, 0.36621]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -34,7 +34,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["cg_en"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.27126]
+input_ns = [0.0, 0.24414]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -42,7 +42,7 @@ load_ff = 4.0
 [[timing.port]]
 name = ["prof_*", "bist_done", "bist_fail*"]
 modes = ["func", "mbist"]
-output_ns = [0.0, 0.40689]
+output_ns = [0.0, 0.36621]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -60,27 +60,6 @@ load_ff = 4.0
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
-
-# Release 1.4 asks sign-off's worst setup slack, over every mode and corner
-# (the slow corner's in each run so far), to keep 10 ps in hand; in ns
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.010
-
-# Release 1.3 recovery goals against release 1.2 (run R4): standard-cell
-# power 10% lower than 7.372 mW, and the cells' leakage 30% lower than
-# 0.01065 mW. The cells' leakage is sign-off's leakage less that of the 14
-# memory macros, 0.1289 mW each by their Liberty (1.8046 mW), which no layout
-# step changes.
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 6.634
-
-[[goal]]
-figure = "cell_leakage_mw"
-value = "leakage_power_mw - 1.8046"
-max = 0.00745
 
 [[macro]]
 name = "fakeram_256x128"

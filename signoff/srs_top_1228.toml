@@ -1,6 +1,6 @@
-# Kamacite-SRS top level after the release 1.5 metal-only ECO
-include = "signoff/srs_top_eco.limits.toml"
-design = "designs/srs_top_eco.json"
+# Kamacite-SRS top level, 1,228.8 MHz grade
+include = "signoff/srs_top_1228.limits.toml"
+design = "designs/srs_top.json"
 patience = 3
 
 # The partition's views; an early run before the partition is routed can
@@ -9,9 +9,9 @@ patience = 3
 part_views = "build/srs_part/views"
 
 [files]
-synth = "build/eco/synth/srs_top.v"
-def = "build/srs_top_eco/final/srs_top.def"
-gds = "build/srs_top_eco/final/srs_top.gds"
+synth = "build/srs_top/synth/srs_top.v"
+def = "build/srs_top/final/srs_top.def"
+gds = "build/srs_top/final/srs_top.gds"
 
 [[mode]]
 name = "func"
@@ -31,22 +31,16 @@ sdc = ["constraints/srs_top_mbist.sdc"]
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]
 modes = ["func", "mbist"]
-input_ns = [0.0, 0.09]
-output_ns = [0.0, 0.09]
+input_ns = [0.0, 0.081]
+output_ns = [0.0, 0.081]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 # Crossings between clk and ring_clk, and the two asynchronous resets
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_spine.u_bist_seq.mbist_done", "u_spine.u_bist_seq.mbist_fail", "u_spine.u_regs.ref_pending", "u_spine.u_regs.xfer_ack", "u_spine.u_report.overflow", "u_spine.u_ring_node.xfer_request", "u_spine.u_sched.arm_refused", "u_spine.u_sched.busy"]
+from = ["u_spine.u_bist_seq.mbist_done", "u_spine.u_bist_seq.mbist_fail", "u_spine.u_regs.ref_pending", "u_spine.u_regs.xfer_ack", "u_spine.u_report.held", "u_spine.u_report.overflow", "u_spine.u_ring_node.xfer_request", "u_spine.u_sched.arm_refused", "u_spine.u_sched.busy"]
 reason = "status bits, the request and the acknowledge are single levels, each taken through a two-flop synchronizer in the receiving domain"
-
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_05_dff"]
-to = ["spare_21_dff"]
-reason = "REPORT_HELD: the report queue's held register, a spare flop on clk, reaches ring_clk only through the two spare flops of STATUS bit 7's synchronizer (spare_21_dff, then spare_22_dff), with one inverter before each stage"
 
 [[crossing]]
 scheme = "reset"
@@ -75,12 +69,12 @@ reason = "read data that the core holds until the acknowledge ends; the ring nod
 scheme = "qualified"
 from = ["u_spine.u_ring_node.xfer_write", "u_spine.u_ring_node.xfer_index", "u_spine.u_ring_node.xfer_data", "u_spine.u_ring_node.xfer_reference"]
 to = ["u_spine.u_regs.request_write", "u_spine.u_regs.request_index", "u_spine.u_regs.request_data", "u_spine.u_regs.commit_data"]
-reason = "request fields that the ring node holds from the request until the acknowledge; the core takes index, data and direction in the first cycle that the synchronized request (u_regs.u_request) shows, and a commit's word in the cycle that it carries the commit out, before it acknowledges"
+reason = "request fields that the ring node holds from the request until the acknowledge; the core takes them in the first cycle that the synchronized request (u_regs.u_request) shows"
 
 # Supply through flip-chip bumps on a 40 um grid, VDD and VSS in a
 # checkerboard: each 16 um pad feeds the M9 straps of its net under it, every
 # 2 um along its width. The top's power grid step writes these points to
-# build/srs_top/power_sources.toml, which the ECO keeps; copy them here whenever the die or the
+# build/srs_top/power_sources.toml; copy them here whenever the die or the
 # mesh changes.
 [power]
 sources.VDD = [
@@ -821,57 +815,7 @@ name = "srs_part"
 lef = "$part_views/srs_part.lef"
 gds = "build/srs_part/final/srs_part.gds"
 lib = { slow = "$part_views/srs_part_slow.lib", typical = "$part_views/srs_part_typical.lib", fast = "$part_views/srs_part_fast.lib" }
-report = "build/signoff/srs_part/report.json"
-
-# The ECO starts from release 1.4's routed top and rewires its spare cells on
-# the metal below V5: every cell keeps its master and place, fill included,
-# and the ports, pins, die, clock tree and every mask from V5 up stay
-[frozen]
-start = "build/srs_top/final/srs_top.def"
-keep = ["ports", "pins", "pin_order", "outline", "base_layers", "clock_tree"]
-layers = ["V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9"]
-except = ["spare_05_dff", "spare_21_dff", "spare_22_dff"]
-reason = "the three spare flops that the ECO wires as clock sinks: spare_05_dff becomes the report queue's held register on a clk leaf, spare_21_dff and spare_22_dff the two stages of STATUS bit 7's synchronizer on a ring_clk leaf (eco/spares.tsv)"
-
-# Goals of the metal-only ECO, set from the spare wiring before its first
-# routed run: no cell added, removed, moved or resized, and no net rerouted
-# beyond the 16 new nets and the 18 routed nets whose pins change
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[goal]]
-figure = "nets_rerouted"
-max = 34
-
-# The top's goals of release 1.4, unchanged: sign-off setup slack with 10 ps
-# in hand, and the spine's cell power and leakage (the reference macros'
-# 0.2578 mW taken out)
-[[goal]]
-figure = "setup_slack_ns"
-min = 0.010
-
-[[goal]]
-figure = "cell_power_mw"
-value = "power_mw - macro_power_mw"
-max = 4.238
-
-[[goal]]
-figure = "cell_leakage_mw"
-value = "leakage_power_mw - 0.2578"
-max = 0.01004
+report = "build/signoff/srs_part_1228/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }

@@ -14,6 +14,7 @@ PYTHON ?= python3
 -include scripts/bench.mk
 -include scripts/spares.mk
 -include scripts/causes.mk
+-include scripts/classes.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check \
   mutant-tests mutant-tests-part mutant-tests-top powerup

@@ -187,6 +187,14 @@ foreach mode $modes {
     }
   }
 }
+# The worst setup endpoints of operation at the slow corner as a JSON path
+# report, for grouping by class (scripts/path_classes.py), when asked
+if {[info exists ::env(FLAT_PATHS_JSON)] && $::env(FLAT_PATHS_JSON) ne ""} {
+  report_checks -path_delay max -scenes func_slow -group_path_count 3000 -endpoint_path_count 1 -sort_by_slack \
+    -fields {fanout capacitance slew} -format json > $::env(FLAT_PATHS_JSON)
+  puts "flat timing: worst setup endpoints of func_slow written to $::env(FLAT_PATHS_JSON)"
+}
+
 # The paths across a partition's edge, which neither level's sign-off times
 # whole, in operation
 set edge_pins [get_pins -quiet [lmap instance $part_instances {string cat $instance /*}]]

@@ -4,7 +4,7 @@ Kamacite-SRS interface
 Kamacite-SRS takes four antennas' samples on one AXI4-Stream input, searches
 each sounding reference signal occasion that you arm over the register ring,
 and returns one report per occasion on a second AXI4-Stream. This document
-gives what release 1.5 shows at the ports and in the registers, fully enough
+gives what release 1.6 shows at the ports and in the registers, fully enough
 to verify the block from. The arithmetic and the schedule behind the report
 are in the specification.
 
@@ -14,7 +14,7 @@ Ports
 =============== ===== ===== ========== ===================================================
 Port            Dir   Width Clock      Use
 =============== ===== ===== ========== ===================================================
-``clk``         in    1                core clock, 1,105.92 MHz
+``clk``         in    1                core clock, 1,228.8 MHz (1,105.92 MHz up to 1.5)
 ``rst_n``       in    1     async      core reset, active low
 ``smp_tdata``   in    128   ``clk``    antenna a in bits 32a+31 to 32a, I in the upper half
 ``smp_tvalid``  in    1     ``clk``    sample beat valid
@@ -41,7 +41,8 @@ antennas 0 to 3 in that order, then the spine's core chains, then its
 ``ring_clk`` chain.
 
 Samples are 16-bit two's complement I and Q. Every beat carries one sample of
-each antenna at 30.72 Msps, so beats arrive every 36 cycles on average. The
+each antenna at 30.72 Msps, so beats arrive every 40 cycles on average (36
+in release 1.5 and earlier, at 1,105.92 MHz). The
 block never stalls the stream in operation. A beat with ``smp_tuser[0]`` set
 starts a symbol at its prefix. Symbols are 1,096 samples (72-sample prefix)
 or 1,112 samples (88-sample prefix) long, and the stream must mark every
@@ -156,17 +157,20 @@ Revision and held reports
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``REVISION`` bits 3:0 give the metal revision of the layout: 1 in release
-1.5, 0 in release 1.4, where index 0x002 was not listed and read zero. Its
-other bits read zero. A write to it is accepted and ignored. Like the other
-ring registers it is carried out at once, except while a core transfer is
-open, when a ``REVISION`` request leaves unaccepted as every request other
-than a read of ``ID`` or ``STATUS`` does. Only the core registers (0x010 to
-0x01A and 0x020 to 0x023) open a transfer. The ring node answers every other
-index itself, and did so for 0x002 in release 1.4 as well. Each bit of the value that is one
-is a spare gate that sets that bit of the reply to a ``REVISION`` read. A
-later metal-only change raises the value by one: it wires a spare gate for
-each bit that becomes one and takes the gate out of the path of each bit that
-becomes zero, and says so in its interface document.
+1.6's base layers and in release 1.5, 0 in release 1.4, where index 0x002
+was not listed and read zero. Release 1.6 keeps release 1.5's function on
+new base layers, so it reads 1 as well; tell the two apart by the clock that
+the part is sold for, not by this register. Its other bits read zero. A
+write to it is accepted and ignored. Like the other ring registers it is
+carried out at once, except while a core transfer is open, when a
+``REVISION`` request leaves unaccepted as every request other than a read
+of ``ID`` or ``STATUS`` does. Only the core registers (0x010 to 0x01A and
+0x020 to 0x023) open a transfer. The ring node answers every other index
+itself, and did so for 0x002 in release 1.4 as well. In release 1.6 the
+value is a constant of the read multiplexer. A later metal-only change of
+release 1.6 raises it by one: it rewires the constant input of each bit that
+changes, using a spare gate where a bit needs one, and says so in its
+interface document.
 
 ``REPORT_HELD`` reads high while the block holds at least one report, as the
 Report section counts them: from the cycle after a report is queued until the
@@ -185,28 +189,40 @@ while a third is dropped (``OVERFLOW``); it falls only once the consumer has
 taken the last beat. So you can see over the ring that reports are waiting
 before one is dropped.
 
-The register and the synchronizer are spare flops, which have no reset:
+The register clears with the report queue under the core reset. The
+synchronizer, like those of the other ``STATUS`` bits, has no reset and runs
+through a ring reset. Both are scan flops.
 
-- During a core reset alone the queue empties at the reset's first ``clk``
-  edge and the register clears at the second. The synchronizer then shows it
-  two ``ring_clk`` edges later, well within the core reset's minimum of 128
-  ``clk`` cycles (about 11.6 ``ring_clk`` cycles). The ring node refuses
-  requests from the cycle in which ``CORE_RESET`` has crossed, two to three
-  ``ring_clk`` cycles after ``rst_n`` falls, and a ``STATUS`` read that it
-  accepts before that may still show ``REPORT_HELD`` high. The first
-  ``STATUS`` read that it accepts after the reset reads ``REPORT_HELD`` low,
-  until the next report is queued.
+- During a core reset alone the queue and the register clear at the same
+  ``clk`` edge. The synchronizer shows it two ``ring_clk`` edges later, well
+  within the core reset's minimum of 128 ``clk`` cycles (about 10.4
+  ``ring_clk`` cycles at 1,228.8 MHz). The ring node refuses requests from
+  the cycle in which ``CORE_RESET`` has crossed, two to three ``ring_clk``
+  cycles after ``rst_n`` falls, and a ``STATUS`` read that it accepts before
+  that may still show ``REPORT_HELD`` high. The first ``STATUS`` read that
+  it accepts after the reset reads ``REPORT_HELD`` low, until the next
+  report is queued.
 - During a ring reset alone the queue, the register and the synchronizer run
   on: the reset clears neither. The first ``STATUS`` read accepted after the
   ring reset ends reads the held state as in any other cycle, two
   ``ring_clk`` cycles old, and a report still held reads high.
-- At power-up the three flops start at unknown values. Both resets are low
-  together for at least the core reset's 128 ``clk`` cycles, with both
-  clocks running, so the register is low from the second ``clk`` edge of the
-  reset and the synchronizer two ``ring_clk`` edges later. No ``STATUS`` read
-  is accepted before that: from the first ``ring_clk`` cycle in which the
-  ring node accepts requests after the resets end, ``REPORT_HELD`` reads low
-  until a report is queued.
+- At power-up the synchronizer starts at an unknown value. Both resets are
+  low together for at least the core reset's 128 ``clk`` cycles, with both
+  clocks running, so the register is low from the ``clk`` edge at which
+  the reset empties the queue, and the synchronizer two ``ring_clk`` edges
+  later. No ``STATUS`` read is accepted before that: from the first
+  ``ring_clk`` cycle in which the ring node accepts requests after the
+  resets end, ``REPORT_HELD`` reads low until a report is queued.
+
+What release 1.5 did
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.5 built the register and the synchronizer from spare flops, which
+have no reset and are not on the scan chains. Under a core reset its
+register cleared one ``clk`` edge after the queue emptied. Both releases
+keep to the bullets above: a ``STATUS`` read that the node accepts before
+``CORE_RESET`` has crossed may show ``REPORT_HELD`` high, and every read
+accepted after the reset shows it low until a report is queued.
 
 What release 1.4 did
 ~~~~~~~~~~~~~~~~~~~~

@@ -349,26 +349,30 @@ that wait.
 Metal revision and held reports
 -------------------------------
 
-Release 1.5 is a metal-only change of release 1.4's spine, which
-``eco/rtl.patch`` applies to a copy of ``rtl/`` (``rtl/`` holds release 1.4).
-The ring node answers ``REVISION`` (index 0x002) with ``METAL_REVISION`` in
-bits 3:0, after the ``ID``, ``STATUS`` and ``REF_DATA`` decodes and after an
-open transfer's result, so that a ``REVISION`` request is carried out only
-when no transfer is open, as the interface gives. ``STATUS`` bit 7 is
-``report_held`` of the spine, taken through ``g_status[7]`` like bits 1 to 6.
-``report_held`` is the report queue's register ``held``, which takes
-``(count != 0) | tail_held`` at every ``clk`` edge, with no reset: it is one
-cycle behind the held-report count of the interface. Its D input loads the
-Q outputs of ``count`` and ``tail_held``, which start only paths inside the
-queue. The three new flops and the gates that decode and merge the two reads
-are spare cells of release 1.4's spine, rewired on the lower metal layers.
-The release 1.5 plan ("Release 1.5 plan: revision and held reports") gives
-the spares used and how they are wired.
+Release 1.5 made this change on the metal layers of release 1.4's spine, as
+a patch. Release 1.6 folds it into ``rtl/`` as ordinary logic, with base
+layers of its own. The ring node answers ``REVISION`` (index 0x002) with
+``METAL_REVISION`` in bits 3:0, after the ``ID``, ``STATUS`` and
+``REF_DATA`` decodes and after an open transfer's result, so that a
+``REVISION`` request is carried out only when no transfer is open, as the
+interface gives. ``METAL_REVISION`` is 1 in release 1.6's base layers, which
+keep release 1.5's function. ``STATUS`` bit 7 is ``report_held`` of the
+spine, taken through ``g_status[7]`` like bits 1 to 6, and with no reset
+like them. ``report_held`` is the report queue's register ``held``, which
+takes ``(count != 0) | tail_held`` at every ``clk`` edge and clears with the
+queue under the core reset: it is one cycle behind the held-report count of
+the interface. Its D input loads the Q outputs of ``count`` and
+``tail_held``, which start only paths inside the queue. Both flops are scan
+flops in the spine's chains, as the other status sources and synchronizers
+are. The release 1.5 plan ("Release 1.5 plan: revision and held reports")
+gives how release 1.5 built the same logic from spare cells, and the
+release 1.6 plan ("Release 1.6 plan: the 1,228.8 MHz grade") this release.
 
 Clocks and gating
 -----------------
 
-``clk`` runs at 1,105.92 MHz (904.2 ps). Each partition's clock passes one
+``clk`` runs at 1,228.8 MHz (813.8 ps), 40 times the sample rate, in
+release 1.6; release 1.5 and earlier run it at 1,105.92 MHz (904.2 ps). Each partition's clock passes one
 clock gate at its clock pin, enabled by ``cg_en`` from a spine register beside
 that pin. The enable is the OR of the occasion window, the reset hold, the
 BIST run and a held reference word (``ref_pending``). A gate opens when an
@@ -421,5 +425,9 @@ is unchanged.
 Release 1.5 changes ``srs_ring_node``, ``srs_report`` and ``srs_spine`` as a
 patch (``eco/rtl.patch``) for the change that the release 1.5 plan gives: a
 ``REVISION`` register and the ``STATUS.REPORT_HELD`` bit, built from spare
-cells on the metal layers of release 1.4. ``rtl/`` stays release 1.4, and the
-partition is unchanged.
+cells on the metal layers of release 1.4. In release 1.5, ``rtl/`` stayed release 1.4, and the
+partition was unchanged.
+Release 1.6 folds that patch into ``rtl/`` and gives the ``held`` register
+the core reset of the report queue; the partition is unchanged. Release 1.6
+makes no RTL change for speed: the release 1.6 plan gives the paths and
+fixes.

@@ -7,8 +7,9 @@ set inputs $::env(POWER_INPUTS)
 set windows $::env(POWER_WINDOWS)
 set idle_limit_pct 15.0
 
-# Release 1.3: full load at least 10% under release 1.2's 56.857 mW (run R4)
-set full_limit_mw 51.17
+# Release 1.6: full load at most 55.65 mW, the goal of the 1,228.8 MHz
+# grade's plan, with the workload's activity taken at that clock
+set full_limit_mw 55.65
 set least_annotated_pct 90.0
 
 proc fail_to_run {message} {

@@ -61,6 +61,27 @@ name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# Release 1.6 goals, set before the grade's layouts that follow its plan
+# ("Release 1.6 plan: the 1,228.8 MHz grade"); in ns and mW. Setup keeps
+# 10 ps in hand, as in releases 1.4 and 1.5.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+# Standard-cell power at most release 1.5's 6.048 mW (run R8) scaled by the
+# clock, 1,228.8 / 1,105.92, and 5% more
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 7.06
+
+# The cells' own leakage at most the plan's ceiling for 5% SLVT; sign-off's
+# leakage less that of the 14 memory macros, 0.1289 mW each by their Liberty
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 1.8046"
+max = 0.0307
+
 [[macro]]
 name = "fakeram_256x128"
 model = ["tb/macros/fakeram_256x128.sv"]

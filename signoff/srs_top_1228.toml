@@ -817,6 +817,29 @@ gds = "build/srs_part/final/srs_part.gds"
 lib = { slow = "$part_views/srs_part_slow.lib", typical = "$part_views/srs_part_typical.lib", fast = "$part_views/srs_part_fast.lib" }
 report = "build/signoff/srs_part_1228/report.json"
 
+# Release 1.6 goals, set before the grade's layouts that follow its plan
+# ("Release 1.6 plan: the 1,228.8 MHz grade"); in ns and mW. Setup keeps
+# 10 ps in hand, as in releases 1.4 and 1.5.
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.010
+
+# Standard-cell power at most release 1.5's 3.1545 mW (run R8, the ECO's
+# top) scaled by the clock, 1,228.8 / 1,105.92, and 5% more; the partitions
+# count in their own run
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 3.68
+
+# The cells' own leakage at most the plan's ceiling for 5% SLVT; sign-off's
+# leakage less that of the two reference macros, 0.1289 mW each by their
+# Liberty
+[[goal]]
+figure = "cell_leakage_mw"
+value = "leakage_power_mw - 0.2578"
+max = 0.0349
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

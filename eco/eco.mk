@@ -54,7 +54,7 @@ eco-synth: $(ECO_SYNTH)/srs_top.v
 # The ECO on the release's routed top: the edits that the patched netlist
 # asks of the routed one, then edit and place, route and finish as stages
 ECO_TOP := build/srs_top_eco
-ECO_LIBERTY = $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
+ECO_LIBERTY = $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,\
   $(firstword $(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib*)))))
 ECO_MACRO_LIBERTY = $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeregfile_128x64.lib \
   $(PART_BUILD)/views/srs_part_slow.lib

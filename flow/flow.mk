@@ -5,8 +5,10 @@ include tools/tools.mk
 # Kit views for streaming; the macros have no layout in the kit
 PLATFORM := $(FLOW_HOME)/platforms/asap7
 PLATFORM_LEFS := $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(PLATFORM)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
-PLATFORM_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds
+  $(PLATFORM)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeregfile_128x64.lef
+PLATFORM_GDS := $(PLATFORM)/gds/asap7sc7p5t_28_R_220121a.gds $(PLATFORM)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM)/gds/asap7sc7p5t_28_SL_220121a.gds
 EMPTY_MACROS := ^fake(ram_256x128|regfile_128x64)$$
 
 .DELETE_ON_ERROR:

@@ -38,7 +38,7 @@ set lib_dir $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
 set corner_roles {SS slow TT typical FF fast}
 foreach corner $corners {
   set corner_libs($corner) {}
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       set file [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
       if {$group eq "SEQ" && $seq_dir ne ""} {

@@ -4,7 +4,7 @@
 # blocks' LEF from the environment
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram_256x128 fakeregfile_128x64} {

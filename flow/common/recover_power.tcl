@@ -82,103 +82,115 @@ dict for {check slack} $start_slacks {
   dict set floors $check [expr {min($slack, $margin)}]
 }
 
-# Collect the LVT logic cells that have an RVT twin. Cells that drive a clock
-# net stay as they are, since a slower clock buffer moves the skew that the
-# tree and the hold repair were balanced to.
-set db [ord::get_db]
-set candidates {}
-set clock_cells 0
-foreach cell [get_cells *] {
-  set inst [sta::sta_to_db_inst $cell]
-  set master [$inst getMaster]
-  if {![string match CORE* [$master getType]] || [$inst isDoNotTouch]} {
-    continue
-  }
-  if {![regsub {_L$} [$master getName] _R twin_name]} {
-    continue
-  }
-  set twin [$db findMaster $twin_name]
-  if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
-    continue
-  }
-  set drives_clock 0
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
-      set drives_clock 1
-    }
-  }
-  if {$drives_clock} {
-    incr clock_cells
-    continue
-  }
-  lappend candidates [list $cell $inst $master $twin]
-}
-puts "recover: [llength $candidates] LVT cells to try, $clock_cells on clock nets kept"
+# Swap the cells of one flavour to the next slower one, SLVT to LVT and then
+# LVT to RVT, wherever every floor holds
+proc recover_flavour {from to} {
+  global recover_setup_margin floors
 
-# Swap in batches, the cells with the most slack through them first, and
-# take back a batch that breaks a floor. A failed batch is tried again at
-# half its size, and a failed single cell stays LVT, as does every cell with
-# less slack through it than the margin. The cells are ranked anew after
-# every 64 swaps.
-set batch_limit 512
-set batch $batch_limit
-set swapped 0
-set kept_lvt 0
-set rounds 0
-set ranked_at -64
-while {[llength $candidates]} {
-  if {$swapped - $ranked_at >= 64} {
-    set ranked {}
-    foreach candidate $candidates {
-      lappend ranked [list [slack_through [lindex $candidate 0]] $candidate]
+  # Collect the logic cells that have a twin of the slower flavour. Cells
+  # that drive a clock net stay as they are, since a slower clock buffer
+  # moves the skew that the tree and the hold repair were balanced to.
+  set db [ord::get_db]
+  set candidates {}
+  set clock_cells 0
+  foreach cell [get_cells *] {
+    set inst [sta::sta_to_db_inst $cell]
+    set master [$inst getMaster]
+    if {![string match CORE* [$master getType]] || [$inst isDoNotTouch]} {
+      continue
     }
-    set candidates {}
-    # A cell on no timed path, such as a buffer of the test controls that
-    # every mode holds constant, keeps its flavour: no check here would see
-    # its slower edge, while sign-off still holds its slew to the limit
-    foreach entry [lsort -real -decreasing -index 0 $ranked] {
-      if {[lindex $entry 0] < $recover_setup_margin || [lindex $entry 0] >= 1e29} {
-        incr kept_lvt
-      } else {
-        lappend candidates [lindex $entry 1]
+    if {![regsub "_${from}\$" [$master getName] _$to twin_name]} {
+      continue
+    }
+    set twin [$db findMaster $twin_name]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+      continue
+    }
+    set drives_clock 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [$net getSigType] eq "CLOCK"} {
+        set drives_clock 1
       }
     }
-    set ranked_at $swapped
-    puts "recover: $swapped swapped, $kept_lvt kept LVT, [llength $candidates] left, batch $batch"
-    continue
+    if {$drives_clock} {
+      incr clock_cells
+      continue
+    }
+    lappend candidates [list $cell $inst $master $twin]
   }
+  set names {R RVT L LVT SL SLVT}
+  set from_name [dict get $names $from]
+  set to_name [dict get $names $to]
+  puts "recover: [llength $candidates] $from_name cells to try, $clock_cells on clock nets kept"
 
-  # Try the next batch
-  set trial [lrange $candidates 0 [expr {$batch - 1}]]
-  swap_masters $trial 3
-  incr rounds
-  set passed 1
-  dict for {check slack} [recover_slacks] {
-    if {$slack < [dict get $floors $check]} {
-      set passed 0
+  # Swap in batches, the cells with the most slack through them first, and
+  # take back a batch that breaks a floor. A failed batch is tried again at
+  # half its size, and a failed single cell keeps its flavour, as does every
+  # cell with less slack through it than the margin. The cells are ranked
+  # anew after every 64 swaps.
+  set batch_limit 512
+  set batch $batch_limit
+  set swapped 0
+  set kept 0
+  set rounds 0
+  set ranked_at -64
+  while {[llength $candidates]} {
+    if {$swapped - $ranked_at >= 64} {
+      set ranked {}
+      foreach candidate $candidates {
+        lappend ranked [list [slack_through [lindex $candidate 0]] $candidate]
+      }
+      set candidates {}
+      # A cell on no timed path, such as a buffer of the test controls that
+      # every mode holds constant, keeps its flavour: no check here would see
+      # its slower edge, while sign-off still holds its slew to the limit
+      foreach entry [lsort -real -decreasing -index 0 $ranked] {
+        if {[lindex $entry 0] < $recover_setup_margin || [lindex $entry 0] >= 1e29} {
+          incr kept
+        } else {
+          lappend candidates [lindex $entry 1]
+        }
+      }
+      set ranked_at $swapped
+      puts "recover: $swapped swapped, $kept kept $from_name, [llength $candidates] left, batch $batch"
+      continue
     }
-  }
-  if {$passed} {
-    incr swapped [llength $trial]
-    set candidates [lrange $candidates [llength $trial] end]
-    set batch [expr {min(2 * $batch, $batch_limit)}]
-  } else {
-    swap_masters $trial 2
-    if {[llength $trial] == 1} {
-      incr kept_lvt
-      set candidates [lrange $candidates 1 end]
+
+    # Try the next batch
+    set trial [lrange $candidates 0 [expr {$batch - 1}]]
+    swap_masters $trial 3
+    incr rounds
+    set passed 1
+    dict for {check slack} [recover_slacks] {
+      if {$slack < [dict get $floors $check]} {
+        set passed 0
+      }
+    }
+    if {$passed} {
+      incr swapped [llength $trial]
+      set candidates [lrange $candidates [llength $trial] end]
+      set batch [expr {min(2 * $batch, $batch_limit)}]
     } else {
-      set batch [expr {([llength $trial] + 1) / 2}]
+      swap_masters $trial 2
+      if {[llength $trial] == 1} {
+        incr kept
+        set candidates [lrange $candidates 1 end]
+      } else {
+        set batch [expr {([llength $trial] + 1) / 2}]
+      }
     }
   }
+  puts "recover: $swapped cells swapped to $to_name, $kept kept $from_name, $rounds timing rounds"
 }
+
+recover_flavour SL L
+recover_flavour L R
 
 # Report the swap, slacks and power before and after
 set end_slacks [recover_slacks]
 set end_power [cell_power $power_scene]
-puts "recover: $swapped cells swapped to RVT, $kept_lvt kept LVT, $rounds timing rounds,\
-  [expr {[clock seconds] - $start_time}] s"
+puts "recover: [expr {[clock seconds] - $start_time}] s in all"
 dict for {check slack} $start_slacks {
   puts [format "recover: %s slack %.2f ps, was %.2f ps" $check [dict get $end_slacks $check] $slack]
 }

@@ -20,8 +20,8 @@ foreach mode [lsort [array names flow_sdc]] {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement
 

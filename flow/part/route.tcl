@@ -15,8 +15,8 @@ macro_pin_access
 
 global_route -congestion_iterations 100
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_hold $hold_margin
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -101,9 +101,10 @@ set cts_max_skew 30
 # within the 10 ps margin then used (run B1)
 set hold_margin 6
 
-# Setup margin in ps of the repair after detailed routing; the layout tool's
-# extraction read the worst ends 4 to 8 ps worse than sign-off's (run R5)
-set setup_margin 10
+# Setup margin in ps of the repairs and of the hold repair; the layout
+# tool's extraction read the worst ends 4 to 8 ps worse than sign-off's (run
+# R5), and at 813.8 ps sign-off's goal is +10 ps (release 1.6 plan, Margins)
+set setup_margin 15
 
 # Constant macro pins share a tie cell in groups of 8 along the macro's edge;
 # one tie for a register file's 64 write mask pins left 96 routing faults
@@ -115,7 +116,7 @@ set macro_tie_gap 2.0
 
 # Power recovery: setup slack in ps that the threshold swap keeps at every
 # endpoint
-set recover_setup_margin 10
+set recover_setup_margin 15
 
 # Fill: filler cells of both flavours only, since the metal of a decap cell
 # could meet the routed wires

@@ -216,7 +216,7 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 check_placement
 

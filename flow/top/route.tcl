@@ -32,7 +32,7 @@ foreach inst [$block getInsts] {
 }
 estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
-repair_hold $hold_margin
+repair_hold $hold_margin $setup_margin
 detailed_placement
 global_route -start_incremental
 global_route -end_incremental

@@ -60,21 +60,37 @@ def source_list(mode, design_path, copies, models):
     return [models, *MACRO_MODELS, *rtl, *netlists, *bench, "scripts/power_windows.sv"]
 
 
-def fix_window(path, begin, end):
-    """Count time from the window's start: the dump counts high and low time from zero"""
-    duration = end - begin
+def fix_window(path, begin, end, scale):
+    """Count time from the window's start, since the dump counts high and low
+    time from zero, and scale it from the bench's clock to the design's"""
+    duration = round((end - begin) * scale)
     temporary = path + ".tmp"
     pattern = re.compile(r"\(T0 (\d+)\) \(T1 (\d+)\)")
+
+    def times(match):
+        high = min(duration, round(int(match.group(2)) * scale))
+        return f"(T0 {duration - high}) (T1 {high})"
+
     with open(path) as source, open(temporary, "w") as target:
         for line in source:
             if line.startswith("(DURATION "):
                 line = f"(DURATION {duration})\n"
             elif "(T0 " in line:
-                line = pattern.sub(lambda match: f"(T0 {max(0, duration - int(match.group(2)))}) "
-                                                 f"(T1 {min(duration, int(match.group(2)))})", line)
+                line = pattern.sub(times, line)
             target.write(line)
     os.replace(temporary, path)
     return duration
+
+
+def clock_scale(design):
+    """Timing target over the bench's period of the first clock: the bench
+    runs the clock at its own period, and the windows are priced at the target"""
+    with open(design) as file:
+        clocks = json.load(file)["clocks"]
+    period, target = float(clocks[0]["period_ns"]), float(clocks[0]["target_ns"])
+    if period <= 0 or target <= 0:
+        raise CannotRun(f"{design} gives no period and target for {clocks[0].get('port')}")
+    return target / period
 
 
 def main():
@@ -142,11 +158,13 @@ def main():
             for line in file.read().splitlines()[1:]:
                 name, begin, end = line.split("\t")
                 spans[name] = (int(begin), int(end))
+        scale = clock_scale(arguments.design)
+        say(f"bench clock scaled by {scale:.4f} to the design's timing target")
         for name in WINDOWS:
             if name not in spans:
                 raise CannotRun(f"the run gave no {name} window")
-            duration = fix_window(os.path.join(windows, name + ".saif"), *spans[name])
-            say(f"{name} window from {spans[name][0] / 1e3:.1f} ns, {duration / 1e3:.1f} ns long")
+            duration = fix_window(os.path.join(windows, name + ".saif"), *spans[name], scale)
+            say(f"{name} window from {spans[name][0] / 1e3:.1f} ns, {duration / 1e3:.1f} ns long at the target clock")
     except (CannotRun, OSError, KeyError, ValueError, cell_models.cell_library.LibertyError) as error:
         print(f"power activity: FAIL, cannot run: {error}")
         return 1

@@ -569,3 +569,135 @@ The rows give each finding, the fix and what covers it now.
        that ``REVISION`` is never zero in a release with ``REPORT_HELD``, and
        names release 1.5.
      - none beyond this review
+
+Release 1.6 review
+------------------
+
+The release 1.6 plan (``doc/release_1_6.rst`` at commit 17841c6) was read
+by a reviewer who had no part in it and had only the specification, the
+interface document and the plan. The review came back after the goals were
+set and while the plan's first flow steps (SLVT views, margins, the hold
+repair's setup margin) were being run as G2; no RTL change for speed was
+made before or since. Release 1.6 also closes row G10: the ``held``
+register and its synchronizer are ordinary scan flops now.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 32 30 25
+
+   * - Id
+     - Severity
+     - Failing case
+     - Fix or reason for none
+     - Covered by
+   * - H1
+     - serious
+     - The locked bench runs ``clk`` at 0.904 ns and feeds a beat every 36
+       cycles, so no run gives the grade's activity (a beat every 40
+       cycles), sign-off's power item stays open, and the standard-cell
+       power goals are not shown to be met.
+     - The bench is locked and cannot take the grade's clock. The idle-power
+       check prices the workload's windows at 813.8 ps; the 36-cycle beat
+       is 11% denser than the grade's, and the search fills 66% of a
+       1,096-sample symbol against 59%, so the figure is an upper bound for
+       the sample-driven activity. No second bench at 40 cycles was made,
+       since sign-off counts no extra bench at a release. Sign-off's power
+       item stays in ``signoff/pending`` with this reason.
+     - idle-power check (full load at most 55.65 mW at 813.8 ps);
+       sign-off power at the bench's 0.904 ns activity (pending row)
+   * - H2
+     - serious
+     - "Hold positive" names no corner, SLVT worsens hold at the fast
+       corner, and a hold repair that must keep a 15 ps setup margin may
+       leave the ``rpt_tready`` path's hold unrepaired.
+     - The plan now states the hold goal: at least 0 ps after the 8 ps
+       uncertainty at every corner that sign-off loads (SS, TT, FF), in
+       every mode, at both levels and flat. ``rpt_tready``'s minimum input
+       delay is 0, as the integration document's port budgets give for
+       every port. A hold miss that the repair leaves fails sign-off's slack
+       check and the flat timing check.
+     - sign-off slack check (hold at every corner), flat timing check,
+       hold figures of each stage in runs G2 and G2a
+   * - H3
+     - moderate
+     - The figures point at the hold buffers (31 and 41 ps on the two worst
+       top paths) more than at the flavours, and G2 changes SLVT, margins
+       and hold repair at once, so a pass cannot be attributed.
+     - Run G2a repeats G2 without the SLVT views (RVT and LVT only), with
+       the same margins and hold repair, so that SLVT's share of the gain
+       shows. The skew figure is restated with its latencies (launch 597.5
+       ps, capture 518.3 ps on the worst CFAR path, 47 to 56 ps given back
+       by reconvergence).
+     - runs G2 and G2a, per-class slack at each stage
+   * - H4
+     - moderate
+     - The 5% SLVT ceiling is not derived from paths or enforced, and the
+       leakage goal priced at 5% cannot catch overuse below it.
+     - The targets check holds the plan's ceiling as its own item
+       (``slvt_plan``, 5% at each level) beside the mission's 28%, and was
+       seen to fail with the ceiling set to 0 on G2's netlists. The
+       leakage goal is at TT, sign-off's power corner. G2 gives the SLVT
+       count at each stage.
+     - targets check ``slvt_plan``, sign-off goal ``cell_leakage_mw``
+   * - H5
+     - moderate
+     - ``REVISION`` reads 1 in releases 1.5 and 1.6, so software cannot tell
+       the grades apart; and synthesis folds the constant, so there is no
+       constant input left for a metal change to rewire.
+     - No register is added: release 1.6 keeps release 1.5's function, and
+       the locked bench probes 0x003 as an unlisted index. The grade is the
+       part's marking, set by its speed test. The interface now says that a
+       later metal change sets ``REVISION`` with spare gates, as release 1.5
+       did. No trial ECO of the 1.6 layout was run.
+     - none beyond this review (listed in README.md)
+   * - H6
+     - moderate
+     - The ``clk`` side synchronizers have 813.8 ps to settle instead of
+       904.2 ps, no MTBF is given, and a hold cell between two stages would
+       eat settling time.
+     - The kit gives no metastability data, so no MTBF is computed. The
+       constraints bound the ``ring_clk`` to ``clk`` paths and ``rst_n`` by
+       one ``clk`` period from the constraints' own period, so the bounds
+       tightened with the clock. Sign-off's crossings check finds each
+       synchronizer's structure; no own check looks for cells between its
+       stages.
+     - sign-off crossings and exceptions checks; the missing checks are
+       listed in README.md
+   * - H7
+     - moderate
+     - The interface gives no port timing, so an integrator cannot tell
+       whether the 480 ps report budget was kept or scaled, or where it is
+       measured from.
+     - The integration document's Port budgets table gives every port's
+       budget and reference point, now with release 1.6's values: the
+       mission's 400 and 480 ps are kept, so the block absorbs the 90.4 ps,
+       and the period-based bounds and partition shares follow 813.8 ps.
+     - hand-off constraints check against the project's constraints
+   * - H8
+     - moderate
+     - The Resets table gives each reset's own minimum, but ``ref_pending``
+       and ``REF_ADDR`` clear only with both resets low together; after scan
+       the ``held`` flops hold shift data.
+     - The interface's Resets section now asks both resets low together for
+       at least 128 ``clk`` cycles, with both clocks running, at power-up
+       and when leaving test mode. Power-up with the core reset alone still
+       fails, as row E6 records.
+     - ``make powerup`` (E6), scan shift check
+   * - H9
+     - minor
+     - The interface gives two ``ring_clk`` cycles for ``REPORT_HELD`` to
+       cross, where a two-flop synchronizer can take three.
+     - The interface says two to three cycles, and names the ``clk`` edge
+       at which ``held`` clears (the edge at which the queue empties).
+     - bench ``held_shown`` checker, bench ``report_held_resets``
+   * - H10
+     - minor
+     - The cell-count goals are release 1.5's, G1's counts are not quoted,
+       39,456 cycles is 1.5's symbol, and the bench period is given as both
+       0.904 and 0.9042 ns.
+     - The plan quotes G1's added cells and keeps 4,768 and 2,616 from the
+       earlier releases; 39,456 cycles is kept as a bound stricter than the
+       grade's 43,840-cycle symbol; the bench's clock is 0.9042 ns in the
+       design files, which the bench rounds to 0.904 ns at its 1 ps step.
+     - targets check ``cells_added_*``; sign-off goal
+       ``bench_max_search_cycles``

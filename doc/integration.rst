@@ -10,10 +10,30 @@ per occasion on a second AXI4-Stream, with the leading edge that
 cell-averaging CFAR finds. The block ``srs_top`` is built in ASAP7. It holds a
 spine flat and four instances of the hardened partition ``srs_part``, one for
 each antenna, with 58 SRAM macros, memory BIST and scan. This guide covers
-release 1.5, a metal-only change of release 1.4. The runs that sign off each
+release 1.6, the 1,228.8 MHz grade of release 1.5's function on new base
+layers. The runs that sign off each
 level are named in the table under Figures of the signed-off runs. The ports, registers and
 report are described in the Kamacite-SRS interface document, and this guide
 gives what you need to place and use the block in the chip.
+
+Release 1.6
+-----------
+
+Release 1.6 runs ``clk`` at 1,228.8 MHz (813.8 ps), 40 times the sample
+rate, with release 1.5's function, ports and registers. It drops into
+release 1.5's floorplan: the die, the port places, the partition's outline
+and its pin order are unchanged, while every cell and wire below them is
+new. ``REVISION`` reads 1, as in release 1.5, so software cannot tell the two
+grades apart; the part's marking and its speed test do.
+
+The ``held`` register of ``REPORT_HELD`` and its synchronizer are ordinary
+scan flops now, so the scan chains, their map and the MBIST map come from
+this release's layouts, and test patterns must be made for its netlists.
+The spare cells are placed anew at both levels, and the spare map follows.
+The repairs may use SLVT cells, at most 5% of each level by the release's
+plan. The sample and report port budgets are the mission's 400 and 480 ps,
+as before, and the budgets that are shares of the period follow 813.8 ps
+(Port budgets).
 
 Release 1.5
 -----------
@@ -193,7 +213,8 @@ same offsets from the south end, with the drawn edge and offset beside them.
 Clocks and insertion delay
 --------------------------
 
-``clk`` runs at 1,105.92 MHz (904.2 ps) in operation and in memory BIST, and
+``clk`` runs at 1,228.8 MHz (813.8 ps) in operation and in memory BIST in
+release 1.6 (1,105.92 MHz, 904.2 ps, up to release 1.5), and
 at 100 MHz (10,000 ps) in scan shift. ``ring_clk`` runs at 100 MHz in every
 mode and is asynchronous to ``clk``. Every crossing between the two ends on a
 two-flop synchronizer or on a word that a synchronized handshake holds, so
@@ -225,7 +246,10 @@ alone.
 Port budgets
 ------------
 
-A budget is the delay that your side of the path may take outside the block,
+The 400 ps and 480 ps budgets of the sample and report ports are the
+mission's and did not scale with the clock in release 1.6, so the block's
+side lost the 90.4 ps. A budget is the delay that your side of the path may
+take outside the block,
 counted from the reference edge above. The minimum delay is 0 on every port.
 Every input is driven by ``BUFx4_ASAP7_75t_R`` in the constraints.
 
@@ -240,13 +264,13 @@ Ports                               Dir   Clock        func, mbist     shift    
 ``rpt_tlast``
 ``ring_in``, ``ring_rst_n``         in    ``ring_clk`` 4,000 ps        4,000 ps
 ``ring_out``                        out   ``ring_clk`` 4,000 ps        4,000 ps   4 fF
-``scan_in[75:0]``                   in    ``clk``      90 ps, static   4,000 ps
-``scan_out[75:0]``                  out   ``clk``      90 ps, held low 4,000 ps   4 fF
+``scan_in[75:0]``                   in    ``clk``      81 ps, static   4,000 ps
+``scan_out[75:0]``                  out   ``clk``      81 ps, held low 4,000 ps   4 fF
 ``scan_in[77:76]``,                 both  ``ring_clk`` 4,000 ps        4,000 ps   4 fF
 ``scan_out[77:76]``
 ``test_mode``, ``mbist_mode``,      in    ``clk``      constant        4,000 ps
 ``scan_en``
-``rst_n``                           in    none         904.2 ps bound  4,000 ps
+``rst_n``                           in    none         813.8 ps bound  4,000 ps
 =================================== ===== ============ =============== ========== =====
 
 Outside shift the scan ports are static and keep a nominal budget of a tenth
@@ -259,8 +283,8 @@ crossings and the two resets carry the block's only exceptions: each is a
 Paths                        Bound, func, mbist  Bound, shift
 ============================ =================== =============
 ``clk`` to ``ring_clk``      10,000 ps           10,000 ps
-``ring_clk`` to ``clk``      904.2 ps            10,000 ps
-``rst_n``                    904.2 ps            10,000 ps
+``ring_clk`` to ``clk``      813.8 ps            10,000 ps
+``rst_n``                    813.8 ps            10,000 ps
 ``ring_rst_n``               10,000 ps           10,000 ps
 ============================ =================== =============
 
@@ -275,10 +299,10 @@ flat slack through it. In short:
 =================================================== ===== =============== ================
 Ports                                               Dir   Spine's share   Partition's share
 =================================================== ===== =============== ================
-``rst_n``, ``smp_*``, ``cmd_*``, ``ref_*``,         in    406.9 ps (45%)  497.3 ps (55%)
+``rst_n``, ``smp_*``, ``cmd_*``, ``ref_*``,         in    366.2 ps (45%)  447.6 ps (55%)
 ``bist_start``, ``scan_in*``
-``prof_*``, ``bist_done``, ``bist_fail*``           out   406.9 ps (45%)  497.3 ps (55%)
-``cg_en``                                           in    271.3 ps (30%)  632.9 ps (70%)
+``prof_*``, ``bist_done``, ``bist_fail*``           out   366.2 ps (45%)  447.6 ps (55%)
+``cg_en``                                           in    244.1 ps (30%)  569.7 ps (70%)
 every port but the test controls, in shift          both  4,000 ps (40%)  6,000 ps (60%)
 =================================================== ===== =============== ================
 

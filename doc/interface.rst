@@ -167,10 +167,11 @@ carried out at once, except while a core transfer is open, when a
 of ``ID`` or ``STATUS`` does. Only the core registers (0x010 to 0x01A and
 0x020 to 0x023) open a transfer. The ring node answers every other index
 itself, and did so for 0x002 in release 1.4 as well. In release 1.6 the
-value is a constant of the read multiplexer. A later metal-only change of
-release 1.6 raises it by one: it rewires the constant input of each bit that
-changes, using a spare gate where a bit needs one, and says so in its
-interface document.
+value is a constant that synthesis folds into the read multiplexer. A later
+metal-only change of release 1.6 raises it by one with spare cells, as
+release 1.5 did: a spare gate ORs the ``REVISION`` read into each bit that
+becomes one, and a bit that becomes zero is cut from its decode. The change
+says so in its interface document.
 
 ``REPORT_HELD`` reads high while the block holds at least one report, as the
 Report section counts them: from the cycle after a report is queued until the
@@ -179,7 +180,7 @@ register of the report queue follows that count one ``clk`` cycle late, and
 the bit crosses to ``ring_clk`` through a two-flop synchronizer like the
 other ``STATUS`` bits. A change of the count therefore shows in every
 ``STATUS`` read that reaches the node at least one ``clk`` cycle and two
-``ring_clk`` cycles later. It is a sampled level: a hold shorter than about
+to three ``ring_clk`` cycles later. It is a sampled level: a hold shorter than about
 one ``ring_clk`` cycle, as under a consumer that is always ready, may never
 be seen. ``BUSY`` falls when a report is queued but crosses in its own
 synchronizer, so a read can show ``BUSY`` low a ``ring_clk`` cycle before
@@ -194,7 +195,8 @@ synchronizer, like those of the other ``STATUS`` bits, has no reset and runs
 through a ring reset. Both are scan flops.
 
 - During a core reset alone the queue and the register clear at the same
-  ``clk`` edge. The synchronizer shows it two ``ring_clk`` edges later, well
+  ``clk`` edge, the first at which the reset reaches the report queue. The
+  synchronizer shows it two to three ``ring_clk`` edges later, well
   within the core reset's minimum of 128 ``clk`` cycles (about 10.4
   ``ring_clk`` cycles at 1,228.8 MHz). The ring node refuses requests from
   the cycle in which ``CORE_RESET`` has crossed, two to three ``ring_clk``
@@ -204,13 +206,13 @@ through a ring reset. Both are scan flops.
   report is queued.
 - During a ring reset alone the queue, the register and the synchronizer run
   on: the reset clears neither. The first ``STATUS`` read accepted after the
-  ring reset ends reads the held state as in any other cycle, two
+  ring reset ends reads the held state as in any other cycle, two to three
   ``ring_clk`` cycles old, and a report still held reads high.
 - At power-up the synchronizer starts at an unknown value. Both resets are
   low together for at least the core reset's 128 ``clk`` cycles, with both
   clocks running, so the register is low from the ``clk`` edge at which
-  the reset empties the queue, and the synchronizer two ``ring_clk`` edges
-  later. No ``STATUS`` read is accepted before that: from the first
+  the reset empties the queue, and the synchronizer two to three
+  ``ring_clk`` edges later. No ``STATUS`` read is accepted before that: from the first
   ``ring_clk`` cycle in which the ring node accepts requests after the
   resets end, ``REPORT_HELD`` reads low until a report is queued.
 
@@ -425,6 +427,11 @@ Reset          Minimum length                  What it clears
 ``ring_rst_n`` 8 ``ring_clk`` cycles, with     the ring registers and the open transfer
                both clocks running             on both sides
 ============== =============================== ===========================================
+
+At power-up, and when you leave test mode (``test_mode`` low first), hold
+both resets low together for at least 128 ``clk`` cycles with both clocks
+running: ``ref_pending`` and ``REF_ADDR`` clear only while both are low, and
+after scan every register holds shift data.
 
 A core reset alone leaves the ring forwarding, refusing every request until
 ``STATUS.CORE_RESET`` falls, and an open transfer is abandoned. The reference

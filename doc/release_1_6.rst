@@ -133,10 +133,11 @@ Clock tree and hold
 
 *Cause.* The top's hold repair put a hold buffer at the driver of a net
 that also feeds setup-critical loads: 31 ps on the ``rpt_tready`` path and
-41 ps at ``occasion_cfar_scale``'s output. The OCV derates cost about 80 ps
-of skew on the top's 500 to 600 ps tree, of which reconvergence gives back
-47 to 56 ps; the tree's depth follows from balancing the spine's registers
-with the partitions' own 270 ps trees.
+41 ps at ``occasion_cfar_scale``'s output. On the worst CFAR path the launch
+clock arrives at 597.5 ps late-derated and the capture clock at 518.3 ps
+early-derated, 79 ps apart, of which reconvergence gives back 56 ps; the
+tree's depth follows from balancing the spine's registers with the
+partitions' own 270 ps trees.
 
 *Fix.* The hold repair of both levels is given the setup margin that the
 setup repair aims for, so that it keeps that much setup slack on every path
@@ -159,8 +160,14 @@ Margins
 The flow keeps setup margins above sign-off's goal of +10 ps, since the
 flow's extraction and sign-off's differ by a few ps (release 1.5: the
 partition's flow read 10.0 where sign-off read 14.5, the top's 18.0 where
-sign-off read 15.6). The partition's recovery margin rises from 10 to
-15 ps; the top's repair after routing keeps its 15 ps and its recovery 18.
+sign-off read 15.6). The partition's repairs, its hold repair and its
+recovery keep 15 ps, up from 10 (and none before routing); the top's repairs
+keep their 15 ps and its recovery 18.
+
+Hold must be at least 0 ps after the 8 ps uncertainty at every corner that
+sign-off loads (SS, TT and FF), in every mode, at both levels and in the
+flat timing. Every port's minimum delay is 0, as the integration document's
+port budgets give.
 
 Goals
 -----
@@ -181,13 +188,18 @@ follows this plan; they are never loosened:
   two);
 - layout-added cells at most 4,768 at the top (release 1.5's goal) and
   2,616 in the partition (the listed miss of earlier releases, with this
-  grade's figure added).
+  grade's figure added). G1's final netlists hold about 4,350 and 2,990
+  more kit cells than synthesis gave, spares left out.
+
+The throughput goal keeps release 1.5's 39,456 cycles a symbol (1,096
+samples of 36 cycles), stricter than this grade's 43,840.
 
 What the lock leaves open
 -------------------------
 
 The locked bench (release 1.5's) generates ``clk`` at a fixed 0.904 ns and
-stops a run asked for any other period. Sign-off's power check needs the
+stops a run asked for any other period (the design files give 0.9042 ns,
+which the bench rounds to 0.904 ns at its 1 ps step). Sign-off's power check needs the
 workload at the sign-off period within 1%, so its item ``period/clk`` fails
 at both levels of this grade (run G1). The design files give the bench's
 clock as 0.9042 ns and the timing target as 0.8138 ns, so that the bench
@@ -199,7 +211,9 @@ Runs to come
 ------------
 
 1. G2: the SLVT views and the flow's margins, both levels to their final
-   stage, flat timing, and sign-off's timing and power at each level.
+   stage, flat timing, and sign-off's timing and power at each level. G2a
+   repeats it with RVT and LVT only, so that SLVT's share of the gain
+   shows; SLVT stays only if G2a misses.
 2. A correlation of the flow's timing with sign-off's at 813.8 ps.
 3. The whole sign-off of both levels with ``--record``, then the release run
    from a clean checkout, recorded in ``runs/``.

@@ -374,7 +374,7 @@ def check_channels(top_layout, part_lef):
     figure("channel_um", f"{max(widths.values()):.3f}")
 
 
-def check_slvt(part_module, top_module):
+def check_slvt(part_module, top_module, plan_share):
     def count(module):
         cells = [master for master, _, _ in module.instances
                  if cell_library.flavour(master) and not cell_library.PHYSICAL.match(master)]
@@ -389,6 +389,10 @@ def check_slvt(part_module, top_module):
                                   for level, (slvt, cells) in shares.items())
             + f", at most {100 * SLVT_SHARE:.0f}% each")
     figure("slvt_pct", f"{100 * max(slvt / cells for slvt, cells in shares.values()):.1f}")
+    # The release's plan allows less than the mission does
+    ok = all(slvt <= plan_share * cells for slvt, cells in shares.values())
+    verdict("slvt_plan", ok, f"at most {100 * plan_share:g}% SLVT at each level, the plan's ceiling; "
+            + ", ".join(f"{level} {100 * slvt / cells:.1f}%" for level, (slvt, cells) in shares.items()))
 
 
 def read_map(path):
@@ -712,6 +716,8 @@ def main():
     parser.add_argument("--top-map", required=True)
     parser.add_argument("--part-report", required=True, help="the partition's sign-off report.json")
     parser.add_argument("--top-report", required=True, help="the top's sign-off report.json")
+    parser.add_argument("--slvt-plan-pct", type=float, default=5.0,
+                        help="the release plan's SLVT ceiling at each level, in per cent")
     arguments = parser.parse_args()
 
     lefs = [os.path.join(LEF_DIR, f"asap7sc7p5t_28_{vt}_1x_220121a.lef") for vt in ("R", "L", "SL")]
@@ -740,12 +746,12 @@ def main():
         layouts["part"] = read_def(arguments.part_def)
         layouts["top"] = read_def(arguments.top_def)
     except (CannotRun, OSError, KeyError, netlist.NetlistError, cell_library.LibertyError) as error:
-        for name in ("channels", "slvt", "scan_chains", "reference_stages", "sram_reads"):
+        for name in ("channels", "slvt", "slvt_plan", "scan_chains", "reference_stages", "sram_reads"):
             verdict(name, False, f"cannot run: {error}")
         graphs = None
     if graphs:
         run("channels", check_channels, layouts["top"], part_lef)
-        run("slvt", check_slvt, part_module, top_module)
+        run("slvt", check_slvt, part_module, top_module, arguments.slvt_plan_pct / 100)
         print("targets: scan chains", flush=True)
         run("scan_chains", lambda: check_scan(graphs["part"], graphs["top"], read_map(arguments.part_map),
                                               read_map(arguments.top_map)))

@@ -94,7 +94,13 @@ def summary(check):
 def read_checks(path):
     try:
         with open(path) as handle:
-            report = json.load(handle)
+            text = handle.read()
+        # The timer may print a message of its own ahead of the report
+        start = text.find("{")
+        lead = text[:start] if start >= 0 else text
+        if any(line.strip() and not line.startswith("[INFO") for line in lead.splitlines()):
+            raise CannotRun(f"{path} starts with lines that are no report: {lead.strip()[:120]}")
+        report = json.loads(text[start:] if start >= 0 else text)
     except (OSError, json.JSONDecodeError) as error:
         raise CannotRun(f"cannot read {path}: {error}")
     checks = report.get("checks") if isinstance(report, dict) else None

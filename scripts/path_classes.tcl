@@ -2,7 +2,8 @@
 
 # The level, its stage and the output come from the make include; the stage
 # is read as the flow reads it, with every mode at both corners, and timed
-# with wires estimated from the placement or the global routes
+# with wires estimated from the placement or the global routes, or with the
+# stage's own extracted parasitics
 source $::env(LAYOUT_CHECKS)
 set level $::env(CLASSES_LEVEL)
 set stage $::env(CLASSES_STAGE)
@@ -16,6 +17,8 @@ if {$level eq "top"} {
   source $flow_dir/top/partition_views.tcl
 }
 read_db $build_dir/$stage.odb
+# From the clock tree on, the constraints take the clocks as propagated
+set ::clock_tree_built [expr {[scan $stage %d] >= 8}]
 source $flow_dir/common/modes.tcl
 if {[llength [get_nets -quiet -hierarchical *]] == 0} {
   puts "path classes: FAIL, cannot run: $stage has no nets"
@@ -23,6 +26,12 @@ if {[llength [get_nets -quiet -hierarchical *]] == 0} {
 }
 if {$wires eq "placement"} {
   estimate_parasitics -placement
+} elseif {$wires eq "extracted"} {
+  if {![file readable $build_dir/$stage.spef]} {
+    puts "path classes: FAIL, cannot run: no parasitics $build_dir/$stage.spef"
+    exit 1
+  }
+  read_spef $build_dir/$stage.spef
 } elseif {$wires eq "global_routing"} {
   global_route -allow_congestion
   estimate_parasitics -global_routing

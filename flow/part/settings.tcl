@@ -118,9 +118,10 @@ set macro_tie_gap 2.0
 # endpoint
 set recover_setup_margin 15
 
-# Fill: filler cells of both flavours only, since the metal of a decap cell
-# could meet the routed wires
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill: filler cells of every flavour only, since the metal of a decap cell
+# could meet the routed wires; each flavour's implant takes its own fillers
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Spare cells: 34 groups of seven cells, about 1% of the logic, two of them
 # beside the control. The kit has no mux cell, so an AO22 with its own select

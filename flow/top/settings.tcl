@@ -111,9 +111,10 @@ set setup_margin 15
 # and 2 ps for the partition views.
 set recover_setup_margin 18
 
-# Fill: filler cells of both flavours only, since the metal of a decap cell
-# could meet the routed wires
-set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+# Fill: filler cells of every flavour only, since the metal of a decap cell
+# could meet the routed wires; each flavour's implant takes its own fillers
+set filler_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L
+  FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 
 # Spare cells: 40 groups of seven cells, about 1% of the spine's logic, six of
 # them beside the register file, the scheduler and the report path. The kit

@@ -113,7 +113,8 @@ $(PART_BUILD)/7_detail_place.odb: $(PART_BUILD)/7_detail_place.sha
 	$(call layout_stage,detail_place,flow/part/detail_place.tcl,$(PART_BUILD))
 
 $(PART_BUILD)/8_cts.sha: $(PART_BUILD)/7_detail_place.odb FORCE
-	@$(call content_stamp,$@,$< flow/part/cts.tcl flow/common/modes.tcl $(PART_SETTINGS) $(PART_SDC))
+	@$(call content_stamp,$@,$< flow/part/cts.tcl flow/common/modes.tcl flow/common/hold_test_trees.tcl \
+	  flow/common/repair_test_trees.tcl $(PART_SETTINGS) $(PART_SDC))
 
 $(PART_BUILD)/8_cts.odb: $(PART_BUILD)/8_cts.sha
 	$(call layout_stage,cts,flow/part/cts.tcl,$(PART_BUILD))
@@ -284,7 +285,8 @@ $(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/7_detail_place.sha
 	$(call layout_stage,detail_place,flow/top/detail_place.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))
 
 $(TOP_BUILD)/8_cts.sha: $(TOP_BUILD)/7_detail_place.odb FORCE
-	@$(call content_stamp,$@,$< flow/top/cts.tcl flow/common/modes.tcl $(TOP_SETTINGS) $(TOP_SDC))
+	@$(call content_stamp,$@,$< flow/top/cts.tcl flow/common/modes.tcl flow/common/hold_test_trees.tcl \
+	  flow/common/repair_test_trees.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts.sha
 	$(call layout_stage,cts,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))

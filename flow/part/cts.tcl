@@ -18,6 +18,8 @@ foreach mode [lsort [array names flow_sdc]] {
   read_sdc -mode $mode $flow_sdc($mode)
 }
 set_propagated_clock [all_clocks]
+source $flow_dir/common/hold_test_trees.tcl
+source $flow_dir/common/repair_test_trees.tcl
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $setup_margin

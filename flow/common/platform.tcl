@@ -6,10 +6,10 @@ source $::env(LAYOUT_CHECKS)
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set lib_dir $platform_dir/lib/NLDM
 
-# Technology, cells of every flavour, then the macros. Synthesis uses RVT
-# and LVT; the repairs may take SLVT where LVT is not fast enough.
+# Technology, cells of the flavours that synthesis and the repairs use, then
+# the macros. SLVT is left out: the grade closed with RVT and LVT (run G2a).
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach vt {R L SL} {
+foreach vt {R L} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 foreach macro {fakeram_256x128 fakeregfile_128x64} {
@@ -36,7 +36,7 @@ if {![info exists lib_corners]} {
 set corner_roles {SS slow TT typical FF fast}
 foreach corner $lib_corners {
   set known [libraries_since {}]
-  foreach vt {RVT LVT SLVT} {
+  foreach vt {RVT LVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_${corner}_nldm_*.lib*]] 0]
     }

@@ -184,7 +184,6 @@ proc recover_flavour {from to} {
   puts "recover: $swapped cells swapped to $to_name, $kept kept $from_name, $rounds timing rounds"
 }
 
-recover_flavour SL L
 recover_flavour L R
 
 # Report the swap, slacks and power before and after

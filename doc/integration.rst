@@ -30,8 +30,8 @@ The ``held`` register of ``REPORT_HELD`` and its synchronizer are ordinary
 scan flops now, so the scan chains, their map and the MBIST map come from
 this release's layouts, and test patterns must be made for its netlists.
 The spare cells are placed anew at both levels, and the spare map follows.
-The repairs may use SLVT cells, at most 5% of each level by the release's
-plan. The sample and report port budgets are the mission's 400 and 480 ps,
+The layouts use RVT and LVT cells only: SLVT was tried and bought nothing
+(runs G2 and G2a). The sample and report port budgets are the mission's 400 and 480 ps,
 as before, and the budgets that are shares of the period follow 813.8 ps
 (Port budgets).
 

@@ -88,6 +88,12 @@ LVT, so SLVT enters only on the paths that the layout's repairs find short
 of time. The plan allows at most 5% SLVT at each level, a fifth of the
 mission's 28%; the targets check holds every level to 28%.
 
+*Outcome.* Runs G2 (with SLVT) and G2a (RVT and LVT only), both with the
+hold step below, closed the top at +14.3 and +18.0 ps in the flow and the
+partition at +15.0 ps each; SLVT bought nothing that the margins kept, at
+1.3 to 1.6 times the leakage. Following row H3 of the review, SLVT is left
+out of the layout, and the leakage goals below stay as set.
+
 *Leakage.* The kit's SLVT cells leak about 10 times their LVT twins and
 about 98 times their RVT twins at TT (run G1, ``scripts/vt_leakage.py``).
 Priced on G1's final netlists, 5% SLVT in place of their present mix gives

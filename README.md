@@ -362,7 +362,6 @@ The change was made the way an ECO is made on a frozen design:
 | Register skew, port skew (SS) | 23.9 ps, 17.4 ps | R3 | 24.3 ps, 17.9 ps | E1 |
 | Flat timing, setup at SS, hold at FF | +34.64 ps, +10.00 ps | R3 | +34.64 ps, +10.00 ps | R4 |
 | `rpt_tready` worst setup at SS (flat) | +49.8 ps | R3 | +49.7 ps | R4 |
-| Idle standard-cell power | at most 15% of full load | 6.6% (3.13 of 47.70 mW) | T16 |
 | Partition clock pins, spread at SS and FF | 1.4 ps, 1.3 ps | R3 | 1.4 ps, 1.3 ps | R4 |
 | Coverage (lines, branches) | 99.1%, 98.5% | T13 | 99.08%, 98.53% | E1 |
 | Mutants (all, control) | 26 of 30, 18 of 20 | T13 | 26 of 30, 18 of 20, the same survivors | E1 |
@@ -416,7 +415,6 @@ are those of release 1.0.
 | Their spread at SS and FF | 41.8 ps, 33.5 ps | T12 | 1.4 ps, 1.3 ps | T13, R3 |
 | Slew at those pins, SS | 23.4 to 120.9 ps | T12 | 22.1 to 22.9 ps | T13, R3 |
 | Synthesized cells, placed cells (die) | 123,459, 148,791 | R2 | 123,641, 144,749 | T13, R3 |
-| Idle standard-cell power | at most 15% of full load | 6.6% (3.13 of 47.70 mW) | T16 |
 | Search of one symbol, workload and worst case | 32,144, 36,272 cycles | R2 | 32,144, 36,272 cycles | T13, R3 |
 | Report latency after the last symbol (bench range) | 111,092 to 115,220 cycles | R2 | 111,088 to 115,220 cycles | T13, R3 |
 

@@ -7,8 +7,15 @@ set ::clock_tree_built 1
 source $flow_dir/common/modes.tcl
 set_propagated_clock [all_clocks]
 
-# Fill every gap in the rows, then check the placement and the antennas
-filler_placement $filler_cells
+# Fill every gap in the rows with the listed fillers of the flavours that
+# the stage reads, then check the placement and the antennas
+set fillers {}
+foreach master $filler_cells {
+  if {[[ord::get_db] findMaster $master] ne "NULL"} {
+    lappend fillers $master
+  }
+}
+filler_placement $fillers
 check_placement
 puts "finish: [check_antennas -report_file $build_dir/10_antennas.rpt] antenna violations"
 

@@ -68,11 +68,11 @@ $(PART_BUILD)/synth/sources.f: $(PART_DESIGN) flow/common/sources.tcl
 	tclsh flow/common/sources.tcl $< > $@
 
 $(PART_BUILD)/synth/inputs.sha: $(PART_BUILD)/synth/sources.f FORCE
-	@$(call content_stamp,$@,$< $(shell cat $<) tools/synth.tcl tools/tools.mk $(PART_SDC))
+	@$(call content_stamp,$@,$< $(shell cat $<) tools/synth.tcl tools/tools.mk constraints/srs_part_synth.sdc $(PART_SDC))
 
 $(PART_BUILD)/synth/srs_part.v: $(PART_BUILD)/synth/inputs.sha
 	@echo "== synthesis of srs_part"
-	@$(call synthesize,srs_part,$(PART_BUILD)/synth/sources.f,constraints/srs_part_func.sdc,$(PART_BUILD)/synth) \
+	@$(call synthesize,srs_part,$(PART_BUILD)/synth/sources.f,constraints/srs_part_synth.sdc,$(PART_BUILD)/synth) \
 	  > $(PART_BUILD)/synth/synth.log 2>&1; status=$$?; \
 	  sed -n $(tool_summary) $(PART_BUILD)/synth/synth.log; exit $$status
 

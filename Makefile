@@ -17,7 +17,7 @@ PYTHON ?= python3
 -include scripts/classes.mk
 
 .PHONY: test test-model test-units cases-check bench lock mbist-map mbist-map-check scan-maps scan-maps-check scan-map-part-check \
-  mutant-tests mutant-tests-part mutant-tests-top powerup
+  mutant-tests mutant-tests-part mutant-tests-top mutant-tests-fold powerup
 
 # Run the model's own tests and the unit benches
 test: test-model test-units cases-check
@@ -32,13 +32,16 @@ test-units:
 
 # Tests of the sign-off draw's surviving mutants: each must pass on the RTL
 # and fail on its mutant, or the mutant must be proved equivalent.
-mutant-tests: mutant-tests-part mutant-tests-top
+mutant-tests: mutant-tests-part mutant-tests-top mutant-tests-fold
 
 mutant-tests-part:
 	tests/mutants/part/run.sh
 
 mutant-tests-top:
 	tests/mutants/top/run.sh
+
+mutant-tests-fold:
+	tests/mutants/fold/run.sh
 
 # Power-up with one reset alone (design review row E6); the core reset alone
 # fails, as the interface asks both resets to overlap (listed in README.md)

@@ -353,9 +353,11 @@ Release 1.5 made this change on the metal layers of release 1.4's spine, as
 a patch. Release 1.6 folds it into ``rtl/`` as ordinary logic, with base
 layers of its own. The ring node answers ``REVISION`` (index 0x002) with
 ``METAL_REVISION`` in bits 3:0, after the ``ID``, ``STATUS`` and
-``REF_DATA`` decodes and after an open transfer's result, so that a
-``REVISION`` request is carried out only when no transfer is open, as the
-interface gives. ``METAL_REVISION`` is 1 in release 1.6's base layers, which
+``REF_DATA`` decodes and after an open transfer's result. The node's
+accept decode, not that order, keeps a ``REVISION`` request waiting while a
+transfer is open, as the interface gives: only ``ID`` and ``STATUS`` reads
+and the open transfer's repeat are accepted then, so the order of the two
+cases is never seen (``tests/mutants/fold``). ``METAL_REVISION`` is 1 in release 1.6's base layers, which
 keep release 1.5's function. ``STATUS`` bit 7 is ``report_held`` of the
 spine, taken through ``g_status[7]`` like bits 1 to 6, and with no reset
 like them. ``report_held`` is the report queue's register ``held``, which

@@ -111,19 +111,38 @@ read_parasitics
 # Take the port budgets from the top's own registers, as the top's sign-off
 # does with the partitions as boxes. Flat, the partitions' registers would
 # pull the mean arrival some 90 ps later and fail the top's input paths by
-# the same amount. While the constraints are read, all_registers therefore
-# leaves out every pin inside a partition.
-rename all_registers all_registers_flat
-proc all_registers {args} {
-  global part_instances
+# the same amount. The top's sign-off also leaves the memory macros out of
+# the mean, as blocks of its layout database, which this session has not
+# read: run G4's flat timing took a reference macro's clock pin, 45 ps off
+# the top's sign-off. While the constraints are read, all_registers
+# therefore leaves out every pin inside a partition and every macro, both as
+# a command and in the timer's namespace, which the mean arrival's helper
+# calls.
+set macro_names {}
+foreach cell [get_cells -hierarchical -quiet -filter "ref_name =~ fake*"] {
+  dict set macro_names [get_full_name $cell] 1
+}
+proc registers_outside_partitions {command args} {
+  global part_instances macro_names
   set pattern "^([join $part_instances |])/"
   set kept {}
-  foreach object [all_registers_flat {*}$args] {
-    if {![regexp $pattern [get_full_name $object]]} {
-      lappend kept $object
+  foreach object [$command {*}$args] {
+    set name [get_full_name $object]
+    if {[regexp $pattern $name] || [dict exists $macro_names $name]
+        || [dict exists $macro_names [join [lrange [split $name /] 0 end-1] /]]} {
+      continue
     }
+    lappend kept $object
   }
   return $kept
+}
+rename all_registers all_registers_flat
+proc all_registers {args} {
+  registers_outside_partitions all_registers_flat {*}$args
+}
+rename ::sta::all_registers ::sta::all_registers_flat
+proc ::sta::all_registers {args} {
+  ::registers_outside_partitions ::sta::all_registers_flat {*}$args
 }
 foreach mode $modes {
   read_sdc -mode $mode constraints/srs_top_$mode.sdc
@@ -134,6 +153,8 @@ foreach mode $modes {
 }
 rename all_registers {}
 rename all_registers_flat all_registers
+rename ::sta::all_registers {}
+rename ::sta::all_registers_flat ::sta::all_registers
 puts "flat timing: constraints of [join $modes {, }] read, port budgets from the top's own registers"
 read_parasitics
 

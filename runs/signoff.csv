@@ -17,6 +17,21 @@ srs_part,setup_slack_ns,0.0145
 srs_part,synth_cells,22957
 srs_part,timed_endpoints,26371
 srs_part,wire_length_um,304518
+srs_part_1228,bench_mbist_cycles,5177
+srs_part_1228,bench_register_closed_ring_cycles,4
+srs_part_1228,bench_report_latency_cycles,111668
+srs_part_1228,bench_search_cycles,32144
+srs_part_1228,cell_area_um2,3976.42
+srs_part_1228,core_area_um2,17262.7
+srs_part_1228,die_area_um2,17262.7
+srs_part_1228,excepted_endpoints,0
+srs_part_1228,exceptions,9
+srs_part_1228,hold_slack_ns,0.005193
+srs_part_1228,period_ns,0.8138
+srs_part_1228,setup_slack_ns,0.019236
+srs_part_1228,synth_cells,22957
+srs_part_1228,timed_endpoints,26371
+srs_part_1228,wire_length_um,299642
 srs_top,bench_mbist_cycles,5177
 srs_top,bench_register_closed_ring_cycles,4
 srs_top,bench_report_latency_cycles,111668

@@ -286,7 +286,7 @@ $(TOP_BUILD)/7_detail_place.odb: $(TOP_BUILD)/7_detail_place.sha
 
 $(TOP_BUILD)/8_cts.sha: $(TOP_BUILD)/7_detail_place.odb FORCE
 	@$(call content_stamp,$@,$< flow/top/cts.tcl flow/common/modes.tcl flow/common/hold_test_trees.tcl \
-	  flow/common/repair_test_trees.tcl $(TOP_SETTINGS) $(TOP_SDC))
+	  flow/common/repair_test_trees.tcl tools/trunk_hooks.tcl $(TOP_SETTINGS) $(TOP_SDC))
 
 $(TOP_BUILD)/8_cts.odb: $(TOP_BUILD)/8_cts.sha
 	$(call layout_stage,cts,flow/top/cts.tcl,$(TOP_BUILD),$(TOP_LAYOUT_ALLOW))

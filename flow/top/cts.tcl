@@ -191,6 +191,10 @@ create_ndr -name partition_clock_trunk -width *1 -spacing {M1:M5 *1 M6:M7 *2 M8:
 assign_ndr -ndr partition_clock_trunk -net partition_clock_north_trunk
 assign_ndr -ndr partition_clock_trunk -net partition_clock_south_trunk
 
+# Route both trunks on M6 and M7 at one length
+source tools/trunk_hooks.tcl
+route_matched {partition_clock_north_trunk partition_clock_south_trunk} $clock_trunk_layers
+
 # Lock the trunk buffers while the placement is legalized, so that the cells
 # under them move instead
 foreach root $roots {

@@ -184,10 +184,12 @@ global_connect
 # wiring below the centre, and the south pair arrived late again.
 set_routing_layers -clock $clock_trunk_layers
 
-# Give the trunks double spacing on M6 and M7. Sign-off's extraction counts
+# Give the trunks triple spacing on M6 and M7. Sign-off's extraction counts
 # the coupling to the wires beside each trunk, which differ from north to
-# south.
-create_ndr -name partition_clock_trunk -width *1 -spacing {M1:M5 *1 M6:M7 *2 M8:Pad *1}
+# south: with double spacing the south trunk carried 17.1 fF of wire against
+# the north's 12.8 fF at the same length, and its pins arrived 7.5 ps late
+# at SS (run G5).
+create_ndr -name partition_clock_trunk -width *1 -spacing {M1:M5 *1 M6:M7 *3 M8:Pad *1}
 assign_ndr -ndr partition_clock_trunk -net partition_clock_north_trunk
 assign_ndr -ndr partition_clock_trunk -net partition_clock_south_trunk
 

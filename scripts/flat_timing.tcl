@@ -325,7 +325,14 @@ if {[info exists ::env(FLAT_BUDGET_SLACKS)]} {
 }
 
 # The run's own checks. Wires estimated from a placement leave a few nets
-# bare, so those runs leave the completeness of the wires out.
+# bare, so those runs leave the completeness of the wires out. A run for the
+# partition budgets only writes the slacks, which the flat timing check
+# judges in a run of its own.
+if {[info exists ::env(FLAT_BUDGET_SLACKS)]} {
+  stage_checks {timed}
+  puts "flat timing: slacks for the partition budgets written, $failed of $checked scenes below their floor"
+  exit 0
+}
 if {$wires eq "estimated"} {
   stage_checks {setup hold limits}
 } else {

@@ -1,11 +1,12 @@
 Project checks
 ==============
 
-The sign-off command judges each level on its own. Five checks of the
+The sign-off command judges each level on its own. Six checks of the
 project's own cover what it leaves out: timing across both levels at once, a
 scan shift through every chain, the targets of the specification that no
-sign-off check measures, the power between occasions and at full load, and
-the clock's arrival at the four partitions. Each check reads
+sign-off check measures, the power between occasions and at full load, each
+level's power at the grade's clock, and the clock's arrival at the four
+partitions. Each check reads
 the layouts that the flow left under ``build/srs_part`` and ``build/srs_top``,
 rebuilds nothing, and writes its own files under ``build/checks/NAME``.
 
@@ -13,7 +14,7 @@ Running the checks
 ------------------
 
 Run a check from the project root with ``make -f scripts/checks.mk NAME``, or
-all five with ``make -f scripts/checks.mk checks``, which goes on past a
+all six with ``make -f scripts/checks.mk checks``, which goes on past a
 failed check and fails at the end. Tool threads follow ``TOOL_THREADS`` (4).
 
 ``ECO=1`` applies only while ``eco/`` holds a patch (``eco/rtl.patch``). Every
@@ -45,6 +46,8 @@ Target          What it reads                             Time
                 reports
 ``idle-power``  final netlists and parasitics, the top    15 minutes
                 testbench's workload run
+``grade-power`` both levels' sign-off power runs          1 second
+                (``power/instances.tsv``)
 ``clock-pins``  the top's final database and parasitics,  2 minutes
                 the partition's timing views
 =============== ========================================= ============
@@ -321,7 +324,9 @@ power by group. Standard-cell power is the sum of the sequential,
 combinational and clock groups, without macros and pads. The figure is the
 idle window's share of the full window's, at most 15%. A second item,
 ``full_load_power``, holds the die's standard-cell power in the full window
-to at most 51.17 mW, 10% under release 1.2's 56.857 mW (run B1). The check
+to at most 55.65 mW, release 1.6's goal (51.17 mW up to release 1.5). The
+windows are timed in the bench's time and scaled to the design's timing
+target, 813.8 ps, since the bench's clock is fixed at 0.904 ns. The check
 also lists the idle window's power by unit, and fails when less than 90% of
 the pins take an activity from the run. It copies its inputs first, so the
 run and the power analysis see one netlist even while the flow writes new
@@ -335,6 +340,26 @@ something only on the routed top.
 Limits: the idle window includes the workload's reference writes, so it is
 an upper bound of the power of a quiet host. Glitches are not counted, and
 the macros' power is left out on purpose.
+
+Power at the grade's clock
+--------------------------
+
+The locked bench runs ``clk`` at 0.904 ns, and sign-off leaves its power
+item open for a level whose constraints run ``clk`` at another period, with
+the drop analysis and the power goals behind it. Its power run still writes
+each instance's internal, switching and leakage power
+(``build/signoff/LEVEL/power/instances.tsv``). ``scripts/grade_power.py``
+sums the standard cells of that file, macros and partitions left out,
+scales the internal and switching parts by 0.904 / 0.8138, since a
+cycle-accurate run toggles as often per cycle at either clock, and holds the
+sum to the level's standard-cell power goal (7.06 mW in the partition, 3.68
+mW at the top) and the leakage to its goal (0.0307 and 0.0349 mW). Run it
+after both levels' sign-off. It failed as it should on a missing file and
+with a 1 mW goal.
+
+Limits: the scaling leaves the workload's beat spacing of 36 cycles as it
+is, 10% denser than the grade's 40, so the figure is an upper bound for the
+sample-driven activity.
 
 Clock at the partition pins
 ---------------------------

@@ -210,8 +210,12 @@ workload at the sign-off period within 1%, so its item ``period/clk`` fails
 at both levels of this grade (run G1). The design files give the bench's
 clock as 0.9042 ns and the timing target as 0.8138 ns, so that the bench
 runs; the power item stays open in ``signoff/pending`` with that reason,
-and the project's idle-power check prices the workload's activity at the
-grade's clock in its place.
+and with it the drop analysis, which needs the workload's power, and the two
+power goals. In their place the project's grade-power check takes sign-off's
+own per-instance power of the 0.904 ns run, scales its internal and
+switching parts by 0.904 / 0.8138 and judges each level's standard-cell
+power and cells' leakage against the goals, and the idle-power check prices
+the workload's windows at the grade's clock. The drop is not measured.
 
 Runs to come
 ------------

@@ -10,7 +10,7 @@ include tools/tools.mk
 endif
 include tools/checks.mk
 
-.PHONY: checks flat-timing scan-shift targets idle-power clock-pins
+.PHONY: checks flat-timing scan-shift targets idle-power grade-power clock-pins
 
 CHECKS_BUILD := build/checks
 CHECK_PART := build/srs_part
@@ -47,7 +47,7 @@ show_log = tee $(1) | sed -u -n $(tool_summary) -e '/^\(flat timing:\|idle power
 # Run every check, and fail at the end if one failed
 checks:
 	@failed=""; \
-	for check in flat-timing scan-shift targets idle-power clock-pins; do \
+	for check in flat-timing scan-shift targets idle-power grade-power clock-pins; do \
 	  echo "== $$check"; \
 	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
 	done; \
@@ -118,6 +118,17 @@ idle-power: $(part_spef) $(if $(filter top,$(POWER_MODE)),$(top_spef))
 	  $(if $(filter top,$(POWER_MODE)),--top-netlist $(CHECK_TOP_NETLIST) --top-spef $(top_spef))
 	@set -o pipefail; POWER_MODE=$(POWER_MODE) POWER_INPUTS=$(POWER_BUILD)/inputs POWER_WINDOWS=$(POWER_BUILD)/windows \
 	  $(call layout,scripts/idle_power.tcl,$(POWER_BUILD),$(POWER_BUILD)/run.json) 2>&1 | $(call show_log,$(POWER_BUILD)/idle_power.log)
+
+# Each level's standard-cell power and leakage at the grade's clock against
+# the release's goals, from sign-off's power run of the level, whose workload
+# runs clk at the locked bench's 0.904 ns; run it after both sign-offs
+grade-power:
+	@status=0; \
+	$(PYTHON) scripts/grade_power.py --level srs_part --instances build/signoff/$(CHECK_PART_CONFIG)/power/instances.tsv \
+	  --bench-period 0.904 --target-period 0.8138 --power-max 7.06 --leakage-max 0.0307 || status=1; \
+	$(PYTHON) scripts/grade_power.py --level srs_top --instances $(CHECK_TOP_SIGNOFF)/power/instances.tsv \
+	  --bench-period 0.904 --target-period 0.8138 --power-max 3.68 --leakage-max 0.0349 || status=1; \
+	exit $$status
 
 # Clock arrival at the four partition pins of the routed top, one corner a
 # session, within CLOCK_PINS_SPREAD_PS of each other

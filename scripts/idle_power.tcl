@@ -10,12 +10,6 @@ set idle_limit_pct 15.0
 # Release 1.6: full load at most 55.65 mW, the goal of the 1,228.8 MHz
 # grade's plan, with the workload's activity taken at that clock
 set full_limit_mw 55.65
-
-# Release 1.6: standard-cell power of each level at most the plan's goals,
-# judged on the full-load window, which draws more than the whole workload
-# that sign-off's power item would average over
-set part_limit_mw 7.06
-set top_limit_mw 3.68
 set least_annotated_pct 90.0
 
 proc fail_to_run {message} {
@@ -141,7 +135,6 @@ proc unit_breakdown {window} {
   foreach {unit power} [lrange [lsort -stride 2 -index 1 -real -decreasing $units] 0 15] {
     puts [format "idle power:   %-24s %7.3f mW" $unit $power]
   }
-  return $units
 }
 
 set standard {}
@@ -161,7 +154,9 @@ foreach window {idle full} {
   if {$annotated < $least_annotated_pct} {
     fail_to_run "only [format %.1f $annotated]% of the pins have an activity of their own in the $window window"
   }
-  set breakdown($window) [unit_breakdown $window]
+  if {$window eq "idle"} {
+    unit_breakdown $window
+  }
 }
 
 set share [expr {100.0 * [dict get $standard idle] / [dict get $standard full]}]
@@ -175,33 +170,6 @@ puts [format "%s  full_load_power: %.3f mW in standard cells, at most %.2f mW" \
   [expr {$full_passed ? "PASS" : "FAIL"}] [dict get $standard full] $full_limit_mw]
 puts [format "FIGURE full_load_power_mw %.3f" [dict get $standard full]]
 
-# Each level's own standard cells at full load: the costliest partition
-# instance, and the top less its partitions
-set checks 2
 set passed [expr {$idle_passed + $full_passed}]
-if {$mode eq "top"} {
-  set partitions [dict filter $breakdown(full) key u_part_*]
-  if {[dict size $partitions] != 4} {
-    fail_to_run "the full window's breakdown names [dict size $partitions] partition instances, not 4"
-  }
-  set part_power [tcl::mathfunc::max {*}[dict values $partitions]]
-} else {
-  set part_power [dict get $standard full]
-}
-set part_passed [expr {$part_power <= $part_limit_mw}]
-puts [format "%s  part_cell_power: %.3f mW in the costliest partition's standard cells at full load, at most %.2f mW" \
-  [expr {$part_passed ? "PASS" : "FAIL"}] $part_power $part_limit_mw]
-puts [format "FIGURE part_cell_power_mw %.3f" $part_power]
-incr checks
-incr passed $part_passed
-if {$mode eq "top"} {
-  set top_power [expr {[dict get $standard full] - [tcl::mathop::+ {*}[dict values $partitions]]}]
-  set top_passed [expr {$top_power <= $top_limit_mw}]
-  puts [format "%s  top_cell_power: %.3f mW in the top's own standard cells at full load, at most %.2f mW" \
-    [expr {$top_passed ? "PASS" : "FAIL"}] $top_power $top_limit_mw]
-  puts [format "FIGURE top_cell_power_mw %.3f" $top_power]
-  incr checks
-  incr passed $top_passed
-}
-puts "$passed passed, [expr {$checks - $passed}] failed"
-exit [expr {$passed != $checks}]
+puts "$passed passed, [expr {2 - $passed}] failed"
+exit [expr {$passed != 2}]

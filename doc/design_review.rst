@@ -635,7 +635,8 @@ register and its synchronizer are ordinary scan flops now.
        leakage goal priced at 5% cannot catch overuse below it.
      - The targets check holds the plan's ceiling as its own item
        (``slvt_plan``, 5% at each level) beside the mission's 28%, and was
-       seen to fail with the ceiling set to 0 on G2's netlists. The
+       seen to fail with the ceiling set to 0 on a netlist with one SLVT
+       cell (run G4). The
        leakage goal is at TT, sign-off's power corner. G2 gives the SLVT
        count at each stage.
      - targets check ``slvt_plan``, sign-off goal ``cell_leakage_mw``

@@ -1208,3 +1208,24 @@ report held, and a ``STATUS`` read in the first accepted cycle after power-up
 (the start-up reads ``ID`` there and ``STATUS`` later). Power-up from
 unknown values of the three new flops is seen only by the gate-level check,
 which starts from random values and from all ones.
+
+Release 1.6 bench
+-----------------
+
+Release 1.6 folds release 1.5's change into the RTL, and the locked
+testbench is release 1.5's: ``tb/`` holds it as the ECO's bench patch left
+it, and ``tb/pending`` is empty. ``make bench`` passes all 55 runs on the
+folded RTL (the twelve entries, the error-injection and four-state runs),
+and sign-off's bench check passes at both levels (runs P14 and T17). The
+bench still runs ``clk`` at 0.904 ns, which the design files give as the
+bench's clock (0.9042 ns) beside the 0.8138 ns timing target.
+
+The bench does not see two changes of the folded ``held`` register: a
+register without its reset, which clears one ``clk`` edge after the queue as
+release 1.5's spare flop did, and one that leaves out the last beat's hold.
+A unit bench of the report queue (``tests/mutants/fold/tb_held.sv``) checks
+both against the interface, and ``make mutant-tests-fold`` runs ten mutants
+of the folded lines: seven fail the locked bench, two fail the unit bench,
+and one (the order of the ``REVISION`` and pending cases of the read
+multiplexer) is proved to act as the original, since the node accepts no
+``REVISION`` read while a transfer is open.

@@ -5,26 +5,30 @@ base-station positioning receiver. It takes four antennas' samples at
 30.72 Msps, correlates each symbol with a reference spectrum by 2,048-point
 overlap-save FFTs, adds the power of up to four repeated symbols and the four
 antennas, and reports the leading edge found by cell-averaging CFAR. It is
-built in ASAP7 at 1,105.92 MHz as one spine and four mirrored copies of one
-hardened partition, with 58 SRAMs, memory BIST and scan.
+built in ASAP7 at 1,228.8 MHz (release 1.6; 1,105.92 MHz up to release 1.5)
+as one spine and four mirrored copies of one hardened partition, with 58
+SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run T16 (release 1.4), with the four
+The picture shows the routed top of run G4 (release 1.6), with the four
 partitions as their abstracts (see `runs/`).
 
-**Status: release 1.5, signed off at all three levels.** Run R8, `make
-signoff ECO=1 SIGNOFF_FLAGS=--release` in a clean clone of commit 0eaa340
-with an empty build folder, rebuilt the partition and release 1.4's top to
-GDS, applied the metal-only ECO of release 1.5, and gave SIGNOFF PASS with
-the release bars for `srs_part`, `srs_top` (release 1.4) and `srs_top_eco`
-(release 1.5). Every own check passed on the ECO's top: flat timing
-(+11.00 ps setup, every mode), partition clock pins (2.2 ps), scan shift, targets (one listed
-miss, the partition's layout-added cells), idle and full-load power, the
-ECO's clock-sink exceptions and masks, hand-off constraints, budgets and
-power feed points; make exited 0. Release 1.4's final DEF and GDS rebuilt
-byte for byte as in run R6, and the ECO changed M1 to M5 and V1 to V4 only;
-`runs/R8.rst` lists every hash.
+**Status: release 1.6 is not signed off; release 1.5 is the last release
+signed off (run R8).** Both levels of the 1,228.8 MHz grade
+are built and recorded (runs P14 and T17, `signoff run --record`): each is
+SIGNOFF OPEN with 25 checks passing, setup +19.2 ps and hold +5.2 ps in the
+partition and +11.8 ps and +8.6 ps at the top, and open only where the
+locked bench's fixed 0.904 ns clock leaves sign-off's power item without a
+workload at 0.8138 ns, and with it the drop analysis, the two power goals
+and the top's check of the partition's run (`signoff/pending`). Of the
+project's own checks on those layouts, scan shift, idle power, power at
+the grade's clock, hand-off constraints, budgets, pin order, spare map and
+power feed points pass; flat timing misses by 34.1 ps on the report outputs
+(where the top's sign-off gives +12.4 ps), the partitions' clock pins are
+7.0 ps apart at SS against 5 ps, and the targets check cannot add the drop
+and lists the partition's layout-added cells (`runs/G4.rst`). No release
+run was made.
 
 These releases stay buildable from their commits, each in a clean clone:
 
@@ -33,12 +37,73 @@ These releases stay buildable from their commits, each in a clean clone:
 | 1.5 | 0eaa340 | `make signoff ECO=1 SIGNOFF_FLAGS=--release` | R8 |
 | 1.4 | 6198b8a | `make signoff SIGNOFF_FLAGS=--release` | R6 |
 | 1.3 | 1cf6a8a | `make signoff SIGNOFF_FLAGS=--release` | R5 |
-| 1.2 | 9da4fc8 | `make signoff ECO=1` | R4 |
 
-At this commit, `make signoff` without `ECO=1` signs off release 1.4's top
-but fails its spare map and budgets checks, since the committed spare map
-marks the spares that 1.5 wires and the budgets follow 1.5's flat timing;
-use release 1.4's commit for 1.4.
+Their sign-off compared the bench and the limits that were locked at their
+release. A rebuild of them today fails the lock check, since the locked
+bench is now release 1.5's (`tb/` with release 1.5's bench patch) and two
+limits files, those of the 1,228.8 MHz grade, were added. None of them was
+rebuilt at this commit. Release 1.2 (9da4fc8, run R4, `make signoff ECO=1`)
+stays in the history, with the same difference.
+
+## Release 1.6
+
+Release 1.6 is a faster speed grade of release 1.5: the same function, ports,
+registers, die, port places and partition outline and pin order, on new base
+layers, closed at a core clock of 1,228.8 MHz (813.8 ps, 40 times the sample
+rate) at the same slow corner, uncertainty and OCV. It drops into release
+1.5's floorplan. The plan (`doc/release_1_6.rst`) gives the paths, their
+causes and the fixes; an independent reader reviewed it, with ten findings
+(rows H1 to H10 of the design review).
+
+- **Release 1.5 folded into the RTL.** `REVISION` (reads 1, as in 1.5) and
+  `STATUS` bit 7, `REPORT_HELD`, are ordinary logic now: the `held` register
+  clears with the report queue under the core reset, and it and its
+  synchronizer are scan flops (core chain 69 and ring chain 80), which
+  closes design review row G10. `tb/` is the locked release 1.5 bench, and
+  it passes with no pending row (55 of 55 runs with `make bench`). Ten
+  mutants of the folded lines are killed or proved equivalent (`make
+  mutant-tests-fold`, in CI). The ECO stages stay in `eco/` for a later
+  metal change; release 1.5's patches and spare wiring left with the fold.
+- **What closed 813.8 ps.** With the flow as it stood (run G1) the top ended
+  at +8.1 ps: its hold repair put buffers at drivers shared with
+  setup-critical paths. The hold repair now keeps the stage's setup margin
+  (runs G2, G2a), and the partition's repairs keep 15 ps. SLVT was loaded in
+  one run (G2) and bought nothing, so the layouts use RVT and LVT only. No
+  RTL change for speed was needed; the partition is synthesized at release
+  1.5's 904.2 ps, which keeps its netlist and outline (run G3), and the
+  layout's repairs make the 813.8 ps. The clock tree step moves clock gates,
+  so the test controls' trees are repaired behind it.
+- **Goals**, set before the layouts that followed the plan: setup at least
+  +10 ps at each level and flat; standard-cell power at most 7.06 mW in the
+  partition and 3.68 mW at the top; cells' leakage at most 0.0307 and
+  0.0349 mW (a 5% SLVT ceiling); full-load power at most 55.65 mW with idle
+  at most 15%; layout-added cells at most 4,768 at the top and 2,616 in the
+  partition.
+- **What the lock leaves open.** The locked bench generates `clk` at a fixed
+  0.904 ns and stops a run asked for any other period, so no workload runs
+  at 0.8138 ns. Sign-off's power item (`period/clk`) stays open at both
+  levels, and so its drop analysis and the two power goals have no figure:
+  `signoff/pending` lists each. In their place the grade-power check takes
+  sign-off's own per-instance power of that run, scales its dynamic part to
+  813.8 ps and judges each level's standard-cell power and cells' leakage
+  against the goals, and the idle-power check prices the workload's windows
+  at 813.8 ps. The drop is not measured in this grade.
+
+| Figure | Release 1.5 (R8) | Release 1.6 (G4 to G6, P14, T17) | Goal |
+|---|---|---|---|
+| Core clock | 904.2 ps | 813.8 ps | 813.8 ps |
+| Sign-off setup at SS, hold at FF, partition | +14.5 ps, +6.0 ps | +19.2 ps, +5.2 ps | at least +10 ps, positive |
+| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +11.8 ps, +8.6 ps | at least +10 ps, positive |
+| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | -34.1 ps (report outputs; +13.4 ps across partition edges), +5.7 ps | at least +10 ps, positive (missed, listed) |
+| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 7.0 ps, 5.2 ps | at most 5 ps (missed, listed) |
+| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.520 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
+| Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0082 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
+| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.309 mW, 6.4% | at most 55.65 mW, 15% |
+| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,252 | at most 2,616 (missed, listed), 4,768 |
+| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 6.6%; 0 | SLVT at most 5% (plan), 28% (mission) |
+| Partition outline, starting utilization | 99.9 by 172.8 um, 52.93% | 99.9 by 172.8 um, 52.93% | release 1.5's, 53% |
+| Top die, port places | 235.764 by 354.24 um | the same, all 442 ports in place | release 1.5's |
+| Static drop | 0.52% + 1.43% | not measured (sign-off's drop needs the open power item) | 0.8% + 1.7% |
 
 ## Release 1.5
 
@@ -429,6 +494,12 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 
 ## Targets
 
+This table holds release 1.5's figures at 904.2 ps. Release 1.6's, at
+813.8 ps, are in its section above and in `runs/G4.rst`; every target not
+named there as missed or unmeasured holds for it as well: the targets check
+on run G4's partition and run G6's top, and sign-off's bench, sdc, coverage
+and mutants checks in runs P14 and T17.
+
 Figures are from runs E2 and R8 (the ECO's top) of release 1.5 and P13
 (the partition) and T16 (release 1.4's top) where the row names them, and otherwise from runs P12 and T14 of release
 1.3, whose RTL and synthesis 1.4 keeps. Release 1.2's figures are in `runs/B1.rst` and
@@ -506,6 +577,18 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
 
 ## Known limits
 
+- Release 1.6 is not signed off. The locked bench runs `clk` at 0.904 ns
+  only, so sign-off's power item, its drop analysis and the two power goals
+  stay open at both levels (`signoff/pending`); the drop of this grade was
+  not measured. The grade-power check stands in for the two power goals,
+  on sign-off's power run scaled to the grade's clock.
+- No release run was made for release 1.6, since its sign-off cannot pass
+  with the release bars while those items are open.
+- `REVISION` reads 1 in releases 1.5 and 1.6 alike, so software cannot tell
+  the grades apart (design review H5).
+- No MTBF is computed for the synchronizers at 813.8 ps, for the kit gives
+  no metastability data, and no own check looks for cells between a
+  synchronizer's two stages (design review H6).
 - The leading-edge rules cannot tell every case apart; the specification
   lists the cases (section Leading edge), and three stay as listed misses of
   the model tests: two comb-8 paths with interleaved replicas, images split
@@ -561,16 +644,18 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `make top-place` | the top through detailed placement |
 | `make part-gds`, `make top-gds` | both levels to GDS and the partition's views |
 | `make handoff` | the hand-off views of both levels (GDS, LEF, Liberty, netlist, SPEF, SDC) under `build/handoff` |
-| `make signoff` | every level from a clean checkout with its hand-off views, the sign-off of the partition and the top, the power feed points, the own checks, the hand-off constraints and budgets checks and the SHA-256 of the final layouts; add `SIGNOFF_FLAGS=--release` for the release bars |
-| `make signoff ECO=1` | only while `eco/` holds a patch: the partition and the released top rebuilt, the ECO applied, and `srs_part`, `srs_top` and `srs_top_eco` signed off, with the own checks on the ECO's top, its clock-sink exceptions and masks (release 1.5 at this commit) |
+| `make signoff` | every level of the 1,228.8 MHz grade from a clean checkout with its hand-off views, the sign-off of `srs_part_1228` and `srs_top_1228`, the power feed points, the own checks, the hand-off constraints and budgets checks and the SHA-256 of the final layouts; add `SIGNOFF_FLAGS=--release` for the release bars |
+| `make signoff ECO=1` | only while `eco/` holds a patch, which it does not at this commit: the partition and the released top rebuilt, the ECO applied, and both levels and the ECO's top (`srs_top_1228_eco`, whose configuration a metal change writes) signed off, with the own checks on the ECO's top, its clock-sink exceptions and masks; release 1.5's ECO is at 0eaa340 |
 | `make eco-src`, `make eco-edits`, `make eco-finish eco-gds eco-views`, `make eco-bench`, `make eco-bench-old` | an ECO's patched sources, its spare wiring check, its stages into `build/srs_top_eco`, and its bench on the patched RTL and on release 1.4's RTL (where the new tests must fail); each says so and runs nothing while `eco/` holds no patch |
 | `make eco-masks`, `make eco-except-check`, `make eco-spares-bad`, `make eco-picture` | the masks that the ECO changed against the released top, the `[frozen]` exceptions against the ECO's new clock sinks, the wiring check on a wrong wiring (must fail), and the ECO's picture |
 | `make bench-old`, `make bench-broken` | the release 1.2 cases on release 1.1's register file, and the bench's checks on the broken copies of `tests/broken/`; each run must fail |
+| `make path-classes` | the worst setup paths of each level at a placed stage, and of the flat design, grouped by launching and capturing unit (`CLASSES_STAGE`, `CLASSES_WIRES`) |
+| `make mutant-tests-fold` | the mutants of release 1.6's folded logic against the locked bench and their unit bench |
 | `make cell-causes` | the cells that each layout stage adds and removes, by cause, checked against sign-off's count |
 | `make spare-map`, `make spare-map-check` | the spare cell map `doc/spare_cells.tsv` from the final DEFs, and its check |
 | `make part-picture`, `make top-picture`, `make part-spares-picture` | the pictures in `doc/images` |
 | `make checks` | the project's own checks (flat timing, scan shift, targets, idle and full-load power, partition clock pins) |
-| `.ci/run` | what CI runs on every landing: lock, model and unit tests, the partition's mutant tests, the bench, coverage and mutants, the partition through detailed placement with its checks and equivalence, the top's synthesis, the early sign-off of both levels, and the ECO's design and bench on the patched sources with its new tests failing on release 1.4's RTL |
+| `.ci/run` | what CI runs on every landing: lock, model and unit tests, the partition's mutant tests, the bench, coverage and mutants, the partition through detailed placement with its checks and equivalence, the top's synthesis, the MBIST map and the early sign-off of both levels, all of the 1,228.8 MHz grade, and the fold mutants |
 
 ## Documents
 
@@ -581,6 +666,7 @@ Verilator, and the pictures and GDS merge use OpenROAD and KLayout.
 | `doc/floorplan.rst` | outlines, macro columns, pins, clock tree, power grid and scan |
 | `doc/verification.rst` | the testbench and its runs |
 | `doc/design_review.rst` | the review findings and the runs that cover them |
+| `doc/release_1_6.rst` | the 1,228.8 MHz grade's plan: its paths, causes, fixes and goals |
 | `doc/integration.rst` | hand-off views, clocks, test and known limits |
 | `doc/mbist_map.rst` | each macro's fail bit, collar and controller (generated) |
 | `doc/checks.rst` | the project's own checks |

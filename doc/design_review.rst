@@ -596,15 +596,18 @@ register and its synchronizer are ordinary scan flops now.
        cycles, so no run gives the grade's activity (a beat every 40
        cycles), sign-off's power item stays open, and the standard-cell
        power goals are not shown to be met.
-     - The bench is locked and cannot take the grade's clock. The idle-power
-       check prices the workload's windows at 813.8 ps; the 36-cycle beat
+     - The bench is locked and cannot take the grade's clock. The
+       grade-power check scales sign-off's own power run to 813.8 ps, and
+       the idle-power check prices the workload's windows at 813.8 ps; the 36-cycle beat
        is 11% denser than the grade's, and the search fills 66% of a
        1,096-sample symbol against 59%, so the figure is an upper bound for
        the sample-driven activity. No second bench at 40 cycles was made,
        since sign-off counts no extra bench at a release. Sign-off's power
        item stays in ``signoff/pending`` with this reason.
-     - idle-power check (full load at most 55.65 mW at 813.8 ps);
-       sign-off power at the bench's 0.904 ns activity (pending row)
+     - grade-power check (each level's standard-cell power and leakage at
+       813.8 ps from sign-off's own power run), idle-power check (full
+       load at most 55.65 mW at 813.8 ps); sign-off power at the bench's
+       0.904 ns activity (pending row)
    * - H2
      - serious
      - "Hold positive" names no corner, SLVT worsens hold at the fast

@@ -31,9 +31,18 @@ scan flops now, so the scan chains, their map and the MBIST map come from
 this release's layouts, and test patterns must be made for its netlists.
 The spare cells are placed anew at both levels, and the spare map follows.
 The layouts use RVT and LVT cells only: SLVT was tried and bought nothing
-(runs G2 and G2a). The sample and report port budgets are the mission's 400 and 480 ps,
-as before, and the budgets that are shares of the period follow 813.8 ps
-(Port budgets).
+(runs G2 and G2a). The sample and report port budgets are the mission's 400
+and 480 ps, as before, and the budgets that are shares of the period follow
+813.8 ps (Port budgets). The folded ``held`` register sits in the spine's
+core chain 69 and its synchronizer in ring chain 80 (``doc/scan``).
+
+Release 1.6 is not signed off. Runs P14 (the partition) and T17 (the top)
+give SIGNOFF OPEN with every check passing but those that need a workload
+at 813.8 ps, which the locked testbench cannot run: sign-off's power, its
+static drop and its power goals. The drop of this grade is therefore not
+known, and the figures under Figures of the signed-off runs are release
+1.5's. ``make handoff`` writes this grade's hand-off views from the final
+databases of runs G4 (partition) and G6 (top).
 
 Release 1.5
 -----------

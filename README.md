@@ -88,6 +88,10 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   813.8 ps and judges each level's standard-cell power and cells' leakage
   against the goals, and the idle-power check prices the workload's windows
   at 813.8 ps. The drop is not measured in this grade.
+- **Correlation.** The partition's flow reads 3 to 7 ps pessimistic against
+  sign-off; at the top the layout tool's own extraction reads the
+  partitions' BIST fail path 8.6 ps optimistic, which set the top's +11.8 ps
+  (`runs/correlation_16.rst`).
 
 | Figure | Release 1.5 (R8) | Release 1.6 (G4 to G6, P14, T17) | Goal |
 |---|---|---|---|

@@ -125,7 +125,7 @@ module srs_ring_node
         accept = complete & repeat_match;
         finish = complete & repeat_match;
       end else if (is_core) begin
-        start = ~ack_seen;
+        start = 1'b1;
       end else begin
         accept = 1'b1;
       end
@@ -168,7 +168,9 @@ module srs_ring_node
     end
   end
 
-  // Hold one transfer to the core until its repeat is accepted
+  // Hold one transfer to the core until its repeat is accepted. A request
+  // opens the transfer at once; xfer_request rises only once the last
+  // transfer's acknowledge is seen low.
   always_ff @(posedge ring_clk) begin
     if (!ring_reset_n || !core_up) begin
       pending <= 1'b0;
@@ -177,10 +179,12 @@ module srs_ring_node
     end else if (start) begin
       pending <= 1'b1;
       complete <= 1'b0;
-      xfer_request <= 1'b1;
+      xfer_request <= ~ack_seen;
     end else if (finish) begin
       pending <= 1'b0;
       complete <= 1'b0;
+    end else if (pending && !complete && !xfer_request && !ack_seen) begin
+      xfer_request <= 1'b1;
     end else if (xfer_request && ack_seen) begin
       complete <= 1'b1;
       xfer_request <= 1'b0;

@@ -342,10 +342,21 @@ module srs_fft
     end
   end
 
-  // Reference beats stand at the port in every multiply operand cycle
+  // Reference beats stand at the port in every multiply operand cycle. A
+  // core reset clears the spine's broadcast up to two cycles before it
+  // reaches rst_n here, so a missing beat counts only once rst_n has stayed
+  // high for REF_RESET_SKEW cycles after it. These flags drive no logic.
+  localparam int REF_RESET_SKEW = 2;
+  logic [REF_RESET_SKEW:0] ref_missing = '0;
+
   always_ff @(posedge clk) begin
-    if (rst_n && checks_armed && pipe_valid[2] && step_kind(pipe[2].step) == KIND_MULTIPLY) begin
-      assert (ref_valid);
+    ref_missing[0] <= rst_n && checks_armed && pipe_valid[2]
+                      && step_kind(pipe[2].step) == KIND_MULTIPLY && !ref_valid;
+    for (int k = 1; k <= REF_RESET_SKEW; k++) begin
+      ref_missing[k] <= ref_missing[k-1] && rst_n;
+    end
+    if (rst_n) begin
+      assert (!ref_missing[REF_RESET_SKEW]);
     end
   end
 

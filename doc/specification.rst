@@ -149,8 +149,8 @@ After the last symbol, ``OP_READ`` makes every partition send its profile,
 lag 0 first, one lag a cycle on ``prof_*``, starting ``READ_LEAD`` cycles after
 the command was in its command register. The spine adds the four, which gives
 the 34-bit summed profile S[L] for L from 0 to ``LAGS``-1. The spine sends
-``OP_READ`` three times when the CFAR finds a crossing lag, and once when it
-does not. The first read feeds the CFAR, and the second and third feed the
+``OP_READ`` two to six times when the CFAR finds a crossing lag, and once
+when it does not. The first read feeds the CFAR, and the others feed the
 leading-edge rules below, each sent once the stream before it has ended and
 the rules have used it. The readout leaves the profile as it is.
 
@@ -175,7 +175,9 @@ by the dropped prefix into a peak at its own lag and an image 72 lags
 earlier. The image is the stronger one for d above 548 with one symbol and
 above 584 with many. With repeated symbols, the search of each symbol after
 the first also holds the previous symbol's copy of a path beyond lag 1,023,
-1,024 lags earlier. A comb-K SRS (TS 38.211, section 6.4.1.4) repeats every
+1,024 lags earlier, and with any number of symbols block 0 holds the prefix
+echo of such a path: the part of the last symbol's prefix that comes before
+the next symbol's dropped prefix. A comb-K SRS (TS 38.211, section 6.4.1.4) repeats every
 1,024/K samples, so each path and each image has a replica every
 T = 1,024/K lags, and a replica before a path is stronger than the path.
 The spine therefore reads the profile again after the search and chooses
@@ -196,6 +198,11 @@ d - mT, m > 0 (comb)         (1,024 + P - d), P the symbol's own prefix
 d - D - mT (comb)            (d - D - mT) for each symbol
 d - D + mT (comb)            (d - D) for each symbol
 ============================ ================================================
+
+A path beyond lag 1,023 casts its prefix echo in block 0 at block lag
+d - 1,096 with min(72, d - 1,096) for the last symbol, or for a delay of
+1,024 to 1,095 at lag d - 1,024 with 1,096 - d, next to the N-1 copies of
+the symbols that another symbol follows.
 
 D is the image offset, 72, or 88 where the prefix between the two bodies is
 long. Block 1 repeats the table in its own lags u = L - 1,024 - o, with o of
@@ -249,17 +256,23 @@ path without a lag of its own is reported with its image's lag and value,
 and a block-1 lag past the profile's last lag (o of 16, block lags 1,008
 to 1,023) with a value of zero.
 
-The previous symbol's copy: with N above 1, two blocks, a chosen lag L in
-block 0 and L detected (16 * n * S[L] > A * Z), the sums
-x(L) + x(L - D0) and x(L + C) + x(L + C - D1) are compared for C of 1,024
-and then 1,040 (the copy of a symbol with a long prefix). The first C whose
-sum is as large as L's makes the path at L + C the reported one. A path in
-block 0 has N copies there and N-1 in block 1, and a path beyond lag 1,023
-has N in block 1 and N-1 copies in block 0, so the larger sum is the path.
-
 The result of a candidate is its path's delay (the lag in block 0, the lag
 plus 72 in block 1, or base + v + D, plus 72 in block 1, for a path without
 a lag of its own), the lag whose value it reports and that value.
+
+The copy rule: with two blocks, a result whose reported lag L lies in
+block 0 is compared with block 1, with any N. With q = L mod T, block 0's
+sum is x over the lags q + mT and q - D0 + mT, and block 1's sum for a
+shift C is x over the lags C + q + mT and C + q - D1 + mT that lie in the
+profile, for m from 0 to K-1 (x is zero below lag 0; with K = 1 the sums
+are x(L) + x(L - D0) and x(L + C) + x(L + C - D1)). C is 1,024 and then
+1,040 (the copy of a symbol with a long prefix). The first C whose sum is
+larger than block 0's moves the path: the strongest lag of that sum (the
+highest x, the lowest lag on a tie) is judged as a new candidate by the
+rules above without the copy rule, and its result is the candidate's. A
+path in block 0 has N copies there and N-1 in block 1, and a path beyond
+lag 1,023 has N in block 1 and in block 0 N-1 copies and its echo, so the
+larger sum is the path.
 
 The second run
 ~~~~~~~~~~~~~~
@@ -270,12 +283,14 @@ image or copy. If the first candidate's path lies at a profile lag (its
 delay, less 72 from delay 1,096 on) beyond the second run's peak, and that
 peak is not in the replica class of the path or of its image in the same
 block, the second peak is judged as a candidate too, and the earlier of the
-two paths (the lower delay, the first on a tie) is reported.
+two paths (the lower delay, the first on a tie) is reported. The second
+peak's copy rule moves nothing: where it would, the second run reports no
+path and the first one stands.
 
-The spine reads the profile once for each candidate's members and once for
-its chosen lag and copies, so an occasion takes two or four reads after the
-CFAR's. The products need 64 bits (x is at most 40 bits, F and E at most 22
-bits).
+The spine reads the profile once for each candidate's members, once for the
+copy rule where it applies and once for the members of the lag that it
+moves to, so an occasion takes one to five reads after the CFAR's. The
+products need 64 bits (x is at most 40 bits, F and E at most 22 bits).
 
 What the rules cannot tell apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -412,12 +412,14 @@ def occasion_offsets(marks, settings):
         gap=(HALF, HALF + LONG_OFFSET - 1) if next_long and blocks == 2 else None)
 
 
-def resolve(profile, settings, offsets, candidate, noise):
+def resolve(profile, settings, offsets, candidate, noise, copies='move'):
     """Return (delay, lag, value) of the path that explains the candidate lag.
 
     The candidate's replica class (A), the class one image offset later (B)
     and the class one offset earlier hold every lag that the rules read
-    before the copy rule.
+    before the copy rule. With copies 'move' the copy rule judges the lag
+    that it finds as a new candidate, once, with the rule off; with 'drop' a
+    path that the rule would move is not reported (None).
     """
     symbols = settings['symbols']
     period = HALF // settings['comb']
@@ -459,24 +461,47 @@ def resolve(profile, settings, offsets, candidate, noise):
     lag = base + chosen
     delay = lag if base == 0 else lag + SHORT_PREFIX
     if virtual:
-        return delay, lag - delta, profile[lag - delta]
-    value = profile[lag] if lag < len(profile) else 0
+        delay, lag, value = delay, lag - delta, profile[lag - delta]
+    else:
+        value = profile[lag] if lag < len(profile) else 0
 
-    # Take a block 0 path that crosses the first crossing lag's threshold as
-    # the previous symbol's copy when block 1 holds as much 1,024 or 1,040
-    # lags later, each with its image and without the noise
-    noise_sum, cells = noise
-    detected = 16 * cells * value > settings['scale'] * noise_sum
-    if base == 0 and symbols > 1 and settings['blocks'] == 2 and detected:
-        here = lag_excess(profile, lag, noise) + lag_excess(profile, lag - offsets['image0'], noise)
-        for copy in (HALF, HALF + LONG_OFFSET):
-            later = lag + copy
-            if later >= len(profile):
-                continue
-            there = lag_excess(profile, later, noise) + lag_excess(profile, later - offsets['image1'], noise)
-            if there >= here:
-                return later + SHORT_PREFIX, later, profile[later]
+    # The copy rule: a block-0 path whose classes hold less than the same
+    # classes 1,024 or 1,040 lags later is the previous symbols' copy or the
+    # prefix echo of a later path. Judge the strongest of those later lags.
+    if base == 0 and settings['blocks'] == 2 and copies != 'off':
+        moved = copy_move(profile, settings, offsets, lag, noise)
+        if moved is not None:
+            if copies == 'drop':
+                return None
+            return resolve(profile, settings, offsets, moved, noise, copies='off')
     return delay, lag, value
+
+
+def copy_lags(lag, period, delta, shift):
+    """Return the lags of the classes of a lag and of its image, moved by shift."""
+    phase = lag % period
+    return ([shift + phase + m * period for m in range(HALF // period)],
+            [shift + phase - delta + m * period for m in range(HALF // period)])
+
+
+def copy_move(profile, settings, offsets, lag, noise):
+    """Return the lag to judge where block 1 holds more than block 0, else None.
+
+    The lag's class and its image's class in block 0 (lags of the profile,
+    with x zero below lag 0) are compared with the same classes C = 1,024
+    and then 1,040 lags later, taken with block 1's image offset. The first
+    C whose sum is larger gives its strongest lag, the lowest on a tie.
+    """
+    period = HALF // settings['comb']
+    own, images = copy_lags(lag, period, offsets['image0'], 0)
+    here = sum(lag_excess(profile, l, noise) for l in own + images)
+    for copy in (HALF, HALF + LONG_OFFSET):
+        own, images = copy_lags(lag, period, offsets['image1'], copy)
+        lags = sorted(l for l in own + images if 0 <= l < len(profile))
+        there = sum(lag_excess(profile, l, noise) for l in lags)
+        if there > here:
+            return max(lags, key=lambda l: (lag_excess(profile, l, noise), -l))
+    return None
 
 
 def path_position(delay):
@@ -671,8 +696,8 @@ def leading_edge(profile, settings, offsets, candidate, second, noise):
     """
     delay, lag, value = resolve(profile, settings, offsets, candidate, noise)
     if second is not None and path_position(delay) > second and not explained(second, delay, settings, offsets):
-        other = resolve(profile, settings, offsets, second, noise)
-        if other[0] < delay:
+        other = resolve(profile, settings, offsets, second, noise, copies='drop')
+        if other is not None and other[0] < delay:
             return other
     return delay, lag, value
 

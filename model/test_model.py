@@ -578,15 +578,65 @@ class LeadingEdge(unittest.TestCase):
         self.check(6222, [1000], 2, 1, 1000)
         self.check(5572, [350], 1, 1, 350)
 
-    @unittest.expectedFailure
     def test_repeats_beyond_delay_two_thousand(self):
-        """Known miss: the block-0 copy's own lag is too weak to judge, and its image at 2,008 is reported."""
+        # The block-0 copy's own lag is too weak to cross, and the copy rule
+        # compares it with block 1 all the same
         self.check(7080, [2080], 2, 1, 2080)
 
     def test_nothing_found_in_noise_alone(self):
         for seed in range(90, 94):
             report = run_occasion(seed, [300], 1, 2, amplitudes=[0.0])
             self.assertEqual(report['found'], 0, 'seed %d' % seed)
+
+
+def run_clean_path(seed, delay, symbols, comb, body_rms, noise):
+    """One path at one delay, every antenna with its own phase, random-phase
+    subcarriers of the comb at body_rms, noise per component at noise, and
+    the CFAR at 8 cells a side, guard 3 and scale 0x80."""
+    rng = random.Random(seed)
+    body = waveform.qpsk_body(rng, body_rms, comb=comb)
+    reference = waveform.reference_from_body(body)
+    channel = waveform.random_paths(rng, [delay], [1.0])
+    transmission = dict(first=0, count=symbols, body=body, channel=channel)
+    beats, marks = waveform.build_stream(rng, symbols + 3, 2, 8, [transmission], noise)
+    settings = settings_for(symbols, window=8, guard=3, first_mark=marks[0], comb=comb)
+    blocks = srs_model.search_blocks(beats, settings, reference)
+    settings['power_shift'] = srs_model.fit_power_shift(blocks, settings)
+    return srs_model.search(beats, settings, reference)
+
+
+class EchoesAndCopies(unittest.TestCase):
+    """Single clean paths beyond lag 1,023 whose block-0 echo or copy, or a
+    replica of it, crosses first. Each expects the path's delay."""
+
+    def check(self, seed, delay, symbols, comb, body_rms, noise):
+        report = run_clean_path(seed, delay, symbols, comb, body_rms, noise)
+        print('  delay %d, %d symbol(s), comb %d, body %d, noise %d: candidate %d, edge %d'
+              % (delay, symbols, comb, body_rms, noise, report['candidate'], report['edge']))
+        self.assertEqual(report['edge'], delay, 'seed %d' % seed)
+
+    def test_prefix_echo_of_one_symbol(self):
+        # The path's own prefix before the next symbol's dropped prefix
+        # correlates in block 0 at lag d - 1,096 (d - 1,024 below 1,096)
+        for delay, noise in ((1030, 500), (1050, 500), (1302, 500), (1426, 500), (1515, 500),
+                             (1537, 500), (1200, 1000), (1500, 1000), (2000, 1000), (2090, 500)):
+            with self.subTest(delay=delay, noise=noise):
+                self.check(2100 + delay % 97, delay, 1, 1, 1500, noise)
+
+    def test_comb_copy_at_or_below_the_image_offset(self):
+        # The block-0 copy at u = d - 1,096 is never judged, and a replica
+        # one period later is the strongest member of its class
+        for comb, symbols, delay in ((2, 3, 1100), (2, 3, 1150), (2, 3, 1200), (2, 2, 1104),
+                                     (4, 2, 1100), (4, 4, 1228), (4, 3, 1158), (2, 4, 1197)):
+            with self.subTest(comb=comb, symbols=symbols, delay=delay):
+                self.check(2200 + delay % 89 + symbols, delay, symbols, comb, 1500, 1500)
+
+    def test_copy_image_beyond_delay_two_thousand(self):
+        # The block-0 copy's image crosses first and its own lag does not
+        for symbols, delay, noise in ((4, 2025, 3000), (2, 2056, 2100), (3, 2057, 2100),
+                                      (4, 2066, 2100), (3, 2087, 2100)):
+            with self.subTest(symbols=symbols, delay=delay):
+                self.check(2300 + delay % 83 + symbols, delay, symbols, 1, 1500, noise)
 
 
 class GapFalseAlarms(unittest.TestCase):

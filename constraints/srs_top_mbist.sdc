@@ -5,7 +5,7 @@ set ring_period 10000
 set sample_budget 400
 set report_budget 480
 set ring_budget 4000
-set scan_budget 90
+set scan_budget 81
 
 create_clock -name clk -period $clk_period [get_ports clk]
 create_clock -name ring_clk -period $ring_period [get_ports ring_clk]
@@ -16,8 +16,8 @@ source constraints/srs_derates.sdc
 
 # Put the collars on their BIST side. The scan ports are static here: the
 # tester holds the scan inputs, and test_mode low holds the scan outputs low.
-# They keep a nominal budget of a tenth of the period so that every endpoint
-# stays constrained.
+# They keep a nominal budget of 81 ps, a tenth of the period rounded down, so
+# that every endpoint stays constrained.
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 1 [get_ports mbist_mode]

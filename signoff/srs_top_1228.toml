@@ -26,7 +26,7 @@ name = "mbist"
 sdc = ["constraints/srs_top_mbist.sdc"]
 
 # Scan ports outside shift: static, held by the tester and by test_mode, with
-# a nominal budget of a tenth of the period only so that every endpoint
+# a nominal budget of 81 ps, a tenth of the period rounded down, only so that every endpoint
 # stays constrained
 [[timing.port]]
 name = ["scan_in*", "scan_out*"]

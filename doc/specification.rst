@@ -254,14 +254,17 @@ at v + D if a path at v would cast an image clear of the noise
 distance of 32. In block 1 a path is never moved past block lag 1,023. A
 path without a lag of its own is reported with its image's lag and value,
 and a block-1 lag past the profile's last lag (o of 16, block lags 1,008
-to 1,023) with a value of zero.
+to 1,023) with a value of zero. Only a member above D can be taken as an
+image.
 
 The result of a candidate is its path's delay (the lag in block 0, the lag
 plus 72 in block 1, or base + v + D, plus 72 in block 1, for a path without
 a lag of its own), the lag whose value it reports and that value.
 
 The copy rule: with two blocks, a result whose reported lag L lies in
-block 0 is compared with block 1, with any N. With q = L mod T, block 0's
+block 0 is compared with block 1, with any N. L is the lag of the path that
+the rules took (v + D after a move), or its image's lag for a path without a
+lag of its own. With q = L mod T, block 0's
 sum is x over the lags q + mT and q - D0 + mT, and block 1's sum for a
 shift C is x over the lags C + q + mT and C + q - D1 + mT that lie in the
 profile, for m from 0 to K-1 (x is zero below lag 0; with K = 1 the sums
@@ -299,7 +302,7 @@ What the rules cannot tell apart
   the copy rule is not applied.
 - The copy rule assumes that the occasion's first symbol is the first that
   the UE sends. If the UE sent the symbol before as well, the two counts are
-  equal and either lag can be reported.
+  equal, and a path beyond lag 1,023 can be reported at its block-0 copy.
 - Two paths exactly D apart, whose powers happen to match the image ratio,
   are taken as one path and its image.
 - A weaker path within W + G lags before a stronger one lies among the
@@ -308,12 +311,17 @@ What the rules cannot tell apart
 - The CFAR compares each lag with its local mean only. At a high SNR the
   sidelobes of a strong path, about -30 dB with every subcarrier and about
   -13 dB for the truncated correlations of a comb-2 sequence, cross the
-  threshold ahead of the path and are reported as paths.
-- With a comb, the own peak and the images of a path differ by the last
-  symbol's term only, which is 1/N of the power, and the rules need the
-  image and the path well clear of the noise. With eight replicas the
-  replica before a path lies within a factor of 1.2 to 1.7 of its image
-  ratio, so noise can choose it.
+  threshold ahead of the path and are reported as paths. For one symbol,
+  every subcarrier at 1,500 LSB rms and a path at delay 1,024 to 2,099
+  (``model/edge_sweep.py``, 90 cases), the delay is reported in 78 cases
+  with noise of 500 LSB rms per component, where the peak stands 1,400 to
+  4,700 times over the mean noise, and in 88 with noise of 1,000. The
+  misses looked at are sidelobes 18 to 27 dB below the peak.
+- A comb path is judged only while its own lag exceeds 4 F(v) / E(v) times
+  the mean noise (about 41 for one symbol at delay 300). Below that its
+  strongest replica is reported, mostly the one before it. With eight
+  replicas the replica before a path lies within a factor of 1.2 to 1.7 of
+  its image ratio, so noise can choose it.
 - With a comb, two paths whose replicas interleave are judged in the
   candidate's classes only, and a path in another class is found only as a
   second run.
@@ -324,9 +332,8 @@ What the rules cannot tell apart
   after one of the searched symbols), the rules take the offset of 72 and
   the images split between two offsets. A one-path case at delay 600 over
   two symbols before and after a long prefix reports 584.
-- With repeated symbols and a path beyond delay 2,000, the block-0 copy's
-  own lag is too weak to judge and its image can be reported, 72 lags
-  early.
+- The copy rule moves no second run. Where it would, the first path is
+  reported, even if the path behind the second run lies earlier.
 
 Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from

@@ -273,17 +273,18 @@ Ports                               Dir   Clock        func, mbist     shift    
 ``rpt_tlast``
 ``ring_in``, ``ring_rst_n``         in    ``ring_clk`` 4,000 ps        4,000 ps
 ``ring_out``                        out   ``ring_clk`` 4,000 ps        4,000 ps   4 fF
-``scan_in[75:0]``                   in    ``clk``      81 ps, static   4,000 ps
-``scan_out[75:0]``                  out   ``clk``      81 ps, held low 4,000 ps   4 fF
-``scan_in[77:76]``,                 both  ``ring_clk`` 4,000 ps        4,000 ps   4 fF
-``scan_out[77:76]``
+``scan_in[79:0]``                   in    ``clk``      81 ps, static   4,000 ps
+``scan_out[79:0]``                  out   ``clk``      81 ps, held low 4,000 ps   4 fF
+``scan_in[81:80]``,                 both  ``ring_clk`` 4,000 ps        4,000 ps   4 fF
+``scan_out[81:80]``
 ``test_mode``, ``mbist_mode``,      in    ``clk``      constant        4,000 ps
 ``scan_en``
 ``rst_n``                           in    none         813.8 ps bound  4,000 ps
 =================================== ===== ============ =============== ========== =====
 
-Outside shift the scan ports are static and keep a nominal budget of a tenth
-of the period only so that every endpoint stays constrained. The last two
+Outside shift the scan ports are static and keep a nominal budget of 81 ps,
+a tenth of the period rounded down, only so that every endpoint stays
+constrained. The last two
 chains are the ring node's, on ``ring_clk``, and keep the ring's budget. The
 crossings and the two resets carry the block's only exceptions: each is a
 ``set_max_delay -ignore_clock_latency`` with a ``set_false_path -hold``.
@@ -323,14 +324,16 @@ outside shift, so they carry no budget there.
 Resets
 ------
 
-Both resets assert asynchronously and release through synchronizers. Each must
-stay low for its minimum length with both clocks running.
+Each reset acts from the second edge of its own clock after it falls, and is
+released through a synchronizer. Each must stay low for its minimum length
+with both clocks running.
 
 ============== ====================== ==================================================
 Reset          Minimum length         After release
 ============== ====================== ==================================================
-``rst_n``      128 ``clk`` cycles     the core accepts samples from the fourth ``clk``
-                                      edge after ``rst_n`` rises
+``rst_n``      128 ``clk`` cycles     ``smp_tready`` rises at the fourth ``clk`` edge
+                                      after ``rst_n`` rises, so the first beat is
+                                      taken at the fifth
 ``ring_rst_n`` 8 ``ring_clk`` cycles  the ring node accepts requests no later than 4
                                       ``ring_clk`` cycles after the later of the two
                                       resets rises
@@ -473,7 +476,7 @@ Scan test
 Hold ``test_mode`` high for the whole test, which holds every clock gate
 open, and keep ``mbist_mode`` low. Hold ``scan_en`` high while you shift.
 Shift runs at 100 MHz on both ``clk`` and ``ring_clk``. The block has
-``TOP_SCAN_CHAINS`` chains, 78 in all, in this order:
+``TOP_SCAN_CHAINS`` chains, 82 in all, in this order:
 
 ================= ================================= ============ =========
 Scan ports        Chains                            Clock        Map
@@ -482,8 +485,8 @@ Scan ports        Chains                            Clock        Map
                   partition, a = 0 to 3
                   (``u_part_nw``, ``u_part_ne``,
                   ``u_part_sw``, ``u_part_se``)
-64 to 75          the spine's core chains           ``clk``      top
-76 and 77         the ring node's chains            ``ring_clk`` top
+64 to 79          the spine's 16 core chains        ``clk``      top
+80 and 81         the ring node's chains            ``ring_clk`` top
 ================= ================================= ============ =========
 
 Every chain holds at most 400 flops and lies inside one partition or the
@@ -491,11 +494,9 @@ spine. Scan port 16a + c of a partition chain runs straight to pin
 ``scan_in[c]`` of its partition, and the partition's map, with its flop names
 under the instance, holds for all four instances. In a map, order 0 is the
 flop that ``scan_in`` drives, and the highest order drives ``scan_out``. The
-number of rows of a chain is its length L. The flops of the reset
-synchronizers are in no chain, nor are the three spare flops that release
-1.5 wires (the report queue's ``held`` register and the two stages of
-``STATUS`` bit 7's synchronizer), so the chains and their maps are release
-1.4's.
+number of rows of a chain is its length L. The retiming flops of the reset
+synchronizers, the report queue's ``held`` register and the two stages of
+``STATUS`` bit 7's synchronizer are scan flops in these chains.
 
 The ASAP7 scan flop (SDFH) has only an inverted output, so every flop passes
 its bit on inverted. A bit that enters ``scan_in[k]`` leaves ``scan_out[k]``

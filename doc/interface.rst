@@ -91,9 +91,10 @@ stays open and its repeats leave unaccepted until the held word has been
 written. The core then carries it out, and its repeat is accepted as usual.
 Every other request waits behind it meanwhile, because the transfer is open.
 
-While ``ring_rst_n`` is low, or while the core is in reset as
-``STATUS.CORE_RESET`` shows, every beat is forwarded unchanged and no request
-is accepted. After a reset the ring node takes requests again once both
+While ``ring_rst_n`` is low, or while the core is in reset, every beat is
+forwarded unchanged and no request is accepted. A request that the node
+takes at the first ``ring_clk`` edge after ``ring_rst_n`` falls is still
+carried out, and from the second edge none is. After a reset the ring node takes requests again once both
 resets have ended and the core's reset has crossed to ``ring_clk``. Resets
 gives how long that takes.
 
@@ -125,7 +126,8 @@ Index   Name             Domain Access  Contents
 0x018   ``REF_ADDR``     core   RW      bits 8:0: reference word written next, or
                                         the held word's address while one is held
 0x019   ``REF_COMMIT``   core   W       commits ``REF_DATA0`` to ``REF_DATA7`` as the
-                                        word at ``REF_ADDR``
+                                        word at ``REF_ADDR``; reads as zero, and a
+                                        read commits nothing
 0x01A   ``COMB``         core   RW      bits 1:0: transmission comb K = 2^code
                                         (1, 2, 4 or 8)
 0x020   ``MBIST_FAIL0``  core   R       fail bits of macros 0 to 15
@@ -143,7 +145,7 @@ to 0x80 (a factor of 8), ``CFAR_WINDOW``, which resets to 2 (8 cells), and
 === ================ =========================================================
 Bit Name             Set while
 === ================ =========================================================
-0   ``CORE_RESET``   the core is in reset
+0   ``CORE_RESET``   reads 0: no request is accepted while the core is in reset
 1   ``BUSY``         an occasion is armed or being searched, until its report is queued
 2   ``REF_PENDING``  a committed reference word is held and not yet written
 3   ``MBIST_DONE``   the last memory BIST run has finished; clears at its start
@@ -276,7 +278,7 @@ Beat Bits     Field
 0    7:0      ``TAG`` of the occasion, as copied at ``ARM``
 0    8        ``FOUND``: some lag crossed the threshold
 0    27:16    leading edge: delay of the reported path in samples from
-              the body start, 0 to 2,119 (zero if not found)
+              the body start, 0 to 2,135 (zero if not found)
 0    43:32    lag of the reported path (zero if not found)
 1    33:0     summed profile value at that lag (zero if not found)
 2    39:0     noise sum Z of the first crossing lag (zero if not found)
@@ -287,7 +289,9 @@ Other bits are zero. The reported path is the one that the specification's
 leading-edge rules choose from the peak of the first run of crossing lags.
 Its delay equals its lag in block 0 and its lag plus 72 in block 1. A path
 of delay 1,024 to 1,095 has no lag of its own, and the lag and value are
-then those of its image, 72 lags earlier (88 after a long prefix). Z and n
+then those of its image, 72 lags earlier (88 after a long prefix). With o
+of 16 a block-1 path can lie at block lag 1,023, which is delay 2,135 at lag
+2,063, past the profile's last lag, and its value is then zero. Z and n
 leave out the lags that no symbol covers, and n counts only the cells used.
 
 The report output runs on the ungated clock and obeys the AXI4-Stream rules:
@@ -315,9 +319,10 @@ report that completes while two are held is dropped, ``OVERFLOW`` is set and
 ``DROP_COUNT`` counts it. ``CLEAR_OVERFLOW`` clears both. The search never
 waits for the consumer.
 
-A core reset empties the queue and the stage: a beat that is valid when
-``rst_n`` falls is withdrawn (``rpt_tvalid`` falls, see Resets) and never
-sent, and the rest of that report and the reports held are lost. After the
+A core reset empties the queue and the stage. Beats taken at the first two
+``clk`` edges after ``rst_n`` falls are sent. From the second edge
+``rpt_tvalid`` is low, and the rest of that report and the reports held are
+lost. After the
 reset the first beat sent is the first beat of a new report. ``rpt_tready``
 may take any value during the reset.
 
@@ -414,7 +419,8 @@ reload.
 Resets
 ------
 
-Both resets assert asynchronously and release through synchronizers.
+Each reset acts from the second edge of its own clock after it falls, and
+is released through a synchronizer.
 
 ============== =============================== ===========================================
 Reset          Minimum length                  What it clears
@@ -433,8 +439,9 @@ both resets low together for at least 128 ``clk`` cycles with both clocks
 running: ``ref_pending`` and ``REF_ADDR`` clear only while both are low, and
 after scan every register holds shift data.
 
-A core reset alone leaves the ring forwarding, refusing every request until
-``STATUS.CORE_RESET`` falls, and an open transfer is abandoned. The reference
+A core reset alone leaves the ring forwarding, refusing every request,
+``ID`` and ``STATUS`` reads included, until the node takes requests again
+(see below), and an open transfer is abandoned. The reference
 spectrum stays in its macros. ``smp_tready`` and ``rpt_tvalid`` are low from
 the second ``clk`` edge after ``rst_n`` falls, and stay low until the reset
 ends. Their value before that edge is undefined at power-up.
@@ -443,8 +450,8 @@ A ring reset alone leaves the core running: an armed occasion is still
 searched and reported. A transfer that the core had already carried out
 stays done, and one that it had not is dropped.
 
-The core accepts samples from the fourth ``clk`` edge after ``rst_n``
-rises. The ring node accepts requests no later than 4 ``ring_clk`` cycles
+``smp_tready`` rises at the fourth ``clk`` edge after ``rst_n`` rises, so
+the first beat is taken at the fifth. The ring node accepts requests no later than 4 ``ring_clk`` cycles
 after the later of the two resets rises, because the core's reset reaches the
 ring through a synchronizer.
 
@@ -499,13 +506,18 @@ Other requests while a word is held         carried out as usual
 ``REF_ADDR`` read while a word is held      the held word's address
 Settings write while an occasion is armed   written, used from the next ``ARM``
 ``ARM`` while busy or in BIST               ignored, ``ARM_REFUSED`` set
-Ring request during either reset            forwarded unchanged, not accepted
+Ring request during either reset            carried out if the node takes it at the first
+                                            ``ring_clk`` edge after ``ring_rst_n`` falls,
+                                            from the second edge and during a core reset
+                                            forwarded unchanged, not accepted
 Either reset alone while a word is held     the word stays held and is written once the
                                             reference is not locked
 Both resets low at once, a word held        the word is dropped, ``REF_ADDR`` returns to zero
 ``rpt_tready`` low across an occasion's end the report waits in the queue; the search goes on
 A third report while two are held           the new one is dropped, ``OVERFLOW`` and
                                             ``DROP_COUNT``
+``CLEAR_OVERFLOW`` in the cycle of a drop   ``OVERFLOW`` stays set and ``DROP_COUNT``
+                                            reads 1
 ``MBIST_START`` during a search             ignored (``mbist_mode`` is low)
 ``MBIST_START`` during a BIST run           ignored
 Two requests to the block in flight         the first opens its transfer, the second is

@@ -581,10 +581,9 @@ top-level stream check in the script's runs.
 Limits
 ------
 
-* The interface document has ``smp_tready`` and ``rpt_tvalid`` low "from the
-  first cycle of the reset". The core reset passes two retiming flops after
-  its synchronizer, so both fall at the third ``clk`` edge after ``rst_n``
-  falls, and the bench allows this.
+* ``smp_tready`` and ``rpt_tvalid`` fall at the second ``clk`` edge after
+  ``rst_n`` falls, as the interface document gives it, and the bench
+  allows this.
 * The window of the checkerboard fault relies on the measured lead of the
   BIST sweep over the ring's acceptance of the start (Memory BIST faults).
 * A collar's compare is checked at one bit of each byte in a run of

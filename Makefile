@@ -29,6 +29,7 @@ test-units:
 	tests/unit/fft/run.sh
 	tests/unit/part/run.sh
 	tests/unit/spine/run.sh
+	tests/reset/run.sh
 
 # Tests of the sign-off draw's surviving mutants: each must pass on the RTL
 # and fail on its mutant, or the mutant must be proved equivalent.

@@ -153,6 +153,17 @@ module tb_ring;
     core_status[2] <= ref_pending;
   end
 
+  // Log each transfer that the core acknowledges
+  logic                   ack_before = 1'b0;
+  logic [26:0]            acknowledged [$];
+
+  always @(posedge clk) begin
+    if (xfer_ack === 1'b1 && ack_before !== 1'b1) begin
+      acknowledged.push_back({xfer_write, xfer_index, xfer_data});
+    end
+    ack_before = xfer_ack;
+  end
+
   // Check every beat two ring cycles after it entered
   always @(posedge ring_clk) begin
     in_now = ring_in;
@@ -320,6 +331,159 @@ module tb_ring;
     check_read(INDEX_TAG, 16'h00C3, "TAG after a reset");
   endtask
 
+  function automatic string transfer_text(input logic [26:0] transfer);
+    string direction;
+    direction = "read";
+    if (transfer[26]) begin
+      direction = "write";
+    end
+    return $sformatf("%s of %03h with %04h", direction, transfer[25:16], transfer[15:0]);
+  endfunction
+
+  // Three masters share the ring, one slot each, and an unaccepted beat
+  // enters again three ring cycles later. The CFAR_SCALE read arrives in the
+  // cycle after a transfer closes, while the node still sees its acknowledge.
+  task automatic ring_order();
+    localparam int SLOTS = 3;
+    localparam int LIMIT = 90;
+    string name [SLOTS];
+    logic [RING_BITS-1:0] beat [SLOTS];
+    logic [15:0] answer [SLOTS];
+    int opened [SLOTS];
+    int opens [SLOTS];
+    int accepted [SLOTS];
+    bit sent [LIMIT + 2];
+    bit ack_at_read;
+    int tag_slot;
+    string outcome;
+    logic [26:0] expected [$];
+    logic [RING_BITS-1:0] returned;
+
+    name = '{"master 0 SYMBOLS write", "master 2 CFAR_SCALE read", "master 1 TAG write"};
+    beat = '{36'hCAC116871, 36'h8AC140000, 36'hCAC16753C};
+    for (int s = 0; s < SLOTS; s++) begin
+      opened[s] = -1;
+      opens[s] = 0;
+      accepted[s] = -1;
+      answer[s] = 'x;
+    end
+    foreach (sent[c]) begin
+      sent[c] = 1'b0;
+    end
+    ack_at_read = 1'b0;
+
+    // Set values that the scenario changes or reads
+    write_register(INDEX_CFAR_SCALE, 16'h00A7);
+    write_register(INDEX_TAG, 16'h0011);
+    write_register(INDEX_SYMBOLS, 16'h0000);
+
+    // Open master 0's transfer and wait for its acknowledge
+    send(beat[0], returned);
+    if (returned[33]) begin
+      fail("SYMBOLS write accepted on its first request");
+    end
+    for (int c = 0; c < 20; c++) begin
+      @(negedge ring_clk);
+      if (u_node.xfer_request && u_node.ack_seen) begin
+        break;
+      end
+    end
+    if (!(u_node.xfer_request && u_node.ack_seen)) begin
+      fail("SYMBOLS write never acknowledged");
+    end
+    acknowledged.delete();
+
+    // Drive the slots, sampling the node in mid-cycle c, where ring_out
+    // holds the outcome of cycle c - 1
+    ring_in = beat[0];
+    sent[0] = 1'b1;
+    for (int c = 0; c < LIMIT; c++) begin
+      @(negedge ring_clk);
+      if (c == 1) begin
+        ack_at_read = u_node.ack_seen;
+      end
+      if (sent[c] && u_node.start) begin
+        opens[c % SLOTS]++;
+        if (opened[c % SLOTS] < 0) begin
+          opened[c % SLOTS] = c;
+        end
+      end
+      if (c > 0 && sent[c - 1]) begin
+        outcome = "refused";
+        if (ring_out[33] === 1'b1) begin
+          outcome = $sformatf("accepted with %04h", ring_out[15:0]);
+          accepted[(c - 1) % SLOTS] = c - 1;
+          answer[(c - 1) % SLOTS] = ring_out[15:0];
+        end
+        if (opened[(c - 1) % SLOTS] == c - 1) begin
+          outcome = {outcome, ", opened the transfer"};
+        end
+        $display("ring cycle n+%0d: %s %s", c - 1, name[(c - 1) % SLOTS], outcome);
+      end
+      if (accepted[(c + 1) % SLOTS] < 0) begin
+        ring_in = beat[(c + 1) % SLOTS];
+        sent[c + 1] = 1'b1;
+      end else begin
+        ring_in = '0;
+      end
+    end
+    ring_in = '0;
+    repeat (40) @(posedge clk);
+
+    // Check the order in the ring
+    if (!ack_at_read) begin
+      fail("acknowledge of the closed transfer no longer seen at n+1, the case is not covered");
+    end
+    if (accepted[0] != 0 || opens[0] != 0) begin
+      fail($sformatf("%s accepted at n+%0d, opened %0d transfers", name[0], accepted[0], opens[0]));
+    end
+    if (opened[1] != 1) begin
+      fail($sformatf("%s at n+1 opened no transfer, first opened at n+%0d", name[1], opened[1]));
+    end
+    if (opened[2] >= 0 && (accepted[1] < 0 || opened[2] < accepted[1])) begin
+      fail($sformatf("%s opened a transfer at n+%0d, before the read was accepted at n+%0d", name[2], opened[2],
+                     accepted[1]));
+    end
+    if (accepted[2] >= 0 && (accepted[1] < 0 || accepted[2] < accepted[1])) begin
+      fail($sformatf("%s accepted at n+%0d, before the read at n+%0d", name[2], accepted[2], accepted[1]));
+    end
+    tag_slot = accepted[1] + 1;
+    while (tag_slot % SLOTS != 2) begin
+      tag_slot++;
+    end
+    if (accepted[1] >= 0 && opened[2] != tag_slot) begin
+      fail($sformatf("%s opened at n+%0d, not at its first slot n+%0d after the read's acceptance", name[2],
+                     opened[2], tag_slot));
+    end
+    for (int s = 0; s < SLOTS; s++) begin
+      if (accepted[s] < 0) begin
+        fail($sformatf("%s never accepted", name[s]));
+      end else if (s > 0 && (opens[s] != 1 || accepted[s] <= opened[s])) begin
+        fail($sformatf("%s opened %0d transfers, the first at n+%0d, accepted at n+%0d", name[s], opens[s],
+                       opened[s], accepted[s]));
+      end
+    end
+    if (answer[1] !== 16'h00A7) begin
+      fail($sformatf("CFAR_SCALE read returned %h, expected 00a7", answer[1]));
+    end
+
+    // Check that the core carried out each request once, in the ring's order
+    expected = '{{1'b0, INDEX_CFAR_SCALE, 16'h0000}, {1'b1, INDEX_TAG, 16'h753C}};
+    if (acknowledged != expected) begin
+      foreach (acknowledged[i]) begin
+        $display("core acknowledged %s", transfer_text(acknowledged[i]));
+      end
+      fail($sformatf("core acknowledged %0d transfers, expected the CFAR_SCALE read, then the TAG write",
+                     acknowledged.size()));
+    end
+    if (symbols !== 2'd1 || tag !== 8'h3C || cfar_scale !== 8'hA7) begin
+      fail($sformatf("SYMBOLS %h, TAG %h, CFAR_SCALE %h after the three requests", symbols, tag, cfar_scale));
+    end
+    check_read(INDEX_TAG, 16'h003C, "TAG after the three requests");
+    $display("tb_ring: three masters: accepted at n+%0d, n+%0d and n+%0d, read opened at n+%0d, TAG write at n+%0d",
+             accepted[0], accepted[1], accepted[2], opened[1], opened[2]);
+  endtask
+
   initial begin
     int seed;
     logic [15:0] value;
@@ -484,6 +648,9 @@ module tb_ring;
       fail("ring not open within 4 ring cycles of the core reset");
     end
     check_read(INDEX_TAG, 16'h0000, "TAG after a core reset");
+
+    // Order of requests from three masters just after a transfer closes
+    ring_order();
 
     // Resets in each cycle of a transfer
     for (int which = 0; which < 3; which++) begin

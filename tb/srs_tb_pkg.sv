@@ -72,6 +72,9 @@ package srs_tb_pkg;
 
   typedef logic [2:0][63:0] report_t;
 
+  // Copy rule of one candidate: off, moving the path, or dropping a path that it would move
+  typedef enum {COPY_OFF, COPY_MOVE, COPY_DROP} copy_rule_e;
+
   // Offsets that the prefixes of an occasion's marks give the leading-edge rules
   typedef struct {
     int image0;
@@ -497,9 +500,9 @@ package srs_tb_pkg;
       return (x > 0) ? x : 0;
     endfunction
 
-    // Path, reported lag and value that explain a candidate lag
-    function automatic void resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells,
-                                    int comb, int scale, output int delay, output int lag, output longint value);
+    // Path, reported lag and value of a candidate by its classes alone
+    function automatic void judge(int occasion, offsets_t offsets, int candidate, longint noise, int cells, int comb,
+                                  output int delay, output int lag, output longint value);
       int symbols;
       int period;
       int base;
@@ -512,8 +515,6 @@ package srs_tb_pkg;
       int distance;
       int later;
       bit beyond;
-      longint here;
-      longint there;
       symbols = setting("symbols", occasion);
       period = BLOCK_LAGS / comb;
       if (candidate < BLOCK_LAGS) begin
@@ -582,29 +583,78 @@ package srs_tb_pkg;
       if (beyond) begin
         lag -= delta;
         value = value_at(occasion, lag);
-        return;
+      end else begin
+        value = (lag < profile_lags()) ? value_at(occasion, lag) : 0;
       end
-      value = (lag < profile_lags()) ? value_at(occasion, lag) : 0;
+    endfunction
 
-      // The previous symbol's copy, 1,024 or 1,040 lags on, where block 1 holds as much with its image and
-      // without the noise. The chosen lag must cross the first crossing lag's threshold.
-      if (base == 0 && symbols > 1 && setting("blocks", occasion) == 2 &&
-          16 * longint'(cells) * value > longint'(scale) * noise) begin
-        here = lag_excess(occasion, lag, noise, cells) + lag_excess(occasion, lag - offsets.image0, noise, cells);
-        for (int copy = BLOCK_LAGS; copy <= BLOCK_LAGS + LONG_OFFSET; copy += LONG_OFFSET) begin
-          later = lag + copy;
-          if (later >= profile_lags()) begin
+    // Lag that the copy rule moves a block-0 result to, or -1
+    function automatic int copy_move(int occasion, offsets_t offsets, int lag, longint noise, int cells, int comb);
+      int period;
+      int phase;
+      int strongest;
+      int lags [$];
+      longint here;
+      longint there;
+      longint best;
+      longint x;
+      period = BLOCK_LAGS / comb;
+      phase = lag % period;
+
+      // Classes of the lag and of its image in block 0
+      here = 0;
+      for (int m = 0; m < comb; m++) begin
+        here += lag_excess(occasion, phase + m * period, noise, cells);
+        here += lag_excess(occasion, phase - offsets.image0 + m * period, noise, cells);
+      end
+
+      // The same classes 1,024 and then 1,040 lags on, inside the profile
+      for (int copy = BLOCK_LAGS; copy <= BLOCK_LAGS + LONG_OFFSET; copy += LONG_OFFSET) begin
+        lags.delete();
+        for (int m = 0; m < comb; m++) begin
+          lags.push_back(copy + phase + m * period);
+        end
+        for (int m = 0; m < comb; m++) begin
+          lags.push_back(copy + phase - offsets.image1 + m * period);
+        end
+        there = 0;
+        strongest = -1;
+        best = 0;
+        foreach (lags[i]) begin
+          if (lags[i] >= profile_lags()) begin
             continue;
           end
-          there = lag_excess(occasion, later, noise, cells) + lag_excess(occasion, later - offsets.image1, noise, cells);
-          if (there >= here) begin
-            lag = later;
-            delay = lag + SHORT_PREFIX_SAMPLES;
-            value = value_at(occasion, lag);
-            return;
+          x = lag_excess(occasion, lags[i], noise, cells);
+          there += x;
+          if (strongest < 0 || x > best || (x == best && lags[i] < strongest)) begin
+            strongest = lags[i];
+            best = x;
           end
         end
+        if (there > here) begin
+          return strongest;
+        end
       end
+      return -1;
+    endfunction
+
+    // Path that explains a candidate lag, after the copy rule; 0 where the rule drops it
+    function automatic bit resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells, int comb,
+                                   copy_rule_e copies, output int delay, output int lag, output longint value);
+      int moved;
+      judge(occasion, offsets, candidate, noise, cells, comb, delay, lag, value);
+      if (copies == COPY_OFF || lag >= BLOCK_LAGS || setting("blocks", occasion) != 2) begin
+        return 1'b1;
+      end
+      moved = copy_move(occasion, offsets, lag, noise, cells, comb);
+      if (moved < 0) begin
+        return 1'b1;
+      end
+      if (copies == COPY_DROP) begin
+        return 1'b0;
+      end
+      judge(occasion, offsets, moved, noise, cells, comb, delay, lag, value);
+      return 1'b1;
     endfunction
 
     // Profile lag of a path's delay
@@ -697,12 +747,13 @@ package srs_tb_pkg;
       end
       candidate = peak_lag;
 
-      resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, scale, delay, lag, peak_value);
+      void'(resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, COPY_MOVE, delay, lag, peak_value));
 
-      // A second run before the first candidate's path, outside its classes, can hold an earlier path
+      // A second run before the first candidate's path, outside its classes, can hold an earlier path. A second
+      // peak that the copy rule would move gives no path.
       if (second_run && second >= 0 && path_lag(delay) > second && !explained(second, delay, offsets, comb)) begin
-        resolve(occasion, offsets, second, edge_noise, edge_cells, comb, scale, second_delay, second_lag, second_value);
-        if (second_delay < delay) begin
+        if (resolve(occasion, offsets, second, edge_noise, edge_cells, comb, COPY_DROP, second_delay, second_lag,
+                    second_value) && second_delay < delay) begin
           delay = second_delay;
           lag = second_lag;
           peak_value = second_value;

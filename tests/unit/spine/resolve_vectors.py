@@ -5,17 +5,24 @@ Each case holds the settings and offset flags of one occasion, the CFAR's
 candidate, second candidate and noise, the expected (delay, lag, value) of
 leading_edge() with the number of profile reads it takes, and the summed
 profile. Cases come from whole model searches and from random profiles, some
-of them shaped so that an image lies near the expected ratio.
+of them shaped so that an image lies near the expected ratio. With --cases,
+each whole search with two blocks is also written as a case folder, with
+other CFAR settings and combs of its profile as further occasions, and the
+same settings for the profiles of tests/cases, for the testbench package's
+copy of the rules.
 """
 
 import argparse
+import glob
 import os
 import random
+import re
 import sys
 
 ROOT = os.path.dirname(os.path.dirname(os.path.dirname(os.path.dirname(os.path.abspath(__file__)))))
 sys.path.insert(0, os.path.join(ROOT, 'model'))
 
+import gen_cases  # noqa: E402
 import srs_model  # noqa: E402
 import test_model  # noqa: E402
 import waveform  # noqa: E402
@@ -31,11 +38,25 @@ def second_round(profile, settings, offsets, candidate, second, noise):
             and not srs_model.explained(second, delay, settings, offsets))
 
 
+def round_reads(profile, settings, offsets, candidate, noise, copies):
+    """Return the profile reads of one round: the candidate's members, the
+    copy rule's classes where its reported lag lies in block 0 of two, and
+    the members of the lag that the rule moves to."""
+    lag = srs_model.resolve(profile, settings, offsets, candidate, noise, copies='off')[1]
+    if settings['blocks'] != 2 or lag >= HALF:
+        return 1
+    if copies == 'move' and srs_model.copy_move(profile, settings, offsets, lag, noise) is not None:
+        return 3
+    return 2
+
+
 def expected_result(profile, settings, offsets, candidate, second, noise):
     """Return leading_edge()'s result and the number of profile reads."""
     result = srs_model.leading_edge(profile, settings, offsets, candidate, second, noise)
-    rounds = 2 if second_round(profile, settings, offsets, candidate, second, noise) else 1
-    return result, 2 * rounds
+    reads = round_reads(profile, settings, offsets, candidate, noise, 'move')
+    if second_round(profile, settings, offsets, candidate, second, noise):
+        reads += round_reads(profile, settings, offsets, second, noise, 'drop')
+    return result, reads
 
 
 def flags_of(offsets):
@@ -59,11 +80,40 @@ def model_occasion(seed, delays, symbols, slot, blocks, comb=1, noise=4000, ampl
     settings['power_shift'] = srs_model.fit_power_shift(blocks_found, settings)
     report = srs_model.search(beats, settings, reference)
     offsets = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    report['stream'] = (beats, reference)
+    return report, settings, offsets
+
+
+def clean_path_occasion(seed, delay, symbols, comb, body_rms, noise):
+    """Search one clean path as test_model.run_clean_path() does."""
+    rng = random.Random(seed)
+    body = waveform.qpsk_body(rng, body_rms, comb=comb)
+    reference = waveform.reference_from_body(body)
+    channel = waveform.random_paths(rng, [delay], [1.0])
+    transmission = dict(first=0, count=symbols, body=body, channel=channel)
+    beats, marks = waveform.build_stream(rng, symbols + 3, 2, 8, [transmission], noise)
+    settings = test_model.settings_for(symbols, window=8, guard=3, first_mark=marks[0], comb=comb)
+    blocks = srs_model.search_blocks(beats, settings, reference)
+    settings['power_shift'] = srs_model.fit_power_shift(blocks, settings)
+    report = srs_model.search(beats, settings, reference)
+    offsets = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    report['stream'] = (beats, reference)
     return report, settings, offsets
 
 
 def case_from_search(seed, delays, symbols, slot, blocks, comb=1, noise=4000):
     report, settings, offsets = model_occasion(seed, delays, symbols, slot, blocks, comb, noise)
+    label = 'search d=%s N=%d K=%d slot %d' % (delays, symbols, comb, slot)
+    return case_from_report(label, report, settings, offsets)
+
+
+def case_from_clean_path(seed, delay, symbols, comb, noise):
+    report, settings, offsets = clean_path_occasion(seed, delay, symbols, comb, 1500, noise)
+    label = 'clean d=%d N=%d K=%d noise %d' % (delay, symbols, comb, noise)
+    return case_from_report(label, report, settings, offsets)
+
+
+def case_from_report(label, report, settings, offsets):
     profile = report['profile']
     noise_pair = (report['noise_sum'], report['noise_cells'])
     second = report['second_candidate']
@@ -71,13 +121,12 @@ def case_from_search(seed, delays, symbols, slot, blocks, comb=1, noise=4000):
         result, reads = expected_result(profile, settings, offsets, report['candidate'], second, noise_pair)
         # The report packs the same result, so check the two agree
         if (report['edge'], report['peak_lag'], report['peak_value']) != result:
-            raise RuntimeError('report and leading_edge() differ for delays %s' % delays)
+            raise RuntimeError('report and leading_edge() differ for %s' % label)
     else:
         result, reads = (0, 0, 0), 0
-    label = 'search d=%s N=%d K=%d slot %d' % (delays, symbols, comb, slot)
     return dict(label=label, found=report['found'], candidate=report['candidate'] if report['found'] else 0,
                 second=second, noise=noise_pair, settings=settings, offsets=offsets, profile=profile,
-                result=result, reads=reads)
+                result=result, reads=reads, stream=report['stream'], report_beats=report['beats'])
 
 
 def random_offsets(rng, settings):
@@ -300,7 +349,16 @@ def search_cases(blocks):
             continue
         seed += 1
         cases.append(case_from_search(seed, delays, symbols, slot, blocks, comb))
-        print('resolve_vectors: %s gives %s' % (cases[-1]['label'], cases[-1]['result']), flush=True)
+        print('resolve_vectors: %s gives %s in %d reads' % (cases[-1]['label'], cases[-1]['result'],
+                                                          cases[-1]['reads']), flush=True)
+
+    # Clean paths beyond lag 1,023 whose block-0 echo, copy or copy's image
+    # crosses first, with the seeds of the model's own tests and a few more
+    if blocks == 2:
+        for seed, delay, symbols, comb, noise in clean_path_plans():
+            cases.append(case_from_clean_path(seed, delay, symbols, comb, noise))
+            print('resolve_vectors: %s gives %s in %d reads' % (cases[-1]['label'], cases[-1]['result'],
+                                                              cases[-1]['reads']), flush=True)
     # A weak path under heavy noise leaves no crossing
     seed += 1
     report, settings, offsets = model_occasion(seed, [300], 1, 2, blocks, noise=4000, amplitudes=[0.0])
@@ -308,6 +366,33 @@ def search_cases(blocks):
                       second=None, noise=(report['noise_sum'], report['noise_cells']), settings=settings,
                       offsets=offsets, profile=report['profile'], result=(0, 0, 0), reads=0))
     return cases
+
+
+def clean_path_plans():
+    """Return (seed, delay, symbols, comb, noise) of the clean-path searches."""
+    plans = []
+
+    # One symbol with every subcarrier, the prefix echo leading
+    for delay, noise in ((1030, 500), (1050, 500), (1302, 500), (1426, 500), (1515, 500),
+                         (1537, 500), (1200, 1000), (1500, 1000), (2000, 1000), (2090, 500)):
+        plans.append((2100 + delay % 97, delay, 1, 1, noise))
+    for delay, noise in ((1090, 700), (1650, 800), (1880, 600), (2060, 900)):
+        plans.append((2400 + delay % 97, delay, 1, 1, noise))
+
+    # Combs of 2 and 4, a replica of the block-0 copy leading
+    for comb, symbols, delay in ((2, 3, 1100), (2, 3, 1150), (2, 3, 1200), (2, 2, 1104),
+                                 (4, 2, 1100), (4, 4, 1228), (4, 3, 1158), (2, 4, 1197)):
+        plans.append((2200 + delay % 89 + symbols, delay, symbols, comb, 1500))
+    for comb, symbols, delay in ((2, 2, 1250), (4, 3, 1240), (4, 4, 1130), (2, 4, 1170)):
+        plans.append((2500 + delay % 89 + symbols, delay, symbols, comb, 1500))
+
+    # Repeats beyond delay 2,000, the block-0 copy's image leading
+    for symbols, delay, noise in ((4, 2025, 3000), (2, 2056, 2100), (3, 2057, 2100),
+                                  (4, 2066, 2100), (3, 2087, 2100)):
+        plans.append((2300 + delay % 83 + symbols, delay, symbols, 1, noise))
+    for symbols, delay, noise in ((2, 2090, 2500), (3, 2035, 3000), (4, 2080, 2400), (2, 2030, 2700)):
+        plans.append((2600 + delay % 83 + symbols, delay, symbols, 1, noise))
+    return plans
 
 
 def empty_cases(rng, blocks, count):
@@ -324,7 +409,87 @@ def empty_cases(rng, blocks, count):
     return cases
 
 
+def cfar_variants(rng, settings, count):
+    """Return copies of an occasion's settings with other CFAR settings and combs."""
+    variants = []
+    for _ in range(count):
+        variant = dict(settings)
+        variant.update(window=rng.choice((2, 4, 8, 16)), guard=rng.randint(0, 7), scale=rng.randint(16, 255),
+                       tag=rng.randint(0, 255), comb=rng.choice(srs_model.COMBS))
+        variants.append(variant)
+    return variants
+
+
+def write_folder(folder, beats, occasions):
+    """Write a case folder of (settings, report beats, profile) occasions."""
+    os.makedirs(folder, exist_ok=True)
+    header = '// written by tests/unit/spine/resolve_vectors.py\n'
+    with open(os.path.join(folder, 'samples.hex'), 'w') as out:
+        out.write(header)
+        out.writelines('%x %032x\n' % beat for beat in beats)
+    with open(os.path.join(folder, 'settings.txt'), 'w') as out:
+        out.write('# written by tests/unit/spine/resolve_vectors.py\noccasions %d\n' % len(occasions))
+        for settings, _, _ in occasions:
+            out.writelines('%s %d\n' % (key, settings[key]) for key in gen_cases.SETTING_KEYS)
+    with open(os.path.join(folder, 'expected.hex'), 'w') as out:
+        out.write(header)
+        for _, report_beats, _ in occasions:
+            out.writelines('%016x\n' % beat for beat in report_beats)
+    with open(os.path.join(folder, 'profile.hex'), 'w') as out:
+        out.write(header)
+        for _, _, profile in occasions:
+            out.writelines('%09x\n' % value for value in profile)
+
+
+def variant_occasions(rng, beats, settings, profile, count):
+    """Return the model's reports of a profile under other CFAR settings."""
+    offsets = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    occasions = []
+    for variant in cfar_variants(rng, settings, count):
+        report = srs_model.report_from_profiles([profile], variant, offsets)
+        occasions.append((variant, report['beats'], profile))
+    return occasions
+
+
+def write_rule_cases(folder, cases, seed, count):
+    """Write case folders for the package's rules and a list of every folder to check."""
+    rng = random.Random(seed * 7919 + 17)
+    folders = []
+    os.makedirs(folder, exist_ok=True)
+
+    # The generated cases as they are, and their profiles under other settings
+    for source in sorted(glob.glob(os.path.join(ROOT, 'tests', 'cases', '*', 'expected.hex'))):
+        name = os.path.basename(os.path.dirname(source))
+        beats, _, occasions, _, profiles = gen_cases.load_case(os.path.dirname(source))
+        folders.append(os.path.join('tests', 'cases', name))
+        variants = []
+        for settings, profile in zip(occasions, profiles):
+            variants += variant_occasions(rng, beats, settings, profile, count)
+        write_folder(os.path.join(folder, name + '_settings'), beats, variants)
+        folders.append(os.path.join(folder, name + '_settings'))
+
+    # Each whole search, then its profile under other settings
+    for case in cases:
+        if 'stream' not in case:
+            continue
+        beats = case['stream'][0]
+        settings = dict(case['settings'], reference=0)
+        occasions = [(settings, case['report_beats'], case['profile'])]
+        occasions += variant_occasions(rng, beats, settings, case['profile'], count)
+        name = re.sub('[^A-Za-z0-9]+', '_', case['label']).strip('_')
+        if os.path.join(folder, name) in folders:
+            raise RuntimeError('two searches named %s' % name)
+        write_folder(os.path.join(folder, name), beats, occasions)
+        folders.append(os.path.join(folder, name))
+    with open(os.path.join(folder, 'list.txt'), 'w') as out:
+        out.writelines(path + '\n' for path in folders)
+    return len(folders)
+
+
 def write(path, cases, blocks):
+    with open(os.path.splitext(path)[0] + '.labels', 'w') as out:
+        for index, case in enumerate(cases):
+            out.write('%d %s, %d reads\n' % (index, case['label'], case['reads']))
     with open(path, 'w') as out:
         out.write('%x %x\n' % (len(cases), HALF * blocks))
         for case in cases:
@@ -348,11 +513,13 @@ def main():
     parser.add_argument('--random', type=int, default=600)
     parser.add_argument('--seed', type=int, default=1)
     parser.add_argument('--no-search', action='store_true', help='leave out the whole model searches')
+    parser.add_argument('--cases', help='folder for case folders of the package rules check')
+    parser.add_argument('--settings', type=int, default=6, help='other CFAR settings for each case profile')
     args = parser.parse_args()
 
     rng = random.Random(args.seed)
-    cases = [] if args.no_search else search_cases(args.blocks)
-    cases += empty_cases(rng, args.blocks, 4)
+    searches = [] if args.no_search else search_cases(args.blocks)
+    cases = searches + empty_cases(rng, args.blocks, 4)
     cases += [random_case(rng, args.blocks, index) for index in range(args.random)]
     cases += [fallback_case(rng, args.blocks, index) for index in range(args.random // 4)]
     rng.shuffle(cases)
@@ -361,9 +528,13 @@ def main():
     counts = dict(found=0, copy=0, block1=0, past_end=0, closest=0, strongest=0)
     counts['after image'] = 0
     counts['beyond'] = 0
+    counts['moved'] = 0
     counts['second round'] = 0
     counts['second earlier'] = 0
+    counts['second dropped'] = 0
+    reads = [0] * 6
     for case in cases:
+        reads[case['reads']] += 1
         if not case['found']:
             continue
         counts['found'] += 1
@@ -371,13 +542,23 @@ def main():
         counts['copy'] += case['candidate'] < HALF and case['result'][1] >= HALF
         counts['block1'] += case['candidate'] >= HALF
         counts['past_end'] += case['result'][1] >= len(case['profile'])
-        first = srs_model.resolve(case['profile'], case['settings'], case['offsets'], case['candidate'], case['noise'])
-        counts['second round'] += case['reads'] == 4
+        profile, settings, offsets, noise = case['profile'], case['settings'], case['offsets'], case['noise']
+        first = srs_model.resolve(profile, settings, offsets, case['candidate'], noise)
+        counts['moved'] += round_reads(profile, settings, offsets, case['candidate'], noise, 'move') == 3
+        if second_round(profile, settings, offsets, case['candidate'], case['second'], noise):
+            counts['second round'] += 1
+            counts['second dropped'] += srs_model.resolve(profile, settings, offsets, case['second'], noise,
+                                                          copies='drop') is None
         counts['second earlier'] += case['result'] != first
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     write(args.out, cases, args.blocks)
     print('resolve_vectors: %d cases to %s, %s' % (len(cases), args.out,
           ', '.join('%s %d' % item for item in counts.items())))
+    print('resolve_vectors: cases with 0 to 5 reads after the CFAR\'s: %s' % ' '.join(str(n) for n in reads))
+    if args.cases:
+        folders = write_rule_cases(args.cases, searches, args.seed, args.settings)
+        print('resolve_vectors: %d case folders for the package rules listed in %s'
+              % (folders, os.path.join(args.cases, 'list.txt')), flush=True)
 
 
 if __name__ == '__main__':

@@ -184,10 +184,20 @@ run_four_state cfar tb_cfar "+seed=$seed" +rounds=1
 
 # Leading-edge resolver against the model, with two blocks and with one
 echo "== resolve vectors"
-if python3 tests/unit/spine/resolve_vectors.py --seed "$seed" --out "$out/resolve_vectors.hex" > "$out/resolve_vectors.log" 2>&1 \
+rm -rf "$out/rules_cases"
+if python3 tests/unit/spine/resolve_vectors.py --seed "$seed" --out "$out/resolve_vectors.hex" \
+        --cases "$out/rules_cases" > "$out/resolve_vectors.log" 2>&1 \
    && python3 tests/unit/spine/resolve_vectors.py --seed "$seed" --blocks 1 \
         --out "$out/resolve_vectors_blocks1.hex" >> "$out/resolve_vectors.log" 2>&1; then
-  grep " cases to " "$out/resolve_vectors.log"
+  grep -E " cases to | reads after | case folders " "$out/resolve_vectors.log"
+
+  # The testbench package's copy of the rules on the model's profiles
+  if build rules tests/unit/spine/rules.f tb_rules; then
+    run rules rules "+list=$out/rules_cases/list.txt"
+    run_broken rules rules_broken "+list=$out/rules_cases/list.txt" +corrupt=1
+  fi
+  run_four_state rules tb_rules "+list=$out/rules_cases/list.txt"
+
   if build resolve tests/unit/spine/resolve.f tb_resolve; then
     run resolve resolve "+seed=$seed"
     run_broken resolve resolve_broken "+seed=$seed" +corrupt=1 +cases=4

@@ -38,7 +38,7 @@ module tb_resolve;
   int                    case_limit = 0;
   int                    settle_most [4];
   int                    occasion_most [4];
-  int                    second_rounds = 0;
+  int                    read_counts [6];
 
   srs_resolve u_dut (
     .clk          (clk),
@@ -161,10 +161,8 @@ module tb_resolve;
         finished = 1;
       end else if (read_request === 1'b1) begin
         requests++;
-        if (requests == 2 || requests == 4) begin
-          if (settle_cycles > settle_most[comb_code]) begin
-            settle_most[comb_code] = settle_cycles;
-          end
+        if (requests > 1 && settle_cycles > settle_most[comb_code]) begin
+          settle_most[comb_code] = settle_cycles;
         end
         pause = $urandom_range(60, 5);
         repeat (pause) begin
@@ -193,16 +191,19 @@ module tb_resolve;
     checked++;
     if (!finished) begin
       complain($sformatf("case %0d: no done within %0d cycles", index, DONE_TIMEOUT));
-    end else if (requests != want_requests) begin
-      complain($sformatf("case %0d: candidate %0d second %0d/%0d: %0d read requests, expected %0d",
-             index, candidate, second_found, second_peak, requests, want_requests));
-    end else if (edge_delay !== 12'(want_delay) || report_lag !== 12'(want_lag) || report_value !== 34'(want_value)) begin
-      complain($sformatf("case %0d: candidate %0d second %0d/%0d N %0d K %0d flags %0d%0d scale %0d: got delay %0d lag %0d value %0d, expected delay %0d lag %0d value %0d",
-             index, candidate, second_found, second_peak, symbols + 1, 1 << comb_code, next_long, after_long, scale,
-             edge_delay, report_lag, report_value, want_delay, want_lag, want_value));
+    end else begin
+      if (requests != want_requests) begin
+        complain($sformatf("case %0d: candidate %0d second %0d/%0d: %0d read requests, expected %0d",
+               index, candidate, second_found, second_peak, requests, want_requests));
+      end
+      if (edge_delay !== 12'(want_delay) || report_lag !== 12'(want_lag) || report_value !== 34'(want_value)) begin
+        complain($sformatf("case %0d: candidate %0d second %0d/%0d N %0d K %0d flags %0d%0d scale %0d: got delay %0d lag %0d value %0d, expected delay %0d lag %0d value %0d",
+               index, candidate, second_found, second_peak, symbols + 1, 1 << comb_code, next_long, after_long, scale,
+               edge_delay, report_lag, report_value, want_delay, want_lag, want_value));
+      end
     end
-    if (requests == 4) begin
-      second_rounds++;
+    if (requests < 6) begin
+      read_counts[requests]++;
     end
 
     // The results must hold after done, and done must drop
@@ -273,10 +274,11 @@ module tb_resolve;
     $fclose(fd);
 
     for (int k = 0; k < 4; k++) begin
-      $display("tb_resolve: comb %0d, at most %0d cycles from the first pass to the second request, %0d from start to done without the read waits",
+      $display("tb_resolve: comb %0d, at most %0d cycles from a pass to the next request, %0d from start to done without the read waits",
                1 << k, settle_most[k], occasion_most[k]);
     end
-    $display("tb_resolve: %0d cases resolved a second candidate", second_rounds);
+    $display("tb_resolve: cases with 0 to 5 reads: %0d %0d %0d %0d %0d %0d", read_counts[0], read_counts[1],
+             read_counts[2], read_counts[3], read_counts[4], read_counts[5]);
     $display("tb_resolve: %0d cases, %0d passed, %0d failed", checked, checked - failed_cases, failed_cases);
     if (errors == 0) begin
       $display("1 passed, 0 failed");

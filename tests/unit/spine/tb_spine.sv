@@ -361,8 +361,8 @@ module tb_spine;
         if (delay != path_lag && delay != path_lag + 72 && delay != path_lag + 88) begin
           fail($sformatf("occasion %0d reports delay %0d for lag %0d", index, delay, path_lag));
         end
-        if (profile_reads != 3 && profile_reads != 5) begin
-          fail($sformatf("occasion %0d read the profile %0d times, expected 3 or 5", index, profile_reads));
+        if (profile_reads < 2 || profile_reads > 6) begin
+          fail($sformatf("occasion %0d read the profile %0d times, expected 2 to 6", index, profile_reads));
         end
       end else if (got[0] !== expected[0] || got[1] !== '0 || profile_reads != 1) begin
         fail($sformatf("occasion %0d without a path reports %h %h after %0d reads", index, got[0], got[1], profile_reads));

@@ -334,7 +334,7 @@ Search of one symbol (specification)             ``search_cycles`` of every occa
 ``search_cycles`` counts ``clk`` cycles from the beat that carries the mark of
 symbol j + 1 + ``BLOCKS`` (j being the last symbol of the occasion), which
 starts the last search, to the first cycle of the first report beat. It
-includes the profile readout, the CFAR, the two extra profile reads of the
+includes the profile readout, the CFAR, the one to five extra profile reads of the
 leading-edge rules and the report queue, so it bounds the search of one
 symbol from above. ``report_latency_cycles`` counts ``clk`` cycles from the
 beat that carries the last sample of symbol j's body (the beat before the

@@ -34,11 +34,12 @@ module srs_resolve
 
   localparam logic [11:0] BLOCK_LAGS = 12'd1024;
   localparam logic [11:0] LAST_LAG = 12'(LAGS - 1);
-  localparam logic [11:0] PROFILE_LAGS = 12'(LAGS);
   localparam logic [6:0] SHORT_IMAGE = 7'(SHORT_PREFIX);
   localparam logic [6:0] LONG_IMAGE = 7'(LONG_PREFIX);
   localparam logic [11:0] LONG_SHIFT = 12'(LONG_PREFIX - SHORT_PREFIX);
   localparam logic [11:0] SPLIT_DELAY = BLOCK_LAGS + 12'(SHORT_PREFIX);
+  localparam logic [12:0] COPY_SHIFT = 13'd1024;
+  localparam logic [12:0] LATE_COPY_SHIFT = 13'(1024 + LONG_PREFIX - SHORT_PREFIX);
   localparam logic [4:0] PASS_DISTANCE = 5'd16;
   localparam logic [5:0] FIT_DISTANCE = 6'd32;
 
@@ -54,15 +55,16 @@ module srs_resolve
     IDLE,
     PLACE_BLOCK,
     PLACE_CLASSES,
-    FIRST_REQUEST,
-    FIRST_PASS,
+    MEMBER_REQUEST,
+    MEMBER_PASS,
     SETTLE,
     CHOOSE,
     LOCATE,
-    SECOND_REQUEST,
-    SECOND_PASS,
+    COPY_REQUEST,
+    COPY_PASS,
     DRAIN,
     DECIDE,
+    MOVE,
     KEEP,
     POSITION,
     EXPLAIN,
@@ -75,6 +77,9 @@ module srs_resolve
   logic                         clock_enable;
   logic                         gclk;
   logic                         second_round;
+  logic                         moved;
+  logic [10:0]                  moved_lag;
+  logic                         copy_rule;
 
   logic [39:0]                  noise;
   logic [5:0]                   cells;
@@ -114,6 +119,7 @@ module srs_resolve
 
   logic [5:0]                   step;
   logic [9:0]                   member_lag;
+  logic [33:0]                  member_value;
   logic                         member_in_b;
   logic                         member_clear;
   logic                         member_own;
@@ -150,6 +156,7 @@ module srs_resolve
   logic                         product_ready;
   logic                         judge_valid;
   logic [9:0]                   judge_lag;
+  logic [33:0]                  judge_value;
   logic                         judge_in_b;
   logic                         judge_judged;
   logic                         judge_image;
@@ -164,7 +171,9 @@ module srs_resolve
   logic                         best_found;
   logic [4:0]                   best_distance;
   logic [9:0]                   best_lag;
+  logic [33:0]                  best_value;
   logic                         best_in_b;
+  logic                         stronger;
   logic                         strongest_found;
   logic [33:0]                  strongest_value;
   logic [9:0]                   strongest_lag;
@@ -172,45 +181,38 @@ module srs_resolve
   logic                         strongest_missing;
   logic [7:0]                   later_fits;
   logic [10:0]                  later_lag;
+  logic [33:0]                  later_value;
   logic [2:0]                   later_key;
   logic                         move_later;
 
   logic [10:0]                  pick;
   logic                         beyond;
   logic [11:0]                  target_lag;
-  logic [11:0]                  image_lag;
-  logic [11:0]                  copy_lag;
-  logic [11:0]                  copy_image_lag;
-  logic [11:0]                  late_copy_lag;
-  logic [11:0]                  late_copy_image_lag;
-  logic [11:0]                  chosen_delay;
-  logic [11:0]                  copy_delay;
-  logic [11:0]                  late_copy_delay;
-  logic                         copy_allowed;
   logic [33:0]                  target_value;
-  logic [33:0]                  copy_value;
-  logic [33:0]                  late_copy_value;
+  logic [11:0]                  chosen_delay;
 
-  logic [2:0]                   pass_select;
-  logic                         pass_target;
-  logic [2:0]                   scaled_select;
-  logic                         scaled_target;
-  logic [2:0]                   excess_select;
+  logic [12:0]                  copy_phase;
+  logic [12:0]                  copy_start [6];
+  logic [12:0]                  copy_offset [6];
+  logic [5:0]                   in_set;
+  logic [5:0]                   pass_select;
+  logic [5:0]                   scaled_select;
+  logic [5:0]                   excess_select;
+  logic [10:0]                  pass_lag;
+  logic [10:0]                  scaled_lag;
+  logic [10:0]                  excess_lag;
   logic [39:0]                  lag_scaled;
   logic [39:0]                  lag_excess;
-  logic [39:0]                  target_scaled;
-  logic [40:0]                  here_sum;
-  logic [40:0]                  copy_sum;
-  logic [40:0]                  late_copy_sum;
+  logic [43:0]                  here_sum;
+  logic [43:0]                  copy_sum;
+  logic [43:0]                  late_copy_sum;
+  logic [39:0]                  copy_top;
+  logic [39:0]                  late_copy_top;
+  logic [10:0]                  copy_top_lag;
+  logic [10:0]                  late_copy_top_lag;
   logic                         pass_busy;
-
-  logic [47:0]                  detect_noise;
-  logic                         detected;
   logic                         copy_wins;
   logic                         late_copy_wins;
-  logic [11:0]                  round_delay;
-  logic [11:0]                  round_lag;
-  logic [33:0]                  round_value;
 
   logic [11:0]                  position;
   logic                         path_low;
@@ -251,8 +253,11 @@ module srs_resolve
     .gated_clk (gclk)
   );
 
-  // Sequence one or two rounds of two reads
+  // Sequence one or two rounds. A round reads the members, then block 1 where
+  // the copy rule applies, and the first round reads the members of the lag
+  // that the rule moves to.
   assign stream_last = in_valid && (stream_lag == LAST_LAG);
+  assign copy_rule = (BLOCKS == 2) && !upper && !moved;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -262,9 +267,9 @@ module srs_resolve
     end else begin
       case (state)
         PLACE_BLOCK: state <= PLACE_CLASSES;
-        PLACE_CLASSES: state <= FIRST_REQUEST;
-        FIRST_REQUEST: state <= FIRST_PASS;
-        FIRST_PASS: begin
+        PLACE_CLASSES: state <= MEMBER_REQUEST;
+        MEMBER_REQUEST: state <= MEMBER_PASS;
+        MEMBER_PASS: begin
           if (stream_last) begin
             state <= SETTLE;
           end
@@ -275,9 +280,9 @@ module srs_resolve
           end
         end
         CHOOSE: state <= LOCATE;
-        LOCATE: state <= SECOND_REQUEST;
-        SECOND_REQUEST: state <= SECOND_PASS;
-        SECOND_PASS: begin
+        LOCATE: state <= copy_rule ? COPY_REQUEST : KEEP;
+        COPY_REQUEST: state <= COPY_PASS;
+        COPY_PASS: begin
           if (stream_last) begin
             state <= DRAIN;
           end
@@ -287,7 +292,14 @@ module srs_resolve
             state <= DECIDE;
           end
         end
-        DECIDE: state <= KEEP;
+        DECIDE: state <= MOVE;
+        MOVE: begin
+          if (!copy_wins && !late_copy_wins) begin
+            state <= KEEP;
+          end else begin
+            state <= second_round ? REPORT : PLACE_BLOCK;
+          end
+        end
         KEEP: state <= second_round ? REPORT : POSITION;
         POSITION: state <= EXPLAIN;
         EXPLAIN: state <= CHECK;
@@ -306,12 +318,30 @@ module srs_resolve
     end
   end
 
+  // Judge the moved lag once, without the copy rule. A second round that
+  // the rule would move reports nothing, and the first round's path stands.
+  always_ff @(posedge gclk) begin
+    if (!rst_n || start) begin
+      moved <= 1'b0;
+    end else if (state == MOVE && (copy_wins || late_copy_wins) && !second_round) begin
+      moved <= 1'b1;
+    end else if (state == CHECK) begin
+      moved <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == MOVE) begin
+      moved_lag <= copy_wins ? copy_top_lag : late_copy_top_lag;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
       read_request <= 1'b0;
       done <= 1'b0;
     end else begin
-      read_request <= !start && ((state == FIRST_REQUEST) || (state == SECOND_REQUEST));
+      read_request <= !start && ((state == MEMBER_REQUEST) || (state == COPY_REQUEST));
       done <= !start && (state == REPORT);
     end
   end
@@ -326,7 +356,15 @@ module srs_resolve
   end
 
   // Place the candidate in its block
-  assign candidate_lag = second_round ? 12'(second_peak) : 12'(candidate);
+  always_comb begin
+    if (second_round) begin
+      candidate_lag = 12'(second_peak);
+    end else if (moved) begin
+      candidate_lag = 12'(moved_lag);
+    end else begin
+      candidate_lag = 12'(candidate);
+    end
+  end
   assign high_block = candidate_lag[10];
   assign near_delta = next_long ? LONG_IMAGE : SHORT_IMAGE;
   assign far_delta = after_long ? LONG_IMAGE : SHORT_IMAGE;
@@ -363,9 +401,9 @@ module srs_resolve
     end
   end
 
-  // Count the lags of each pass, and block lags in the first
+  // Count the lags of each pass, and block lags in a members pass
   always_ff @(posedge gclk) begin
-    if (state == FIRST_REQUEST || state == SECOND_REQUEST) begin
+    if (state == MEMBER_REQUEST || state == COPY_REQUEST) begin
       stream_lag <= '0;
     end else if (in_valid) begin
       stream_lag <= stream_lag + 12'd1;
@@ -390,9 +428,9 @@ module srs_resolve
       s1_b <= 1'b0;
       s1_c <= 1'b0;
     end else begin
-      s1_a <= (state == FIRST_PASS) && in_valid && in_block && (folded_lag == phase_a);
-      s1_b <= (state == FIRST_PASS) && in_valid && in_block && (folded_lag == phase_b) && b_present;
-      s1_c <= (state == FIRST_PASS) && in_valid && in_block && (folded_lag == phase_c) && c_present;
+      s1_a <= (state == MEMBER_PASS) && in_valid && in_block && (folded_lag == phase_a);
+      s1_b <= (state == MEMBER_PASS) && in_valid && in_block && (folded_lag == phase_b) && b_present;
+      s1_c <= (state == MEMBER_PASS) && in_valid && in_block && (folded_lag == phase_c) && c_present;
     end
   end
 
@@ -457,6 +495,7 @@ module srs_resolve
   always_ff @(posedge gclk) begin
     if (load) begin
       member_lag <= s1_lag;
+      member_value <= s1_value;
       member_in_b <= s1_b;
       member_clear <= s1_lag > 10'(delta);
       path_factor <= 40'(s1_value);
@@ -514,6 +553,7 @@ module srs_resolve
   always_ff @(posedge gclk) begin
     if (product_ready) begin
       judge_lag <= member_lag;
+      judge_value <= member_value;
       judge_in_b <= member_in_b;
       judge_judged <= member_clear && member_own && ({2'b00, path_product[61:0]} > {noise_product[61:0], 2'b00});
       judge_image <= (image_product[61:0] != '0);
@@ -536,6 +576,7 @@ module srs_resolve
       best_found <= 1'b1;
       best_distance <= distance[4:0];
       best_lag <= judge_lag;
+      best_value <= judge_value;
       best_in_b <= judge_in_b;
     end
   end
@@ -554,10 +595,12 @@ module srs_resolve
   end
 
   // Keep class A's strongest member, the lowest lag on a tie
+  assign stronger = s1_a && (!strongest_found || (s1_value > strongest_value));
+
   always_ff @(posedge gclk) begin
     if (state == PLACE_BLOCK) begin
       strongest_found <= 1'b0;
-    end else if (s1_a && (!strongest_found || (s1_value > strongest_value))) begin
+    end else if (stronger) begin
       strongest_found <= 1'b1;
       strongest_value <= s1_value;
       strongest_lag <= s1_lag;
@@ -579,20 +622,35 @@ module srs_resolve
   assign later_key = later_lag[9:7] & ~class_mask[9:7];
   assign move_later = strongest_expected && strongest_missing;
 
+  // Keep the value of the member D after the strongest one. It streams
+  // before the next member of A, and a member past the profile's end never
+  // streams, so its value stays zero.
+  always_ff @(posedge gclk) begin
+    if (stronger) begin
+      later_value <= '0;
+    end else if (s1_b && ({1'b0, s1_lag} == later_lag)) begin
+      later_value <= s1_value;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     if (state == CHOOSE) begin
       if (best_found) begin
         pick <= {1'b0, best_lag};
         beyond <= 1'b0;
+        target_value <= best_value;
       end else if (move_later && later_lag[10] && !upper) begin
         pick <= later_lag;
         beyond <= 1'b1;
+        target_value <= strongest_value;
       end else if (move_later && !later_lag[10] && later_fits[later_key]) begin
         pick <= later_lag;
         beyond <= 1'b0;
+        target_value <= later_value;
       end else begin
         pick <= {1'b0, strongest_lag};
         beyond <= 1'b0;
+        target_value <= strongest_value;
       end
     end
   end
@@ -601,144 +659,117 @@ module srs_resolve
     if (state == LOCATE) begin
       target_lag <= base + 12'(beyond ? {1'b0, strongest_lag} : pick);
       chosen_delay <= delay_base + 12'(pick);
-      copy_allowed <= !upper && (repeats != 2'd0) && (BLOCKS == 2) && !beyond;
-      detect_noise <= 48'(noise) * 48'(scale);
     end
   end
 
-  // Place the chosen lag's image and its copies, each with its own image
+  // Place the six lag sets of the copy rule, each of K lags T apart: the
+  // class of the reported lag and that of its image in block 0, then the same
+  // two 1,024 and 1,040 lags later with block 1's image offset. The rule runs
+  // for block-0 paths only, so delta holds block 0's offset. A counter per
+  // set holds the streamed lag less the set's first lag.
+  assign copy_phase = 13'(target_lag[9:0] & class_mask);
+  assign copy_start[0] = copy_phase;
+  assign copy_start[1] = copy_phase - 13'(delta);
+  assign copy_start[2] = copy_phase + COPY_SHIFT;
+  assign copy_start[3] = copy_phase + COPY_SHIFT - 13'(far_delta);
+  assign copy_start[4] = copy_phase + LATE_COPY_SHIFT;
+  assign copy_start[5] = copy_phase + LATE_COPY_SHIFT - 13'(far_delta);
+
   always_ff @(posedge gclk) begin
-    if (state == SECOND_REQUEST) begin
-      image_lag <= target_lag - 12'(delta);
-      copy_lag <= target_lag + BLOCK_LAGS;
-      copy_image_lag <= target_lag + BLOCK_LAGS - 12'(far_delta);
-      late_copy_lag <= target_lag + BLOCK_LAGS + LONG_SHIFT;
-      late_copy_image_lag <= target_lag + BLOCK_LAGS + LONG_SHIFT - 12'(far_delta);
-      copy_delay <= target_lag + BLOCK_LAGS + 12'(SHORT_PREFIX);
-      late_copy_delay <= target_lag + BLOCK_LAGS + LONG_SHIFT + 12'(SHORT_PREFIX);
-    end
-  end
-
-  // Read the chosen lag and its copies after a short and a long prefix
-  always_ff @(posedge gclk) begin
-    if (state == LOCATE) begin
-      target_value <= '0;
-      copy_value <= '0;
-      late_copy_value <= '0;
-    end else if (state == SECOND_PASS && in_valid) begin
-      if (stream_lag == target_lag) begin
-        target_value <= in_data;
-      end
-      if (stream_lag == copy_lag) begin
-        copy_value <= in_data;
-      end
-      if (stream_lag == late_copy_lag) begin
-        late_copy_value <= in_data;
+    for (int set = 0; set < 6; set++) begin
+      if (state == COPY_REQUEST) begin
+        copy_offset[set] <= 13'd0 - copy_start[set];
+      end else if (state == COPY_PASS && in_valid) begin
+        copy_offset[set] <= copy_offset[set] + 13'd1;
       end
     end
   end
 
-  // Sort the six lags into three sums. They are distinct, so at most one
-  // arrives in a cycle and one multiplier serves them all.
+  always_comb begin
+    for (int set = 0; set < 6; set++) begin
+      in_set[set] = (copy_offset[set][12:10] == 3'b000) && ((copy_offset[set][9:0] & class_mask) == '0);
+    end
+  end
+
+  // Carry each lag of a set through the multiplier with its set bits
   always_ff @(posedge gclk) begin
     if (!rst_n || start) begin
       pass_select <= '0;
-      pass_target <= 1'b0;
       scaled_select <= '0;
-      scaled_target <= 1'b0;
       excess_select <= '0;
     end else begin
-      if (state == SECOND_PASS && in_valid) begin
-        pass_select[0] <= (stream_lag == target_lag) || (stream_lag == image_lag);
-        pass_select[1] <= (stream_lag == copy_lag) || (stream_lag == copy_image_lag);
-        pass_select[2] <= (stream_lag == late_copy_lag) || (stream_lag == late_copy_image_lag);
-        pass_target <= (stream_lag == target_lag);
-      end else begin
-        pass_select <= '0;
-        pass_target <= 1'b0;
-      end
+      pass_select <= (state == COPY_PASS && in_valid) ? in_set : 6'd0;
       scaled_select <= pass_select;
-      scaled_target <= pass_target;
       excess_select <= scaled_select;
     end
   end
 
   assign pass_busy = (pass_select != '0) || (scaled_select != '0) || (excess_select != '0);
 
+  always_ff @(posedge gclk) begin
+    pass_lag <= stream_lag[10:0];
+  end
+
   // Take n S, then its excess over Z
   always_ff @(posedge gclk) begin
     if (pass_select != '0) begin
       lag_scaled <= 40'(s1_value) * 40'(cells);
+      scaled_lag <= pass_lag;
     end
     if (scaled_select != '0) begin
       lag_excess <= (lag_scaled > noise) ? lag_scaled - noise : 40'd0;
+      excess_lag <= scaled_lag;
     end
   end
 
+  // Add up block 0's sets and each copy's, and keep each copy's strongest
+  // lag, the lowest on a tie
   always_ff @(posedge gclk) begin
-    if (state == LOCATE) begin
-      target_scaled <= '0;
-    end else if (scaled_target) begin
-      target_scaled <= lag_scaled;
-    end
-  end
-
-  // Add up each lag with its image
-  always_ff @(posedge gclk) begin
-    if (state == LOCATE) begin
+    if (state == COPY_REQUEST) begin
       here_sum <= '0;
       copy_sum <= '0;
       late_copy_sum <= '0;
+      copy_top <= '0;
+      late_copy_top <= '0;
     end else begin
-      if (excess_select[0]) begin
-        here_sum <= here_sum + 41'(lag_excess);
+      if (excess_select[0] || excess_select[1]) begin
+        here_sum <= here_sum + 44'(lag_excess);
       end
-      if (excess_select[1]) begin
-        copy_sum <= copy_sum + 41'(lag_excess);
+      if (excess_select[2] || excess_select[3]) begin
+        copy_sum <= copy_sum + 44'(lag_excess);
+        if (lag_excess > copy_top) begin
+          copy_top <= lag_excess;
+          copy_top_lag <= excess_lag;
+        end
       end
-      if (excess_select[2]) begin
-        late_copy_sum <= late_copy_sum + 41'(lag_excess);
+      if (excess_select[4] || excess_select[5]) begin
+        late_copy_sum <= late_copy_sum + 44'(lag_excess);
+        if (lag_excess > late_copy_top) begin
+          late_copy_top <= lag_excess;
+          late_copy_top_lag <= excess_lag;
+        end
       end
     end
   end
 
-  // Take the later copy where block 1 holds as much without the noise and
-  // the chosen lag crosses the first crossing lag's threshold
-  assign detected = {4'd0, target_scaled, 4'd0} > detect_noise;
-
+  // Move the path where a copy holds more than block 0, the earlier copy first
   always_ff @(posedge gclk) begin
     if (state == DECIDE) begin
-      copy_wins <= copy_allowed && detected && (copy_lag < PROFILE_LAGS) && (copy_sum >= here_sum);
-      late_copy_wins <= copy_allowed && detected && (late_copy_lag < PROFILE_LAGS) && (late_copy_sum >= here_sum);
+      copy_wins <= copy_sum > here_sum;
+      late_copy_wins <= late_copy_sum > here_sum;
     end
   end
 
   // Keep the first round's path, or the second's where it is earlier
-  always_comb begin
-    if (copy_wins) begin
-      round_delay = copy_delay;
-      round_lag = copy_lag;
-      round_value = copy_value;
-    end else if (late_copy_wins) begin
-      round_delay = late_copy_delay;
-      round_lag = late_copy_lag;
-      round_value = late_copy_value;
-    end else begin
-      round_delay = chosen_delay;
-      round_lag = target_lag;
-      round_value = target_value;
-    end
-  end
-
   always_ff @(posedge gclk) begin
     if (!rst_n || start) begin
       edge_delay <= '0;
       report_lag <= '0;
       report_value <= '0;
-    end else if (state == KEEP && (!second_round || round_delay < edge_delay)) begin
-      edge_delay <= round_delay;
-      report_lag <= round_lag;
-      report_value <= round_value;
+    end else if (state == KEEP && (!second_round || chosen_delay < edge_delay)) begin
+      edge_delay <= chosen_delay;
+      report_lag <= target_lag;
+      report_value <= target_value;
     end
   end
 

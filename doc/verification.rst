@@ -678,7 +678,8 @@ shows any of them at the ports:
 * The copy rule's ``copy_delay`` in ``srs_resolve`` loaded in every cycle
   instead of in ``SECOND_REQUEST`` alone. It is computed from the chosen lag,
   which is loaded one state earlier and not again before the round's result
-  is kept, so it holds the same value whenever it is read.
+  is kept, so it holds the same value whenever it is read. The register is
+  gone since release 1.6's copy rule, and the mutant with it.
 
 The partition's draw left seven survivors in run P9. One of them, the BIST
 controller's read flag kept through a core reset, is now caught by the core

@@ -17,7 +17,6 @@ mutants=(
   "026 gate_close gates_close"
   "030 bist_launch launch_cycle"
   "090 readout readout_length"
-  "105 proof -"
 )
 
 killed=0
@@ -76,7 +75,6 @@ for entry in "${mutants[@]}"; do
     fi
     grep -E 'Verdict' "$log" | sed 's/.*\] //' | cut -c1-160
     case "$number" in
-      105) sequential=$root/tests/mutants/top/prove_copy_delay.sh ;;
       *) sequential="" ;;
     esac
     if [ -n "$sequential" ] &&

@@ -1229,3 +1229,43 @@ of the folded lines: seven fail the locked bench, two fail the unit bench,
 and one (the order of the ``REVISION`` and pending cases of the read
 multiplexer) is proved to act as the original, since the node accepts no
 ``REVISION`` read while a transfer is open.
+
+Tests of the release 1.6 mends
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Three faults of release 1.6's first base layers each have a test that
+failed on the RTL before its mend and passes after it.
+
+================================ ============================================ ==========================
+Test                             Rule                                         Before the mend
+================================ ============================================ ==========================
+``tb_ring``, three masters       a core request in the ring cycle after a     the read opened nothing
+(``tests/unit/spine``)           close opens the transfer, and the next       at n+1 and the ``TAG``
+                                 request is refused until its repeat is       write opened at n+2
+                                 accepted; no request lost or done twice
+``tests/reset/run.sh``           a core reset in the multiply step of block   the FFT's reference check
+                                 0 or block 1 (16 points, 6,300 to 7,000      fired about 5 ``clk``
+                                 cycles after the search's mark) fires no     cycles after ``rst_n`` fell
+                                 assertion, and the next occasion reports
+                                 as the model
+``EchoesAndCopies``              one clean path beyond lag 1,023 whose        the echo, a replica or the
+(``model/test_model.py``)        block-0 echo or copy crosses first is        copy's image was reported
+                                 reported at its delay                        (for example 513 for 1,537)
+``tb_resolve`` vectors           the resolver equals the model on 35 whole    126 cases differed in
+                                 searches of those shapes besides the random  delay
+                                 and fallback cases, with the new read count
+``tb_rules``                     the bench package's copy of the rules        the old package differed
+                                 equals the model on 637 occasions            on 219
+================================ ============================================ ==========================
+
+``tests/reset/run.sh`` runs ``srs_top`` with the locked bench's ring driver,
+sample source and report monitor, in Verilator and in the four-state
+simulator, and fails on any failed assertion in the log. None of the
+partition's other assertions fired at any of the 16 reset points. The
+prefix-echo test keeps three cases at noise 500 as an expected failure: a
+sidelobe of the path crosses as a second run and is reported (the
+specification's section What the rules cannot tell apart).
+
+``make bench`` passes 55 of 55 runs with the mended resolver. The largest
+``search_cycles`` is 38,339 (``repeats_late`` in ``late``, six profile
+reads, limit 39,456), and the workload's is 32,145.

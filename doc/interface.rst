@@ -43,7 +43,11 @@ antennas 0 to 3 in that order, then the spine's core chains, then its
 Samples are 16-bit two's complement I and Q. Every beat carries one sample of
 each antenna at 30.72 Msps, so beats arrive every 40 cycles on average (36
 in release 1.5 and earlier, at 1,105.92 MHz). The
-block never stalls the stream in operation. A beat with ``smp_tuser[0]`` set
+block never stalls the stream in operation. Beats may come back to back, as
+long as the stream runs at most 32 beats ahead of one every 40 cycles: a
+window load of 512 ring words has 13 cycles to spare, and every fourth beat
+writes a ring word, which delays a load read of the same macro by a
+cycle. A beat with ``smp_tuser[0]`` set
 starts a symbol at its prefix. Symbols are 1,096 samples (72-sample prefix)
 or 1,112 samples (88-sample prefix) long, and the stream must mark every
 symbol while an occasion is armed or running.

@@ -574,26 +574,31 @@ Known limits
 The leading-edge rules cannot tell every case apart. The specification lists
 them in its section What the rules cannot tell apart:
 
-- With one butterfly unit the profile ends at lag 1,023, and the previous
-  symbol's copy rule is not applied.
+- With one butterfly unit the profile ends at lag 1,023, and the copy rule is
+  not applied.
 - The copy rule assumes that the occasion's first symbol is the first that the
-  UE sends. Otherwise either copy's lag can be reported.
+  UE sends. Otherwise a path beyond lag 1,023 can be reported at its block-0
+  copy.
 - Two paths exactly D apart, whose powers happen to match the image ratio, are
   taken as one path and its image.
 - A weaker path within W + G lags before a stronger one can be masked or
   merged into its run, as in any cell-averaging CFAR.
 - At a high SNR the sidelobes of a strong path can cross the threshold ahead
-  of it and are reported as paths.
-- With a comb, the own peak and the images of a path differ by 1/N of the
-  power, and with eight replicas noise can choose the replica before a path.
+  of it and are reported as paths. With one symbol and a path beyond lag
+  1,023 whose peak stands 1,400 to 4,700 times over the mean noise, this
+  happened in 12 of 90 model cases.
+- A comb path is judged only while its own lag exceeds 4 F(v) / E(v) times
+  the mean noise (about 41 for one symbol at delay 300), and below that its
+  strongest replica is reported. With eight replicas noise can choose the
+  replica before a path.
 - With a comb, a path in a class other than the candidate's is found only as
   a second run.
 - A path whose own lag carries less than the noise is found from its image
   only where the image is the strongest member of its class.
 - With prefixes that differ within the occasion, the rules take the offset of
   72, and the images split between two offsets.
-- With repeated symbols and a path beyond delay 2,000, the image of its
-  block-0 copy can be reported, 72 lags early.
+- The copy rule moves no second run. Where it would, the first path is
+  reported, even if the path behind the second run lies earlier.
 
 The kit's macros have a typical Liberty view only, used at every corner with
 a derate of 10%. Their power is the specification's estimate (6.0 mW for

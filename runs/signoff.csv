@@ -19,8 +19,8 @@ srs_part,timed_endpoints,26371
 srs_part,wire_length_um,304518
 srs_part_1228,bench_mbist_cycles,5177
 srs_part_1228,bench_register_closed_ring_cycles,4
-srs_part_1228,bench_report_latency_cycles,111668
-srs_part_1228,bench_search_cycles,32144
+srs_part_1228,bench_report_latency_cycles,111669
+srs_part_1228,bench_search_cycles,32145
 srs_part_1228,cell_area_um2,3976.42
 srs_part_1228,core_area_um2,17262.7
 srs_part_1228,die_area_um2,17262.7
@@ -53,20 +53,20 @@ srs_top,timed_endpoints,41633
 srs_top,wire_length_um,318621
 srs_top_1228,bench_mbist_cycles,5177
 srs_top_1228,bench_register_closed_ring_cycles,4
-srs_top_1228,bench_report_latency_cycles,111668
-srs_top_1228,bench_search_cycles,32144
-srs_top_1228,cell_area_um2,4796.63
+srs_top_1228,bench_report_latency_cycles,111669
+srs_top_1228,bench_search_cycles,32145
+srs_top_1228,cell_area_um2,4836.84
 srs_top_1228,core_area_um2,83517
 srs_top_1228,die_area_um2,83517
 srs_top_1228,excepted_endpoints,1086
 srs_top_1228,exceptions,17
-srs_top_1228,hold_slack_ns,0.008582
+srs_top_1228,hold_slack_ns,0.009174
 srs_top_1228,max_delays_ns,10.8138
 srs_top_1228,period_ns,0.8138
-srs_top_1228,setup_slack_ns,0.011797
-srs_top_1228,synth_cells,26871
-srs_top_1228,timed_endpoints,41651
-srs_top_1228,wire_length_um,318685
+srs_top_1228,setup_slack_ns,0.015668
+srs_top_1228,synth_cells,26381
+srs_top_1228,timed_endpoints,42491
+srs_top_1228,wire_length_um,326207
 srs_top_eco,bench_mbist_cycles,5177
 srs_top_eco,bench_register_closed_ring_cycles,4
 srs_top_eco,bench_report_latency_cycles,111668

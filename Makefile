@@ -52,6 +52,7 @@ powerup:
 # Check that the committed cases equal what the model writes
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
+	$(PYTHON) model/gen_extra_cases.py --check
 
 # Run every top-level bench run in the simulator
 bench:

@@ -10,9 +10,11 @@ cpus=${MUTANT_CPUS:-0-3}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-# Number, bench (or a proof), and the check whose message must end the mutant's run
+# Number, bench (or a proof), the check whose message must end the mutant's run,
+# and the bench's plusargs, if any
 mutants=(
   "003 mbist_done done_after_reset"
+  "010 edge report_sent +case=edge_1008,comb8_240"
   "018 store_clocks macro_read_clock"
   "026 gate_close gates_close"
   "030 bist_launch launch_cycle"
@@ -29,22 +31,24 @@ stage() {
   mkdir -p "$dir/tb" "$dir/tests/mutants"
   cp -r "$root/rtl" "$dir/rtl"
   cp -r "$root/tb/macros" "$root/tb/cells" "$dir/tb/"
+  cp "$root"/tb/srs_tb_*.sv "$dir/tb/"
   cp -r "$root/tests/mutants/top" "$dir/tests/mutants/top"
 }
 
 # Build and run one bench in a staged folder; the log is left beside it
 run_bench() {
   local dir=$1 bench=$2
+  shift 2
   (
     cd "$dir" &&
       verilator --binary --timing -j "${MUTANT_JOBS:-4}" -Wno-fatal --top-module "tb_$bench" \
         -f "tests/mutants/top/$bench.f" --Mdir obj -o sim > build.log 2>&1 || exit 90
-    taskset -c "$cpus" ./obj/sim > run.log 2>&1
+    taskset -c "$cpus" ./obj/sim "$@" > run.log 2>&1
   )
 }
 
 for entry in "${mutants[@]}"; do
-  read -r number bench check <<< "$entry"
+  read -r number bench check args <<< "$entry"
   patch_file=$(ls "$root"/tests/mutants/top/"$number"_*.patch 2>/dev/null | head -1)
   dir=$out/$number
   echo "== mutant $number: ${patch_file#"$root"/}"
@@ -90,7 +94,8 @@ for entry in "${mutants[@]}"; do
   fi
 
   # The original must pass
-  run_bench "$dir/original" "$bench"
+  # shellcheck disable=SC2086
+  run_bench "$dir/original" "$bench" $args
   status=$?
   if [ "$status" -ne 0 ] || ! grep -q "^tb_$bench: 1 passed, 0 failed" "$dir/original/run.log"; then
     echo "mutant $number: SURVIVED (tb_$bench fails on the original, exit $status, see $dir/original)"
@@ -100,7 +105,8 @@ for entry in "${mutants[@]}"; do
   echo "original passes tb_$bench"
 
   # The mutant must fail in the named check, after a clean build
-  run_bench "$dir/mutant" "$bench"
+  # shellcheck disable=SC2086
+  run_bench "$dir/mutant" "$bench" $args
   status=$?
   if [ "$status" -eq 90 ]; then
     echo "mutant $number: SURVIVED (build failed, see $dir/mutant/build.log)"

@@ -11,24 +11,29 @@ SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run G4 (release 1.6), with the four
+The picture shows the routed top of run G7 (release 1.6), with the four
 partitions as their abstracts (see `runs/`).
 
 **Status: release 1.6 is not signed off; release 1.5 is the last release
-signed off (run R8).** Both levels of the 1,228.8 MHz grade
-are built and recorded (runs P14 and T17, `signoff run --record`): each is
-SIGNOFF OPEN with 25 checks passing, setup +19.2 ps and hold +5.2 ps in the
-partition and +11.8 ps and +8.6 ps at the top, and open only where the
-locked bench's fixed 0.904 ns clock leaves sign-off's power item without a
-workload at 0.8138 ns, and with it the drop analysis, the two power goals
-and the top's check of the partition's run (`signoff/pending`). Of the
-project's own checks on those layouts, scan shift, idle power, power at
-the grade's clock, hand-off constraints, budgets, pin order, spare map and
-power feed points pass; flat timing misses by 34.1 ps on the report outputs
-(where the top's sign-off gives +12.4 ps), the partitions' clock pins are
-7.0 ps apart at SS against 5 ps, and the targets check cannot add the drop
-and lists the partition's layout-added cells (`runs/G4.rst`). No release
-run was made.
+signed off (run R8).** Both levels of the 1,228.8 MHz grade, with the
+ring-order, reset-check and leading-edge mends, are built and recorded
+(runs G7, P15 and T18, `signoff run --record`, and T19). The partition is
+SIGNOFF OPEN with 25 checks passing, setup +19.2 ps and hold +5.2 ps, and
+the top SIGNOFF OPEN with 25 passing, setup +15.7 ps and hold +9.2 ps. The
+top's mutation check catches 25 of 30 against a bar of 26: its new survivor,
+the resolver's copy-pass selects stuck on, changes no output that a bench at
+the ports could see, and no proof of that was finished
+(`tests/mutants/top/README.rst`). Otherwise both
+are open only where the locked bench's fixed 0.904 ns clock leaves
+sign-off's power item without a workload at 0.8138 ns, and with it the drop
+analysis, the two power goals and the top's check of the partition's run
+(`signoff/pending`). Of the project's own checks on those
+layouts, scan shift, the partitions' clock pins, idle power, power at the
+grade's clock, hand-off constraints, budgets, pin order, spare map and
+power feed points pass; flat timing misses its +10 ps goal by 5.1 ps on
+the report output `rpt_tvalid` (where the top's sign-off gives every path
+at least +15.7 ps), and the targets check cannot add the drop and lists the
+partition's layout-added cells (`runs/G7.rst`). No release run was made.
 
 These releases stay buildable from their commits, each in a clean clone:
 
@@ -59,11 +64,14 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   `STATUS` bit 7, `REPORT_HELD`, are ordinary logic now: the `held` register
   clears with the report queue under the core reset, and it and its
   synchronizer are scan flops (core chain 69 and ring chain 80), which
-  closes design review row G10. `tb/` is the locked release 1.5 bench, and
-  it passes with no pending row (55 of 55 runs with `make bench`). Ten
-  mutants of the folded lines are killed or proved equivalent (`make
-  mutant-tests-fold`, in CI). The ECO stages stay in `eco/` for a later
-  metal change; release 1.5's patches and spare wiring left with the fold.
+  closes design review row G10. `tb/` is release 1.5's bench, with its
+  package's copy of the leading-edge rules mended as the rules were, and it
+  passes with no pending row (55 of 55 runs with `make bench`). Ten mutants
+  of the folded lines are killed or proved equivalent (`make
+  mutant-tests-fold`, in CI). The ECO stages stay in `eco/`, outside the
+  build and CI, for a later metal change; release 1.5's metal change, with
+  its patches and spare wiring, runs at commit 0eaa340 (`make signoff
+  ECO=1`).
 - **What closed 813.8 ps.** With the flow as it stood (run G1) the top ended
   at +8.1 ps: its hold repair put buffers at drivers shared with
   setup-critical paths. The hold repair now keeps the stage's setup margin
@@ -88,23 +96,39 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   813.8 ps and judges each level's standard-cell power and cells' leakage
   against the goals, and the idle-power check prices the workload's windows
   at 813.8 ps. The drop is not measured in this grade.
+- **Mends in these base layers** (run G7). The ring node opens a core
+  transfer on the request in the ring cycle after a close, and raises
+  `xfer_request` once the last acknowledge is seen low, so requests meet in
+  the documented order. The FFT's reference check allows for a core reset
+  in flight, since the spine's broadcast falls up to two cycles before the
+  partition's reset arrives. The leading-edge copy rule applies with any
+  number of symbols, compares the classes of the reported lag and of its
+  image with block 1, and judges the stronger later lag again, so a path
+  beyond lag 1,023 is no longer reported at its prefix echo, its comb copy
+  or its copy's image (specification, section Leading edge). The bench's
+  package and the generated cases follow the mended rules, an occasion
+  takes up to six profile reads (38,339 cycles at most in the bench, limit
+  39,456), and the scan ports' budget outside shift is 81 ps. Each mend
+  has a test that failed before it (verification document, section Tests
+  of the release 1.6 mends). Only the spine's netlist changed; the
+  partition's layout is run G4's again.
 - **Correlation.** The partition's flow reads 3 to 7 ps pessimistic against
   sign-off; at the top the layout tool's own extraction reads the
   partitions' BIST fail path 8.6 ps optimistic, which set the top's +11.8 ps
   (`runs/correlation_16.rst`).
 
-| Figure | Release 1.5 (R8) | Release 1.6 (G4 to G6, P14, T17) | Goal |
+| Figure | Release 1.5 (R8) | Release 1.6 (G7, P15, T18, T19) | Goal |
 |---|---|---|---|
 | Core clock | 904.2 ps | 813.8 ps | 813.8 ps |
 | Sign-off setup at SS, hold at FF, partition | +14.5 ps, +6.0 ps | +19.2 ps, +5.2 ps | at least +10 ps, positive |
-| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +11.8 ps, +8.6 ps | at least +10 ps, positive |
-| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | -34.1 ps (report outputs; +13.4 ps across partition edges), +5.7 ps | at least +10 ps, positive (missed, listed) |
-| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 7.0 ps, 5.2 ps | at most 5 ps (missed, listed) |
-| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.520 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
-| Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0082 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
-| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.309 mW, 6.4% | at most 55.65 mW, 15% |
-| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,252 | at most 2,616 (missed, listed), 4,768 |
-| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 6.6%; 0 | SLVT at most 5% (plan), 28% (mission) |
+| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +15.7 ps, +9.2 ps | at least +10 ps, positive |
+| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | +4.9 ps (`rpt_tvalid`; +25.4 ps across partition edges), +5.7 ps | at least +10 ps, positive (missed, listed) |
+| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 1.4 ps, 1.0 ps | at most 5 ps |
+| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.633 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
+| Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0072 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
+| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.420 mW, 6.6% | at most 55.65 mW, 15% |
+| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,620 | at most 2,616 (missed, listed), 4,768 |
+| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 4.5%; 0 | SLVT at most 5% (plan), 28% (mission) |
 | Partition outline, starting utilization | 99.9 by 172.8 um, 52.93% | 99.9 by 172.8 um, 52.93% | release 1.5's, 53% |
 | Top die, port places | 235.764 by 354.24 um | the same, all 442 ports in place | release 1.5's |
 | Static drop | 0.52% + 1.43% | not measured (sign-off's drop needs the open power item) | 0.8% + 1.7% |
@@ -499,10 +523,12 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 ## Targets
 
 This table holds release 1.5's figures at 904.2 ps. Release 1.6's, at
-813.8 ps, are in its section above and in `runs/G4.rst`; every target not
+813.8 ps, are in its section above and in `runs/G7.rst`; every target not
 named there as missed or unmeasured holds for it as well: the targets check
-on run G4's partition and run G6's top, and sign-off's bench, sdc, coverage
-and mutants checks in runs P14 and T17.
+on run G7's layouts, and sign-off's bench, sdc and coverage checks in runs
+P15 and T18, with the partition's mutants check (the top's misses by one
+mutant, listed). The search of one symbol takes at most 38,339 cycles in
+release 1.6's bench (six profile reads).
 
 Figures are from runs E2 and R8 (the ECO's top) of release 1.5 and P13
 (the partition) and T16 (release 1.4's top) where the row names them, and otherwise from runs P12 and T14 of release
@@ -584,7 +610,8 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
 - Release 1.6 is not signed off. The locked bench runs `clk` at 0.904 ns
   only, so sign-off's power item, its drop analysis and the two power goals
   stay open at both levels (`signoff/pending`); the drop of this grade was
-  not measured. The grade-power check stands in for the two power goals,
+  not measured. The top's mutation check is short of its bar by one mutant
+  (above). The grade-power check stands in for the two power goals,
   on sign-off's power run scaled to the grade's clock.
 - No release run was made for release 1.6, since its sign-off cannot pass
   with the release bars while those items are open.
@@ -594,26 +621,30 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   no metastability data, and no own check looks for cells between a
   synchronizer's two stages (design review H6).
 - The leading-edge rules cannot tell every case apart; the specification
-  lists the cases (section Leading edge), and three stay as listed misses of
-  the model tests: two comb-8 paths with interleaved replicas, images split
-  by a long prefix inside the occasion, and repeats beyond delay 2,000.
+  lists the cases with figures (section Leading edge), and three stay as
+  listed misses of the model tests: two comb-8 paths with interleaved
+  replicas, images split by a long prefix inside the occasion, and three
+  one-symbol paths beyond lag 1,023 at noise 500 whose sidelobe crosses as
+  a second run and is reported (12 of 90 such cases in
+  `model/edge_sweep.py`, 2 of 90 at noise 1,000).
 - Macro power and so the drop figures rest on the macros' typical-only
   Liberty and the specification's estimates; they are estimates.
 - The sign-off's DRC runs on windows that it draws: 173 of the top's 864
   and 40 of the partition's 198 in each whole run. Four more draws of each
   level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
   draws covered together was not counted (run R1).
-- The locked bench still lets the same mutants of the sign-off draws live:
-  the top's 3, 18, 26, 30, 90 and 105 and the partition's 16, 17, 29, 101
-  and 110 (runs T15, P13; the RTL is release 1.3's). Tests in new files kill
-  eight of them outside the locked bench (`make mutant-tests`,
-  `tests/mutants/*/README.rst`), partition 17 and top 105 are proved
-  equivalent in function instead (the equivalence checker for 17; for 105 the
-  checker gave no answer within its budget, and an induction proof with the
-  open tools shows the relation that makes the changed register unseen), and
-  top 30 (the BIST controllers launched one cycle later) is killed by a
-  unit bench of the sequencer since release 1.5, whose specification gives
-  the launch cycle (`make mutant-tests-top` passes).
+- The locked bench lets these mutants of the sign-off draws live: the
+  top's 3, 10, 18, 26, 30 and 90 and the partition's 16, 17, 29, 101 and 110
+  (runs T18, P15). Tests in new files kill nine of them outside the locked
+  bench (`make mutant-tests`, `tests/mutants/*/README.rst`), and partition 17
+  is proved equivalent in function instead (the equivalence checker). Top
+  mutant 10, new to release 1.6's draw (the resolver's copy-pass selects
+  stuck on), survives a top-level bench of the two lags where it could act
+  and is equivalent at the ports by reading, but no proof was finished, so
+  `make mutant-tests-top` lists it as surviving and the top's mutation check
+  catches 25 of 30 against a bar of 26, listed in `signoff/pending`. Top
+  mutant 105 of earlier releases went with the resolver register that it
+  changed; its patch and proof run at commit fbad355.
 - Partition mutant 26 (a saturation bound) is caught by the bench case
   `saturation`: the partition's whole runs with the release bars at the
   release commit caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,

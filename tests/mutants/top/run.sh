@@ -10,11 +10,12 @@ cpus=${MUTANT_CPUS:-0-3}
 mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
-# Number, bench (or a proof), the check whose message must end the mutant's run,
-# and the bench's plusargs, if any
+# Number, bench (or a proof), the check whose message must end the mutant's run
+# (for a proof, a bench that both copies must pass, or -), and the bench's
+# plusargs, if any
 mutants=(
   "003 mbist_done done_after_reset"
-  "010 edge report_sent +case=edge_1008,comb8_240"
+  "010 proof edge +case=edge_1008,comb8_240"
   "018 store_clocks macro_read_clock"
   "026 gate_close gates_close"
   "030 bist_launch launch_cycle"
@@ -71,25 +72,51 @@ for entry in "${mutants[@]}"; do
   # gives no answer, with the sequential proof written for that mutant
   if [ "$bench" = "proof" ]; then
     log=$dir/proof.log
+    proof=""
     if EQUIV_OUT="$dir/proof" "$root/tools/mutant_equiv_top.sh" "$number" "$dir/original/rtl" "$dir/mutant/rtl" \
          > "$log" 2>&1; then
-      echo "mutant $number: equivalent (proof $(grep -m1 '^proof:' "$log" | sed 's/^proof: //'))"
-      killed=$((killed + 1))
-      continue
-    fi
-    grep -E 'Verdict' "$log" | sed 's/.*\] //' | cut -c1-160
-    case "$number" in
-      *) sequential="" ;;
-    esac
-    if [ -n "$sequential" ] &&
-       "$sequential" "$dir/original/rtl" "$dir/mutant/rtl" "$dir/sequential" > "$dir/sequential.log" 2>&1; then
-      grep -E ': (proved|fails)' "$dir/sequential.log"
-      echo "mutant $number: equivalent (proof $(grep -m1 '^proof:' "$dir/sequential.log" | sed 's/^proof: //'))"
-      killed=$((killed + 1))
+      proof=$(grep -m1 '^proof:' "$log" | sed 's/^proof: //')
     else
+      grep -E 'Verdict|no unit' "$log" | sed 's/.*\] //' | cut -c1-160
+      case "$number" in
+        010) sequential=$root/tests/mutants/top/prove_copy_select.sh ;;
+        *) sequential="" ;;
+      esac
+      if [ -n "$sequential" ] &&
+         taskset -c "$cpus" "$sequential" "$dir/original/rtl" "$dir/mutant/rtl" "$dir/sequential" \
+           > "$dir/sequential.log" 2>&1; then
+        grep -E ': (proved|fails)' "$dir/sequential.log"
+        proof=$(grep -m1 '^proof:' "$dir/sequential.log" | sed 's/^proof: //')
+      fi
+    fi
+    if [ -z "$proof" ]; then
       echo "mutant $number: SURVIVED (no proof, see $log)"
       open=$((open + 1))
+      continue
     fi
+
+    # Play the bench that the mutant survives, where one is named: the
+    # original and the mutant must both pass it
+    if [ "$check" != "-" ]; then
+      verdict=""
+      for copy in original mutant; do
+        # shellcheck disable=SC2086
+        run_bench "$dir/$copy" "$check" $args
+        status=$?
+        if [ "$status" -ne 0 ] || ! grep -q "^tb_$check: 1 passed, 0 failed" "$dir/$copy/run.log"; then
+          verdict="tb_$check fails on the $copy, exit $status, see $dir/$copy"
+          break
+        fi
+      done
+      if [ -n "$verdict" ]; then
+        echo "mutant $number: SURVIVED ($verdict)"
+        open=$((open + 1))
+        continue
+      fi
+      echo "tb_$check passes on the original and on the mutant"
+    fi
+    echo "mutant $number: equivalent (proof $proof)"
+    killed=$((killed + 1))
     continue
   fi
 

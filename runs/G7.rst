@@ -83,10 +83,12 @@ A top-level bench (``tests/mutants/top/tb_edge.sv``) played a single path
 at delay 1,008 and a comb-8 path reported at lag 240, and the mutant
 passed both. DRAIN looks at the selects of the last three lags only, and the
 extra selects fall in cycles without a lag, where the profile sum drives
-zero, so they add nothing to a sum and never replace a strongest lag. A
-proof at the resolver alone needs that zero as an assumption, and none was
-finished, so the mutant stays a survivor of ``make mutant-tests-top`` and
-the top's mutation check stays listed.
+zero, so they add nothing to a sum and never replace a strongest lag.
+``tests/mutants/top/prove_copy_select.sh`` proves both resolvers equal at
+every output by induction, given that zero (proved on ``srs_prof_sum``) and
+no lag in CHOOSE, LOCATE and COPY_REQUEST (read from the design, not
+proved). PDR on the whole miter was undecided after 28 minutes. The top's
+mutation check stays listed.
 
 The project's checks on G7's layouts:
 

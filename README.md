@@ -21,8 +21,8 @@ ring-order, reset-check and leading-edge mends, are built and recorded
 SIGNOFF OPEN with 25 checks passing, setup +19.2 ps and hold +5.2 ps, and
 the top SIGNOFF OPEN with 25 passing, setup +15.7 ps and hold +9.2 ps. The
 top's mutation check catches 25 of 30 against a bar of 26: its new survivor,
-the resolver's copy-pass selects stuck on, changes no output that a bench at
-the ports could see, and no proof of that was finished
+the resolver's copy-pass selects stuck on, changes no output, by the
+project's own proof under one assumption read from the design
 (`tests/mutants/top/README.rst`). Otherwise both
 are open only where the locked bench's fixed 0.904 ns clock leaves
 sign-off's power item without a workload at 0.8138 ns, and with it the drop
@@ -639,10 +639,12 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   bench (`make mutant-tests`, `tests/mutants/*/README.rst`), and partition 17
   is proved equivalent in function instead (the equivalence checker). Top
   mutant 10, new to release 1.6's draw (the resolver's copy-pass selects
-  stuck on), survives a top-level bench of the two lags where it could act
-  and is equivalent at the ports by reading, but no proof was finished, so
-  `make mutant-tests-top` lists it as surviving and the top's mutation check
-  catches 25 of 30 against a bar of 26, listed in `signoff/pending`. Top
+  stuck on), survives a top-level bench of the two lags where it could act,
+  and an own induction proof shows both resolvers equal at every output,
+  given the profile sum's zero outside a read (proved) and no lag in three
+  of the resolver's states (read from the design, not proved). The top's
+  mutation check catches 25 of 30 against a bar of 26 and is listed in
+  `signoff/pending`. Top
   mutant 105 of earlier releases went with the resolver register that it
   changed; its patch and proof run at commit fbad355.
 - Partition mutant 26 (a saturation bound) is caught by the bench case

@@ -597,8 +597,12 @@ them in its section What the rules cannot tell apart:
   only where the image is the strongest member of its class.
 - With prefixes that differ within the occasion, the rules take the offset of
   72, and the images split between two offsets.
-- The copy rule moves no second run. Where it would, the first path is
-  reported, even if the path behind the second run lies earlier.
+- A block-0 path and a later path in the same replica class of block 1 are
+  told apart only where the block-0 path is judged against its image. Where
+  its strongest replica stands in for it, or where the later path lies
+  exactly at its copy (1,096 samples later), the later path can be reported.
+  In the model's sweep of such cases (comb 2, 4 or 8, one or two symbols,
+  40 cases each), 25 and 17 report the block-0 path.
 
 The kit's macros have a typical Liberty view only, used at every corner with
 a derate of 10%. Their power is the specification's estimate (6.0 mW for

@@ -270,12 +270,18 @@ shift C is x over the lags C + q + mT and C + q - D1 + mT that lie in the
 profile, for m from 0 to K-1 (x is zero below lag 0; with K = 1 the sums
 are x(L) + x(L - D0) and x(L + C) + x(L + C - D1)). C is 1,024 and then
 1,040 (the copy of a symbol with a long prefix). The first C whose sum is
-larger than block 0's moves the path: the strongest lag of that sum (the
+larger than block 0's can move the path: the strongest lag of that sum (the
 highest x, the lowest lag on a tie) is judged as a new candidate by the
-rules above without the copy rule, and its result is the candidate's. A
-path in block 0 has N copies there and N-1 in block 1, and a path beyond
-lag 1,023 has N in block 1 and in block 0 N-1 copies and its echo, so the
-larger sum is the path.
+rules above without the copy rule. Its result is the candidate's where it
+is the copy of the path at L: where the path at L came from the chosen
+member (a judged member within a distance of 16), only a result whose lag
+is L + C or L + C - D1, the copies of L and of its image; where it came
+from the strongest member of A, whose place in its class is not known, any
+result. Otherwise the path at L stands. A path in block 0 has N copies
+there and N-1 in block 1, and a path beyond lag 1,023 has N in block 1 and
+in block 0 N-1 copies and its echo, so the larger sum is the path. The
+classes in block 1 also hold any other path whose block lag lies in them;
+its result lies elsewhere, and it moves no chosen member.
 
 The second run
 ~~~~~~~~~~~~~~
@@ -285,15 +291,17 @@ that is found beyond it can hide a separate, earlier path behind its own
 image or copy. If the first candidate's path lies at a profile lag (its
 delay, less 72 from delay 1,096 on) beyond the second run's peak, and that
 peak is not in the replica class of the path or of its image in the same
-block, the second peak is judged as a candidate too, and the earlier of the
-two paths (the lower delay, the first on a tie) is reported. The second
-peak's copy rule moves nothing: where it would, the second run reports no
-path and the first one stands.
+block, the second peak is judged as a candidate too, by the same rules,
+copy rule included, and the earlier of the two paths (the lower delay, the
+first on a tie) is reported.
 
 The spine reads the profile once for each candidate's members, once for the
 copy rule where it applies and once for the members of the lag that it
-moves to, so an occasion takes one to five reads after the CFAR's. The
-products need 64 bits (x is at most 40 bits, F and E at most 22 bits).
+moves to. Where the copy rule applies to the first candidate and there is
+a second run, the second peak's members are judged in the same read as the
+first candidate's copy rule, whether or not the second peak is needed, so
+an occasion takes one to five reads after the CFAR's. The products need
+64 bits (x is at most 40 bits, F and E at most 22 bits).
 
 What the rules cannot tell apart
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -332,8 +340,18 @@ What the rules cannot tell apart
   after one of the searched symbols), the rules take the offset of 72 and
   the images split between two offsets. A one-path case at delay 600 over
   two symbols before and after a long prefix reports 584.
-- The copy rule moves no second run. Where it would, the first path is
-  reported, even if the path behind the second run lies earlier.
+- A block-0 path and a later path in the same class of block 1 are told
+  apart only where the block-0 path is the chosen member. Where its
+  strongest replica is taken instead, the later path moves it; where the
+  later path's lag is L + C itself (delays 1,096 apart), the larger sum
+  decides, as for one path and its copy. ``model/multipath_sweep.py``
+  (40 cases in each family, a block-0 path 4 to 6 dB weaker, noise of
+  1,000 LSB rms, comb 2, 4 or 8, one or two symbols): with the later path
+  elsewhere in the class, 25 report the block-0 path, 5 the later path and
+  10 a replica of the block-0 path; with the later path at L + C, 17, 21
+  and 2. Its second-run family (a later path at 1,346 to 1,546 and an
+  earlier one 25 to 45 samples before it, 3 to 6 dB weaker, two to four
+  symbols, noise of 1,200) reports the earlier path in all 40 cases.
 
 Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from

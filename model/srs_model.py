@@ -418,8 +418,10 @@ def resolve(profile, settings, offsets, candidate, noise, copies='move'):
     The candidate's replica class (A), the class one image offset later (B)
     and the class one offset earlier hold every lag that the rules read
     before the copy rule. With copies 'move' the copy rule judges the lag
-    that it finds as a new candidate, once, with the rule off; with 'drop' a
-    path that the rule would move is not reported (None).
+    that it finds as a new candidate, once, with the rule off, and takes its
+    result where it is the copy of the path: a path chosen from the judged
+    members moves only to the lag C after its own or after its image's, while
+    a path taken from the strongest member can move anywhere in its classes.
     """
     symbols = settings['symbols']
     period = HALF // settings['comb']
@@ -439,6 +441,7 @@ def resolve(profile, settings, offsets, candidate, noise, copies='move'):
         phases = [phase, (phase + delta) % period]
     members = class_members(phases, period, HALF)
     chosen = best_member(profile, base, members, delta, symbols, noise)
+    located = chosen is not None
 
     # Else take class A's strongest member, or the path delta after it when
     # a path at the member would cast an image clear of the noise that is
@@ -467,13 +470,15 @@ def resolve(profile, settings, offsets, candidate, noise, copies='move'):
 
     # The copy rule: a block-0 path whose classes hold less than the same
     # classes 1,024 or 1,040 lags later is the previous symbols' copy or the
-    # prefix echo of a later path. Judge the strongest of those later lags.
+    # prefix echo of a later path. Judge the strongest of those later lags,
+    # and move where that path is the copy of this one.
     if base == 0 and settings['blocks'] == 2 and copies != 'off':
         moved = copy_move(profile, settings, offsets, lag, noise)
         if moved is not None:
-            if copies == 'drop':
-                return None
-            return resolve(profile, settings, offsets, moved, noise, copies='off')
+            target, shift = moved
+            result = resolve(profile, settings, offsets, target, noise, copies='off')
+            if not located or result[1] - shift in (lag, lag - offsets['image1']):
+                return result
     return delay, lag, value
 
 
@@ -485,7 +490,7 @@ def copy_lags(lag, period, delta, shift):
 
 
 def copy_move(profile, settings, offsets, lag, noise):
-    """Return the lag to judge where block 1 holds more than block 0, else None.
+    """Return (lag to judge, C) where block 1 holds more than block 0, else None.
 
     The lag's class and its image's class in block 0 (lags of the profile,
     with x zero below lag 0) are compared with the same classes C = 1,024
@@ -500,7 +505,7 @@ def copy_move(profile, settings, offsets, lag, noise):
         lags = sorted(l for l in own + images if 0 <= l < len(profile))
         there = sum(lag_excess(profile, l, noise) for l in lags)
         if there > here:
-            return max(lags, key=lambda l: (lag_excess(profile, l, noise), -l))
+            return max(lags, key=lambda l: (lag_excess(profile, l, noise), -l)), copy
     return None
 
 
@@ -690,14 +695,14 @@ def fit_power_shift(blocks, settings):
 def leading_edge(profile, settings, offsets, candidate, second, noise):
     """Return (delay, lag, value) of the reported path.
 
-    The second run's peak is resolved too where the first candidate's path
-    lies beyond it and is not a replica of that path or of its image, and
-    the earlier of the two paths is reported.
+    The second run's peak is resolved too, copy rule included, where the
+    first candidate's path lies beyond it and is not a replica of that path
+    or of its image, and the earlier of the two paths is reported.
     """
     delay, lag, value = resolve(profile, settings, offsets, candidate, noise)
     if second is not None and path_position(delay) > second and not explained(second, delay, settings, offsets):
-        other = resolve(profile, settings, offsets, second, noise, copies='drop')
-        if other is not None and other[0] < delay:
+        other = resolve(profile, settings, offsets, second, noise)
+        if other[0] < delay:
             return other
     return delay, lag, value
 

@@ -60,11 +60,15 @@ module srs_resolve
     SETTLE,
     CHOOSE,
     LOCATE,
+    SAVE,
+    STASH,
     COPY_REQUEST,
     COPY_PASS,
     DRAIN,
     DECIDE,
     MOVE,
+    CONFIRM,
+    RECALL,
     KEEP,
     POSITION,
     EXPLAIN,
@@ -79,7 +83,25 @@ module srs_resolve
   logic                         second_round;
   logic                         moved;
   logic [10:0]                  moved_lag;
+  logic                         moved_late;
   logic                         copy_rule;
+  logic                         overlap;
+  logic                         member_pass;
+  logic                         member_idle;
+  logic                         pick_located;
+  logic [11:0]                  hold_lag;
+  logic [33:0]                  hold_value;
+  logic [11:0]                  hold_delay;
+  logic                         hold_located;
+  logic [12:0]                  copy_lag;
+  logic [12:0]                  copy_image_lag;
+  logic                         is_copy;
+  logic                         second_ready;
+  logic                         second_upper;
+  logic                         second_located;
+  logic [11:0]                  second_target;
+  logic [33:0]                  second_value;
+  logic [11:0]                  second_delay;
 
   logic [39:0]                  noise;
   logic [5:0]                   cells;
@@ -254,10 +276,14 @@ module srs_resolve
   );
 
   // Sequence one or two rounds. A round reads the members, then block 1 where
-  // the copy rule applies, and the first round reads the members of the lag
-  // that the rule moves to.
+  // the copy rule applies, then the members of the lag that the rule moves
+  // to. Where the first round's copy rule applies and there is a second run,
+  // the second peak's members are judged during the first round's copy pass
+  // and kept, so the second round starts at its copy rule.
   assign stream_last = in_valid && (stream_lag == LAST_LAG);
   assign copy_rule = (BLOCKS == 2) && !upper && !moved;
+  assign member_pass = (state == MEMBER_PASS) || (state == COPY_PASS && overlap);
+  assign member_idle = !s1_a && !s1_b && (step == '0) && !product_ready && !judge_valid;
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -267,7 +293,7 @@ module srs_resolve
     end else begin
       case (state)
         PLACE_BLOCK: state <= PLACE_CLASSES;
-        PLACE_CLASSES: state <= MEMBER_REQUEST;
+        PLACE_CLASSES: state <= overlap ? COPY_REQUEST : MEMBER_REQUEST;
         MEMBER_REQUEST: state <= MEMBER_PASS;
         MEMBER_PASS: begin
           if (stream_last) begin
@@ -275,12 +301,22 @@ module srs_resolve
           end
         end
         SETTLE: begin
-          if (!s1_a && !s1_b && step == '0 && !product_ready && !judge_valid) begin
+          if (member_idle) begin
             state <= CHOOSE;
           end
         end
         CHOOSE: state <= LOCATE;
-        LOCATE: state <= copy_rule ? COPY_REQUEST : KEEP;
+        LOCATE: begin
+          if (overlap) begin
+            state <= STASH;
+          end else if (copy_rule) begin
+            state <= SAVE;
+          end else begin
+            state <= moved ? CONFIRM : KEEP;
+          end
+        end
+        SAVE: state <= (second_found && !second_round && !second_ready) ? PLACE_BLOCK : COPY_REQUEST;
+        STASH: state <= DECIDE;
         COPY_REQUEST: state <= COPY_PASS;
         COPY_PASS: begin
           if (stream_last) begin
@@ -288,22 +324,24 @@ module srs_resolve
           end
         end
         DRAIN: begin
-          if (!pass_busy) begin
-            state <= DECIDE;
+          if (!pass_busy && member_idle) begin
+            state <= overlap ? CHOOSE : DECIDE;
           end
         end
         DECIDE: state <= MOVE;
-        MOVE: begin
-          if (!copy_wins && !late_copy_wins) begin
-            state <= KEEP;
-          end else begin
-            state <= second_round ? REPORT : PLACE_BLOCK;
-          end
-        end
+        MOVE: state <= (copy_wins || late_copy_wins) ? PLACE_BLOCK : CONFIRM;
+        CONFIRM: state <= KEEP;
+        RECALL: state <= ((BLOCKS == 2) && !second_upper) ? SAVE : KEEP;
         KEEP: state <= second_round ? REPORT : POSITION;
         POSITION: state <= EXPLAIN;
         EXPLAIN: state <= CHECK;
-        CHECK: state <= rerun ? PLACE_BLOCK : REPORT;
+        CHECK: begin
+          if (!rerun) begin
+            state <= REPORT;
+          end else begin
+            state <= second_ready ? RECALL : PLACE_BLOCK;
+          end
+        end
         REPORT: state <= FINISH;
         default: state <= IDLE;
       endcase
@@ -318,12 +356,11 @@ module srs_resolve
     end
   end
 
-  // Judge the moved lag once, without the copy rule. A second round that
-  // the rule would move reports nothing, and the first round's path stands.
+  // Judge the moved lag once, without the copy rule
   always_ff @(posedge gclk) begin
     if (!rst_n || start) begin
       moved <= 1'b0;
-    end else if (state == MOVE && (copy_wins || late_copy_wins) && !second_round) begin
+    end else if (state == MOVE && (copy_wins || late_copy_wins)) begin
       moved <= 1'b1;
     end else if (state == CHECK) begin
       moved <= 1'b0;
@@ -333,8 +370,54 @@ module srs_resolve
   always_ff @(posedge gclk) begin
     if (state == MOVE) begin
       moved_lag <= copy_wins ? copy_top_lag : late_copy_top_lag;
+      moved_late <= !copy_wins;
     end
   end
+
+  // Judge the second peak's members during the first round's copy pass
+  always_ff @(posedge gclk) begin
+    if (!rst_n || start) begin
+      overlap <= 1'b0;
+    end else if (state == SAVE && second_found && !second_round && !second_ready) begin
+      overlap <= 1'b1;
+    end else if (state == STASH) begin
+      overlap <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (!rst_n || start) begin
+      second_ready <= 1'b0;
+    end else if (state == STASH) begin
+      second_ready <= 1'b1;
+    end
+  end
+
+  // Keep the path that the copy rule may move, and the second peak's path
+  always_ff @(posedge gclk) begin
+    if (state == SAVE) begin
+      hold_lag <= target_lag;
+      hold_value <= target_value;
+      hold_delay <= chosen_delay;
+      hold_located <= pick_located;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == STASH) begin
+      second_upper <= upper;
+      second_located <= pick_located;
+      second_target <= target_lag;
+      second_value <= target_value;
+      second_delay <= chosen_delay;
+    end
+  end
+
+  // A moved result stands where it is the copy of the kept path or of its
+  // image, or where the kept path was not located by its image
+  assign copy_lag = 13'(hold_lag) + (moved_late ? LATE_COPY_SHIFT : COPY_SHIFT);
+  assign copy_image_lag = copy_lag - 13'(far_delta);
+  assign is_copy = !hold_located || (13'(target_lag) == copy_lag) || (13'(target_lag) == copy_image_lag);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -357,10 +440,10 @@ module srs_resolve
 
   // Place the candidate in its block
   always_comb begin
-    if (second_round) begin
-      candidate_lag = 12'(second_peak);
-    end else if (moved) begin
+    if (moved) begin
       candidate_lag = 12'(moved_lag);
+    end else if (second_round || overlap) begin
+      candidate_lag = 12'(second_peak);
     end else begin
       candidate_lag = 12'(candidate);
     end
@@ -371,7 +454,6 @@ module srs_resolve
 
   always_ff @(posedge gclk) begin
     if (state == PLACE_BLOCK) begin
-      upper <= high_block;
       if (high_block) begin
         base <= BLOCK_LAGS + ((next_long && BLOCKS == 2) ? LONG_SHIFT : 12'd0);
         delta <= far_delta;
@@ -428,9 +510,9 @@ module srs_resolve
       s1_b <= 1'b0;
       s1_c <= 1'b0;
     end else begin
-      s1_a <= (state == MEMBER_PASS) && in_valid && in_block && (folded_lag == phase_a);
-      s1_b <= (state == MEMBER_PASS) && in_valid && in_block && (folded_lag == phase_b) && b_present;
-      s1_c <= (state == MEMBER_PASS) && in_valid && in_block && (folded_lag == phase_c) && c_present;
+      s1_a <= member_pass && in_valid && in_block && (folded_lag == phase_a);
+      s1_b <= member_pass && in_valid && in_block && (folded_lag == phase_b) && b_present;
+      s1_c <= member_pass && in_valid && in_block && (folded_lag == phase_c) && c_present;
     end
   end
 
@@ -635,6 +717,18 @@ module srs_resolve
 
   always_ff @(posedge gclk) begin
     if (state == CHOOSE) begin
+      pick_located <= best_found;
+    end else if (state == RECALL) begin
+      pick_located <= second_located;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == CONFIRM && (!moved || !is_copy)) begin
+      target_value <= hold_value;
+    end else if (state == RECALL) begin
+      target_value <= second_value;
+    end else if (state == CHOOSE) begin
       if (best_found) begin
         pick <= {1'b0, best_lag};
         beyond <= 1'b0;
@@ -659,17 +753,31 @@ module srs_resolve
     if (state == LOCATE) begin
       target_lag <= base + 12'(beyond ? {1'b0, strongest_lag} : pick);
       chosen_delay <= delay_base + 12'(pick);
+    end else if (state == CONFIRM && (!moved || !is_copy)) begin
+      target_lag <= hold_lag;
+      chosen_delay <= hold_delay;
+    end else if (state == RECALL) begin
+      target_lag <= second_target;
+      chosen_delay <= second_delay;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    if (state == PLACE_BLOCK) begin
+      upper <= high_block;
+    end else if (state == RECALL) begin
+      upper <= second_upper;
     end
   end
 
   // Place the six lag sets of the copy rule, each of K lags T apart: the
-  // class of the reported lag and that of its image in block 0, then the same
+  // class of the kept lag and that of its image in block 0, then the same
   // two 1,024 and 1,040 lags later with block 1's image offset. The rule runs
-  // for block-0 paths only, so delta holds block 0's offset. A counter per
-  // set holds the streamed lag less the set's first lag.
-  assign copy_phase = 13'(target_lag[9:0] & class_mask);
+  // for block-0 paths only, with block 0's offset. A counter per set holds
+  // the streamed lag less the set's first lag.
+  assign copy_phase = 13'(hold_lag[9:0] & class_mask);
   assign copy_start[0] = copy_phase;
-  assign copy_start[1] = copy_phase - 13'(delta);
+  assign copy_start[1] = copy_phase - 13'(near_delta);
   assign copy_start[2] = copy_phase + COPY_SHIFT;
   assign copy_start[3] = copy_phase + COPY_SHIFT - 13'(far_delta);
   assign copy_start[4] = copy_phase + LATE_COPY_SHIFT;

@@ -648,6 +648,63 @@ class EchoesAndCopies(unittest.TestCase):
                 self.check(2300 + delay % 83 + symbols, delay, symbols, 1, 1500, noise)
 
 
+def run_multipath(seed, delays, losses, symbols, comb, noise):
+    """Paths at the given delays and losses in dB, each at the same delay at
+    every antenna with its own phase there, random-phase subcarriers of the
+    comb on 1,020 subcarriers at 1,500 rms, the CFAR at 8 cells a side,
+    guard 3 and scale 0x80, and a power shift of 26."""
+    rng = random.Random(seed)
+    body = waveform.qpsk_body(rng, 1500, comb=comb, occupied=1020)
+    reference = waveform.reference_from_body(body)
+    channel = waveform.random_paths(rng, delays, [10 ** (-loss / 20) for loss in losses])
+    transmission = dict(first=0, count=symbols, body=body, channel=channel)
+    beats, marks = waveform.build_stream(rng, symbols + 3, 2, 8, [transmission], noise)
+    settings = settings_for(symbols, window=8, guard=3, scale=0x80, first_mark=marks[0], comb=comb)
+    settings['power_shift'] = 26
+    return srs_model.search(beats, settings, reference)
+
+
+class MultipathCopies(unittest.TestCase):
+    """Two paths where the copy rule judges the wrong one unless the moved
+    result must be the copy of the kept path, and a second run is judged
+    with its copy rule. Each case also checks the candidate and the second
+    run's peak, so that a seed that no longer gives the situation fails.
+
+    Two symbols with a block-0 path at 329 (-6 dB) and a later path at 1,681
+    are left out. Over seeds 1 to 120 the block-0 path is too weak to be
+    judged against its image and is reported at its replica 457, a limit
+    that the specification lists.
+    """
+
+    def check(self, seeds, delays, losses, symbols, comb, noise, candidate, second, edge, lag):
+        for seed in seeds:
+            with self.subTest(seed=seed):
+                report = run_multipath(seed, delays, losses, symbols, comb, noise)
+                print('  seed %d, delays %s, %d symbol(s), comb %d: candidate %d, second %s, edge %d, lag %d'
+                      % (seed, delays, symbols, comb, report['candidate'], report['second_candidate'],
+                         report['edge'], report['peak_lag']))
+                self.assertEqual((report['candidate'], report['second_candidate']), (candidate, second),
+                                 'seed %d' % seed)
+                self.assertEqual((report['edge'], report['peak_lag']), (edge, lag), 'seed %d' % seed)
+
+    # Second run at the earlier path's block-0 copy, first run at the later copy's image
+    def test_second_run_is_moved_to_the_earlier_path(self):
+        self.check((3, 8, 12), [1356, 1317], [0, 3], 3, 1, 1200, 188, 221, 1317, 1245)
+
+    def test_second_run_is_moved_five_decibels_down(self):
+        self.check((88, 89, 103), [1425, 1398], [0, 5], 3, 1, 1200, 257, 302, 1398, 1326)
+
+    # First run at a replica of a block-0 path that shares its class with a later path
+    def test_block_zero_path_stays_beside_a_later_path_in_its_class(self):
+        self.check((1, 2, 3), [225, 1705], [5, 0], 1, 8, 1000, 97, 153, 225, 225)
+
+    def test_block_zero_path_at_168_stays(self):
+        self.check((1, 2), [168, 1776], [5, 0], 1, 8, 1000, 40, 168, 168, 168)
+
+    def test_block_zero_path_at_158_stays(self):
+        self.check((4, 5), [158, 1638], [5, 0], 1, 8, 1000, 30, 158, 158, 158)
+
+
 class GapFalseAlarms(unittest.TestCase):
     """Noise-only one-symbol occasions on symbol 13, window 8, guard 2.
 
@@ -696,7 +753,9 @@ class GapFalseAlarms(unittest.TestCase):
 
 def main():
     result = unittest.main(verbosity=2, exit=False).result
-    failed = len(result.failures) + len(result.errors) + len(result.unexpectedSuccesses)
+    # Count a test once, however many of its subtests fail
+    failed = len({getattr(test, 'test_case', test).id() for test, _ in result.failures + result.errors})
+    failed += len(result.unexpectedSuccesses)
     skipped = len(result.skipped)
     passed = result.testsRun - failed - skipped - len(result.expectedFailures)
     print('model: %d passed, %d failed, %d skipped' % (passed, failed, skipped))

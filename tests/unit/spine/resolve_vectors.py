@@ -38,24 +38,37 @@ def second_round(profile, settings, offsets, candidate, second, noise):
             and not srs_model.explained(second, delay, settings, offsets))
 
 
-def round_reads(profile, settings, offsets, candidate, noise, copies):
-    """Return the profile reads of one round: the candidate's members, the
-    copy rule's classes where its reported lag lies in block 0 of two, and
-    the members of the lag that the rule moves to."""
+def copy_applies(profile, settings, offsets, candidate, noise):
+    """Return whether the copy rule reads block 1 for a candidate: two blocks
+    and a result below lag 1,024 before the rule."""
     lag = srs_model.resolve(profile, settings, offsets, candidate, noise, copies='off')[1]
-    if settings['blocks'] != 2 or lag >= HALF:
+    return settings['blocks'] == 2 and lag < HALF
+
+
+def round_reads(profile, settings, offsets, candidate, noise):
+    """Return the profile reads of one round: the candidate's members, the
+    copy rule's classes where it applies, and the members of the lag that
+    the rule moves to."""
+    if not copy_applies(profile, settings, offsets, candidate, noise):
         return 1
-    if copies == 'move' and srs_model.copy_move(profile, settings, offsets, lag, noise) is not None:
+    lag = srs_model.resolve(profile, settings, offsets, candidate, noise, copies='off')[1]
+    if srs_model.copy_move(profile, settings, offsets, lag, noise) is not None:
         return 3
     return 2
 
 
 def expected_result(profile, settings, offsets, candidate, second, noise):
-    """Return leading_edge()'s result and the number of profile reads."""
+    """Return leading_edge()'s result and the number of profile reads.
+
+    Where the first candidate's copy rule applies and a second run exists,
+    the second peak's members are judged in the first copy rule's read, so
+    a second round then takes one read less.
+    """
     result = srs_model.leading_edge(profile, settings, offsets, candidate, second, noise)
-    reads = round_reads(profile, settings, offsets, candidate, noise, 'move')
+    reads = round_reads(profile, settings, offsets, candidate, noise)
     if second_round(profile, settings, offsets, candidate, second, noise):
-        reads += round_reads(profile, settings, offsets, second, noise, 'drop')
+        reads += round_reads(profile, settings, offsets, second, noise)
+        reads -= copy_applies(profile, settings, offsets, candidate, noise)
     return result, reads
 
 
@@ -101,6 +114,22 @@ def clean_path_occasion(seed, delay, symbols, comb, body_rms, noise):
     return report, settings, offsets
 
 
+def multipath_occasion(seed, delays, losses, symbols, comb, noise):
+    """Search two paths as test_model.run_multipath() does."""
+    rng = random.Random(seed)
+    body = waveform.qpsk_body(rng, 1500, comb=comb, occupied=1020)
+    reference = waveform.reference_from_body(body)
+    channel = waveform.random_paths(rng, delays, [10 ** (-loss / 20) for loss in losses])
+    transmission = dict(first=0, count=symbols, body=body, channel=channel)
+    beats, marks = waveform.build_stream(rng, symbols + 3, 2, 8, [transmission], noise)
+    settings = test_model.settings_for(symbols, window=8, guard=3, scale=0x80, first_mark=marks[0], comb=comb)
+    settings['power_shift'] = 26
+    report = srs_model.search(beats, settings, reference)
+    offsets = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    report['stream'] = (beats, reference)
+    return report, settings, offsets
+
+
 def case_from_search(seed, delays, symbols, slot, blocks, comb=1, noise=4000):
     report, settings, offsets = model_occasion(seed, delays, symbols, slot, blocks, comb, noise)
     label = 'search d=%s N=%d K=%d slot %d' % (delays, symbols, comb, slot)
@@ -110,6 +139,12 @@ def case_from_search(seed, delays, symbols, slot, blocks, comb=1, noise=4000):
 def case_from_clean_path(seed, delay, symbols, comb, noise):
     report, settings, offsets = clean_path_occasion(seed, delay, symbols, comb, 1500, noise)
     label = 'clean d=%d N=%d K=%d noise %d' % (delay, symbols, comb, noise)
+    return case_from_report(label, report, settings, offsets)
+
+
+def case_from_multipath(seed, delays, losses, symbols, comb, noise):
+    report, settings, offsets = multipath_occasion(seed, delays, losses, symbols, comb, noise)
+    label = 'multipath d=%s seed %d N=%d K=%d' % (delays, seed, symbols, comb)
     return case_from_report(label, report, settings, offsets)
 
 
@@ -359,6 +394,14 @@ def search_cases(blocks):
             cases.append(case_from_clean_path(seed, delay, symbols, comb, noise))
             print('resolve_vectors: %s gives %s in %d reads' % (cases[-1]['label'], cases[-1]['result'],
                                                               cases[-1]['reads']), flush=True)
+    # Two paths, the earlier one behind the later one's block-0 copy or in
+    # its replica class, with the seeds of the model's own tests and a few more
+    if blocks == 2:
+        for seed, delays, losses, symbols, comb, noise in multipath_plans():
+            cases.append(case_from_multipath(seed, delays, losses, symbols, comb, noise))
+            print('resolve_vectors: %s gives %s in %d reads' % (cases[-1]['label'], cases[-1]['result'],
+                                                              cases[-1]['reads']), flush=True)
+
     # A weak path under heavy noise leaves no crossing
     seed += 1
     report, settings, offsets = model_occasion(seed, [300], 1, 2, blocks, noise=4000, amplitudes=[0.0])
@@ -392,6 +435,28 @@ def clean_path_plans():
         plans.append((2300 + delay % 83 + symbols, delay, symbols, 1, noise))
     for symbols, delay, noise in ((2, 2090, 2500), (3, 2035, 3000), (4, 2080, 2400), (2, 2030, 2700)):
         plans.append((2600 + delay % 83 + symbols, delay, symbols, 1, noise))
+    return plans
+
+
+def multipath_plans():
+    """Return (seed, delays, losses in dB, symbols, comb, noise) of the two-path searches."""
+    plans = []
+
+    # The earlier path's block-0 copy crosses as a second run
+    for seed in (3, 8, 12, 28):
+        plans.append((seed, [1356, 1317], [0, 3], 3, 1, 1200))
+    for seed in (88, 89, 103):
+        plans.append((seed, [1425, 1398], [0, 5], 3, 1, 1200))
+
+    # A block-0 path in the replica class of a later path's block-1 lag
+    for seed in (1, 2, 3, 11):
+        plans.append((seed, [225, 1705], [5, 0], 1, 8, 1000))
+    for seed in (1, 2, 14):
+        plans.append((seed, [168, 1776], [5, 0], 1, 8, 1000))
+    for seed in (1, 2, 4, 5):
+        plans.append((seed, [158, 1638], [5, 0], 1, 8, 1000))
+    for seed in (1, 2):
+        plans.append((seed, [329, 1681], [6, 0], 2, 8, 1000))
     return plans
 
 
@@ -531,7 +596,8 @@ def main():
     counts['moved'] = 0
     counts['second round'] = 0
     counts['second earlier'] = 0
-    counts['second dropped'] = 0
+    counts['second moved'] = 0
+    counts['move refused'] = 0
     reads = [0] * 6
     for case in cases:
         reads[case['reads']] += 1
@@ -544,11 +610,13 @@ def main():
         counts['past_end'] += case['result'][1] >= len(case['profile'])
         profile, settings, offsets, noise = case['profile'], case['settings'], case['offsets'], case['noise']
         first = srs_model.resolve(profile, settings, offsets, case['candidate'], noise)
-        counts['moved'] += round_reads(profile, settings, offsets, case['candidate'], noise, 'move') == 3
+        if round_reads(profile, settings, offsets, case['candidate'], noise) == 3:
+            counts['moved'] += 1
+            unmoved = srs_model.resolve(profile, settings, offsets, case['candidate'], noise, copies='off')
+            counts['move refused'] += first == unmoved
         if second_round(profile, settings, offsets, case['candidate'], case['second'], noise):
             counts['second round'] += 1
-            counts['second dropped'] += srs_model.resolve(profile, settings, offsets, case['second'], noise,
-                                                          copies='drop') is None
+            counts['second moved'] += round_reads(profile, settings, offsets, case['second'], noise) == 3
         counts['second earlier'] += case['result'] != first
     os.makedirs(os.path.dirname(os.path.abspath(args.out)), exist_ok=True)
     write(args.out, cases, args.blocks)

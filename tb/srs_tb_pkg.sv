@@ -72,8 +72,8 @@ package srs_tb_pkg;
 
   typedef logic [2:0][63:0] report_t;
 
-  // Copy rule of one candidate: off, moving the path, or dropping a path that it would move
-  typedef enum {COPY_OFF, COPY_MOVE, COPY_DROP} copy_rule_e;
+  // Copy rule of one candidate: off, or moving the path to its copy
+  typedef enum {COPY_OFF, COPY_MOVE} copy_rule_e;
 
   // Offsets that the prefixes of an occasion's marks give the leading-edge rules
   typedef struct {
@@ -500,9 +500,9 @@ package srs_tb_pkg;
       return (x > 0) ? x : 0;
     endfunction
 
-    // Path, reported lag and value of a candidate by its classes alone
+    // Path, reported lag and value of a candidate by its classes alone, and whether a member was chosen by its image
     function automatic void judge(int occasion, offsets_t offsets, int candidate, longint noise, int cells, int comb,
-                                  output int delay, output int lag, output longint value);
+                                  output int delay, output int lag, output longint value, output bit located);
       int symbols;
       int period;
       int base;
@@ -555,6 +555,7 @@ package srs_tb_pkg;
       end
 
       // Else class A's strongest member, or the path one offset on where that member's image is missing
+      located = chosen >= 0;
       beyond = 1'b0;
       if (chosen < 0) begin
         chosen = members[0];
@@ -588,8 +589,9 @@ package srs_tb_pkg;
       end
     endfunction
 
-    // Lag that the copy rule moves a block-0 result to, or -1
-    function automatic int copy_move(int occasion, offsets_t offsets, int lag, longint noise, int cells, int comb);
+    // Lag that the copy rule judges for a block-0 result, or -1, and the shift C of its sum
+    function automatic int copy_move(int occasion, offsets_t offsets, int lag, longint noise, int cells, int comb,
+                                     output int shift);
       int period;
       int phase;
       int strongest;
@@ -609,6 +611,7 @@ package srs_tb_pkg;
       end
 
       // The same classes 1,024 and then 1,040 lags on, inside the profile
+      shift = 0;
       for (int copy = BLOCK_LAGS; copy <= BLOCK_LAGS + LONG_OFFSET; copy += LONG_OFFSET) begin
         lags.delete();
         for (int m = 0; m < comb; m++) begin
@@ -632,29 +635,38 @@ package srs_tb_pkg;
           end
         end
         if (there > here) begin
+          shift = copy;
           return strongest;
         end
       end
       return -1;
     endfunction
 
-    // Path that explains a candidate lag, after the copy rule; 0 where the rule drops it
-    function automatic bit resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells, int comb,
-                                   copy_rule_e copies, output int delay, output int lag, output longint value);
+    // Path that explains a candidate lag, after the copy rule. A path chosen by its image moves only to the copy
+    // of its own lag or of its image, while class A's strongest member can move anywhere in the classes.
+    function automatic void resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells, int comb,
+                                    copy_rule_e copies, output int delay, output int lag, output longint value);
       int moved;
-      judge(occasion, offsets, candidate, noise, cells, comb, delay, lag, value);
+      int shift;
+      int moved_delay;
+      int moved_lag;
+      longint moved_value;
+      bit located;
+      bit unused;
+      judge(occasion, offsets, candidate, noise, cells, comb, delay, lag, value, located);
       if (copies == COPY_OFF || lag >= BLOCK_LAGS || setting("blocks", occasion) != 2) begin
-        return 1'b1;
+        return;
       end
-      moved = copy_move(occasion, offsets, lag, noise, cells, comb);
+      moved = copy_move(occasion, offsets, lag, noise, cells, comb, shift);
       if (moved < 0) begin
-        return 1'b1;
+        return;
       end
-      if (copies == COPY_DROP) begin
-        return 1'b0;
+      judge(occasion, offsets, moved, noise, cells, comb, moved_delay, moved_lag, moved_value, unused);
+      if (!located || moved_lag - shift == lag || moved_lag - shift == lag - offsets.image1) begin
+        delay = moved_delay;
+        lag = moved_lag;
+        value = moved_value;
       end
-      judge(occasion, offsets, moved, noise, cells, comb, delay, lag, value);
-      return 1'b1;
     endfunction
 
     // Profile lag of a path's delay
@@ -747,13 +759,13 @@ package srs_tb_pkg;
       end
       candidate = peak_lag;
 
-      void'(resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, COPY_MOVE, delay, lag, peak_value));
+      resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, COPY_MOVE, delay, lag, peak_value);
 
-      // A second run before the first candidate's path, outside its classes, can hold an earlier path. A second
-      // peak that the copy rule would move gives no path.
+      // A second run before the first candidate's path, outside its classes, can hold an earlier path
       if (second_run && second >= 0 && path_lag(delay) > second && !explained(second, delay, offsets, comb)) begin
-        if (resolve(occasion, offsets, second, edge_noise, edge_cells, comb, COPY_DROP, second_delay, second_lag,
-                    second_value) && second_delay < delay) begin
+        resolve(occasion, offsets, second, edge_noise, edge_cells, comb, COPY_MOVE, second_delay, second_lag,
+                second_value);
+        if (second_delay < delay) begin
           delay = second_delay;
           lag = second_lag;
           peak_value = second_value;

@@ -29,6 +29,11 @@ def case_list():
         # A comb-8 sequence, whose replica at 112 leads the path at 240
         dict(name='comb8_240', seed=211, slot=2, noise=2000, lag=240, occasions=[
             gen_cases.occasion(0, 1, (240,), (1.0,), 0x0F, comb=8)]),
+        # As edge_1008, with a weaker path at 2,100 whose image at lag 1,956
+        # crosses as a second run. Its member at lag 2,028 is judged during the
+        # copy pass, so the pass drains for about 35 cycles after its last lag.
+        dict(name='edge_1008_second', seed=201, slot=2, noise=2000, lag=1008, second=1956, occasions=[
+            gen_cases.occasion(0, 1, (1008, 2100), (1.0, 0.5), 0x10)]),
     ]
 
 
@@ -43,6 +48,9 @@ def check_lag(case, results):
     if case['lag'] >= srs_model.HALF or case['lag'] % period != LAST_MEMBER_PHASE % period:
         raise SystemExit('%s: lag %d does not have phase %d of period %d in block 0'
                          % (case['name'], case['lag'], LAST_MEMBER_PHASE % period, period))
+    if 'second' in case and report['second_candidate'] != case['second']:
+        raise SystemExit('%s: second run peak %s, not %s' % (case['name'], report['second_candidate'],
+                                                              case.get('second')))
 
 
 def generate(out, only):

@@ -15,7 +15,7 @@ out=$(cd "$out" && pwd)
 # plusargs, if any
 mutants=(
   "003 mbist_done done_after_reset"
-  "010 proof edge +case=edge_1008,comb8_240"
+  "010 edge report_sent +case=edge_1008,comb8_240,edge_1008_second"
   "018 store_clocks macro_read_clock"
   "026 gate_close gates_close"
   "030 bist_launch launch_cycle"
@@ -79,7 +79,6 @@ for entry in "${mutants[@]}"; do
     else
       grep -E 'Verdict|no unit' "$log" | sed 's/.*\] //' | cut -c1-160
       case "$number" in
-        010) sequential=$root/tests/mutants/top/prove_copy_select.sh ;;
         *) sequential="" ;;
       esac
       if [ -n "$sequential" ] &&

@@ -1266,6 +1266,54 @@ prefix-echo test keeps three cases at noise 500 as an expected failure: a
 sidelobe of the path crosses as a second run and is reported (the
 specification's section What the rules cannot tell apart).
 
+Tests of the two-path copy rule
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The copy rule moves a path chosen by its image only to its own copy or its
+image's copy (lag L + C or L + C - D1), and the second run's peak is judged
+with the copy rule on. These tests check both on two-path occasions built as
+``model/multipath_sweep.py`` builds them (72-sample prefixes, 8 cells a side,
+guard 3, scale 0x80, power shift 26).
+
+========================= =============================================== ========================
+Test                      Check                                           Result
+========================= =============================================== ========================
+``MultipathCopies``       a later path at 1,356 or 1,425 and an earlier   5 tests, 13 seeds, pass
+(``model/test_model.py``) one 3 or 5 dB weaker, three symbols: the
+                          earlier path's delay; a comb-8 block-0 path at
+                          225, 168 or 158 with a later path in its class,
+                          one symbol: the block-0 path; candidate and
+                          second peak as the case describes
+``tb_resolve`` vectors    the resolver equals the model, read count       850 of 850 (two blocks),
+                          included, on 20 two-path searches besides the   776 of 776 (one block)
+                          other searches and the random cases
+``tb_rules``              the bench package's copy of the rules equals    777 of 777 occasions in
+                          the model on 123 case folders, 20 of them the   Verilator and in the
+                          two-path searches                               four-state simulator
+========================= =============================================== ========================
+
+The model tests were run with ``python3 model/test_model.py`` (69 tests, 66
+passed, 3 expected failures), and the benches with
+``tests/unit/spine/run.sh`` at seed 1. The vectors take the read count of
+the specification's section The second run: a round reads the members, then
+block 1 where the copy rule applies, then the members of the lag it moves
+to. Where the first candidate's copy rule applies and a second round runs,
+that round needs one read less, because its members were judged in the
+first copy rule's read. Of the 850 cases, 5, 177, 382, 177, 72 and 37 take
+0 to 5 reads after the CFAR's. The copy rule moves the first candidate in
+122 cases and its check keeps the path in 25 of them, and 94 of 324 second
+rounds are moved.
+
+A block-0 path of -6 dB at 329 with a later path at 1,681, over two
+symbols, is not among the model tests. It is reported at its replica 457
+for every seed from 1 to 120, a limit that the specification lists, and two
+of its searches stay in the vectors.
+
+In the same run ``tb_spine`` fails in Verilator with seed 1 (``STATUS 0042
+after the occasions``, busy after the third occasion's report), while its
+random-start and four-state runs pass. The bench passes on the resolver of
+the previous design revision (c8a8a52), and the cause is not found yet.
+
 ``make bench`` passes 55 of 55 runs with the mended resolver. The largest
 ``search_cycles`` is 38,339 (``repeats_late`` in ``late``, six profile
 reads, limit 39,456), and the workload's is 32,145.

@@ -231,16 +231,18 @@ reviewed.
      - serious
      - With repeats, a path at 2,000 to 2,119 was reported from its block-0
        copy (about half of the cases).
-     - The copy rule compares sums with the images and without the noise.
-       A path at 2,080 over two symbols still reports its image at 2,008,
-       because the copy's own lag is too weak to judge.
-     - model test ``test_repeats_beyond_delay_two_thousand`` (listed miss)
+     - The copy rule compares the classes of the reported lag and of its
+       image in both blocks, without the noise, so a path at 2,080 over two
+       symbols is reported at its delay although the copy's own lag is too
+       weak to judge.
+     - model test ``test_repeats_beyond_delay_two_thousand``
    * - L4
      - serious
      - The copy rule compared two lags that held only noise (delay 1,000
        over two symbols reported 2,096).
-     - The copy rule applies only to a chosen lag that crosses the first
-       crossing lag's threshold.
+     - The copy rule sums each lag's excess over the mean noise, so lags
+       that hold only noise add little, and a judged path moves only to
+       its own copy or its image's.
      - model test ``test_review_cases``
    * - L5
      - serious

@@ -1309,10 +1309,30 @@ symbols, is not among the model tests. It is reported at its replica 457
 for every seed from 1 to 120, a limit that the specification lists, and two
 of its searches stay in the vectors.
 
-In the same run ``tb_spine`` fails in Verilator with seed 1 (``STATUS 0042
-after the occasions``, busy after the third occasion's report), while its
-random-start and four-state runs pass. The bench passes on the resolver of
-the previous design revision (c8a8a52), and the cause is not found yet.
+``tb_spine`` reads ``STATUS`` after occasion 0, where ``REF_PENDING`` must
+be low, and after the last occasion, where ``BUSY`` and ``REF_PENDING`` must
+be low and ``ARM_REFUSED`` high. ``BUSY`` falls when the report is queued, a
+few ``clk`` cycles before its last beat is taken, and crosses to
+``ring_clk`` in a two-flop synchronizer. Before each of the two reads the
+bench waits one ``clk`` cycle and three ``ring_clk`` cycles from the take of
+the last beat, so the read reaches the ring node no earlier than the
+interface needs for the change to show. A copy of the spine whose ``BUSY``
+reaches the synchronizer 64 ``clk`` cycles late fails the check, and so does
+one that keeps ``REF_PENDING`` set.
+
+Set ``SPINE_SEED`` to run the spine benches with another seed. They gave:
+
+==== ============ ===========================================================
+Seed Runs passed  Runs failed
+==== ============ ===========================================================
+1    39 of 39
+2    39 of 39
+3    38 of 39     ``report_skid_unused``, whose broken copy stops first in
+                  ``beat_rate`` and not in ``scoreboard`` as the script
+                  expects
+==== ============ ===========================================================
+
+The seed 3 miss is open.
 
 ``make bench`` passes 55 of 55 runs with the mended resolver. The largest
 ``search_cycles`` is 38,339 (``repeats_late`` in ``late``, six profile

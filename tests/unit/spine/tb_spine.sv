@@ -265,6 +265,14 @@ module tb_spine;
     access(1'b0, index, 16'h0000, value);
   endtask
 
+  // Wait out the STATUS synchronizers before a read that must see a change.
+  // A change shows only in reads that reach the ring node at least one clk
+  // cycle and two to three ring_clk cycles after it.
+  task automatic wait_status_crossing();
+    @(posedge clk);
+    repeat (3) @(posedge ring_clk);
+  endtask
+
   // Write one reference word through the ring
   task automatic commit_word(input int word, input logic [127:0] data);
     for (int i = 0; i < 8; i++) begin
@@ -480,6 +488,7 @@ module tb_spine;
     if (commit_cycle <= last_read_cycle) begin
       fail($sformatf("held word written at %0d, last reference read at %0d", commit_cycle, last_read_cycle));
     end
+    wait_status_crossing();
     read_register(INDEX_STATUS, status);
     if (status[STATUS_REF_PENDING]) begin
       fail("REF_PENDING still set after occasion 0");
@@ -541,6 +550,7 @@ module tb_spine;
 
     // The reference survives the reset
     run_occasion(2, 1, 3, 7, 8'h50, 63, 8'h01);
+    wait_status_crossing();
     read_register(INDEX_STATUS, status);
     if (status[STATUS_BUSY] || !status[STATUS_ARM_REFUSED] || status[STATUS_REF_PENDING]) begin
       fail($sformatf("STATUS %h after the occasions", status));

@@ -20,10 +20,21 @@ mutants=(
   "026 gate_close gates_close"
   "030 bist_launch launch_cycle"
   "090 readout readout_length"
+  "095 edge report_equal +case=copy_refused_225"
 )
 
 killed=0
 open=0
+
+# Check the copy-rule cases against the model that writes them
+echo "== copy-rule cases against tests/mutants/top/gen_copy_cases.py"
+if "${PYTHON:-python3}" tests/mutants/top/gen_copy_cases.py --check > "$out/cases_check.log" 2>&1; then
+  tail -1 "$out/cases_check.log"
+else
+  grep -E '^check|Error|: ' "$out/cases_check.log" | tail -5
+  echo "cases: the copy-rule cases do not match their generator, see $out/cases_check.log"
+  open=$((open + 1))
+fi
 
 # Copy the sources that a bench reads into a folder of its own
 stage() {

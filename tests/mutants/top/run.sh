@@ -21,6 +21,7 @@ mutants=(
   "030 bist_launch launch_cycle"
   "090 readout readout_length"
   "095 edge report_equal +case=copy_refused_225"
+  "104 proof -"
 )
 
 killed=0

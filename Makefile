@@ -53,6 +53,7 @@ powerup:
 cases-check:
 	$(PYTHON) model/gen_cases.py --check
 	$(PYTHON) model/gen_extra_cases.py --check
+	$(PYTHON) tests/mutants/top/gen_copy_cases.py --check
 
 # Run every top-level bench run in the simulator
 bench:

@@ -1334,6 +1334,6 @@ Seed Runs passed  Runs failed
 
 The seed 3 miss is open.
 
-``make bench`` passes 55 of 55 runs with the mended resolver. The largest
-``search_cycles`` is 38,339 (``repeats_late`` in ``late``, six profile
-reads, limit 39,456), and the workload's is 32,145.
+``make bench`` passes 55 of 55 runs with the mended resolver (run G8's
+RTL). The largest ``search_cycles`` is 38,349 (``repeats_late`` in
+``late``, six profile reads, limit 39,456), and the workload's is 32,152.

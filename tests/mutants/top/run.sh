@@ -91,13 +91,15 @@ for entry in "${mutants[@]}"; do
     else
       grep -E 'Verdict|no unit' "$log" | sed 's/.*\] //' | cut -c1-160
       case "$number" in
+        104) sequential=$root/tests/mutants/top/prove_image_select.sh ;;
         *) sequential="" ;;
       esac
-      if [ -n "$sequential" ] &&
-         taskset -c "$cpus" "$sequential" "$dir/original/rtl" "$dir/mutant/rtl" "$dir/sequential" \
-           > "$dir/sequential.log" 2>&1; then
-        grep -E ': (proved|fails)' "$dir/sequential.log"
-        proof=$(grep -m1 '^proof:' "$dir/sequential.log" | sed 's/^proof: //')
+      if [ -n "$sequential" ]; then
+        if taskset -c "$cpus" "$sequential" "$dir/original/rtl" "$dir/mutant/rtl" "$dir/sequential" \
+             > "$dir/sequential.log" 2>&1; then
+          proof=$(grep -m1 '^proof:' "$dir/sequential.log" | sed 's/^proof: //')
+        fi
+        grep -E ': (proved|fails|undecided|the model)' "$dir/sequential.log"
       fi
     fi
     if [ -z "$proof" ]; then

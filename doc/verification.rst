@@ -1334,6 +1334,26 @@ Seed Runs passed  Runs failed
 
 The seed 3 miss is open.
 
+The top's mutation check of run G8 (runs T20 and T21) drew from the
+mended resolver and left two new survivors in its control draw. Mutant 95
+sets the first term of ``is_copy`` to 1, so every move of the copy rule
+stands. ``tb_edge`` kills it in ``report_equal`` with the case
+``copy_refused_225`` (one comb-8 symbol, a path at 225 at -5 dB and one at
+1,705, noise of 1,000), where the copy rule judges lag 1,945 and refuses
+its result at lag 1,633, and the mutant reports 1,705. The case is written
+by ``tests/mutants/top/gen_copy_cases.py`` and checked against it by
+``make cases-check``. Mutant 104 forms ``s1_c`` in every cycle.
+``tests/mutants/top/prove_image_select.sh`` proves by induction that both
+resolvers give the same ``read_request``, ``done``, ``edge_delay``,
+``report_lag`` and ``report_value`` in every cycle from the reset, given
+that the profile sum is zero whenever ``sum_valid`` is low (proved on
+``srs_prof_sum`` in every run) and that no lag arrives in ``PLACE_BLOCK``,
+``PLACE_CLASSES``, ``MEMBER_REQUEST`` or ``COPY_REQUEST`` (read from the
+scheduler, the CFAR and the resolver, not proved). The step fails without
+either assumption, and an added assertion that the two copies' image
+selects are equal fails in cycle 4. ``make mutant-tests-top`` gives 8
+passed and 0 failed.
+
 ``make bench`` passes 55 of 55 runs with the mended resolver (run G8's
 RTL). The largest ``search_cycles`` is 38,349 (``repeats_late`` in
 ``late``, six profile reads, limit 39,456), and the workload's is 32,152.

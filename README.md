@@ -11,29 +11,25 @@ SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run G7 (release 1.6), with the four
+The picture shows the routed top of run G8 (release 1.6), with the four
 partitions as their abstracts (see `runs/`).
 
 **Status: release 1.6 is not signed off; release 1.5 is the last release
 signed off (run R8).** Both levels of the 1,228.8 MHz grade, with the
-ring-order, reset-check and leading-edge mends, are built and recorded
-(runs G7, P15 and T18, `signoff run --record`, and T19). The partition is
-SIGNOFF OPEN with 25 checks passing, setup +19.2 ps and hold +5.2 ps, and
-the top SIGNOFF OPEN with 25 passing, setup +15.7 ps and hold +9.2 ps. The
-top's mutation check catches 25 of 30 against a bar of 26: its new survivor,
-the resolver's copy-pass selects stuck on, changes no output, by the
-project's own proof under one assumption read from the design
-(`tests/mutants/top/README.rst`). Otherwise both
-are open only where the locked bench's fixed 0.904 ns clock leaves
-sign-off's power item without a workload at 0.8138 ns, and with it the drop
-analysis, the two power goals and the top's check of the partition's run
-(`signoff/pending`). Of the project's own checks on those
-layouts, scan shift, the partitions' clock pins, idle power, power at the
-grade's clock, hand-off constraints, budgets, pin order, spare map and
-power feed points pass; flat timing misses its +10 ps goal by 5.1 ps on
-the report output `rpt_tvalid` (where the top's sign-off gives every path
-at least +15.7 ps), and the targets check cannot add the drop and lists the
-partition's layout-added cells (`runs/G7.rst`). No release run was made.
+ring-order, reset-check and leading-edge mends and the mended copy rule,
+are built and recorded (run G8; P16 and T21 whole sign-off runs, T20 with
+`--record`). The partition is SIGNOFF OPEN with 26 checks passing, setup
++19.2 ps and hold +5.2 ps, and the top SIGNOFF OPEN with 25 passing (its
+mutation check among them), setup +15.1 ps and hold +8.4 ps. Both are
+open only where the locked bench's fixed 0.904 ns clock leaves sign-off's
+power item without a workload at 0.8138 ns, and with it the drop analysis,
+the two power goals and the top's check of the partition's run
+(`signoff/pending`). Of the project's own checks on those layouts, flat
+timing (+15.7 ps), scan shift, the partitions' clock pins, idle power,
+power at the grade's clock, hand-off constraints, budgets, pin order, spare
+map and power feed points pass, and the targets check cannot add the drop
+and lists the partition's layout-added cells (`runs/G8.rst`). No release
+run was made.
 
 These releases stay buildable from their commits, each in a clean clone:
 
@@ -96,7 +92,7 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   813.8 ps and judges each level's standard-cell power and cells' leakage
   against the goals, and the idle-power check prices the workload's windows
   at 813.8 ps. The drop is not measured in this grade.
-- **Mends in these base layers** (run G7). The ring node opens a core
+- **Mends in these base layers** (runs G7, G8). The ring node opens a core
   transfer on the request in the ring cycle after a close, and raises
   `xfer_request` once the last acknowledge is seen low, so requests meet in
   the documented order. The FFT's reference check allows for a core reset
@@ -105,30 +101,37 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   number of symbols, compares the classes of the reported lag and of its
   image with block 1, and judges the stronger later lag again, so a path
   beyond lag 1,023 is no longer reported at its prefix echo, its comb copy
-  or its copy's image (specification, section Leading edge). The bench's
-  package and the generated cases follow the mended rules, an occasion
-  takes up to six profile reads (38,339 cycles at most in the bench, limit
-  39,456), and the scan ports' budget outside shift is 81 ps. Each mend
-  has a test that failed before it (verification document, section Tests
-  of the release 1.6 mends). Only the spine's netlist changed; the
-  partition's layout is run G4's again.
+  or its copy's image (specification, section Leading edge). A move stands
+  only where the judged later lag is the copy of the kept path or of its
+  image, unless that path was taken from its strongest replica, so a later
+  path in the same replica class no longer moves a block-0 path; and the
+  second run's peak is judged with the copy rule too, so an earlier path
+  behind a copy is reported. The resolver judges the second peak's members
+  in the first candidate's copy-rule read, so an occasion still takes at
+  most six profile reads (38,349 cycles at most in the bench, limit
+  39,456). The bench's package and the generated cases follow the mended
+  rules, and the scan ports' budget outside shift is 81 ps. Each mend has a
+  test that failed before it (verification document, sections Tests of the
+  release 1.6 mends and Tests of the two-path copy rule). Only the spine's
+  netlist changed; the partition's layout is run G4's again, and G8 laid
+  out the top again from its new netlist.
 - **Correlation.** The partition's flow reads 3 to 7 ps pessimistic against
   sign-off; at the top the layout tool's own extraction reads the
   partitions' BIST fail path 8.6 ps optimistic, which set the top's +11.8 ps
   (`runs/correlation_16.rst`).
 
-| Figure | Release 1.5 (R8) | Release 1.6 (G7, P15, T18, T19) | Goal |
+| Figure | Release 1.5 (R8) | Release 1.6 (G8, P16, T20, T21) | Goal |
 |---|---|---|---|
 | Core clock | 904.2 ps | 813.8 ps | 813.8 ps |
 | Sign-off setup at SS, hold at FF, partition | +14.5 ps, +6.0 ps | +19.2 ps, +5.2 ps | at least +10 ps, positive |
-| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +15.7 ps, +9.2 ps | at least +10 ps, positive |
-| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | +4.9 ps (`rpt_tvalid`; +25.4 ps across partition edges), +5.7 ps | at least +10 ps, positive (missed, listed) |
-| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 1.4 ps, 1.0 ps | at most 5 ps |
-| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.633 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
+| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +15.1 ps, +8.4 ps | at least +10 ps, positive |
+| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | +15.71 ps, +5.68 ps | at least +10 ps, positive |
+| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 0.1 ps, 0.2 ps | at most 5 ps |
+| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.476 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
 | Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0072 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
-| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.420 mW, 6.6% | at most 55.65 mW, 15% |
-| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,620 | at most 2,616 (missed, listed), 4,768 |
-| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 4.5%; 0 | SLVT at most 5% (plan), 28% (mission) |
+| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.261 mW, 6.3% | at most 55.65 mW, 15% |
+| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,003 | at most 2,616 (missed, listed), 4,768 |
+| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 4.9%; 0 | SLVT at most 5% (plan), 28% (mission) |
 | Partition outline, starting utilization | 99.9 by 172.8 um, 52.93% | 99.9 by 172.8 um, 52.93% | release 1.5's, 53% |
 | Top die, port places | 235.764 by 354.24 um | the same, all 442 ports in place | release 1.5's |
 | Static drop | 0.52% + 1.43% | not measured (sign-off's drop needs the open power item) | 0.8% + 1.7% |
@@ -523,12 +526,11 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 ## Targets
 
 This table holds release 1.5's figures at 904.2 ps. Release 1.6's, at
-813.8 ps, are in its section above and in `runs/G7.rst`; every target not
+813.8 ps, are in its section above and in `runs/G8.rst`; every target not
 named there as missed or unmeasured holds for it as well: the targets check
-on run G7's layouts, and sign-off's bench, sdc and coverage checks in runs
-P15 and T18, with the partition's mutants check (the top's misses by one
-mutant, listed). The search of one symbol takes at most 38,339 cycles in
-release 1.6's bench (six profile reads).
+on run G8's layouts, and sign-off's bench, sdc, coverage and mutants checks
+in runs P16 and T21. The search of one symbol takes at most 38,349 cycles
+in release 1.6's bench (six profile reads).
 
 Figures are from runs E2 and R8 (the ECO's top) of release 1.5 and P13
 (the partition) and T16 (release 1.4's top) where the row names them, and otherwise from runs P12 and T14 of release
@@ -610,8 +612,7 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
 - Release 1.6 is not signed off. The locked bench runs `clk` at 0.904 ns
   only, so sign-off's power item, its drop analysis and the two power goals
   stay open at both levels (`signoff/pending`); the drop of this grade was
-  not measured. The top's mutation check is short of its bar by one mutant
-  (above). The grade-power check stands in for the two power goals,
+  not measured. The grade-power check stands in for the two power goals,
   on sign-off's power run scaled to the grade's clock.
 - No release run was made for release 1.6, since its sign-off cannot pass
   with the release bars while those items are open.
@@ -626,7 +627,12 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   replicas, images split by a long prefix inside the occasion, and three
   one-symbol paths beyond lag 1,023 at noise 500 whose sidelobe crosses as
   a second run and is reported (12 of 90 such cases in
-  `model/edge_sweep.py`, 2 of 90 at noise 1,000).
+  `model/edge_sweep.py`, 2 of 90 at noise 1,000). A block-0 path with a
+  later path in its replica class of block 1 is reported only where it is
+  judged against its image and the later path is not at its copy lag:
+  `model/multipath_sweep.py` gives 25 and 17 of 40 such cases (later path
+  elsewhere in the class, and at the copy lag), the rest reporting the
+  later path or a replica of the block-0 path.
 - Macro power and so the drop figures rest on the macros' typical-only
   Liberty and the specification's estimates; they are estimates.
 - The sign-off's DRC runs on windows that it draws: 173 of the top's 864
@@ -634,19 +640,20 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
   draws covered together was not counted (run R1).
 - The locked bench lets these mutants of the sign-off draws live: the
-  top's 3, 10, 18, 26, 30 and 90 and the partition's 16, 17, 29, 101 and 110
-  (runs T18, P15). Tests in new files kill nine of them outside the locked
-  bench (`make mutant-tests`, `tests/mutants/*/README.rst`), and partition 17
-  is proved equivalent in function instead (the equivalence checker). Top
-  mutant 10, new to release 1.6's draw (the resolver's copy-pass selects
-  stuck on), survives a top-level bench of the two lags where it could act,
-  and an own induction proof shows both resolvers equal at every output,
-  given the profile sum's zero outside a read (proved) and no lag in three
-  of the resolver's states (read from the design, not proved). The top's
-  mutation check catches 25 of 30 against a bar of 26 and is listed in
-  `signoff/pending`. Top
-  mutant 105 of earlier releases went with the resolver register that it
-  changed; its patch and proof run at commit fbad355.
+  top's 3, 18, 26, 30, 90, 95 and 104 and the partition's 16, 17, 29, 101
+  and 110 (runs T21, P16). The top's draw catches 26 of 30 and 17 of 20,
+  at or above its bars of 26 and 14. Tests in new files kill ten of them
+  outside the locked bench (`make mutant-tests`,
+  `tests/mutants/*/README.rst`), among them top mutant 95, the resolver's
+  copy check held true, by a two-path case whose move is refused, and
+  partition 17 is proved equivalent in function instead (the equivalence
+  checker). Top mutant 104, the resolver's image capture enabled in every
+  cycle, is proved equal at every resolver output by an own induction
+  proof, given the profile sum's zero without `sum_valid` (proved) and no
+  lag in four of the resolver's states (read from the design, not proved).
+  Top mutants 10 of release 1.6's earlier draw and 105 of earlier releases
+  went with the RTL they changed; their tests run at commits c8a8a52 and
+  fbad355.
 - Partition mutant 26 (a saturation bound) is caught by the bench case
   `saturation`: the partition's whole runs with the release bars at the
   release commit caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,

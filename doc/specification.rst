@@ -239,7 +239,7 @@ lag 0 and from block lag 1,024 on)::
 
 A member is judged only if v is above D, path > 4 * Z * F(v), and
 x(v) > Z (its own lag at least twice the mean noise). Its distance is
-|lg(image) - lg(path)|, or 255 if image is zero, which fails every test
+``|lg(image) - lg(path)|``, or 255 if image is zero, which fails every test
 below. lg(y) is 16 * floor(log2 y) plus the four bits below the leading
 one of y, with zeros below the last bit. The chosen member is the judged
 member of least distance, if that is 16 or less (a factor of two), taking

@@ -1,5 +1,5 @@
 G8, T20, P16 and T21: release 1.6 with the mended copy rule
-==========================================================
+===========================================================
 
 Two multipath cases were reported at a later path. Three symbols with paths
 at 1,356 and 1,317 (-3 dB) gave 1,356: the second run's peak, the block-0

@@ -283,6 +283,26 @@ in block 0 N-1 copies and its echo, so the larger sum is the path. The
 classes in block 1 also hold any other path whose block lag lies in them;
 its result lies elsewhere, and it moves no chosen member.
 
+With one symbol, block 1 holds no copy of a block-0 path, and block 0 holds
+of a later path only its prefix echo: for a result at block lag
+u = r - C of block 1 (r its lag), the lags u + mT of block 0 with an
+amplitude of at most mT + 72, against the path's 1,024 - u - mT at the same
+lags of block 1. A path at L that holds more than that is a separate path,
+however strong the later one is. With one symbol a move therefore also
+needs, with::
+
+    h = x(L) + x(L - D0)
+    s = x(L + C) + x(L + C - D1)
+    e = L - u + 72
+
+that h is zero, or that L is at least u and::
+
+    lg(h) + 2 lg(1,024 - L) <= lg(s) + 2 lg(e) + 32
+
+that is, the two lags of the path at L hold at most four times the power
+that the echo could put there (lags outside the profile hold zero). Else the
+path at L stands.
+
 The second run
 ~~~~~~~~~~~~~~
 
@@ -321,10 +341,13 @@ What the rules cannot tell apart
   -13 dB for the truncated correlations of a comb-2 sequence, cross the
   threshold ahead of the path and are reported as paths. For one symbol,
   every subcarrier at 1,500 LSB rms and a path at delay 1,024 to 2,099
-  (``model/edge_sweep.py``, 90 cases), the delay is reported in 78 cases
+  (``model/edge_sweep.py``, 90 cases), the delay is reported in 76 cases
   with noise of 500 LSB rms per component, where the peak stands 1,400 to
   4,700 times over the mean noise, and in 88 with noise of 1,000. The
-  misses looked at are sidelobes 18 to 27 dB below the peak.
+  misses looked at are sidelobes 18 to 27 dB below the peak. Two of them
+  (delays 1,209 and 1,320) are block-0 sidelobes that cross as a second
+  run and hold more than the one-symbol echo test allows, so the copy rule
+  leaves them in block 0.
 - A comb path is judged only while its own lag exceeds 4 F(v) / E(v) times
   the mean noise (about 41 for one symbol at delay 300). Below that its
   strongest replica is reported, mostly the one before it. With eight
@@ -341,17 +364,23 @@ What the rules cannot tell apart
   the images split between two offsets. A one-path case at delay 600 over
   two symbols before and after a long prefix reports 584.
 - A block-0 path and a later path in the same class of block 1 are told
-  apart only where the block-0 path is the chosen member. Where its
-  strongest replica is taken instead, the later path moves it; where the
-  later path's lag is L + C itself (delays 1,096 apart), the larger sum
-  decides, as for one path and its copy. ``model/multipath_sweep.py``
-  (40 cases in each family, a block-0 path 4 to 6 dB weaker, noise of
-  1,000 LSB rms, comb 2, 4 or 8, one or two symbols): with the later path
-  elsewhere in the class, 25 report the block-0 path, 5 the later path and
-  10 a replica of the block-0 path; with the later path at L + C, 17, 21
-  and 2. Its second-run family (a later path at 1,346 to 1,546 and an
-  earlier one 25 to 45 samples before it, 3 to 6 dB weaker, two to four
-  symbols, noise of 1,200) reports the earlier path in all 40 cases.
+  apart only where the block-0 path is the chosen member, or with one
+  symbol. With two or more symbols, where its strongest replica is taken
+  instead, the later path moves it; where the later path's lag is L + C
+  itself (delays 1,096 apart), the larger sum decides, as for one path and
+  its copy, since the block-0 path's own copies lie in block 1 as well.
+  ``model/multipath_sweep.py`` (40 cases in each family, a block-0 path 4
+  to 6 dB weaker, noise of 1,000 LSB rms, comb 2, 4 or 8, one or two
+  symbols): with the later path elsewhere in the class, 25 report the
+  block-0 path, 5 the later path and 10 a replica of the block-0 path; with
+  the later path at L + C, 34, 4 and 2, all six misses with two symbols.
+  Its second-run family (a later path at 1,346 to 1,546 and an earlier one
+  25 to 45 samples before it, 3 to 6 dB weaker, two to four symbols, noise
+  of 1,200) reports the earlier path in all 40 cases.
+- With one symbol, a block-0 path that holds no more than four times what
+  the prefix echo of a later path could put at its lags (at lag 298, a path
+  about 14 dB weaker than a later path at its copy lag) is taken to be that
+  echo and moved.
 
 Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from

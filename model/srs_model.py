@@ -14,6 +14,7 @@ REF_WORDS = 512
 WINDOWS = (2, 4, 8, 16)
 COMBS = (1, 2, 4, 8)
 PASS_DISTANCE = 16
+ECHO_MARGIN = 32
 MISSING = 255
 
 MAX16 = 32767
@@ -422,6 +423,8 @@ def resolve(profile, settings, offsets, candidate, noise, copies='move'):
     result where it is the copy of the path: a path chosen from the judged
     members moves only to the lag C after its own or after its image's, while
     a path taken from the strongest member can move anywhere in its classes.
+    With one symbol the move also needs the kept path to be no more than the
+    prefix echo of the result.
     """
     symbols = settings['symbols']
     period = HALF // settings['comb']
@@ -471,15 +474,42 @@ def resolve(profile, settings, offsets, candidate, noise, copies='move'):
     # The copy rule: a block-0 path whose classes hold less than the same
     # classes 1,024 or 1,040 lags later is the previous symbols' copy or the
     # prefix echo of a later path. Judge the strongest of those later lags,
-    # and move where that path is the copy of this one.
+    # and move where that path is the copy of this one, and with one symbol
+    # where the kept path is no more than its echo.
     if base == 0 and settings['blocks'] == 2 and copies != 'off':
         moved = copy_move(profile, settings, offsets, lag, noise)
         if moved is not None:
             target, shift = moved
             result = resolve(profile, settings, offsets, target, noise, copies='off')
-            if not located or result[1] - shift in (lag, lag - offsets['image1']):
+            copy = not located or result[1] - shift in (lag, lag - offsets['image1'])
+            echo = symbols > 1 or echo_fits(profile, offsets, lag, result[1], shift, noise)
+            if copy and echo:
                 return result
     return delay, lag, value
+
+
+def echo_fits(profile, offsets, lag, result, shift, noise):
+    """Return whether a one-symbol block-0 path at lag is no more than the
+    prefix echo of the path that the copy rule moves it to.
+
+    The result's path lies at block lag u = result - shift of block 1, and
+    its echo in block 0 at u + mT with an amplitude of at most mT + 72,
+    against the path's 1,024 - u - mT there. The lags of the kept path and
+    of its image (held) are compared with the same two lags shift later
+    (there): the move stands where held is zero, or where lag is at least
+    u and lg(held) + 2 lg(1,024 - lag) <= lg(there) + 2 lg(lag - u + 72) + 32,
+    a factor of four in power.
+    """
+    echo = result - shift
+    held = lag_excess(profile, lag, noise) + lag_excess(profile, lag - offsets['image0'], noise)
+    there = (lag_excess(profile, lag + shift, noise)
+             + lag_excess(profile, lag + shift - offsets['image1'], noise))
+    if held == 0:
+        return True
+    if lag < echo or there == 0:
+        return False
+    return (log_code(held) + 2 * log_code(HALF - lag)
+            <= log_code(there) + 2 * log_code(lag - echo + SHORT_PREFIX) + ECHO_MARGIN)
 
 
 def copy_lags(lag, period, delta, shift):

@@ -67,6 +67,7 @@ module srs_resolve
     DRAIN,
     DECIDE,
     MOVE,
+    ECHO,
     CONFIRM,
     RECALL,
     KEEP,
@@ -235,6 +236,19 @@ module srs_resolve
   logic                         pass_busy;
   logic                         copy_wins;
   logic                         late_copy_wins;
+  logic [40:0]                  held_pair;
+  logic [40:0]                  copy_pair;
+  logic [40:0]                  late_pair;
+  logic [9:0]                   held_log;
+  logic [9:0]                   there_log;
+  logic [9:0]                   room_log;
+  logic                         held_zero;
+  logic                         there_zero;
+  logic signed [13:0]           echo_lag;
+  logic signed [13:0]           echo_span;
+  logic [12:0]                  echo_left;
+  logic [12:0]                  echo_right;
+  logic                         echo_fits;
 
   logic [11:0]                  position;
   logic                         path_low;
@@ -312,7 +326,7 @@ module srs_resolve
           end else if (copy_rule) begin
             state <= SAVE;
           end else begin
-            state <= moved ? CONFIRM : KEEP;
+            state <= moved ? ECHO : KEEP;
           end
         end
         SAVE: state <= (second_found && !second_round && !second_ready) ? PLACE_BLOCK : COPY_REQUEST;
@@ -330,6 +344,7 @@ module srs_resolve
         end
         DECIDE: state <= MOVE;
         MOVE: state <= (copy_wins || late_copy_wins) ? PLACE_BLOCK : CONFIRM;
+        ECHO: state <= CONFIRM;
         CONFIRM: state <= KEEP;
         RECALL: state <= ((BLOCKS == 2) && !second_upper) ? SAVE : KEEP;
         KEEP: state <= second_round ? REPORT : POSITION;
@@ -414,10 +429,12 @@ module srs_resolve
   end
 
   // A moved result stands where it is the copy of the kept path or of its
-  // image, or where the kept path was not located by its image
+  // image, or where the kept path was not located by its image. With one
+  // symbol the kept path must also be no more than the result's echo.
   assign copy_lag = 13'(hold_lag) + (moved_late ? LATE_COPY_SHIFT : COPY_SHIFT);
   assign copy_image_lag = copy_lag - 13'(far_delta);
-  assign is_copy = !hold_located || (13'(target_lag) == copy_lag) || (13'(target_lag) == copy_image_lag);
+  assign is_copy = (!hold_located || (13'(target_lag) == copy_lag) || (13'(target_lag) == copy_image_lag))
+                   && ((repeats != 2'd0) || echo_fits);
 
   always_ff @(posedge gclk) begin
     if (!rst_n) begin
@@ -865,6 +882,55 @@ module srs_resolve
     if (state == DECIDE) begin
       copy_wins <= copy_sum > here_sum;
       late_copy_wins <= late_copy_sum > here_sum;
+    end
+  end
+
+  // Add up the kept lag and its image, and the same two lags of each copy
+  always_ff @(posedge gclk) begin
+    if (state == COPY_REQUEST) begin
+      held_pair <= '0;
+      copy_pair <= '0;
+      late_pair <= '0;
+    end else begin
+      if ((excess_select[0] || excess_select[1])
+          && ((13'(excess_lag) == 13'(hold_lag)) || (13'(excess_lag) == 13'(hold_lag) - 13'(near_delta)))) begin
+        held_pair <= held_pair + 41'(lag_excess);
+      end
+      if ((excess_select[2] || excess_select[3])
+          && ((13'(excess_lag) == 13'(hold_lag) + COPY_SHIFT)
+              || (13'(excess_lag) == 13'(hold_lag) + COPY_SHIFT - 13'(far_delta)))) begin
+        copy_pair <= copy_pair + 41'(lag_excess);
+      end
+      if ((excess_select[4] || excess_select[5])
+          && ((13'(excess_lag) == 13'(hold_lag) + LATE_COPY_SHIFT)
+              || (13'(excess_lag) == 13'(hold_lag) + LATE_COPY_SHIFT - 13'(far_delta)))) begin
+        late_pair <= late_pair + 41'(lag_excess);
+      end
+    end
+  end
+
+  // Take the logarithms of the pairs and of the room left after the kept lag
+  always_ff @(posedge gclk) begin
+    if (state == MOVE) begin
+      held_log <= log_code(62'(held_pair));
+      there_log <= log_code(62'(copy_wins ? copy_pair : late_pair));
+      room_log <= log_code(62'(BLOCK_LAGS - hold_lag));
+      held_zero <= (held_pair == '0);
+      there_zero <= copy_wins ? (copy_pair == '0) : (late_pair == '0);
+    end
+  end
+
+  // Judge the kept path against the echo of the moved result. The result
+  // lies at block lag u of block 1, and its echo reaches the kept lag with
+  // an amplitude of at most L - u + 72.
+  assign echo_lag = 14'(target_lag) - 14'(moved_late ? LATE_COPY_SHIFT : COPY_SHIFT);
+  assign echo_span = 14'(hold_lag) - echo_lag + 14'(SHORT_PREFIX);
+  assign echo_left = 13'(held_log) + {2'b00, room_log, 1'b0};
+  assign echo_right = 13'(there_log) + {2'b00, log_code(62'(echo_span[10:0])), 1'b0} + 13'd32;
+
+  always_ff @(posedge gclk) begin
+    if (state == ECHO) begin
+      echo_fits <= held_zero || (($signed({2'b00, hold_lag}) >= echo_lag) && !there_zero && (echo_left <= echo_right));
     end
   end
 

@@ -236,14 +236,13 @@ module srs_resolve
   logic                         pass_busy;
   logic                         copy_wins;
   logic                         late_copy_wins;
-  logic [40:0]                  held_pair;
-  logic [40:0]                  copy_pair;
+  logic [40:0]                  pair_sum;
   logic [40:0]                  late_pair;
+  logic [12:0]                  copy_pair_lag;
+  logic [12:0]                  late_pair_lag;
+  logic [12:0]                  copy_image_start;
   logic [9:0]                   held_log;
-  logic [9:0]                   there_log;
-  logic [9:0]                   room_log;
   logic                         held_zero;
-  logic                         there_zero;
   logic signed [13:0]           echo_lag;
   logic signed [13:0]           echo_span;
   logic [12:0]                  echo_left;
@@ -885,38 +884,43 @@ module srs_resolve
     end
   end
 
-  // Add up the kept lag and its image, and the same two lags of each copy
+  // Add up the kept lag and its image, then the same two lags of the 1,024
+  // copy in the same register, and those of the 1,040 copy. The kept pair's
+  // logarithm is taken when the copy's first lag arrives, more than 900
+  // lags after the kept lag.
+  assign copy_pair_lag = 13'(hold_lag) + COPY_SHIFT;
+  assign late_pair_lag = 13'(hold_lag) + LATE_COPY_SHIFT;
+  assign copy_image_start = copy_pair_lag - 13'(far_delta);
+
   always_ff @(posedge gclk) begin
     if (state == COPY_REQUEST) begin
-      held_pair <= '0;
-      copy_pair <= '0;
+      pair_sum <= '0;
       late_pair <= '0;
+    end else if (state == MOVE) begin
+      pair_sum <= copy_wins ? pair_sum : late_pair;
     end else begin
       if ((excess_select[0] || excess_select[1])
           && ((13'(excess_lag) == 13'(hold_lag)) || (13'(excess_lag) == 13'(hold_lag) - 13'(near_delta)))) begin
-        held_pair <= held_pair + 41'(lag_excess);
+        pair_sum <= pair_sum + 41'(lag_excess);
       end
-      if ((excess_select[2] || excess_select[3])
-          && ((13'(excess_lag) == 13'(hold_lag) + COPY_SHIFT)
-              || (13'(excess_lag) == 13'(hold_lag) + COPY_SHIFT - 13'(far_delta)))) begin
-        copy_pair <= copy_pair + 41'(lag_excess);
+      if ((excess_select[2] || excess_select[3]) && (13'(excess_lag) == copy_image_start)) begin
+        pair_sum <= 41'(lag_excess);
+      end
+      if ((excess_select[2] || excess_select[3]) && (13'(excess_lag) == copy_pair_lag)) begin
+        pair_sum <= pair_sum + 41'(lag_excess);
       end
       if ((excess_select[4] || excess_select[5])
-          && ((13'(excess_lag) == 13'(hold_lag) + LATE_COPY_SHIFT)
-              || (13'(excess_lag) == 13'(hold_lag) + LATE_COPY_SHIFT - 13'(far_delta)))) begin
+          && ((13'(excess_lag) == late_pair_lag)
+              || (13'(excess_lag) == late_pair_lag - 13'(far_delta)))) begin
         late_pair <= late_pair + 41'(lag_excess);
       end
     end
   end
 
-  // Take the logarithms of the pairs and of the room left after the kept lag
   always_ff @(posedge gclk) begin
-    if (state == MOVE) begin
-      held_log <= log_code(62'(held_pair));
-      there_log <= log_code(62'(copy_wins ? copy_pair : late_pair));
-      room_log <= log_code(62'(BLOCK_LAGS - hold_lag));
-      held_zero <= (held_pair == '0);
-      there_zero <= copy_wins ? (copy_pair == '0) : (late_pair == '0);
+    if ((excess_select[2] || excess_select[3]) && (13'(excess_lag) == copy_image_start)) begin
+      held_log <= log_code(62'(pair_sum));
+      held_zero <= (pair_sum == '0);
     end
   end
 
@@ -925,12 +929,12 @@ module srs_resolve
   // an amplitude of at most L - u + 72.
   assign echo_lag = 14'(target_lag) - 14'(moved_late ? LATE_COPY_SHIFT : COPY_SHIFT);
   assign echo_span = 14'(hold_lag) - echo_lag + 14'(SHORT_PREFIX);
-  assign echo_left = 13'(held_log) + {2'b00, room_log, 1'b0};
-  assign echo_right = 13'(there_log) + {2'b00, log_code(62'(echo_span[10:0])), 1'b0} + 13'd32;
+  assign echo_left = 13'(held_log) + {2'b00, log_code(62'(BLOCK_LAGS - hold_lag)), 1'b0};
+  assign echo_right = 13'(log_code(62'(pair_sum))) + {2'b00, log_code(62'(echo_span[10:0])), 1'b0} + 13'd32;
 
   always_ff @(posedge gclk) begin
     if (state == ECHO) begin
-      echo_fits <= held_zero || (($signed({2'b00, hold_lag}) >= echo_lag) && !there_zero && (echo_left <= echo_right));
+      echo_fits <= held_zero || (($signed({2'b00, hold_lag}) >= echo_lag) && (pair_sum != '0) && (echo_left <= echo_right));
     end
   end
 

@@ -647,6 +647,20 @@ class EchoesAndCopies(unittest.TestCase):
             with self.subTest(symbols=symbols, delay=delay):
                 self.check(2300 + delay % 83 + symbols, delay, symbols, 1, 1500, noise)
 
+    def test_prefix_echo_judged_as_an_image_still_moves(self):
+        # The echo at u = d - 1,096 is the image of the chosen member u + 72,
+        # a noise lag, so the move must come through the one-symbol echo test
+        for seed, delay in ((2104, 1750), (2104, 1875), (2159, 1875)):
+            with self.subTest(seed=seed, delay=delay):
+                report = run_clean_path(seed, delay, 1, 1, 1500, 1000)
+                echo = delay - 1096
+                noise = (report['noise_sum'], report['noise_cells'])
+                chosen = srs_model.best_member(report['profile'], 0, [echo, echo + 72], 72, 1, noise)
+                print('  seed %d, delay %d: candidate %d, chosen member %s, edge %d'
+                      % (seed, delay, report['candidate'], chosen, report['edge']))
+                self.assertEqual((report['candidate'], chosen), (echo, echo + 72), 'seed %d' % seed)
+                self.assertEqual(report['edge'], delay, 'seed %d' % seed)
+
 
 def run_multipath(seed, delays, losses, symbols, comb, noise):
     """Paths at the given delays and losses in dB, each at the same delay at
@@ -661,7 +675,10 @@ def run_multipath(seed, delays, losses, symbols, comb, noise):
     beats, marks = waveform.build_stream(rng, symbols + 3, 2, 8, [transmission], noise)
     settings = settings_for(symbols, window=8, guard=3, scale=0x80, first_mark=marks[0], comb=comb)
     settings['power_shift'] = 26
-    return srs_model.search(beats, settings, reference)
+    report = srs_model.search(beats, settings, reference)
+    report['settings'] = settings
+    report['offsets'] = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    return report
 
 
 class MultipathCopies(unittest.TestCase):
@@ -703,6 +720,57 @@ class MultipathCopies(unittest.TestCase):
 
     def test_block_zero_path_at_158_stays(self):
         self.check((4, 5), [158, 1638], [5, 0], 1, 8, 1000, 30, 158, 158, 158)
+
+
+class OneSymbolCopyLag(unittest.TestCase):
+    """One symbol, a block-0 path at L 4 to 6 dB weaker than a later path
+    whose profile lag is L + 1,024 (delays 1,096 apart) or L + 1,024 - 72
+    (delays 1,024 apart). Block 1 holds no copy of the block-0 path, so the
+    copy rule must leave it where the rules took it. Each case also checks
+    the candidate, the second run's peak and the path taken before the copy
+    rule, so that a seed that no longer gives the situation fails.
+    """
+
+    def check(self, seeds, delays, losses, comb, candidate, second, taken=None):
+        path = delays[0]
+        for seed in seeds:
+            with self.subTest(seed=seed):
+                report = run_multipath(seed, delays, losses, 1, comb, 1000)
+                noise = (report['noise_sum'], report['noise_cells'])
+                lags = tuple(srs_model.resolve(report['profile'], report['settings'], report['offsets'],
+                                               peak, noise, copies='off')[1]
+                             for peak in (report['candidate'], report['second_candidate']))
+                print('  seed %d, delays %s, comb %d: candidate %d, second %s, taken at %s, edge %d, lag %d'
+                      % (seed, delays, comb, report['candidate'], report['second_candidate'], lags,
+                         report['edge'], report['peak_lag']))
+                self.assertEqual((report['candidate'], report['second_candidate']), (candidate, second),
+                                 'seed %d' % seed)
+                self.assertEqual(lags, taken or (path, path), 'seed %d' % seed)
+                self.assertEqual((report['edge'], report['peak_lag']), (path, path), 'seed %d' % seed)
+
+    # Every subcarrier, the first run at the block-0 path's image
+    def test_every_subcarrier_delays_1096_apart(self):
+        self.check((1, 2, 3), [298, 1394], [5, 0], 1, 226, 298)
+
+    def test_every_subcarrier_delays_1024_apart(self):
+        self.check((2, 5, 6), [193, 1217], [5, 0], 1, 121, 193)
+        self.check((2, 3, 4), [298, 1322], [5, 0], 1, 226, 298)
+
+    def test_every_subcarrier_kept_from_the_second_run(self):
+        # The first run's lag holds the block-0 path's image and the later
+        # path's echo, and moves. The second run's peak is taken as the
+        # strongest member, so any result could move it, and it must stay.
+        self.check((1, 3, 4), [193, 1217], [5, 0], 1, 121, 193, taken=(121, 193))
+
+    # Comb 2, 4 and 8
+    def test_comb_two(self):
+        self.check((1, 2, 3), [272, 1368], [4, 0], 2, 200, 272)
+
+    def test_comb_four(self):
+        self.check((1, 2, 3), [305, 1401], [6, 0], 4, 49, 233)
+
+    def test_comb_eight(self):
+        self.check((2, 11, 14), [327, 1423], [6, 0], 8, 71, 199)
 
 
 class GapFalseAlarms(unittest.TestCase):

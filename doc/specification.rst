@@ -295,7 +295,7 @@ needs, with::
     s = x(L + C) + x(L + C - D1)
     e = L - u + 72
 
-that h is zero, or that L is at least u and::
+that h is zero, or that s is above zero, L is at least u and::
 
     lg(h) + 2 lg(1,024 - L) <= lg(s) + 2 lg(e) + 32
 
@@ -380,7 +380,17 @@ What the rules cannot tell apart
 - With one symbol, a block-0 path that holds no more than four times what
   the prefix echo of a later path could put at its lags (at lag 298, a path
   about 14 dB weaker than a later path at its copy lag) is taken to be that
-  echo and moved.
+  echo and moved. Where the rules take a block-0 path's image as a path of
+  its own (no member judged) and a later path lies 1,024 samples after the
+  block-0 path, the later path's echo falls on that image, and the echo
+  test can keep the image: with paths at 298 (-5 dB) and 1,322, one symbol
+  and noise of 1,000, lag 226 is reported for 3 of 24 seeds and 298 for
+  the rest (1,322 before the test).
+- With one symbol, a path at delay 2,000 to 2,040 holds 1,024 - u, close to
+  its echo's 72, at its own lag, so block 0's sum can be the larger one and
+  the echo is reported at d - 1,024, before and after the echo test (for
+  example delays 2,026 and 2,034 of ``run_clean_path`` in the model's tests,
+  seeds 6,033 and 6,040, noise of 1,000, reported at 1,002 and 1,010).
 
 Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from

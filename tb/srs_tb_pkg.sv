@@ -68,6 +68,7 @@ package srs_tb_pkg;
   localparam int LONG_PREFIX_SAMPLES = 88;
   localparam int LONG_OFFSET = 16;
   localparam int PASS_DISTANCE = 16;
+  localparam int ECHO_MARGIN = 32;
   localparam int MISSING_IMAGE = 255;
 
   typedef logic [2:0][63:0] report_t;
@@ -642,8 +643,31 @@ package srs_tb_pkg;
       return -1;
     endfunction
 
+    // Whether a one-symbol block-0 path at lag holds no more than the prefix echo of the moved result could
+    // put there. The echo comes from block lag u = result - shift of block 1 with an amplitude of at most
+    // lag - u + 72 against the path's 1,024 - lag. A margin of 32 in log code is a factor of four in power.
+    function automatic bit echo_fits(int occasion, offsets_t offsets, int lag, int result, int shift, longint noise,
+                                     int cells);
+      int echo;
+      longint held;
+      longint there;
+      echo = result - shift;
+      held = lag_excess(occasion, lag, noise, cells) + lag_excess(occasion, lag - offsets.image0, noise, cells);
+      there = lag_excess(occasion, lag + shift, noise, cells) +
+              lag_excess(occasion, lag + shift - offsets.image1, noise, cells);
+      if (held == 0) begin
+        return 1'b1;
+      end
+      if (lag < echo || there == 0) begin
+        return 1'b0;
+      end
+      return log_code(128'(held)) + 2 * log_code(128'(BLOCK_LAGS - lag)) <=
+             log_code(128'(there)) + 2 * log_code(128'(lag - echo + SHORT_PREFIX_SAMPLES)) + ECHO_MARGIN;
+    endfunction
+
     // Path that explains a candidate lag, after the copy rule. A path chosen by its image moves only to the copy
-    // of its own lag or of its image, while class A's strongest member can move anywhere in the classes.
+    // of its own lag or of its image, while class A's strongest member can move anywhere in the classes. With
+    // one symbol the kept path must also be no more than the result's echo.
     function automatic void resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells, int comb,
                                     copy_rule_e copies, output int delay, output int lag, output longint value);
       int moved;
@@ -653,6 +677,8 @@ package srs_tb_pkg;
       longint moved_value;
       bit located;
       bit unused;
+      bit copy;
+      bit echo;
       judge(occasion, offsets, candidate, noise, cells, comb, delay, lag, value, located);
       if (copies == COPY_OFF || lag >= BLOCK_LAGS || setting("blocks", occasion) != 2) begin
         return;
@@ -662,7 +688,9 @@ package srs_tb_pkg;
         return;
       end
       judge(occasion, offsets, moved, noise, cells, comb, moved_delay, moved_lag, moved_value, unused);
-      if (!located || moved_lag - shift == lag || moved_lag - shift == lag - offsets.image1) begin
+      copy = !located || moved_lag - shift == lag || moved_lag - shift == lag - offsets.image1;
+      echo = setting("symbols", occasion) > 1 || echo_fits(occasion, offsets, lag, moved_lag, shift, noise, cells);
+      if (copy && echo) begin
         delay = moved_delay;
         lag = moved_lag;
         value = moved_value;

@@ -57,6 +57,28 @@ def round_reads(profile, settings, offsets, candidate, noise):
     return 2
 
 
+def echo_test(profile, settings, offsets, candidate, noise):
+    """Return 'kept' where the one-symbol echo test alone keeps a block-0 path
+    that the copy rule's sums and copy test would move, 'moved' where it lets
+    the move stand, else None."""
+    if settings['symbols'] != 1 or not copy_applies(profile, settings, offsets, candidate, noise):
+        return None
+    lag = srs_model.resolve(profile, settings, offsets, candidate, noise, copies='off')[1]
+    moved = srs_model.copy_move(profile, settings, offsets, lag, noise)
+    if moved is None:
+        return None
+    target, shift = moved
+    result = srs_model.resolve(profile, settings, offsets, target, noise, copies='off')
+
+    # Refused by the copy test, where the path was chosen by its image
+    base, delta = place_of(candidate, offsets)
+    members = [member - base for member in class_lags(settings, offsets, candidate)]
+    located = srs_model.best_member(profile, base, members, delta, 1, noise) is not None
+    if located and result[1] - shift not in (lag, lag - offsets['image1']):
+        return None
+    return 'moved' if srs_model.echo_fits(profile, offsets, lag, result[1], shift, noise) else 'kept'
+
+
 def expected_result(profile, settings, offsets, candidate, second, noise):
     """Return leading_edge()'s result and the number of profile reads.
 
@@ -144,7 +166,7 @@ def case_from_clean_path(seed, delay, symbols, comb, noise):
 
 def case_from_multipath(seed, delays, losses, symbols, comb, noise):
     report, settings, offsets = multipath_occasion(seed, delays, losses, symbols, comb, noise)
-    label = 'multipath d=%s seed %d N=%d K=%d' % (delays, seed, symbols, comb)
+    label = 'multipath d=%s loss %s seed %d N=%d K=%d' % (delays, losses, seed, symbols, comb)
     return case_from_report(label, report, settings, offsets)
 
 
@@ -394,8 +416,9 @@ def search_cases(blocks):
             cases.append(case_from_clean_path(seed, delay, symbols, comb, noise))
             print('resolve_vectors: %s gives %s in %d reads' % (cases[-1]['label'], cases[-1]['result'],
                                                               cases[-1]['reads']), flush=True)
-    # Two paths, the earlier one behind the later one's block-0 copy or in
-    # its replica class, with the seeds of the model's own tests and a few more
+    # Two paths, the earlier one behind the later one's block-0 copy, in its
+    # replica class or at its copy lag, with the seeds of the model's own
+    # tests and a few more
     if blocks == 2:
         for seed, delays, losses, symbols, comb, noise in multipath_plans():
             cases.append(case_from_multipath(seed, delays, losses, symbols, comb, noise))
@@ -457,6 +480,21 @@ def multipath_plans():
         plans.append((seed, [158, 1638], [5, 0], 1, 8, 1000))
     for seed in (1, 2):
         plans.append((seed, [329, 1681], [6, 0], 2, 8, 1000))
+
+    # One symbol, a block-0 path 4 to 6 dB weaker and a later path at its
+    # copy lag (1,096 on) or its image's (1,024 on), which the echo test keeps
+    for seed, delays, losses, comb in (
+            (1, [298, 1394], [5, 0], 1), (2, [193, 1217], [5, 0], 1), (1, [193, 1217], [5, 0], 1),
+            (2, [298, 1322], [5, 0], 1), (4000, [309, 1405], [4.5, 0], 1), (4028, [234, 1258], [4.6, 0], 1),
+            (1, [272, 1368], [4, 0], 2), (1, [272, 1296], [4, 0], 2), (4021, [200, 1224], [5.1, 0], 2),
+            (1, [305, 1401], [6, 0], 4), (4010, [337, 1433], [4.4, 0], 4), (4014, [185, 1209], [5.2, 0], 4),
+            (2, [327, 1423], [6, 0], 8), (4003, [285, 1381], [4.1, 0], 8), (4007, [270, 1294], [5.7, 0], 8)):
+        plans.append((seed, delays, losses, 1, comb, 1000))
+
+    # The same with the block-0 path 10 to 18 dB down, moved as the echo
+    for seed, delays, losses, comb in ((1, [298, 1394], [18, 0], 1), (1, [193, 1217], [10, 0], 1),
+                                       (1, [272, 1368], [12, 0], 2)):
+        plans.append((seed, delays, losses, 1, comb, 1000))
     return plans
 
 
@@ -598,6 +636,8 @@ def main():
     counts['second earlier'] = 0
     counts['second moved'] = 0
     counts['move refused'] = 0
+    counts['echo kept'] = 0
+    counts['echo moved'] = 0
     reads = [0] * 6
     for case in cases:
         reads[case['reads']] += 1
@@ -614,7 +654,14 @@ def main():
             counts['moved'] += 1
             unmoved = srs_model.resolve(profile, settings, offsets, case['candidate'], noise, copies='off')
             counts['move refused'] += first == unmoved
+        rounds = [case['candidate']]
         if second_round(profile, settings, offsets, case['candidate'], case['second'], noise):
+            rounds.append(case['second'])
+        for candidate in rounds:
+            kind = echo_test(profile, settings, offsets, candidate, noise)
+            if kind is not None:
+                counts['echo ' + kind] += 1
+        if len(rounds) == 2:
             counts['second round'] += 1
             counts['second moved'] += round_reads(profile, settings, offsets, case['second'], noise) == 3
         counts['second earlier'] += case['result'] != first

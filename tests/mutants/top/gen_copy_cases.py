@@ -31,7 +31,13 @@ def case_list():
         # comb-8 class of block 1. The copy rule judges 1,705's class, whose
         # result is not the copy of 225, so the move is refused.
         dict(name='copy_refused_225', seed=1, delays=(225, 1705), losses=(5, 0), symbols=1, comb=8,
-             noise=1000, tag=0x11, candidate=97, second=153, edge=225, lag=225),
+             noise=1000, tag=0x11, candidate=97, second=153, edge=225, lag=225, kept_by='copy'),
+        # A block-0 path at 298 and a stronger later path at 1,394, whose
+        # block-1 lag 1,322 is the copy lag of 298. The copy rule judges
+        # 1,322 and its result is that copy, but 298 holds more than the
+        # echo of 1,394 could put there, so the path stays.
+        dict(name='echo_kept_298', seed=1, delays=(298, 1394), losses=(5, 0), symbols=1, comb=1,
+             noise=1000, tag=0x12, candidate=226, second=298, edge=298, lag=298, kept_by='echo'),
     ]
 
 
@@ -49,8 +55,9 @@ def build(case):
     return beats, reference, settings, report
 
 
-def refused_move(case, beats, settings, report):
-    """Return the result that the copy rule judges and refuses, or stop."""
+def judged_move(case, beats, settings, report):
+    """Return the lag that the copy rule judges and its result, and whether
+    the copy test and the one-symbol echo test would let the move stand."""
     profile = report['profile']
     offsets = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
     noise = (report['noise_sum'], report['noise_cells'])
@@ -60,9 +67,22 @@ def refused_move(case, beats, settings, report):
         raise SystemExit('%s: the copy rule does not apply at lag %d' % (case['name'], lag))
     target, shift = moved
     result = srs_model.resolve(profile, settings, offsets, target, noise, copies='off')
-    if result[1] - shift in (lag, lag - offsets['image1']) or result[0] == report['edge']:
-        raise SystemExit('%s: the judged lag %d gives %s, which the rule would take'
-                         % (case['name'], target, result))
+    copy = result[1] - shift in (lag, lag - offsets['image1'])
+    echo = srs_model.echo_fits(profile, offsets, lag, result[1], shift, noise)
+    return target, result, copy, echo
+
+
+def kept_move(case, beats, settings, report):
+    """Return the judged lag and its result where the case's test keeps the
+    path, or stop. The echo test must be the only one that keeps it."""
+    target, result, copy, echo = judged_move(case, beats, settings, report)
+    if case['kept_by'] == 'copy':
+        kept = not copy
+    else:
+        kept = copy and not echo
+    if not kept or result[0] == report['edge']:
+        raise SystemExit('%s: the judged lag %d gives %s (copy test %s, echo test %s), not a move that the %s test'
+                         ' refuses' % (case['name'], target, result, copy, echo, case['kept_by']))
     return target, result
 
 
@@ -77,12 +97,12 @@ def generate(out):
             raise SystemExit('%s: candidate, second run, edge and lag %s, not %s' % (case['name'], got, wanted))
         if max(report['profile']) >= 1 << 32:
             raise SystemExit('%s: summed profile reaches 2^32' % case['name'])
-        target, result = refused_move(case, beats, settings, report)
+        target, result = kept_move(case, beats, settings, report)
         gen_cases.write_case(os.path.join(out, case['name']), beats, [reference], [(settings, report, None)])
         print('case %s: %d beats, candidate %d, second run %d, edge %d at lag %d; the copy rule judges lag %d,'
-              ' gets delay %d at lag %d and keeps the path'
+              ' gets delay %d at lag %d and the %s test keeps the path'
               % (case['name'], len(beats), report['candidate'], report['second_candidate'], report['edge'],
-                 report['peak_lag'], target, result[0], result[1]), flush=True)
+                 report['peak_lag'], target, result[0], result[1], case['kept_by']), flush=True)
 
 
 def main():

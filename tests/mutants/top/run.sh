@@ -60,6 +60,18 @@ run_bench() {
   )
 }
 
+# Play the copy-rule cases on the design as it is
+echo "== copy-rule cases on the original"
+stage "$out/cases"
+if run_bench "$out/cases" edge +case=copy_refused_225,echo_kept_298 &&
+   grep -q "^tb_edge: 1 passed, 0 failed" "$out/cases/run.log"; then
+  grep "report_equal" "$out/cases/run.log" | sed 's/.*tb_edge: report_equal: //'
+else
+  grep 'report_equal' "$out/cases/run.log" | tail -3
+  echo "cases: the original fails the copy-rule cases, see $out/cases"
+  open=$((open + 1))
+fi
+
 for entry in "${mutants[@]}"; do
   read -r number bench check args <<< "$entry"
   patch_file=$(ls "$root"/tests/mutants/top/"$number"_*.patch 2>/dev/null | head -1)

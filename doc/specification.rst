@@ -378,9 +378,11 @@ What the rules cannot tell apart
   25 to 45 samples before it, 3 to 6 dB weaker, two to four symbols, noise
   of 1,200) reports the earlier path in all 40 cases.
 - With one symbol, a block-0 path that holds no more than four times what
-  the prefix echo of a later path could put at its lags (at lag 298, a path
-  about 14 dB weaker than a later path at its copy lag) is taken to be that
-  echo and moved. Where the rules take a block-0 path's image as a path of
+  the prefix echo of a later path could put at its lags is taken to be that
+  echo and moved. At lag 298 without noise that is a path about 14 dB
+  weaker than a later path at its copy lag; with paths at 298 and 1,394,
+  one symbol and noise of 1,000, the move sets in between 14 and 18 dB
+  (seeds 1 to 4 of the model's ``run_multipath``). Where the rules take a block-0 path's image as a path of
   its own (no member judged) and a later path lies 1,024 samples after the
   block-0 path, the later path's echo falls on that image, and the echo
   test can keep the image: with paths at 298 (-5 dB) and 1,322, one symbol

@@ -29,15 +29,22 @@ def case_list():
     return [
         # A block-0 path at 225 and a stronger later path at 1,705 in its
         # comb-8 class of block 1. The copy rule judges 1,705's class, whose
-        # result is not the copy of 225, so the move is refused.
+        # result is not the copy of 225, so the move is refused. With one
+        # symbol the echo test refuses it as well.
         dict(name='copy_refused_225', seed=1, delays=(225, 1705), losses=(5, 0), symbols=1, comb=8,
-             noise=1000, tag=0x11, candidate=97, second=153, edge=225, lag=225, kept_by='copy'),
+             noise=1000, tag=0x11, candidate=97, second=153, edge=225, lag=225, kept_by=('copy', 'echo')),
         # A block-0 path at 298 and a stronger later path at 1,394, whose
         # block-1 lag 1,322 is the copy lag of 298. The copy rule judges
         # 1,322 and its result is that copy, but 298 holds more than the
         # echo of 1,394 could put there, so the path stays.
         dict(name='echo_kept_298', seed=1, delays=(298, 1394), losses=(5, 0), symbols=1, comb=1,
-             noise=1000, tag=0x12, candidate=226, second=298, edge=298, lag=298, kept_by='echo'),
+             noise=1000, tag=0x12, candidate=226, second=298, edge=298, lag=298, kept_by=('echo',)),
+        # Two symbols, so the echo test does not apply. A block-0 path at 308
+        # and a stronger later path at 1,660 in its comb-8 class of block 1.
+        # The copy rule judges lag 1,204, whose result 1,660 at lag 1,588 is
+        # neither 1,332 nor 1,260, and the copy test alone refuses the move.
+        dict(name='copy_refused_308', seed=5, delays=(308, 1660), losses=(4, 0), symbols=2, comb=8,
+             noise=1000, tag=0x13, candidate=52, second=108, edge=308, lag=308, kept_by=('copy',)),
     ]
 
 
@@ -68,21 +75,22 @@ def judged_move(case, beats, settings, report):
     target, shift = moved
     result = srs_model.resolve(profile, settings, offsets, target, noise, copies='off')
     copy = result[1] - shift in (lag, lag - offsets['image1'])
-    echo = srs_model.echo_fits(profile, offsets, lag, result[1], shift, noise)
+    echo = settings['symbols'] > 1 or srs_model.echo_fits(profile, offsets, lag, result[1], shift, noise)
     return target, result, copy, echo
 
 
+def tests_named(tests):
+    return 'the %s test%s' % (' and '.join(tests), 's' if len(tests) > 1 else '')
+
+
 def kept_move(case, beats, settings, report):
-    """Return the judged lag and its result where the case's test keeps the
-    path, or stop. The echo test must be the only one that keeps it."""
+    """Return the judged lag and its result where exactly the case's tests
+    refuse the move, or stop."""
     target, result, copy, echo = judged_move(case, beats, settings, report)
-    if case['kept_by'] == 'copy':
-        kept = not copy
-    else:
-        kept = copy and not echo
-    if not kept or result[0] == report['edge']:
-        raise SystemExit('%s: the judged lag %d gives %s (copy test %s, echo test %s), not a move that the %s test'
-                         ' refuses' % (case['name'], target, result, copy, echo, case['kept_by']))
+    refused = tuple(test for test, stands in (('copy', copy), ('echo', echo)) if not stands)
+    if refused != case['kept_by'] or result[0] == report['edge']:
+        raise SystemExit('%s: the judged lag %d gives %s (copy test %s, echo test %s), not a move refused only'
+                         ' by %s' % (case['name'], target, result, copy, echo, tests_named(case['kept_by'])))
     return target, result
 
 
@@ -100,9 +108,9 @@ def generate(out):
         target, result = kept_move(case, beats, settings, report)
         gen_cases.write_case(os.path.join(out, case['name']), beats, [reference], [(settings, report, None)])
         print('case %s: %d beats, candidate %d, second run %d, edge %d at lag %d; the copy rule judges lag %d,'
-              ' gets delay %d at lag %d and the %s test keeps the path'
+              ' gets delay %d at lag %d, and the move is refused by %s'
               % (case['name'], len(beats), report['candidate'], report['second_candidate'], report['edge'],
-                 report['peak_lag'], target, result[0], result[1], case['kept_by']), flush=True)
+                 report['peak_lag'], target, result[0], result[1], tests_named(case['kept_by'])), flush=True)
 
 
 def main():

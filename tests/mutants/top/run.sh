@@ -20,7 +20,7 @@ mutants=(
   "026 gate_close gates_close"
   "030 bist_launch launch_cycle"
   "090 readout readout_length"
-  "095 edge report_equal +case=copy_refused_308"
+  "096 edge report_equal +case=copy_refused_308"
   "104 proof -"
 )
 

@@ -12,7 +12,8 @@ out=$(cd "$out" && pwd)
 
 # Number, bench (or a proof), the check whose message must end the mutant's run
 # (for a proof, a bench that both copies must pass, or -), and the bench's
-# plusargs, if any
+# plusargs, if any. The resolver's unit bench names no checks, so its check is
+# the number of a vector case whose result must differ from the model's.
 mutants=(
   "003 mbist_done done_after_reset"
   "010 edge report_sent +case=edge_1008,comb8_240,edge_1008_second"
@@ -22,10 +23,20 @@ mutants=(
   "090 readout readout_length"
   "096 edge report_equal +case=copy_refused_308"
   "104 proof -"
+  "110 resolve 25 +seed=1"
 )
 
 killed=0
 open=0
+
+# Write the resolver's unit vectors in the background, as the spine's unit
+# run does at seed 1. They take over a minute, so they are written while the
+# other mutants run.
+vectors=$out/resolve_vectors.hex
+echo "== resolver vectors from tests/unit/spine/resolve_vectors.py, seed 1"
+taskset -c "$cpus" "${PYTHON:-python3}" tests/unit/spine/resolve_vectors.py --seed 1 --out "$vectors" \
+  > "$out/resolve_vectors.log" 2>&1 &
+vectors_job=$!
 
 # Check the copy-rule cases against the model that writes them
 echo "== copy-rule cases against tests/mutants/top/gen_copy_cases.py"
@@ -46,7 +57,40 @@ stage() {
   cp -r "$root/tb/macros" "$root/tb/cells" "$dir/tb/"
   cp "$root"/tb/srs_tb_*.sv "$dir/tb/"
   cp -r "$root/tests/mutants/top" "$dir/tests/mutants/top"
+  mkdir -p "$dir/tests/unit/spine"
+  cp "$root/tests/unit/spine/resolve.f" "$root/tests/unit/spine/tb_resolve.sv" "$dir/tests/unit/spine/"
 }
+
+# Name a bench's file list and the line with which it passes
+list_of() {
+  case "$1" in
+    resolve) echo tests/unit/spine/resolve.f ;;
+    *) echo "tests/mutants/top/$1.f" ;;
+  esac
+}
+
+pass_line() {
+  case "$1" in
+    resolve) echo "^1 passed, 0 failed" ;;
+    *) echo "^tb_$1: 1 passed, 0 failed" ;;
+  esac
+}
+
+# Wait for the resolver's vectors once; the answer is kept for later entries
+vectors_ready() {
+  if [ -n "$vectors_job" ]; then
+    if wait "$vectors_job"; then
+      vectors_status=0
+      grep " cases to " "$out/resolve_vectors.log" | cut -d, -f1
+    else
+      vectors_status=1
+      tail -3 "$out/resolve_vectors.log"
+    fi
+    vectors_job=""
+  fi
+  return "$vectors_status"
+}
+vectors_status=1
 
 # Build and run one bench in a staged folder; the log is left beside it
 run_bench() {
@@ -55,7 +99,7 @@ run_bench() {
   (
     cd "$dir" &&
       verilator --binary --timing -j "${MUTANT_JOBS:-4}" -Wno-fatal --top-module "tb_$bench" \
-        -f "tests/mutants/top/$bench.f" --Mdir obj -o sim > build.log 2>&1 || exit 90
+        -f "$(list_of "$bench")" --Mdir obj -o sim > build.log 2>&1 || exit 90
     taskset -c "$cpus" ./obj/sim "$@" > run.log 2>&1
   )
 }
@@ -145,11 +189,27 @@ for entry in "${mutants[@]}"; do
     continue
   fi
 
+  # Give the resolver's bench its vectors, and ask for a wrong result in
+  # its case rather than any message of that case
+  label="$check: "
+  pattern=$label
+  if [ "$bench" = resolve ]; then
+    if ! vectors_ready; then
+      echo "mutant $number: SURVIVED (no resolver vectors, see $out/resolve_vectors.log)"
+      open=$((open + 1))
+      continue
+    fi
+    args="$args +vectors=$vectors"
+    label="case $check: "
+    pattern="${label}[^:]*: got delay"
+    echo "case $check is $(sed -n "s/^$check //p" "${vectors%.hex}.labels")"
+  fi
+
   # The original must pass
   # shellcheck disable=SC2086
   run_bench "$dir/original" "$bench" $args
   status=$?
-  if [ "$status" -ne 0 ] || ! grep -q "^tb_$bench: 1 passed, 0 failed" "$dir/original/run.log"; then
+  if [ "$status" -ne 0 ] || ! grep -q "$(pass_line "$bench")" "$dir/original/run.log"; then
     echo "mutant $number: SURVIVED (tb_$bench fails on the original, exit $status, see $dir/original)"
     open=$((open + 1))
     continue
@@ -163,14 +223,14 @@ for entry in "${mutants[@]}"; do
   if [ "$status" -eq 90 ]; then
     echo "mutant $number: SURVIVED (build failed, see $dir/mutant/build.log)"
     open=$((open + 1))
-  elif [ "$status" -ne 0 ] && grep -q "$check: " "$dir/mutant/run.log" &&
-       ! grep -q "^tb_$bench: 1 passed" "$dir/mutant/run.log"; then
-    message=$(grep -m1 "$check: " "$dir/mutant/run.log" | sed "s/.*\($check: \)/\1/")
+  elif [ "$status" -ne 0 ] && grep -q "$pattern" "$dir/mutant/run.log" &&
+       ! grep -q "$(pass_line "$bench")" "$dir/mutant/run.log"; then
+    message=$(grep -m1 "$pattern" "$dir/mutant/run.log" | sed "s/.*\($label\)/\1/")
     echo "mutant $number: killed by tb_$bench (check $message)"
     killed=$((killed + 1))
   else
     grep -E 'Error|passed' "$dir/mutant/run.log" | head -3
-    echo "mutant $number: SURVIVED (tb_$bench exit $status, check $check not seen)"
+    echo "mutant $number: SURVIVED (tb_$bench exit $status, check ${label%: } not seen)"
     open=$((open + 1))
   fi
 done

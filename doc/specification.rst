@@ -364,30 +364,34 @@ What the rules cannot tell apart
   the images split between two offsets. A one-path case at delay 600 over
   two symbols before and after a long prefix reports 584.
 - A block-0 path and a later path in the same class of block 1 are told
-  apart only where the block-0 path is the chosen member, or with one
-  symbol. With two or more symbols, where its strongest replica is taken
-  instead, the later path moves it; where the later path's lag is L + C
-  itself (delays 1,096 apart), the larger sum decides, as for one path and
-  its copy, since the block-0 path's own copies lie in block 1 as well.
-  ``model/multipath_sweep.py`` (40 cases in each family, a block-0 path 4
-  to 6 dB weaker, noise of 1,000 LSB rms, comb 2, 4 or 8, one or two
-  symbols): with the later path elsewhere in the class, 25 report the
-  block-0 path, 5 the later path and 10 a replica of the block-0 path; with
-  the later path at L + C, 34, 4 and 2, all six misses with two symbols.
-  Its second-run family (a later path at 1,346 to 1,546 and an earlier one
-  25 to 45 samples before it, 3 to 6 dB weaker, two to four symbols, noise
-  of 1,200) reports the earlier path in all 40 cases.
+  apart where the block-0 path is the chosen member. Where its strongest
+  replica is taken instead, the later path can move it (with one symbol
+  only where the echo test lets the move stand). Where the later path's lag
+  is L + C itself (delays 1,096 apart) and there are two or more symbols,
+  the larger sum decides, as for one path and its copy, since the block-0
+  path's own copies lie in block 1 as well. ``model/multipath_sweep.py``
+  (40 cases in each family, a block-0 path 4 to 6 dB weaker, noise of
+  1,000 LSB rms, comb 2, 4 or 8, one or two symbols): with the later path
+  elsewhere in the class, 25 report the block-0 path, 5 the later path and
+  10 a replica of the block-0 path (13 of the 15 misses with two symbols);
+  with the later path at L + C, 34, 4 and 2 (4 of the 6 misses with two
+  symbols, and in the other two the rules took another lag than the
+  block-0 path before the copy rule). Its second-run family (a later path
+  at 1,346 to 1,546 and an earlier one 25 to 45 samples before it, 3 to 6
+  dB weaker, two to four symbols, noise of 1,200) reports the earlier path
+  in all 40 cases.
 - With one symbol, a block-0 path that holds no more than four times what
   the prefix echo of a later path could put at its lags is taken to be that
   echo and moved. At lag 298 without noise that is a path about 14 dB
   weaker than a later path at its copy lag; with paths at 298 and 1,394,
   one symbol and noise of 1,000, the move sets in between 14 and 18 dB
-  (seeds 1 to 4 of the model's ``run_multipath``). Where the rules take a block-0 path's image as a path of
-  its own (no member judged) and a later path lies 1,024 samples after the
-  block-0 path, the later path's echo falls on that image, and the echo
-  test can keep the image: with paths at 298 (-5 dB) and 1,322, one symbol
-  and noise of 1,000, lag 226 is reported for 3 of 24 seeds and 298 for
-  the rest (1,322 before the test).
+  (seeds 1 to 4 of the model's ``run_multipath``). Where the rules take a
+  block-0 path's image as a path of its own (no member judged) and a later
+  path lies 1,024 samples after the block-0 path, the later path's echo
+  falls on that image, and the echo test can keep the image: with paths at
+  298 (-5 dB) and 1,322, one symbol and noise of 1,000, lag 226 is
+  reported for 3 of 24 seeds and 298 for the rest (1,322 before the
+  test).
 - With one symbol, a path at delay 2,000 to 2,040 holds 1,024 - u, close to
   its echo's 72, at its own lag, so block 0's sum can be the larger one and
   the echo is reported at d - 1,024, before and after the echo test (for

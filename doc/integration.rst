@@ -586,7 +586,7 @@ them in its section What the rules cannot tell apart:
 - At a high SNR the sidelobes of a strong path can cross the threshold ahead
   of it and are reported as paths. With one symbol and a path beyond lag
   1,023 whose peak stands 1,400 to 4,700 times over the mean noise, this
-  happened in 12 of 90 model cases.
+  happened in 14 of 90 model cases.
 - A comb path is judged only while its own lag exceeds 4 F(v) / E(v) times
   the mean noise (about 41 for one symbol at delay 300), and below that its
   strongest replica is reported. With eight replicas noise can choose the
@@ -598,11 +598,18 @@ them in its section What the rules cannot tell apart:
 - With prefixes that differ within the occasion, the rules take the offset of
   72, and the images split between two offsets.
 - A block-0 path and a later path in the same replica class of block 1 are
-  told apart only where the block-0 path is judged against its image. Where
-  its strongest replica stands in for it, or where the later path lies
-  exactly at its copy (1,096 samples later), the later path can be reported.
-  In the model's sweep of such cases (comb 2, 4 or 8, one or two symbols,
-  40 cases each), 25 and 17 report the block-0 path.
+  told apart where the block-0 path is judged against its image. Where its
+  strongest replica stands in for it, or, with two or more symbols, where
+  the later path lies exactly at its copy (1,096 samples later), the later
+  path can be reported. In the model's sweep of such cases (comb 2, 4 or
+  8, one or two symbols, 40 cases each), 25 and 34 report the block-0
+  path.
+- With one symbol, a block-0 path that holds no more than four times what a
+  later path's prefix echo could put at its lags (14 to 18 dB below a later
+  path at its copy lag) is taken for that echo. A block-0 path's image that
+  the rules take as a path can be kept where a later path lies 1,024
+  samples after the block-0 path, and a path at delay 2,000 to 2,040 can be
+  reported at its echo.
 
 The kit's macros have a typical Liberty view only, used at every corner with
 a derate of 10%. Their power is the specification's estimate (6.0 mW for

@@ -1270,10 +1270,12 @@ Tests of the two-path copy rule
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The copy rule moves a path chosen by its image only to its own copy or its
-image's copy (lag L + C or L + C - D1), and the second run's peak is judged
-with the copy rule on. These tests check both on two-path occasions built as
-``model/multipath_sweep.py`` builds them (72-sample prefixes, 8 cells a side,
-guard 3, scale 0x80, power shift 26).
+image's copy (lag L + C or L + C - D1), the second run's peak is judged
+with the copy rule on, and with one symbol a move also needs the kept path
+to be no more than the moved result's prefix echo (specification, section
+Judging a candidate). These tests check all three on two-path occasions
+built as ``model/multipath_sweep.py`` builds them (72-sample prefixes, 8
+cells a side, guard 3, scale 0x80, power shift 26).
 
 ========================= =============================================== ========================
 Test                      Check                                           Result
@@ -1284,25 +1286,48 @@ Test                      Check                                           Result
                           225, 168 or 158 with a later path in its class,
                           one symbol: the block-0 path; candidate and
                           second peak as the case describes
-``tb_resolve`` vectors    the resolver equals the model, read count       850 of 850 (two blocks),
-                          included, on 20 two-path searches besides the   776 of 776 (one block)
-                          other searches and the random cases
-``tb_rules``              the bench package's copy of the rules equals    777 of 777 occasions in
-                          the model on 123 case folders, 20 of them the   Verilator and in the
+``OneSymbolCopyLag``      one symbol, a block-0 path 4 to 6 dB weaker     6 tests, 21 cases, pass;
+(``model/test_model.py``) than a later path at its copy lag (298 and      all 21 fail on the
+                          1,394 or 1,322, 193 and 1,217, comb 2 with 272  previous rules' model
+                          and 1,368, comb 4 with 305 and 1,401, comb 8    (545f108), which reports
+                          with 327 and 1,423): the block-0 path's delay   the later path
+                          and lag; candidate, second peak and the path
+                          taken before the copy rule as the case
+                          describes
+``EchoesAndCopies``       a one-symbol echo whose lag the rules judge as  pass on both models
+(``model/test_model.py``) the image of a lag 72 later (delays 1,750 and   (a guard, not a mend);
+                          1,875) is still moved to its path               fails with the echo test
+                                                                          held false
+``tb_resolve`` vectors    the resolver equals the model, read count       868 of 868 (two blocks),
+                          included, on 38 two-path searches besides the   776 of 776 (one block)
+                          other searches and the random cases; the echo
+                          test keeps a path in 30 rounds and lets the
+                          move stand in 30
+``tb_rules``              the bench package's copy of the rules equals    903 of 903 occasions in
+                          the model on 141 case folders, 38 of them the   Verilator and in the
                           two-path searches                               four-state simulator
+``echo_kept_298``         the whole design (``tb_edge``), one symbol, 298 reports 298 at lag 298;
+(``tests/mutants/top``)   at -5 dB and 1,394: the copy rule judges lag    the resolver of 545f108
+                          1,322, the copy lag of 298, and the echo test   reports 1,394 at 1,322
+                          alone keeps 298
 ========================= =============================================== ========================
 
-The model tests were run with ``python3 model/test_model.py`` (69 tests, 66
+The model tests were run with ``python3 model/test_model.py`` (73 tests, 70
 passed, 3 expected failures), and the benches with
-``tests/unit/spine/run.sh`` at seed 1. The vectors take the read count of
+``tests/unit/spine/run.sh`` at seed 1 (39 of 39) and, for the resolver and
+rules parts, at seed 2 (868 of 868, 903 of 903). The resolver of 545f108
+fails 29 of the 868 vectors of seed 1, 14 of them the new searches (for
+example 309 and 1,405 reported as 1,405 at lag 1,333 with five reads for
+three), and the package of 545f108 differs from the model in 99 of the 126
+occasions of the 18 new case folders. The vectors take the read count of
 the specification's section The second run: a round reads the members, then
 block 1 where the copy rule applies, then the members of the lag it moves
 to. Where the first candidate's copy rule applies and a second round runs,
 that round needs one read less, because its members were judged in the
-first copy rule's read. Of the 850 cases, 5, 177, 382, 177, 72 and 37 take
-0 to 5 reads after the CFAR's. The copy rule moves the first candidate in
-122 cases and its check keeps the path in 25 of them, and 94 of 324 second
-rounds are moved.
+first copy rule's read. Of the 868 cases, 5, 169, 373, 209, 67 and 45 take
+0 to 5 reads after the CFAR's. The copy rule judges a later lag for 137
+first candidates, and the copy or echo test keeps the path in 43 of them;
+it judges one for 101 of the 342 second rounds.
 
 A block-0 path of -6 dB at 329 with a later path at 1,681, over two
 symbols, is not among the model tests. It is reported at its replica 457
@@ -1334,15 +1359,25 @@ Seed Runs passed  Runs failed
 
 The seed 3 miss is open.
 
-The top's mutation check of run G8 (runs T20 and T21) drew from the
-mended resolver and left two new survivors in its control draw. Mutant 95
-sets the first term of ``is_copy`` to 1, so every move of the copy rule
-stands. ``tb_edge`` kills it in ``report_equal`` with the case
-``copy_refused_225`` (one comb-8 symbol, a path at 225 at -5 dB and one at
-1,705, noise of 1,000), where the copy rule judges lag 1,945 and refuses
-its result at lag 1,633, and the mutant reports 1,705. The case is written
-by ``tests/mutants/top/gen_copy_cases.py`` and checked against it by
-``make cases-check``. Mutant 104 forms ``s1_c`` in every cycle.
+The top's mutation check of run G9 (run T22) drew from the resolver with
+the one-symbol echo test. It caught 26 of 30 and 16 of 20 and left 3, 18,
+26, 30, 90, 96, 104 and 110 alive. Mutant 96, numbered 95 in the draw of
+runs T20 and T21, holds the copy check's first term of ``is_copy`` at 1,
+so every move of the copy rule stands unless the echo test refuses it.
+``tb_edge`` kills it in ``report_equal`` with the case
+``copy_refused_308`` (two comb-8 symbols, a path at 308 at -4 dB and one
+at 1,660, noise of 1,000), where only the copy check refuses the move to
+lag 1,588 and the mutant reports 1,660. With one symbol the echo test
+refuses the move of ``copy_refused_225`` as well, so that case no longer
+tells the mutant apart. The cases are written by
+``tests/mutants/top/gen_copy_cases.py``, which stops unless each case's own
+test (copy, echo or both) refuses its move, and are checked against it by
+``make cases-check``. Mutant 110 writes the 1,040 copy's strongest lag in
+the cycles outside its sets, so where that copy wins alone the resolver
+judges a stale lag. The resolver's unit bench kills it on 14 of its 868
+vectors at seed 1, among them case 25 (two symbols, a path at delay 1,196
+with the slot's long prefix inside the occasion, reported at the candidate
+84). Mutant 104 forms ``s1_c`` in every cycle.
 ``tests/mutants/top/prove_image_select.sh`` proves by induction that both
 resolvers give the same ``read_request``, ``done``, ``edge_delay``,
 ``report_lag`` and ``report_value`` in every cycle from the reset, given
@@ -1350,10 +1385,12 @@ that the profile sum is zero whenever ``sum_valid`` is low (proved on
 ``srs_prof_sum`` in every run) and that no lag arrives in ``PLACE_BLOCK``,
 ``PLACE_CLASSES``, ``MEMBER_REQUEST`` or ``COPY_REQUEST`` (read from the
 scheduler, the CFAR and the resolver, not proved). The step fails without
-either assumption, and an added assertion that the two copies' image
-selects are equal fails in cycle 4. ``make mutant-tests-top`` gives 8
-passed and 0 failed.
+either assumption. ``make mutant-tests-top`` gives 9 passed and 0 failed
+(mutant 110 in Verilator only).
 
-``make bench`` passes 55 of 55 runs with the mended resolver (run G8's
-RTL). The largest ``search_cycles`` is 38,349 (``repeats_late`` in
-``late``, six profile reads, limit 39,456), and the workload's is 32,152.
+``make bench`` passes 55 of 55 runs with the resolver of run G9, the
+bench package's rules following the echo test (at the previous package,
+``backpressure`` with seed 9 expected the path that the copy rule moved to
+and failed). The largest ``search_cycles`` is 38,351 (``repeats_late`` in
+``late``, six profile reads, limit 39,456), and the workload's is
+32,152.

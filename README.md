@@ -11,24 +11,25 @@ SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run G8 (release 1.6), with the four
+The picture shows the routed top of run G9 (release 1.6), with the four
 partitions as their abstracts (see `runs/`).
 
 **Status: release 1.6 is not signed off; release 1.5 is the last release
 signed off (run R8).** Both levels of the 1,228.8 MHz grade, with the
-ring-order, reset-check and leading-edge mends and the mended copy rule,
-are built and recorded (run G8; P16 and T21 whole sign-off runs, T20 with
-`--record`). The partition is SIGNOFF OPEN with 26 checks passing, setup
-+19.2 ps and hold +5.2 ps, and the top SIGNOFF OPEN with 25 passing (its
-mutation check among them), setup +15.1 ps and hold +8.4 ps. Both are
+ring-order, reset-check and leading-edge mends, the mended copy rule and
+its one-symbol echo test, are built and recorded (run G9; P18 and T23
+whole sign-off runs, T22 with `--record`). The partition is SIGNOFF OPEN
+with 26 checks passing, setup +19.2 ps and hold +5.2 ps, and the top
+SIGNOFF OPEN with 26 passing (its mutation check among them), setup
++18.3 ps and hold +7.7 ps. Both are
 open only where the locked bench's fixed 0.904 ns clock leaves sign-off's
 power item without a workload at 0.8138 ns, and with it the drop analysis,
 the two power goals and the top's check of the partition's run
 (`signoff/pending`). Of the project's own checks on those layouts, flat
-timing (+15.7 ps), scan shift, the partitions' clock pins, idle power,
+timing (+15.9 ps), scan shift, the partitions' clock pins, idle power,
 power at the grade's clock, hand-off constraints, budgets, pin order, spare
 map and power feed points pass, and the targets check cannot add the drop
-and lists the partition's layout-added cells (`runs/G8.rst`). No release
+and lists the partition's layout-added cells (`runs/G9.rst`). No release
 run was made.
 
 These releases stay buildable from their commits, each in a clean clone:
@@ -92,7 +93,7 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   813.8 ps and judges each level's standard-cell power and cells' leakage
   against the goals, and the idle-power check prices the workload's windows
   at 813.8 ps. The drop is not measured in this grade.
-- **Mends in these base layers** (runs G7, G8). The ring node opens a core
+- **Mends in these base layers** (runs G7, G8, G9). The ring node opens a core
   transfer on the request in the ring cycle after a close, and raises
   `xfer_request` once the last acknowledge is seen low, so requests meet in
   the documented order. The FFT's reference check allows for a core reset
@@ -106,32 +107,36 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   image, unless that path was taken from its strongest replica, so a later
   path in the same replica class no longer moves a block-0 path; and the
   second run's peak is judged with the copy rule too, so an earlier path
-  behind a copy is reported. The resolver judges the second peak's members
+  behind a copy is reported. With one symbol, block 1 holds no copy of a
+  block-0 path, and a move also needs the kept path and its image to hold
+  at most four times what the moved result's prefix echo could put there,
+  so a found block-0 path is no longer moved to a stronger later path at
+  its copy lag. The resolver judges the second peak's members
   in the first candidate's copy-rule read, so an occasion still takes at
-  most six profile reads (38,349 cycles at most in the bench, limit
+  most six profile reads (38,351 cycles at most in the bench, limit
   39,456). The bench's package and the generated cases follow the mended
   rules, and the scan ports' budget outside shift is 81 ps. Each mend has a
   test that failed before it (verification document, sections Tests of the
   release 1.6 mends and Tests of the two-path copy rule). Only the spine's
-  netlist changed; the partition's layout is run G4's again, and G8 laid
+  netlist changed; the partition's layout is run G4's again, and G9 laid
   out the top again from its new netlist.
 - **Correlation.** The partition's flow reads 3 to 7 ps pessimistic against
   sign-off; at the top the layout tool's own extraction reads the
   partitions' BIST fail path 8.6 ps optimistic, which set the top's +11.8 ps
   (`runs/correlation_16.rst`).
 
-| Figure | Release 1.5 (R8) | Release 1.6 (G8, P16, T20, T21) | Goal |
+| Figure | Release 1.5 (R8) | Release 1.6 (G9, P18, T22, T23) | Goal |
 |---|---|---|---|
 | Core clock | 904.2 ps | 813.8 ps | 813.8 ps |
 | Sign-off setup at SS, hold at FF, partition | +14.5 ps, +6.0 ps | +19.2 ps, +5.2 ps | at least +10 ps, positive |
-| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +15.1 ps, +8.4 ps | at least +10 ps, positive |
-| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | +15.71 ps, +5.68 ps | at least +10 ps, positive |
-| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 0.1 ps, 0.2 ps | at most 5 ps |
-| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.476 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
-| Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0072 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
-| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.261 mW, 6.3% | at most 55.65 mW, 15% |
-| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,003 | at most 2,616 (missed, listed), 4,768 |
-| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 4.9%; 0 | SLVT at most 5% (plan), 28% (mission) |
+| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +18.3 ps, +7.7 ps | at least +10 ps, positive |
+| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | +15.90 ps, +5.68 ps | at least +10 ps, positive |
+| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 1.4 ps, 0.9 ps | at most 5 ps |
+| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.399 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
+| Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0083 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
+| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.183 mW, 6.2% | at most 55.65 mW, 15% |
+| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,244 | at most 2,616 (missed, listed), 4,768 |
+| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 5.8%; 0 | SLVT at most 5% (plan), 28% (mission) |
 | Partition outline, starting utilization | 99.9 by 172.8 um, 52.93% | 99.9 by 172.8 um, 52.93% | release 1.5's, 53% |
 | Top die, port places | 235.764 by 354.24 um | the same, all 442 ports in place | release 1.5's |
 | Static drop | 0.52% + 1.43% | not measured (sign-off's drop needs the open power item) | 0.8% + 1.7% |
@@ -526,10 +531,10 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 ## Targets
 
 This table holds release 1.5's figures at 904.2 ps. Release 1.6's, at
-813.8 ps, are in its section above and in `runs/G8.rst`; every target not
+813.8 ps, are in its section above and in `runs/G9.rst`; every target not
 named there as missed or unmeasured holds for it as well: the targets check
-on run G8's layouts, and sign-off's bench, sdc, coverage and mutants checks
-in runs P16 and T21. The search of one symbol takes at most 38,349 cycles
+on run G9's layouts, and sign-off's bench, sdc, coverage and mutants checks
+in runs P18 and T23. The search of one symbol takes at most 38,351 cycles
 in release 1.6's bench (six profile reads).
 
 Figures are from runs E2 and R8 (the ECO's top) of release 1.5 and P13
@@ -626,13 +631,21 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   listed misses of the model tests: two comb-8 paths with interleaved
   replicas, images split by a long prefix inside the occasion, and three
   one-symbol paths beyond lag 1,023 at noise 500 whose sidelobe crosses as
-  a second run and is reported (12 of 90 such cases in
-  `model/edge_sweep.py`, 2 of 90 at noise 1,000). A block-0 path with a
-  later path in its replica class of block 1 is reported only where it is
-  judged against its image and the later path is not at its copy lag:
-  `model/multipath_sweep.py` gives 25 and 17 of 40 such cases (later path
-  elsewhere in the class, and at the copy lag), the rest reporting the
-  later path or a replica of the block-0 path.
+  a second run and is reported (14 of 90 such cases in
+  `model/edge_sweep.py`, 2 of 90 at noise 1,000; two of the 14 are block-0
+  sidelobes that the one-symbol echo test keeps). A block-0 path with a
+  later path in its replica class of block 1 is reported where it is
+  judged against its image; with two symbols a later path at its copy lag
+  still wins by the larger sum: `model/multipath_sweep.py` gives 25 and 34
+  of 40 such cases (later path elsewhere in the class, and at the copy
+  lag, where 4 of the 6 misses have two symbols and in the other two the
+  rules took another lag before the copy rule), the rest reporting the
+  later path or a replica of the block-0 path. With one symbol, a block-0 path 14 to 18 dB or more below
+  a later path at its copy lag is taken for that path's echo, a block-0
+  path's image taken as a path can be kept where a later path lies 1,024
+  samples after it (3 of 24 seeds at 298 and 1,322), and a path at delay
+  2,000 to 2,040 can be reported at its echo (specification, section What
+  the rules cannot tell apart).
 - Macro power and so the drop figures rest on the macros' typical-only
   Liberty and the specification's estimates; they are estimates.
 - The sign-off's DRC runs on windows that it draws: 173 of the top's 864
@@ -640,20 +653,23 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   level (seeds 2 to 5, DRC alone) passed too; how many distinct windows the
   draws covered together was not counted (run R1).
 - The locked bench lets these mutants of the sign-off draws live: the
-  top's 3, 18, 26, 30, 90, 95 and 104 and the partition's 16, 17, 29, 101
-  and 110 (runs T21, P16). The top's draw catches 26 of 30 and 17 of 20,
-  at or above its bars of 26 and 14. Tests in new files kill ten of them
-  outside the locked bench (`make mutant-tests`,
-  `tests/mutants/*/README.rst`), among them top mutant 95, the resolver's
-  copy check held true, by a two-path case whose move is refused, and
-  partition 17 is proved equivalent in function instead (the equivalence
-  checker). Top mutant 104, the resolver's image capture enabled in every
+  top's 3, 18, 26, 30, 90, 96, 104 and 110 and the partition's 16, 17, 29,
+  101 and 110 (runs T22, P18). The top's draw catches 26 of 30 and 16 of
+  20, at or above its bars of 26 and 14. Tests in new files kill eleven of
+  them outside the locked bench (`make mutant-tests`,
+  `tests/mutants/*/README.rst`), among them top mutant 96, the resolver's
+  copy check held true, by a two-symbol two-path case whose move only the
+  copy check refuses, and top mutant 110, the 1,040 copy's strongest lag
+  written outside its sets, by the resolver's unit bench; partition 17 is
+  proved equivalent in function instead (the equivalence checker). Top mutant 104, the resolver's image capture enabled in every
   cycle, is proved equal at every resolver output by an own induction
   proof, given the profile sum's zero without `sum_valid` (proved) and no
   lag in four of the resolver's states (read from the design, not proved).
-  Top mutants 10 of release 1.6's earlier draw and 105 of earlier releases
-  went with the RTL they changed; their tests run at commits c8a8a52 and
-  fbad355.
+  Top mutant 10 of an earlier release 1.6 draw (its number names another
+  change in T22's draw) is still killed on the current design by the
+  top-level case `edge_1008_second`; its earlier proof runs at commit
+  c8a8a52. Top mutant 105 of earlier releases went with the RTL it changed,
+  and its test runs at commit fbad355.
 - Partition mutant 26 (a saturation bound) is caught by the bench case
   `saturation`: the partition's whole runs with the release bars at the
   release commit caught 27 of 30 and 18 of 20, with survivors 16, 17, 28,

@@ -390,13 +390,12 @@ What the rules cannot tell apart
   path lies 1,024 samples after the block-0 path, the later path's echo
   falls on that image, and the echo test can keep the image: with paths at
   298 (-5 dB) and 1,322, one symbol and noise of 1,000, lag 226 is
-  reported for 3 of 24 seeds and 298 for the rest (1,322 before the
-  test).
+  reported for 3 of 24 seeds and 298 for the rest.
 - With one symbol, a path at delay 2,000 to 2,040 holds 1,024 - u, close to
-  its echo's 72, at its own lag, so block 0's sum can be the larger one and
-  the echo is reported at d - 1,024, before and after the echo test (for
-  example delays 2,026 and 2,034 of ``run_clean_path`` in the model's tests,
-  seeds 6,033 and 6,040, noise of 1,000, reported at 1,002 and 1,010).
+  its echo's 72, at its own lag, so block 0's sum can be the larger one,
+  no move is judged, and the echo is reported at d - 1,024 (for example
+  delays 2,026 and 2,034 of ``run_clean_path`` in the model's tests, seeds
+  6,033 and 6,040, noise of 1,000, reported at 1,002 and 1,010).
 
 Long prefixes are 88 samples and fall on the first symbol of every 0.5 ms
 slot (every 14 symbols at 30 kHz). The block takes them from

@@ -283,25 +283,42 @@ in block 0 N-1 copies and its echo, so the larger sum is the path. The
 classes in block 1 also hold any other path whose block lag lies in them;
 its result lies elsewhere, and it moves no chosen member.
 
-With one symbol, block 1 holds no copy of a block-0 path, and block 0 holds
-of a later path only its prefix echo: for a result at block lag
-u = r - C of block 1 (r its lag), the lags u + mT of block 0 with an
-amplitude of at most mT + 72, against the path's 1,024 - u - mT at the same
-lags of block 1. A path at L that holds more than that is a separate path,
-however strong the later one is. With one symbol a move therefore also
-needs, with::
+With one symbol, block 1 holds no copy of a block-0 path. Of a later path at
+block lag u of block 1, block 0's window holds only a part, its prefix and
+the start of its symbol: L - u + 72 samples at lag L from u on, against the
+path's 1,024 - u at its own lag. At the lags u + mT, where the part lies in
+step with the reference, it is the path's prefix echo, with an amplitude of
+at most mT + 72 against the path's 1,024 - u - mT at the same lags of
+block 1. At other lags it is out of step, and adds up to a sidelobe of about
+L - u + 72 samples' power, which can still cross as a run of its own at a
+high SNR. A path at L that holds more than that part could put there is a
+separate path, however strong the later one is. With one symbol a move
+therefore also needs, with::
 
     h = x(L) + x(L - D0)
     s = x(L + C) + x(L + C - D1)
     e = L - u + 72
 
-that h is zero, or that s is above zero, L is at least u and::
+for the result at lag r and u = r - C, that h is zero, or that s is above
+zero, L is at least u and::
 
     lg(h) + 2 lg(1,024 - L) <= lg(s) + 2 lg(e) + 32
 
 that is, the two lags of the path at L hold at most four times the power
-that the echo could put there (lags outside the profile hold zero). Else the
-path at L stands.
+that the result's echo could put there; or, for the second peak (see The
+second run) where the first candidate's path lies at lag r1 of block 1, with
+x1 = x(r1), u1 = r1 - 1,024 - o and e1 = L - u1 + 72, that x1 is above zero,
+L is at least u1 and::
+
+    lg(h) + 2 lg(1,024 - u1) <= lg(x1) + lg(e1) + 112
+
+that is, the two lags hold at most 128 times the power of a sidelobe of the
+first path's part (lags outside the profile hold zero). Else the path at L
+stands. In 320 clean one-symbol paths of the model
+(``model/sidelobe_ratio.py``, every comb, noise of 500 and 1,000 LSB rms),
+the largest ratio of h to that power at a lag out of step is 11.5 with noise
+of 500 and 66 with noise of 1,000 (a path at delay 2,087, whose own lag
+holds 33 samples); the factor of 128 was set above the latter.
 
 The second run
 ~~~~~~~~~~~~~~
@@ -312,8 +329,9 @@ image or copy. If the first candidate's path lies at a profile lag (its
 delay, less 72 from delay 1,096 on) beyond the second run's peak, and that
 peak is not in the replica class of the path or of its image in the same
 block, the second peak is judged as a candidate too, by the same rules,
-copy rule included, and the earlier of the two paths (the lower delay, the
-first on a tie) is reported.
+copy rule included, with the first candidate's path as the later path of
+the one-symbol test where it lies in block 1, and the earlier of the two
+paths (the lower delay, the first on a tie) is reported.
 
 The spine reads the profile once for each candidate's members, once for the
 copy rule where it applies and once for the members of the lag that it
@@ -341,13 +359,10 @@ What the rules cannot tell apart
   -13 dB for the truncated correlations of a comb-2 sequence, cross the
   threshold ahead of the path and are reported as paths. For one symbol,
   every subcarrier at 1,500 LSB rms and a path at delay 1,024 to 2,099
-  (``model/edge_sweep.py``, 90 cases), the delay is reported in 76 cases
+  (``model/edge_sweep.py``, 90 cases), the delay is reported in 78 cases
   with noise of 500 LSB rms per component, where the peak stands 1,400 to
   4,700 times over the mean noise, and in 88 with noise of 1,000. The
-  misses looked at are sidelobes 18 to 27 dB below the peak. Two of them
-  (delays 1,209 and 1,320) are block-0 sidelobes that cross as a second
-  run and hold more than the one-symbol echo test allows, so the copy rule
-  leaves them in block 0.
+  misses looked at are sidelobes 18 to 27 dB below the peak.
 - A comb path is judged only while its own lag exceeds 4 F(v) / E(v) times
   the mean noise (about 41 for one symbol at delay 300). Below that its
   strongest replica is reported, mostly the one before it. With eight
@@ -391,6 +406,11 @@ What the rules cannot tell apart
   falls on that image, and the echo test can keep the image: with paths at
   298 (-5 dB) and 1,322, one symbol and noise of 1,000, lag 226 is
   reported for 3 of 24 seeds and 298 for the rest.
+- With one symbol, a block-0 path found as the second run from the first
+  path's block lag u1 on, and holding no more than 128 times a sidelobe of
+  that path's part, is taken for such a sidelobe: a later path at its copy
+  lag can move it. With u1 = 200 and L = 500 that is a block-0 path about
+  11.5 dB or more below the first path.
 - With one symbol, a path at delay 2,000 to 2,040 holds 1,024 - u, close to
   its echo's 72, at its own lag, so block 0's sum can be the larger one,
   no move is judged, and the echo is reported at d - 1,024 (for example

@@ -15,6 +15,7 @@ WINDOWS = (2, 4, 8, 16)
 COMBS = (1, 2, 4, 8)
 PASS_DISTANCE = 16
 ECHO_MARGIN = 32
+SIDELOBE_MARGIN = 112
 MISSING = 255
 
 MAX16 = 32767
@@ -413,7 +414,7 @@ def occasion_offsets(marks, settings):
         gap=(HALF, HALF + LONG_OFFSET - 1) if next_long and blocks == 2 else None)
 
 
-def resolve(profile, settings, offsets, candidate, noise, copies='move'):
+def resolve(profile, settings, offsets, candidate, noise, copies='move', found_path=None):
     """Return (delay, lag, value) of the path that explains the candidate lag.
 
     The candidate's replica class (A), the class one image offset later (B)
@@ -423,8 +424,10 @@ def resolve(profile, settings, offsets, candidate, noise, copies='move'):
     result where it is the copy of the path: a path chosen from the judged
     members moves only to the lag C after its own or after its image's, while
     a path taken from the strongest member can move anywhere in its classes.
-    With one symbol the move also needs the kept path to be no more than the
-    prefix echo of the result.
+    With one symbol the move also needs the kept path to be no more than what
+    block 0 can hold of a later path: the result's prefix echo, or a sidelobe
+    of the block-1 path found_path (delay, lag, value) that the first
+    candidate found.
     """
     symbols = settings['symbols']
     period = HALF // settings['comb']
@@ -475,14 +478,15 @@ def resolve(profile, settings, offsets, candidate, noise, copies='move'):
     # classes 1,024 or 1,040 lags later is the previous symbols' copy or the
     # prefix echo of a later path. Judge the strongest of those later lags,
     # and move where that path is the copy of this one, and with one symbol
-    # where the kept path is no more than its echo.
+    # where the kept path is no more than what block 0 holds of a later path.
     if base == 0 and settings['blocks'] == 2 and copies != 'off':
         moved = copy_move(profile, settings, offsets, lag, noise)
         if moved is not None:
             target, shift = moved
             result = resolve(profile, settings, offsets, target, noise, copies='off')
             copy = not located or result[1] - shift in (lag, lag - offsets['image1'])
-            echo = symbols > 1 or echo_fits(profile, offsets, lag, result[1], shift, noise)
+            echo = (symbols > 1 or echo_fits(profile, offsets, lag, result[1], shift, noise)
+                    or (found_path is not None and later_fits(profile, offsets, lag, found_path, noise)))
             if copy and echo:
                 return result
     return delay, lag, value
@@ -510,6 +514,34 @@ def echo_fits(profile, offsets, lag, result, shift, noise):
         return False
     return (log_code(held) + 2 * log_code(HALF - lag)
             <= log_code(there) + 2 * log_code(lag - echo + SHORT_PREFIX) + ECHO_MARGIN)
+
+
+def later_fits(profile, offsets, lag, found_path, noise):
+    """Return whether a one-symbol block-0 path at lag is no more than a
+    sidelobe of the part of a block-1 path's symbol that block 0 holds.
+
+    found_path is (delay, lag, value) of a path at block lag u of block 1.
+    Block 0's window holds, at its lag L from u on, L - u + 72 samples of
+    that path's prefix and symbol, out of step with the reference, so their
+    power adds up to about L - u + 72 samples' against (1,024 - u)^2 at the
+    path's own lag. The lags of the kept path and of its image (held) stand
+    where held is zero, or where lag is at least u and
+    lg(held) + 2 lg(1,024 - u) <= lg(x) + lg(lag - u + 72) + 112, with x the
+    excess of the path's own lag: a factor of 128 over that power.
+    """
+    position = path_position(found_path[0])
+    base = HALF + offsets['offset1']
+    if position < base:
+        return False
+    start = position - base
+    held = lag_excess(profile, lag, noise) + lag_excess(profile, lag - offsets['image0'], noise)
+    there = lag_excess(profile, position, noise)
+    if held == 0:
+        return True
+    if lag < start or there == 0:
+        return False
+    return (log_code(held) + 2 * log_code(HALF - start)
+            <= log_code(there) + log_code(lag - start + SHORT_PREFIX) + SIDELOBE_MARGIN)
 
 
 def copy_lags(lag, period, delta, shift):
@@ -727,11 +759,13 @@ def leading_edge(profile, settings, offsets, candidate, second, noise):
 
     The second run's peak is resolved too, copy rule included, where the
     first candidate's path lies beyond it and is not a replica of that path
-    or of its image, and the earlier of the two paths is reported.
+    or of its image, and the earlier of the two paths is reported. A first
+    path in block 1 is the later path of the second peak's one-symbol test.
     """
     delay, lag, value = resolve(profile, settings, offsets, candidate, noise)
     if second is not None and path_position(delay) > second and not explained(second, delay, settings, offsets):
-        other = resolve(profile, settings, offsets, second, noise)
+        found_path = (delay, lag, value) if path_position(delay) >= HALF + offsets['offset1'] else None
+        other = resolve(profile, settings, offsets, second, noise, found_path=found_path)
         if other[0] < delay:
             return other
     return delay, lag, value

@@ -248,6 +248,10 @@ module srs_resolve
   logic [12:0]                  echo_left;
   logic [12:0]                  echo_right;
   logic                         echo_fits;
+  logic [11:0]                  found_start;
+  logic [12:0]                  found_left;
+  logic [12:0]                  found_right;
+  logic                         found_fits;
 
   logic [11:0]                  position;
   logic                         path_low;
@@ -429,7 +433,8 @@ module srs_resolve
 
   // A moved result stands where it is the copy of the kept path or of its
   // image, or where the kept path was not located by its image. With one
-  // symbol the kept path must also be no more than the result's echo.
+  // symbol the kept path must also be no more than what block 0 holds of
+  // the result (its echo) or of the first round's path (a sidelobe).
   assign copy_lag = 13'(hold_lag) + (moved_late ? LATE_COPY_SHIFT : COPY_SHIFT);
   assign copy_image_lag = copy_lag - 13'(far_delta);
   assign is_copy = (!hold_located || (13'(target_lag) == copy_lag) || (13'(target_lag) == copy_image_lag))
@@ -834,13 +839,14 @@ module srs_resolve
     pass_lag <= stream_lag[10:0];
   end
 
-  // Take n S, then its excess over Z
+  // Take n S, then its excess over Z. Before the members of a moved lag
+  // the same steps take the excess of the first round's path.
   always_ff @(posedge gclk) begin
-    if (pass_select != '0) begin
-      lag_scaled <= 40'(s1_value) * 40'(cells);
+    if (pass_select != '0 || (state == PLACE_CLASSES && moved)) begin
+      lag_scaled <= 40'((pass_select != '0) ? s1_value : report_value) * 40'(cells);
       scaled_lag <= pass_lag;
     end
-    if (scaled_select != '0) begin
+    if (scaled_select != '0 || (state == MEMBER_REQUEST && moved)) begin
       lag_excess <= (lag_scaled > noise) ? lag_scaled - noise : 40'd0;
       excess_lag <= scaled_lag;
     end
@@ -932,9 +938,20 @@ module srs_resolve
   assign echo_left = 13'(held_log) + {2'b00, log_code(62'(BLOCK_LAGS - hold_lag)), 1'b0};
   assign echo_right = 13'(log_code(62'(pair_sum))) + {2'b00, log_code(62'(echo_span[10:0])), 1'b0} + 13'd32;
 
+  // In the second round the kept path may also be a sidelobe of the part of
+  // the first round's path that block 0 holds, where that path lies at
+  // block lag u of block 1: L - u + 72 samples out of step with the
+  // reference, against (1,024 - u)^2 at the path's own lag, times 128.
+  assign found_start = position - base;
+  assign found_left = 13'(held_log) + {2'b00, log_code(62'(BLOCK_LAGS - found_start)), 1'b0};
+  assign found_right = 13'(log_code(62'(lag_excess))) + 13'(log_code(62'(12'(hold_lag - found_start + 12'(SHORT_PREFIX))))) + 13'd112;
+  assign found_fits = second_round && !path_low && (position >= base) && (hold_lag >= found_start)
+                      && (lag_excess != '0) && (found_left <= found_right);
+
   always_ff @(posedge gclk) begin
     if (state == ECHO) begin
-      echo_fits <= held_zero || (($signed({2'b00, hold_lag}) >= echo_lag) && (pair_sum != '0) && (echo_left <= echo_right));
+      echo_fits <= held_zero || found_fits
+                   || (($signed({2'b00, hold_lag}) >= echo_lag) && (pair_sum != '0) && (echo_left <= echo_right));
     end
   end
 

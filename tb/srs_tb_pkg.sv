@@ -69,6 +69,7 @@ package srs_tb_pkg;
   localparam int LONG_OFFSET = 16;
   localparam int PASS_DISTANCE = 16;
   localparam int ECHO_MARGIN = 32;
+  localparam int SIDELOBE_MARGIN = 112;
   localparam int MISSING_IMAGE = 255;
 
   typedef logic [2:0][63:0] report_t;
@@ -665,11 +666,39 @@ package srs_tb_pkg;
              log_code(128'(there)) + 2 * log_code(128'(lag - echo + SHORT_PREFIX_SAMPLES)) + ECHO_MARGIN;
     endfunction
 
+    // Whether a one-symbol block-0 path at lag holds no more than a sidelobe of the part of a block-1 path that
+    // block 0 holds. From the path's block lag u on, block 0 holds lag - u + 72 of its samples out of step with
+    // the reference, against (1,024 - u)^2 at the path's own lag. A margin of 112 in log code is a factor of 128.
+    function automatic bit later_fits(int occasion, offsets_t offsets, int lag, int found_delay, longint noise,
+                                      int cells);
+      int position;
+      int start;
+      longint held;
+      longint there;
+      position = path_lag(found_delay);
+      if (position < BLOCK_LAGS + offsets.offset1) begin
+        return 1'b0;
+      end
+      start = position - BLOCK_LAGS - offsets.offset1;
+      held = lag_excess(occasion, lag, noise, cells) + lag_excess(occasion, lag - offsets.image0, noise, cells);
+      there = lag_excess(occasion, position, noise, cells);
+      if (held == 0) begin
+        return 1'b1;
+      end
+      if (lag < start || there == 0) begin
+        return 1'b0;
+      end
+      return log_code(128'(held)) + 2 * log_code(128'(BLOCK_LAGS - start)) <=
+             log_code(128'(there)) + log_code(128'(lag - start + SHORT_PREFIX_SAMPLES)) + SIDELOBE_MARGIN;
+    endfunction
+
     // Path that explains a candidate lag, after the copy rule. A path chosen by its image moves only to the copy
     // of its own lag or of its image, while class A's strongest member can move anywhere in the classes. With
-    // one symbol the kept path must also be no more than the result's echo.
+    // one symbol the kept path must also be no more than the result's echo or, for the second peak, a sidelobe
+    // of the first candidate's path at found_delay (-1 where that path is not in block 1).
     function automatic void resolve(int occasion, offsets_t offsets, int candidate, longint noise, int cells, int comb,
-                                    copy_rule_e copies, output int delay, output int lag, output longint value);
+                                    copy_rule_e copies, int found_delay, output int delay, output int lag,
+                                    output longint value);
       int moved;
       int shift;
       int moved_delay;
@@ -689,7 +718,8 @@ package srs_tb_pkg;
       end
       judge(occasion, offsets, moved, noise, cells, comb, moved_delay, moved_lag, moved_value, unused);
       copy = !located || moved_lag - shift == lag || moved_lag - shift == lag - offsets.image1;
-      echo = setting("symbols", occasion) > 1 || echo_fits(occasion, offsets, lag, moved_lag, shift, noise, cells);
+      echo = setting("symbols", occasion) > 1 || echo_fits(occasion, offsets, lag, moved_lag, shift, noise, cells) ||
+             (found_delay >= 0 && later_fits(occasion, offsets, lag, found_delay, noise, cells));
       if (copy && echo) begin
         delay = moved_delay;
         lag = moved_lag;
@@ -747,6 +777,7 @@ package srs_tb_pkg;
       int second_delay;
       int second_lag;
       longint second_value;
+      int found_delay;
       offsets = occasion_offsets(occasion);
       gap &= offsets.gap;
       value = '0;
@@ -787,12 +818,14 @@ package srs_tb_pkg;
       end
       candidate = peak_lag;
 
-      resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, COPY_MOVE, delay, lag, peak_value);
+      resolve(occasion, offsets, peak_lag, edge_noise, edge_cells, comb, COPY_MOVE, -1, delay, lag, peak_value);
 
-      // A second run before the first candidate's path, outside its classes, can hold an earlier path
+      // A second run before the first candidate's path, outside its classes, can hold an earlier path. A first
+      // path in block 1 is the later path of the second peak's one-symbol test.
       if (second_run && second >= 0 && path_lag(delay) > second && !explained(second, delay, offsets, comb)) begin
-        resolve(occasion, offsets, second, edge_noise, edge_cells, comb, COPY_MOVE, second_delay, second_lag,
-                second_value);
+        found_delay = (path_lag(delay) >= BLOCK_LAGS + offsets.offset1) ? delay : -1;
+        resolve(occasion, offsets, second, edge_noise, edge_cells, comb, COPY_MOVE, found_delay, second_delay,
+                second_lag, second_value);
         if (second_delay < delay) begin
           delay = second_delay;
           lag = second_lag;

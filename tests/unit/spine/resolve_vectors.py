@@ -57,10 +57,20 @@ def round_reads(profile, settings, offsets, candidate, noise):
     return 2
 
 
-def echo_test(profile, settings, offsets, candidate, noise):
-    """Return 'kept' where the one-symbol echo test alone keeps a block-0 path
-    that the copy rule's sums and copy test would move, 'moved' where it lets
-    the move stand, else None."""
+def found_path_of(profile, settings, offsets, candidate, noise):
+    """Return the first candidate's path where it lies in block 1, as
+    leading_edge() hands it to the second peak, else None."""
+    path = srs_model.resolve(profile, settings, offsets, candidate, noise)
+    if srs_model.path_position(path[0]) >= HALF + offsets['offset1']:
+        return path
+    return None
+
+
+def echo_test(profile, settings, offsets, candidate, noise, found_path=None):
+    """Return 'kept' where the one-symbol tests keep a block-0 path that the
+    copy rule's sums and copy test would move, 'moved' where the echo test
+    lets the move stand, 'sidelobe' where only the sidelobe test of a found
+    block-1 path does, else None."""
     if settings['symbols'] != 1 or not copy_applies(profile, settings, offsets, candidate, noise):
         return None
     lag = srs_model.resolve(profile, settings, offsets, candidate, noise, copies='off')[1]
@@ -76,7 +86,11 @@ def echo_test(profile, settings, offsets, candidate, noise):
     located = srs_model.best_member(profile, base, members, delta, 1, noise) is not None
     if located and result[1] - shift not in (lag, lag - offsets['image1']):
         return None
-    return 'moved' if srs_model.echo_fits(profile, offsets, lag, result[1], shift, noise) else 'kept'
+    if srs_model.echo_fits(profile, offsets, lag, result[1], shift, noise):
+        return 'moved'
+    if found_path is not None and srs_model.later_fits(profile, offsets, lag, found_path, noise):
+        return 'sidelobe'
+    return 'kept'
 
 
 def expected_result(profile, settings, offsets, candidate, second, noise):
@@ -445,6 +459,15 @@ def clean_path_plans():
     for delay, noise in ((1090, 700), (1650, 800), (1880, 600), (2060, 900)):
         plans.append((2400 + delay % 97, delay, 1, 1, noise))
 
+    # One symbol with every subcarrier at noise 500, a block-0 sidelobe of the
+    # path crossing as a second run that the sidelobe test lets the copy rule
+    # move. Seeds 5017 and 5027 are model/edge_sweep.py's, the others were
+    # found by sweeping seeds at delays 1,200 to 2,000. Seed 6092 moves to a
+    # block-1 sidelobe at delay 1,356, not to the path.
+    for seed, delay in ((5017, 1209), (5027, 1320), (5123, 1361), (6221, 1367), (6375, 1458),
+                        (6394, 1360), (6092, 1400)):
+        plans.append((seed, delay, 1, 1, 500))
+
     # Combs of 2 and 4, a replica of the block-0 copy leading
     for comb, symbols, delay in ((2, 3, 1100), (2, 3, 1150), (2, 3, 1200), (2, 2, 1104),
                                  (4, 2, 1100), (4, 4, 1228), (4, 3, 1158), (2, 4, 1197)):
@@ -495,6 +518,11 @@ def multipath_plans():
     for seed, delays, losses, comb in ((1, [298, 1394], [18, 0], 1), (1, [193, 1217], [10, 0], 1),
                                        (1, [272, 1368], [12, 0], 2)):
         plans.append((seed, delays, losses, 1, comb, 1000))
+
+    # One path over 1,020 subcarriers at noise 500 and its block-0 sidelobe
+    # as a second run, as above
+    for seed, delay in ((9012, 1490), (9321, 1398), (9366, 1492)):
+        plans.append((seed, [delay], [0], 1, 1, 500))
     return plans
 
 
@@ -638,6 +666,8 @@ def main():
     counts['move refused'] = 0
     counts['echo kept'] = 0
     counts['echo moved'] = 0
+    counts['sidelobe judged'] = 0
+    counts['sidelobe moved'] = 0
     reads = [0] * 6
     for case in cases:
         reads[case['reads']] += 1
@@ -654,12 +684,19 @@ def main():
             counts['moved'] += 1
             unmoved = srs_model.resolve(profile, settings, offsets, case['candidate'], noise, copies='off')
             counts['move refused'] += first == unmoved
-        rounds = [case['candidate']]
+        rounds = [(case['candidate'], None)]
         if second_round(profile, settings, offsets, case['candidate'], case['second'], noise):
-            rounds.append(case['second'])
-        for candidate in rounds:
-            kind = echo_test(profile, settings, offsets, candidate, noise)
-            if kind is not None:
+            found_path = found_path_of(profile, settings, offsets, case['candidate'], noise)
+            rounds.append((case['second'], found_path))
+        for candidate, found_path in rounds:
+            kind = echo_test(profile, settings, offsets, candidate, noise, found_path)
+            if kind is None:
+                continue
+            if found_path is not None and kind != 'moved':
+                counts['sidelobe judged'] += 1
+            if kind == 'sidelobe':
+                counts['sidelobe moved'] += 1
+            else:
                 counts['echo ' + kind] += 1
         if len(rounds) == 2:
             counts['second round'] += 1

@@ -602,7 +602,10 @@ def run_clean_path(seed, delay, symbols, comb, body_rms, noise):
     settings = settings_for(symbols, window=8, guard=3, first_mark=marks[0], comb=comb)
     blocks = srs_model.search_blocks(beats, settings, reference)
     settings['power_shift'] = srs_model.fit_power_shift(blocks, settings)
-    return srs_model.search(beats, settings, reference)
+    report = srs_model.search(beats, settings, reference)
+    report['settings'] = settings
+    report['offsets'] = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    return report
 
 
 class EchoesAndCopies(unittest.TestCase):
@@ -771,6 +774,50 @@ class OneSymbolCopyLag(unittest.TestCase):
 
     def test_comb_eight(self):
         self.check((2, 11, 14), [327, 1423], [6, 0], 8, 71, 199)
+
+
+class OneSymbolSidelobe(unittest.TestCase):
+    """One symbol and one clean path beyond lag 1,023 at noise 500. The start
+    of the path's symbol falls in block 0's window, and a correlation
+    sidelobe there crosses as a second run. Its copy rule finds block 1
+    larger, but the echo test alone keeps it in block 0, about 1,000 samples
+    before the path. The move must stand by the sidelobe of the first
+    candidate's block-1 path. Each case also checks the candidate, the second
+    run's peak, the first path and the lag that the echo test alone keeps, so
+    that a seed that no longer gives the situation fails.
+    """
+
+    def check(self, report, delay, candidate, second, kept):
+        noise = (report['noise_sum'], report['noise_cells'])
+        profile, settings, offsets = report['profile'], report['settings'], report['offsets']
+        first = srs_model.resolve(profile, settings, offsets, candidate, noise)
+
+        # Resolve the second peak without the first path, so that only the
+        # echo test can let its move stand
+        alone = srs_model.resolve(profile, settings, offsets, second, noise)
+        moved = srs_model.copy_move(profile, settings, offsets, alone[1], noise)
+        print('  delay %d: candidate %d, second %s, first path %d at lag %d, echo test alone keeps %d, copy rule %s,'
+              ' edge %d, lag %d' % (delay, report['candidate'], report['second_candidate'], first[0], first[1],
+                                    alone[1], moved, report['edge'], report['peak_lag']))
+        self.assertEqual((report['candidate'], report['second_candidate']), (candidate, second))
+        self.assertEqual(first[:2], (delay, delay - 72))
+        self.assertEqual(alone[:2], (kept, kept))
+        self.assertIsNotNone(moved)
+        self.assertEqual((report['edge'], report['peak_lag']), (delay, delay - 72))
+
+    # Every subcarrier at 1,500 rms, power shift fitted
+    def test_clean_path_at_1209(self):
+        self.check(run_clean_path(5017, 1209, 1, 1, 1500, 500), 1209, 113, 386, 386)
+
+    def test_clean_path_at_1320(self):
+        self.check(run_clean_path(5027, 1320, 1, 1, 1500, 500), 1320, 224, 744, 816)
+
+    # 1,020 subcarriers, power shift 26
+    def test_one_path_on_1020_subcarriers(self):
+        for seed, delay, candidate, second, kept in ((9012, 1490, 394, 572, 572), (9321, 1398, 302, 639, 711),
+                                                     (9366, 1492, 396, 677, 749)):
+            with self.subTest(seed=seed):
+                self.check(run_multipath(seed, [delay], [0], 1, 1, 500), delay, candidate, second, kept)
 
 
 class GapFalseAlarms(unittest.TestCase):

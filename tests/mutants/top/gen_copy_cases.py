@@ -45,6 +45,13 @@ def case_list():
         # neither 1,332 nor 1,260, and the copy test alone refuses the move.
         dict(name='copy_refused_308', seed=5, delays=(308, 1660), losses=(4, 0), symbols=2, comb=8,
              noise=1000, tag=0x13, candidate=52, second=108, edge=308, lag=308, kept_by=('copy',)),
+        # One clean path at 1,398 and noise of 500. A sidelobe of the path in
+        # block 0 crosses as the second run, which the rules keep at 711. The
+        # echo test alone refuses the copy rule's move, and the sidelobe of
+        # the first candidate's path at lag 1,326 lets it stand, so the path
+        # is reported.
+        dict(name='sidelobe_moved_1398', seed=9321, delays=(1398,), losses=(0,), symbols=1, comb=1,
+             noise=500, tag=0x14, candidate=302, second=639, edge=1398, lag=1326, moved_by='sidelobe'),
     ]
 
 
@@ -94,6 +101,34 @@ def kept_move(case, beats, settings, report):
     return target, result
 
 
+def sidelobe_move(case, beats, settings, report):
+    """Describe the second run's move where the echo test alone refuses it
+    and the sidelobe of the first candidate's block-1 path lets it stand, or
+    stop."""
+    profile = report['profile']
+    offsets = srs_model.occasion_offsets(srs_model.occasion_symbols(beats, settings), settings)
+    noise = (report['noise_sum'], report['noise_cells'])
+    first = srs_model.resolve(profile, settings, offsets, report['candidate'], noise)
+
+    # Resolve the second peak without the first path, which leaves the echo test alone
+    kept = srs_model.resolve(profile, settings, offsets, report['second_candidate'], noise)[1]
+    moved = srs_model.copy_move(profile, settings, offsets, kept, noise)
+    if first[1] < srs_model.HALF + offsets['offset1'] or kept >= srs_model.HALF or moved is None:
+        raise SystemExit('%s: first path %s, second run kept at %d, copy rule %s: not a block-1 path and a'
+                         ' block-0 second run that the copy rule moves' % (case['name'], first, kept, moved))
+    target, shift = moved
+    result = srs_model.resolve(profile, settings, offsets, target, noise, copies='off')
+    echo = srs_model.echo_fits(profile, offsets, kept, result[1], shift, noise)
+    sidelobe = srs_model.later_fits(profile, offsets, kept, first, noise)
+    if echo or not sidelobe:
+        raise SystemExit('%s: the second run kept at %d moves to delay %d at lag %d with echo test %s and sidelobe'
+                         ' test %s, not by the sidelobe test alone' % (case['name'], kept, result[0], result[1],
+                                                                       echo, sidelobe))
+    return ('the second run is kept at %d, the copy rule judges lag %d and gets delay %d at lag %d, and the move'
+            ' stands by the sidelobe of the path at lag %d, not by the echo test'
+            % (kept, target, result[0], result[1], first[1]))
+
+
 def generate(out):
     gen_cases.HEADER = HEADER
     for case in case_list():
@@ -105,12 +140,16 @@ def generate(out):
             raise SystemExit('%s: candidate, second run, edge and lag %s, not %s' % (case['name'], got, wanted))
         if max(report['profile']) >= 1 << 32:
             raise SystemExit('%s: summed profile reaches 2^32' % case['name'])
-        target, result = kept_move(case, beats, settings, report)
+        if case.get('moved_by') == 'sidelobe':
+            move = sidelobe_move(case, beats, settings, report)
+        else:
+            target, result = kept_move(case, beats, settings, report)
+            move = ('the copy rule judges lag %d, gets delay %d at lag %d, and the move is refused by %s'
+                    % (target, result[0], result[1], tests_named(case['kept_by'])))
         gen_cases.write_case(os.path.join(out, case['name']), beats, [reference], [(settings, report, None)])
-        print('case %s: %d beats, candidate %d, second run %d, edge %d at lag %d; the copy rule judges lag %d,'
-              ' gets delay %d at lag %d, and the move is refused by %s'
+        print('case %s: %d beats, candidate %d, second run %d, edge %d at lag %d; %s'
               % (case['name'], len(beats), report['candidate'], report['second_candidate'], report['edge'],
-                 report['peak_lag'], target, result[0], result[1], tests_named(case['kept_by'])), flush=True)
+                 report['peak_lag'], move), flush=True)
 
 
 def main():

@@ -107,11 +107,11 @@ run_bench() {
 # Play the copy-rule cases on the design as it is
 echo "== copy-rule cases on the original"
 stage "$out/cases"
-if run_bench "$out/cases" edge +case=copy_refused_225,echo_kept_298 &&
+if run_bench "$out/cases" edge +case=copy_refused_225,echo_kept_298,sidelobe_moved_1398 &&
    grep -q "^tb_edge: 1 passed, 0 failed" "$out/cases/run.log"; then
   grep "report_equal" "$out/cases/run.log" | sed 's/.*tb_edge: report_equal: //'
 else
-  grep 'report_equal' "$out/cases/run.log" | tail -3
+  grep -E 'report_equal|ERROR' "$out/cases/run.log" | tail -4
   echo "cases: the original fails the copy-rule cases, see $out/cases"
   open=$((open + 1))
 fi

@@ -362,7 +362,11 @@ What the rules cannot tell apart
   (``model/edge_sweep.py``, 90 cases), the delay is reported in 78 cases
   with noise of 500 LSB rms per component, where the peak stands 1,400 to
   4,700 times over the mean noise, and in 88 with noise of 1,000. The
-  misses looked at are sidelobes 18 to 27 dB below the peak.
+  misses looked at are sidelobes 18 to 27 dB below the peak. A block-0
+  sidelobe that crosses as the second run and that the copy rule moves is
+  reported at the strongest lag of its block-1 classes, which can be a
+  sidelobe of the path before it (delay 1,400 of ``run_clean_path`` in the
+  model's tests, seed 6,092, noise 500, reported at 1,356).
 - A comb path is judged only while its own lag exceeds 4 F(v) / E(v) times
   the mean noise (about 41 for one symbol at delay 300). Below that its
   strongest replica is reported, mostly the one before it. With eight

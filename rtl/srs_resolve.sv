@@ -249,8 +249,8 @@ module srs_resolve
   logic [12:0]                  echo_right;
   logic                         echo_fits;
   logic [11:0]                  found_start;
-  logic [12:0]                  found_left;
-  logic [12:0]                  found_right;
+  logic [9:0]                   found_left;
+  logic [9:0]                   found_right;
   logic                         found_fits;
 
   logic [11:0]                  position;
@@ -942,9 +942,18 @@ module srs_resolve
   // the first round's path that block 0 holds, where that path lies at
   // block lag u of block 1: L - u + 72 samples out of step with the
   // reference, against (1,024 - u)^2 at the path's own lag, times 128.
+  // Take both sides in CHOOSE of the moved lag's round, a cycle ahead of
+  // ECHO. Their inputs hold from the members pass on, and the whole test in
+  // ECHO missed the clock by 59 ps.
   assign found_start = position - base;
-  assign found_left = 13'(held_log) + {2'b00, log_code(62'(BLOCK_LAGS - found_start)), 1'b0};
-  assign found_right = 13'(log_code(62'(lag_excess))) + 13'(log_code(62'(12'(hold_lag - found_start + 12'(SHORT_PREFIX))))) + 13'd112;
+
+  always_ff @(posedge gclk) begin
+    if (state == CHOOSE) begin
+      found_left <= 10'(held_log + {log_code(62'(BLOCK_LAGS - found_start)), 1'b0});
+      found_right <= log_code(62'(lag_excess)) + log_code(62'(12'(hold_lag - found_start + 12'(SHORT_PREFIX)))) + 10'd112;
+    end
+  end
+
   assign found_fits = second_round && !path_low && (position >= base) && (hold_lag >= found_start)
                       && (lag_excess != '0) && (found_left <= found_right);
 

@@ -22,23 +22,32 @@ foreach inst [$block getInsts] {
 }
 set density [expr {min(0.95, $cell_area / $row_area + $place_density_margin)}]
 puts [format "global_place: cells fill %.1f%% of the rows, target density %.2f" [expr {100 * $cell_area / $row_area}] $density]
-# Keep the spine's cells out of the channel between the west partitions
-# during global placement. Their wires to the spine all leave by the strip
-# west of the reference macros, and in run G10 global routing overflowed
-# there. The blockage goes again afterwards, since the channel's end caps
-# and taps lie under it and would fail the placement check.
-set west_boxes [lmap inst [$block getInsts] {
-  expr {[[$inst getMaster] getName] eq "srs_part" && [[$inst getBBox] xMax] < [[$block getDieArea] xCenter] ? [$inst getBBox] : [continue]}
-}]
-if {[llength $west_boxes] != 2} {
-  error "global_place: [llength $west_boxes] west partitions, not 2"
+# Keep the spine's cells out of the channels between the north and south
+# partitions during global placement. The wires of cells placed there all
+# leave by the channel's mouth at the spine, and in run G10 global routing
+# overflowed at the west mouth, and at the east one once the west channel
+# alone was blocked. The blockages go again afterwards, since the channels'
+# end caps and taps lie under them and would fail the placement check.
+set die_centre [[$block getDieArea] xCenter]
+set channel_blockages {}
+foreach side {west east} {
+  set boxes [lmap inst [$block getInsts] {
+    set box [$inst getBBox]
+    set west_of_centre [expr {[$box xMax] < $die_centre}]
+    expr {[[$inst getMaster] getName] eq "srs_part" && $west_of_centre == ($side eq "west") ? $box : [continue]}
+  }]
+  if {[llength $boxes] != 2} {
+    error "global_place: [llength $boxes] $side partitions, not 2"
+  }
+  lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $boxes] south_box north_box
+  lappend channel_blockages [odb::dbBlockage_create $block [$south_box xMin] [$south_box yMax] [$south_box xMax] [$north_box yMin]]
+  puts [format "global_place: channel between the %s partitions blocked from x %.3f to %.3f um" $side \
+    [expr {[$south_box xMin] / 1000.0}] [expr {[$south_box xMax] / 1000.0}]]
 }
-lassign [lsort -command {apply {{a b} {expr {[$a yMin] - [$b yMin]}}}} $west_boxes] south_box north_box
-set channel_blockage [odb::dbBlockage_create $block [$south_box xMin] [$south_box yMax] [$south_box xMax] [$north_box yMin]]
-puts [format "global_place: channel between the west partitions blocked from x %.3f to %.3f um" \
-  [expr {[$south_box xMin] / 1000.0}] [expr {[$south_box xMax] / 1000.0}]]
 global_placement -timing_driven -density $density
-odb::dbBlockage_destroy $channel_blockage
+foreach blockage $channel_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # Bring the reference store's read registers that the broadcast to the west
 # partitions pulled into the channel back into the strip between the west

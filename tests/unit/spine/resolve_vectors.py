@@ -9,7 +9,9 @@ of them shaped so that an image lies near the expected ratio. With --cases,
 each whole search with two blocks is also written as a case folder, with
 other CFAR settings and combs of its profile as further occasions, and the
 same settings for the profiles of tests/cases, for the testbench package's
-copy of the rules.
+copy of the rules. Hand-shaped one-symbol profiles put the sidelobe test of
+the second run at its bounds, and two searches of one of them end the list,
+in order, for a first round that might read the path of the search before.
 """
 
 import argparse
@@ -395,6 +397,218 @@ def outcome(case):
     return 'strongest'
 
 
+# Hand-shaped one-symbol profiles for the sidelobe test
+
+SIDELOBE_NOISE = (16 * 2000, 16)
+
+
+def lg(value):
+    """Return lg() of the resolver, zero for zero."""
+    return srs_model.log_code(value) if value > 0 else 0
+
+
+def lowest_with_log(code):
+    """Return the lowest y whose lg(y) is code, for y of 16 or more."""
+    top, fraction = divmod(code, 16)
+    return (16 + fraction) << top >> 4
+
+
+def floor_profile(seed, noise):
+    """Return two blocks of values below the mean noise, whose x is zero."""
+    rng = random.Random(seed)
+    noise_sum, cells = noise
+    return [rng.randrange(noise_sum // cells) for _ in range(2 * HALF)]
+
+
+def put_excess(profile, lag, value, noise):
+    """Set a lag to the lowest value whose n S - Z is value or more."""
+    noise_sum, cells = noise
+    profile[lag] = -(-(value + noise_sum) // cells)
+
+
+def put_path(profile, base, u, delta, value, noise):
+    """Set a one-symbol path at block lag u and its image at the ratio of one path."""
+    put_excess(profile, base + u, value, noise)
+    put_excess(profile, base + u - delta, value * (u - delta) ** 2 // (HALF - u) ** 2, noise)
+
+
+def changed_later_fits(margin=srs_model.SIDELOBE_MARGIN, start_from=None, prefix=srs_model.SHORT_PREFIX,
+                       zero_excess=False):
+    """Return srs_model.later_fits() with one change of the resolver's probe:
+    another margin, block lags counted from start_from instead of block 1's
+    base, another prefix in e1, or x1 of zero judged as lg 0."""
+    def later_fits(profile, offsets, lag, found_path, noise):
+        position = srs_model.path_position(found_path[0])
+        base = HALF + offsets['offset1']
+        if position < base:
+            return False
+        start = position - (base if start_from is None else start_from)
+        held = (srs_model.lag_excess(profile, lag, noise)
+                + srs_model.lag_excess(profile, lag - offsets['image0'], noise))
+        there = srs_model.lag_excess(profile, position, noise)
+        if held == 0:
+            return True
+        if lag < start or (there == 0 and not zero_excess):
+            return False
+        return lg(held) + 2 * lg(HALF - start) <= lg(there) + lg(lag - start + prefix) + margin
+    return later_fits
+
+
+SIDELOBE_CHANGES = {
+    'margin 96': changed_later_fits(margin=96),
+    'margin 111': changed_later_fits(margin=111),
+    'margin 113': changed_later_fits(margin=113),
+    'margin 128': changed_later_fits(margin=128),
+    'u1 from lag 1,024': changed_later_fits(start_from=HALF),
+    'e1 without the prefix': changed_later_fits(prefix=0),
+    'x1 of zero taken': changed_later_fits(zero_excess=True),
+}
+
+
+def with_later_fits(test, run):
+    """Call run() with srs_model.later_fits replaced by test."""
+    kept = srs_model.later_fits
+    srs_model.later_fits = test
+    try:
+        return run()
+    finally:
+        srs_model.later_fits = kept
+
+
+def sidelobe_changes(case, first_path=None):
+    """Return the changes of SIDELOBE_CHANGES that alter a case's result.
+    With first_path the case's single round also reads that path, as a
+    first round would that keeps the previous search's."""
+    profile, settings, offsets, noise = case['profile'], case['settings'], case['offsets'], case['noise']
+
+    def run():
+        if first_path is None:
+            return srs_model.leading_edge(profile, settings, offsets, case['candidate'], case['second'], noise)
+        return srs_model.resolve(profile, settings, offsets, case['candidate'], noise, found_path=first_path)
+
+    # Check that the unchanged copy gives the model's own result
+    unchanged = run()
+    if with_later_fits(changed_later_fits(), run) != unchanged:
+        raise RuntimeError('%s: the copy of later_fits() differs from the model' % case['label'])
+    return [name for name, test in SIDELOBE_CHANGES.items() if with_later_fits(test, run) != unchanged]
+
+
+def shaped_case(label, profile, settings, offsets, candidate, second):
+    result, reads = expected_result(profile, settings, offsets, candidate, second, SIDELOBE_NOISE)
+    return dict(label=label, found=1, candidate=candidate, second=second, noise=SIDELOBE_NOISE,
+                settings=settings, offsets=offsets, profile=profile, result=result, reads=reads)
+
+
+def one_symbol_offsets(next_long, after_long):
+    settings = dict(symbols=1, blocks=2, comb=1, scale=0x80)
+    offsets = srs_model.occasion_offsets([(0, False), (4, next_long), (8, after_long)], settings)
+    return settings, offsets
+
+
+def sidelobe_case(seed, next_long, start, lag, distance):
+    """Build a second run at block-0 lag L whose move only the sidelobe test
+    judges, with lg(h) + 2 lg(1,024 - u1) - lg(x1) - lg(e1) at distance.
+
+    The first path lies at block lag u1 of block 1 and a later path at L's
+    copy lag L + 1,024, both with their images. L itself holds the mean
+    noise and its image lag h. The later path's own lag holds 4 h, too
+    little for the echo test to let the move stand.
+    """
+    settings, offsets = one_symbol_offsets(next_long, False)
+    noise = SIDELOBE_NOISE
+    base = HALF + offsets['offset1']
+    far = offsets['image1']
+    profile = floor_profile(seed, noise)
+    if offsets['gap']:
+        for gap_lag in range(offsets['gap'][0], offsets['gap'][1] + 1):
+            profile[gap_lag] = 0
+
+    # Place the first path, then h from the distance
+    first = 1 << 30
+    put_path(profile, base, start, far, first, noise)
+    code = distance + lg(first) + lg(lag - start + srs_model.SHORT_PREFIX) - 2 * lg(HALF - start)
+    held = lowest_with_log(code)
+    profile[lag] = noise[0] // noise[1]
+    put_excess(profile, lag - offsets['image0'], held, noise)
+    put_path(profile, base, lag + HALF - base, far, 4 * held, noise)
+
+    label = 'sidelobe u1 %d L %d base %d distance %d' % (start, lag, base, distance)
+    return shaped_case(label, profile, settings, offsets, base + start, lag)
+
+
+def past_end_profile(seed):
+    """Return a comb-2 profile with a long prefix before block 1 (base
+    1,040) whose first path lies past the profile's end.
+
+    Block 1's lag 1,980 (block lag 940) has no image, so its path is taken
+    at block lag 1,012, lag 2,052, with x1 of zero. Block 0's lag 1,016
+    holds the mean noise, the strongest of its class, and its image lag
+    928 holds 50. A later path at lag 1,528 (block lag 488) and its image
+    make block 1's classes the larger, while the copy lags of 1,016 and of
+    its image (2,040 and 1,968) hold no excess, so the echo test refuses
+    the move.
+    """
+    settings, offsets = one_symbol_offsets(True, False)
+    settings['comb'] = 2
+    noise = SIDELOBE_NOISE
+    profile = floor_profile(seed, noise)
+    for gap_lag in range(offsets['gap'][0], offsets['gap'][1] + 1):
+        profile[gap_lag] = 0
+    base = HALF + offsets['offset1']
+    put_excess(profile, base + 940, 1 << 28, noise)
+    profile[1016] = noise[0] // noise[1]
+    put_excess(profile, 1016 - offsets['image0'], 50, noise)
+    put_path(profile, base, 488, offsets['image1'], 1 << 24, noise)
+    return profile, settings, offsets
+
+
+def sidelobe_cases():
+    """Return the hand-shaped sidelobe cases, each checked to change its
+    result under the changes of the resolver's probe that it is meant to
+    catch."""
+    plans = []
+
+    # Both sides of the margin, with either base
+    for next_long in (False, True):
+        plans.append((next_long, 300, 500, 112, ['margin 96', 'margin 111', 'e1 without the prefix']))
+        plans.append((next_long, 300, 500, 113, ['margin 113', 'margin 128']))
+
+    # L just past u1 with a long prefix, where e1 is mostly the prefix and
+    # u1 counted from lag 1,024 lies beyond L
+    plans.append((True, 300, 308, 104, ['u1 from lag 1,024', 'e1 without the prefix']))
+
+    cases = []
+    for index, (next_long, start, lag, distance, catches) in enumerate(plans):
+        cases.append(sidelobe_case(4100 + index, next_long, start, lag, distance))
+        check_catches(cases[-1], catches)
+
+    # x1 of zero, from a first path past the profile's end
+    profile, settings, offsets = past_end_profile(4200)
+    cases.append(shaped_case('sidelobe past the end', profile, settings, offsets, 1980, 1016))
+    check_catches(cases[-1], ['x1 of zero taken'])
+    return cases
+
+
+def stale_pair():
+    """Return two searches of the past-end profile, the first path alone and
+    then the block-0 lag alone, whose one round must not read the path that
+    the search before left behind."""
+    profile, settings, offsets = past_end_profile(4200)
+    first = shaped_case('stale pair, first path', profile, settings, offsets, 1980, None)
+    then = shaped_case('stale pair, block-0 lag', profile, settings, offsets, 1016, None)
+    check_catches(then, ['x1 of zero taken'], first_path=first['result'])
+    return [first, then]
+
+
+def check_catches(case, catches, first_path=None):
+    changes = sidelobe_changes(case, first_path)
+    missed = [name for name in catches if name not in changes]
+    if missed:
+        raise RuntimeError('%s: no change of the result under %s' % (case['label'], ', '.join(missed)))
+    print('resolve_vectors: %s gives %s in %d reads, changed by %s' % (
+        case['label'], case['result'], case['reads'], ', '.join(changes)), flush=True)
+
+
 def search_cases(blocks):
     cases = []
     seed = 100
@@ -653,7 +867,14 @@ def main():
     cases = searches + empty_cases(rng, args.blocks, 4)
     cases += [random_case(rng, args.blocks, index) for index in range(args.random)]
     cases += [fallback_case(rng, args.blocks, index) for index in range(args.random // 4)]
+    if args.blocks == 2:
+        cases += sidelobe_cases()
     rng.shuffle(cases)
+
+    # Keep the pair in order at the end, since the bench plays every case
+    # on one instance after a single reset
+    if args.blocks == 2:
+        cases += stale_pair()
 
     # Count the outcomes, so that a thin spread shows
     counts = dict(found=0, copy=0, block1=0, past_end=0, closest=0, strongest=0)

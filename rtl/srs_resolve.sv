@@ -248,6 +248,7 @@ module srs_resolve
   logic [12:0]                  echo_left;
   logic [12:0]                  echo_right;
   logic                         echo_fits;
+  logic [11:0]                  found_base;
   logic [11:0]                  found_start;
   logic [9:0]                   found_left;
   logic [9:0]                   found_right;
@@ -945,7 +946,8 @@ module srs_resolve
   // Take both sides in CHOOSE of the moved lag's round, a cycle ahead of
   // ECHO. Their inputs hold from the members pass on, and the whole test in
   // ECHO missed the clock by 59 ps.
-  assign found_start = position - base;
+  assign found_base = BLOCK_LAGS + ((next_long && BLOCKS == 2) ? LONG_SHIFT : 12'd0);
+  assign found_start = position - found_base;
 
   always_ff @(posedge gclk) begin
     if (state == CHOOSE) begin
@@ -954,7 +956,7 @@ module srs_resolve
     end
   end
 
-  assign found_fits = second_round && !path_low && (position >= base) && (hold_lag >= found_start)
+  assign found_fits = second_round && !path_low && (position >= found_base) && (hold_lag >= found_start)
                       && (lag_excess != '0) && (found_left <= found_right);
 
   always_ff @(posedge gclk) begin

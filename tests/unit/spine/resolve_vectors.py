@@ -10,8 +10,9 @@ each whole search with two blocks is also written as a case folder, with
 other CFAR settings and combs of its profile as further occasions, and the
 same settings for the profiles of tests/cases, for the testbench package's
 copy of the rules. Hand-shaped one-symbol profiles put the sidelobe test of
-the second run at its bounds, and two searches of one of them end the list,
-in order, for a first round that might read the path of the search before.
+the second run at its bounds and after moves into block 0, and two searches
+of one of them end the list, in order, for a first round that might read the
+path of the search before.
 """
 
 import argparse
@@ -460,6 +461,7 @@ SIDELOBE_CHANGES = {
     'margin 113': changed_later_fits(margin=113),
     'margin 128': changed_later_fits(margin=128),
     'u1 from lag 1,024': changed_later_fits(start_from=HALF),
+    'u1 from lag 0': changed_later_fits(start_from=0),
     'e1 without the prefix': changed_later_fits(prefix=0),
     'x1 of zero taken': changed_later_fits(zero_excess=True),
 }
@@ -536,6 +538,40 @@ def sidelobe_case(seed, next_long, start, lag, distance):
     return shaped_case(label, profile, settings, offsets, base + start, lag)
 
 
+def block0_move_case(seed, next_long, after_long, start, lag):
+    """Build a second run at block-0 lag L below D1, whose copy rule moves
+    to the copy of its image's lag, L + 1,024 - D1, which lies in block 0.
+
+    The first path lies at block lag u1 of block 1 without an image, L holds
+    far less, and the lag moved to holds more than L. Only the sidelobe test
+    lets the move stand, with u1 counted from block 1's base. Counted from
+    the moved round's own base, which is 0 here, u1 lies beyond L and the
+    move is refused.
+    """
+    settings, offsets = one_symbol_offsets(next_long, after_long)
+    noise = SIDELOBE_NOISE
+    base = HALF + offsets['offset1']
+    target = lag + HALF - offsets['image1']
+    profile = floor_profile(seed, noise)
+    if offsets['gap']:
+        for gap_lag in range(offsets['gap'][0], offsets['gap'][1] + 1):
+            profile[gap_lag] = 0
+
+    # Place the first path, the second run and the lag moved to
+    put_excess(profile, base + start, 1 << 30, noise)
+    put_excess(profile, lag, 1 << 18, noise)
+    put_excess(profile, target, 1 << 20, noise)
+    label = 'sidelobe move to lag %d, u1 %d L %d base %d' % (target, start, lag, base)
+    case = shaped_case(label, profile, settings, offsets, base + start, lag)
+
+    # Check that the move lands in block 0 and that only the sidelobe test lets it stand
+    found_path = found_path_of(profile, settings, offsets, base + start, noise)
+    kind = echo_test(profile, settings, offsets, lag, noise, found_path)
+    if kind != 'sidelobe' or case['result'][1] != target:
+        raise RuntimeError('%s: the one-symbol tests give %s and lag %d' % (label, kind, case['result'][1]))
+    return case
+
+
 def past_end_profile(seed):
     """Return a comb-2 profile with a long prefix before block 1 (base
     1,040) whose first path lies past the profile's end.
@@ -580,6 +616,14 @@ def sidelobe_cases():
     cases = []
     for index, (next_long, start, lag, distance, catches) in enumerate(plans):
         cases.append(sidelobe_case(4100 + index, next_long, start, lag, distance))
+        check_catches(cases[-1], catches)
+
+    # Moves into block 0, the last with L past 72 but below D1 = 88 after a long prefix
+    for seed, next_long, after_long, start, lag, catches in (
+            (4300, False, False, 50, 60, ['u1 from lag 0']),
+            (4301, True, False, 50, 60, ['u1 from lag 0', 'u1 from lag 1,024']),
+            (4302, False, True, 70, 87, ['u1 from lag 0'])):
+        cases.append(block0_move_case(seed, next_long, after_long, start, lag))
         check_catches(cases[-1], catches)
 
     # x1 of zero, from a first path past the profile's end

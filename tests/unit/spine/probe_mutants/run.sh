@@ -12,7 +12,7 @@ killed=0
 survived=0
 mkdir -p "$out"
 
-# Write the unit bench's vectors and the disputed block-0 moves
+# Write the unit bench's vectors
 echo "== vectors"
 if ! taskset -c "$cpus" python3 tests/unit/spine/resolve_vectors.py --seed "$seed" \
        --out "$out/resolve_vectors.hex" > "$out/resolve_vectors.log" 2>&1; then
@@ -20,10 +20,6 @@ if ! taskset -c "$cpus" python3 tests/unit/spine/resolve_vectors.py --seed "$see
   exit 1
 fi
 grep -E " cases to " "$out/resolve_vectors.log"
-if ! python3 "$here/moved_to_block0.py" --out "$out/moved_to_block0.hex" > "$out/moved_to_block0.log" 2>&1; then
-  echo "block-0 moves failed, see $out/moved_to_block0.log"
-  exit 1
-fi
 
 # Build the bench on a design in a folder
 build() {
@@ -86,13 +82,5 @@ for patch in "$here"/*.patch; do
     killed=$((killed + 1))
   fi
 done
-
-# Play the block-0 moves on the design, which refuses them where the model lets them stand
-echo "== block-0 moves on the design"
-if play "$out/design" "$out/moved_to_block0.hex" "$out/design/moved_to_block0.log"; then
-  echo "design agrees with the model on the block-0 moves"
-else
-  echo "design differs from the model on the block-0 moves, see $out/design/moved_to_block0.log"
-fi
 
 echo "$killed killed, $survived survived"

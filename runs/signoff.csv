@@ -55,18 +55,18 @@ srs_top_1228,bench_mbist_cycles,5177
 srs_top_1228,bench_register_closed_ring_cycles,4
 srs_top_1228,bench_report_latency_cycles,111676
 srs_top_1228,bench_search_cycles,32152
-srs_top_1228,cell_area_um2,5069.99
+srs_top_1228,cell_area_um2,5132.79
 srs_top_1228,core_area_um2,83517
 srs_top_1228,die_area_um2,83517
 srs_top_1228,excepted_endpoints,1086
 srs_top_1228,exceptions,17
-srs_top_1228,hold_slack_ns,0.007743
+srs_top_1228,hold_slack_ns,0.008952
 srs_top_1228,max_delays_ns,10.8138
 srs_top_1228,period_ns,0.8138
-srs_top_1228,setup_slack_ns,0.018285
-srs_top_1228,synth_cells,29062
-srs_top_1228,timed_endpoints,43793
-srs_top_1228,wire_length_um,338127
+srs_top_1228,setup_slack_ns,0.010952
+srs_top_1228,synth_cells,29105
+srs_top_1228,timed_endpoints,43913
+srs_top_1228,wire_length_um,322177
 srs_top_eco,bench_mbist_cycles,5177
 srs_top_eco,bench_register_closed_ring_cycles,4
 srs_top_eco,bench_report_latency_cycles,111668

@@ -586,7 +586,9 @@ them in its section What the rules cannot tell apart:
 - At a high SNR the sidelobes of a strong path can cross the threshold ahead
   of it and are reported as paths. With one symbol and a path beyond lag
   1,023 whose peak stands 1,400 to 4,700 times over the mean noise, this
-  happened in 14 of 90 model cases.
+  happened in 12 of 90 model cases. A block-0 sidelobe of such a path that
+  crosses as a second run is moved to block 1, and where it lands on a
+  block-1 sidelobe before the path it is reported there.
 - A comb path is judged only while its own lag exceeds 4 F(v) / E(v) times
   the mean noise (about 41 for one symbol at delay 300), and below that its
   strongest replica is reported. With eight replicas noise can choose the
@@ -609,7 +611,9 @@ them in its section What the rules cannot tell apart:
   path at its copy lag) is taken for that echo. A block-0 path's image that
   the rules take as a path can be kept where a later path lies 1,024
   samples after the block-0 path, and a path at delay 2,000 to 2,040 can be
-  reported at its echo.
+  reported at its echo. A block-0 second run that holds no more than 128
+  times a sidelobe of the first path's part in block 0 is taken for such a
+  sidelobe and can be moved by a later path at its copy lag.
 
 The kit's macros have a typical Liberty view only, used at every corner with
 a derate of 10%. Their power is the specification's estimate (6.0 mW for

@@ -1312,7 +1312,7 @@ Test                      Check                                           Result
                           alone keeps 298
 ========================= =============================================== ========================
 
-The model tests were run with ``python3 model/test_model.py`` (73 tests, 70
+At commit 0897751 the model tests were run with ``python3 model/test_model.py`` (73 tests, 70
 passed, 3 expected failures), and the benches with
 ``tests/unit/spine/run.sh`` at seed 1 (39 of 39) and, for the resolver and
 rules parts, at seed 2 (868 of 868, 903 of 903). The resolver of 545f108
@@ -1333,6 +1333,59 @@ A block-0 path of -6 dB at 329 with a later path at 1,681, over two
 symbols, is not among the model tests. It is reported at its replica 457
 for every seed from 1 to 120, a limit that the specification lists, and two
 of its searches stay in the vectors.
+
+Tests of the one-symbol sidelobe test
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With one symbol and a strong clean path beyond lag 1,023, a sidelobe of
+that path's part in block 0 can cross as the second run. The echo test alone
+kept it in block 0 and it was reported about 1,000 samples early. The second
+peak's move now also stands where its two lags hold at most 128 times such a
+sidelobe (specification, section Judging a candidate). These tests failed
+on the rules of 0897751, which had the echo test alone, and pass now.
+
+========================= =============================================== ========================
+Test                      Check                                           Result
+========================= =============================================== ========================
+``OneSymbolSidelobe``     five one-symbol clean paths at noise 500 (1,209 5 cases pass; the rules
+(``model/test_model.py``) and 1,320 from ``run_clean_path``, 1,490, 1,398 of 0897751 report 386,
+                          and 1,492 on 1,020 subcarriers at power shift   816, 572, 711 and 749
+                          26): candidate, second peak, block-1 path and
+                          the lag the echo test alone keeps, then the
+                          path's delay
+``tb_resolve`` vectors    ten such searches, and hand-shaped profiles     889 of 889 (two blocks),
+                          that put the test's two sides 112 and 113 apart 776 of 776 (one block);
+                          in log code, with either block-1 base, with a   with the first ten, the
+                          first path past the profile's end (x1 of zero), resolver of 0897751 failed
+                          a stale first path from the search before, and  11 of 878; the resolver of
+                          three moves into block 0                        c814790 fails the three
+                                                                          moves into block 0
+``tb_rules``              the bench package's copy of the rules equals    973 of 973 occasions;
+                          the model on 151 case folders                   the package of 0897751
+                                                                          differs on 29
+``sidelobe_moved_1398``   the whole design (``tb_edge``), one path at     reports 1,398 at lag
+(``tests/mutants/top``)   1,398, noise 500: the second run at 639 moves   1,326; the resolver of
+                          by the sidelobe test alone                      0897751 reports 711
+========================= =============================================== ========================
+
+The model tests were run with ``python3 model/test_model.py`` (79 tests, 76
+passed, 3 expected failures) and the spine benches with
+``tests/unit/spine/run.sh`` at seed 1 (39 of 39). One vector, a clean path
+at delay 1,400 (seed 6,092), reports 1,356, where the moved sidelobe lands
+on a block-1 sidelobe before the path; the specification lists it.
+
+Eleven hand-made mutants of the test's terms are kept in
+``tests/unit/spine/probe_mutants`` with a script that plays the vectors on
+each (not in CI). The vectors kill ten: the margin 64, 96, 111, 113, 128 or
+144 in place of 112, the first path's block lag counted from lag 1,024
+whatever the prefix, the 72 left out of L - u1 + 72, and the test without
+its x1 condition, alone and together with the round condition. The
+eleventh, the test without its second-round condition, gives the same
+outputs for every input: in a first round the first path's value is zero
+until the round's end, so the x1 condition holds the test false (argued
+from the RTL in the folder's README, not proved by a tool). A stale path
+from the search before reaches the test once both conditions are gone, and
+the vectors catch that.
 
 ``tb_spine`` reads ``STATUS`` after occasion 0, where ``REF_PENDING`` must
 be low, and after the last occasion, where ``BUSY`` and ``REF_PENDING`` must
@@ -1359,9 +1412,12 @@ Seed Runs passed  Runs failed
 
 The seed 3 miss is open.
 
-The top's mutation check of run G9 (run T22) drew from the resolver with
-the one-symbol echo test. It caught 26 of 30 and 16 of 20 and left 3, 18,
-26, 30, 90, 96, 104 and 110 alive. Mutant 96, numbered 95 in the draw of
+The top's mutation check of run G10 (run T24) drew from the resolver with
+the one-symbol echo and sidelobe tests. It caught 26 of 30 and 16 of 20
+and left 3, 18, 26, 30, 90, 96, 104 and 110 alive, the same changes as the
+draw of run G9 (run T22), at the lines where they stand now. Its mutant 7,
+in the logarithm behind the sidelobe test's right side, was proved
+equivalent by sign-off. Mutant 96, numbered 95 in the draw of
 runs T20 and T21, holds the copy check's first term of ``is_copy`` at 1,
 so every move of the copy rule stands unless the echo test refuses it.
 ``tb_edge`` kills it in ``report_equal`` with the case
@@ -1388,9 +1444,7 @@ scheduler, the CFAR and the resolver, not proved). The step fails without
 either assumption. ``make mutant-tests-top`` gives 9 passed and 0 failed
 (mutant 110 in Verilator only).
 
-``make bench`` passes 55 of 55 runs with the resolver of run G9, the
-bench package's rules following the echo test (at the previous package,
-``backpressure`` with seed 9 expected the path that the copy rule moved to
-and failed). The largest ``search_cycles`` is 38,351 (``repeats_late`` in
+``make bench`` passes 55 of 55 runs with the resolver of run G10 and the
+bench package's rules following the sidelobe test. The largest ``search_cycles`` is 38,351 (``repeats_late`` in
 ``late``, six profile reads, limit 39,456), and the workload's is
 32,152.

@@ -11,26 +11,27 @@ SRAMs, memory BIST and scan.
 
 ![Routed top](doc/images/srs_top_routed.png)
 
-The picture shows the routed top of run G9 (release 1.6), with the four
+The picture shows the routed top of run G10 (release 1.6), with the four
 partitions as their abstracts (see `runs/`).
 
 **Status: release 1.6 is not signed off; release 1.5 is the last release
 signed off (run R8).** Both levels of the 1,228.8 MHz grade, with the
 ring-order, reset-check and leading-edge mends, the mended copy rule and
-its one-symbol echo test, are built and recorded (run G9; P18 and T23
-whole sign-off runs, T22 with `--record`). The partition is SIGNOFF OPEN
-with 26 checks passing, setup +19.2 ps and hold +5.2 ps, and the top
-SIGNOFF OPEN with 26 passing (its mutation check among them), setup
-+18.3 ps and hold +7.7 ps. Both are
-open only where the locked bench's fixed 0.904 ns clock leaves sign-off's
-power item without a workload at 0.8138 ns, and with it the drop analysis,
-the two power goals and the top's check of the partition's run
-(`signoff/pending`). Of the project's own checks on those layouts, flat
-timing (+15.9 ps), scan shift, the partitions' clock pins, idle power,
-power at the grade's clock, hand-off constraints, budgets, pin order, spare
-map and power feed points pass, and the targets check cannot add the drop
-and lists the partition's layout-added cells (`runs/G9.rst`). No release
-run was made.
+its one-symbol echo and sidelobe tests, are built and recorded (run G10;
+P21 and T24 whole sign-off runs, T24 with `--record`). The partition is
+SIGNOFF OPEN with 26 checks passing, setup +19.2 ps and hold +5.2 ps, and
+the top SIGNOFF OPEN with 25 passing (its mutation check among them, the
+record not compared), setup +10.95 ps and hold +8.95 ps. Both are open
+only where the locked bench's fixed 0.904 ns clock leaves sign-off's power
+item without a workload at 0.8138 ns, and with it the drop analysis, the
+two power goals and the top's check of the partition's run
+(`signoff/pending`). Of the project's own checks on those layouts, scan
+shift, the partitions' clock pins, idle power, power at the grade's clock,
+hand-off constraints, budgets, pin order, spare map and power feed points
+pass; flat timing misses its +10 ps floor on the report outputs (-12.35 ps,
+a reference register for both corners where sign-off takes one for each,
+see Known limits); and the targets check cannot add the drop and lists the
+partition's layout-added cells (`runs/G10.rst`). No release run was made.
 
 These releases stay buildable from their commits, each in a clean clone:
 
@@ -93,7 +94,7 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   813.8 ps and judges each level's standard-cell power and cells' leakage
   against the goals, and the idle-power check prices the workload's windows
   at 813.8 ps. The drop is not measured in this grade.
-- **Mends in these base layers** (runs G7, G8, G9). The ring node opens a core
+- **Mends in these base layers** (runs G7 to G10). The ring node opens a core
   transfer on the request in the ring cycle after a close, and raises
   `xfer_request` once the last acknowledge is seen low, so requests meet in
   the documented order. The FFT's reference check allows for a core reset
@@ -111,32 +112,38 @@ causes and the fixes; an independent reader reviewed it, with ten findings
   block-0 path, and a move also needs the kept path and its image to hold
   at most four times what the moved result's prefix echo could put there,
   so a found block-0 path is no longer moved to a stronger later path at
-  its copy lag. The resolver judges the second peak's members
+  its copy lag. The second peak's move also stands where its two lags hold
+  at most 128 times a sidelobe of the part of the first candidate's block-1
+  path that block 0 holds, so a block-0 sidelobe of a strong path that
+  crosses as a second run is moved on again and not reported about 1,000
+  samples early. The resolver judges the second peak's members
   in the first candidate's copy-rule read, so an occasion still takes at
   most six profile reads (38,351 cycles at most in the bench, limit
   39,456). The bench's package and the generated cases follow the mended
   rules, and the scan ports' budget outside shift is 81 ps. Each mend has a
   test that failed before it (verification document, sections Tests of the
   release 1.6 mends and Tests of the two-path copy rule). Only the spine's
-  netlist changed; the partition's layout is run G4's again, and G9 laid
-  out the top again from its new netlist.
+  netlist changed; the partition's layout is run G4's again, and G10 laid
+  out the top again from its new netlist, with the channels between north
+  and south partitions kept free of the spine's cells during global
+  placement (`runs/G10.rst`).
 - **Correlation.** The partition's flow reads 3 to 7 ps pessimistic against
   sign-off; at the top the layout tool's own extraction reads the
   partitions' BIST fail path 8.6 ps optimistic, which set the top's +11.8 ps
   (`runs/correlation_16.rst`).
 
-| Figure | Release 1.5 (R8) | Release 1.6 (G9, P18, T22, T23) | Goal |
+| Figure | Release 1.5 (R8) | Release 1.6 (G10, P21, T24) | Goal |
 |---|---|---|---|
 | Core clock | 904.2 ps | 813.8 ps | 813.8 ps |
 | Sign-off setup at SS, hold at FF, partition | +14.5 ps, +6.0 ps | +19.2 ps, +5.2 ps | at least +10 ps, positive |
-| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +18.3 ps, +7.7 ps | at least +10 ps, positive |
-| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | +15.90 ps, +5.68 ps | at least +10 ps, positive |
-| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 1.4 ps, 0.9 ps | at most 5 ps |
-| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.399 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
-| Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0083 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
-| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.183 mW, 6.2% | at most 55.65 mW, 15% |
-| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,244 | at most 2,616 (missed, listed), 4,768 |
-| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 5.8%; 0 | SLVT at most 5% (plan), 28% (mission) |
+| Sign-off setup at SS, hold at FF, top | +15.6 ps, +6.9 ps | +10.95 ps, +8.95 ps | at least +10 ps, positive |
+| Flat timing, setup at SS, hold at FF | +11.00 ps, +6.01 ps | -12.35 ps (missed, listed), +5.68 ps | at least +10 ps, positive |
+| Partition clock pins, spread at SS and FF | 2.2 ps, 1.7 ps | 1.9 ps, 1.3 ps | at most 5 ps |
+| Standard-cell power, partition and top | 6.048 mW, 3.1545 mW | 6.855 mW, 3.536 mW (grade-power check; sign-off's item open) | at most 7.06 mW, 3.68 mW |
+| Cells' leakage, partition and top | 0.0064 mW, 0.0068 mW | 0.0080 mW, 0.0090 mW (grade-power check) | at most 0.0307 mW, 0.0349 mW |
+| Die's full-load power, idle share | 47.703 mW, 6.6% | 54.316 mW, 6.4% | at most 55.65 mW, 15% |
+| Layout-added cells, partition and top | 3,359, 4,011 | 4,417, 4,334 | at most 2,616 (missed, listed), 4,768 |
+| LVT share, partition and top; SLVT | 9.3%, 4.4%; 0 | 11.9%, 7.0%; 0 | SLVT at most 5% (plan), 28% (mission) |
 | Partition outline, starting utilization | 99.9 by 172.8 um, 52.93% | 99.9 by 172.8 um, 52.93% | release 1.5's, 53% |
 | Top die, port places | 235.764 by 354.24 um | the same, all 442 ports in place | release 1.5's |
 | Static drop | 0.52% + 1.43% | not measured (sign-off's drop needs the open power item) | 0.8% + 1.7% |
@@ -531,10 +538,10 @@ limits, the estimated macro power and drops, and DRC on sampled windows.
 ## Targets
 
 This table holds release 1.5's figures at 904.2 ps. Release 1.6's, at
-813.8 ps, are in its section above and in `runs/G9.rst`; every target not
+813.8 ps, are in its section above and in `runs/G10.rst`; every target not
 named there as missed or unmeasured holds for it as well: the targets check
-on run G9's layouts, and sign-off's bench, sdc, coverage and mutants checks
-in runs P18 and T23. The search of one symbol takes at most 38,351 cycles
+on run G10's layouts, and sign-off's bench, sdc, coverage and mutants checks
+in runs P21 and T24. The search of one symbol takes at most 38,351 cycles
 in release 1.6's bench (six profile reads).
 
 Figures are from runs E2 and R8 (the ECO's top) of release 1.5 and P13
@@ -626,14 +633,28 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
 - No MTBF is computed for the synchronizers at 813.8 ps, for the kit gives
   no metastability data, and no own check looks for cells between a
   synchronizer's two stages (design review H6).
+- Flat timing (an own check) of run G10's layouts misses its +10 ps floor:
+  -12.35 ps setup at the slow corner on the report outputs (`rpt_tdata[2]`);
+  hold passes (+5.68 ps). The port budgets count from the register whose
+  clock arrives nearest the mean. Sign-off times each corner in a session
+  of its own and takes `u_resolve.path_product[25]` at the slow corner. The
+  flat session holds both corners and takes one register for both,
+  `u_resolve.delta[2]`, whose clock arrives 38 ps earlier at the slow
+  corner, so the outputs' budget ends 38 ps earlier there. Reading each
+  corner's constraints under a timer mode of its own did not change the
+  pick (-12.37 ps); a session for each corner was not tried.
 - The leading-edge rules cannot tell every case apart; the specification
   lists the cases with figures (section Leading edge), and three stay as
   listed misses of the model tests: two comb-8 paths with interleaved
   replicas, images split by a long prefix inside the occasion, and three
   one-symbol paths beyond lag 1,023 at noise 500 whose sidelobe crosses as
-  a second run and is reported (14 of 90 such cases in
-  `model/edge_sweep.py`, 2 of 90 at noise 1,000; two of the 14 are block-0
-  sidelobes that the one-symbol echo test keeps). A block-0 path with a
+  a second run and is reported (12 of 90 such cases in
+  `model/edge_sweep.py`, 2 of 90 at noise 1,000). A block-0 sidelobe that
+  the copy rule moves can land on a block-1 sidelobe before the path and is
+  reported there (delay 1,400 reported at 1,356 in the resolver's vectors),
+  and with one symbol a block-0 second run holding no more than 128 times a
+  sidelobe of the first path's part is taken for one (about 11.5 dB below
+  the first path at block lags 200 and 500). A block-0 path with a
   later path in its replica class of block 1 is reported where it is
   judged against its image; with two symbols a later path at its copy lag
   still wins by the larger sum: `model/multipath_sweep.py` gives 25 and 34
@@ -654,7 +675,7 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   draws covered together was not counted (run R1).
 - The locked bench lets these mutants of the sign-off draws live: the
   top's 3, 18, 26, 30, 90, 96, 104 and 110 and the partition's 16, 17, 29,
-  101 and 110 (runs T22, P18). The top's draw catches 26 of 30 and 16 of
+  101 and 110 (runs T24, P21). The top's draw catches 26 of 30 and 16 of
   20, at or above its bars of 26 and 14. Tests in new files kill eleven of
   them outside the locked bench (`make mutant-tests`,
   `tests/mutants/*/README.rst`), among them top mutant 96, the resolver's
@@ -666,7 +687,7 @@ allows the outline to stand, so it was derived again: 3,487 / 0.53 + 10,674
   proof, given the profile sum's zero without `sum_valid` (proved) and no
   lag in four of the resolver's states (read from the design, not proved).
   Top mutant 10 of an earlier release 1.6 draw (its number names another
-  change in T22's draw) is still killed on the current design by the
+  change in T24's draw) is still killed on the current design by the
   top-level case `edge_1008_second`; its earlier proof runs at commit
   c8a8a52. Top mutant 105 of earlier releases went with the RTL it changed,
   and its test runs at commit fbad355.

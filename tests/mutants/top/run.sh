@@ -23,7 +23,7 @@ mutants=(
   "090 readout readout_length"
   "096 edge report_equal +case=copy_refused_308"
   "104 proof -"
-  "110 resolve 25 +seed=1"
+  "110 resolve 2 +seed=1"
 )
 
 killed=0

@@ -1430,8 +1430,8 @@ tells the mutant apart. The cases are written by
 test (copy, echo or both) refuses its move, and are checked against it by
 ``make cases-check``. Mutant 110 writes the 1,040 copy's strongest lag in
 the cycles outside its sets, so where that copy wins alone the resolver
-judges a stale lag. The resolver's unit bench kills it on 14 of its 868
-vectors at seed 1, among them case 25 (two symbols, a path at delay 1,196
+judges a stale lag. The resolver's unit bench kills it on 14 of its 889
+vectors at seed 1, among them case 2 (two symbols, a path at delay 1,196
 with the slot's long prefix inside the occasion, reported at the candidate
 84). Mutant 104 forms ``s1_c`` in every cycle.
 ``tests/mutants/top/prove_image_select.sh`` proves by induction that both
